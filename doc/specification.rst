@@ -1,0 +1,441 @@
+Cowberry-EMIP specification
+===========================
+
+Cowberry-EMIP removes the electromagnetic interference that reaches the four
+receive coils of a portable low-field MRI receiver. Four reference antennas
+pick up the interference but not the MR signal. While the sequencer holds a
+noise window, the block fits one 32-tap complex predictor for each coil (8 taps
+on each reference antenna) by exponentially weighted recursive least squares
+(RLS). During echoes the weights are frozen, and the predicted interference is
+subtracted from each coil sample before it leaves on the cleaned output.
+
+The block is one flat partition, ``emip`` (top module ``emip_top``), in IHP
+SG13G2 with 16 single-port SRAM macros, clocked by ``clk_core`` at 137 MHz
+(7.30 ns). A slow register port on ``clk_reg`` (50 MHz, asynchronous) configures
+it. The ports and registers are specified in the interface specification
+(Cowberry-EMIP interface specification); this document covers the function, the
+arithmetic, the schedule and the implementation plan. The design parameter
+``LANES`` is 1 (see *Size and lane count*).
+
+Channels and samples
+--------------------
+
+A sample is one transfer on the sample port: 16-bit I and Q for each of eight
+channels, a clip flag for each channel and the two sequencer gates sampled in
+the same cycle. Channels 0 to 3 are coils 0 to 3, channels 4 to 7 are
+reference antennas 0 to 3. The nominal rate is 200 kS/s, one sample every 685
+``clk_core`` cycles.
+
+A sample is classified by its gates:
+
+============  ===========  ============================================
+seq_echo      seq_noise    class
+============  ===========  ============================================
+1             any          echo sample (cancelled and sent to the output)
+0             1            noise sample (may start a training step)
+0             0            gap sample
+============  ===========  ============================================
+
+Every accepted sample is written into the history, whatever its class.
+
+Algorithm
+---------
+
+The regressor ``u`` holds the newest 8 samples of every reference antenna, 32
+complex values. It is the same for all coils, so there is one inverse
+correlation matrix ``P`` (32x32 complex), one intermediate vector
+``pi = P u`` and one gain vector ``k = pi / (lambda + u^H pi)``. The weights
+``w`` are per coil (4x32). Element ``j`` of ``u`` is tap ``t`` of reference
+antenna ``a`` with ``j = 4 t + a``, tap 0 being the newest sample. The same
+index is used for ``P``, ``pi``, ``k`` and the weights.
+
+The forgetting factor is programmed as an exponent ``m`` (CONTROL.FORGET,
+default 10), with ``1/lambda = 1 + 2^-m``, so the lanes apply it by a shift and
+an add.
+
+One training step, started by noise sample ``n`` with regressor ``u(n)``, does:
+
+1. Weight pass. If an update is pending, apply ``w_c += k_prev xi_prev_c*`` to
+   every weight, and on the same read form the a priori error
+   ``xi_c = d_c - w_c^H u`` of every coil with the updated weights. The errors
+   are staged; they become ``xi_prev`` only when the step completes.
+2. Matrix sweep. ``P_new = (1/lambda)(P_old - k_old pi_old^H)`` element by
+   element, and on the way ``pi_new = P_new u``.
+3. Gain. ``x = u^H pi_new`` (accumulated while ``pi_new`` leaves the lane),
+   ``r = 1 / (lambda + x)`` and ``k_new = r pi_new``.
+
+A step completes when the last element of ``k_new`` is written. In that cycle
+the matrix copy select and the vector bank select flip together, the staged
+errors become ``xi_prev``, the staged hold flag is adopted and the pending
+flag is set. Until then nothing that a later step reads has changed, except
+the weights, so a step can be abandoned at any point after its weight pass.
+
+This is ordinary exponentially weighted RLS in which the weight update of step
+``n`` is deferred to the weight pass of the next step, so that one read of
+each weight serves both the update and the a priori error. The first sweep
+after initialization starts from ``P = cI`` and ``k = pi = 0``, so it yields
+``P = (c/lambda) I``.
+
+Deferred update rule
+^^^^^^^^^^^^^^^^^^^^
+
+The pending flag is set when a step completes and cleared by the pass that
+applies the update, so an update is applied exactly once.
+
+- The weight pass of the next step applies it, if a step starts first.
+- Otherwise an update-only pass applies it as soon as the engine is idle, an
+  update is pending and the latest accepted sample is not a noise sample. This
+  covers a gap sample at the end of a window, a step that completes after such
+  a sample has already arrived, and the echo sample that follows a noise
+  sample directly (the pass then runs after that sample's prediction).
+
+Only an echo sample that directly follows the noise sample whose step set the
+flag is predicted with weights one update behind. The update-only pass never
+runs while the latest sample is a noise sample, because the next noise sample
+may start a step whose weight pass applies the update itself.
+
+Hermitian symmetry
+^^^^^^^^^^^^^^^^^^
+
+``P`` is Hermitian in exact arithmetic, and the update subtracts a Hermitian
+term, so an anti-Hermitian error is never corrected and grows by ``1/lambda``
+every step (by a factor of about 20,000 over 10,000 steps at ``m = 10``). To
+keep ``P`` exactly Hermitian the sweep only ever reads the upper triangle:
+element ``(i, j)`` with ``j < i`` is taken as the conjugate of the stored
+element ``(j, i)`` of the same copy, and the imaginary part of each diagonal
+element is read and written as zero. The sweep still writes every element,
+the lower triangle included, but no later sweep reads it.
+
+Forgetting hold
+^^^^^^^^^^^^^^^
+
+When a reference antenna is quiet its rows of ``P`` receive no correction, and
+the factor ``1/lambda`` makes its diagonal elements grow without bound. The
+sweep therefore compares the real part of every new diagonal element with
+``HOLD_LEVEL`` (half of full scale). If any reaches it, the step's hold flag is
+staged: that step's gain uses ``lambda = 1``, and once the step completes the
+next sweep uses ``1/lambda = 1`` as well. Each sweep stages the flag afresh, so
+forgetting resumes once every diagonal element is below the level again.
+STATUS.HOLD shows the adopted flag.
+
+Number formats
+--------------
+
+Values are two's-complement integers with a fixed number of fraction bits.
+
+=========================  ======  ========  ================================
+quantity                   bits    fraction  range
+=========================  ======  ========  ================================
+samples, ``u``, ``d``      16      15        [-1, 1)
+``P`` (stored)             24      18        [-32, 32)
+``P`` (inside the lane)    32      26        [-32, 32)
+``pi``, ``k``              32      24        [-128, 128)
+weights ``w``              32      24        [-128, 128)
+a priori error ``xi``      32      24        [-128, 128)
+``x = u^H pi``             54      39        exact sum
+``alpha = lambda + x``     40      30        [0.5, 1024), unsigned
+reciprocal ``r``           32      30        (0, 2), unsigned
+cleaned output             16      15        [-1, 1)
+=========================  ======  ========  ================================
+
+The formats were chosen with the model's precision study (Cowberry-EMIP
+reference model, section *Precision study*).
+
+Every saturation to ``B`` bits is symmetric: results are clamped to
+``[-(2^(B-1) - 1), 2^(B-1) - 1]``, so the most negative code never occurs.
+This keeps every product of two saturated 32-bit values, and every sum of two
+such products, inside a signed 64-bit integer. ``>>`` below is an arithmetic
+shift (floor), ``sat(B, v)`` the symmetric saturation and ``conj`` the complex
+conjugate.
+
+Arithmetic
+----------
+
+The following is the exact arithmetic, written on integers. The RTL and the
+reference model compute exactly this, so their results agree bit for bit.
+
+Weight pass, element ``(c, j)``::
+
+    # update, only if pending
+    up_re = k[j].re * xi_prev[c].re + k[j].im * xi_prev[c].im
+    up_im = k[j].im * xi_prev[c].re - k[j].re * xi_prev[c].im
+    w[c][j].re = sat(32, w[c][j].re + ((up_re + 2^23) >> 24))
+    w[c][j].im = sat(32, w[c][j].im + ((up_im + 2^23) >> 24))
+
+    # a priori product with the updated weight, exact sum over j
+    Y[c].re += w[c][j].re * u[j].re + w[c][j].im * u[j].im
+    Y[c].im += w[c][j].re * u[j].im - w[c][j].im * u[j].re
+
+    # once all 32 products of coil c are in
+    E = d[c] * 2^39 - Y[c]                  # both parts
+    xi_staged[c] = sat(32, E >> 15)
+
+Prediction of an echo sample uses the same sum ``Y[c]`` over the current
+weights (no update) and::
+
+    E = d[c] * 2^39 - Y[c]
+    cleaned[c] = sat(16, (E + 2^23) >> 24)  # both parts
+
+Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
+
+    if j >= i:  p = Pold[i][j]
+    else:       p = conj(Pold[j][i])
+    if i == j:  p.im = 0
+
+    q_re = k_old[i].re * pi_old[j].re + k_old[i].im * pi_old[j].im
+    q_im = k_old[i].im * pi_old[j].re - k_old[i].re * pi_old[j].im
+    t_re = p.re * 2^8 - (q_re >> 22)
+    t_im = p.im * 2^8 - (q_im >> 22)
+    if i == j:  t_im = 0
+
+    if hold:    s = t                       # adopted flag of the last step
+    else:       s = t + (t >> m)            # each part
+    v = sat(32, s)                          # each part
+    Pnew[i][j] = v >> 8                     # 24 bits, truncated (revision A)
+
+    pi_acc[i].re += Pnew[i][j].re * u[j].re - Pnew[i][j].im * u[j].im
+    pi_acc[i].im += Pnew[i][j].re * u[j].im + Pnew[i][j].im * u[j].re
+    # at the row end
+    pi_new[i] = sat(32, pi_acc[i] >> 9)     # each part
+
+    if i == j and Pnew[i][i].re >= 2^22:  hold_staged = 1
+
+Revision B replaces the truncation by a jammed LSB: bit 0 of each part of
+``Pnew[i][j]`` becomes bit 8 of ``v`` ORed with bits 7 to 0 of ``v``.
+
+Gain::
+
+    x = sum over i of (u[i].re * pi_new[i].re + u[i].im * pi_new[i].im)
+    if x < 0:  x = 0                        # loss of positive definiteness
+    lam = 2^30 if hold_staged else LAMBDA[m]
+    A = min((x >> 9) + lam, 2^40 - 1)       # alpha, 30 fraction bits
+
+    L = index of the highest set bit of A   # 29 <= L <= 39
+    M = A << (39 - L)                       # 40 bits, bit 39 set
+    m32 = M >> 8                            # mantissa, 32 fraction bits
+    y = SEED[(M >> 33) & 63]
+    repeat 2 times:
+        p = (m32 * y) >> 32
+        y = (y * (2^31 - p)) >> 30
+    r = min(y >> (L - 29), 2^31 - 1)
+
+    k_new[i] = sat(32, (r * pi_new[i]) >> 30)   # each part
+
+The constant tables are::
+
+    LAMBDA[m] = round(2^30 * 2^m / (2^m + 1))        for m = 0 .. 15
+    SEED[s]   = round(2^31 * 128 / (129 + 2 s))      for s = 0 .. 63
+
+where ``round`` rounds half up. ``SEED[s]`` is ``2/(1 + f)`` at the midpoint
+``f`` of the seed interval, so two Newton steps give about 30 correct bits.
+The sign of the final ``x`` (before the clamp) and the strobe that loads it
+are kept as named nets for revision B.
+
+Sample acceptance and the engine
+--------------------------------
+
+The engine is one sequencer that runs one activity at a time:
+
+================  ====================================================
+activity          work
+================  ====================================================
+init              ``P = cI`` in copy A, weights and both vector banks zero
+train             regressor load, weight pass, sweep, gain
+predict           regressor load and the prediction of an echo sample
+update            update-only weight pass
+================  ====================================================
+
+A sample on the port is accepted when ``smp_valid`` is high, the core is out
+of reset and initialized (STATUS.READY), and the engine is not in a *locked*
+activity: init, predict, update, or the regressor load and weight pass of a
+step. An accepted sample is written into the history and then:
+
+- an echo sample abandons a step in progress (its sweep or gain) and starts a
+  prediction at once;
+- a noise sample starts a step if the engine is idle, training is enabled
+  (CONTROL.TRAIN), none of its eight clip flags is set, and the seven samples
+  accepted before it had every reference clip flag clear (the clean run, see
+  below);
+- any other sample only goes into the history.
+
+A sample that arrives while the engine is locked is dropped: it is not
+written into the history, it produces no output, STATUS.OVERRUN is set and
+the clean run starts again from zero. The activities are sized so that this
+never happens at the minimum sample spacing of 680 cycles (a 200 kS/s sample
+clock 0.7% fast): the longest locked stretch after a sample is an update pass
+that follows a step completing late in the second sample period.
+
+The clean run counts consecutive accepted samples whose reference clip flags
+(channels 4 to 7) are clear. It is cleared by a sample with any of them set,
+by a dropped sample and by initialization, and it saturates at 8. A noise
+sample can train only if the run was at least 7 before it, so every tap of
+its regressor was accepted since initialization with clear flags.
+
+The regressor of a sample takes tap 0 from the sample itself and taps 1 to 7
+from the history. A tap older than every sample accepted since initialization
+(or since the last dropped sample) is loaded as zero, so no prediction ever
+uses history from before a reset or a never-written word.
+
+Both gates high make an echo sample. A clipped echo sample is cancelled like
+any other.
+
+Cycle budgets
+^^^^^^^^^^^^^
+
+The cycle of acceptance is cycle 0. The figures below are the design values;
+the testbench measures them through the status registers and the ports.
+
+==========================================  =========  ======================
+quantity                                    design     requirement
+==========================================  =========  ======================
+training step, acceptance to completion     1,216      at most 1,220
+gain turnaround                             22         at most 48
+prediction of all four coils                72         at most 80
+echo sample to cleaned output               76         at most 96
+update-only pass                            134        (locked stretch)
+initialization                              260        (locked stretch)
+==========================================  =========  ======================
+
+The gain turnaround runs from the cycle in which the last ``pi_new`` element
+leaves the lane to the cycle in which the first ``k_new`` element is written.
+
+Step schedule
+-------------
+
+With one lane a step at the design values takes 128 + 1,024 + 32 = 1,184
+cycles of bank traffic and 32 cycles of latency. The latency cycles are:
+
+=====================================================  ======
+stage                                                  cycles
+=====================================================  ======
+first weight read after acceptance                     1
+weight pass drain into the sweep (read to lane input)  3
+sweep drain (last read to last ``pi_new``)             10
+gain turnaround                                        22
+k_new scaling drain (last read to last write)          ... 
+=====================================================  ======
+
+The regressor load overlaps the weight pass: the taps of index 0 to 3 come
+from the sample register, and history reads for taps 1 to 7 are issued in
+cycles 1 to 7, well ahead of the weight pass reaching them (it walks ``j`` in
+order, four coils per ``j``).
+
+Bank port use
+^^^^^^^^^^^^^
+
+All banks are single port. In every cycle each bank is read, written or idle,
+and each SRAM wrapper asserts that it never gets both requests. ``s`` is the
+vector bank select and ``c`` the matrix copy select, both of the step in
+progress. Rows 0 to 15 of ``P`` are in group W (banks A0, A1 of copy A and
+B0, B1 of copy B), rows 16 to 31 in group S (A2, A3, B2, B3); a bank holds 8
+rows, at word ``32 (i mod 8) + j``. A vector bank holds ``pi`` at words 0 to
+31 and ``k`` at words 32 to 63. A weight bank holds two coils at word
+``32 (c mod 2) + j``.
+
+=================  =====================================  ==========================================
+phase              bank                                   use, cycle by cycle
+=================  =====================================  ==========================================
+weight pass        W0, W1                                 ``j`` in order, coils 0 to 3 for each ``j``:
+                                                          cycles 4j and 4j+1 read W0, 4j+2 and 4j+3
+                                                          read W1; each write lands 6 cycles after
+                                                          its read, in the other bank's read slots
+weight pass        V(1-s) words 32..63                    read ``k_prev[j]`` once per ``j``
+sweep              copy c, one bank a cycle               read ``(i, j)`` or, for ``j < i``, ``(j, i)``
+sweep              copy 1-c, bank of row i                write ``(i, j)``, a fixed latency later
+sweep              Vs words 0..31                         read ``pi_old[j]`` every cycle
+sweep              V(1-s) words 32..63 and 0..31          read ``k_old[i]`` once per row (a row
+                                                          ahead), write ``pi_new[i]`` once per row,
+                                                          never in the same cycle
+gain               V(1-s) words 0..31                     read ``pi_new[i]``, one a cycle
+gain               Vs words 32..63                        write ``k_new[i]``, one a cycle
+prediction         W0, W1                                 both read every cycle for 64 cycles
+                                                          (coils 0 and 2, then 1 and 3, for each j)
+update pass        W0, W1, V(1-s) words 32..63            as the weight pass
+init               all matrix banks of copy A             write, 256 cycles
+init               W0, W1, V0, V1                         write zeros, 64 cycles
+history            H0..H3                                 write at each accepted sample; H2, H3 read
+                                                          7 times after a sample that loads the
+                                                          regressor; otherwise register reads
+=================  =====================================  ==========================================
+
+A step that is abandoned has written only into halves that are dead: the
+other matrix copy, the ``pi`` half of V(1-s) and the ``k`` half of Vs. Because
+the selects flip only at completion, ``P``, ``pi_old`` and ``k_old`` are as
+before.
+
+Initialization and restart
+--------------------------
+
+Initialization runs when ``rst_core_n`` is released and when the host writes
+COMMAND.RESTART. It writes ``P = cI`` into copy A (``c`` from INIT_SCALE at the
+start of initialization, off-diagonal elements zero), zeros into every weight
+and every word of both vector banks, and clears the selects, the pending and
+hold flags, the staged errors and the clean run. STATUS.READY is low while it
+runs, and the sample port accepts nothing.
+
+A restart written while the engine is busy takes effect when the current
+activity ends, ahead of any update pass. The host can therefore change
+INIT_SCALE and restart at any time; the new ``c`` is used because it is
+sampled when initialization starts.
+
+FORGET and TRAIN are sampled at the start of each step, so a write during a
+step takes effect from the next one.
+
+Clocks, resets and test
+-----------------------
+
+``clk_core`` drives everything except the register port front end, which runs
+on ``clk_reg``. Each unit has its own clock gate (``emip_clock_gate`` on the
+kit's ``sg13g2_slgcp_1``), which ``scan_en`` forces open. The status register
+and the register map are on an ungated ``clk_core`` leaf.
+
+Register requests cross to ``clk_core`` by a four-phase handshake. The front
+end captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` into holding registers
+that have no reset and load only while its request and its synchronized
+acknowledge are both low, then raises its request. The core synchronizes the
+request (two flops), performs the access, places read data into its own
+holding register (no reset) and raises its acknowledge, which the front end
+synchronizes (two flops) and presents as ``reg_ack``. The front end drops its
+request when ``reg_req`` falls, and the core drops its acknowledge when it
+sees the request low.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The minimum length of either reset is 60 ns
+(three ``clk_reg`` periods, eight ``clk_core`` periods), which covers the
+other side seeing the handshake signal of the reset side go low. The outcome
+of each reset in each handshake state is given in the interface
+specification.
+
+With ``test_mode`` high the ``clk_reg`` domain is clocked from ``clk_core``
+through ``emip_clock_mux`` and the reset synchronizers are bypassed, so scan
+shift runs on one clock at 25 MHz without lockup latches. Full scan uses
+muxed scan flops in eight chains balanced within 10 flops, and no chain ends
+on the first stage of a synchronizer.
+
+Size and lane count
+-------------------
+
+A MAC lane holds two complex multipliers: one of 32 by 32 bits (``k pi*``,
+``k xi*``, ``r pi`` and predictions) and one of 32 by 16 bits (``P_new u``,
+``w^H u``). The plan allows one or two lanes. With two lanes a step needs
+about 700 cycles, more than a sample period, because the weight pass stays at
+128 cycles on the two single-port weight banks, and the Hermitian rule makes
+the second lane read from the first lane's matrix group. The cell counts of
+both choices are recorded in the run records, and ``LANES = 1`` is the one
+built and verified.
+
+Revision B hooks
+----------------
+
+Revision B changes the matrix write-back rounding to a jammed LSB and adds a
+sticky status bit set when the final dot product is negative. It is a
+metal-only change made from spare cells, so revision A already carries:
+
+- the nets ``v[8:0]`` of each part at the stage before each lane's write-back
+  register, kept by name, with at least 1.3 ns of setup slack to that register
+  at the slow corner with OCV (two levels of spare OR4 gates and their wires
+  cost up to about 1.1 ns);
+- the sign of the final ``x`` and its load strobe, kept by name;
+- STATUS bit 5, reserved, whose address select and write-one-to-clear strobe
+  are kept nets, on the ungated leaf of the status register, with a spare scan
+  flop reserved on that leaf.
