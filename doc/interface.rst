@@ -95,7 +95,8 @@ address     name                access  reset    function
 0x001       CONTROL             RW      0x1A     [3:0] FORGET ``m``, ``1/lambda = 1 + 2^-m``;
                                                  [4] TRAIN, 1 lets noise samples start steps
 0x002       INIT_SCALE          RW      0x040000 [23:0] ``c``, the diagonal of ``P`` at
-                                                 initialization (18 fraction bits, unsigned)
+                                                 initialization (two's complement, 18 fraction
+                                                 bits; only positive values are meaningful)
 0x003       COMMAND             WO      --       [0] RESTART: write 1 to rerun initialization
 0x004       STATUS              RO/W1C  0x0      [0] READY, [1] TRAINING (a step is running),
                                                  [2] PENDING, [3] HOLD, [4] OVERRUN (sticky,
@@ -140,8 +141,9 @@ weight read during a weight pass, update or prediction     the read waits for a 
 write to CONTROL during a step                             FORGET and TRAIN are sampled at step start; the write acts
                                                            from the next step
 write to INIT_SCALE                                        used by the next initialization
-RESTART during a step, prediction or update pass           takes effect when that activity ends; a step cut short
-                                                           by it counts as abandoned
+RESTART during a step                                      acts at the end of the weight pass, or at once in the
+                                                           sweep or gain; the step counts as abandoned
+RESTART during a prediction or update pass                 takes effect when that activity ends
 two RESTART writes before initialization starts            one initialization
 echo sample during a step's sweep or gain                  the step is abandoned (ABANDON_COUNT), P, pi and k stay
                                                            as they were, the sample is predicted at once

@@ -167,13 +167,13 @@ Weight pass, element ``(c, j)``::
     Y[c].im += w[c][j].re * u[j].im - w[c][j].im * u[j].re
 
     # once all 32 products of coil c are in
-    E = d[c] * 2^39 - Y[c]                  # both parts
+    E = d[c] * 2^24 - Y[c]                  # both parts
     xi_staged[c] = sat(32, E >> 15)
 
 Prediction of an echo sample uses the same sum ``Y[c]`` over the current
 weights (no update) and::
 
-    E = d[c] * 2^39 - Y[c]
+    E = d[c] * 2^24 - Y[c]
     cleaned[c] = sat(16, (E + 2^23) >> 24)  # both parts
 
 Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
@@ -373,8 +373,10 @@ and every word of both vector banks, and clears the selects, the pending and
 hold flags, the staged errors and the clean run. STATUS.READY is low while it
 runs, and the sample port accepts nothing.
 
-A restart written while the engine is busy takes effect when the current
-activity ends, ahead of any update pass. The host can therefore change
+A restart written during a step's weight pass takes effect when the pass
+ends, and one written during its sweep or gain at once. Either way the step is
+abandoned. A restart written during a prediction or an update pass takes
+effect when that activity ends, ahead of any update pass. The host can therefore change
 INIT_SCALE and restart at any time; the new ``c`` is used because it is
 sampled when initialization starts.
 
@@ -411,6 +413,46 @@ through ``emip_clock_mux`` and the reset synchronizers are bypassed, so scan
 shift runs on one clock at 25 MHz without lockup latches. Full scan uses
 muxed scan flops in eight chains balanced within 10 flops, and no chain ends
 on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box has an aspect of 3:2, and the southwest
+quarter is notched out for the ADC deserializer and down-converter, which sit
+beside the block's two inner edges. The notch is a keep-out on every layer.
+
+We size the core from the synthesized netlist at 53% utilization over the L,
+counting standard cells and macros as OpenROAD does. The macros take
+1.141 mm2:
+
+==================================  =====  ==============  ============
+macro                               count  size (um)       area (mm2)
+==================================  =====  ==============  ============
+RM_IHPSG13_1P_256x64_c2_bm_bist     4      784 x 119       0.373
+RM_IHPSG13_1P_256x48_c2_bm_bist     8      596 x 119       0.567
+RM_IHPSG13_1P_64x64_c2_bm_bist      4      784 x 64        0.201
+==================================  =====  ==============  ============
+
+With about 0.55 mm2 of cells the L core is about (1.14 + 0.55) / 0.53 =
+3.2 mm2, three quarters of a bounding box of 4.25 mm2, so the box is about
+2,520 x 1,680 um and a quadrant about 1,260 x 840 um. The floorplan script
+computes these from the real cell area.
+
+The data flow sets the placement. Rows 0 to 15 of ``P`` (group W) sit in the
+north arm above the notch, rows 16 to 31 (group S) in the east arm beside it,
+each as two rows of two banks. The lane, the vector and weight banks, the
+gain unit and the regressor sit in the northeast quadrant at the inner corner,
+where both groups' buses meet. The register map is under the north edge and
+the output register toward the east edge. The history banks of the coils
+(H0, H1) sit along the notch's horizontal edge and those of the references
+(H2, H3) along its vertical edge, so the sample bus from each edge lands on
+its own pair.
+
+Every signal pin of these macros is on its bottom edge. Two macro rows
+therefore share one pin channel only as R0 above MX, and the wrappers' launch
+and capture flops are placed in that channel. A two-by-two matrix group is
+1,193 um wide against an arm of about 1,260 um. Two history banks side by side
+would be 1,569 um, so each pair is stacked as R0 over MX.
 
 Size and lane count
 -------------------

@@ -1,0 +1,277 @@
+Cowberry-EMIP reference model
+=============================
+
+The reference model computes exactly the integer arithmetic of the
+Cowberry-EMIP specification (section *Arithmetic*) and runs the engine at event
+level, so the RTL can be checked against it bit for bit from the ports. It has
+two layers. The arithmetic core holds ``P``, ``pi``, ``k``, the weights, the
+errors and the flags, and performs the weight pass, the sweep, the gain and the
+prediction on signed 64-bit integers, vectorized over each step. Because every
+saturation is symmetric, no product or sum leaves 64 bits, and the core asserts
+the operand ranges once per step to keep that claim checked. A step takes about
+0.25 ms, so 100,000 steps run in about 25 s on one core.
+
+The engine layer takes the testbench event list and moves the core through
+its activities: initialization, steps with their locked weight pass,
+predictions, update-only passes and abandons. It applies the acceptance rule,
+the pending rule, the forgetting hold, the clean run and the history depth, and
+it keeps the registers that the testbench reads. A step computes its results
+when it starts and commits them at completion, which is exact because nothing
+that a step reads can change while it runs except the weights, and those are
+read in its own weight pass. An abandoned step simply never commits.
+
+Timing
+------
+
+All cycle figures sit in one table in the model (the ``Timing`` class), so they
+can be replaced by the RTL's numbers. The values below are the design figures.
+
+========================================  ======  ===========================================
+constant                                  cycles  meaning
+========================================  ======  ===========================================
+accept                                    1       port cycle to acceptance
+reset_to_init                             3       ``rst_core_n`` release to initialization
+init                                      260     initialization, READY low
+step                                      1,216   acceptance to completion
+step_locked                               136     regressor load and weight pass
+update                                    134     update-only pass
+update_start                              1       engine idle to the update-only pass
+predict_locked                            76      prediction
+output                                    78      acceptance to ``cln_valid``
+restart_start                             1       RESTART seen by the core to initialization
+register_to_core                          11      ``reg_req`` raised to the access
+register_transfer                         28      one four-phase transfer
+ready_poll                                40      READY set to the testbench resuming
+========================================  ======  ===========================================
+
+A sample is accepted in the cycle after it is offered if the engine is not in
+a locked stretch in that cycle. The register figures are about 4 and 10
+``clk_reg`` cycles. Register transfers are queued in order, as the testbench
+runs them.
+
+Test cases
+----------
+
+``python3 model/gen_cases.py`` writes every case folder under ``tests/cases``
+in the testbench vector format and checks each folder by reading it back into
+the model. It then reruns every case with each cycle constant moved by 4 cycles
+(the small delays by 2), with all of them moved together, and with the
+register and READY figures halved and more than doubled, and requires the same
+outputs, weights, counters and read checks each time. Only the overrun case
+probes a boundary on purpose. Its echo sample arrives 680 cycles after a gap
+sample that came in the sweep of a step, which is 9 cycles after the end of
+the update-only pass that follows that step, so it tolerates 4 cycles on every
+constant together but not 5. Each case also asserts the engine responses that
+it is built around (a sample that must start a step, an echo that must land in
+the sweep), so a change of the case data cannot quietly move a scenario.
+
+=============  ==============================================================================
+case           what it exercises
+=============  ==============================================================================
+workload       124 noise samples (59 steps), two gap samples, 40 echoes at 685 cycles, with
+               about 16 dB of cancellation at the output, and STEP_COUNT read back
+echo_phases    echoes in the early, middle and late sweep, in the gain and just after
+               completion, each with and without a gap sample first, and a window that ends
+               during a step with echoes long after (PENDING read back)
+clip           coil and reference clip flags on samples that would train, the clean run and
+               STATUS.CLEAN, a clipped gap during a step, clipped echoes, both gates high
+quiet          reference antenna 2 silent at ``m = 4`` until STATUS.HOLD reads 1, then back
+restart        RESTART during an update-only pass and in the sweep of a step, each with a new
+               INIT_SCALE, then training with the new ``c``
+regs           reads of ID, CONTROL, INIT_SCALE and unused words, writes to read-only and
+               unused words, CONTROL written during a step, TRAIN cleared with the update left
+               pending, STATUS W1C, HISTORY words, WEIGHT reads I then Q and the Q holding
+               register, a register port reset
+overrun        samples dropped in a weight pass, a prediction and an update-only pass, and the
+               680-cycle boundary above
+reset_core     8-cycle core resets in the sweep of a step and among echoes, with samples
+               offered during each reset and the initialization after it
+=============  ==============================================================================
+
+The whole set is about 490,000 ``clk_core`` cycles long.
+
+Readings of the specification
+-----------------------------
+
+Where the documents leave a choice, the model takes the reading below.
+
+==========================================  =====================================================
+point                                       reading in the model
+==========================================  =====================================================
+``E = d[c] * 2^39 - Y[c]``                  ``d`` is aligned to the 39 fraction bits of ``Y``,
+                                            so ``E = d * 2^24 - Y``, and the cleaned output
+                                            equals the coil sample while the weights are zero
+window ending on a noise sample that        an echo after the step's completion is predicted
+arrived during a step                       one update behind, because the update-only pass
+                                            waits for a sample that is not a noise sample
+RESTART during a step                       acts at the end of the weight pass, or at once in
+                                            the sweep or gain, and abandons the step
+RESTART during a prediction or update pass  acts when that activity ends, before any update
+                                            pass, and the prediction's output still leaves
+RESTART during initialization               latched, another initialization follows
+INIT_SCALE of ``2^23`` or more              taken as a signed 24-bit ``P`` word
+restart and HIST_POINTER                    the pointer and the history words keep their values
+core reset and CONTROL, INIT_SCALE          both return to their reset values
+TRAIN cleared                               update-only passes still run
+COMMAND read                                zero
+lower triangle of ``Pnew``                  computed from the mirrored element and used in
+                                            ``pi_acc``, then stored and never read
+==========================================  =====================================================
+
+Precision study
+---------------
+
+``python3 model/precision.py`` builds a synthetic scene and runs the
+fixed-point core against a float64 RLS of the same structure (deferred update,
+upper-triangle sweep and the same hold rule). Three narrowband interferers
+with a slow phase drift and two broadband ones (15 % to 35 % of the sample rate
+wide) reach the four references with delays of 0 to 0.5 samples and the four
+coils with delays of 0.5 to 2 samples, each with its own random complex gain.
+The interference totals -12 dBFS per channel, which puts the single interferers
+between about -20 and -13 dBFS. Every channel has -50 dBFS of thermal noise,
+and the coils carry an echo train with -30 dBFS peaks. The samples are rounded
+to 16 bits. We train at every other sample, as at 685-cycle spacing, starting
+from the reset INIT_SCALE of 1.0 and ``m = 10``, then cancel 600 echo samples
+with the weights frozen.
+
+The rejection is the coil interference power over the power of what remains
+of it in the output, and the echo error is the power of the output minus the
+true echo (so coil noise included) over the echo power. The RMS and maximum
+columns compare the cleaned output with the float64 one, in output LSB. The
+figures are means over three scenes.
+
+========================  ==========  ========  ========  ==========  ========  ========
+format of ``P``           60 steps                        1,000 steps
+------------------------  ------------------------------  ------------------------------
+                          rejection   RMS LSB   max LSB   rejection   RMS LSB   max LSB
+========================  ==========  ========  ========  ==========  ========  ========
+float64                   9.9 dB                          30.4 dB
+16 bits, truncated        9.9 dB      7.0       20        -0.9 dB     30,800    22,700
+18 bits, truncated (A)    9.9 dB      1.8       5.2       -0.8 dB     30,900    23,000
+20 bits, truncated        9.9 dB      0.61      1.7       30.4 dB     9.4       30
+16 bits, jammed           9.9 dB      1.2       3.0       30.4 dB     2.0       5.6
+18 bits, jammed (B)       9.9 dB      0.47      1.0       30.4 dB     0.62      1.6
+20 bits, jammed           9.9 dB      0.41      0.6       30.4 dB     0.42      0.8
+========================  ==========  ========  ========  ==========  ========  ========
+
+The echo error is 18.8 dB after 60 steps and -0.9 dB after 1,000 steps for
+float64 and for every fixed-point row that still cancels, since sixty steps
+are not enough to converge from ``c = 1.0``. The rows marked A and B are the
+design width with the write-back of revision A and of revision B.
+
+The model uses the formats of the specification, because the RTL implements
+them. The study supports 18 fraction bits for the stored matrix only together
+with the jammed write-back of revision B. With it the output stays within about
+half an LSB RMS of float64, 16 bits is about three times worse and 20 bits
+gains little. With the truncated write-back of revision A every element loses
+half an LSB per step on average, and the factor ``1/lambda`` accumulates that
+bias to about ``2^(m-1)`` LSB per element. Summed over the 32 rows it
+outweighs the smallest eigenvalues of ``P``, which sit near ``(1 - lambda)``
+over the strongest interference power. The matrix then stops being positive
+definite and the canceller diverges.
+
+To see how long each format lasts, we trained at every sample and checked the
+smallest eigenvalue of the matrix that the sweep reads every 25 steps. The
+table gives the first step at which it was zero or below, within 30,000 steps.
+
+==========================  ===========  ===========  ===========
+format of ``P``             ``m = 8``    ``m = 10``   ``m = 12``
+==========================  ===========  ===========  ===========
+16 bits, truncated          250          225          225
+18 bits, truncated (A)      650          450          425
+20 bits, truncated          1,500        1,050        900
+16 bits, jammed             2,725        4,875        1,525
+18 bits, jammed (B)         7,850        27,600       9,175
+20 bits, jammed             none         none         none
+==========================  ===========  ===========  ===========
+
+Revision A is therefore safe only if the host restarts training within a few
+hundred steps, and revision B keeps 18 fraction bits healthy for 7,850 to
+27,600 steps in this scene, depending on ``m``. Steps accumulate over every
+noise window between restarts. A design that trains without restarts needs the
+jammed write-back and 20 fraction bits (26-bit matrix words).
+
+Hermitian matrix and bounds
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A run of 100,000 steps at ``m = 10``, in which every sample trains, shows that
+the stored matrix stays within 24 bits and that the imaginary parts of its
+diagonal stay exactly zero in both revisions. The matrix that each sweep reads
+is therefore exactly Hermitian and bounded. In revision B the lower triangle
+that the sweep writes differs from the mirror of the upper one by at most 2 LSB
+while the matrix is healthy, and that difference never accumulates because no
+sweep reads it. Bounded is not the same as healthy, though.
+
+=======================  ===================  ===================  =====================
+run (``m = 10``)         first hold           first indefinite     afterwards
+=======================  ===================  ===================  =====================
+revision A               never                by step 500          saturated words
+revision B               step 3,353           step 27,600          saturated words
+revision B, full read    step 3,353           step 7,400           not run further
+=======================  ===================  ===================  =====================
+
+In revision B the hold engages from step 3,353 on, when the noise-only
+directions of ``P`` reach the level, and it holds about three steps in four
+after that. The smallest eigenvalue of the matrix drifts away from the float64
+RLS that runs alongside.
+
+=================  ==================  ==================
+steps              revision B          float64
+=================  ==================  ==================
+1 to 10,000        2.5e-4              3.9e-4
+10,001 to 20,000   1.4e-4              3.3e-4
+20,001 to 30,000   -1.7e-4             3.1e-4
+=================  ==================  ==================
+
+The table gives the smallest eigenvalue seen in each stretch. After the
+matrix turns indefinite its words run into saturation and the canceller is
+lost, while the float64 run stays near 3.1e-4 to the end.
+
+The third row of the first table reads the full stored matrix instead of the
+upper triangle. There the two triangles drift apart, from 16 LSB after 1,000
+steps to 854 LSB after 10,000 steps, even with the hold active, and the matrix
+turns indefinite almost four times sooner, so the upper-triangle rule is
+needed.
+
+Quiet reference antenna
+^^^^^^^^^^^^^^^^^^^^^^^
+
+With reference antenna 2 silent (zeros, clip flags clear) at ``m = 4``, its
+diagonal elements grow by ``1 + 2^-4`` per step from 1.0 and the hold engages
+at step 46, as expected. We ran 1,500 steps with the antenna silent and 1,500
+with it back.
+
+=======================  =================  ==================  =====================
+revision, period         steps in hold      largest word        matrix at the end
+=======================  =================  ==================  =====================
+A, antenna silent        1,455 of 1,500     saturated           indefinite (step 650)
+B, antenna silent        1,455 of 1,500     4,262,585 (16.3)    positive definite
+B, antenna back          1,484 of 1,500     4,455,763 (17.0)    positive definite
+=======================  =================  ==================  =====================
+
+In revision B the matrix stays inside 24 bits with room to spare, because a
+diagonal element below the level can grow by at most ``1 + 2^-m`` before the
+next sweep holds it. The hold does not release for long once the antenna is
+back, since at ``m = 4`` the noise-only directions settle near
+``(1 - lambda)`` over the noise power, about 5,900, and so reach the level on
+their own. Revision A saturates during the silent period for the reason given
+above, made worse by the hold, which stops the forgetting that would otherwise
+limit the bias.
+
+Running the model
+-----------------
+
+==============================================================  ================
+command                                                         time on one core
+==============================================================  ================
+``python3 model/gen_cases.py``                                  about 6 s
+``python3 -m pytest -p no:cacheprovider model/test_model.py``   about 1 s
+``python3 model/precision.py formats``                          about 10 s
+``python3 model/precision.py breakdown``                        about 1 min
+``python3 model/precision.py long``                             about 2 min
+``python3 model/precision.py quiet``                            about 3 s
+==============================================================  ================
+
+Every script pins numpy to one thread. The tests cover the constant tables,
+saturation, a hand-worked reciprocal and first step, the upper-triangle read,
+the hold on a quiet antenna and the pending rule cases of the specification.

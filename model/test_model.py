@@ -1,0 +1,235 @@
+"""Tests of the Cowberry-EMIP reference model itself."""
+
+import os
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+from fractions import Fraction
+
+import numpy as np
+import pytest
+
+import emip_model as emip
+
+
+def half_up(value):
+    return int(value + Fraction(1, 2)) if value >= 0 else -int(-value + Fraction(1, 2))
+
+
+def regressor(taps):
+    """Regressor (2, 32) from {index: (re, im)}."""
+    u = np.zeros((2, emip.TAPS_TOTAL), np.int64)
+    for j, (re, im) in taps.items():
+        u[:, j] = re, im
+    return u
+
+
+# Constant tables
+def test_lambda_and_seed_tables():
+    for m in range(16):
+        assert emip.LAMBDA[m] == half_up(Fraction(2**30 * 2**m, 2**m + 1))
+    for s in range(64):
+        assert emip.SEED[s] == half_up(Fraction(2**31 * 128, 129 + 2 * s))
+    assert emip.LAMBDA[0] == 1 << 29
+    assert emip.LAMBDA[10] == 1072694271
+    assert emip.SEED[0] == 2130836488
+    assert emip.SEED[63] == 1077952576
+
+
+def test_symmetric_saturation():
+    values = np.array([-(2**40), -(2**31), -(2**31) + 1, 0, 2**31 - 1, 2**31, 2**40])
+    assert list(emip.sat(32, values)) == [-(2**31 - 1), -(2**31 - 1), -(2**31 - 1), 0, 2**31 - 1, 2**31 - 1, 2**31 - 1]
+
+
+# Gain reciprocal, worked by hand for alpha = 1.25
+def test_reciprocal_by_hand():
+    alpha = 5 << 28
+    # L = 30, M = alpha << 9 = 687194767360, mantissa 2684354560, seed index 16
+    seed = emip.SEED[16]
+    assert seed == 1707316192
+    p = (2684354560 * seed) >> 32
+    y = (seed * (2**31 - p)) >> 30
+    assert (p, y) == (1067072620, 1717920640)
+    p = (2684354560 * y) >> 32
+    y = (y * (2**31 - p)) >> 30
+    assert (p, y) == (1073700400, 1717986915)
+    assert emip.reciprocal(alpha) == y >> 1 == 858993457
+    assert abs(emip.reciprocal(alpha) - Fraction(2**60, alpha)) < 3
+
+
+@pytest.mark.parametrize("alpha", [1 << 29, (1 << 29) + 12345, 1 << 30, 3 << 29, 1 << 35, (1 << 40) - 1])
+def test_reciprocal_accuracy(alpha):
+    assert 0 <= Fraction(2**60, alpha) - emip.reciprocal(alpha) < 9
+
+
+# First step from initialization, worked by hand
+def test_first_step_by_hand():
+    core = emip.Core()
+    u = regressor({0: (16384, 0)})
+    d = np.array([[8192, 0, 0, 0], [0, 0, 0, 0]], np.int64)
+    staged = core.train(u, d, 10)
+
+    # weights are zero, so xi = d in 24 fraction bits
+    assert list(staged.xi[0]) == [4194304, 0, 0, 0]
+
+    # P = (c / lambda) I: 2^26 + 2^16 in the lane, 2^18 + 2^8 stored
+    assert (staged.p[0] == 262400 * np.eye(32, dtype=np.int64)).all()
+    assert not staged.p[1].any()
+
+    # pi = P u, x = u^H pi, alpha = x + lambda
+    assert staged.pi[0, 0] == (262400 * 16384) >> 9 == 8396800
+    assert staged.x == 16384 * 8396800
+    assert staged.r == emip.reciprocal((staged.x >> 9) + emip.LAMBDA[10]) == 859496415
+    assert staged.k[0, 0] == (859496415 * 8396800) >> 30 == 6721373
+    assert not staged.k[:, 1:].any() and not staged.k[1].any()
+
+    # the next weight pass applies k xi*
+    core.commit(staged)
+    core.apply_update()
+    assert core.w[0, 0, 0] == (6721373 * 4194304 + 2**23) >> 24 == 1680343
+    assert not core.pending
+
+
+# Hermitian read
+def trained_core(steps=40, seed=1):
+    rng = np.random.default_rng(seed)
+    core = emip.Core()
+    for _ in range(steps):
+        core.commit(core.train(rng.integers(-4000, 4000, (2, 32)), rng.integers(-4000, 4000, (2, 4)), 10))
+    return core, rng
+
+
+def test_sweep_reads_only_the_upper_triangle():
+    core, rng = trained_core()
+    u = rng.integers(-4000, 4000, (2, 32))
+    reference = core.sweep(u, 10)
+    lower = ~np.triu(np.ones((32, 32), bool))
+    core.p[:, lower] = rng.integers(-(2**23), 2**23, (2, int(lower.sum())))
+    core.p[1][np.diag_indices(32)] = 12345
+    again = core.sweep(u, 10)
+    assert (again[0] == reference[0]).all() and (again[1] == reference[1]).all()
+    assert not again[0][1].diagonal().any()
+
+
+def test_read_matrix_is_hermitian():
+    core, _ = trained_core()
+    p = core.read_matrix()
+    assert (p[0] == p[0].T).all() and (p[1] == -p[1].T).all()
+
+
+# Forgetting hold with a quiet reference antenna
+def test_hold_engages_on_a_quiet_antenna():
+    rng = np.random.default_rng(3)
+    core = emip.Core()
+    quiet = [j for j in range(32) if j % 4 == 2]
+    first_hold = None
+    for step in range(1, 80):
+        u = rng.integers(-6000, 6000, (2, 32))
+        u[:, quiet] = 0
+        staged = core.train(u, rng.integers(-6000, 6000, (2, 4)), 4)
+        core.commit(staged)
+        assert core.p.max() < 2**23
+        if staged.hold and first_hold is None:
+            first_hold = step
+            held = core.p[0].diagonal()[quiet].copy()
+    # c (1 + 2^-4)^n reaches the level 16 after 46 steps
+    assert first_hold == 46
+    assert core.hold
+    assert (core.p[0].diagonal()[quiet] == held).all()
+
+
+# Deferred update rule on the engine
+SPACING = 685
+
+
+class Events:
+    def __init__(self):
+        self.rows = []
+        self.last = 0
+        self.rng = np.random.default_rng(7)
+
+    def sample(self, cycle, kind):
+        re = self.rng.integers(-3000, 3000, 8)
+        im = self.rng.integers(-3000, 3000, 8)
+        control = emip.sample_control(0, kind == "noise", kind == "echo")
+        self.rows.append((cycle - self.last, emip.SAMPLE, control, emip.pack_channels(re, im)))
+        self.last = cycle
+
+    def window(self, cycle, kinds):
+        for kind in kinds:
+            self.sample(cycle, kind)
+            cycle += SPACING
+        return cycle
+
+    def read(self, cycle, address):
+        self.rows.append((cycle - self.last, emip.REG_READ, 0, emip.register_payload(address, 0, ~0)))
+        self.last = cycle
+        return len(self.rows) - 1
+
+    def run(self, end):
+        self.rows.append((end - self.last, emip.END, 0, 2000))
+        return emip.run(self.rows)
+
+
+def activity(result, text):
+    return [cycle for cycle, entry in result.log if entry == text]
+
+
+def test_gap_after_the_window_applies_the_update():
+    events = Events()
+    t = events.window(100, ["noise"] * 11)
+    pending = events.read(t - 100, emip.STATUS)
+    t = events.window(t, ["gap"])
+    cleared = events.read(t - SPACING + 300, emip.STATUS)
+    result = events.run(t)
+    assert result.reads[pending] & emip.PENDING
+    assert not result.reads[cleared] & emip.PENDING
+    assert activity(result, "update") == [t - SPACING + 2]
+
+
+def test_gap_during_the_step_runs_the_update_at_completion():
+    events = Events()
+    t = events.window(100, ["noise"] * 8)
+    t = events.window(t, ["gap"])
+    result = events.run(t + 1000)
+    assert activity(result, "accepted gap during a step")
+    assert activity(result, "update") == [activity(result, "complete")[-1] + 1]
+
+
+def test_noise_latest_keeps_the_update_pending():
+    events = Events()
+    t = events.window(100, ["noise"] * 11)
+    status = events.read(t + 2000, emip.STATUS)
+    result = events.run(t + 2100)
+    assert result.reads[status] & emip.PENDING
+    assert not activity(result, "update")
+
+
+def test_echo_after_a_completed_step_is_one_update_behind():
+    events = Events()
+    t = events.window(100, ["noise"] * 10)
+    before = emip.Emip()
+    before.run(events.rows + [(1500, emip.END, 0, 0)])
+    events.sample(t + SPACING, "echo")
+    result = events.run(t + 2000)
+    assert activity(result, "predict")[0] < activity(result, "update")[0]
+
+    echo = emip.Sample.from_event(*events.rows[-2][2:])
+    u = before._regressor(echo)
+    d = np.stack((echo.re[:4], echo.im[:4]))
+    cleaned = result.outputs[0][1]
+    assert (cleaned == before.core.predict(u, d)).all()
+    before.core.apply_update()
+    assert not (cleaned == before.core.predict(u, d)).all()
+
+
+def test_echo_during_the_sweep_abandons_the_step():
+    events = Events()
+    t = events.window(100, ["noise"] * 8)
+    events.sample(t - SPACING + 600, "echo")
+    abandoned = events.read(t + 1000, emip.ABANDON_COUNT)
+    steps = events.read(t + 1100, emip.STEP_COUNT)
+    result = events.run(t + 1200)
+    assert result.reads[abandoned] == 1 and result.reads[steps] == 0
+    assert len(result.outputs) == 1
