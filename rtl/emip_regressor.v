@@ -1,0 +1,52 @@
+// Regressor register file, 32 complex words u[j] with j = 4 t + a. Tap 0 comes from
+// the accepted sample, taps 1 to 7 from the reference history banks, and a tap older
+// than the valid depth loads as zero.
+module emip_regressor (
+    input          clk,
+    input          scan_en,
+    input          load_newest,
+    input  [127:0] newest,
+    input          load_history,
+    input  [2:0]   tap,
+    input          tap_valid,
+    input  [63:0]  history_h2,
+    input  [63:0]  history_h3,
+    input  [4:0]   index,
+    output [31:0]  word
+);
+
+    wire [31:0]  u_words [0:31];
+    wire [127:0] history_taps = tap_valid ? {history_h3, history_h2} : 128'd0;
+    wire [127:0] load_word = load_newest ? newest : history_taps;
+
+    // One clock gate per tap
+    genvar t;
+    genvar a;
+
+    generate
+        for (t = 0; t < 8; t = t + 1) begin : tap_slot
+            wire tap_clk;
+            wire load = (t == 0) ? load_newest : (load_history && tap == t);
+
+            emip_clock_gate u_clock_gate (
+                .clk        (clk),
+                .enable     (load),
+                .test_enable(scan_en),
+                .gclk       (tap_clk)
+            );
+
+            for (a = 0; a < 4; a = a + 1) begin : antenna
+                reg [31:0] u_q;
+
+                always @(posedge tap_clk) begin
+                    u_q <= load_word[32*a +: 32];
+                end
+
+                assign u_words[4*t+a] = u_q;
+            end
+        end
+    endgenerate
+
+    assign word = u_words[index];
+
+endmodule
