@@ -247,8 +247,9 @@ update            update-only weight pass
 
 A sample on the port is accepted when ``smp_valid`` is high, the core is out
 of reset and initialized (STATUS.READY), and the engine is not in a *locked*
-activity: init, predict, update, or the regressor load and weight pass of a
-step. An accepted sample is written into the history and then:
+activity: a prediction, an update pass, or the regressor load and weight pass
+of a step. A sample offered during reset or initialization, or while a restart
+waits to start, is ignored and sets nothing. An accepted sample is written into the history and then:
 
 - an echo sample abandons a step in progress (its sweep or gain) and starts a
   prediction at once;
@@ -282,41 +283,77 @@ any other.
 Cycle budgets
 ^^^^^^^^^^^^^
 
-The cycle of acceptance is cycle 0. The figures below are the design values;
-the testbench measures them through the status registers and the ports.
+The cycle of acceptance is cycle 0, one cycle after the sample was offered.
+The figures below are those of the RTL; the testbench measures them through
+the status registers and the ports.
 
 ==========================================  =========  ======================
-quantity                                    design     requirement
+quantity                                    RTL        requirement
 ==========================================  =========  ======================
 training step, acceptance to completion     1,216      at most 1,220
 gain turnaround                             22         at most 48
-prediction of all four coils                72         at most 80
-echo sample to cleaned output               76         at most 96
-update-only pass                            134        (locked stretch)
-initialization                              260        (locked stretch)
+prediction, first weight read to result     72         at most 80
+offered echo sample to ``cln_valid``        75         at most 96
+locked part of a step                       1 to 135
+update-only pass, locked                    136
+prediction, locked                          73
+initialization                              256
 ==========================================  =========  ======================
 
 The gain turnaround runs from the cycle in which the last ``pi_new`` element
 leaves the lane to the cycle in which the first ``k_new`` element is written.
+An echo sample accepted in cycle 136 or later abandons the step, except in
+the completion cycle (1,216), in which the step completes and the prediction
+starts. A step followed at once by an update-only pass ends by cycle 1,352,
+before the next sample can arrive at the minimum spacing (cycle 1,360).
 
 Step schedule
 -------------
 
-With one lane a step at the design values takes 128 + 1,024 + 32 = 1,184
-cycles of bank traffic and 32 cycles of latency. The latency cycles are:
+With one lane a step takes 128 + 1,024 + 32 = 1,184 cycles of bank traffic
+(weight reads in cycles 3 to 130, matrix reads in 131 to 1,154 and ``k_new``
+writes in 1,185 to 1,216) and 32 cycles of latency:
 
 =====================================================  ======
 stage                                                  cycles
 =====================================================  ======
-first weight read after acceptance                     1
-weight pass drain into the sweep (read to lane input)  3
-sweep drain (last read to last ``pi_new``)             10
-gain turnaround                                        22
-k_new scaling drain (last read to last write)          ... 
+acceptance to the first weight read                    3
+weight pass into the sweep                             0
+sweep drain (last matrix read to ``pi[31]`` leaving)   9
+gain turnaround, less the read and write it overlaps   20
 =====================================================  ======
 
-The regressor load overlaps the weight pass: the taps of index 0 to 3 come
-from the sample register, and history reads for taps 1 to 7 are issued in
+The first weight read waits for ``k_prev[0]``, which is read in cycle 1 and
+needs three cycles to reach the lane. The sweep's first matrix read follows
+the weight pass's last weight read directly. Every element moves through one
+pipeline of twelve stages, counted from the cycle ``T`` of its vector read:
+
+=======  ================================================================
+cycle    work
+=======  ================================================================
+T+2      matrix or weight read
+T+3      multiplier A operands loaded
+T+4      multiplier A carry-save tree
+T+5      product sum and shift; read word in the bus register
+T+6      ``t`` and ``t >> m``
+T+7      ``s`` and saturation (the revision B nets), write-back register
+T+8      weight write; matrix write bus; multiplier B; hold check
+T+9      matrix write; ``pi`` and coil accumulation
+T+10     ``xi`` or ``pi`` saturation
+T+11     ``pi_new`` written to V(1-s) and handed to the gain unit
+=======  ================================================================
+
+The gain turnaround, with ``L`` the cycle in which ``pi[31]`` leaves the lane
+(cycle 1,163): the last dot term enters multiplier A in ``L``, ``x`` is complete
+in ``L+2``, ``alpha`` in ``L+3``, the normalization in ``L+4`` and the seed in
+``L+5``; the four Newton products take three cycles each, ``r`` and ``pi[0]``
+enter the lane in ``L+17`` and the first ``k_new`` is written in ``L+22``. The
+gain unit has a serial 16-cycle multiplier for the dot terms of rows 0 to 30.
+The last dot term, the Newton steps and the scaling ``r pi`` run on lane
+multiplier A, which is idle by then.
+
+The regressor load overlaps the weight pass. Taps of index 0 to 3 come from
+the sample register, and the history reads for taps 1 to 7 are issued in
 cycles 1 to 7, well ahead of the weight pass reaching them (it walks ``j`` in
 order, four coils per ``j``).
 
@@ -339,19 +376,18 @@ weight pass        W0, W1                                 ``j`` in order, coils 
                                                           cycles 4j and 4j+1 read W0, 4j+2 and 4j+3
                                                           read W1; each write lands 6 cycles after
                                                           its read, in the other bank's read slots
-weight pass        V(1-s) words 32..63                    read ``k_prev[j]`` once per ``j``
+weight pass        V(1-s) words 32..63                    read ``k_prev[j]`` in cycle 1 + 4j
 sweep              copy c, one bank a cycle               read ``(i, j)`` or, for ``j < i``, ``(j, i)``
 sweep              copy 1-c, bank of row i                write ``(i, j)``, a fixed latency later
-sweep              Vs words 0..31                         read ``pi_old[j]`` every cycle
-sweep              V(1-s) words 32..63 and 0..31          read ``k_old[i]`` once per row (a row
-                                                          ahead), write ``pi_new[i]`` once per row,
-                                                          never in the same cycle
-gain               V(1-s) words 0..31                     read ``pi_new[i]``, one a cycle
-gain               Vs words 32..63                        write ``k_new[i]``, one a cycle
+sweep              Vs words 0..31                         read ``pi_old[j]`` every cycle, 129 to 1,152
+sweep              V(1-s) words 32..63 and 0..31          read ``k_old[i]`` in cycle 129 + 32i,
+                                                          write ``pi_new[i]`` in cycle 171 + 32i
+gain               V(1-s) words 0..31                     read ``pi_new[i]`` in cycle 1,177 + i
+gain               Vs words 32..63                        write ``k_new[i]`` in cycle 1,185 + i
 prediction         W0, W1                                 both read every cycle for 64 cycles
                                                           (coils 0 and 2, then 1 and 3, for each j)
 update pass        W0, W1, V(1-s) words 32..63            as the weight pass
-init               all matrix banks of copy A             write, 256 cycles
+init               all matrix banks of copy A             write, 256 cycles (rows 8 apart in parallel)
 init               W0, W1, V0, V1                         write zeros, 64 cycles
 history            H0..H3                                 write at each accepted sample; H2, H3 read
                                                           7 times after a sample that loads the
@@ -376,7 +412,8 @@ runs, and the sample port accepts nothing.
 A restart written during a step's weight pass takes effect when the pass
 ends, and one written during its sweep or gain at once. Either way the step is
 abandoned. A restart written during a prediction or an update pass takes
-effect when that activity ends, ahead of any update pass. The host can therefore change
+effect when that activity ends, ahead of any update pass. READY is low from the
+write until initialization ends. The host can therefore change
 INIT_SCALE and restart at any time; the new ``c`` is used because it is
 sampled when initialization starts.
 
@@ -458,13 +495,20 @@ Size and lane count
 -------------------
 
 A MAC lane holds two complex multipliers: one of 32 by 32 bits (``k pi*``,
-``k xi*``, ``r pi`` and predictions) and one of 32 by 16 bits (``P_new u``,
-``w^H u``). The plan allows one or two lanes. With two lanes a step needs
-about 700 cycles, more than a sample period, because the weight pass stays at
-128 cycles on the two single-port weight banks, and the Hermitian rule makes
-the second lane read from the first lane's matrix group. The cell counts of
-both choices are recorded in the run records, and ``LANES = 1`` is the one
-built and verified.
+``k xi*``, ``r pi``, the Newton steps and one coil of a prediction) and one of
+32 by 16 bits (``P_new u``, ``w^H u``). Both are radix-4 Booth arrays with
+carry-save trees. The plan allows one or two lanes. The first synthesis of the
+engine alone (Yosys with the kit's slow Liberty, area mapping) gave 40,129
+cells at ``LANES = 1`` and 64,762 at ``LANES = 2``; the lane is 26,180 cells,
+of which multiplier A is 16,352. One lane is nearest the estimate of about
+32,000 cells for the block, and it is the one built and verified.
+
+With two lanes a step would need about 700 cycles, more than a sample period,
+because the weight pass stays at 128 cycles on the two single-port weight
+banks, and the Hermitian rule would make the second lane read from the first
+lane's matrix group. ``LANES = 2`` synthesizes, with the second lane reading
+its off-diagonal block directly rather than transposed, but it is not
+verified and does not agree with the model.
 
 Revision B hooks
 ----------------

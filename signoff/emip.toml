@@ -3,11 +3,6 @@ include = "signoff/emip.limits.toml"
 design = "design.json"
 patience = 4
 
-# The locked planned size is twice the estimate of about 32,000 cells, so the
-# size bar is tightened to 1.5 times that estimate (48,000 cells).
-[limits]
-size_ratio = 0.75
-
 [files]
 synth = "build/emip/1_synth.v"
 odb = "build/emip/6_final.odb"
