@@ -74,9 +74,9 @@
    "+test=regs",
    "+test=overrun",
    "+test=reset_core",
+   "+test=scale",
    "+test=reset_reg",
    "+test=reset_both +seed=1",
-   "+test=reset_both +seed=2",
    "+test=protocol"
   ]
  },

@@ -51,13 +51,15 @@ the Cowberry-EMIP specification, section *Sample acceptance and the engine*).
 Samples must be at least 680 cycles apart. Closer samples are dropped while
 the engine is locked; each dropped sample sets STATUS.OVERRUN, is not written
 into the history and clears the clean run. A sample offered while
-``rst_core_n`` is low or during initialization is ignored and sets nothing.
+``rst_core_n`` is low, during initialization, or while a restart waits for
+the current activity to end, is ignored and sets nothing (STATUS.READY is
+low in all three).
 
 Cleaned output
 --------------
 
 For every accepted echo sample, ``cln_valid`` is high for exactly one cycle,
-at most 96 cycles (76 by design) after the sample was offered. ``cln_data``
+at most 96 cycles (75 in the RTL) after the sample was offered. ``cln_data``
 then carries ``d_c - w_c^H u`` for each coil, rounded to 16 bits, with the
 weights as they stood when the sample was accepted. Until the first training
 step completes after initialization the weights are zero, so the cleaned

@@ -23,31 +23,49 @@ read in its own weight pass. An abandoned step simply never commits.
 Timing
 ------
 
-All cycle figures sit in one table in the model (the ``Timing`` class), so they
-can be replaced by the RTL's numbers. The values below are the design figures.
+All cycle figures sit in one table in the model (the ``Timing`` class). The
+values below are those of the RTL as built, counted from the cycle in which an
+activity is decided. That is the acceptance cycle of its sample for a step or a
+prediction, and an idle cycle for an update-only pass or an initialization that
+was waiting. The activity itself runs from the next cycle.
 
 ========================================  ======  ===========================================
 constant                                  cycles  meaning
 ========================================  ======  ===========================================
 accept                                    1       port cycle to acceptance
-reset_to_init                             3       ``rst_core_n`` release to initialization
-init                                      260     initialization, READY low
+reset_to_init                             3       ``rst_core_n`` release to the first
+                                                  initialization cycle
+init                                      256     initialization, READY rises in the cycle
+                                                  after the last one
+init_start                                1       idle cycle with a restart waiting to the
+                                                  first initialization cycle
 step                                      1,216   acceptance to completion
-step_locked                               136     regressor load and weight pass
-update                                    134     update-only pass
-update_start                              1       engine idle to the update-only pass
-predict_locked                            76      prediction
-output                                    78      acceptance to ``cln_valid``
-restart_start                             1       RESTART seen by the core to initialization
+step_locked                               136     first cycle of a step in which an echo or a
+                                                  restart abandons it
+update                                    136     deciding idle cycle to the first idle cycle
+                                                  after the update-only pass
+update_start                              0       first idle cycle to the decision of an
+                                                  update-only pass
+predict_locked                            73      acceptance to the first idle cycle after a
+                                                  prediction
+output                                    73      acceptance to the engine's ``cln_valid``
+restart_start                             3       RESTART seen by the core to the first
+                                                  initialization cycle
 register_to_core                          11      ``reg_req`` raised to the access
 register_transfer                         28      one four-phase transfer
 ready_poll                                40      READY set to the testbench resuming
 ========================================  ======  ===========================================
 
 A sample is accepted in the cycle after it is offered if the engine is not in
-a locked stretch in that cycle. The register figures are about 4 and 10
-``clk_reg`` cycles. Register transfers are queued in order, as the testbench
-runs them.
+a locked stretch in that cycle. Cycles 1 to 135 of a step are locked, so an
+echo sample accepted in cycle 136 abandons the step. A restart written during
+those cycles waits for cycle 136 and then abandons the step. The completion
+cycle (1,216) is still part of the step. An echo sample or a restart in it does
+not abandon the step, and the engine is idle from cycle 1,217 on, so the
+update-only pass that may follow is decided there. The port's ``cln_valid``
+follows the engine's a cycle later, 75 cycles after the port cycle of the echo
+sample. The register figures are about 4 and 10 ``clk_reg`` cycles. Register
+transfers are queued in order, as the testbench runs them.
 
 Test cases
 ----------
@@ -55,15 +73,17 @@ Test cases
 ``python3 model/gen_cases.py`` writes every case folder under ``tests/cases``
 in the testbench vector format and checks each folder by reading it back into
 the model. It then reruns every case with each cycle constant moved by 4 cycles
-(the small delays by 2), with all of them moved together, and with the
+(the small delays by 2), with the large ones moved together by 3, and with the
 register and READY figures halved and more than doubled, and requires the same
-outputs, weights, counters and read checks each time. Only the overrun case
-probes a boundary on purpose. Its echo sample arrives 680 cycles after a gap
-sample that came in the sweep of a step, which is 9 cycles after the end of
-the update-only pass that follows that step, so it tolerates 4 cycles on every
-constant together but not 5. Each case also asserts the engine responses that
-it is built around (a sample that must start a step, an echo that must land in
-the sweep), so a change of the case data cannot quietly move a scenario.
+outputs, weights, counters and read checks each time. STEP_CYCLES,
+TURNAROUND_CYCLES and PREDICT_CYCLES report the moved constants themselves, so
+for them only zero or not zero is compared. Only the overrun case probes a
+boundary on purpose. Its echo sample arrives 680 cycles after a gap sample that
+came in the sweep of a step, which is 7 cycles after the end of the update-only
+pass that follows that step, so it tolerates 3 cycles on the step and the pass
+together but not 4. Each case also asserts the engine responses that it is
+built around (a sample that must start a step, an echo that must land in the
+sweep), so a change of the case data cannot quietly move a scenario.
 
 =============  ==============================================================================
 case           what it exercises
@@ -84,11 +104,44 @@ regs           reads of ID, CONTROL, INIT_SCALE and unused words, writes to read
                register, a register port reset
 overrun        samples dropped in a weight pass, a prediction and an update-only pass, and the
                680-cycle boundary above
-reset_core     8-cycle core resets in the sweep of a step and among echoes, with samples
-               offered during each reset and the initialization after it
+reset_core     core resets of 9 cycles (65.7 ns, just above the 60 ns minimum) in the sweep
+               of a step and among echoes, each after a step and a prediction, with samples
+               offered during each reset and the initialization after it, and STEP_CYCLES,
+               TURNAROUND_CYCLES and PREDICT_CYCLES read as zero after each reset and with
+               their values after the next step and prediction
+scale          large operands, see below
 =============  ==============================================================================
 
-The whole set is about 490,000 ``clk_core`` cycles long.
+The whole set is about 710,000 ``clk_core`` cycles long.
+
+Large operands
+^^^^^^^^^^^^^^
+
+The scale case sets INIT_SCALE to 0x7F0000 (31.75) and FORGET to 1, then
+trains 120 noise samples (a step each, 1,230 cycles apart) with references at
+-40 dBFS and coils at -3 dBFS. Each coil carries the interference of its own
+reference antenna, so every coil is cancelled by one large weight. The first
+sweep saturates the diagonal of ``P`` and the hold engages at once, because
+``c / lambda`` is above the hold level. About a quarter of the coil samples
+clip at this level and do not train. A gap sample then applies the last
+update, and with the weights frozen 16 echo samples follow. Each of them puts
+the exact error ``E`` of one part of one coil on a rounding tie (half an output
+LSB, which rounds up) or one unit of ``E`` below it, by moving two reference
+samples of the echo by at most 64 LSB each. Every coil part gets both. An
+error of a single unit anywhere in a coil sum (a rounding constant, a
+lost carry, a wrong bit in a partial product) moves one of these outputs. Six
+echoes with references at -6 dBFS then saturate the cleaned output, and 40
+noise samples with references and coils at -6 dBFS meet the weights of the
+weak references, which gives large errors and large ``pi``.
+
+The generator asserts how far the operands of the 32 by 32 multiplier reach
+and prints it. The highest magnitude bits are 28 for ``pi``, 27 for ``xi``
+and the weights, 29 for ``r`` (which is below 1 while the hold is on) and 23
+for ``k``. We found no input that takes ``k`` much further. Because the
+stored ``P`` saturates at 32, ``k = P u / (lambda + u^H P u)`` stays below
+about 16 (bit 28) even for the least favourable ``u``, and real signals stay
+far below that. The weights grow by ``k xi`` per step, so in a run of a few
+hundred steps they stay within bit 28 as well.
 
 Readings of the specification
 -----------------------------
@@ -109,6 +162,10 @@ RESTART during a step                       acts at the end of the weight pass, 
 RESTART during a prediction or update pass  acts when that activity ends, before any update
                                             pass, and the prediction's output still leaves
 RESTART during initialization               latched, another initialization follows
+RESTART waiting for an activity to end      READY is low and samples are ignored from the
+                                            write on
+sample in a step's completion cycle         an echo is predicted without abandoning the step,
+                                            a noise sample starts nothing
 INIT_SCALE of ``2^23`` or more              taken as a signed 24-bit ``P`` word
 restart and HIST_POINTER                    the pointer and the history words keep their values
 core reset and CONTROL, INIT_SCALE          both return to their reset values
@@ -264,7 +321,7 @@ Running the model
 ==============================================================  ================
 command                                                         time on one core
 ==============================================================  ================
-``python3 model/gen_cases.py``                                  about 6 s
+``python3 model/gen_cases.py``                                  about 9 s
 ``python3 -m pytest -p no:cacheprovider model/test_model.py``   about 1 s
 ``python3 model/precision.py formats``                          about 10 s
 ``python3 model/precision.py breakdown``                        about 1 min

@@ -440,7 +440,7 @@ sees the request low.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The minimum length of either reset is 60 ns
-(three ``clk_reg`` periods, eight ``clk_core`` periods), which covers the
+(three ``clk_reg`` periods, or nine ``clk_core`` periods), which covers the
 other side seeing the handshake signal of the reset side go low. The outcome
 of each reset in each handshake state is given in the interface
 specification.

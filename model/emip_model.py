@@ -7,18 +7,22 @@ import numpy as np
 
 
 # Cycle constants, in clk_core cycles
+# An activity is decided in a cycle of its own (the acceptance of its sample, or an idle
+# cycle) and runs from the next one. The completion cycle of a step still belongs to the
+# step, and the engine is idle from the cycle after it.
 @dataclass(frozen=True)
 class Timing:
     accept: int = 1               # port cycle to acceptance
-    reset_to_init: int = 3        # rst_core_n release to the start of initialization
-    init: int = 260
+    reset_to_init: int = 3        # rst_core_n release to the first initialization cycle
+    init: int = 256               # READY rises in the cycle after the last one
+    init_start: int = 1           # idle cycle with a restart waiting to the first initialization cycle
     step: int = 1216              # acceptance to completion
-    step_locked: int = 136        # regressor load and weight pass
-    update: int = 134
-    update_start: int = 1         # engine idle to update-only pass
-    predict_locked: int = 76
-    output: int = 78              # acceptance to cln_valid
-    restart_start: int = 1        # RESTART seen by the core to initialization
+    step_locked: int = 136        # an echo or restart from this cycle of a step on abandons it
+    update: int = 136             # deciding idle cycle to the first idle cycle after the pass
+    update_start: int = 0         # first idle cycle to the decision of an update-only pass
+    predict_locked: int = 73      # acceptance to the first idle cycle
+    output: int = 73              # acceptance to the engine's cln_valid, the port follows a cycle later
+    restart_start: int = 3        # RESTART seen by the core to the first initialization cycle
     register_to_core: int = 11    # reg_req raised to the access, about 4 clk_reg cycles
     register_transfer: int = 28   # one four-phase transfer, about 10 clk_reg cycles
     ready_poll: int = 40          # READY set to the testbench resuming
@@ -58,6 +62,10 @@ TAPS = 8
 REFERENCES = 4
 COILS = 4
 TAPS_TOTAL = TAPS * REFERENCES
+
+# Operands of the 32 by 32 multiplier: k and xi in the weight pass, k and pi in the sweep,
+# r and pi in the gain, and the weights in a prediction.
+PEAK_NAMES = ("k", "pi", "xi", "w", "r")
 
 
 # Arithmetic primitives
@@ -135,7 +143,11 @@ class Core:
         self.upper = index[None, :] >= index[:, None]
         self.diagonal = (index, index)
         self.conjugate = np.array([1, -1], np.int64)[:, None, None]
+        self.peaks = dict.fromkeys(PEAK_NAMES, 0)
         self.initialize(1 << p_fraction)
+
+    def _peak(self, name, array):
+        self.peaks[name] = max(self.peaks[name], int(np.abs(array).max()))
 
     def initialize(self, scale):
         self.p = np.zeros((2, TAPS_TOTAL, TAPS_TOTAL), np.int64)
@@ -170,6 +182,7 @@ class Core:
         return sat(32, self.error(u, d) >> 15)
 
     def predict(self, u, d):
+        self._peak("w", self.w)
         return sat(16, (self.error(u, d) + (1 << 23)) >> 24)
 
     # Matrix sweep
@@ -220,9 +233,13 @@ class Core:
     def train(self, u, d, m):
         check_range(32, self.k, self.pi, self.xi)
         check_range(16, u, d)
+        if self.pending:
+            self._peak("xi", self.xi)
         xi = self.weight_pass(u, d)
         p, pi, hold = self.sweep(u, m)
         k, x, r = self.gain(u, pi, m, hold)
+        for name, value in (("k", self.k), ("pi", self.pi), ("pi", pi), ("r", r)):
+            self._peak(name, value)
         return Staged(xi, p, pi, k, hold, x, r)
 
     def commit(self, staged):
@@ -291,6 +308,7 @@ class Result:
     resumes: list = field(default_factory=lambda: [0])
     lost_outputs: int = 0
     end_cycle: int = 0
+    peaks: dict = field(default_factory=dict)
 
 
 # Port actions outlive a core reset, so samples offered during it are seen and ignored
@@ -382,6 +400,7 @@ class Emip:
 
     def _final(self, cycle):
         self.result.end_cycle = cycle
+        self.result.peaks = dict(self.core.peaks)
         self.result.registers = {address: self._register(address) for address in range(0x00D)}
         self.result.weights = [self._register(WEIGHT + i) for i in range(256)]
 
@@ -438,14 +457,15 @@ class Emip:
 
     def _init_end(self, cycle):
         self.activity = None
-        self.ready = True
-        self.ready_cycle = cycle
+        if not self.restart_request:
+            self.ready = True
+            self.ready_cycle = cycle
         self._idle(cycle)
 
     # Engine activities
     def _idle(self, cycle):
         if self.restart_request:
-            self._start_init(cycle + self.timing.restart_start)
+            self._start_init(cycle + self.timing.init_start)
         elif self.core.pending and self.last_kind in ("gap", "echo"):
             self._push(cycle + self.timing.update_start, 5, "try_update")
 
@@ -463,7 +483,7 @@ class Emip:
     def _locked(self, cycle):
         if self.activity == "train":
             return cycle < self.step_lock_end
-        return self.activity is not None
+        return self.activity not in (None, "done")
 
     def _abandon(self, cycle, reason):
         self._note(cycle, "abandon by " + reason)
@@ -541,8 +561,15 @@ class Emip:
         self.step_count += 1
         self.step_cycles = self.timing.step
         self.turnaround_cycles = self.timing.turnaround
-        self.activity = None
-        self._idle(cycle)
+        self.activity = "done"
+        self._push(cycle + 1, 1, "settle")
+
+    # The completion cycle takes an echo sample without an abandon, but starts no step,
+    # update-only pass or initialization.
+    def _settle(self, cycle):
+        if self.activity == "done":
+            self.activity = None
+            self._idle(cycle)
 
     def _predict_end(self, cycle):
         self.activity = None
@@ -562,11 +589,11 @@ class Emip:
             self.init_scale = data & 0xFFFFFF
         elif address == COMMAND and data & 1:
             self.restart_request = True
-            if self.activity is None:
-                self._idle(cycle)
-            elif self.activity == "train" and cycle >= self.step_lock_end:
+            self.ready = False
+            if self.activity == "train" and cycle >= self.step_lock_end:
                 self._abandon(cycle, "restart")
-                self._idle(cycle)
+            if self.activity is None:
+                self._start_init(cycle + self.timing.restart_start)
         elif address == STATUS and data & OVERRUN:
             self.overrun = False
 

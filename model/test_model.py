@@ -162,6 +162,10 @@ class Events:
             cycle += SPACING
         return cycle
 
+    def write(self, cycle, address, data):
+        self.rows.append((cycle - self.last, emip.REG_WRITE, 0, emip.register_payload(address, data)))
+        self.last = cycle
+
     def read(self, cycle, address):
         self.rows.append((cycle - self.last, emip.REG_READ, 0, emip.register_payload(address, 0, ~0)))
         self.last = cycle
@@ -185,7 +189,7 @@ def test_gap_after_the_window_applies_the_update():
     result = events.run(t)
     assert result.reads[pending] & emip.PENDING
     assert not result.reads[cleared] & emip.PENDING
-    assert activity(result, "update") == [t - SPACING + 2]
+    assert activity(result, "update") == [t - SPACING + emip.TIMING.accept]
 
 
 def test_gap_during_the_step_runs_the_update_at_completion():
@@ -233,3 +237,56 @@ def test_echo_during_the_sweep_abandons_the_step():
     result = events.run(t + 1200)
     assert result.reads[abandoned] == 1 and result.reads[steps] == 0
     assert len(result.outputs) == 1
+
+
+# Step edges
+def step_start():
+    events = Events()
+    t = events.window(100, ["noise"] * 8)
+    return events, t - SPACING + emip.TIMING.accept
+
+
+def test_echo_in_the_completion_cycle_keeps_the_step():
+    events, start = step_start()
+    events.sample(start + emip.TIMING.step - emip.TIMING.accept, "echo")
+    result = events.run(start + 2000)
+    assert activity(result, "complete") == [start + emip.TIMING.step]
+    assert not activity(result, "abandon by echo")
+    assert activity(result, "update") == [start + emip.TIMING.step + emip.TIMING.predict_locked]
+
+
+def test_noise_in_the_completion_cycle_starts_no_step():
+    events, start = step_start()
+    events.sample(start + emip.TIMING.step - emip.TIMING.accept, "noise")
+    result = events.run(start + 2000)
+    assert activity(result, "step") == [start]
+    assert activity(result, "accepted noise during a step") == [start + emip.TIMING.step]
+
+
+def test_echo_at_the_end_of_the_locked_part():
+    for offset, abandoned in ((-1, False), (0, True)):
+        events, start = step_start()
+        events.sample(start + emip.TIMING.step_locked + offset - emip.TIMING.accept, "echo")
+        result = events.run(start + 2000)
+        assert bool(activity(result, "abandon by echo")) == abandoned
+        assert bool(activity(result, "dropped echo")) != abandoned
+
+
+def test_restart_in_the_locked_part_waits_for_its_end():
+    events, start = step_start()
+    events.write(start + 20, emip.COMMAND, 1)
+    result = events.run(start + 2000)
+    access = start + 20 + emip.TIMING.register_to_core
+    assert access < start + emip.TIMING.step_locked
+    assert activity(result, "abandon by restart") == [start + emip.TIMING.step_locked]
+    assert activity(result, "init") == [start + emip.TIMING.step_locked + emip.TIMING.init_start]
+
+
+def test_restart_in_the_completion_cycle_keeps_the_step():
+    events, start = step_start()
+    write = start + emip.TIMING.step - emip.TIMING.register_to_core
+    events.write(write, emip.COMMAND, 1)
+    result = events.run(start + 2000)
+    assert activity(result, "complete") == [start + emip.TIMING.step]
+    assert not activity(result, "abandon by restart")
+    assert activity(result, "init") == [start + emip.TIMING.step + 1 + emip.TIMING.init_start]

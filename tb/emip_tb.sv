@@ -56,6 +56,7 @@ module emip_tb;
   real core_skew = 1.825;
   real reg_skew = 3.0;
   real reg_reset_skew = 1.0;
+  bit reg_clock_on = 1'b1;
   string test_name = "";
   string case_dir = "tests/cases";
   int seed = 1;
@@ -1019,6 +1020,9 @@ module emip_tb;
       reg_expect(ADDR_ECHO_COUNT, '0, '1, {tag, ", ECHO_COUNT after initialization"});
       reg_expect(ADDR_STEP_COUNT, '0, '1, {tag, ", STEP_COUNT after initialization"});
       reg_expect(ADDR_ABANDON_COUNT, '0, '1, {tag, ", ABANDON_COUNT after initialization"});
+      reg_expect(ADDR_STEP_CYCLES, '0, '1, {tag, ", STEP_CYCLES after initialization"});
+      reg_expect(ADDR_TURNAROUND_CYCLES, '0, '1, {tag, ", TURNAROUND_CYCLES after initialization"});
+      reg_expect(ADDR_PREDICT_CYCLES, '0, '1, {tag, ", PREDICT_CYCLES after initialization"});
       offer_sample(random_sample(), 8'($urandom), 1'($urandom), 1'b1, 1'b1, 1'b1);
       samples_expected = 1;
       echoes_expected = 1;
@@ -1187,6 +1191,129 @@ module emip_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode
+
+  localparam int TEST_TIMEOUT = 400;
+
+  // With test_mode high the register port runs on clk_core, so its outputs may move only
+  // on a rising edge of clk_core, apart from the asynchronous effect of either reset.
+  always @(reg_ack or reg_rdata) begin
+    if (monitors_on && test_mode && rst_core_n && rst_reg_n && $realtime != core_edge_time) begin
+      port_fail("reg_ack or reg_rdata moved off a rising clk_core edge in test mode",
+                $sformatf(": %0.3f ns after the edge", $realtime - core_edge_time));
+    end
+  end
+
+  task automatic test_wait_ack(input string tag, output logic [31:0] rdata);
+    int waited;
+    waited = 0;
+    while (!reg_ack) begin
+      core_cycles(1);
+      if (++waited > TEST_TIMEOUT) begin
+        fail($sformatf("%s: no reg_ack within %0d clk_core cycles in test mode", tag, TEST_TIMEOUT));
+        break;
+      end
+    end
+    rdata = reg_rdata;
+  endtask
+
+  task automatic test_raise(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
+                            input string tag, output logic [31:0] rdata);
+    core_cycles(1);
+    reg_we = we;
+    reg_addr = addr;
+    reg_wdata = we ? wdata : $urandom;
+    reg_req = 1'b1;
+    test_wait_ack(tag, rdata);
+  endtask
+
+  task automatic test_release(input string tag);
+    int waited;
+    core_cycles(1);
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack) begin
+      core_cycles(1);
+      if (++waited > TEST_TIMEOUT) begin
+        fail({tag, ": reg_ack stayed high after reg_req fell in test mode"});
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_expect(input logic [11:0] addr, input logic [31:0] wanted, input string tag);
+    logic [31:0] value;
+    test_raise(1'b0, addr, '0, tag, value);
+    test_release(tag);
+    if (value !== wanted) fail($sformatf("%s: 0x%03h reads %h, expected %h", tag, addr, value, wanted));
+  endtask
+
+  task automatic test_write(input logic [11:0] addr, input logic [31:0] data, input string tag);
+    logic [31:0] value;
+    test_raise(1'b1, addr, data, tag, value);
+    test_release(tag);
+  endtask
+
+  // A reset pulse that starts and ends between two rising edges of clk_core. The
+  // synchronizers are bypassed, so the acknowledge must be low before the next edge.
+  task automatic short_reset(input bit core, input string tag);
+    @(posedge clk_core);
+    #(core_period / 8.0);
+    if (core) rst_core_n = 1'b0;
+    else rst_reg_n = 1'b0;
+    #(core_period / 8.0);
+    if (reg_ack !== 1'b0) fail({tag, ": reg_ack still high during the reset pulse"});
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    core_release_time = $realtime;
+  endtask
+
+  task automatic test_mode_checks();
+    logic [31:0] value;
+
+    // clk_reg stopped low, then the register domain moved onto clk_core. test_mode
+    // changes only while both clocks are low, so the clock mux passes no runt pulse.
+    reg_idle();
+    @(negedge clk_reg);
+    reg_clock_on = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    core_cycles(4);
+
+    // transfers on clk_core alone
+    test_expect(ADDR_ID, ID_VALUE, "ID in test mode");
+    test_write(ADDR_CONTROL, 32'h05, "CONTROL write in test mode");
+    test_write(ADDR_INIT_SCALE, 32'h0012_3456, "INIT_SCALE write in test mode");
+    test_expect(ADDR_CONTROL, 32'h05, "CONTROL read back in test mode");
+    test_expect(ADDR_INIT_SCALE, 32'h0012_3456, "INIT_SCALE read back in test mode");
+
+    // core reset with a read acknowledged and still requested: the read is repeated
+    test_raise(1'b0, ADDR_ID, '0, "read held over a short core reset", value);
+    short_reset(1'b1, "short core reset");
+    test_wait_ack("read repeated after a short core reset", value);
+    if (value !== ID_VALUE) fail($sformatf("read repeated after a short core reset returned %h", value));
+    test_release("read repeated after a short core reset");
+    test_expect(ADDR_CONTROL, CONTROL_RESET, "CONTROL after a short core reset");
+    test_expect(ADDR_INIT_SCALE, INIT_SCALE_RESET, "INIT_SCALE after a short core reset");
+
+    // register reset with a read acknowledged, the host then starts again
+    test_raise(1'b0, ADDR_CONTROL, '0, "read held over a short register reset", value);
+    short_reset(1'b0, "short register reset");
+    reg_req = 1'b0;
+    core_cycles(20);
+    test_expect(ADDR_ID, ID_VALUE, "ID after a short register reset");
+
+    // back to operation
+    @(negedge clk_core);
+    test_mode = 1'b0;
+    #(reg_period / 2.0);
+    reg_clock_on = 1'b1;
+    reg_expect(ADDR_ID, ID_VALUE, '1, "ID after test mode");
+    wait_ready();
+    reg_expect(ADDR_STATUS, STATUS_READY, '1, "STATUS after test mode");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Port protocol
 
   task automatic check_history(input logic [255:0] sample, input logic [7:0] word, input string tag);
@@ -1345,6 +1472,8 @@ module emip_tb;
     reg_expect(ADDR_STATUS, STATUS_READY, '1, "STATUS after a core reset");
     core_cycles(ECHO_LATENCY_LIMIT + 4);
     if (cln_total != 3) fail($sformatf("%0d cleaned outputs, samples in reset were not ignored", cln_total));
+
+    test_mode_checks();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1367,7 +1496,7 @@ module emip_tb;
       begin
         #(reg_phase);
         forever begin
-          clk_reg = ~clk_reg;
+          clk_reg = reg_clock_on ? ~clk_reg : 1'b0;
           #(reg_period / 2.0);
         end
       end
@@ -1388,7 +1517,7 @@ module emip_tb;
 
     case (test_name)
       "workload", "echo_phases", "clip", "quiet", "restart", "regs", "overrun", "reset_core",
-      "reset_reg", "reset_both", "protocol": test_started = 1'b1;
+      "scale", "reset_reg", "reset_both", "protocol": test_started = 1'b1;
       default: begin
         fail({"unknown test '", test_name, "'"});
         finish_run();
