@@ -1,0 +1,147 @@
+# Cowberry-EMIP build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+# Implementation flow
+#
+# Each stage runs one script and leaves its result in $(BUILD). A stage is rebuilt
+# when the content of its inputs changes: the sha256 of every input is kept in a
+# .inputs file beside the result, and that file is rewritten only when a sum differs.
+
+BUILD ?= build/emip
+THREADS ?= 4
+export BUILD_DIR := $(abspath $(BUILD))
+export THREADS
+
+RTL_SOURCES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || \
+	grep -v '^\s*\(#\|$$\)' rtl/files.f 2>/dev/null)
+export RTL_FILES := $(abspath $(RTL_SOURCES))
+
+FLOW_SHARED := flow/settings.tcl
+SYNTH_INPUTS := flow/synth.tcl $(FLOW_SHARED) $(RTL_SOURCES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/1_synth.v $(BUILD)/1_synth.keep
+PDN_INPUTS := flow/pdn.tcl $(FLOW_SHARED) $(BUILD)/2_scan.odb
+PLACE_INPUTS := flow/place.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/2_pdn.odb
+REPAIR_INPUTS := flow/repair.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/3_place.odb
+
+# Content stamp: $(call stamp,inputs,tool version command)
+define stamp
+	@mkdir -p $(@D)/logs
+	@{ $(2) 2>&1 | head -1; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+YOSYS_VERSION := $(YOSYS) -V
+OPENROAD_VERSION := $(OPENROAD) -version
+
+.PHONY: synth floorplan pdn place repair
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+place: $(BUILD)/3_place.odb
+repair: $(BUILD)/3_repair.odb
+
+$(BUILD)/1_synth.inputs: FORCE
+	@test -n "$(RTL_SOURCES)" || { echo "no RTL file list in design.json or rtl/files.f"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(YOSYS_VERSION))
+
+$(BUILD)/1_synth.v $(BUILD)/1_synth.keep &: $(BUILD)/1_synth.inputs
+	$(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/2_floorplan.inputs: FORCE $(BUILD)/1_synth.v
+	$(call stamp,$(FLOORPLAN_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/2_pdn.inputs: FORCE $(BUILD)/2_scan.odb
+	$(call stamp,$(PDN_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/2_pdn.odb: $(BUILD)/2_pdn.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/2_pdn.log flow/pdn.tcl
+
+$(BUILD)/3_place.inputs: FORCE $(BUILD)/2_pdn.odb
+	$(call stamp,$(PLACE_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/3_place.odb: $(BUILD)/3_place.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/3_place.log flow/place.tcl
+
+$(BUILD)/3_repair.inputs: FORCE $(BUILD)/3_place.odb
+	$(call stamp,$(REPAIR_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/3_repair.odb: $(BUILD)/3_repair.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/3_repair.log flow/repair.tcl
+
+# Floorplan check
+# The placed design against the floorplan targets, and the check itself against a bad case.
+.PHONY: check-floorplan check-floorplan-case
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_floorplan.tcl
+
+# The check exits with 1 when a target is missed and with 2 when it can't run.
+check-floorplan-case: $(BUILD)/3_place.odb
+	@CHECK_CASE=tests/cases/floorplan_flipped_macro.tcl $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "check_floorplan failed the bad case, as it must"; \
+	else echo "check_floorplan gave status $$status on the bad case"; exit 1; fi
+
+# Back end
+#
+# Flops become scan flops before the grid is built. Spares, chains, tree, routing and
+# the final views follow the setup repair, each stage stamped like those above.
+
+SCAN_REPLACE_INPUTS := flow/scan_replace.tcl $(FLOW_SHARED) $(BUILD)/2_floorplan.odb
+SPARES_INPUTS := flow/spares.tcl $(FLOW_SHARED) $(BUILD)/3_repair.odb
+SCAN_INPUTS := flow/scan.tcl $(FLOW_SHARED) $(BUILD)/3_spares.odb
+CTS_INPUTS := flow/cts.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
+ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
+FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_route.odb
+
+.PHONY: scan-replace spares scan cts route final
+scan-replace: $(BUILD)/2_scan.odb
+spares: $(BUILD)/3_spares.odb
+scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.gds
+
+$(BUILD)/2_scan.inputs: FORCE $(BUILD)/2_floorplan.odb
+	$(call stamp,$(SCAN_REPLACE_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/2_scan.odb: $(BUILD)/2_scan.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/2_scan.log flow/scan_replace.tcl
+
+$(BUILD)/3_spares.inputs: FORCE $(BUILD)/3_repair.odb
+	$(call stamp,$(SPARES_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/3_spares.odb: $(BUILD)/3_spares.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/3_spares.log flow/spares.tcl
+
+$(BUILD)/3_scan.inputs: FORCE $(BUILD)/3_spares.odb
+	$(call stamp,$(SCAN_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/3_scan.log flow/scan.tcl
+
+$(BUILD)/4_cts.inputs: FORCE $(BUILD)/3_scan.odb
+	$(call stamp,$(CTS_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
+
+$(BUILD)/5_route.inputs: FORCE $(BUILD)/4_cts.odb
+	$(call stamp,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_route.log flow/route.tcl
+
+$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_route.odb
+	$(call stamp,$(FINAL_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/6_final.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/6_final.log flow/final.tcl

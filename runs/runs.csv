@@ -1,0 +1,9 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+r01,2026-12-24,44fb1df,place,,,,,,,,scratch netlist with the 16 macros; polygon floorplan and grid checked; global-route layer adjustments inflated placement by 37.5% and were moved out of it
+r02,2026-12-24,1bbce3a+,place,-2.46,,,,,943586,70146,first full-size RTL from the working tree; area and cells of the synthesized netlist without buffers
+r03,2026-12-24,1bbce3a+,repair,-3.03,-1385,-0.83,,,1148100,91205,RTL of 05:04; place gave -4.32 ns and -1220 ns; repair over all endpoints stalled at -3.03 ns and was stopped after 1260 passes; area and cells of the placement
+r04,2026-12-24,1bbce3a+,global route,-4.05,-1322,,28522,,,,global route of the r03 placement with 3 congestion iterations; history and group S buses cross group S over the macros
+r05,2026-12-24,a4651f8,repair,-3.15,-777,-0.83,,,1153053,91262,committed RTL with the first floorplan; place gave -5.60 ns and -1107 ns; repair stalled and was stopped after 788 passes; area and cells of the placement
+r05b,2026-12-24,a4651f8,synth,,,,,,825639,51345,ABC speed script in place of the area script; area and cells of the synthesized netlist without buffers; 18% fewer cells
+r06,2026-12-24,a4651f8,repair,-1.93,-397,-0.83,15106,,1119967,88848,second floorplan: group S and H2 and H3 on the notch edge with a corridor east of group S; place gave -2.36 ns and -661 ns; overflow from global route with 3 congestion iterations; repair stalled and was stopped after 880 passes; area and cells of the placement
+r07,2026-12-24,a4651f8+,repair,-0.026,-0.026,-0.83,13510,,1086682,82587,RTL working tree of 06:10 with registered partial sums in the multipliers; second floorplan; place gave -0.751 ns and -146 ns; repair on the worst tenth of the endpoints left one; overflow from global route with 3 congestion iterations; hold with ideal clocks
