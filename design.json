@@ -2,6 +2,7 @@
  "top": "emip_top",
  "files": [
   "rtl/emip_top.v",
+  "rtl/emip_booth_digits.v",
   "rtl/emip_booth_rows.v",
   "rtl/emip_clock_gate.v",
   "rtl/emip_clock_mux.v",
@@ -15,12 +16,14 @@
   "rtl/emip_lane.v",
   "rtl/emip_matrix.v",
   "rtl/emip_output.v",
+  "rtl/emip_prefix_adder.v",
   "rtl/emip_reg_port.v",
   "rtl/emip_regmap.v",
   "rtl/emip_regressor.v",
   "rtl/emip_reset_sync.v",
   "rtl/emip_sample_in.v",
   "rtl/emip_saturate.v",
+  "rtl/emip_saturate_sum.v",
   "rtl/emip_sequencer.v",
   "rtl/emip_sram_256x48.v",
   "rtl/emip_sram_256x64.v",

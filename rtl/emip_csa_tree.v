@@ -1,13 +1,13 @@
-// Carry-save reduction of ROWS addends to a sum and a carry word, modulo 2^WIDTH.
+// Carry-save reduction of ROWS addends to LEFT rows of the same sum, modulo 2^WIDTH.
 // Each level packs the rows in threes into full adders, and the module instantiates
-// itself for the rows that remain until two are left.
+// itself for the rows that remain until LEFT or fewer are left.
 module emip_csa_tree #(
     parameter ROWS  = 3,
-    parameter WIDTH = 8
+    parameter WIDTH = 8,
+    parameter LEFT  = 2
 ) (
     input  [ROWS*WIDTH-1:0] rows,
-    output [WIDTH-1:0]      sum,
-    output [WIDTH-1:0]      carry
+    output [LEFT*WIDTH-1:0] result
 );
 
     localparam GROUPS = ROWS / 3;
@@ -17,12 +17,10 @@ module emip_csa_tree #(
     genvar g;
 
     generate
-        if (ROWS == 1) begin : single
-            assign sum = rows;
-            assign carry = {WIDTH{1'b0}};
-        end else if (ROWS == 2) begin : pair
-            assign sum = rows[WIDTH-1:0];
-            assign carry = rows[2*WIDTH-1:WIDTH];
+        if (ROWS == LEFT) begin : done
+            assign result = rows;
+        end else if (ROWS < LEFT) begin : padded
+            assign result = {{((LEFT-ROWS)*WIDTH){1'b0}}, rows};
         end else begin : level
             wire [NEXT*WIDTH-1:0] reduced;
 
@@ -43,11 +41,11 @@ module emip_csa_tree #(
 
             emip_csa_tree #(
                 .ROWS (NEXT),
-                .WIDTH(WIDTH)
+                .WIDTH(WIDTH),
+                .LEFT (LEFT)
             ) u_next (
-                .rows (reduced),
-                .sum  (sum),
-                .carry(carry)
+                .rows  (reduced),
+                .result(result)
             );
         end
     endgenerate

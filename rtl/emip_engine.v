@@ -57,7 +57,7 @@ module emip_engine #(
     wire        reg_load_history;
     wire [2:0]  reg_tap;
     wire        reg_tap_valid;
-    wire [4:0]  reg_index;
+    wire [31:0] reg_select;
     wire        vec_select;
     wire        vec_clear;
     wire [5:0]  vec_clear_addr;
@@ -98,15 +98,16 @@ module emip_engine #(
     wire [7:0]  mat_write_s_addr;
     wire        lane_enable;
     wire        x_load;
-    wire [1:0]  x_select;
+    wire [2:0]  x_select;
     wire        y_load;
-    wire [1:0]  y_select;
+    wire [3:0]  y_select;
     wire        a_negate;
     wire [1:0]  a_round;
-    wire [1:0]  q_shift;
-    wire        q_enable;
-    wire [1:0]  t_source;
-    wire        matrix_group;
+    wire        a_dot;
+    wire [7:0]  align;
+    wire [1:0]  source_matrix;
+    wire [1:0]  source_weight;
+    wire [1:0]  matrix_group;
     wire        conj;
     wire        diag;
     wire        scale_enable;
@@ -115,19 +116,15 @@ module emip_engine #(
     wire [1:0]  wb_select;
     wire        b_conj;
     wire        pi_add;
-    wire        pi_first;
+    wire [1:0]  pi_first;
     wire        pi_finish;
-    wire        err_a_add;
-    wire        err_a_coil;
-    wire        err_a_first;
-    wire        err_b_add;
-    wire [1:0]  err_b_coil;
-    wire        err_b_first;
+    wire [1:0]  err_take_a;
+    wire [3:0]  err_take_b;
+    wire [3:0]  err_first;
     wire        err_round;
-    wire        err_finish;
-    wire [1:0]  err_finish_coil;
+    wire [31:0] err_finish;
     wire        err_finish_clean;
-    wire [1:0]  err_xi_select;
+    wire [3:0]  err_xi_select;
     wire        gain_kill;
     wire        upper_k_load;
     wire        upper_x_load;
@@ -160,7 +157,8 @@ module emip_engine #(
     wire [63:0] xi_word;
     wire [63:0] gain_x;
     wire [63:0] gain_y;
-    wire [31:0] q_word;
+    wire [53:0] dot_x;
+    wire [41:0] q_window;
     wire [63:0] wb;
     wire [63:0] pi;
     wire        diag_high;
@@ -205,7 +203,7 @@ module emip_engine #(
         .reg_load_history    (reg_load_history),
         .reg_tap             (reg_tap),
         .reg_tap_valid       (reg_tap_valid),
-        .reg_index           (reg_index),
+        .reg_select          (reg_select),
         .vec_select          (vec_select),
         .vec_clear           (vec_clear),
         .vec_clear_addr      (vec_clear_addr),
@@ -251,9 +249,10 @@ module emip_engine #(
         .y_select            (y_select),
         .a_negate            (a_negate),
         .a_round             (a_round),
-        .q_shift             (q_shift),
-        .q_enable            (q_enable),
-        .t_source            (t_source),
+        .a_dot               (a_dot),
+        .align               (align),
+        .source_matrix       (source_matrix),
+        .source_weight       (source_weight),
         .matrix_group        (matrix_group),
         .conj                (conj),
         .diag                (diag),
@@ -274,15 +273,11 @@ module emip_engine #(
         .upper_diag          (upper_diag),
         .upper_pi_write      (upper_pi_write),
         .upper_diag_high     (upper_diag_high),
-        .err_a_add           (err_a_add),
-        .err_a_coil          (err_a_coil),
-        .err_a_first         (err_a_first),
-        .err_b_add           (err_b_add),
-        .err_b_coil          (err_b_coil),
-        .err_b_first         (err_b_first),
+        .err_take_a          (err_take_a),
+        .err_take_b          (err_take_b),
+        .err_first           (err_first),
         .err_round           (err_round),
         .err_finish          (err_finish),
-        .err_finish_coil     (err_finish_coil),
         .err_finish_clean    (err_finish_clean),
         .err_xi_select       (err_xi_select),
         .gain_kill           (gain_kill),
@@ -307,7 +302,7 @@ module emip_engine #(
         .tap_valid   (reg_tap_valid),
         .history_h2  (hist_rd_h2),
         .history_h3  (hist_rd_h3),
-        .index       (reg_index),
+        .select      (reg_select),
         .word        (u_word)
     );
 
@@ -404,9 +399,11 @@ module emip_engine #(
         .u_word          (u_word),
         .a_negate        (a_negate),
         .a_round         (a_round),
-        .q_shift         (q_shift),
-        .q_enable        (q_enable),
-        .t_source        (t_source),
+        .a_dot           (a_dot),
+        .dot_x           (dot_x),
+        .align           (align),
+        .source_matrix   (source_matrix),
+        .source_weight   (source_weight),
         .matrix_group    (matrix_group),
         .matrix_w_word   (matrix_w_word),
         .matrix_s_word   (matrix_s_word),
@@ -423,7 +420,7 @@ module emip_engine #(
         .pi_finish       (pi_finish),
         .wb              (wb),
         .pi              (pi),
-        .q_word          (q_word),
+        .q_window        (q_window),
         .diag_high       (diag_high),
         .a_re_sum        (a_re_sum),
         .a_re_carry      (a_re_carry),
@@ -448,15 +445,11 @@ module emip_engine #(
         .b_re_carry  (b_re_carry),
         .b_im_sum    (b_im_sum),
         .b_im_carry  (b_im_carry),
-        .a_add       (err_a_add),
-        .a_coil      (err_a_coil),
-        .a_first     (err_a_first),
-        .b_add       (err_b_add),
-        .b_coil      (err_b_coil),
-        .b_first     (err_b_first),
+        .take_a      (err_take_a),
+        .take_b      (err_take_b),
+        .first       (err_first),
         .round       (err_round),
         .finish      (err_finish),
-        .finish_coil (err_finish_coil),
         .finish_clean(err_finish_clean),
         .xi_select   (err_xi_select),
         .xi_word     (xi_word),
@@ -486,9 +479,9 @@ module emip_engine #(
                 .scan_en      (scan_en),
                 .enable       (lane_enable),
                 .x_load       (upper_x_load),
-                .x_select     (2'd0),
+                .x_select     (3'b001),
                 .y_load       (upper_y_load),
-                .y_select     (2'd1),
+                .y_select     (4'b0010),
                 .vector_other (upper_k_q),
                 .vector_self  (vector_self),
                 .xi_word      (64'd0),
@@ -499,10 +492,12 @@ module emip_engine #(
                 .u_word       (u_word),
                 .a_negate     (a_negate),
                 .a_round      (a_round),
-                .q_shift      (q_shift),
-                .q_enable     (q_enable),
-                .t_source     (t_source),
-                .matrix_group (1'b1),
+                .a_dot        (1'b0),
+                .dot_x        (54'd0),
+                .align        (align),
+                .source_matrix(source_matrix),
+                .source_weight(source_weight),
+                .matrix_group (2'b11),
                 .matrix_w_word(matrix_s_word),
                 .matrix_s_word(matrix_s_word),
                 .weight_word  (64'd0),
@@ -518,7 +513,7 @@ module emip_engine #(
                 .pi_finish    (pi_finish),
                 .wb           (upper_wb),
                 .pi           (upper_pi),
-                .q_word       (),
+                .q_window     (),
                 .diag_high    (upper_diag_high),
                 .a_re_sum     (),
                 .a_re_carry   (),
@@ -558,9 +553,10 @@ module emip_engine #(
         .forget      (forget),
         .a_sum       (a_re_sum[53:0]),
         .a_carry     (a_re_carry[53:0]),
-        .q_word      (q_word),
+        .q_window    (q_window),
         .x_operand   (gain_x),
-        .y_operand   (gain_y)
+        .y_operand   (gain_y),
+        .dot_x       (dot_x)
     );
 
 endmodule

@@ -1,7 +1,9 @@
 // Coil sums of the weight pass and the prediction. Each coil accumulator starts at
-// d * 2^24 (plus 2^23 for a rounded prediction) and takes the negated products
-// w* u in carry-save form, so it ends holding the error E itself. A shared stage
-// then saturates one coil per cycle into its a priori error or its cleaned sample.
+// d * 2^24 (plus 2^23 for a rounded prediction) and takes the negated products w* u,
+// so it ends holding the error E itself. We keep every accumulator in carry-save form,
+// which leaves only two full-adder levels in the accumulation loop, and a shared stage
+// resolves one coil per cycle and saturates it into its a priori error or its cleaned
+// sample.
 module emip_error (
     input          clk,
     input          rst_n,
@@ -18,47 +20,26 @@ module emip_error (
     input  [53:0]  b_im_sum,
     input  [53:0]  b_im_carry,
 
-    // Accumulation
-    input          a_add,
-    input          a_coil,
-    input          a_first,
-    input          b_add,
-    input  [1:0]   b_coil,
-    input          b_first,
+    // Accumulation, one bit per coil
+    input  [1:0]   take_a,
+    input  [3:0]   take_b,
+    input  [3:0]   first,
     input          round,
 
-    // Saturation
-    input          finish,
-    input  [1:0]   finish_coil,
+    // Saturation, one bit per coil in each of eight copies
+    input  [31:0]  finish,
     input          finish_clean,
-    input  [1:0]   xi_select,
+    input  [3:0]   xi_select,
     output [63:0]  xi_word,
     output [127:0] clean_data
 );
 
-    wire [53:0]  sum_re [0:3];
-    wire [53:0]  sum_im [0:3];
-    wire [63:0]  xi [0:3];
-    wire [31:0]  clean [0:3];
-
-    // Adders
-    wire [1:0]  a_index = {1'b0, a_coil};
-    wire [15:0] a_d_re = coil_word[32*a_index +: 16];
-    wire [15:0] a_d_im = coil_word[32*a_index+16 +: 16];
-    wire [15:0] b_d_re = coil_word[32*b_coil +: 16];
-    wire [15:0] b_d_im = coil_word[32*b_coil+16 +: 16];
-    wire [53:0] a_start_re = {{14{a_d_re[15]}}, a_d_re, round, 23'd0};
-    wire [53:0] a_start_im = {{14{a_d_im[15]}}, a_d_im, round, 23'd0};
-    wire [53:0] b_start_re = {{14{b_d_re[15]}}, b_d_re, round, 23'd0};
-    wire [53:0] b_start_im = {{14{b_d_im[15]}}, b_d_im, round, 23'd0};
-    wire [53:0] a_base_re = a_first ? a_start_re : sum_re[a_index];
-    wire [53:0] a_base_im = a_first ? a_start_im : sum_im[a_index];
-    wire [53:0] b_base_re = b_first ? b_start_re : sum_re[b_coil];
-    wire [53:0] b_base_im = b_first ? b_start_im : sum_im[b_coil];
-    wire [53:0] a_next_re = a_base_re + a_re_sum + a_re_carry;
-    wire [53:0] a_next_im = a_base_im + a_im_sum + a_im_carry;
-    wire [53:0] b_next_re = b_base_re + b_re_sum + b_re_carry;
-    wire [53:0] b_next_im = b_base_im + b_im_sum + b_im_carry;
+    wire [53:0] sum_re [0:3];
+    wire [53:0] carry_re [0:3];
+    wire [53:0] sum_im [0:3];
+    wire [53:0] carry_im [0:3];
+    wire [63:0] xi [0:3];
+    wire [31:0] clean [0:3];
 
     // Coil accumulators, each behind its own clock gate
     // Multiplier A only serves coils 0 and 1, and never the coil that B serves.
@@ -66,56 +47,137 @@ module emip_error (
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : coil
-            wire from_b = b_add && (b_coil == c);
-            wire from_a = a_add && (a_index == c);
+            wire        from_a = (c < 2) ? take_a[c % 2] : 1'b0;
+            wire [15:0] d_re = coil_word[32*c +: 16];
+            wire [15:0] d_im = coil_word[32*c+16 +: 16];
+            wire [53:0] start_re = {{14{d_re[15]}}, d_re, round, 23'd0};
+            wire [53:0] start_im = {{14{d_im[15]}}, d_im, round, 23'd0};
             wire        sum_clk;
             reg  [53:0] sum_re_q;
+            reg  [53:0] carry_re_q;
             reg  [53:0] sum_im_q;
+            reg  [53:0] carry_im_q;
+
+            wire [53:0] base_sum_re = first[c] ? start_re : sum_re_q;
+            wire [53:0] base_carry_re = first[c] ? 54'd0 : carry_re_q;
+            wire [53:0] base_sum_im = first[c] ? start_im : sum_im_q;
+            wire [53:0] base_carry_im = first[c] ? 54'd0 : carry_im_q;
+            wire [53:0] product_sum_re = from_a ? a_re_sum : b_re_sum;
+            wire [53:0] product_carry_re = from_a ? a_re_carry : b_re_carry;
+            wire [53:0] product_sum_im = from_a ? a_im_sum : b_im_sum;
+            wire [53:0] product_carry_im = from_a ? a_im_carry : b_im_carry;
+            wire [2*54-1:0] next_re;
+            wire [2*54-1:0] next_im;
+
+            emip_csa_tree #(.ROWS(4), .WIDTH(54), .LEFT(2)) u_re_tree (
+                .rows  ({base_sum_re, base_carry_re, product_sum_re, product_carry_re}),
+                .result(next_re)
+            );
+
+            emip_csa_tree #(.ROWS(4), .WIDTH(54), .LEFT(2)) u_im_tree (
+                .rows  ({base_sum_im, base_carry_im, product_sum_im, product_carry_im}),
+                .result(next_im)
+            );
 
             emip_clock_gate u_sum_gate (
                 .clk        (clk),
-                .enable     (from_a || from_b),
+                .enable     (from_a || take_b[c]),
                 .test_enable(scan_en),
                 .gclk       (sum_clk)
             );
 
             always @(posedge sum_clk) begin
-                sum_re_q <= from_b ? b_next_re : a_next_re;
-                sum_im_q <= from_b ? b_next_im : a_next_im;
+                sum_re_q <= next_re[53:0];
+                carry_re_q <= next_re[107:54];
+                sum_im_q <= next_im[53:0];
+                carry_im_q <= next_im[107:54];
             end
 
             assign sum_re[c] = sum_re_q;
+            assign carry_re[c] = carry_re_q;
             assign sum_im[c] = sum_im_q;
+            assign carry_im[c] = carry_im_q;
         end
     endgenerate
 
-    // Saturation
-    wire [53:0] final_re = sum_re[finish_coil];
-    wire [53:0] final_im = sum_im[finish_coil];
+    // Resolution and saturation of the finishing coil
+    // The four words of a coil are taken in eight slices of 27 bits, and each slice has
+    // its own copy of the select.
+    wire [215:0] words [0:3];
+    wire [215:0] final_words;
+
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : pack
+            assign words[c] = {carry_im[c], sum_im[c], carry_re[c], sum_re[c]};
+        end
+    endgenerate
+
+    genvar n;
+
+    generate
+        for (n = 0; n < 8; n = n + 1) begin : slice
+            assign final_words[27*n +: 27] = ({27{finish[4*n]}} & words[0][27*n +: 27])
+                                           | ({27{finish[4*n+1]}} & words[1][27*n +: 27])
+                                           | ({27{finish[4*n+2]}} & words[2][27*n +: 27])
+                                           | ({27{finish[4*n+3]}} & words[3][27*n +: 27]);
+        end
+    endgenerate
+
     wire [31:0] xi_re;
     wire [31:0] xi_im;
     wire [15:0] clean_re;
     wire [15:0] clean_im;
 
-    emip_saturate #(.IN(39), .OUT(32)) u_saturate_xi_re (
-        .value (final_re[53:15]),
+    emip_saturate_sum #(.IN(54), .OUT(32), .SHIFT(15)) u_saturate_xi_re (
+        .a     (final_words[53:0]),
+        .b     (final_words[107:54]),
         .result(xi_re)
     );
 
-    emip_saturate #(.IN(39), .OUT(32)) u_saturate_xi_im (
-        .value (final_im[53:15]),
+    emip_saturate_sum #(.IN(54), .OUT(32), .SHIFT(15)) u_saturate_xi_im (
+        .a     (final_words[161:108]),
+        .b     (final_words[215:162]),
         .result(xi_im)
     );
 
-    emip_saturate #(.IN(30), .OUT(16)) u_saturate_clean_re (
-        .value (final_re[53:24]),
+    emip_saturate_sum #(.IN(54), .OUT(16), .SHIFT(24)) u_saturate_clean_re (
+        .a     (final_words[53:0]),
+        .b     (final_words[107:54]),
         .result(clean_re)
     );
 
-    emip_saturate #(.IN(30), .OUT(16)) u_saturate_clean_im (
-        .value (final_im[53:24]),
+    emip_saturate_sum #(.IN(54), .OUT(16), .SHIFT(24)) u_saturate_clean_im (
+        .a     (final_words[161:108]),
+        .b     (final_words[215:162]),
         .result(clean_im)
     );
+
+    // Shared error register
+    // An error reaches its coil register a cycle after its saturation, through one
+    // shared register, which keeps the four coil registers off the resolution path.
+    // Nothing reads an error before the next step.
+    wire        xi_result_clk;
+    wire [3:0]  xi_finish = finish[3:0] & {4{!finish_clean}};
+    reg  [63:0] xi_result_q;
+    reg  [3:0]  xi_write_q;
+
+    emip_clock_gate u_xi_result_gate (
+        .clk        (clk),
+        .enable     (|xi_finish),
+        .test_enable(scan_en),
+        .gclk       (xi_result_clk)
+    );
+
+    always @(posedge xi_result_clk) begin
+        xi_result_q <= {xi_im, xi_re};
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            xi_write_q <= 4'd0;
+        else
+            xi_write_q <= xi_finish;
+    end
 
     // Errors and cleaned samples
     generate
@@ -127,20 +189,20 @@ module emip_error (
 
             emip_clock_gate u_xi_gate (
                 .clk        (clk),
-                .enable     (finish && !finish_clean && (finish_coil == c)),
+                .enable     (xi_write_q[c]),
                 .test_enable(scan_en),
                 .gclk       (xi_clk)
             );
 
             emip_clock_gate u_clean_gate (
                 .clk        (clk),
-                .enable     (finish && finish_clean && (finish_coil == c)),
+                .enable     (finish[c] && finish_clean),
                 .test_enable(scan_en),
                 .gclk       (clean_clk)
             );
 
             always @(posedge xi_clk) begin
-                xi_q <= {xi_im, xi_re};
+                xi_q <= xi_result_q;
             end
 
             always @(posedge clean_clk or negedge rst_n) begin
@@ -155,7 +217,8 @@ module emip_error (
         end
     endgenerate
 
-    assign xi_word = xi[xi_select];
+    assign xi_word = ({64{xi_select[0]}} & xi[0]) | ({64{xi_select[1]}} & xi[1])
+                   | ({64{xi_select[2]}} & xi[2]) | ({64{xi_select[3]}} & xi[3]);
     assign clean_data = {clean[3], clean[2], clean[1], clean[0]};
 
 endmodule

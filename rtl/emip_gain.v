@@ -28,9 +28,10 @@ module emip_gain #(
     // Multiplier A
     input  [53:0] a_sum,
     input  [53:0] a_carry,
-    input  [31:0] q_word,
+    input  [41:0] q_window,
     output [63:0] x_operand,
-    output [63:0] y_operand
+    output [63:0] y_operand,
+    output [53:0] dot_x
 );
 
     // Tables
@@ -95,10 +96,16 @@ module emip_gain #(
     reg  [53:0] x_q;
     reg         reciprocal_q;
     reg  [4:0]  phase_q;
+    reg  [30:0] lambda_q;
     reg  [39:0] alpha_q;
     reg  [39:0] normal_q;
+    reg  [30:0] seed_q;
     reg  [3:0]  shift_q;
     reg  [31:0] y_q;
+    reg         first_p_q;
+    reg         second_p_q;
+    reg         newton_y_q;
+    reg         reciprocal_out_q;
     reg  [3:0]  lead;
     reg  [63:0] x_select;
     reg  [63:0] y_select;
@@ -164,13 +171,24 @@ module emip_gain #(
     wire        two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
     wire [53:0] chosen = ({54{one}} & multiplicand_q) | ({54{two}} & {multiplicand_q[52:0], 1'b0});
     wire [53:0] serial_sum = x_q + (chosen ^ {54{bits[2]}}) + {53'd0, bits[2]};
-    wire [53:0] dot_sum = x_q + a_sum + a_carry;
 
+    // Multiplier A adds x to the last dot term, and returns the sum in carry-save form.
+    wire [53:0] dot_sum;
+
+    emip_prefix_adder #(.WIDTH(54)) u_dot_adder (
+        .a       (a_sum),
+        .b       (a_carry),
+        .carry_in(1'b0),
+        .sum     (dot_sum)
+    );
+
+    // The serial sums are over before the last dot term arrives, and we test dot_add first
+    // to keep the late carry-save sum at the front of the select.
     always @(posedge dot_clk) begin
-        if (serial_q)
-            x_q <= serial_sum;
-        else if (dot_add)
+        if (dot_add)
             x_q <= dot_sum;
+        else if (serial_q)
+            x_q <= serial_sum;
         else if (serial_start && row_first)
             x_q <= 54'd0;
         if (serial_start) begin
@@ -209,16 +227,43 @@ module emip_gain #(
         end
     end
 
+    // Operand phases, registered a cycle ahead so that the operand selects leave flops
+    wire       phase_running = !kill && (reciprocal_start || (reciprocal_q && phase_q != PHASE_RECIPROCAL));
+    wire [4:0] phase_next = reciprocal_start ? 5'd1 : phase_q + 5'd1;
+
+    always @(posedge reciprocal_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_p_q <= 1'b0;
+            second_p_q <= 1'b0;
+            newton_y_q <= 1'b0;
+            reciprocal_out_q <= 1'b0;
+        end else begin
+            first_p_q <= phase_running && phase_next == PHASE_FIRST_P;
+            second_p_q <= phase_running && phase_next == PHASE_SECOND_P;
+            newton_y_q <= phase_running && (phase_next == PHASE_FIRST_Y || phase_next == PHASE_SECOND_Y);
+            reciprocal_out_q <= phase_running && phase_next == PHASE_RECIPROCAL;
+        end
+    end
+
     // Alpha
     // The alpha register takes the final x, so its load strobe and the sign of x are
     // what revision B needs for the sticky negative-x flag.
+    // lambda is taken a phase early, when the hold flag of the sweep is final.
     (* keep *) wire rb_dot_strobe = reciprocal_q && phase_q == PHASE_ALPHA;
     (* keep *) wire rb_dot_sign = x_q[53];
-    wire [30:0] lambda = hold ? 31'h40000000 : lambda_table[forget];
     wire [44:0] x_scaled = rb_dot_sign ? 45'd0 : x_q[53:9];
-    wire [45:0] alpha_sum = {1'b0, x_scaled} + {15'd0, lambda};
+    wire [45:0] alpha_sum;
+
+    emip_prefix_adder #(.WIDTH(46)) u_alpha_adder (
+        .a       ({1'b0, x_scaled}),
+        .b       ({15'd0, lambda_q}),
+        .carry_in(1'b0),
+        .sum     (alpha_sum)
+    );
 
     always @(posedge reciprocal_clk) begin
+        if (dot_add)
+            lambda_q <= hold ? 31'h40000000 : lambda_table[forget];
         if (rb_dot_strobe)
             alpha_q <= (|alpha_sum[45:40]) ? {40{1'b1}} : alpha_sum[39:0];
     end
@@ -241,57 +286,65 @@ module emip_gain #(
         endcase
     end
 
+    // The seed is looked up here, from the normalized alpha before it is registered.
+    wire [39:0] normal_next = alpha_q << lead;
+
     always @(posedge reciprocal_clk) begin
         if (reciprocal_q && phase_q == PHASE_NORMALIZE) begin
-            normal_q <= alpha_q << lead;
+            normal_q <= normal_next;
+            seed_q <= seed_table[normal_next[38:33]];
             shift_q <= 4'd10 - lead;
         end
     end
 
     // Newton steps on multiplier A
     // The mantissa m has bit 31 set, which a signed operand cannot hold. We pass
-    // m - 2^31 and the lane adds y 2^31 as its constant row. The lane returns p with
-    // q_word in the first step and the new y in the second.
+    // m - 2^31 and the lane adds y 2^31 as its constant row. The lane returns bits 63
+    // to 22 of each product, where p = q >> 32 and the new y = q >> 30. We form 2^31 - p
+    // as -p with bit 31 flipped, because the increment is shallower than a subtraction.
     wire [31:0] last_u = u_slot_q[{LANES > 1, 1'b1}];
-    wire [30:0] seed = seed_table[normal_q[38:33]];
-    wire [31:0] complement = 32'h80000000 - q_word;
-    wire [31:0] y_shifted = q_word >> shift_q;
+    wire [31:0] p_word = q_window[41:10];
+    wire [31:0] y_word = q_window[39:8];
+    wire [31:0] p_negated;
+
+    emip_prefix_adder #(.WIDTH(32)) u_negate (
+        .a       (~p_word),
+        .b       (32'd0),
+        .carry_in(1'b1),
+        .sum     (p_negated)
+    );
+
+    wire [31:0] complement = {~p_negated[31], p_negated[30:0]};
+    wire [31:0] y_shifted = y_word >> shift_q;
     wire [31:0] r = y_shifted[31] ? 32'h7FFFFFFF : y_shifted;
 
     always @(posedge reciprocal_clk) begin
         if (reciprocal_q && phase_q == PHASE_FIRST_P)
-            y_q <= {1'b0, seed};
+            y_q <= {1'b0, seed_q};
         else if (reciprocal_q && phase_q == PHASE_SECOND_P)
-            y_q <= q_word;
+            y_q <= y_word;
     end
 
+    // Operand selects, one-hot
+    wire        mantissa_phase = first_p_q || second_p_q;
+    wire        dot_phase = !(mantissa_phase || newton_y_q);
+    wire [63:0] last_pi = (LANES > 1) ? pi_upper : pi;
+    wire [63:0] last_u_extended = {{16{last_u[31]}}, last_u[31:16], {16{last_u[15]}}, last_u[15:0]};
+    wire        last_u_phase = !(mantissa_phase || newton_y_q || reciprocal_out_q);
+
     always @(*) begin
-        x_select = (LANES > 1) ? pi_upper : pi;
-        y_select = {{16{last_u[31]}}, last_u[31:16], {16{last_u[15]}}, last_u[15:0]};
-        if (reciprocal_q) begin
-            case (phase_q)
-                PHASE_FIRST_P: begin
-                    x_select = {33'd0, normal_q[38:8]};
-                    y_select = {33'd0, seed};
-                end
-                PHASE_SECOND_P: begin
-                    x_select = {33'd0, normal_q[38:8]};
-                    y_select = {32'd0, q_word};
-                end
-                PHASE_FIRST_Y, PHASE_SECOND_Y: begin
-                    x_select = {32'd0, y_q};
-                    y_select = {32'd0, complement};
-                end
-                PHASE_RECIPROCAL: begin
-                    y_select = {32'd0, r};
-                end
-                default: begin
-                end
-            endcase
-        end
+        x_select = ({64{dot_phase}} & last_pi)
+                 | ({64{mantissa_phase}} & {33'd0, normal_q[38:8]})
+                 | ({64{newton_y_q}} & {32'd0, y_q});
+        y_select = ({64{last_u_phase}} & last_u_extended)
+                 | ({64{first_p_q}} & {33'd0, seed_q})
+                 | ({64{second_p_q}} & {32'd0, y_word})
+                 | ({64{newton_y_q}} & {32'd0, complement})
+                 | ({64{reciprocal_out_q}} & {32'd0, r});
     end
 
     assign x_operand = x_select;
     assign y_operand = y_select;
+    assign dot_x = x_q;
 
 endmodule

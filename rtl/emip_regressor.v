@@ -1,6 +1,6 @@
 // Regressor register file, 32 complex words u[j] with j = 4 t + a. Tap 0 comes from
 // the accepted sample, taps 1 to 7 from the reference history banks, and a tap older
-// than the valid depth loads as zero.
+// than the valid depth loads as zero. The word is read through a one-hot select.
 module emip_regressor (
     input          clk,
     input          scan_en,
@@ -11,7 +11,7 @@ module emip_regressor (
     input          tap_valid,
     input  [63:0]  history_h2,
     input  [63:0]  history_h3,
-    input  [4:0]   index,
+    input  [31:0]  select,
     output [31:0]  word
 );
 
@@ -47,6 +47,20 @@ module emip_regressor (
         end
     endgenerate
 
-    assign word = u_words[index];
+    // Word select
+    genvar b;
+    genvar j;
+
+    generate
+        for (b = 0; b < 32; b = b + 1) begin : column
+            wire [31:0] taken;
+
+            for (j = 0; j < 32; j = j + 1) begin : entry
+                assign taken[j] = select[j] & u_words[j][b];
+            end
+
+            assign word[b] = |taken;
+        end
+    endgenerate
 
 endmodule

@@ -40,7 +40,7 @@ module emip_sequencer #(
     output        reg_load_history,
     output [2:0]  reg_tap,
     output        reg_tap_valid,
-    output [4:0]  reg_index,
+    output [31:0] reg_select,
 
     // Vector banks
     output        vec_select,
@@ -89,15 +89,16 @@ module emip_sequencer #(
     // Lane
     output        lane_enable,
     output        x_load,
-    output [1:0]  x_select,
+    output [2:0]  x_select,
     output        y_load,
-    output [1:0]  y_select,
+    output [3:0]  y_select,
     output        a_negate,
     output [1:0]  a_round,
-    output [1:0]  q_shift,
-    output        q_enable,
-    output [1:0]  t_source,
-    output        matrix_group,
+    output        a_dot,
+    output [7:0]  align,
+    output [1:0]  source_matrix,
+    output [1:0]  source_weight,
+    output [1:0]  matrix_group,
     output        conj,
     output        diag,
     output        scale_enable,
@@ -106,7 +107,7 @@ module emip_sequencer #(
     output [1:0]  wb_select,
     output        b_conj,
     output        pi_add,
-    output        pi_first,
+    output [1:0]  pi_first,
     output        pi_finish,
     input         diag_high,
 
@@ -121,17 +122,13 @@ module emip_sequencer #(
     input         upper_diag_high,
 
     // Coil sums
-    output        err_a_add,
-    output        err_a_coil,
-    output        err_a_first,
-    output        err_b_add,
-    output [1:0]  err_b_coil,
-    output        err_b_first,
+    output [1:0]  err_take_a,
+    output [3:0]  err_take_b,
+    output [3:0]  err_first,
     output        err_round,
-    output        err_finish,
-    output [1:0]  err_finish_coil,
+    output [31:0] err_finish,
     output        err_finish_clean,
-    output [1:0]  err_xi_select,
+    output [3:0]  err_xi_select,
 
     // Gain
     output        gain_kill,
@@ -190,24 +187,22 @@ module emip_sequencer #(
     localparam OP_NEWTON_Y = 3'd6;
 
     // Lane selections
-    localparam X_VECTOR = 2'd0;
-    localparam X_REGRESSOR = 2'd1;
-    localparam X_GAIN = 2'd2;
-    localparam Y_XI = 2'd0;
-    localparam Y_VECTOR = 2'd1;
-    localparam Y_GAIN = 2'd2;
-    localparam Y_WEIGHT = 2'd3;
+    localparam [2:0] X_VECTOR = 3'b001;
+    localparam [2:0] X_REGRESSOR = 3'b010;
+    localparam [2:0] X_GAIN = 3'b100;
+    localparam [3:0] Y_XI = 4'b0001;
+    localparam [3:0] Y_VECTOR = 4'b0010;
+    localparam [3:0] Y_GAIN = 4'b0100;
+    localparam [3:0] Y_WEIGHT = 4'b1000;
     localparam ROUND_NONE = 2'd0;
     localparam ROUND_WEIGHT = 2'd1;
     localparam ROUND_SWEEP = 2'd2;
     localparam ROUND_NEWTON = 2'd3;
-    localparam SHIFT_WEIGHT = 2'd0;
-    localparam SHIFT_SWEEP = 2'd1;
-    localparam SHIFT_GAIN = 2'd2;
-    localparam SHIFT_NEWTON = 2'd3;
-    localparam SOURCE_NONE = 2'd0;
-    localparam SOURCE_MATRIX = 2'd1;
-    localparam SOURCE_WEIGHT = 2'd2;
+    localparam [3:0] ALIGN_NONE = 4'b0000;
+    localparam [3:0] ALIGN_WEIGHT = 4'b0001;
+    localparam [3:0] ALIGN_SWEEP = 4'b0010;
+    localparam [3:0] ALIGN_GAIN = 4'b0100;
+    localparam [3:0] ALIGN_NEWTON = 4'b1000;
     localparam WB_FULL = 2'd0;
     localparam WB_MATRIX = 2'd1;
     localparam WB_WEIGHT = 2'd2;
@@ -255,20 +250,20 @@ module emip_sequencer #(
     reg         tok_error [1:STAGES-1];
 
     // Activity decisions
+    // The count milestones and the lock are registered a cycle ahead from the next state
+    // and count, so the start decisions and the sample port's acceptance leave flops.
+    reg  abandonable_q;
+    reg  step_done_q;
+    reg  activity_done_q;
+    reg  locked_q;
+
     wire idle = state_q == IDLE;
-    wire pass_locked = (state_q == STEP || state_q == UPDATE) && count_q <= PASS_LOCK_LAST;
-    wire abandonable = state_q == STEP && count_q > PASS_LOCK_LAST && count_q != STEP_DONE;
-    wire start_init = restart_q && (idle || abandonable);
+    wire start_init = restart_q && (idle || abandonable_q);
     wire start_predict = smp_accept && smp_echo && !start_init;
     wire start_step = smp_accept && smp_noise && smp_clean && cfg_train && idle && !start_init;
-    wire abandon = abandonable && (start_init || start_predict);
-    wire step_done = state_q == STEP && count_q == STEP_DONE;
+    wire abandon = abandonable_q && (start_init || start_predict);
     wire latest_noise = smp_accept ? smp_noise : latest_noise_q;
     wire start_update = idle && pending_q && !restart_q && !latest_noise && !start_predict && !start_step;
-    wire activity_done = step_done
-                      || (state_q == PREDICT && count_q == PREDICT_END)
-                      || (state_q == UPDATE && count_q == PASS_LOCK_LAST)
-                      || (state_q == INIT && count_q == INIT_END);
     wire start_activity = start_init || start_predict || start_step || start_update;
     wire kill = abandon || start_init;
 
@@ -283,13 +278,16 @@ module emip_sequencer #(
             state_next = STEP;
         else if (start_update)
             state_next = UPDATE;
-        else if (activity_done)
+        else if (activity_done_q)
             state_next = IDLE;
         else
             state_next = state_q;
     end
 
-    wire restart_next = cmd_restart || (restart_q && !start_init);
+    wire        restart_next = cmd_restart || (restart_q && !start_init);
+    wire [10:0] count_next = start_activity ? 11'd1 : idle ? count_q : count_q + 11'd1;
+    wire        step_next = state_next == STEP;
+    wire        pass_next = (step_next || state_next == UPDATE) && count_next <= PASS_LOCK_LAST;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -299,16 +297,26 @@ module emip_sequencer #(
             restart_q <= 1'b1;
             ready_q <= 1'b0;
             training_q <= 1'b0;
+            abandonable_q <= 1'b0;
+            step_done_q <= 1'b0;
+            activity_done_q <= 1'b0;
+            locked_q <= 1'b1;
         end else begin
             state_q <= state_next;
+            count_q <= count_next;
             restart_q <= restart_next;
             ready_q <= !restart_next && state_next != INIT;
-            training_q <= state_next == STEP;
-            if (start_activity) begin
-                count_q <= 11'd1;
+            training_q <= step_next;
+            abandonable_q <= step_next && count_next > PASS_LOCK_LAST && count_next != STEP_DONE;
+            step_done_q <= step_next && count_next == STEP_DONE;
+            activity_done_q <= (step_next && count_next == STEP_DONE)
+                            || (state_next == PREDICT && count_next == PREDICT_END)
+                            || (state_next == UPDATE && count_next == PASS_LOCK_LAST)
+                            || (state_next == INIT && count_next == INIT_END);
+            locked_q <= restart_next || state_next == INIT || state_next == PREDICT || pass_next;
+            if (start_activity)
                 element_q <= 10'd0;
-            end else if (!idle) begin
-                count_q <= count_q + 11'd1;
+            else if (!idle) begin
                 if (state_q == STEP && (count_q == WEIGHT_LAST || count_q == GAIN_FIRST - 11'd1))
                     element_q <= 10'd0;
                 else
@@ -317,7 +325,7 @@ module emip_sequencer #(
         end
     end
 
-    assign locked = restart_q || state_q == INIT || state_q == PREDICT || pass_locked;
+    assign locked = locked_q;
     assign ready = ready_q;
 
     // Step flags and selects
@@ -347,9 +355,9 @@ module emip_sequencer #(
                 latest_noise_q <= latest_noise;
                 if (start_step || start_update)
                     pending_q <= 1'b0;
-                else if (step_done)
+                else if (step_done_q)
                     pending_q <= 1'b1;
-                if (step_done) begin
+                if (step_done_q) begin
                     hold_q <= hold_staged_q;
                     copy_q <= !copy_q;
                     select_q <= !select_q;
@@ -485,20 +493,14 @@ module emip_sequencer #(
     wire predict0 = issue_valid && issue_op == OP_PREDICT;
     wire weight2 = tok_valid[2] && tok_op[2] == OP_WEIGHT;
     wire sweep2 = tok_valid[2] && tok_op[2] == OP_SWEEP;
-    wire weight3 = tok_valid[3] && tok_op[3] == OP_WEIGHT;
-    wire sweep3 = tok_valid[3] && tok_op[3] == OP_SWEEP;
-    wire predict3 = tok_valid[3] && tok_op[3] == OP_PREDICT;
-    wire newton_p4 = tok_valid[4] && tok_op[4] == OP_NEWTON_P;
-    wire weight4 = tok_valid[4] && tok_op[4] == OP_WEIGHT;
-    wire sweep4 = tok_valid[4] && tok_op[4] == OP_SWEEP;
     wire predict4 = tok_valid[4] && tok_op[4] == OP_PREDICT;
     wire weight5 = tok_valid[5] && tok_op[5] == OP_WEIGHT;
     wire sweep5 = tok_valid[5] && tok_op[5] == OP_SWEEP;
     wire predict5 = tok_valid[5] && tok_op[5] == OP_PREDICT;
+    wire newton_p5 = tok_valid[5] && tok_op[5] == OP_NEWTON_P;
     wire weight6 = tok_valid[6] && tok_op[6] == OP_WEIGHT;
     wire sweep6 = tok_valid[6] && tok_op[6] == OP_SWEEP;
     wire predict6 = tok_valid[6] && tok_op[6] == OP_PREDICT;
-    wire weight7 = tok_valid[7] && tok_op[7] == OP_WEIGHT;
     wire sweep7 = tok_valid[7] && tok_op[7] == OP_SWEEP;
     wire predict7 = tok_valid[7] && tok_op[7] == OP_PREDICT;
     wire weight8 = tok_valid[8] && tok_op[8] == OP_WEIGHT;
@@ -575,11 +577,12 @@ module emip_sequencer #(
     // Lane and coil-sum controls
     // Each control leaves a flop, decoded from the token one stage earlier, because
     // most of them fan out over a whole datapath word at the start of a deep stage
-    // (Booth rows, carry-save trees, adders).
+    // (Booth rows, carry-save trees, adders). Word selects are one-hot.
     wire gain2 = tok_valid[2] && tok_op[2] == OP_GAIN;
     wire predict2 = tok_valid[2] && tok_op[2] == OP_PREDICT;
     wire newton2 = tok_valid[2] && (tok_op[2] == OP_DOT || tok_op[2] == OP_NEWTON_P || tok_op[2] == OP_NEWTON_Y);
-    wire newton_p3 = tok_valid[3] && tok_op[3] == OP_NEWTON_P;
+    wire newton_p2 = tok_valid[2] && tok_op[2] == OP_NEWTON_P;
+    wire dot2 = tok_valid[2] && tok_op[2] == OP_DOT;
     wire gain6 = tok_valid[6] && tok_op[6] == OP_GAIN;
     wire upper5 = tok_j[5] >= tok_i[5];
     wire [4:0] upper_row5 = {1'b1, tok_i[5][3:0]};
@@ -587,43 +590,45 @@ module emip_sequencer #(
     wire predict_last6_late = predict6 && tok_j[6] == 5'd31;
     wire predict_last7_late = predict7 && tok_j[7] == 5'd31 && tok_c[7] == 2'd1;
     wire weight_finish9 = weight9 && tok_error[9] && tok_j[9] == 5'd31;
-    reg       x_load_q;
-    reg [1:0] x_select_q;
-    reg       y_load_q;
-    reg [1:0] y_select_q;
-    reg [1:0] xi_select_q;
-    reg [4:0] reg_index_q;
-    reg       a_negate_q;
-    reg [1:0] a_round_q;
-    reg [1:0] q_shift_q;
-    reg       q_enable_q;
-    reg [1:0] t_source_q;
-    reg       matrix_group_q;
-    reg       conj_q;
-    reg       diag_q;
-    reg       scale_enable_q;
-    reg       wb_load_q;
-    reg [1:0] wb_select_q;
-    reg       b_conj_q;
-    reg       pi_add_q;
-    reg       pi_first_q;
-    reg       pi_finish_q;
-    reg       upper_k_load_q;
-    reg       upper_x_load_q;
-    reg       upper_y_load_q;
-    reg       upper_wb_load_q;
-    reg       upper_conj_q;
-    reg       upper_diag_q;
-    reg       err_a_add_q;
-    reg       err_a_coil_q;
-    reg       err_a_first_q;
-    reg       err_b_add_q;
-    reg [1:0] err_b_coil_q;
-    reg       err_b_first_q;
-    reg       err_round_q;
-    reg       err_finish_q;
-    reg [1:0] err_finish_coil_q;
-    reg       err_finish_clean_q;
+    wire [1:0] take_a_next = {2{!kill && predict4}} & (2'd1 << tok_c[4][0]);
+    wire       take_b = !kill && (predict4 || (weight8 && tok_error[8]));
+    wire [1:0] take_b_coil = predict4 ? {1'b1, tok_c[4][0]} : tok_c[8];
+    wire [3:0] take_b_next = {4{take_b}} & (4'd1 << take_b_coil);
+    wire       first_next = predict4 ? tok_j[4] == 5'd0 : tok_j[8] == 5'd0;
+    wire       finish_event = weight_finish9 || predict_last5 || predict_last6_late || predict_last7_late;
+    wire [1:0] finish_coil = weight_finish9 ? tok_c[9]
+                           : predict_last5 ? 2'd0
+                           : predict_last7_late ? 2'd3
+                           : tok_c[6][0] ? 2'd1 : 2'd2;
+
+    reg        x_load_q;
+    reg [2:0]  x_select_q;
+    reg        y_load_q;
+    reg [3:0]  y_select_q;
+    reg [3:0]  xi_select_q;
+    reg [31:0] reg_select_q;
+    reg        a_negate_q;
+    reg [1:0]  a_round_q;
+    reg        a_dot_q;
+    reg        conj_q;
+    reg        diag_q;
+    reg        scale_enable_q;
+    reg        wb_load_q;
+    reg [1:0]  wb_select_q;
+    reg        b_conj_q;
+    reg        pi_add_q;
+    reg        pi_finish_q;
+    reg        upper_k_load_q;
+    reg        upper_x_load_q;
+    reg        upper_y_load_q;
+    reg        upper_wb_load_q;
+    reg        upper_conj_q;
+    reg        upper_diag_q;
+    reg [1:0]  err_take_a_q;
+    reg [3:0]  err_take_b_q;
+    reg [3:0]  err_first_q;
+    reg        err_round_q;
+    reg        err_finish_clean_q;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -631,14 +636,11 @@ module emip_sequencer #(
             x_select_q <= X_VECTOR;
             y_load_q <= 1'b0;
             y_select_q <= Y_XI;
-            xi_select_q <= 2'd0;
-            reg_index_q <= 5'd0;
+            xi_select_q <= 4'd1;
+            reg_select_q <= 32'd1;
             a_negate_q <= 1'b0;
             a_round_q <= ROUND_NONE;
-            q_shift_q <= SHIFT_GAIN;
-            q_enable_q <= 1'b1;
-            t_source_q <= SOURCE_NONE;
-            matrix_group_q <= 1'b0;
+            a_dot_q <= 1'b0;
             conj_q <= 1'b0;
             diag_q <= 1'b0;
             scale_enable_q <= 1'b0;
@@ -646,7 +648,6 @@ module emip_sequencer #(
             wb_select_q <= WB_FULL;
             b_conj_q <= 1'b0;
             pi_add_q <= 1'b0;
-            pi_first_q <= 1'b0;
             pi_finish_q <= 1'b0;
             upper_k_load_q <= 1'b0;
             upper_x_load_q <= 1'b0;
@@ -654,15 +655,10 @@ module emip_sequencer #(
             upper_wb_load_q <= 1'b0;
             upper_conj_q <= 1'b0;
             upper_diag_q <= 1'b0;
-            err_a_add_q <= 1'b0;
-            err_a_coil_q <= 1'b0;
-            err_a_first_q <= 1'b0;
-            err_b_add_q <= 1'b0;
-            err_b_coil_q <= 2'd0;
-            err_b_first_q <= 1'b0;
+            err_take_a_q <= 2'd0;
+            err_take_b_q <= 4'd0;
+            err_first_q <= 4'd0;
             err_round_q <= 1'b0;
-            err_finish_q <= 1'b0;
-            err_finish_coil_q <= 2'd0;
             err_finish_clean_q <= 1'b0;
         end else begin
             // Operands, stage 3
@@ -670,18 +666,15 @@ module emip_sequencer #(
             x_select_q <= predict2 ? X_REGRESSOR : newton2 ? X_GAIN : X_VECTOR;
             y_load_q <= !kill && (weight2 || sweep2 || (gain2 && tok_i[2] == 5'd0) || predict2 || newton2);
             y_select_q <= sweep2 ? Y_VECTOR : (gain2 || newton2) ? Y_GAIN : predict2 ? Y_WEIGHT : Y_XI;
-            xi_select_q <= tok_c[2];
-            reg_index_q <= predict2 ? tok_j[2] : tok_j[6];
+            xi_select_q <= 4'd1 << tok_c[2];
+            reg_select_q <= 32'd1 << (predict2 ? tok_j[2] : tok_j[6]);
 
-            // Multiplier A, stage 4, and its sum, stage 5
-            a_negate_q <= sweep3 || predict3;
-            a_round_q <= weight3 ? ROUND_WEIGHT : sweep3 ? ROUND_SWEEP : newton_p3 ? ROUND_NEWTON : ROUND_NONE;
-            q_shift_q <= weight4 ? SHIFT_WEIGHT : sweep4 ? SHIFT_SWEEP : newton_p4 ? SHIFT_NEWTON : SHIFT_GAIN;
-            q_enable_q <= !(weight4 && !tok_update[4]);
+            // Multiplier A sign and constant with the y load, stage 3, and its sum, stage 5
+            a_negate_q <= sweep2 || predict2;
+            a_round_q <= weight2 ? ROUND_WEIGHT : sweep2 ? ROUND_SWEEP : newton_p2 ? ROUND_NEWTON : ROUND_NONE;
+            a_dot_q <= dot2;
 
             // Memory word and scaling, stage 6
-            t_source_q <= sweep5 ? SOURCE_MATRIX : weight5 ? SOURCE_WEIGHT : SOURCE_NONE;
-            matrix_group_q <= upper5 ? tok_i[5][4] : tok_j[5][4];
             conj_q <= sweep5 && !upper5;
             diag_q <= sweep5 && tok_i[5] == tok_j[5];
             scale_enable_q <= sweep5 && !hold_q;
@@ -693,12 +686,11 @@ module emip_sequencer #(
             wb_select_q <= predict2 ? WB_WEIGHT : sweep6 ? WB_MATRIX : WB_FULL;
             upper_wb_load_q <= !kill && (LANES > 1) && sweep6;
 
-            // Multiplier B, stage 8, a prediction uses it at stage 4
-            b_conj_q <= weight7 || predict3;
+            // Multiplier B, its sign loads with the write-back register
+            b_conj_q <= weight6 || predict2;
 
             // Row sum, stages 9 and 10
             pi_add_q <= !kill && sweep8;
-            pi_first_q <= tok_j[8] == 5'd0;
             pi_finish_q <= !kill && sweep9 && tok_j[9] == 5'd31;
 
             // Second lane operands
@@ -709,37 +701,98 @@ module emip_sequencer #(
             // Coil sums, stage 5 for a prediction and stage 9 for the weight pass
             // A prediction finishes coils 0, 2, 1, 3 in the four cycles after its last
             // products, one coil per cycle through the shared saturation.
-            err_a_add_q <= !kill && predict4;
-            err_a_coil_q <= tok_c[4][0];
-            err_a_first_q <= tok_j[4] == 5'd0;
-            err_b_add_q <= !kill && (predict4 || (weight8 && tok_error[8]));
-            err_b_coil_q <= predict4 ? {1'b1, tok_c[4][0]} : tok_c[8];
-            err_b_first_q <= predict4 ? tok_j[4] == 5'd0 : tok_j[8] == 5'd0;
+            err_take_a_q <= take_a_next;
+            err_take_b_q <= take_b_next;
+            err_first_q <= ({2'd0, take_a_next} | take_b_next) & {4{first_next}};
             err_round_q <= predict4;
-            err_finish_q <= !kill && (weight_finish9 || predict_last5 || predict_last6_late || predict_last7_late);
-            err_finish_coil_q <= weight_finish9 ? tok_c[9]
-                               : predict_last5 ? 2'd0
-                               : predict_last7_late ? 2'd3
-                               : tok_c[6][0] ? 2'd1 : 2'd2;
             err_finish_clean_q <= !weight_finish9;
         end
     end
+
+    // Replicated selects
+    // The widest selects leave one copy per datapath word, so that each copy drives
+    // about 50 loads. Two-bit copies are for the real and the imaginary part, and the
+    // coil sums get the finishing coil once for each 27-bit slice of their four words.
+    // Every copy is a register of its own in a kept block, because synthesis would
+    // otherwise merge registers with the same input.
+    wire [3:0] align_next = weight5 ? (tok_update[5] ? ALIGN_WEIGHT : ALIGN_NONE)
+                          : sweep5 ? ALIGN_SWEEP
+                          : newton_p5 ? ALIGN_NEWTON
+                          : ALIGN_GAIN;
+    wire       group_next = upper5 ? tok_i[5][4] : tok_j[5][4];
+    wire [3:0] finish_next = {4{!kill && finish_event}} & (4'd1 << finish_coil);
+    reg  [3:0]  align_re_q;
+    reg  [3:0]  align_im_q;
+    reg         matrix_re_q;
+    reg         matrix_im_q;
+    reg         weight_re_q;
+    reg         weight_im_q;
+    reg         group_re_q;
+    reg         group_im_q;
+    reg         pi_first_re_q;
+    reg         pi_first_im_q;
+
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            align_re_q <= ALIGN_GAIN;
+            align_im_q <= ALIGN_GAIN;
+            matrix_re_q <= 1'b0;
+            matrix_im_q <= 1'b0;
+            weight_re_q <= 1'b0;
+            weight_im_q <= 1'b0;
+            group_re_q <= 1'b0;
+            group_im_q <= 1'b0;
+            pi_first_re_q <= 1'b0;
+            pi_first_im_q <= 1'b0;
+        end else begin
+            align_re_q <= align_next;
+            align_im_q <= align_next;
+            matrix_re_q <= sweep5;
+            matrix_im_q <= sweep5;
+            weight_re_q <= weight5;
+            weight_im_q <= weight5;
+            group_re_q <= group_next;
+            group_im_q <= group_next;
+            pi_first_re_q <= tok_j[8] == 5'd0;
+            pi_first_im_q <= tok_j[8] == 5'd0;
+        end
+    end
+
+    genvar copy;
+
+    generate
+        for (copy = 0; copy < 8; copy = copy + 1) begin : finish_copy
+            reg [3:0] finish_q;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    finish_q <= 4'd0;
+                else
+                    finish_q <= finish_next;
+            end
+
+            assign err_finish[4*copy +: 4] = finish_q;
+        end
+    endgenerate
 
     wire lane_busy = tok_valid[3] || tok_valid[4] || tok_valid[5] || tok_valid[6]
                   || tok_valid[7] || tok_valid[8] || tok_valid[9] || tok_valid[10];
 
     assign lane_enable = lane_busy;
-    assign reg_index = reg_index_q;
+    assign reg_select = reg_select_q;
     assign x_load = x_load_q;
     assign x_select = x_select_q;
     assign y_load = y_load_q;
     assign y_select = y_select_q;
     assign a_negate = a_negate_q;
     assign a_round = a_round_q;
-    assign q_shift = q_shift_q;
-    assign q_enable = q_enable_q;
-    assign t_source = t_source_q;
-    assign matrix_group = matrix_group_q;
+    assign a_dot = a_dot_q;
+    assign align = {align_im_q, align_re_q};
+    assign source_matrix = {matrix_im_q, matrix_re_q};
+    assign source_weight = {weight_im_q, weight_re_q};
+    assign matrix_group = {group_im_q, group_re_q};
     assign conj = conj_q;
     assign diag = diag_q;
     assign scale_enable = scale_enable_q;
@@ -748,7 +801,7 @@ module emip_sequencer #(
     assign wb_select = wb_select_q;
     assign b_conj = b_conj_q;
     assign pi_add = pi_add_q;
-    assign pi_first = pi_first_q;
+    assign pi_first = {pi_first_im_q, pi_first_re_q};
     assign pi_finish = pi_finish_q;
     assign upper_k_load = upper_k_load_q;
     assign upper_x_load = upper_x_load_q;
@@ -756,15 +809,10 @@ module emip_sequencer #(
     assign upper_wb_load = upper_wb_load_q;
     assign upper_conj = upper_conj_q;
     assign upper_diag = upper_diag_q;
-    assign err_a_add = err_a_add_q;
-    assign err_a_coil = err_a_coil_q;
-    assign err_a_first = err_a_first_q;
-    assign err_b_add = err_b_add_q;
-    assign err_b_coil = err_b_coil_q;
-    assign err_b_first = err_b_first_q;
+    assign err_take_a = err_take_a_q;
+    assign err_take_b = err_take_b_q;
+    assign err_first = err_first_q;
     assign err_round = err_round_q;
-    assign err_finish = err_finish_q;
-    assign err_finish_coil = err_finish_coil_q;
     assign err_finish_clean = err_finish_clean_q;
     assign err_xi_select = xi_select_q;
 
@@ -797,14 +845,14 @@ module emip_sequencer #(
             turnaround_q <= 16'd0;
             predict_cycles_q <= 16'd0;
         end else begin
-            done_q <= step_done;
+            done_q <= step_done_q;
             abandon_q <= abandon;
             cln_valid_q <= predict_last8;
             if (row_done && gain_row_last)
                 turn_start_q <= count_q;
             if (first_k_write)
                 turn_value_q <= count_q - turn_start_q;
-            if (step_done) begin
+            if (step_done_q) begin
                 step_cycles_q <= {5'd0, count_q};
                 turnaround_q <= {5'd0, turn_value_q};
             end
