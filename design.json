@@ -17,6 +17,7 @@
   "rtl/emip_matrix.v",
   "rtl/emip_output.v",
   "rtl/emip_prefix_adder.v",
+  "rtl/emip_range_check.v",
   "rtl/emip_reg_port.v",
   "rtl/emip_regmap.v",
   "rtl/emip_regressor.v",
@@ -94,8 +95,7 @@
  "flow": {
   "config": "Makefile",
   "sdc": [
-   "flow/constraints/func.sdc",
-   "flow/constraints/shift.sdc"
+   "flow/constraints/func.sdc"
   ]
  },
  "goal": {

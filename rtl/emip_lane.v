@@ -87,6 +87,55 @@ module emip_lane (
     localparam WB_MATRIX = 2'd1;
     localparam WB_WEIGHT = 2'd2;
 
+    localparam [43:0] SATURATION_HIGH = 44'd2147483647;
+
+    // Saturation bounds
+    // With t = q 2^m + r, s = q (2^m + 1) + r for 0 <= r < 2^m, which gives the largest
+    // t below 2^31 - 1 and the smallest above -(2^31 - 1). The tables hold -high - 1 and
+    // -low, the addends of the range check.
+    function [43:0] high_bound;
+        input integer exponent;
+        reg [63:0] step;
+        reg [63:0] quotient;
+        reg [63:0] remainder;
+        begin
+            step = (64'd1 << exponent) + 64'd1;
+            quotient = 64'd2147483647 / step;
+            remainder = 64'd2147483647 - quotient * step;
+            if (remainder > step - 64'd2)
+                remainder = step - 64'd2;
+            high_bound = (quotient << exponent) + remainder;
+        end
+    endfunction
+
+    function [43:0] low_magnitude;
+        input integer exponent;
+        reg [63:0] step;
+        reg [63:0] quotient;
+        reg [63:0] remainder;
+        begin
+            step = (64'd1 << exponent) + 64'd1;
+            quotient = (64'd2147483647 + step - 64'd1) / step;
+            remainder = quotient * step - 64'd2147483647;
+            if (remainder > step - 64'd2)
+                low_magnitude = (quotient - 64'd1) << exponent;
+            else
+                low_magnitude = (quotient << exponent) - remainder;
+        end
+    endfunction
+
+    wire [43:0] high_table [0:15];
+    wire [43:0] low_table [0:15];
+
+    genvar entry;
+
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : bound_entry
+            assign high_table[entry] = ~high_bound(entry);
+            assign low_table[entry] = low_magnitude(entry);
+        end
+    endgenerate
+
     reg  [63:0] a_constant;
     reg  [41:0] q_re_q;
     reg  [41:0] q_im_q;
@@ -94,6 +143,8 @@ module emip_lane (
     reg  [43:0] t_im_q;
     reg  [43:0] scaled_re_q;
     reg  [43:0] scaled_im_q;
+    reg         fits_re_q;
+    reg         fits_im_q;
     reg  [63:0] wb_next;
     reg  [63:0] wb_q;
     reg  [45:0] pi_re_q;
@@ -226,30 +277,67 @@ module emip_lane (
     wire signed [43:0] shifted_re = $signed(t_re) >>> forget;
     wire signed [43:0] shifted_im = $signed(t_im) >>> forget;
 
+    // Saturation decision
+    // s = t + (t >> m) grows with t, so s fits in 32 bits exactly when t lies between
+    // two bounds that depend on m alone. We test t against them here, beside its adder,
+    // which leaves only the low bits of s and a select in front of the revision B nets.
+    wire [43:0] high_addend = scale_enable ? high_table[forget] : ~SATURATION_HIGH;
+    wire [43:0] low_addend = scale_enable ? low_table[forget] : SATURATION_HIGH;
+    wire        in_range_re;
+    wire        in_range_im;
+
+    emip_range_check #(.WIDTH(44)) u_range_re (
+        .a          (base_re),
+        .b          ({{2{aligned_re[41]}}, aligned_re}),
+        .carry_in   (1'b0),
+        .high_addend(high_addend),
+        .low_addend (low_addend),
+        .in_range   (in_range_re)
+    );
+
+    emip_range_check #(.WIDTH(44)) u_range_im (
+        .a          (base_im),
+        .b          ({{2{aligned_im[41]}}, aligned_im}),
+        .carry_in   (carry_im),
+        .high_addend(high_addend),
+        .low_addend (low_addend),
+        .in_range   (in_range_im)
+    );
+
     always @(posedge pipe_clk) begin
         t_re_q <= t_re;
         t_im_q <= t_im;
         scaled_re_q <= scale_enable ? shifted_re : 44'd0;
         scaled_im_q <= scale_enable ? shifted_im : 44'd0;
+        fits_re_q <= in_range_re;
+        fits_im_q <= diag || in_range_im;
     end
 
     // Scaling and saturation
     // This stage stays short because revision B inserts its jam logic on v[8:0]
-    // between the saturation and the write-back register.
-    wire [31:0] v_re;
-    wire [31:0] v_im;
+    // between the saturation and the write-back register. A saturated s takes the sign
+    // of t, because t >> m has the sign of t.
+    wire [31:0] s_re;
+    wire [31:0] s_im;
 
-    emip_saturate_sum #(.IN(44), .OUT(32)) u_saturate_re (
-        .a     (t_re_q),
-        .b     (scaled_re_q),
-        .result(v_re)
+    emip_prefix_adder #(.WIDTH(32)) u_s_re_adder (
+        .a       (t_re_q[31:0]),
+        .b       (scaled_re_q[31:0]),
+        .carry_in(1'b0),
+        .sum     (s_re)
     );
 
-    emip_saturate_sum #(.IN(44), .OUT(32)) u_saturate_im (
-        .a     (t_im_q),
-        .b     (scaled_im_q),
-        .result(v_im)
+    emip_prefix_adder #(.WIDTH(32)) u_s_im_adder (
+        .a       (t_im_q[31:0]),
+        .b       (scaled_im_q[31:0]),
+        .carry_in(1'b0),
+        .sum     (s_im)
     );
+
+    wire [31:0] limit_re = {t_re_q[43], {30{~t_re_q[43]}}, 1'b1};
+    wire [31:0] limit_im = {t_im_q[43], {30{~t_im_q[43]}}, 1'b1};
+    wire [31:0] v_re = fits_re_q ? s_re : limit_re;
+    wire [31:0] v_im = fits_im_q ? s_im : limit_im;
 
     (* keep *) wire [8:0] rb_jam_re = v_re[8:0];
     (* keep *) wire [8:0] rb_jam_im = v_im[8:0];

@@ -457,6 +457,7 @@ module emip_sequencer #(
     end
 
     integer stage;
+    integer field_stage;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -476,13 +477,13 @@ module emip_sequencer #(
         tok_c[1] <= issue_c;
         tok_update[1] <= state_q == UPDATE || step_update_q;
         tok_error[1] <= state_q == STEP;
-        for (stage = 2; stage < STAGES; stage = stage + 1) begin
-            tok_op[stage] <= tok_op[stage-1];
-            tok_i[stage] <= tok_i[stage-1];
-            tok_j[stage] <= tok_j[stage-1];
-            tok_c[stage] <= tok_c[stage-1];
-            tok_update[stage] <= tok_update[stage-1];
-            tok_error[stage] <= tok_error[stage-1];
+        for (field_stage = 2; field_stage < STAGES; field_stage = field_stage + 1) begin
+            tok_op[field_stage] <= tok_op[field_stage-1];
+            tok_i[field_stage] <= tok_i[field_stage-1];
+            tok_j[field_stage] <= tok_j[field_stage-1];
+            tok_c[field_stage] <= tok_c[field_stage-1];
+            tok_update[field_stage] <= tok_update[field_stage-1];
+            tok_error[field_stage] <= tok_error[field_stage-1];
         end
     end
 
