@@ -473,7 +473,9 @@ RM_IHPSG13_1P_64x64_c2_bm_bist      4      784 x 64        0.201
 With about 0.55 mm2 of cells the L core is about (1.14 + 0.55) / 0.53 =
 3.2 mm2, three quarters of a bounding box of 4.25 mm2, so the box is about
 2,520 x 1,680 um and a quadrant about 1,260 x 840 um. The floorplan script
-computes these from the real cell area.
+computes these from the real cell area. The synthesized netlist is larger
+than planned, with 0.98 mm2 of cells, so the L core is 4.01 mm2 and the die
+2,846 x 1,898 um at 52.9% (flow run of the CI at commit 1e4f81d).
 
 The data flow sets the placement. Rows 0 to 15 of ``P`` (group W) sit in the
 north arm above the notch, rows 16 to 31 (group S) in the east arm beside it,

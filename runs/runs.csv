@@ -8,3 +8,4 @@ r05b,2026-12-24,a4651f8,synth,,,,,,825639,51345,ABC speed script in place of the
 r06,2026-12-24,a4651f8,repair,-1.93,-397,-0.83,15106,,1119967,88848,second floorplan: group S and H2 and H3 on the notch edge with a corridor east of group S; place gave -2.36 ns and -661 ns; overflow from global route with 3 congestion iterations; repair stalled and was stopped after 880 passes; area and cells of the placement
 r07,2026-12-24,a4651f8+,repair,-0.026,-0.026,-0.83,13510,,1086682,82587,RTL working tree of 06:10 with registered partial sums in the multipliers; second floorplan; place gave -0.751 ns and -146 ns; repair on the worst tenth of the endpoints left one; overflow from global route with 3 congestion iterations; hold with ideal clocks
 r08,2026-12-24,f740087+,repair,0.035,0.000,-0.83,8181,,1079969,81785,RTL working tree of 06:55; history and vector channels widened to 100 um; place gave -0.360 ns and -44.6 ns; overflow from global route with 15 congestion iterations (r07 with the same setting: 5340); WNS with global-route parasitics -4.84 ns; hold with ideal clocks
+r09,2026-12-24,1e4f81d,repair,0.000,0.000,-0.732,,,,87278,CI flow of the final RTL in a fresh clone; place gave -0.747 ns and -34.4 ns; revision B nets 3.11 and 2.34 ns of slack with placement parasitics; scan enable unbuffered
