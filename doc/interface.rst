@@ -121,7 +121,9 @@ address     name                access  reset    function
 ==========  ==================  ======  =======  ===================================================
 
 The counters and STATUS are reset by ``rst_core_n`` only; a restart clears
-none of them. STATUS bit 5 reads zero in revision A.
+none of them. STATUS bit 5 reads zero in revision A. A write ignores the bits
+above the register's field; no field reaches above bit 23, so ``reg_wdata[31:24]``
+is never read.
 
 Reading a weight's I word returns it and loads the weight's Q word into a
 holding register; reading any Q word returns that holding register. A host

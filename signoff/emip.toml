@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable field reaches above bit 23 (INIT_SCALE is [23:0], interface, register map), so a write ignores the top byte"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -55,5 +61,5 @@ reason = "four-phase register handshake: request into clk_core, acknowledge into
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regport.hold_we_q", "u_regport.hold_addr_q", "u_regport.hold_wdata_q", "u_regport.core_rdata_q"]
-reason = "payload held by the handshake: written before the request rises and read only after the synchronized request or acknowledge"
+from = ["acc_write", "acc_addr", "u_regmap.history_region", "acc_wdata", "u_regport.core_rdata_q"]
+reason = "payload held by the handshake: written before the request rises and read only after the synchronized request or acknowledge. Synthesis names the holding registers of the register port by the nets they drive: acc_write, acc_addr and acc_wdata, with acc_addr[11] as u_regmap.history_region"
