@@ -96,8 +96,10 @@ echo_phases    echoes in the early, middle and late sweep, in the gain and just 
 clip           coil and reference clip flags on samples that would train, the clean run and
                STATUS.CLEAN, a clipped gap during a step, clipped echoes, both gates high
 quiet          reference antenna 2 silent at ``m = 4`` until STATUS.HOLD reads 1, then back
-restart        RESTART during an update-only pass and in the sweep of a step, each with a new
-               INIT_SCALE, then training with the new ``c``
+restart        RESTART during an update-only pass, in the sweep and in the weight pass of a
+               step, each with a new INIT_SCALE, then training with the new ``c``; last an
+               INIT_SCALE of 0xC00000 (a negative ``c``), which saturates imaginary parts of
+               ``P``
 regs           reads of ID, CONTROL, INIT_SCALE and unused words, writes to read-only and
                unused words, CONTROL written during a step, TRAIN cleared with the update left
                pending, STATUS W1C, HISTORY words, WEIGHT reads I then Q and the Q holding
@@ -112,7 +114,7 @@ reset_core     core resets of 9 cycles (65.7 ns, just above the 60 ns minimum) i
 scale          large operands, see below
 =============  ==============================================================================
 
-The whole set is about 710,000 ``clk_core`` cycles long.
+The whole set is about 740,000 ``clk_core`` cycles long.
 
 Large operands
 ^^^^^^^^^^^^^^

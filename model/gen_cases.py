@@ -278,7 +278,8 @@ def quiet():
 
 
 def restart():
-    """Restart with a new INIT_SCALE, from an update-only pass and from the sweep of a step."""
+    """Restart with a new INIT_SCALE from an update-only pass and from the sweep and the weight
+    pass of a step, then with a negative INIT_SCALE."""
     case = Case("restart", 15)
     t = case.samples(200, ["noise"] * 19)
     case.write(t - SPACING + 300, emip.INIT_SCALE, 0x020000)
@@ -301,7 +302,36 @@ def restart():
     t = case.samples(500, ["noise"] * 16)
     t = case.samples(t, ["gap"] * 2)
     t = case.samples(t, ["echo"] * 6)
+
+    # A restart written in the weight pass acts in the first cycle after the locked part,
+    # so the initialization starts writing copy A while the first sweep reads are in flight.
+    case.write(t, emip.INIT_SCALE, 0x030000)
+    step = t + SPACING
+    case.sample(step, "noise")
+    case.expect(step, "step")
+    case.write(step + 40, emip.COMMAND, 1)
+    case.expect(step + emip.TIMING.step_locked, "abandon by restart")
+    case.read(step + 1500, emip.ABANDON_COUNT)
+    case.wait_ready(step + 1600)
+    t = case.samples(500, ["noise"] * 12)
+    t = case.samples(t, ["gap", "echo", "echo"])
+
+    # An INIT_SCALE of 2^23 or more is a negative c, and the sweeps that follow drive
+    # the imaginary parts of P into saturation.
+    case.write(t, emip.INIT_SCALE, 0xC00000)
+    case.write(t + 100, emip.COMMAND, 1)
+    case.wait_ready(t + 200)
+    t = case.samples(500, ["noise"] * 12)
+    t = case.samples(t, ["gap"])
+    t = case.samples(t, ["echo"] * 4)
     case.end(t)
+
+    # Imaginary parts of P at the limit
+    engine = emip.Emip()
+    engine.run(case.events())
+    stored_limit = emip.limit(32) >> 8
+    saturated = np.isin(engine.core.p[1], (stored_limit, -stored_limit - 1)).sum()
+    assert saturated, "restart: no imaginary part of P reaches its limit"
     return case
 
 
