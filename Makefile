@@ -99,15 +99,19 @@ SCAN_REPLACE_INPUTS := flow/scan_replace.tcl $(FLOW_SHARED) $(BUILD)/2_floorplan
 SPARES_INPUTS := flow/spares.tcl $(FLOW_SHARED) $(BUILD)/3_repair.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_SHARED) $(BUILD)/3_spares.odb
 CTS_INPUTS := flow/cts.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
-ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
-FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_route.odb
+GRT_INPUTS := flow/grt.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
+ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
+ECO_INPUTS := flow/eco.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
+FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
 
-.PHONY: scan-replace spares scan cts route final
+.PHONY: scan-replace spares scan cts grt route eco final
 scan-replace: $(BUILD)/2_scan.odb
 spares: $(BUILD)/3_spares.odb
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_3_eco.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/2_scan.inputs: FORCE $(BUILD)/2_floorplan.odb
@@ -134,14 +138,87 @@ $(BUILD)/4_cts.inputs: FORCE $(BUILD)/3_scan.odb
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/4_cts.log flow/cts.tcl
 
-$(BUILD)/5_route.inputs: FORCE $(BUILD)/4_cts.odb
+$(BUILD)/5_1_grt.inputs: FORCE $(BUILD)/4_cts.odb
+	$(call stamp,$(GRT_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_1_grt.log flow/grt.tcl
+
+$(BUILD)/5_route.inputs: FORCE $(BUILD)/5_1_grt.odb
 	$(call stamp,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/5_route.odb: $(BUILD)/5_route.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_route.log flow/route.tcl
 
-$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_route.odb
+$(BUILD)/5_3_eco.inputs: FORCE $(BUILD)/5_route.odb
+	$(call stamp,$(ECO_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
+
+$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_3_eco.odb
 	$(call stamp,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/6_final.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/6_final.log flow/final.tcl
+
+# Block views
+# Liberty and SPEF at each corner, one session a corner; LEF, netlist and SDC with the slow one.
+VIEWS ?= build/views
+.PHONY: views
+views: $(BUILD)/6_final.odb
+	@mkdir -p $(VIEWS)/logs
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+			-log $(VIEWS)/logs/$$corner.log flow/views.tcl || exit 1; \
+	done
+
+# Own checks of the final layout
+# Each exits with 1 when a target is missed and with 2 when it can't run.
+CHECK_MODES := func shift
+CHECK_CORNERS := slow typ fast
+.PHONY: check-scan check-spares check-clock check-hook-slack checks check-cases
+check-scan: $(BUILD)/6_final.v
+	THREADS=$(THREADS) scripts/scan_flush.sh $(BUILD)/6_final.v $(BUILD)/3_scan.chains.rpt $(BUILD)/scan_flush
+
+check-spares: $(BUILD)/6_final.odb
+	$(OPENROAD) -no_init -exit scripts/check_spares.tcl
+
+check-clock: $(BUILD)/6_final.odb
+	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+		CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) \
+			scripts/check_clock.tcl | grep -v '^\[' || failed=1; \
+	done; done; exit $$failed
+
+check-hook-slack: $(BUILD)/6_final.odb
+	$(OPENROAD) -no_init -exit -threads $(THREADS) scripts/check_hook_slack.tcl
+
+checks: check-floorplan check-scan check-spares check-clock check-hook-slack
+
+# Each check against its bad case, where it must fail with 1
+define expect_failure
+	@status=0; $(1) > $(BUILD)/logs/case_$(2).log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$(2) failed its bad case, as it must"; \
+	else echo "$(2) gave status $$status on its bad case, see $(BUILD)/logs/case_$(2).log"; exit 1; fi
+endef
+
+check-cases: check-floorplan-case
+	$(call expect_failure,SCAN_CASE=tests/cases/scan_cut_link.sed THREADS=$(THREADS) scripts/scan_flush.sh \
+		$(BUILD)/6_final.v $(BUILD)/3_scan.chains.rpt $(BUILD)/scan_flush_case,scan_flush)
+	$(call expect_failure,CHECK_CASE=tests/cases/spares_missing_cluster.tcl $(OPENROAD) -no_init -exit \
+		scripts/check_spares.tcl,check_spares)
+	$(call expect_failure,CHECK_SDC=tests/cases/clock_tight_transition.sdc $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) scripts/check_clock.tcl,check_clock)
+	$(call expect_failure,CHECK_CASE=tests/cases/hook_slow_cells.tcl $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) scripts/check_hook_slack.tcl,check_hook_slack)
+
+# Sign-off
+# The whole run reads build/emip (signoff/emip.toml), then the project's own checks follow.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+	@test "$(abspath $(BUILD))" = "$(abspath build/emip)" || { echo "signoff reads build/emip; run it with BUILD=build/emip"; exit 1; }
+	@failed=0; \
+	signoff run signoff/emip.toml -j $(THREADS) || failed=1; \
+	scripts/fourstate.sh build/fourstate || failed=1; \
+	$(MAKE) --no-print-directory checks || failed=1; \
+	exit $$failed

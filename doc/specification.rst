@@ -483,15 +483,29 @@ each as two rows of two banks. The lane, the vector and weight banks, the
 gain unit and the regressor sit in the northeast quadrant at the inner corner,
 where both groups' buses meet. The register map is under the north edge and
 the output register toward the east edge. The history banks of the coils
-(H0, H1) sit along the notch's horizontal edge and those of the references
-(H2, H3) along its vertical edge, so the sample bus from each edge lands on
-its own pair.
+(H0, H1) sit along the notch's horizontal edge, where that sample bus enters.
+Those of the references (H2, H3) sit on the east edge of the east arm, and
+their channel opens west into a corridor along the notch's vertical edge,
+where the other sample bus enters.
 
 Every signal pin of these macros is on its bottom edge. Two macro rows
 therefore share one pin channel only as R0 above MX, and the wrappers' launch
 and capture flops are placed in that channel. A two-by-two matrix group is
 1,193 um wide against an arm of about 1,260 um. Two history banks side by side
 would be 1,569 um, so each pair is stacked as R0 over MX.
+
+Only Metal5 is free over a macro, and only across it, so a vertical wire
+must find its way round every bank. A channel that ends on the notch or the
+die edge at both ends therefore fails. In the first arrangement group S was
+such a channel, and a global route put half of its overflow (18,885 of
+38,500) in the group's 360 um band. The history pair H2, H3 then stood on
+the notch edge, and the reads of H3 crossed the bank on their way up to the
+hub (run r10 in the run records). Group S now stands in two columns, one on
+the notch edge and one on the east edge, with a corridor of about 180 um
+between them that is the channel's exit. Both of its rows are MX: banks B2 and
+B3 face up into the channel, and banks A2 and A3 face up into the logic under
+H2, so the channel carries bank B's wiring alone. The history pair moved to
+the east edge.
 
 Size and lane count
 -------------------

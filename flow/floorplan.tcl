@@ -112,8 +112,8 @@ foreach key [array names macro_master] {
     set macro_height($key) [expr {[$master getHeight] / double($dbu)}]
 }
 
-# Every signal pin is on the bottom edge, so each pair of macro rows is R0 above MX and
-# shares one pin channel, where the capture and launch flops are placed.
+# Every signal pin is on the bottom edge. Pairs of macro rows are R0 above MX and share
+# one pin channel, where the capture and launch flops are placed; group S differs (below).
 set placed {}
 proc put_macro {key x y orient} {
     global macro_inst macro_width macro_height macro_box macro_orient placed
@@ -141,19 +141,27 @@ put_macro A1 [expr {$x + $macro_width(A0)}] [expr {$y + $macro_height(A0) + $mac
 put_macro B0 $x $y MX
 put_macro B1 [expr {$x + $macro_width(A0)}] $y MX
 
-# Southeast arm: history H2 and H3 under the hub on the notch edge, group S on the south edge
-# Both pairs keep to the notch edge, so the buses between group S and the hub run up the
-# free east side of the arm and never have to cross a macro row.
-set x [expr {$notch_x + $macro_halo}]
+# Southeast arm: history H2 and H3 under the hub on the east edge, group S on the south edge
+# The history pair keeps to the east edge, so that its channel opens west into a corridor
+# along the notch edge. The corridor runs from group S up to the inner corner, where the
+# hub's buses and the sample pins meet, and no bus has to cross a macro row.
+set x [expr {$core_x1 - $macro_halo - $macro_width(H2)}]
 set y [expr {$notch_y - $macro_halo - $history_pair}]
 put_macro H2 $x $y MX
 put_macro H3 $x [expr {$y + $macro_height(H2) + $macro_channel(history)}] R0
+set x [expr {$notch_x + $macro_halo}]
 
+# Group S: the west column stands on the notch edge and the east column on the east edge,
+# so that a corridor between them joins the pin channel to the logic above. The channel's
+# west end is the notch and its east end the die edge, so the corridor is its only exit.
+# Bank B faces up into the channel and bank A faces up into the logic under H2, which
+# leaves the channel to bank B's wiring.
 set y [expr {$core_y0 + $macro_halo}]
+set x_east [expr {$core_x1 - $macro_halo - $macro_width(B3)}]
 put_macro B2 $x $y MX
-put_macro B3 [expr {$x + $macro_width(B2)}] $y MX
-put_macro A2 $x [expr {$y + $macro_height(B2) + $macro_channel(matrix)}] R0
-put_macro A3 [expr {$x + $macro_width(B2)}] [expr {$y + $macro_height(B2) + $macro_channel(matrix)}] R0
+put_macro B3 $x_east $y MX
+put_macro A2 $x [expr {$y + $macro_height(B2) + $macro_channel(matrix)}] MX
+put_macro A3 $x_east [expr {$y + $macro_height(B2) + $macro_channel(matrix)}] MX
 
 # Hub: vector and weight banks east of the lane corner, output strip along the east edge
 # The banks are centred on the hub's height, which leaves a band under them for the
@@ -196,8 +204,8 @@ if {[lindex $macro_box(H1) 3] + 2 * $macro_halo > [lindex $macro_box(B0) 1]} {
 if {[lindex $macro_box(A2) 3] + 2 * $macro_halo > [lindex $macro_box(H2) 1]} {
     error "southeast arm: group S and the history pair leave no room between them"
 }
-if {$core_x1 - [lindex $macro_box(A3) 2] < 4 * $macro_halo} {
-    error "southeast arm: group S leaves no corridor to the hub on its east side"
+if {[lindex $macro_box(A3) 0] - [lindex $macro_box(A2) 2] < 6 * $macro_halo} {
+    error "southeast arm: group S leaves no corridor between its columns"
 }
 if {[lindex $macro_box(V1) 1] < $notch_y + $macro_halo} {
     error "hub: vector banks reach below the hub"
@@ -216,7 +224,7 @@ foreach key $placed {
     set above [expr {$macro_orient($key) eq "MX" ? $pin_halo : $macro_halo}]
     create_blockage -region [list [expr {$x0 - $macro_halo}] [expr {$y0 - $below}] [expr {$x1 + $macro_halo}] [expr {$y1 + $above}]]
 }
-foreach channel {{H1 H1 H0} {A0 A1 B0} {A2 A3 B2} {H3 H3 H2} {V0 V0 V1} {W0 W0 W1}} {
+foreach channel {{H1 H1 H0} {A0 A1 B0} {H3 H3 H2} {V0 V0 V1} {W0 W0 W1}} {
     lassign $channel west east lower
     set x0 [lindex $macro_box($west) 0]
     set x1 [lindex $macro_box($east) 2]
@@ -225,6 +233,12 @@ foreach channel {{H1 H1 H0} {A0 A1 B0} {A2 A3 B2} {H3 H3 H2} {V0 V0 V1} {W0 W0 W
     create_blockage -soft -region [list [expr {$x0 - $macro_halo}] $y0 [expr {$x0 + $mouth_depth}] $y1]
     create_blockage -soft -region [list [expr {$x1 - $mouth_depth}] $y0 [expr {$x1 + $macro_halo}] $y1]
 }
+
+# Group S's only exit is its corridor, kept free of cells from the channel floor to
+# the top of bank A.
+set x0 [expr {[lindex $macro_box(A2) 2] + $macro_halo}]
+set x1 [expr {[lindex $macro_box(A3) 0] - $macro_halo}]
+create_blockage -soft -region [list $x0 [lindex $macro_box(B2) 3] $x1 [lindex $macro_box(A2) 3]]
 
 # Rows under the macros
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0

@@ -123,7 +123,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$input_term eq "NULL" || $output_term eq "NULL"} { error "no scan port for chain $chain" }
 
     set input_net [$input_term getNet]
-    set first_net [odb::dbNet_create $block "scan_in_buffered\[$chain\]"]
+    set first_net [odb::dbNet_create $block "scan_in_buffered_$chain"]
     port_buffer "scan_in_buffer_$chain" $input_net $first_net [pin_location $input_term]
 
     set output_net [$output_term getNet]
@@ -167,6 +167,16 @@ foreach inst $flops {
     if {$net eq [[$inst findITerm Q] getNet]} { error "[$inst getName] is still on its own output" }
 }
 
+# Test control buffers
+# buffer_ports and repair_design leave out inputs under case analysis, so test_mode and
+# scan_en get their port buffers here, and their trees from a repair with the case
+# analysis lifted, which the SDC sets again in later stages.
+foreach port {test_mode scan_en} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[[$block findBTerm $port] getNet] getName]] \
+        -location [pin_location [$block findBTerm $port]] -buffer_name "${port}_buffer"
+}
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # Electrical repair and legal placement
 detailed_placement
 estimate_parasitics -placement
@@ -175,6 +185,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

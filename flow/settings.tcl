@@ -75,7 +75,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # Global routing
-set global_route_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Over the SRAMs only Metal5 is free, and only across them, so every vertical wire must
+# find a way round. With 0.65 and 0.5 on Metal2 and Metal3 the router found none and put
+# 35,000 overflows over the macros; 0.4 and 0.3 left a third of that.
+set global_route_adjustment {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 
 # Power grid
 set supply_pin_layer TopMetal2
@@ -119,7 +122,6 @@ set spare_flop_master sg13g2_sdfrbpq_1
 set spare_cluster_cells {sg13g2_or4_1 1 sg13g2_nor4_1 1 sg13g2_a22oi_1 1 sg13g2_a21o_1 1 sg13g2_inv_1 2 sg13g2_sdfrbpq_1 1}
 set spare_hook_cells {sg13g2_or4_1 3}
 set status_register {u_regmap.overrun_q*}
-set core_reset_net rst_core_sync_n
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree, so leaves take at most eight sinks.
@@ -129,9 +131,14 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set hold_margin 0.05
-set hold_buffer sg13g2_dlygate4sd3_1
+set sram_clock_advance 1.0
+set sram_tap_buffer sg13g2_buf_8
+set sram_tap_buffer_delay 0.15
+set sram_tap_window 0.4
 
 # Routing
+set global_route_iterations 30
+set detail_route_iterations 30
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -125,9 +125,8 @@ set uncovered {}
 foreach {x y} $samples {
     if {[nearest $x $y] > $spare_reach} { lappend uncovered $x $y }
 }
-set added 0
-while {[llength $uncovered]} {
-    lassign $uncovered x y
+proc nearest_free_site {x y} {
+    global samples spare_reach spare_footprint
     set site {}
     set site_distance 1e30
     foreach {sx sy} $samples {
@@ -139,20 +138,35 @@ while {[llength $uncovered]} {
         }
     }
     if {![llength $site]} { error "no free site within $spare_reach um of row point $x $y" }
-    add_cluster [format "f%02d" $added] {*}$site
-    incr added
-    set left {}
-    foreach {ux uy} $uncovered {
-        if {[nearest $ux $uy] > $spare_reach} { lappend left $ux $uy }
-    }
-    set uncovered $left
+    return $site
 }
+proc cover {uncovered} {
+    global added
+    set sites {}
+    while {[llength $uncovered]} {
+        lassign $uncovered x y
+        set site [nearest_free_site $x $y]
+        set name [format "f%02d" $added]
+        add_cluster $name {*}$site
+        lappend sites $name $site
+        incr added
+        set left {}
+        foreach {ux uy} $uncovered {
+            if {[nearest $ux $uy] > $::spare_reach} { lappend left $ux $uy }
+        }
+        set uncovered $left
+    }
+    return $sites
+}
+set added 0
+cover $uncovered
 puts "spare clusters: $grid_clusters on the grid, $added more for coverage"
 
 # Hook clusters
 # Synthesis merged the write-back register with multiplier B's operand copies, so its
 # bits are found from the kept nets: bit 0 of a part is every flop that both v[0] and
-# v[8] of that part reach. Each part gets three more OR4 gates beside those flops.
+# v[8] of that part reach. The copies of a bit can lie far apart, so each copy gets its
+# own three OR4 gates beside it.
 proc reached_flops {net} {
     global scan_flop_masters
     set found {}
@@ -191,25 +205,35 @@ dict for {name bits} $jam_nets {
         if {$inst in $low} { lappend bit_zero $inst }
     }
     if {![llength $bit_zero]} { error "$name: no write-back flop found" }
-    set sx 0.0
-    set sy 0.0
+    set copy 0
     foreach inst $bit_zero {
         lassign [$inst getLocation] x y
-        set sx [expr {$sx + $x / double($dbu)}]
-        set sy [expr {$sy + $y / double($dbu)}]
+        dict set hook_sites $name$copy [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        puts "$name$copy beside [$inst getName]"
+        incr copy
     }
-    dict set hook_sites $name [list [expr {$sx / [llength $bit_zero]}] [expr {$sy / [llength $bit_zero]}]]
-    puts "$name beside [join [lmap inst $bit_zero {$inst getName}] {, }]"
 }
 if {![dict size $hook_sites]} { error "no kept nets rb_jam_re or rb_jam_im" }
 
 # Leaf nets
 # Spare flops take the ungated clk_core net, and the reset and scan enable nets of the
-# nearest ungated flop on the synchronized core reset, so each lands on a leaf of the
-# tree and on the core reset's buffer tree.
+# nearest ungated flop on the core reset, so each lands on a leaf of the tree and on the
+# reset's buffer tree. The core reset is the status register's, traced back to its gate.
+set status {}
+foreach inst [$block getInsts] {
+    if {[string match $status_register [$inst getName]]} { lappend status $inst }
+}
+if {[llength $status] != 1} { error "[llength $status] instances match the status register $status_register" }
+set core_reset [[$status findITerm RESET_B] getNet]
+while 1 {
+    set driver {}
+    foreach iterm [$core_reset getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set core_reset [[$driver findITerm A] getNet]
+}
 set clock_root [[$block findBTerm clk_core] getNet]
-set core_reset [$block findNet $core_reset_net]
-if {$core_reset eq "NULL"} { error "no core reset net $core_reset_net" }
 set reset_tree [list $core_reset]
 for {set index 0} {$index < [llength $reset_tree]} {incr index} {
     foreach iterm [[lindex $reset_tree $index] getITerms] {
@@ -304,7 +328,6 @@ proc place_cluster {name x y cells} {
         set row_x [expr {$row_x + $width}]
         incr spare_cells
         set spare_area [expr {$spare_area + $width * [$master getHeight] / double($dbu)}]
-        if {[$master getName] ni $scan_flop_masters} { $inst setDoNotTouch 1 }
     }
 
     # Spare flops on the leaf, the core reset and scan enable of the nearest ungated flop
@@ -330,40 +353,56 @@ dict for {name point} $hook_sites {
 # Status register leaf
 # The flop reserved for STATUS bit 5 stands beside the status register, so that the tree
 # puts it on the same ungated leaf. The clock tree stage checks that it did.
-set status {}
-foreach inst [$block getInsts] {
-    if {[string match $status_register [$inst getName]]} { lappend status $inst }
-}
-if {[llength $status] != 1} { error "[llength $status] instances match the status register $status_register" }
 lassign [$status getLocation] x y
 place_cluster status [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [list $spare_flop_master 1]
 
-# Legal placement
-detailed_placement
+# Legal placement and coverage
+# Legalization moves a cluster by a few um, so row points that end up beyond spare_reach
+# of every cluster centre get one more cluster each, for up to three rounds. The stage
+# stops if a point is still beyond the 80 um that an ECO may need to reach.
+set coverage_limit 80.0
+for {set round 0} {$round < 3} {incr round} {
+    detailed_placement
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_([gf][0-9x]+)_} [$inst getName] -> name]} continue
+        set box [$inst getBBox]
+        dict lappend centres $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set buckets {}
+    dict for {name points} $centres {
+        set sx 0.0
+        set sy 0.0
+        foreach {x y} $points {
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [expr {[llength $points] / 2}]
+        dict lappend buckets [bucket [expr {$sx / $count}] [expr {$sy / $count}]] [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+    set coverage 0
+    set uncovered {}
+    foreach {x y} $samples {
+        set distance [nearest $x $y]
+        set coverage [expr {max($coverage, $distance)}]
+        if {$distance > $spare_reach} { lappend uncovered $x $y }
+    }
+    puts [format "coverage %.1f um after legalization round %d" $coverage $round]
+    if {![llength $uncovered]} break
+    foreach {name site} [cover $uncovered] {
+        place_cluster $name {*}$site $spare_cluster_cells
+    }
+}
+if {$coverage > $coverage_limit} { error [format "spare coverage %.1f um" $coverage] }
+
+# Spare gates and ties become dont_touch only after their supplies are connected, since
+# global_connect skips dont_touch cells. Spare flops stay free for the tree builder.
 check_placement -verbose
 global_connect
-
-# Coverage after legalization, from the centre of each full cluster's cells
-set centres {}
 foreach inst [$block getInsts] {
-    if {![regexp {^spare_([gf][0-9x]+)_} [$inst getName] -> name]} continue
-    set box [$inst getBBox]
-    dict lappend centres $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-set buckets {}
-dict for {name points} $centres {
-    set sx 0.0
-    set sy 0.0
-    foreach {x y} $points {
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] ni $scan_flop_masters} {
+        $inst setDoNotTouch 1
     }
-    set count [expr {[llength $points] / 2}]
-    dict lappend buckets [bucket [expr {$sx / $count}] [expr {$sy / $count}]] [list [expr {$sx / $count}] [expr {$sy / $count}]]
-}
-set coverage 0
-foreach {x y} $samples {
-    set coverage [expr {max($coverage, [nearest $x $y])}]
 }
 
 # Report

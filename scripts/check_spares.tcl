@@ -99,7 +99,7 @@ if {[catch {
     verdict "spare inputs tied" [expr {![llength $faults]}] [lrange $faults 0 5]
 
     # Spare flops
-    # Each is clocked from the clk_core tree, reset from the core reset, and in a chain.
+    # Each is clocked from the clk_core tree, reset like the status register, and in a chain.
     proc source_net {net} {
         while {$net ne "NULL"} {
             if {[$net get1stBTerm] ne "NULL"} { return [$net getName] }
@@ -112,6 +112,13 @@ if {[catch {
         }
         return ""
     }
+    set status {}
+    foreach inst [$block getInsts] {
+        if {[string match $status_register [$inst getName]]} { lappend status $inst }
+    }
+    if {[llength $status] != 1} { error "[llength $status] instances match the status register" }
+    set status [lindex $status 0]
+    set core_reset [source_net [[$status findITerm RESET_B] getNet]]
     set faults {}
     foreach inst [concat {*}[dict values $cluster_cells]] {
         if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
@@ -119,20 +126,16 @@ if {[catch {
         set reset [source_net [[$inst findITerm RESET_B] getNet]]
         set scan [[$inst findITerm $scan_data_pin] getNet]
         if {$clock ne "clk_core"} { lappend faults "[$inst getName] clock from $clock" }
-        if {$reset ne $core_reset_net} { lappend faults "[$inst getName] reset from $reset" }
+        if {$reset ne $core_reset} { lappend faults "[$inst getName] reset from $reset" }
         if {$scan eq "NULL" || $scan eq [[$inst findITerm Q] getNet]} { lappend faults "[$inst getName] not in a chain" }
     }
     verdict "spare flops on clk_core, the core reset and a chain" [expr {![llength $faults]}] [lrange $faults 0 5]
 
     # Status leaf
-    set status {}
-    foreach inst [$block getInsts] {
-        if {[string match $status_register [$inst getName]]} { lappend status $inst }
-    }
     set ok 0
-    set detail "[llength $status] status registers"
-    if {[llength $status] == 1 && [dict exists $cluster_cells status]} {
-        set leaf [[[lindex $status 0] findITerm CLK] getNet]
+    set detail "no status cluster"
+    if {[dict exists $cluster_cells status]} {
+        set leaf [[$status findITerm CLK] getNet]
         set detail "status register on [$leaf getName]"
         foreach inst [dict get $cluster_cells status] {
             if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] eq $leaf} { set ok 1 }
@@ -154,7 +157,8 @@ if {[catch {
 
     # Hook clusters
     # Bit 0 of each part of a lane's write-back register is every flop that both kept nets
-    # v[0] and v[8] of that part reach. Its hook cluster stands within 40 um of them.
+    # v[0] and v[8] of that part reach. Each such flop has a cluster of three OR4 gates of
+    # its part within 40 um.
     proc reached_flops {net} {
         set found {}
         set frontier [list $net]
@@ -184,9 +188,10 @@ if {[catch {
         }
     }
     set faults {}
-    dict for {cluster bits} $jam_nets {
+    set copies 0
+    dict for {part bits} $jam_nets {
         if {[dict size $bits] != 2} {
-            lappend faults "$cluster lacks a kept net"
+            lappend faults "$part lacks a kept net"
             continue
         }
         set low [reached_flops [dict get $bits 0]]
@@ -194,22 +199,50 @@ if {[catch {
         foreach inst [reached_flops [dict get $bits 8]] {
             if {$inst in $low} { lappend bit_zero $inst }
         }
-        if {![llength $bit_zero]} {
-            lappend faults "$cluster has no write-back flop"
-        } elseif {![dict exists $cluster_cells $cluster]} {
-            lappend faults "no cluster $cluster"
-        } else {
-            lassign [centre [dict get $cluster_cells $cluster]] hx hy
-            lassign [centre $bit_zero] rx ry
-            set distance [expr {hypot($hx - $rx, $hy - $ry)}]
-            if {$distance > 40} { lappend faults [format "%s %.0f um from its register bits" $cluster $distance] }
+        if {![llength $bit_zero]} { lappend faults "$part has no write-back flop" }
+        foreach inst $bit_zero {
+            incr copies
+            lassign [centre [list $inst]] rx ry
+            set nearest 1e30
+            dict for {cluster insts} $cluster_cells {
+                if {![string match $part* $cluster]} continue
+                set or4 [llength [lsearch -all [lmap cell $insts {[$cell getMaster] getName}] sg13g2_or4_*]]
+                if {$or4 < 3} continue
+                lassign [centre $insts] hx hy
+                set nearest [expr {min($nearest, hypot($hx - $rx, $hy - $ry))}]
+            }
+            puts [format "%s: hook cluster %.0f um from %s" $part $nearest [$inst getName]]
+            if {$nearest > 40} { lappend faults [format "%s %.0f um from %s" $part $nearest [$inst getName]] }
         }
     }
     verdict "hook clusters beside the write-back registers" [expr {[dict size $jam_nets] >= 2 && ![llength $faults]}] \
-        "[dict size $jam_nets] parts; [lrange $faults 0 3]"
+        "[dict size $jam_nets] parts, $copies register bits; [lrange $faults 0 3]"
 
     # Coverage
-    # Points 2 um apart along both edges of every row, against the centre of each full cluster.
+    # Points 2 um apart along the middle of every row, more than 2 um clear of the hard
+    # blockages and macros where no cell can stand, against the centre of each full cluster.
+    set hard_boxes {}
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set clearance [expr {2 * $dbu}]
+    proc blocked {x y} {
+        global hard_boxes dbu clearance
+        set px [expr {$x * $dbu}]
+        set py [expr {$y * $dbu}]
+        foreach box $hard_boxes {
+            lassign $box x0 y0 x1 y1
+            if {$px > $x0 - $clearance && $px < $x1 + $clearance && $py > $y0 - $clearance && $py < $y1 + $clearance} { return 1 }
+        }
+        return 0
+    }
     set centres [lmap cluster $full {centre [dict get $cluster_cells $cluster]}]
     set bucket_size 100.0
     set buckets {}
@@ -223,27 +256,27 @@ if {[catch {
         set box [$row getBBox]
         set x0 [expr {[$box xMin] / double($dbu)}]
         set x1 [expr {[$box xMax] / double($dbu)}]
-        foreach y [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] {
-            set steps [expr {int(ceil(($x1 - $x0) / 2.0))}]
-            for {set step 0} {$step <= $steps} {incr step} {
-                set x [expr {min($x0 + 2.0 * $step, $x1)}]
-                set bx [expr {int(floor($x / $bucket_size))}]
-                set by [expr {int(floor($y / $bucket_size))}]
-                set best 1e30
-                foreach dx {-1 0 1} {
-                    foreach dy {-1 0 1} {
-                        set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
-                        if {![dict exists $buckets $key]} continue
-                        foreach point [dict get $buckets $key] {
-                            lassign $point cx cy
-                            set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
-                        }
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set steps [expr {int(ceil(($x1 - $x0) / 2.0))}]
+        for {set step 0} {$step <= $steps} {incr step} {
+            set x [expr {min($x0 + 2.0 * $step, $x1)}]
+            if {[blocked $x $y]} continue
+            set bx [expr {int(floor($x / $bucket_size))}]
+            set by [expr {int(floor($y / $bucket_size))}]
+            set best 1e30
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    set key "[expr {$bx + $dx}],[expr {$by + $dy}]"
+                    if {![dict exists $buckets $key]} continue
+                    foreach point [dict get $buckets $key] {
+                        lassign $point cx cy
+                        set best [expr {min($best, hypot($x - $cx, $y - $cy))}]
                     }
                 }
-                if {$best > $worst} {
-                    set worst $best
-                    set worst_point [format "%.1f %.1f" $x $y]
-                }
+            }
+            if {$best > $worst} {
+                set worst $best
+                set worst_point [format "%.1f %.1f" $x $y]
             }
         }
     }

@@ -1,0 +1,189 @@
+# Clock tree and timing repair of emip_top at both corners
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+read_views
+read_db $build_dir/3_scan.odb
+read_sdc $flow_dir/constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# SRAM clock pins
+# The macros are clocked ahead of their flops. A read takes 5.2 to 5.6 ns of the 7.3 ns
+# period and the inputs' hold at the slow corner is up to 1.4 ns, while the address and
+# write data have about 5 ns to spare. Each clock pin is therefore taken off before the
+# tree, so that the builder neither balances a macro tree against the flops with delay
+# buffers nor pushes the flops late, and is hung afterwards on a net of its own branch
+# that arrives sram_clock_advance earlier than the branch's flops.
+set sram_clock {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm A_CLK]
+    dict set sram_clock $inst [$iterm getNet]
+    $iterm disconnect
+}
+
+# Tree
+# No non-default rule on the tree's nets: under congestion the global router drops them
+# one or two at a time, each time after a full round of its iterations.
+clock_tree_synthesis -apply_ndr none -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -balance_levels -repair_clock_nets
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Early taps for the SRAMs
+# A branch is the net that the macro had and every net that the tree's buffers drive
+# below it. The target is sram_clock_advance plus one buffer ahead of the branch's mean
+# flop latency. The tap is the branch net nearest the macro that arrives within
+# sram_tap_window before the target, or else the latest one before it.
+proc branch_nets {root} {
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clkbuf_sram_* [$inst getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL"} { lappend nets $output }
+        }
+    }
+    return $nets
+}
+proc net_arrival {net} {
+    set driver [$net get1stBTerm]
+    if {$driver ne "NULL"} { return 0.0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            return [get_property $pin arrival_max_rise]
+        }
+    }
+    return 0.0
+}
+set tap_report {}
+dict for {macro root} $sram_clock {
+    set nets [branch_nets $root]
+    set latencies {}
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" \
+                && [[[$iterm getInst] getMaster] getName] in $scan_flop_masters} {
+                lappend latencies [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]
+            }
+        }
+    }
+    set mean [expr {[llength $latencies] ? [tcl::mathop::+ {*}$latencies] / [llength $latencies] : 0.0}]
+    set target [expr {$mean - $sram_clock_advance - $sram_tap_buffer_delay}]
+    set pin_box [[$macro findITerm A_CLK] getBBox]
+    set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best {}
+    set best_distance 1e30
+    set latest $root
+    set latest_arrival -1e30
+    foreach net $nets {
+        set arrival [net_arrival $net]
+        if {$arrival > $target} continue
+        if {$arrival > $latest_arrival} {
+            set latest_arrival $arrival
+            set latest $net
+        }
+        if {$arrival < $target - $sram_tap_window} continue
+        set box [$net getTermBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    if {$best eq ""} { set best $latest }
+    set name [string map {.u_macro {}} [$macro getName]]
+    set buffer [odb::dbInst_create $block [$db findMaster $sram_tap_buffer] "clkbuf_sram_$name"]
+    set clock_net [odb::dbNet_create $block "clknet_sram_$name"]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $clock_net
+    [$macro findITerm A_CLK] connect $clock_net
+    $buffer setLocation $px [expr {$py - 2 * round(3.78 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    lappend tap_report [list $name [$root getName] [$best getName] $mean [net_arrival $best]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Status register leaf
+# The flop reserved for STATUS bit 5 must share the status register's ungated leaf. If the
+# builder put it elsewhere, it trades places with a flop of that leaf that is no status
+# register, which keeps both leaves at their sink count.
+set status {}
+foreach inst [$block getInsts] {
+    if {[string match $status_register [$inst getName]]} { lappend status $inst }
+}
+set reserved [$block findInst spare_status_[string map {sg13g2_ {}} $spare_flop_master]_0]
+if {[llength $status] != 1 || $reserved eq "NULL"} { error "status register or its reserved spare flop not found" }
+set status_leaf [[[lindex $status 0] findITerm CLK] getNet]
+set spare_leaf [[$reserved findITerm CLK] getNet]
+if {$status_leaf ne $spare_leaf} {
+    set partner {}
+    foreach iterm [$status_leaf getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && $inst ni $status && [[$inst getMaster] getName] in $scan_flop_masters} {
+            set partner $inst
+            break
+        }
+    }
+    if {$partner eq ""} { error "the status register's leaf has no flop to trade" }
+    [$partner findITerm CLK] disconnect
+    [$reserved findITerm CLK] disconnect
+    [$partner findITerm CLK] connect $spare_leaf
+    [$reserved findITerm CLK] connect $status_leaf
+    puts "reserved spare flop moved to [$status_leaf getName], [$partner getName] to [$spare_leaf getName]"
+}
+estimate_parasitics -placement
+
+proc report_summary {title} {
+    puts "$title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_design_area
+}
+report_summary "after the tree"
+
+# Timing repair
+# Setup and hold at both corners, with the hold margin that left nothing at sign-off.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_summary "after repair"
+
+# Reports
+set report [open $build_dir/4_cts.rpt w]
+puts $report [format "%-28s %-36s %-44s %8s %8s" sram branch tap flops_ns tap_ns]
+foreach entry $tap_report {
+    puts $report [format "%-28s %-36s %-44s %8.3f %8.3f" {*}$entry]
+}
+close $report
+report_clock_latency -digits 3 >> $build_dir/4_cts.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $build_dir/4_cts.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $build_dir/4_cts.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3 > $build_dir/4_cts.paths.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $build_dir/4_cts.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $build_dir/4_cts.electrical.rpt
+
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,107 @@
+# ECO on the routed database of emip_top: setup, hold and electrical repair on extracted
+# parasitics, then incremental global and detailed routing of the nets that changed
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+read_views
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+proc report_summary {title} {
+    puts "$title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
+# Parasitics
+# The platform's extraction rules have one corner; both corners read the same SPEF.
+proc extract {tag} {
+    global platform_dir build_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef $build_dir/5_3_eco.$tag.spef
+    write_spef $spef
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+extract before
+report_summary "routed, extracted"
+
+# Snapshot of every instance's master, place and nets
+proc snapshot {} {
+    set state {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+        }
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+    }
+    return $state
+}
+
+# Repair
+# Slew, capacitance and fanout first, then setup and hold where they are still negative,
+# with the same margins as before routing. The stage routes again only if repair changed
+# the netlist or the placement.
+set wns [sta::worst_slack -max]
+set whs [sta::worst_slack -min]
+puts "ECO: worst setup $wns ns, worst hold $whs ns"
+set before [snapshot]
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
+detailed_placement
+set after [snapshot]
+if {$before eq $after} {
+    puts "ECO: nothing changed"
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched {}
+dict for {name entry} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+    lappend touched {*}[lindex $entry 2]
+    if {[dict exists $before $name]} { lappend touched {*}[lindex [dict get $before $name] 2] }
+}
+dict for {name entry} $before {
+    if {![dict exists $after $name]} { lappend touched {*}[lindex $entry 2] }
+}
+set rerouted 0
+foreach name [lsort -unique $touched] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "ECO: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement
+
+extract after
+report_summary "after the ECO, extracted"
+write_db $build_dir/5_3_eco.odb

@@ -1,0 +1,122 @@
+# Global routing, timing repair on its parasitics, antennas and fill of emip_top
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+read_views
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Clock fanout
+# The tree builder can leave a root buffer driving more than the kit's fanout limit of
+# eight (a gated branch of 64 sinks got a root with 16 loads). Such a buffer keeps the
+# loads nearest to it, and a copy of it, placed at the centre of the rest, takes those.
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $cts_cluster_size} continue
+    lassign [$inst getLocation] bx by
+    set ranked [lsort -real -index 0 [lmap iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        list [expr {abs($x - $bx) + abs($y - $by)}] $iterm
+    }]]
+    set moved [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    set sx 0
+    set sy 0
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $copy_net
+        lassign [[$iterm getInst] getLocation] x y
+        incr sx $x
+        incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    puts "clock buffer [$inst getName]: [llength $loads] loads, [llength $moved] moved to [$copy getName]"
+    incr split
+}
+if {$split} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+proc report_summary {title} {
+    puts "$title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+}
+
+# Routing layers
+# Signals and clocks stay on Metal2 to Metal5 in global routing. The detailed router
+# may also use Metal1 for pin access, and TopMetal1 and TopMetal2 carry only the grid.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route
+# An overflow stops the stage with the congestion report and the database as it stands,
+# since detailed routing on an overflowing guide runs for hours and leaves shorts. A run
+# that must reach a layout anyway, such as a first sign-off, sets ROUTE_ALLOW_OVERFLOW=1.
+set congestion $build_dir/5_1_grt.congestion.rpt
+set allow [expr {[info exists ::env(ROUTE_ALLOW_OVERFLOW)] && $::env(ROUTE_ALLOW_OVERFLOW)}]
+set options [list -congestion_iterations $global_route_iterations -congestion_report_file $congestion -verbose]
+if {$allow} { lappend options -allow_congestion }
+if {[catch {global_route {*}$options} message]} {
+    write_db $build_dir/5_1_grt.overflow.odb
+    error "global routing overflows, see $congestion: $message"
+}
+if {$allow && [file exists $congestion] && [file size $congestion] > 0} {
+    puts "global routing overflows, continuing as ROUTE_ALLOW_OVERFLOW asks"
+}
+estimate_parasitics -global_routing
+report_summary "after global routing"
+
+# Repair on global-route parasitics
+# Wires longer than placement assumed break slew and setup. The router keeps its guides
+# and reroutes only the nets that repair touched.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.incremental.rpt
+estimate_parasitics -global_routing
+report_summary "after repair on global routing"
+
+# Antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 10
+check_antennas -report_file $build_dir/5_1_grt.antenna.rpt
+
+# Fill
+# Plain fill only. The kit's decap cells break M1.b beside some cells.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Reports
+estimate_parasitics -global_routing
+report_summary "after antennas and fill"
+report_design_area
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/5_1_grt.paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $build_dir/5_1_grt.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $build_dir/5_1_grt.electrical.rpt
+
+write_db $build_dir/5_1_grt.odb

@@ -1,0 +1,27 @@
+# Parasitics for the own timing checks: sign-off's SPEF of the corner when a run left
+# one, otherwise an OpenRCX extraction of the database with the platform's rules
+
+proc load_parasitics {corner} {
+    global root_dir platform_dir
+    if {[info exists ::env(CHECK_SPEF)]} {
+        set spef $::env(CHECK_SPEF)
+    } else {
+        set out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "$root_dir/build/signoff/emip"}]
+        set spef [lindex [lsort [glob -nocomplain $out/parasitics/${corner}_*.spef]] 0]
+    }
+    if {$spef ne ""} {
+        if {![file exists $spef]} { error "no parasitics $spef" }
+        puts "parasitics: $spef"
+        read_spef $spef
+        return $spef
+    }
+    set spef /tmp/check_[pid]_$corner.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    if {![file exists $spef] || ![file size $spef]} { error "extraction wrote no parasitics; is the database routed?" }
+    read_spef $spef
+    file delete $spef
+    puts "parasitics: extracted with $platform_dir/rcx_patterns.rules"
+    return extracted
+}
