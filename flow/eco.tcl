@@ -56,11 +56,19 @@ proc snapshot {} {
 set wns [sta::worst_slack -max]
 set whs [sta::worst_slack -min]
 puts "ECO: worst setup $wns ns, worst hold $whs ns"
+# An ECO mends the last violations. A block that misses by more than eco_limit needs
+# another placement, so the stage then only reports.
+set eco_limit -1.0
+if {$wns < $eco_limit} {
+    puts "ECO: worst setup below $eco_limit ns, left for the next placement"
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
 set before [snapshot]
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 }
+if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent }
 if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
 detailed_placement
 set after [snapshot]

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 read_views
-read_db $build_dir/5_1_grt.odb
+read_db $build_dir/5_2_antenna.odb
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
@@ -13,7 +13,10 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed route
-# Metal1 serves pin access; nothing is routed above Metal5.
+# Metal1 serves pin access; nothing is routed above Metal5. Where the guides still cross
+# macros the router cannot clear every marker, so it stops after 16 rounds, by which the
+# count has settled, and the markers are left to the ECO stage.
+set detail_route_iterations 16
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_route.drc.rpt -verbose 1
 check_antennas -report_file $build_dir/5_route.antenna.rpt

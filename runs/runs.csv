@@ -9,3 +9,7 @@ r06,2026-12-24,a4651f8,repair,-1.93,-397,-0.83,15106,,1119967,88848,second floor
 r07,2026-12-24,a4651f8+,repair,-0.026,-0.026,-0.83,13510,,1086682,82587,RTL working tree of 06:10 with registered partial sums in the multipliers; second floorplan; place gave -0.751 ns and -146 ns; repair on the worst tenth of the endpoints left one; overflow from global route with 3 congestion iterations; hold with ideal clocks
 r08,2026-12-24,f740087+,repair,0.035,0.000,-0.83,8181,,1079969,81785,RTL working tree of 06:55; history and vector channels widened to 100 um; place gave -0.360 ns and -44.6 ns; overflow from global route with 15 congestion iterations (r07 with the same setting: 5340); WNS with global-route parasitics -4.84 ns; hold with ideal clocks
 r09,2026-12-24,1e4f81d,repair,0.000,0.000,-0.732,,,,87278,CI flow of the final RTL in a fresh clone; place gave -0.747 ns and -34.4 ns; revision B nets 3.11 and 2.34 ns of slack with placement parasitics; scan enable unbuffered
+r10a,2026-12-24,080cf50+,global route,,,,38500,,,,first arrangement through scan spares and tree; adjustments 0.65/0.5/0.15/0.15; 33089 of the overflow on zero-capacity gcells; 18885 in group S's band
+r10b,2026-12-24,fc9b132,global route,-8.42,-2152,-2.43,27698,,,,flow of fc9b132 with H2 and H3 still on the notch edge and the former adjustments 0.65/0.5/0.15/0.15; group S in two columns with a corridor; WNS -0.183 ns after the tree; overflow from the congestion report (router's total 35391)
+r10c,2026-12-24,fc9b132,global route,,,,15253,,,,r10b with the adjustments of fc9b132 (0.4/0.3/0.1/0.1), on 4 threads; 13654 of the overflow on zero-capacity gcells; 4003 in the notch
+r10d,2026-12-24,fc9b132,global route,-9.27,-2018,-1.73,5057,,,,H2 and H3 on the east edge; WNS -0.053 ns and hold +0.028 ns after the tree; 4527 of the overflow on zero-capacity gcells; none in the notch; repair on global-route parasitics stopped after 13 minutes without progress
