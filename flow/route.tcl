@@ -10,15 +10,14 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # The database carries the global-route stage's guides, which the router follows.
+# Wires run on Metal2 to Metal5, and the cells' Metal1 pins are reached from Metal2.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed route
-# Metal1 serves pin access; nothing is routed above Metal5. Where the guides still cross
-# macros the router cannot clear every marker, so it stops after 16 rounds, by which the
-# count has settled, and the markers are left to the ECO stage.
+# Where the guides still cross macros the router cannot clear every marker, so it stops
+# after 16 rounds and leaves the rest to the ECO stage.
 set detail_route_iterations 16
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_route.drc.rpt -verbose 1
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_route.drc.rpt -verbose 1
 check_antennas -report_file $build_dir/5_route.antenna.rpt
 
 # Reports

@@ -13,3 +13,4 @@ r10a,2026-12-24,080cf50+,global route,,,,38500,,,,first arrangement through scan
 r10b,2026-12-24,fc9b132,global route,-8.42,-2152,-2.43,27698,,,,flow of fc9b132 with H2 and H3 still on the notch edge and the former adjustments 0.65/0.5/0.15/0.15; group S in two columns with a corridor; WNS -0.183 ns after the tree; overflow from the congestion report (router's total 35391)
 r10c,2026-12-24,fc9b132,global route,,,,15253,,,,r10b with the adjustments of fc9b132 (0.4/0.3/0.1/0.1), on 4 threads; 13654 of the overflow on zero-capacity gcells; 4003 in the notch
 r10d,2026-12-24,fc9b132,global route,-9.27,-2018,-1.73,5057,,,,H2 and H3 on the east edge; WNS -0.053 ns and hold +0.028 ns after the tree; 4527 of the overflow on zero-capacity gcells; none in the notch; repair on global-route parasitics stopped after 13 minutes without progress
+r11,2026-12-24,196cbc3,detailed route,-9.27,-2018,-1.73,5057,16667,,,first pass to detailed routing; tree and repair -0.053 ns setup and +0.028 ns hold; timing figures on global-route parasitics; markers after round 1 of 16 on 12 threads; 539 antenna nets unrepaired; route still running when recorded

@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Placed block](runs/r08_placement.png)
+![Placed block](runs/r11_placement.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
@@ -18,11 +18,18 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The RTL, the testbench, the model and the
-flow through placement and timing repair are in place; scan, the clock tree,
-routing, the GDS and a whole `signoff` run are not yet complete. The figures
-below come from commit 3c7a8d7 (the RTL) and the runs named beside them; the
-continuous-integration run at commit 1e4f81d gave "7 passed, 0 failed".
+Cowberry-EMIP is **not signed off**. The RTL, the testbench, the model and the whole flow
+from RTL to GDS are in place, and the design has gone through every stage to
+detailed routing once (runs/r11). That pass misses setup by 9.3 ns on
+global-route parasitics, because nets routed round the SRAM banks are long,
+and global routing still overflows over the banks, so the layout is not yet
+fit for a whole `signoff` run. The own checks and the function levels of
+`signoff` pass (see below).
+
+The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/
+unchanged, and a change there now needs a reason from a report, a review or
+a failing test. The figures below come from that RTL and the runs named
+beside them (runs/runs.csv lists every run with its commit).
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -31,13 +38,17 @@ continuous-integration run at commit 1e4f81d gave "7 passed, 0 failed".
 | gain turnaround | at most 48 cycles | 22 | bench, workload |
 | echo sample to cleaned output | at most 96 cycles | 75 | bench, workload |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| clk_core at the slow corner, placed | WNS no worse than -0.37 ns (5% of 7.30 ns) | -0.747 ns after placement, 0.000 ns after repair | runs/r09 |
-| utilization over the L at floorplan | 53% | 52.9% | CI flow |
-| standard cells | about 32,000 (estimate) | 68,039 without buffers | CI synthesis |
-| line and branch coverage | 90% | 99.2% and 97.7% | CI sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI sign-off |
-| revision B hook slack | at least 1.3 ns | 3.11 and 2.34 ns with placement parasitics, not yet routed | runs/r09 |
-| hold, scan, spares, routing, DRC, LVS, IR drop, power | as the specification | not run | |
+| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, at eb71264 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, at eb71264 |
+| standard cells | about 32,000 (estimate) | 68,055 without buffers | synthesis, r11 |
+| utilization over the L at floorplan | 53% | 52.9% | r11 |
+| clk_core at the slow corner, after the clock tree | WNS no worse than -0.37 ns (5% of 7.30 ns) | -0.053 ns setup, +0.028 ns hold | r11 |
+| clk_core on global-route parasitics | as above | -9.27 ns setup | r11 |
+| global-route overflow | none | 5,057 (38,500 before the macros were rearranged) | r10, r11 |
+| spare cells | every row point within 80 um of a cluster, at least 2% of cell area | 73.6 um, 3.88% | r11 |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,078 or 1,079 flops, flush passes | r11 |
+| revision B hook slack | at least 1.3 ns with OCV | 3.11 and 2.34 ns with placement parasitics (r09); not yet measured on a routed database | r09 |
+| antennas, routing, DRC, LVS, IR drop, power | as the specification | not judged; the whole sign-off run has not completed | |
 
 What is closed:
 
@@ -47,34 +58,54 @@ What is closed:
   cases that it generates.
 - The full-size RTL at one lane, with all 16 macros, the revision B hooks and
   the register crossing.
-- The self-checking testbench, passing `signoff run signoff/emip.toml --only
-  lock,design,bench,coverage,mutants`.
-- The flow through placement and repair on the L floorplan, with the early
-  sign-off (lock, sdc, constrained, exceptions) passing on the placed
-  database.
-- The four-state reset simulation and the floorplan check, each seen to fail
-  on a bad input.
+- The self-checking testbench (12 runs), with coverage and mutants in CI.
+- The flow from RTL to GDS in make stages with content stamps: synthesis,
+  floorplan on the L, scan replacement, power grid, placement, repair,
+  spare cells, scan stitching, clock tree, global route with repair,
+  antennas and fill, detailed route, an ECO stage on the routed database,
+  and the final database and GDS.
+- `signoff run signoff/emip.toml --only lock,design,bench,coverage,mutants`
+  passes (PARTIAL, at eb71264), and size, structure, equivalence, crossings
+  and gate-level simulation pass on the clock-tree database of r11 (PARTIAL
+  runs with that database in place of the final one, runs/r11).
+- The own checks each fail on their bad input: the floorplan check, the scan
+  flush (on the clock-tree netlist), the spare-cell check and the four-state
+  reset simulation.
 
-What is open (signoff/pending lists the rows):
+What is open (signoff/pending lists each miss with its figure and cause):
 
-- Scan insertion, spare cells, the clock tree, routing, the GDS, the hand-off
-  views and the first whole `signoff` run. Scripts for these stages exist in
-  flow/ but have not completed a run on the final RTL.
-- Global routing overflows over the history banks H2 and H3 (runs/r08).
-- Hold (-0.73 ns with ideal clocks, from the SRAM input hold) and the scan
-  enable's buffering wait for the clock tree and scan stages (runs/r09).
+- The first whole `signoff run` on a routed GDS in both modes. Detailed
+  routing of r11 was in its second of 16 rounds (16,667 markers after the
+  first) when these figures were taken; the ECO, the GDS, the hand-off views
+  and the whole run have not run on it.
+- Setup on routed parasitics: long nets round the banks (up to 0.66 pF behind
+  one flop) miss by up to 9.3 ns. Repair on global-route parasitics stalled,
+  and the ECO stage only reports beyond 1 ns, so the cure is upstream: buffer
+  or relocate the matrix and history buses before routing.
+- Global routing overflows by 5,057, mostly over the banks H2, H0, V1 and H3,
+  where only Metal5 is free and only across.
+- Diode repair is held back while global routing overflows; 539 nets break
+  the antenna rule after global routing.
+- The clock-tree and hook-slack checks have not yet run on a routed database,
+  so they have not been seen to fail on their bad inputs.
 - The cell count is about twice the estimate of 32,000 (runs/r00).
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
   lasts much longer.
-- Mutant survivors: a clock-gate enable (matrix busy_q), an unobservable reset
-  of an internal counter (turn_value_q), the imaginary range check of the
-  lane's saturation, which no case drives to saturation, and two control
-  survivors (an abandoned step's tokens and an idle RAM read enable).
+- Mutant survivors, each judged equivalent by reading the RTL, without a
+  proof: matrix busy_q[1] stuck at 1 only keeps the matrix unit's gated clock
+  running, and the group read registers are used only in the cycle after the
+  load that belongs to each sweep read; turn_value_q's reset is never seen,
+  since every completed step has loaded it at its first k write before
+  TURNAROUND_CYCLES takes it; '!kill' stuck at 1 leaves one token of an
+  abandoned step, which can only write what the next step or the
+  initialization rewrites before reading; W0's read enable stuck at 1 adds
+  reads whose data no user takes, since every user reads the capture register
+  right after its own read.
 - Revision B.
-- Flat timing across a hierarchy is not needed, because the block is one
-  flat level.
 
+Flat timing across a hierarchy is not needed, because the block is one flat
+level.
 
 ## Tools
 
@@ -89,11 +120,16 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the continuous-integration run: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
-| `make place` | synthesis, floorplan, power grid and global placement into build/emip |
-| `make repair` | timing repair after placement |
+| `bash .ci/run` | the continuous-integration run, and the project's test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
+| `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
+| `make final` | every stage to the final database, netlist and GDS (`ROUTE_ALLOW_OVERFLOW=1` lets a run go on past an overflowing global route) |
+| `make signoff` | `signoff run signoff/emip.toml` on build/emip, then the four-state simulation and the project's own checks |
+| `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
+| `make check-cases` | each own check on its bad input, where it must fail |
+| `make views` | the hand-off views: Liberty and SPEF for each corner, LEF of the L, netlist and SDC |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
-| `signoff run signoff/emip.toml --only lock,design,bench` | the bench on the RTL |
+| `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
 
-build/ is best made a link to a cache folder (`ln -s /var/cache/emip-build
-build`); it is not part of the repository.
+Every stage uses `THREADS` threads (4 unless set); runs repeat exactly at a
+fixed count. build/ is best made a link to a cache folder (`ln -s
+/var/cache/emip-build build`); it is not part of the repository.
