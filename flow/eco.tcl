@@ -104,8 +104,7 @@ foreach name [lsort -unique $touched] {
 }
 puts "ECO: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
 check_placement

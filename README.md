@@ -28,7 +28,8 @@ fit for a whole `signoff` run. The own checks and the function levels of
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/
 unchanged, and a change there now needs a reason from a report, a review or
-a failing test. The figures below come from that RTL and the runs named
+a failing test. The figures below come from that RTL, the flow of commit
+196cbc3 (run r11) and the runs named
 beside them (runs/runs.csv lists every run with its commit).
 
 | target | requirement | measured | run |
