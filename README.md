@@ -23,8 +23,8 @@ from RTL to GDS are in place, and the design has gone through every stage to
 detailed routing once (runs/r11). That pass misses setup by 9.3 ns on
 global-route parasitics, because nets routed round the SRAM banks are long,
 and global routing still overflows over the banks, so the layout is not yet
-fit for a whole `signoff` run. The own checks and the function levels of
-`signoff` pass (see below).
+fit for a whole `signoff` run. The own checks that can run before routing and
+the function levels of `signoff` pass (see below).
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/
 unchanged, and a change there now needs a reason from a report, a review or
