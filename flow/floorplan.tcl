@@ -112,8 +112,9 @@ foreach key [array names macro_master] {
     set macro_height($key) [expr {[$master getHeight] / double($dbu)}]
 }
 
-# Every signal pin is on the bottom edge. Pairs of macro rows are R0 above MX and share
-# one pin channel, where the capture and launch flops are placed; group S differs (below).
+# Every signal pin is on the bottom edge, so an R0 bank faces down and an MX bank faces
+# up. Metal2 and Metal4 are blocked over a bank and no vertical wire can cross one, which
+# is why every row keeps a corridor at both ends and every pin channel opens at both ends.
 set placed {}
 proc put_macro {key x y orient} {
     global macro_inst macro_width macro_height macro_box macro_orient placed
@@ -125,54 +126,59 @@ proc put_macro {key x y orient} {
     lappend placed $key
 }
 
-# Northwest arm: group W under the north edge, history H0 and H1 on the notch edge
-set history_pair [expr {2 * $macro_height(H0) + $macro_channel(history)}]
+# Back-to-back pair, lower bank facing down and upper bank facing up
+proc put_pair {lower upper x y} {
+    global macro_box macro_halo
+    put_macro $lower $x $y R0
+    put_macro $upper $x [expr {[lindex $macro_box($lower) 3] + $macro_halo}] MX
+}
+
 set matrix_pair [expr {2 * $macro_height(A0) + $macro_channel(matrix)}]
-set vector_pair [expr {2 * $macro_height(V0) + $macro_channel(vector)}]
+set history_pair [expr {2 * $macro_height(H0) + $macro_halo}]
+set vector_pair [expr {2 * $macro_height(V0) + $macro_halo}]
+set west_corridor 100
+set end_corridor 60
 
-set x [expr {$core_x0 + $macro_halo}]
-set y [expr {$notch_y + $macro_halo}]
-put_macro H0 $x $y MX
-put_macro H1 $x [expr {$y + $macro_height(H0) + $macro_channel(history)}] R0
-
+# Northwest arm: group W under the north edge, history H0 and H1 above the notch edge
+# Group W's rows face each other over one channel, which opens west into a corridor along
+# the west edge as well as east into the hub.
+set x [expr {$core_x0 + $west_corridor}]
 set y [expr {$core_y1 - $macro_halo - $matrix_pair}]
 put_macro A0 $x [expr {$y + $macro_height(A0) + $macro_channel(matrix)}] R0
-put_macro A1 [expr {$x + $macro_width(A0)}] [expr {$y + $macro_height(A0) + $macro_channel(matrix)}] R0
 put_macro B0 $x $y MX
-put_macro B1 [expr {$x + $macro_width(A0)}] $y MX
+set x_next [expr {[lindex $macro_box(A0) 2] + $macro_halo}]
+put_macro A1 $x_next [expr {$y + $macro_height(A0) + $macro_channel(matrix)}] R0
+put_macro B1 $x_next $y MX
 
-# Southeast arm: history H2 and H3 under the hub on the east edge, group S on the south edge
-# The history pair keeps to the east edge, so that its channel opens west into a corridor
-# along the notch edge. The corridor runs from group S up to the inner corner, where the
-# hub's buses and the sample pins meet, and no bus has to cross a macro row.
-set x [expr {$core_x1 - $macro_halo - $macro_width(H2)}]
-set y [expr {$notch_y - $macro_halo - $history_pair}]
-put_macro H2 $x $y MX
-put_macro H3 $x [expr {$y + $macro_height(H2) + $macro_channel(history)}] R0
-set x [expr {$notch_x + $macro_halo}]
+# H0 faces down to the band of the sample pins on the notch edge, where the write data
+# arrives, and H1 faces up into the band under group W.
+set history_band 120
+put_pair H0 H1 $x [expr {$notch_y + $history_band}]
 
-# Group S: the west column stands on the notch edge and the east column on the east edge,
-# so that a corridor between them joins the pin channel to the logic above. The channel's
-# west end is the notch and its east end the die edge, so the corridor is its only exit.
-# Bank B faces up into the channel and bank A faces up into the logic under H2, which
-# leaves the channel to bank B's wiring.
+# Southeast arm: group S on the south edge, history H2 and H3 above it
+# Both of group S's rows face up, so bank B's channel lies between the rows. It opens at
+# the notch edge, at the east edge and into a corridor between the columns.
 set y [expr {$core_y0 + $macro_halo}]
-set x_east [expr {$core_x1 - $macro_halo - $macro_width(B3)}]
+set x [expr {$notch_x + $end_corridor}]
+set x_east [expr {$core_x1 - $end_corridor - $macro_width(B3)}]
 put_macro B2 $x $y MX
 put_macro B3 $x_east $y MX
 put_macro A2 $x [expr {$y + $macro_height(B2) + $macro_channel(matrix)}] MX
 put_macro A3 $x_east [expr {$y + $macro_height(B2) + $macro_channel(matrix)}] MX
 
-# Hub: vector and weight banks east of the lane corner, output strip along the east edge
-# The banks are centred on the hub's height, which leaves a band under them for the
-# buses that come up from group S and a band above them for the register map.
-set x [expr {$core_x1 - $output_strip - $macro_width(V0)}]
-set y [expr {($notch_y + $core_y1 - 2 * $vector_pair - 2 * $macro_halo) / 2}]
-put_macro V1 $x $y MX
-put_macro V0 $x [expr {$y + $macro_height(V1) + $macro_channel(vector)}] R0
-set y [expr {$y + $vector_pair + 2 * $macro_halo}]
-put_macro W1 $x $y MX
-put_macro W0 $x [expr {$y + $macro_height(W1) + $macro_channel(vector)}] R0
+# The history pair is centred across the arm, which leaves a corridor of about 300 um on
+# either side. H2 faces down to the band above group S, H3 up to the hub.
+set hub_clearance 100
+set x [expr {($notch_x + $core_x1 - $macro_width(H2)) / 2}]
+put_pair H2 H3 $x [expr {$notch_y - $hub_clearance - $history_pair}]
+
+# Hub: vector and weight pairs above H2 and H3, centred on the hub's height
+# The four pairs of the arm and the hub stand in one column, so both corridors run
+# unbroken from group S to the north edge.
+set vector_gap 200
+set y [expr {($notch_y + $core_y1 - 2 * $vector_pair - $vector_gap) / 2}]
+put_pair V1 V0 $x $y
+put_pair W1 W0 $x [expr {[lindex $macro_box(V0) 3] + $vector_gap}]
 
 # Fits
 proc inside_core {box} {
@@ -192,7 +198,19 @@ foreach key $placed {
 foreach first $placed {
     foreach second $placed {
         if {$first >= $second} continue
-        if {[overlap $macro_box($first) $macro_box($second)]} { error "macros $first and $second overlap" }
+        if {[overlap $macro_box($first) $macro_box($second) $macro_halo]} {
+            error "macros $first and $second are closer than the halo"
+        }
+    }
+}
+
+# A row end is never closer than the end corridor to the core edge beside it, which is
+# the notch edge for the southeast arm and the west edge above the notch.
+foreach key $placed {
+    lassign $macro_box($key) x0 y0 x1 y1
+    set west_edge [expr {$y0 < $notch_y ? $notch_x : $core_x0}]
+    if {$x0 - $west_edge < $end_corridor - 1 || $core_x1 - $x1 < $end_corridor - 1} {
+        error "macro $key at $macro_box($key) closes the corridor to a core edge"
     }
 }
 if {[lindex $macro_box(A1) 2] + $macro_halo > $notch_x} {
@@ -204,7 +222,7 @@ if {[lindex $macro_box(H1) 3] + 2 * $macro_halo > [lindex $macro_box(B0) 1]} {
 if {[lindex $macro_box(A2) 3] + 2 * $macro_halo > [lindex $macro_box(H2) 1]} {
     error "southeast arm: group S and the history pair leave no room between them"
 }
-if {[lindex $macro_box(A3) 0] - [lindex $macro_box(A2) 2] < 6 * $macro_halo} {
+if {[lindex $macro_box(A3) 0] - [lindex $macro_box(A2) 2] < 4 * $macro_halo} {
     error "southeast arm: group S leaves no corridor between its columns"
 }
 if {[lindex $macro_box(V1) 1] < $notch_y + $macro_halo} {
@@ -224,7 +242,7 @@ foreach key $placed {
     set above [expr {$macro_orient($key) eq "MX" ? $pin_halo : $macro_halo}]
     create_blockage -region [list [expr {$x0 - $macro_halo}] [expr {$y0 - $below}] [expr {$x1 + $macro_halo}] [expr {$y1 + $above}]]
 }
-foreach channel {{H1 H1 H0} {A0 A1 B0} {H3 H3 H2} {V0 V0 V1} {W0 W0 W1}} {
+foreach channel {{A0 A1 B0} {A2 A3 B2}} {
     lassign $channel west east lower
     set x0 [lindex $macro_box($west) 0]
     set x1 [lindex $macro_box($east) 2]
@@ -234,8 +252,7 @@ foreach channel {{H1 H1 H0} {A0 A1 B0} {H3 H3 H2} {V0 V0 V1} {W0 W0 W1}} {
     create_blockage -soft -region [list [expr {$x1 - $mouth_depth}] $y0 [expr {$x1 + $macro_halo}] $y1]
 }
 
-# Group S's only exit is its corridor, kept free of cells from the channel floor to
-# the top of bank A.
+# Group S's corridor is kept free of cells from the channel floor to the top of bank A.
 set x0 [expr {[lindex $macro_box(A2) 2] + $macro_halo}]
 set x1 [expr {[lindex $macro_box(A3) 0] - $macro_halo}]
 create_blockage -soft -region [list $x0 [lindex $macro_box(B2) 3] $x1 [lindex $macro_box(A2) 3]]
@@ -282,9 +299,9 @@ proc channel_pins {channels} {
     return $names
 }
 
-# Channels 0 to 3 enter on the horizontal notch edge between the history pair's channel
-# mouth and the inner corner, channels 4 to 7 on the vertical edge beside H2 and H3, clear
-# of group S. The clock, reset and gates are next to the inner corner.
+# Channels 0 to 3 enter on the horizontal notch edge from under the east end of H0 to the
+# inner corner, channels 4 to 7 on the vertical edge beside H2 and H3, clear of group S.
+# The clock, reset and gates are next to the inner corner.
 set from [expr {[lindex $macro_box(H0) 2] - 300}]
 pin_row [channel_pins {0 1 2 3}] $pin_layer_vertical notch_horizontal $from [expr {$half_width - 20}]
 set from [expr {[lindex $macro_box(A2) 3] + $macro_halo}]
