@@ -25,7 +25,7 @@ clock latency at the slow corner            1.19 to 4.45 ns (macros early by des
 global-route overflow                       5,057 (4,527 on zero-capacity gcells)
 setup WNS on global-route parasitics        -9.27 ns (TNS -2,018 ns)
 antenna violations after global route       539 nets, 609 pins (no diode repair)
-detailed-route markers, rounds 0 and 1       55,242 / 16,667 (12 threads, 16 rounds set)
+detailed-route markers, rounds 0, 1, 3, 9    55,242 / 16,667 / 2,567 / 1,734 (12 threads)
 ==========================================  ==============================================
 
 Placement and the clock tree closed within 0.06 ns. On global-route parasitics setup
@@ -47,10 +47,22 @@ lock, design, bench, coverage and mutants pass on the tree at eb71264 (mutants 2
 gatesim pass on this pass's clock-tree database (``--early``-style configuration with
 that database as the final one; gatesim 24 of 24 items).
 
-Detailed routing took 20 minutes a round on 12 threads and was still running when this
-record was written (round 2 of 16). The ECO, the final GDS, the hand-off views and the
-whole sign-off run have not run on this pass, so timing on extracted parasitics, the
-electrical, routing, antenna, DRC, LVS, IR-drop and power classes are not judged.
+Detailed routing ran on 12 threads. Rounds 0 to 2 took 12 to 15 minutes each and
+rounds 3 to 8 between 3 and 8 minutes, and the markers fell to 1,860. Round 9 took 21
+minutes for 1,734 markers, and round 10 had run 30 minutes when the route was stopped.
+Nearly every marker left is a Metal4 short over a bank, where the global route put wires
+that have no track::
+
+    Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+    Cut Spacing          0      0      0      7      0
+    Metal Spacing        8      0    162      0     45
+    Short                5      1   1462      0     44
+
+These cannot clear while the guides cross the banks, and the six remaining rounds would
+have taken about three hours, so the pass was stopped there and replaced by r12, whose
+floorplan routes globally without overflow. The ECO, the final GDS, the hand-off views
+and the whole sign-off run never ran on r11, so its timing on extracted parasitics and
+the electrical, routing, antenna, DRC, LVS, IR-drop and power classes are not judged.
 
 Own checks on this pass: the scan flush of the clock-tree netlist returned the pattern
 after 1,078 or 1,079 flops on every chain (SCAN FLUSH PASS) and failed its bad case (a

@@ -14,3 +14,6 @@ r10b,2026-12-24,fc9b132,global route,-8.42,-2152,-2.43,27698,,,,flow of fc9b132 
 r10c,2026-12-24,fc9b132,global route,,,,15253,,,,r10b with the adjustments of fc9b132 (0.4/0.3/0.1/0.1), on 4 threads; 13654 of the overflow on zero-capacity gcells; 4003 in the notch
 r10d,2026-12-24,fc9b132,global route,-9.27,-2018,-1.73,5057,,,,H2 and H3 on the east edge; WNS -0.053 ns and hold +0.028 ns after the tree; 4527 of the overflow on zero-capacity gcells; none in the notch; repair on global-route parasitics stopped after 13 minutes without progress
 r11,2026-12-24,196cbc3,detailed route,-9.27,-2018,-1.73,5057,16667,,,first pass to detailed routing; tree and repair -0.053 ns setup and +0.028 ns hold; timing figures on global-route parasitics; markers after round 1 of 16 on 12 threads; 539 antenna nets unrepaired; route still running when recorded
+r11b,2026-12-24,196cbc3,detailed route,-9.27,-2018,-1.73,5057,1734,,,detailed route of r11 stopped after round 9 of 16 (rounds 9 and 10 took 21 and over 30 minutes); 1462 of the markers are Metal4 shorts over the banks; timing figures on global-route parasitics
+r12a,2026-12-24,7e646ab,global route,-2.42,-1415,-1.19,0,,,,banks back to back with corridors at every row end (floorplan of 7e646ab) on 3 threads without repair on global routing; after the tree -0.145 ns setup (TNS -3.23) and +0.049 ns hold; largest net 0.25 pF; placement to global route 53 minutes
+r12b,2026-12-24,7e646ab+,global route,-6.24,-805,-2.54,62,,,,r12a with group W in one row along the north edge (a trial copy of the floorplan, not committed); the overflow sits in a new face-to-face band between W0 and group W
