@@ -102,7 +102,7 @@ CTS_INPUTS := flow/cts.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constra
 GRT_INPUTS := flow/grt.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
 ANTENNA_INPUTS := flow/antenna.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
-ECO_INPUTS := flow/eco.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
 FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
 
 .PHONY: scan-replace spares scan cts grt antenna route eco final

@@ -23,16 +23,18 @@ proc report_summary {title} {
 }
 
 # Parasitics
-# The platform's extraction rules have one corner; both corners read the same SPEF.
-proc extract {tag} {
-    global platform_dir build_dir
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction runs in its own session (extract.tcl), since it drops the router's patches
+# from the database it runs on. The platform's extraction rules have one corner; both
+# corners read the same SPEF.
+proc extract {tag database} {
+    global flow_dir build_dir threads
     set spef $build_dir/5_3_eco.$tag.spef
-    write_spef $spef
+    set ::env(EXTRACT_DB) $database
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -exit -threads $threads $flow_dir/extract.tcl >@ stdout 2>@ stderr
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
-extract before
+extract before $build_dir/5_route.odb
 report_summary "routed, extracted"
 
 # Snapshot of every instance's master, place and nets
@@ -109,6 +111,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-extract after
-report_summary "after the ECO, extracted"
 write_db $build_dir/5_3_eco.odb
+extract after $build_dir/5_3_eco.odb
+report_summary "after the ECO, extracted"
