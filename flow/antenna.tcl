@@ -13,13 +13,10 @@ foreach {layer adjustment} $global_route_adjustment {
 }
 
 # Antennas
-# Diode repair is held back while the global route overflows: after the first round
-# (348 jumpers, 413 diodes) the incremental reroute of 1,486 nets ran for over 20
-# minutes on one thread without ending. The violations are reported for sign-off.
-set antenna_repair 0
-if {$antenna_repair} {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 10
-}
+# Diodes and jumpers on the global route. On an overflowing route the incremental
+# reroute after the first round did not end (run r10).
+check_antennas -report_file $build_dir/5_2_antenna.before.rpt
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 10
 check_antennas -report_file $build_dir/5_2_antenna.rpt
 
 # Fill

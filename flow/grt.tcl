@@ -92,17 +92,17 @@ report_summary "after global routing"
 
 # Repair on global-route parasitics
 # Wires longer than placement assumed break slew and setup. The router keeps its guides
-# and reroutes only the nets that repair touched. On this block the repair made no
-# progress in 13 minutes over 103,645 nets at -9.3 ns, so it is left to the ECO stage
-# and its extracted parasitics.
-set global_route_repair 0
+# and reroutes only the nets that repair touched. Hold is left to the ECO stage: here
+# 2,426 endpoints missed, mostly scan links, and 620 rounds of hold repair took 25
+# minutes for a third of the TNS and overflowed the incremental route by 20 (run r12).
+set global_route_repair 1
 if {$global_route_repair} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
-    repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+    report_summary "after electrical repair on global routing"
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
     detailed_placement
-    global_route -end_incremental -congestion_report_file $build_dir/5_1_grt.incremental.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.incremental.rpt
     estimate_parasitics -global_routing
     report_summary "after repair on global routing"
 }

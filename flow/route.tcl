@@ -14,9 +14,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Detailed route
-# Where the guides still cross macros the router cannot clear every marker, so it stops
-# after 16 rounds and leaves the rest to the ECO stage.
-set detail_route_iterations 16
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_route.drc.rpt -verbose 1
 check_antennas -report_file $build_dir/5_route.antenna.rpt
 
