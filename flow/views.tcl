@@ -18,7 +18,19 @@ read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set ::clock_tree_built 1
-read_sdc $flow_dir/constraints/func.sdc
+
+# Constraints without the input drivers
+# write_timing_model counts a port's driving cell into every arc from it, so the parent
+# would see that delay twice. The views are written from the SDC less set_driving_cell.
+set sdc_in [open $flow_dir/constraints/func.sdc]
+set view_sdc $views_dir/func_no_drivers.$corner.sdc
+set sdc_out [open $view_sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} { puts $sdc_out $line }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
 # Parasitics

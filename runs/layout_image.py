@@ -2,7 +2,8 @@
 
 # The DEF and the picture come as -rd source=... and -rd png=... on the command line.
 # Macros are grey, pins red and placement blockages yellow. Standard cells are shown as
-# their density in 20 um bins, light to dark blue above 20, 45 and 70%.
+# their density in 20 um bins, light to dark blue above 20, 45 and 70%. Fill cells are
+# left out, so that a routed layout shows its logic.
 
 import os
 import pya
@@ -67,6 +68,8 @@ for instance in top.each_inst():
     box = pya.Box(0, 0, width, height).transformed(pya.Trans(instance.trans.rot, instance.trans.is_mirror(), 0, 0)).moved(x, y)
     if name.startswith("RM_"):
         top.shapes(index["macros"]).insert(box)
+        continue
+    if name.startswith(("sg13g2_fill_", "sg13g2_decap_")):
         continue
     key = (box.center().x // bin_size, box.center().y // bin_size)
     density[key] = density.get(key, 0) + width * height

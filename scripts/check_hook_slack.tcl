@@ -14,6 +14,7 @@ if {[catch {
     read_db $database
     set ::clock_tree_built 1
     read_sdc $flow_dir/constraints/func.sdc
+    set_propagated_clock [all_clocks]
     load_parasitics slow
     if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
 
