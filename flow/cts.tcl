@@ -39,6 +39,36 @@ read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Clock gate output buffers
+# A branch whose macros hang on a clock gate's own output gets a root buffer there first,
+# and the taps then hang on the buffer's net. The slgcp_1 cannot drive the route to the
+# taps, which detours round the macros on global route to about 1.1 mm, and its slow edge
+# would delay every flop of the branch.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+set gate_buffers {}
+dict for {macro root} $sram_clock {
+    set output [net_driver $root]
+    if {$output eq "NULL" || ![string match sg13g2_slgcp* [[[$output getInst] getMaster] getName]]} continue
+    if {[dict exists $gate_buffers [$root getName]]} continue
+    set gate_net [odb::dbNet_create $block "[$root getName]_gate"]
+    $gate_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block [$db findMaster $cts_root_buffer] "clkbuf_gate_[dict size $gate_buffers]"]
+    $output disconnect
+    $output connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $root
+    $buffer setLocation {*}[[$output getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set gate_buffers [$root getName] $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Early taps for the SRAMs
 # A branch is the net that the macro had and every net that the tree's buffers drive
 # below it. The target is sram_clock_advance plus one buffer ahead of the branch's mean

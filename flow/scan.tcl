@@ -43,6 +43,26 @@ foreach inst $flops {
 }
 set followed [dict values $follower]
 
+# Clock domains
+# A flop's domain is the net on its clock pin, followed up through buffers to the clock
+# gate, mux or port that drives it.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+proc clock_domain {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [net_driver $net]] ne "NULL"} {
+        if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+set domain_of {}
+foreach inst $flops { dict set domain_of $inst [[clock_domain $inst] getName] }
+
 # Order along a Hilbert curve
 # Each unit (a flop, or a synchronizer's two stages) sorts by the curve index of its
 # centre, so that each link of a chain is short.
@@ -63,34 +83,116 @@ proc hilbert {order x y} {
     }
     return $index
 }
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set die [$block getDieArea]
 set span [expr {max([$die dx], [$die dy])}]
 set order 10
 set units {}
 foreach inst $flops {
     if {$inst in $followed} continue
-    set box [$inst getBBox]
-    set x [expr {int((([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / $span * ((1 << $order) - 1))}]
-    set y [expr {int((([$box yMin] + [$box yMax]) / 2.0 - [$die yMin]) / $span * ((1 << $order) - 1))}]
+    lassign [centre $inst] cx cy
+    set x [expr {int(($cx - [$die xMin]) / double($span) * ((1 << $order) - 1))}]
+    set y [expr {int(($cy - [$die yMin]) / double($span) * ((1 << $order) - 1))}]
     set members [list $inst]
     if {[dict exists $follower $inst]} { lappend members [dict get $follower $inst] }
-    lappend units [list [hilbert $order $x $y] $members]
+    lappend units [list [hilbert $order $x $y] $members $cx $cy]
 }
 set units [lsort -integer -index 0 $units]
 
+# Domains in sequence
+# Each domain is stitched whole along the curve, so a chain leaves a domain only where the
+# domain ends. After a domain, the next is the one whose first or last unit lies nearest,
+# run forwards or backwards to suit.
+# Domains behind a clock mux go in just ahead of the last domain. In shift mode they are
+# clocked well ahead of clk_core, so only one link leaves them, and no chain ends on them
+# because a scan port driven straight from a clk_reg flop is an unsynchronized crossing.
+set domain_units {}
+foreach unit $units { dict lappend domain_units [dict get $domain_of [lindex [lindex $unit 1] 0]] $unit }
+set free {}
+set muxed {}
+dict for {name members} $domain_units {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver ne "NULL" && [string match sg13g2_mux* [[[$driver getInst] getMaster] getName]]} {
+        lappend muxed $name
+    } else {
+        lappend free $name
+    }
+}
+proc distance {unit x y} {
+    return [expr {abs([lindex $unit 2] - $x) + abs([lindex $unit 3] - $y)}]
+}
+proc nearest_runs {group x y} {
+    global domain_units
+    set runs {}
+    while {[llength $group]} {
+        set best {}
+        set best_distance 1e30
+        foreach name $group {
+            set members [dict get $domain_units $name]
+            foreach reverse {0 1} {
+                set gap [distance [lindex $members [expr {$reverse ? "end" : 0}]] $x $y]
+                if {$gap < $best_distance} {
+                    set best_distance $gap
+                    set best [list $name $reverse]
+                }
+            }
+        }
+        lassign $best name reverse
+        set members [dict get $domain_units $name]
+        if {$reverse} { set members [lreverse $members] }
+        lappend runs $members
+        lassign [lrange [lindex $members end] 2 3] x y
+        set group [lsearch -all -inline -not -exact $group $name]
+    }
+    return $runs
+}
+set runs [nearest_runs $free {*}[lrange [lindex $units 0] 2 3]]
+if {[llength $muxed]} {
+    set last [lindex $runs end]
+    set runs [lrange $runs 0 end-1]
+    lappend runs {*}[nearest_runs $muxed {*}[lrange [lindex $runs end end] 2 3]] $last
+}
+set sequence [concat {*}$runs]
+
 # Chains of balanced length
+# A chain that is within a few flops of its share ends early where a domain ends, which
+# saves a crossing. The allowance keeps the spread inside scan_balance.
 set total [llength $flops]
+set allowance [expr {max(0, ($scan_balance - 3) / 2)}]
 set chain_members {}
 set chain 0
 set count 0
-foreach unit $units {
+set previous_domain {}
+foreach unit $sequence {
     set members [lindex $unit 1]
+    set domain [dict get $domain_of [lindex $members 0]]
     set target [expr {round(($chain + 1) * $total / double($scan_chains))}]
-    if {$count >= $target && $chain < $scan_chains - 1} { incr chain }
+    if {$chain < $scan_chains - 1 && ($count >= $target
+            || ($domain ne $previous_domain && $count >= $target - $allowance))} { incr chain }
     dict lappend chain_members $chain {*}$members
     incr count [llength $members]
+    set previous_domain $domain
 }
 if {[dict size $chain_members] != $scan_chains} { error "only [dict size $chain_members] chains were filled" }
+
+# Crossings and link length
+set crossings 0
+set link_length 0
+dict for {chain members} $chain_members {
+    set chain_crossings 0
+    foreach launch [lrange $members 0 end-1] capture [lrange $members 1 end] {
+        if {[dict get $domain_of $launch] ne [dict get $domain_of $capture]} { incr chain_crossings }
+        lassign [centre $launch] lx ly
+        lassign [centre $capture] cx cy
+        incr link_length [expr {abs($cx - $lx) + abs($cy - $ly)}]
+    }
+    puts "chain $chain: [llength $members] flops, $chain_crossings domain crossings"
+    incr crossings $chain_crossings
+}
+puts "[dict size $domain_units] clock domains, $crossings crossings, links [format %.1f [expr {$link_length / double($dbu) / 1000}]] mm"
 
 # Port buffers
 proc port_buffer {name input output location} {
