@@ -53,3 +53,135 @@ Timing on global-route parasitics still misses without repair. The worst setup
 paths are now weak drivers with 1.3 to 1.8 ns of slew on ordinary lane nets
 (``u_engine.u_sequencer.select_q`` drives 0.23 pF into the multiplier), and the hold
 misses are scan links between flops whose clocks differ by up to 2.4 ns.
+
+Detailed route and the first whole sign-off run
+-----------------------------------------------
+
+Because r11 could not finish, r12a's global route went on through the flow of 24200c5
+(no repair on global routing, no diode repair, 16 rounds of detailed routing) on 8
+threads, to the final GDS and a whole ``signoff run`` in both modes. Detailed routing
+took 53 minutes and stopped at 2 markers after round 5::
+
+    [INFO DRT-0199]   Number of violations = 40108.   (round 0)
+    [INFO DRT-0199]   Number of violations = 215.     (round 3)
+    [INFO DRT-0199]   Number of violations = 2.       (rounds 5 to 15)
+    Viol/Layer      Metal4
+    Short                2
+
+Both markers are one short between ``net18050`` and VSS on Metal4 and Via4 at
+(2287.7, 338.9) um, where the net reaches a pin at the top edge of bank A3 beside the
+bank's own Metal4 supply pins. On extracted parasitics the ECO stage read -5.41 ns of
+setup (TNS -2,457 ns) and -1.60 ns of hold, so it only reported.
+
+.. image:: r12_final.png
+
+The whole run (``signoff run signoff/emip.toml -j 8 --record``), in the order the tool
+reported, up to its last DRC deck, which was still running when this was written::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 54 s
+    PASS  placement    3 of 3 items passed, 67 s
+    PASS  size         2 of 2 items passed, 72 s
+    PASS  structure    7 of 7 items passed, 100 s
+    FAIL  antenna      0 of 1 items passed, 198 s
+            fail nets: 520 nets break an antenna rule: _000270_ on Metal3 at place23946/A (ratio 262.11, at most 200.00), net17466 on Metal4 at u_engin...
+    PASS  coverage     3 of 3 items passed, 233 s
+    PASS  crossings    6 of 6 items passed, 273 s
+    PASS  equiv        6 of 6 items passed, 336 s
+    PASS  grid         7 of 7 items passed, 357 s
+    PASS  parasitics   3 of 3 items passed, 389 s
+    FAIL  electrical   7 of 19 items passed, 394 s
+            fail slew/func/slow_1p08V_125C: 538 pins over; worst u_engine.u_vectors.u_vec1.u_macro/A_DIN[29] 3.396 ns (at most 0.5952), u_engine.u_weig...
+            fail capacitance/func/slow_1p08V_125C: 340 pins over; worst u_engine.u_weights.u_wgt1.u_macro/A_DOUT[18] 354.3 fF (at most 64), u_engine.u_...
+            fail slew/func/typ_1p20V_25C: 181 pins over; worst u_engine.u_vectors.u_vec1.u_macro/A_DIN[29] 2.044 ns (at most 0.476), u_engine.u_weights...
+            fail capacitance/func/typ_1p20V_25C: 245 pins over; worst u_engine.u_weights.u_wgt1.u_macro/A_DOUT[18] 316.8 fF (at most 64), u_engine.u_ve...
+            fail slew/func/fast_1p32V_m40C: 140 pins over; worst u_engine.u_vectors.u_vec1.u_macro/A_DIN[29] 1.248 ns (at most 0.38), u_engine.u_weight...
+            fail capacitance/func/fast_1p32V_m40C: 181 pins over; worst u_engine.u_weights.u_wgt1.u_macro/A_DOUT[18] 279.4 fF (at most 64), u_engine.u_...
+            fail slew/shift/slow_1p08V_125C: 538 pins over; worst u_engine.u_vectors.u_vec1.u_macro/A_DIN[29] 3.396 ns (at most 0.5952), u_engine.u_wei...
+            fail capacitance/shift/slow_1p08V_125C: 340 pins over; worst u_engine.u_weights.u_wgt1.u_macro/A_DOUT[18] 354.3 fF (at most 64), u_engine.u...
+            fail slew/shift/typ_1p20V_25C: 181 pins over; worst u_engine.u_vectors.u_vec1.u_macro/A_DIN[29] 2.044 ns (at most 0.476), u_engine.u_weight...
+            fail capacitance/shift/typ_1p20V_25C: 245 pins over; worst u_engine.u_weights.u_wgt1.u_macro/A_DOUT[18] 316.8 fF (at most 64), u_engine.u_v...
+            fail slew/shift/fast_1p32V_m40C: 140 pins over; worst u_engine.u_vectors.u_vec1.u_macro/A_DIN[29] 1.248 ns (at most 0.38), u_engine.u_weigh...
+            fail capacitance/shift/fast_1p32V_m40C: 181 pins over; worst u_engine.u_weights.u_wgt1.u_macro/A_DOUT[18] 279.4 fF (at most 64), u_engine.u...
+    FAIL  slack        29 of 42 items passed, 407 s
+            fail recovery/func/slow_1p08V_125C: -3.7277 ns (at least 0), u_core_reset.stage2_q$_DFF_PN0_/Q to spare_g20x10_sdfrbpq_1_0/RESET_B; 176 of ...
+            fail setup/func/slow_1p08V_125C: -6.5219 ns (at least 0), u_engine.u_sequencer.tok_op[1][0]$_DFF_P_/Q to u_engine.u_weights.u_clock_gate.u_...
+            fail output_setup/func/slow_1p08V_125C: -0.25732 ns (at least 0), u_engine.u_error.result[2].xi_q[38]$_DFF_P_/Q to scan_out[4]; 1 of 170 en...
+            fail hold/func/slow_1p08V_125C: -1.7989 ns (at least 0), u_engine.u_lane0.u_multiplier_a.re_partial_q[149]$_DFF_P_/Q to u_engine.u_vectors....
+            fail setup/func/typ_1p20V_25C: -0.61012 ns (at least 0), u_engine.u_sequencer.tok_op[1][0]$_DFF_P_/Q to u_engine.u_weights.u_clock_gate.u_c...
+            fail hold/func/typ_1p20V_25C: -1.2386 ns (at least 0), u_engine.u_lane0.u_multiplier_a.re_partial_q[149]$_DFF_P_/Q to u_engine.u_vectors.rd...
+            fail hold/func/fast_1p32V_m40C: -0.88338 ns (at least 0), u_engine.u_lane0.u_multiplier_a.re_partial_q[149]$_DFF_P_/Q to u_engine.u_vectors...
+            fail removal/shift/slow_1p08V_125C: -2.234 ns (at least 0), rst_reg_n to u_reg_reset.stage1_q$_DFF_PN0_/RESET_B; 8 of 1180 endpoints miss, ...
+            fail hold/shift/slow_1p08V_125C: -2.2425 ns (at least 0), spare_g25x18_sdfrbpq_1_0/Q to acc_wdata[15]$_DFFE_PP_/SCD; 803 of 18013 endpoints...
+            fail removal/shift/typ_1p20V_25C: -1.4971 ns (at least 0), rst_reg_n to u_reg_reset.stage1_q$_DFF_PN0_/RESET_B; 8 of 1180 endpoints miss, b...
+            fail hold/shift/typ_1p20V_25C: -1.5015 ns (at least 0), spare_g25x18_sdfrbpq_1_0/Q to acc_wdata[15]$_DFFE_PP_/SCD; 1106 of 18013 endpoints ...
+            fail removal/shift/fast_1p32V_m40C: -1.105 ns (at least 0), rst_reg_n to u_reg_reset.stage1_q$_DFF_PN0_/RESET_B; 8 of 1180 endpoints miss, ...
+    PASS  corners      12 of 12 items passed, 412 s
+    PASS  exceptions   3 of 3 items passed, 799 s
+    PASS  constrained  19 of 19 items passed, 799 s
+    FAIL  clocks       6 of 13 items passed, 800 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 1.1352 ns (at most 0.5), u_engine.u_error.result[2].xi_q[38]$_DFF_P_/CLK at 4.807, mean 3.672...
+            fail slew/func/typ_1p20V_25C: 776.52 ps (at most 150), u_engine.u_lane0.u_multiplier_a.im_partial_q[186]$_DFF_P_/CLK; 109 of 8639 pins over
+            fail port_skew/func/typ_1p20V_25C/clk_core: 0.88821 ns (at most 0.5), u_engine.u_error.result[2].xi_q[38]$_DFF_P_/CLK at 3.237, mean 2.348;...
+            fail port_skew/func/fast_1p32V_m40C/clk_core: 0.71587 ns (at most 0.5), u_engine.u_error.result[2].xi_q[38]$_DFF_P_/CLK at 2.333, mean 1.61...
+            fail port_skew/shift/slow_1p08V_125C/clk_core: 2.2017 ns (at most 1.2), acc_wdata[16]$_DFFE_PP_/CLK at 5.893, mean 3.692; 87 of 1516 port r...
+            fail slew/shift/typ_1p20V_25C: 776.52 ps (at most 150), u_engine.u_lane0.u_multiplier_a.im_partial_q[186]$_DFF_P_/CLK; 109 of 8639 pins over
+            fail port_skew/shift/typ_1p20V_25C/clk_core: 1.4367 ns (at most 1.2), acc_wdata[16]$_DFFE_PP_/CLK at 3.798, mean 2.361; 77 of 1516 port reg...
+    FAIL  sdc          19 of 21 items passed, 846 s
+            fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 5 more: no [[timing.port]] gives input_ns (the SDC has [0, 3.65] ns against t...
+            fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 5 more: no [[timing.port]] gives output_ns (the SDC has [0, 3.65] ns agai...
+    PASS  macros       15 of 15 items passed, 950 s
+    PASS  gatesim      24 of 24 items passed, 1076 s
+    PASS  power        4 of 4 items passed, 1128 s
+    FAIL  routing      3 of 10 items passed, 1330 s
+            fail rules/Metal_Spacing/Metal2: 30 in build/signoff/emip/routing/violations.txt: _013620_ at 1389.118 1234.112 um, _087916...
+            fail rules/Min_Area/Metal2: 15826 in build/signoff/emip/routing/violations.txt: _000270_ at 2007.360 1759.800 um, _000273_ ...
+            fail rules/Min_Area/Metal3: 2681 in build/signoff/emip/routing/violations.txt: _000270_ at 2007.360 1759.800 um, _000275_ a...
+            fail rules/Min_Area/Metal4: 1051 in build/signoff/emip/routing/violations.txt: _000275_ at 1929.600 1372.560 um, _016549_ a...
+            fail rules/NS_Metal/Metal2: 1 in build/signoff/emip/routing/violations.txt: net37839 at 187.150 1749.550 um
+            fail rules/Short/Metal4: 2 in build/signoff/emip/routing/violations.txt: VSS and net18050 at 2287.680 338.940 um, VSS and n...
+            fail shorts: 1 shorts: VSS to net18050 on Via4 at 2287.680 338.940 um
+    PASS  mutants      2 of 2 items passed, 1488 s
+    PASS  ir           2 of 2 items passed, 1595 s
+    PASS  rtl          6 of 6 items passed, 1726 s
+    FAIL  lvs          11 of 12 items passed, 2028 s
+            fail shorts: 1 shorts: VSS [_127524_/VSS (978.00, 1158.57)] with net18050 [_210853_/A (2303.04, 179.55)]
+
+The sign-off run found a flow fault that no earlier stage showed: the ECO stage
+extracted parasitics in the session that then wrote its database, and extraction drops
+the detailed router's patches, so the final layout broke the minimum-area rule 19,558
+times (Metal2 15,826, Metal3 2,681, Metal4 1,051). With extraction moved into a session
+of its own (flow/extract.tcl), the same routed database went through the ECO and final
+stages again and ``signoff run --only routing`` left only the short at A3 (run r12e).
+
+The DRC decks that had ended found only minimum-area markers (M2.d 69,226, M3.d 9,392,
+M4.d 3,570, all from the dropped patches); the other finished decks reported 0. The
+last deck was still running after 90 minutes when this record was written, so the DRC
+check, levels, goals, faults and record have no result here.
+
+The worst setup path of the run is a chain of weak drivers on long nets, which repair on
+global-route parasitics (522e4d7, r12c) addresses::
+
+     3  283.9058    1.4674    1.3396    5.5084 v u_engine.u_sequencer.tok_op[1][0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     4  345.0492    1.7747    1.6088    7.1172 v place23253/X (sg13g2_buf_1)
+     3  256.4523    3.2580    2.4794   10.5191 ^ _152588_/Y (sg13g2_nor2_1)
+     1  272.1035    3.0072    3.6747   14.1937 v _152740_/Y (sg13g2_nand2_1)
+
+Own checks on r12's final layout (the project's scripts, with sign-off's parasitics):
+
+=========================================  =================================================
+check                                      result
+=========================================  =================================================
+floorplan                                  15 of 15 pass
+scan flush on the final netlist            pattern back after 1,079 or 1,080 flops on all 8
+spare cells                                8 of 8 pass
+clock insertion and skew, func slow        1.08 to 6.04 ns, spread 4.96 ns (no bound judged)
+clock insertion and skew, shift slow       2.30 to 6.19 ns, spread 3.89 ns (no bound judged)
+revision B hook slack, slow corner, OCV    1.81 ns, at least 1.3 ns
+four-state reset simulation                pass after 628 cycles
+each check on its bad input                fails with status 1 (floorplan, scan, spares,
+                                           clock, hook slack)
+=========================================  =================================================

@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Placed block](runs/r11_placement.png)
+![Routed block, run r12](runs/r12_final.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
@@ -18,77 +18,88 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The RTL, the testbench, the model and the whole flow
-from RTL to GDS are in place, and the design has gone through every stage to
-detailed routing once (runs/r11). That pass misses setup by 9.3 ns on
-global-route parasitics, because nets routed round the SRAM banks are long,
-and global routing still overflows over the banks, so the layout is not yet
-fit for a whole `signoff` run. The own checks that can run before routing and
-the function levels of `signoff` pass (see below).
+Cowberry-EMIP is **not signed off**. The design has been through every stage to GDS
+once and through a whole `signoff run` in both modes (run r12, RTL of 3c7a8d7, flow
+of 24200c5 with the floorplan of 7e646ab). When these figures were taken the run had
+reported every check but the last DRC deck and the project checks after it (levels,
+goals, faults, record), so its verdict line is not yet recorded; with the failures
+below it cannot be a pass. Function, equivalence, crossings, power, IR drop, grid,
+placement and macros pass. Timing, electrical limits, clocks, antennas, routing, DRC,
+LVS and one SDC item fail, each listed in signoff/pending with its figure and cause.
+Several causes are already fixed in later commits that have not yet been through a
+whole run (see below).
 
-The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/
-unchanged, and a change there now needs a reason from a report, a review or
-a failing test. The figures below come from that RTL, the flow of commit
-196cbc3 (run r11) and the runs named
-beside them (runs/runs.csv lists every run with its commit).
+The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
+change there now needs a reason from a report, a review or a failing test. Figures
+name their run; runs/runs.csv lists every run with its commit, and runs/r12_corridors.rst
+holds the record of the whole sign-off run with the tool's own lines.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | bench, workload (FIGURE train_cycles) |
-| prediction of four coils | at most 80 cycles | 72 | bench, workload |
-| gain turnaround | at most 48 cycles | 22 | bench, workload |
-| echo sample to cleaned output | at most 96 cycles | 75 | bench, workload |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, at eb71264 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, at eb71264 |
+| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, r12 |
 | standard cells | about 32,000 (estimate) | 68,055 without buffers | synthesis, r11 |
-| utilization over the L at floorplan | 53% | 52.9% | r11 |
-| clk_core at the slow corner, after the clock tree | WNS no worse than -0.37 ns (5% of 7.30 ns) | -0.053 ns setup, +0.028 ns hold | r11 |
-| clk_core on global-route parasitics | as above | -9.27 ns setup | r11 |
-| global-route overflow | none | 5,057 (38,500 before the macros were rearranged) | r10, r11 |
-| spare cells | every row point within 80 um of a cluster, at least 2% of cell area | 73.6 um, 3.88% | r11 |
-| scan | 8 chains balanced within 10 flops | 8 chains of 1,078 or 1,079 flops, flush passes | r11 |
-| revision B hook slack | at least 1.3 ns with OCV | 3.11 and 2.34 ns with placement parasitics (r09); not yet measured on a routed database | r09 |
-| antennas, routing, DRC, LVS, IR drop, power | as the specification | not judged; the whole sign-off run has not completed | |
+| utilization over the L at floorplan | 53% | 52.9% | r12 |
+| global-route overflow | none | 0 (5,057 in r11) | r12 |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.52 ns (-1.13 ns on global-route parasitics with the repair of 522e4d7, r12c) | sign-off slack, r12 |
+| hold, every mode and corner | no miss | -1.80 ns func, -2.24 ns shift | sign-off slack, r12 |
+| antennas | none | 520 nets (0 on global route with the diode repair of 522e4d7) | sign-off antenna, r12 |
+| DRC and LVS | clean | 82,188 minimum-area markers and one short to VSS | sign-off drc and lvs, r12 |
+| routing | clean | one short after the ECO fix of 0585028 | sign-off routing, r12e |
+| static IR drop | at most 3% | passes | sign-off ir, r12 |
+| spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r12 |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,079 or 1,080 flops, flush passes on the final netlist | own check, r12 |
+| revision B hook slack | at least 1.3 ns with OCV | 1.81 ns on sign-off's extracted parasitics | own check, r12 |
 
 What is closed:
 
 - The specification, the interface, the review table and the integration
   notes.
-- The bit-exact reference model with its precision study, and the nine
-  cases that it generates.
+- The bit-exact reference model with its precision study, and the cases that it
+  generates.
 - The full-size RTL at one lane, with all 16 macros, the revision B hooks and
-  the register crossing.
-- The self-checking testbench (12 runs), with coverage and mutants in CI.
-- The flow from RTL to GDS in make stages with content stamps: synthesis,
-  floorplan on the L, scan replacement, power grid, placement, repair,
-  spare cells, scan stitching, clock tree, global route with repair,
-  antennas and fill, detailed route, an ECO stage on the routed database,
-  and the final database and GDS.
-- `signoff run signoff/emip.toml --only lock,design,bench,coverage,mutants`
-  passes (PARTIAL, at eb71264), and size, structure, equivalence, crossings
-  and gate-level simulation pass on the clock-tree database of r11 (PARTIAL
-  runs with that database in place of the final one, runs/r11).
-- The own checks each fail on their bad input: the floorplan check, the scan
-  flush (on the clock-tree netlist), the spare-cell check and the four-state
-  reset simulation.
+  the register crossing, frozen at 3c7a8d7.
+- The self-checking testbench, with coverage and mutants in CI.
+- The flow from RTL to GDS in make stages with content stamps, and a floorplan
+  that global-routes without overflow (banks back to back, corridors at every
+  row end).
+- The first `signoff run signoff/emip.toml` over a routed GDS, in modes func
+  and shift at the slow, typical and fast corners (r12), up to its last DRC
+  deck. Passing there: lock,
+  design, bench, coverage, mutants, size, structure, equiv, rtl, crossings,
+  gatesim, placement, grid, macros, parasitics, corners, constrained,
+  exceptions, power and ir.
+- The own checks on r12's final layout: floorplan (15 of 15), scan flush on the
+  final netlist, spare cells, clock insertion and skew at every mode and corner,
+  revision B hook slack, and the four-state reset simulation; each also fails on
+  its bad input (`make check-cases`).
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- The first whole `signoff run` on a routed GDS in both modes. Detailed
-  routing of r11 was in its second of 16 rounds (16,667 markers after the
-  first) when these figures were taken; the ECO, the GDS, the hand-off views
-  and the whole run have not run on it.
-- Setup on routed parasitics: long nets round the banks (up to 0.66 pF behind
-  one flop) miss by up to 9.3 ns. Repair on global-route parasitics stalled,
-  and the ECO stage only reports beyond 1 ns, so the cure is upstream: buffer
-  or relocate the matrix and history buses before routing.
-- Global routing overflows by 5,057, mostly over the banks H2, H0, V1 and H3,
-  where only Metal5 is free and only across.
-- Diode repair is held back while global routing overflows; 539 nets break
-  the antenna rule after global routing.
-- The clock-tree and hook-slack checks have not yet run on a routed database,
-  so they have not been seen to fail on their bad inputs.
+- Timing on extracted parasitics. The run had no repair after global routing,
+  so nets of 0.25 to 0.35 pF behind weak drivers miss setup by up to 6.5 ns;
+  repair on global-route parasitics (522e4d7) reached -1.13 ns there. Hold
+  misses come mostly from scan links that cross clock-gate domains with up to
+  2.4 ns of skew; 5e43009 stitches within domains and buffers the vector and
+  weight clock gates, which halved the hold misses at global route but left 6
+  overflows at those banks' mouths (r13). Shift-mode hold and removal at the
+  clk_reg flops, which the clock mux clocks late, are not yet addressed.
+- Electrical limits and clock-pin slew, from the same unrepaired long nets and
+  from clock nets that detour round the banks.
+- Antennas: diode repair is on since 522e4d7 (469 to 0 on global route), not yet
+  through detailed routing.
+- Routing, DRC and LVS: the minimum-area markers came from the ECO stage's
+  extraction (fixed in 0585028, r12e); one short to a bank's supply pin at A3
+  remains.
+- The functional budget of the scan ports (sign-off sdc check).
+- The own clock check has no skew bound to judge, since no SDC sets a clock-path
+  slew limit; it reports insertion and skew only.
+- The hand-off views target has not been run.
 - The cell count is about twice the estimate of 32,000 (runs/r00).
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
