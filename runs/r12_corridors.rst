@@ -76,7 +76,7 @@ setup (TNS -2,457 ns) and -1.60 ns of hold, so it only reported.
 .. image:: r12_final.png
 
 The whole run (``signoff run signoff/emip.toml -j 8 --record``), in the order the tool
-reported, up to its last DRC deck, which was still running when this was written::
+reported (its DRC took 113 minutes, most of it in one deck)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
@@ -149,6 +149,17 @@ reported, up to its last DRC deck, which was still running when this was written
     PASS  rtl          6 of 6 items passed, 1726 s
     FAIL  lvs          11 of 12 items passed, 2028 s
             fail shorts: 1 shorts: VSS [_127524_/VSS (978.00, 1158.57)] with net18050 [_210853_/A (2303.04, 179.55)]
+    FAIL  drc          3 of 8 items passed, 6763 s
+            fail rule/M2.a: 6 of '5.17. M2.a: Min. Metal2 width: 0.2 μm.' at (2393.06, 1672.47) in emip_top, (2057.02, 1672.47) in emip_top, (187.15, 1...
+            fail rule/M2.b: 15 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (70.48, 1741.13) in emip_top, (990.36, 1487.01) in emip_top, (1...
+            fail rule/M2.d: 69226 of 'Min. Metal2 area (µm²) = 0.144' at (1423.20, 1872.78) in emip_top, (1423.20, 1861.86) in emip_top, (1423.20, 1865...
+            fail rule/M3.d: 9392 of 'Min. Metal3 area (µm²) = 0.144' at (1464.96, 955.50) in emip_top, (1420.32, 1701.84) in emip_top, (1420.32, 1178.1...
+            fail rule/M4.d: 3570 of 'Min. Metal4 area (µm²) = 0.144' at (2440.80, 1458.66) in emip_top, (2460.00, 1462.86) in emip_top, (2710.56, 1826....
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL emip (not signed off): 21 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, sdc; not applicable: frozen, rebuilt,...
 
 The sign-off run found a flow fault that no earlier stage showed: the ECO stage
 extracted parasitics in the session that then wrote its database, and extraction drops
@@ -157,10 +168,10 @@ times (Metal2 15,826, Metal3 2,681, Metal4 1,051). With extraction moved into a 
 of its own (flow/extract.tcl), the same routed database went through the ECO and final
 stages again and ``signoff run --only routing`` left only the short at A3 (run r12e).
 
-The DRC decks that had ended found only minimum-area markers (M2.d 69,226, M3.d 9,392,
-M4.d 3,570, all from the dropped patches); the other finished decks reported 0. The
-last deck was still running after 90 minutes when this record was written, so the DRC
-check, levels, goals, faults and record have no result here.
+DRC found minimum-area markers from the dropped patches (M2.d 69,226, M3.d 9,392, M4.d
+3,570), 6 Metal2 width and 15 Metal2 spacing markers; it did not check density. The
+verdict was SIGNOFF FAIL with 21 checks passed; levels, faults and record were not
+applicable, and the run wrote its figures to runs/signoff.csv.
 
 The worst setup path of the run is a chain of weak drivers on long nets, which repair on
 global-route parasitics (522e4d7, r12c) addresses::

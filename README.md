@@ -20,14 +20,13 @@ integration notes (Cowberry-EMIP integration notes).
 
 Cowberry-EMIP is **not signed off**. The design has been through every stage to GDS
 once and through a whole `signoff run` in both modes (run r12, RTL of 3c7a8d7, flow
-of 24200c5 with the floorplan of 7e646ab). When these figures were taken the run had
-reported every check but the last DRC deck and the project checks after it (levels,
-goals, faults, record), so its verdict line is not yet recorded; with the failures
-below it cannot be a pass. Function, equivalence, crossings, power, IR drop, grid,
-placement and macros pass. Timing, electrical limits, clocks, antennas, routing, DRC,
+of 24200c5 with the floorplan of 7e646ab), whose verdict is SIGNOFF FAIL with 21
+checks passed. Function, equivalence, crossings, power, IR drop, grid, placement,
+macros and goals pass. Timing, electrical limits, clocks, antennas, routing, DRC,
 LVS and one SDC item fail, each listed in signoff/pending with its figure and cause.
 Several causes are already fixed in later commits that have not yet been through a
-whole run (see below).
+whole run (see below). runs/signoff.csv holds that run's main figures, as
+`signoff run --record` wrote them.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there now needs a reason from a report, a review or a failing test. Figures
@@ -49,7 +48,7 @@ holds the record of the whole sign-off run with the tool's own lines.
 | clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.52 ns (-1.13 ns on global-route parasitics with the repair of 522e4d7, r12c) | sign-off slack, r12 |
 | hold, every mode and corner | no miss | -1.80 ns func, -2.24 ns shift | sign-off slack, r12 |
 | antennas | none | 520 nets (0 on global route with the diode repair of 522e4d7) | sign-off antenna, r12 |
-| DRC and LVS | clean | 82,188 minimum-area markers and one short to VSS | sign-off drc and lvs, r12 |
+| DRC and LVS | clean | 82,188 minimum-area, 6 width and 15 spacing markers on Metal2 to Metal4; one short to VSS | sign-off drc and lvs, r12 |
 | routing | clean | one short after the ECO fix of 0585028 | sign-off routing, r12e |
 | static IR drop | at most 3% | passes | sign-off ir, r12 |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r12 |
@@ -68,12 +67,11 @@ What is closed:
 - The flow from RTL to GDS in make stages with content stamps, and a floorplan
   that global-routes without overflow (banks back to back, corridors at every
   row end).
-- The first `signoff run signoff/emip.toml` over a routed GDS, in modes func
-  and shift at the slow, typical and fast corners (r12), up to its last DRC
-  deck. Passing there: lock,
+- The first whole `signoff run signoff/emip.toml` on a routed GDS, in modes
+  func and shift at the slow, typical and fast corners (r12). Passing there: lock,
   design, bench, coverage, mutants, size, structure, equiv, rtl, crossings,
   gatesim, placement, grid, macros, parasitics, corners, constrained,
-  exceptions, power and ir.
+  exceptions, power, ir and goals.
 - The own checks on r12's final layout: floorplan (15 of 15), scan flush on the
   final netlist, spare cells, clock insertion and skew at every mode and corner,
   revision B hook slack, and the four-state reset simulation; each also fails on
