@@ -97,7 +97,11 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - The functional budget of the scan ports (sign-off sdc check).
 - The own clock check has no skew bound to judge, since no SDC sets a clock-path
   slew limit; it reports insertion and skew only.
-- The hand-off views target has not been run.
+- The hand-off views: flow/views.tcl wrote Liberty and SPEF at the slow, typical and
+  fast corners, the LEF of the L, the netlist and the SDC from r12's final database,
+  one session a corner, in about four minutes. They describe a layout that fails
+  sign-off, and no parent has read them yet. `make views` itself was not run on r12,
+  since it would first rebuild the stages changed after that run.
 - The cell count is about twice the estimate of 32,000 (runs/r00).
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
