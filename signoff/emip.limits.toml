@@ -57,6 +57,14 @@ modes = ["func"]
 input_ns = [0.0, 9.0]
 output_ns = [0.0, 9.0]
 
+# Scan ports in functional mode are held to half the clk_core period, as a test pin
+# shared with functional logic at the chip's top would be.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 3.65]
+
 # drivers and loads
 [[timing.port]]
 name = "*"
@@ -79,3 +87,9 @@ max = 48
 [[goal]]
 figure = "bench_echo_latency_cycles"
 max = 96
+
+# outline at RTL freeze: the 3:2 bounding box of the L sized at 53% utilization
+# (2,846.4 x 1,897.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5402000
