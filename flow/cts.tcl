@@ -27,6 +27,23 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Test-mode branch of clk_reg
+# In test mode the clock mux passes clk_core to the register port's flops. Left on the
+# root, the builder balances the mux input as a sink of its own and the flops behind it
+# end up a whole branch late (5.7 ns against a mean of 3.6 ns in run r13). The input is
+# taken off before the tree and hung afterwards on the clk_core tree net that arrives
+# early by the mux and its own branch.
+set clock_mux {}
+set core_root [[$block findBTerm clk_core] getNet]
+foreach iterm [$core_root getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+        set clock_mux $inst
+        $iterm disconnect
+    }
+}
+if {$clock_mux eq ""} { error "no clock mux on clk_core" }
+
 # Tree
 # No non-default rule on the tree's nets: under congestion the global router drops them
 # one or two at a time, each time after a full round of its iterations.
@@ -148,6 +165,63 @@ dict for {macro root} $sram_clock {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Test-mode tap of the clock mux
+# The branch delay is the mux's clk_reg arc plus the mean of its flops behind the mux
+# output, as timed in functional mode. The tap is the ungated clk_core tree net nearest
+# the mux that arrives within sram_tap_window before clk_core's mean less that delay.
+proc tree_sinks {root} {
+    global scan_flop_masters
+    set arrivals {}
+    set nets [list $root]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+        foreach iterm [[lindex $nets $index] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} {
+                set output [[$inst findITerm X] getNet]
+                if {$output ne "NULL"} { lappend nets $output }
+            } elseif {$master in $scan_flop_masters && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend arrivals [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+            }
+        }
+    }
+    return [list $nets $arrivals]
+}
+lassign [tree_sinks $core_root] core_nets core_arrivals
+set core_mean [expr {[tcl::mathop::+ {*}$core_arrivals] / [llength $core_arrivals]}]
+set mux_name [$clock_mux getName]
+set mux_input [get_property [get_pins $mux_name/A0] arrival_max_rise]
+set mux_output [get_property [get_pins $mux_name/X] arrival_max_rise]
+lassign [tree_sinks [[$clock_mux findITerm X] getNet]] muxed_nets muxed_arrivals
+set muxed_mean [expr {[tcl::mathop::+ {*}$muxed_arrivals] / [llength $muxed_arrivals]}]
+set mux_target [expr {$core_mean - ($muxed_mean - $mux_input)}]
+lassign [$clock_mux getLocation] mx my
+set mux_tap {}
+set mux_tap_distance 1e30
+set mux_latest $core_root
+set mux_latest_arrival -1e30
+foreach net $core_nets {
+    set arrival [net_arrival $net]
+    if {$arrival > $mux_target} continue
+    if {$arrival > $mux_latest_arrival} {
+        set mux_latest_arrival $arrival
+        set mux_latest $net
+    }
+    if {$arrival < $mux_target - $sram_tap_window} continue
+    set box [$net getTermBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $mx) + abs(([$box yMin] + [$box yMax]) / 2 - $my)}]
+    if {$distance < $mux_tap_distance} {
+        set mux_tap_distance $distance
+        set mux_tap $net
+    }
+}
+if {$mux_tap eq ""} { set mux_tap $mux_latest }
+[$clock_mux findITerm A1] connect $mux_tap
+puts [format "clock mux A1 on %s at %.3f ns, target %.3f ns (clk_core mean %.3f, muxed branch %.3f)" \
+    [$mux_tap getName] [net_arrival $mux_tap] $mux_target $core_mean [expr {$muxed_mean - $mux_input}]]
+lappend tap_report [list clock_mux clk_core [$mux_tap getName] $core_mean [net_arrival $mux_tap]]
 
 # Status register leaf
 # The flop reserved for STATUS bit 5 must share the status register's ungated leaf. If the

@@ -58,9 +58,9 @@ proc snapshot {} {
 set wns [sta::worst_slack -max]
 set whs [sta::worst_slack -min]
 puts "ECO: worst setup $wns ns, worst hold $whs ns"
-# An ECO mends the last violations. A block that misses by more than eco_limit needs
-# another placement, so the stage then only reports.
-set eco_limit -1.0
+# An ECO mends the last violations. A block that misses setup by more than eco_limit
+# needs another placement, so the stage then only reports.
+set eco_limit -3.0
 if {$wns < $eco_limit} {
     puts "ECO: worst setup below $eco_limit ns, left for the next placement"
     write_db $build_dir/5_3_eco.odb
@@ -72,6 +72,19 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent }
 if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
+
+# Shift-mode hold
+# Shift clocks the register port's flops through the clock mux and times the links into
+# and out of them, which functional mode does not see.
+read_sdc $flow_dir/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+set shift_whs [sta::worst_slack -min]
+puts "ECO: worst hold in shift $shift_whs ns"
+if {$shift_whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
+unset_case_analysis [get_ports {rst_core_n rst_reg_n}]
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_summary "after repair, functional mode"
 detailed_placement
 set after [snapshot]
 if {$before eq $after} {

@@ -16,24 +16,25 @@ set block [ord::get_db_block]
 # loads nearest to it, and a copy of it, placed at the centre of the rest, takes those.
 set db [ord::get_db]
 set dbu [$block getDefUnits]
-set split 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set output [$inst findITerm X]
-    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+proc split_clock_buffer {inst} {
+    global block
+    set net [[$inst findITerm X] getNet]
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {[llength $loads] <= $cts_cluster_size} continue
+    if {[llength $loads] < 2} { return 0 }
     lassign [$inst getLocation] bx by
     set ranked [lsort -real -index 0 [lmap iterm $loads {
         lassign [[$iterm getInst] getLocation] x y
         list [expr {abs($x - $bx) + abs($y - $by)}] $iterm
     }]]
     set moved [lmap entry [lrange $ranked [expr {[llength $ranked] / 2}] end] {lindex $entry 1}]
-    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
-    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    set name [$inst getName]
+    set suffix 0
+    while {[$block findInst "${name}_split$suffix"] ne "NULL"} { incr suffix }
+    set copy [odb::dbInst_create $block [$inst getMaster] "${name}_split$suffix"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split$suffix"]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm X] connect $copy_net
@@ -48,8 +49,19 @@ foreach inst [$block getInsts] {
     }
     $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
     $copy setPlacementStatus PLACED
-    puts "clock buffer [$inst getName]: [llength $loads] loads, [llength $moved] moved to [$copy getName]"
-    incr split
+    puts "clock buffer $name: [llength $loads] loads, [llength $moved] moved to [$copy getName]"
+    return 1
+}
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $cts_cluster_size} { incr split [split_clock_buffer $inst] }
 }
 if {$split} {
     detailed_placement
@@ -98,6 +110,45 @@ report_summary "after global routing"
 set global_route_repair 1
 if {$global_route_repair} {
     global_route -start_incremental
+
+    # Clock nets that detour round the banks
+    # Sign-off holds clock pins to 150 ps at the typical corner, and run r12 had 109 over,
+    # on tree nets of a few hundred um that the guides took round the macros. A buffer
+    # whose loads see more than clock_slew_slow at the slow corner hands its far half to
+    # a copy placed among them, for up to three rounds.
+    set clock_slew_slow 0.22
+    for {set round 0} {$round < 3} {incr round} {
+        set slow_buffers {}
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]]} continue
+            set output [$inst findITerm X]
+            if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { incr loads }
+            }
+            if {$loads > $cts_cluster_size} {
+                lappend slow_buffers $inst
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                if {$pin eq ""} continue
+                if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_slow} {
+                    lappend slow_buffers $inst
+                    break
+                }
+            }
+        }
+        puts "clock slew round $round: [llength $slow_buffers] buffers with loads over $clock_slew_slow ns"
+        if {![llength $slow_buffers]} break
+        foreach inst $slow_buffers { split_clock_buffer $inst }
+        detailed_placement
+        global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.clock.rpt
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
     repair_design -slew_margin 10 -cap_margin 10
     report_summary "after electrical repair on global routing"
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose

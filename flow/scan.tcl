@@ -157,10 +157,42 @@ if {[llength $muxed]} {
 }
 set sequence [concat {*}$runs]
 
+# Chain ends
+# Each chain ends on an ungated clk_core flop, the one nearest its scan_out pin, since
+# the register that drives a scan port must sit on a leaf near the tree's mean (run r12
+# ended chains in the late result domains and missed the port-register skew).
+set core_domain [[[$block findBTerm clk_core] getNet] getName]
+set chain_end {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set term [$block findBTerm "scan_out\[$chain\]"]
+    if {$term eq "NULL"} { error "no scan port for chain $chain" }
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance 1e30
+    foreach unit $sequence {
+        set members [lindex $unit 1]
+        set inst [lindex $members 0]
+        if {[llength $members] != 1 || [dict get $domain_of $inst] ne $core_domain} continue
+        if {[string match spare_* [$inst getName]] || [dict exists $follower $inst] || $unit in [dict values $chain_end]} continue
+        set gap [distance $unit $px $py]
+        if {$gap < $best_distance} {
+            set best_distance $gap
+            set best $unit
+        }
+    }
+    if {$best eq ""} { error "no ungated flop left to end chain $chain" }
+    dict set chain_end $chain $best
+}
+foreach unit [dict values $chain_end] {
+    set sequence [lsearch -all -inline -not -exact $sequence $unit]
+}
+
 # Chains of balanced length
 # A chain that is within a few flops of its share ends early where a domain ends, which
 # saves a crossing. The allowance keeps the spread inside scan_balance.
-set total [llength $flops]
+set total [expr {[llength $flops] - $scan_chains}]
 set allowance [expr {max(0, ($scan_balance - 3) / 2)}]
 set chain_members {}
 set chain 0
@@ -177,6 +209,8 @@ foreach unit $sequence {
     set previous_domain $domain
 }
 if {[dict size $chain_members] != $scan_chains} { error "only [dict size $chain_members] chains were filled" }
+dict for {chain unit} $chain_end { dict lappend chain_members $chain {*}[lindex $unit 1] }
+set total [llength $flops]
 
 # Crossings and link length
 set crossings 0

@@ -272,6 +272,8 @@ proc nearest_ungated {x y} {
 # Cells
 set tie_master [$db findMaster [lindex $tie_low 0]]
 set tie_pin [lindex $tie_low 1]
+set tie_high_master [$db findMaster [lindex $tie_high 0]]
+set tie_high_pin [lindex $tie_high 1]
 set spare_cells 0
 set spare_area 0.0
 proc spare_net {name} {
@@ -280,7 +282,7 @@ proc spare_net {name} {
     return $net
 }
 proc place_cluster {name x y cells} {
-    global block db dbu tie_master tie_pin clock_root spare_cells spare_area scan_flop_masters
+    global block db dbu tie_master tie_pin tie_high_master tie_high_pin clock_root spare_cells spare_area scan_flop_masters
     global scan_enable_pin scan_data_pin spare_row_width
     set cursor_x $x
     set cursor_y $y
@@ -330,12 +332,28 @@ proc place_cluster {name x y cells} {
         set spare_area [expr {$spare_area + $width * [$master getHeight] / double($dbu)}]
     }
 
-    # Spare flops on the leaf, the core reset and scan enable of the nearest ungated flop
+    # Spare flops on the leaf and the scan enable of the nearest ungated flop
+    # Only the flop reserved for the status register stays on the core reset. Across the
+    # die the others stretched the reset's buffer tree and missed recovery by 3.7 ns
+    # (run r12), so their resets are tied off, and an ECO that takes one reconnects it.
     foreach inst $created {
         if {[[$inst getMaster] getName] ni $scan_flop_masters} continue
         lassign [nearest_ungated $x $y] fx fy reset scan_enable
         [$inst findITerm CLK] connect $clock_root
-        [$inst findITerm RESET_B] connect $reset
+        if {$name eq "status"} {
+            [$inst findITerm RESET_B] connect $reset
+        } else {
+            set tie [odb::dbInst_create $block $tie_high_master "spare_${name}_tiehi"]
+            set net [spare_net "spare_${name}_high"]
+            [$tie findITerm $tie_high_pin] connect $net
+            [$inst findITerm RESET_B] connect $net
+            $net setDoNotTouch 1
+            lassign [$inst getLocation] tx ty
+            $tie setLocation [expr {$tx + [[$inst getMaster] getWidth]}] $ty
+            $tie setPlacementStatus PLACED
+            incr spare_cells
+            set spare_area [expr {$spare_area + [[$tie getMaster] getWidth] * [[$tie getMaster] getHeight] / double($dbu * $dbu)}]
+        }
         [$inst findITerm $scan_enable_pin] connect $scan_enable
         set output [spare_net "[$inst getName]_q"]
         [$inst findITerm Q] connect $output

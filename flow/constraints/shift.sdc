@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets during shift
+# The tester holds both resets inactive (high) for the whole of shift, as the integration
+# notes require, so no reset edge is timed against the shift clock.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
