@@ -456,75 +456,286 @@ Floorplan
 
 The outline is an L. Its bounding box has an aspect of 3:2, and the southwest
 quarter is notched out for the ADC deserializer and down-converter, which sit
-beside the block's two inner edges. The notch is a keep-out on every layer.
+beside the block's two inner edges. The notch is a keep-out on every layer, so
+it has no rows, cells, wires or grid. The figures in this section are those
+of run r12, whose floorplan is that of commit 7e646ab.
 
-We size the core from the synthesized netlist at 53% utilization over the L,
-counting standard cells and macros as OpenROAD does. The macros take
-1.141 mm2:
+.. image:: floorplan.png
 
-==================================  =====  ==============  ============
-macro                               count  size (um)       area (mm2)
-==================================  =====  ==============  ============
-RM_IHPSG13_1P_256x64_c2_bm_bist     4      784 x 119       0.373
-RM_IHPSG13_1P_256x48_c2_bm_bist     8      596 x 119       0.567
-RM_IHPSG13_1P_64x64_c2_bm_bist      4      784 x 64        0.201
-==================================  =====  ==============  ============
+The picture is r12's global placement, drawn by doc/floorplan_image.py from
+build/emip/3_place.odb. Banks are grey with their pin edge dark, ports are
+red, and the soft blockages over the channel mouths and in group S's corridor
+are hatched. Standard cells are shown as their density in 20 um bins, from
+light (above 20%) to dark (above 70%).
 
-With about 0.55 mm2 of cells the L core is about (1.14 + 0.55) / 0.53 =
-3.2 mm2, three quarters of a bounding box of 4.25 mm2, so the box is about
-2,520 x 1,680 um and a quadrant about 1,260 x 840 um. The floorplan script
-computes these from the real cell area. The synthesized netlist is larger
-than planned, with 0.98 mm2 of cells, so the L core is 4.01 mm2 and the die
-2,846 x 1,898 um at 52.9% (flow run of the CI at commit 1e4f81d).
+Die and core
+^^^^^^^^^^^^
 
-The data flow sets the placement. Rows 0 to 15 of ``P`` (group W) sit in the
-north arm above the notch, rows 16 to 31 (group S) in the east arm beside it,
-each as two rows of two banks. The lane, the vector and weight banks, the
-gain unit and the regressor sit in the northeast quadrant at the inner corner,
-where both groups' buses meet. The register map is under the north edge and
-the output register toward the east edge. The history banks of the coils
-(H0, H1) sit along the notch's horizontal edge, where that sample bus enters.
-Those of the references (H2, H3) sit on the east edge of the east arm, and
-their channel opens west into a corridor along the notch's vertical edge,
-where the other sample bus enters.
+The floorplan script sizes the die from the synthesized netlist at 53%
+utilization over the L-shaped core, counting standard cells and macros as
+OpenROAD does. The synthesis buffers are removed before the count, because the
+resizer buffers again from the placement. The core is inset from the die by
+4.80 um (ten sites) on the west and east and by 3.78 um (one row) on the south
+and north. For a die of W by H with W = 1.5 H the L core is therefore
+(W - 9.60)(H - 7.56) - WH/4. The script solves this for H, rounds H to two
+rows and W to two sites, and the rows are made only inside the L.
 
-Every signal pin of these macros is on its bottom edge. Two macro rows
-therefore share one pin channel only as R0 above MX, and the wrappers' launch
-and capture flops are placed in that channel. A two-by-two matrix group is
-1,193 um wide against an arm of about 1,260 um. Two history banks side by side
-would be 1,569 um, so each pair is stacked as R0 over MX.
+================================================  ======================
+quantity                                          run r12
+================================================  ======================
+standard cells after buffer removal               979,310 um2
+macros                                            1,141,478 um2
+core needed at 53%                                4,001,487 um2
+die (bounding box)                                2,846.40 x 1,897.56 um
+die area of the bounding box                      5,401,214.8 um2
+notch                                             1,423.20 x 948.78 um
+L core                                            4,011,248 um2
+utilization over the L core at the floorplan      52.9%
+================================================  ======================
 
-Only Metal5 is free over a macro, and only across it, so a vertical wire
-must find its way round every bank. A channel that ends on the notch or the
-die edge at both ends therefore fails. In the first arrangement group S was
-such a channel, and a global route put half of its overflow (18,885 of
-38,500) in the group's 360 um band. The history pair H2, H3 then stood on
-the notch edge, and the reads of H3 crossed the bank on their way up to the
-hub (run r10 in the run records). Group S now stands in two columns, one on
-the notch edge and one on the east edge, with a corridor of about 180 um
-between them that is the channel's exit. Both of its rows are MX: banks B2 and
-B3 face up into the channel, and banks A2 and A3 face up into the logic under
-H2, so the channel carries bank B's wiring alone. The history pair moved to
-the east edge.
+The die area of the bounding box is the sign-off placement figure of r12 and
+is held by the specification's goal of at most 5,402,000 um2. The netlist is
+larger than the first estimate of about 0.55 mm2 of cells, which would have
+given a die of about 2,520 x 1,680 um (see *Size and lane count*).
+
+Placement, buffering, spares and the clock tree add cells. On r12's final
+layout the sign-off placement check counts 1,512,928 um2 of cells, which with
+the macros fills 66.2% of the L core. The check's own utilization figure
+(49.5%) is taken over the core's bounding box, notch included, so it is not
+comparable with the 53%.
+
+Macros
+^^^^^^
+
+==================================  =====  ================  ============
+macro                               count  size (um)         area (mm2)
+==================================  =====  ================  ============
+RM_IHPSG13_1P_256x64_c2_bm_bist     4      784.48 x 118.78   0.373
+RM_IHPSG13_1P_256x48_c2_bm_bist     8      596.48 x 118.78   0.567
+RM_IHPSG13_1P_64x64_c2_bm_bist      4      784.48 x 64.36    0.202
+==================================  =====  ================  ============
+
+Every signal pin of these macros is on its bottom edge, so a bank in R0 faces
+down and a bank in MX faces up. The wrappers' launch and capture flops are
+placed at the pin edge. Over a bank only Metal5 is free, and only across it,
+because Metal2 and Metal4 are blocked. No vertical wire can cross a bank, so
+every wire that leaves a pin edge must find its way round the end of a row.
+The arrangement follows from this.
+
+- **Back-to-back pairs.** The history pairs H0/H1 and H2/H3, the vector pair
+  V1/V0 and the weight pair W1/W0 each stand as a lower bank in R0 and an
+  upper bank in MX, 20 um apart. Both banks of a pair face open logic, so a
+  pair needs no pin channel.
+- **Matrix groups.** Group W (rows 0 to 15 of ``P``) sits under the north
+  edge. A0 and A1 in R0 face B0 and B1 in MX across one pin channel of 80 um.
+  Group S (rows 16 to 31) sits on the south edge in two columns with both of
+  its rows in MX, so bank B's channel lies between the rows and banks A2 and
+  A3 face up into the logic below H2. Within a group only one bank is read and
+  one written in a cycle, so each group exchanges one read bus and one write
+  bus with the lane.
+- **Middle column.** H2/H3, V1/V0 and W1/W0 stand in one column centred
+  across the east arm. The column leaves corridors of about 315 um on both
+  sides, which run unbroken from group S to the north edge. The vector and
+  weight pairs are centred on the hub's height, 200 um apart, and H3 ends
+  100 um below the notch line.
+- **Corridors at every row end.** Group W and H0/H1 start 100 um from the
+  west edge, and group W ends 110 um short of the notch line. Group S keeps
+  60 um to the notch edge and to the east edge, and 101 um between its
+  columns. Every pin channel that remains opens at both ends.
+
+H0 faces down into a band of 120 um above the notch edge, where the coils'
+sample pins enter, and H1 faces up into the logic under group W. H2 faces down
+to the logic above group S, and H3 faces up into the hub. The lane, the gain
+unit, the regressor and the control have no region of their own. The placer
+(timing- and routability-driven, at a target density of 0.60) puts them
+between the column and the inner corner, where the buses of both groups meet.
+
+This arrangement replaced one in which the pairs faced each other round pin
+channels that ended on the die edge or the notch. There every wire between a
+channel and the rest of the block had to leave by one mouth, and the global
+route of r11 overflowed by 5,057, nearly all of it vertical and over the
+banks. With the arrangement below, r12's global route has no overflow (run
+r12 in the run records).
+
+====  ====================================  ======  ==================  ========
+bank  instance                              orient  lower left (um)     pins
+====  ====================================  ======  ==================  ========
+A0    u_engine.u_matrix.u_mat_a0.u_macro    R0      105.12, 1,755.18    down
+A1    u_engine.u_matrix.u_mat_a1.u_macro    R0      721.92, 1,755.18    down
+B0    u_engine.u_matrix.u_mat_b0.u_macro    MX      105.12, 1,556.52    up
+B1    u_engine.u_matrix.u_mat_b1.u_macro    MX      721.92, 1,556.52    up
+H1    u_history.u_hist1.u_macro             MX      105.12, 1,211.70    up
+H0    u_history.u_hist0.u_macro             R0      105.12, 1,072.68    down
+W0    u_engine.u_weights.u_wgt0.u_macro     MX      1,742.88, 1,608.18  up
+W1    u_engine.u_weights.u_wgt1.u_macro     R0      1,742.88, 1,523.76  down
+V0    u_engine.u_vectors.u_vec0.u_macro     MX      1,742.88, 1,259.16  up
+V1    u_engine.u_vectors.u_vec1.u_macro     R0      1,742.88, 1,174.74  down
+H3    u_history.u_hist3.u_macro             MX      1,742.88, 734.16    up
+H2    u_history.u_hist2.u_macro             R0      1,742.88, 595.14    down
+A2    u_engine.u_matrix.u_mat_a2.u_macro    MX      1,488.00, 222.60    up
+A3    u_engine.u_matrix.u_mat_a3.u_macro    MX      2,185.44, 222.60    up
+B2    u_engine.u_matrix.u_mat_b2.u_macro    MX      1,488.00, 23.94     up
+B3    u_engine.u_matrix.u_mat_b3.u_macro    MX      2,185.44, 23.94     up
+====  ====================================  ======  ==================  ========
+
+Blockages
+^^^^^^^^^
+
+Every bank has a hard placement blockage of 20 um round it, narrowed to 4 um
+on its pin edge so that cells can sit close to the pins, and the
+rows under the banks are cut with a margin of 1 um. The mouths of the two
+matrix channels are kept free for their wiring by soft blockages at both
+ends. Each reaches from 20 um outside the row end to 30 um into the channel
+(the mouth depth) and fills the channel's height less 4 um on each side. The
+corridor between group S's columns is kept free of cells by a soft blockage
+from the floor of bank B's channel to the top of bank A.
+
+The floorplan script stops with an error when a bank leaves the L core, when
+two banks are closer than the 20 um halo, when a row end is closer than 60 um
+to the core edge beside it, and when a group, a pair or the room for the lane
+does not fit.
+
+Pins
+^^^^
+
+Signal pins are placed by position, each interface spread evenly over its
+span of an edge on the layer's tracks. Pins on the north and horizontal notch
+edges are on Metal2, those on the east and vertical notch edges on Metal3.
+
+==========================================  ================  =====  ========================
+pins                                        edge              count  span (um)
+==========================================  ================  =====  ========================
+smp_data[127:0], smp_clip[3:0] (channels    notch,            132    x = 589.6 to 1,403.2
+0 to 3, each channel's 32 bits and clip     horizontal
+flag together)
+smp_data[255:128], smp_clip[7:4]            notch, vertical   132    y = 361.4 to 878.8
+(channels 4 to 7)
+smp_valid, seq_noise, seq_echo,             notch, vertical   5      y = 888.8 to 943.8
+rst_core_n, clk_core
+cln_data[127:0], cln_valid                  east              129    y = 972.6 to 1,873.8
+test_mode, scan_en, scan_in[7:0],           north             18     x = 1,443.2 to 1,623.2
+scan_out[7:0]
+clk_reg, rst_reg_n, reg_*                   north             81     x = 1,643.2 to 2,641.6
+==========================================  ================  =====  ========================
+
+The channels on the horizontal notch edge start 300 um west of H0's east end
+and end 20 um short of the inner corner. Those on the vertical edge start
+20 um above group S, so the sample bus of the references enters beside H2
+and H3 and clear of group S. The clock, the core reset and the gates sit in
+the last 60 um next to the inner corner.
+
+Power grid
+^^^^^^^^^^
+
+The grid has Metal1 rails on the rows, straps on TopMetal1 and TopMetal2 over
+the whole L, and Metal5 straps over each bank. The core grid follows the L
+polygon, so its straps, rails and vias stop at the notch.
+
+=========  ==========  =====  =========  ===================================
+layer      direction   width  pitch      use
+=========  ==========  =====  =========  ===================================
+Metal1     horizontal  0.44   7.56       rails on the row edges, VDD and
+                                         VSS on alternate edges
+TopMetal1  vertical    2.2    75.6       VSS from x = 18.4 um, VDD 37.8 um
+                                         east of each VSS strap
+TopMetal2  horizontal  2.2    75.6       VSS from y = 17.4 um, VDD 37.8 um
+                                         north of each VSS strap, 25 of
+                                         each; every strap is a supply pin
+Metal5     horizontal  2.0    12.0       over every bank only, VSS from
+                                         4 um above the bank's bottom edge,
+                                         VDD 6 um above each VSS strap
+=========  ==========  =====  =========  ===================================
+
+Widths and pitches are in um, and a pitch is the distance between two straps
+of the same net. The rails are tied to TopMetal1 by via stacks at every
+crossing, and TopMetal1 to TopMetal2 at every crossing.
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) run upright on Metal4. The
+Metal5 straps run across each bank over its full width and cross every one of
+those pins, with vias down to Metal4 and up to TopMetal1. A 119 um bank gets
+ten straps of each net, a 64 um bank five of VDD and six of VSS. VDDARRAY!
+is joined to VDD, since the block has a single supply.
+
+The block's supply pins are the TopMetal2 straps themselves: 25 pin shapes
+for VDD and 25 for VSS, each along its whole strap. Above the notch they run
+from the west to the east edge, beside the notch from the notch edge to the
+east edge. TopMetal1 and TopMetal2 carry nothing but the grid, and each
+takes 5.8% of its layer.
+
+The limit is 3% static drop on each rail. In the sign-off IR check of run
+r12 the block's own static drop, with the sources that the sign-off
+configuration gives (ideal supplies on the 25 TopMetal2 pin shapes of each
+net) and the power of the functional workload, is:
+
+====  ==================  ================================================
+rail  worst drop          where
+====  ==================  ================================================
+VDD   0.235% (2.82 mV)    clkbuf_7_72_0_clk_core_regs at (1,971.1, 861.3) um
+VSS   0.210% (2.52 mV)    clkbuf_4_8_0_u_engine.u_lane0.pipe_clk at
+                          (2,020.1, 858.4) um
+====  ==================  ================================================
+
+The drop in the parent's grid down to these pins adds to this figure, so the
+3% is shared between the chip's levels. The block takes less than a tenth of
+it.
 
 Size and lane count
 -------------------
 
-A MAC lane holds two complex multipliers: one of 32 by 32 bits (``k pi*``,
-``k xi*``, ``r pi``, the Newton steps and one coil of a prediction) and one of
-32 by 16 bits (``P_new u``, ``w^H u``). Both are radix-4 Booth arrays with
-carry-save trees. The plan allows one or two lanes. The first synthesis of the
-engine alone (Yosys with the kit's slow Liberty, area mapping) gave 40,129
-cells at ``LANES = 1`` and 64,762 at ``LANES = 2``; the lane is 26,180 cells,
-of which multiplier A is 16,352. One lane is nearest the estimate of about
-32,000 cells for the block, and it is the one built and verified.
+A MAC lane holds two complex multipliers. Multiplier A is 32 by 32 bits
+(``k pi*``, ``k xi*``, ``r pi``, the Newton steps and one coil of a
+prediction), and multiplier B is 32 by 16 bits (``P_new u``, ``w^H u``). Both
+are radix-4 Booth arrays with carry-save trees. Each part of multiplier A
+reduces 34 rows (32 partial products, a constant and an addend) to two, and
+each part of multiplier B reduces 17. The kit has no full-adder cell, so
+every carry-save adder takes several cells. The plan allows one or two lanes,
+and one is built and verified.
+
+The requirements estimated the block at about 32,000 standard cells. The
+frozen RTL synthesizes to 68,039 logic cells at ``LANES = 1`` (run r12,
+sign-off size check, buffers and ties aside), so the planned size is about
+68,000 cells without buffers. Synthesis reports 68,055 for the same netlist,
+because its count includes the 16 macros. The table splits the 68,039 cells
+by unit. Each logic cell is counted with the unit whose registers, clock
+gates or macros it feeds, and a cell that feeds several units is shared
+equally between them (scripts/cell_units.py on r12's synthesized netlist).
+
+=====================================  ======  =====  =====
+unit                                   cells   flops  share
+=====================================  ======  =====  =====
+lane, multiplier A                     23,254  1,165  34.2%
+lane, multiplier B                     12,377  506    18.2%
+lane, operand selection, adders,       8,272   509    12.2%
+saturation and ``pi`` sums
+**lane in total**                      43,903  2,180  64.5%
+coil sums, errors, cleaned output      10,105  1,312  14.9%
+gain unit                              4,576   374    6.7%
+matrix wrappers and read buses         2,120   922    3.1%
+regressor                              1,564   1,024  2.3%
+sequencer                              1,202   445    1.8%
+register port and register map         1,791   313    2.6%
+history, sample input and output       1,319   1,203  1.9%
+vector and weight wrappers             1,451   501    2.1%
+reset synchronizers, unread            8       6      0.0%
+**block**                              68,039  8,280  100%
+=====================================  ======  =====  =====
+
+The planned size therefore follows from the lane count as about 44,000 cells
+a lane plus about 24,000 for the rest of the block, and the rest does not
+grow with the lanes. Multiplier A alone is a third of the block, and the
+estimate of about 32,000 cells is less than the lane by itself. The
+specification's size limit plans 64,000 cells, twice that estimate, and the
+sign-off size check allows at most 96,000, which r12's 68,039 meets.
 
 With two lanes a step would need about 700 cycles, more than a sample period,
 because the weight pass stays at 128 cycles on the two single-port weight
 banks, and the Hermitian rule would make the second lane read from the first
 lane's matrix group. ``LANES = 2`` synthesizes, with the second lane reading
 its off-diagonal block directly rather than transposed, but it is not
-verified and does not agree with the model.
+verified and does not agree with the model. A second lane would add a lane's
+count (38,439 cells in the first synthesis of both lane counts, run r00) and
+could still train on only every second sample, so nothing is gained for the
+cost.
 
 Revision B hooks
 ----------------
