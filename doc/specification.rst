@@ -494,7 +494,7 @@ utilization over the L core at the floorplan      52.9%
 ================================================  ======================
 
 The die area of the bounding box is the sign-off placement figure of r12 and
-is held by the specification's goal of at most 5,402,000 um2. The netlist is
+is held to the specification's goal of at most 5,402,000 um2. The netlist is
 larger than the first estimate of about 0.55 mm2 of cells, which would have
 given a die of about 2,520 x 1,680 um (see *Size and lane count*).
 
@@ -516,8 +516,7 @@ RM_IHPSG13_1P_64x64_c2_bm_bist      4      784.48 x 64.36    0.202
 ==================================  =====  ================  ============
 
 Every signal pin of these macros is on its bottom edge, so a bank in R0 faces
-down and a bank in MX faces up. The wrappers' launch and capture flops are
-placed at the pin edge. Over a bank only Metal5 is free, and only across it,
+down and a bank in MX faces up. Over a bank only Metal5 is free, and only across it,
 because Metal2 and Metal4 are blocked. No vertical wire can cross a bank, so
 every wire that leaves a pin edge must find its way round the end of a row.
 The arrangement follows from this.
@@ -545,17 +544,19 @@ The arrangement follows from this.
 
 H0 faces down into a band of 120 um above the notch edge, where the coils'
 sample pins enter, and H1 faces up into the logic under group W. H2 faces down
-to the logic above group S, and H3 faces up into the hub. The lane, the gain
-unit, the regressor and the control have no region of their own. The placer
-(timing- and routability-driven, at a target density of 0.60) puts them
-between the column and the inner corner, where the buses of both groups meet.
+to the logic above group S, and H3 faces up into the hub. No unit has a
+placement region of its own, and the placer (timing- and routability-driven,
+at a target density of 0.60) places all of the logic. In r12 it spread the
+lane over both sides of the column. Multiplier A's registers lie along the
+east side of the column (median position 2,549, 1,017 um), and multiplier B's
+in the north arm west of the hub (median 1,226, 1,414 um).
 
 This arrangement replaced one in which the pairs faced each other round pin
 channels that ended on the die edge or the notch. There every wire between a
 channel and the rest of the block had to leave by one mouth, and the global
 route of r11 overflowed by 5,057, nearly all of it vertical and over the
-banks. With the arrangement below, r12's global route has no overflow (run
-r12 in the run records).
+banks. With the arrangement in the table, r12's global route has no overflow
+(run r12 in the run records).
 
 ====  ====================================  ======  ==================  ========
 bank  instance                              orient  lower left (um)     pins
@@ -720,10 +721,11 @@ reset synchronizers, unread            8       6      0.0%
 **block**                              68,039  8,280  100%
 =====================================  ======  =====  =====
 
-The planned size therefore follows from the lane count as about 44,000 cells
-a lane plus about 24,000 for the rest of the block, and the rest does not
-grow with the lanes. Multiplier A alone is a third of the block, and the
-estimate of about 32,000 cells is less than the lane by itself. The
+The planned size therefore follows from one lane of about 44,000 cells (its
+two multipliers of about 23,300 and 12,400 cells and 8,300 cells round them)
+and about 24,000 cells for the rest of the block. Multiplier A alone is a
+third of the block, and the estimate of about 32,000 cells is less than the
+lane by itself. The
 specification's size limit plans 64,000 cells, twice that estimate, and the
 sign-off size check allows at most 96,000, which r12's 68,039 meets.
 
