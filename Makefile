@@ -192,8 +192,9 @@ check-scan: $(BUILD)/6_final.v
 check-spares: $(BUILD)/6_final.odb
 	$(OPENROAD) -no_init -exit scripts/check_spares.tcl
 
+# The session's own status decides, not that of the filter behind it.
 check-clock: $(BUILD)/6_final.odb
-	@failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	@set -o pipefail; failed=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
 		CHECK_MODE=$$mode CHECK_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) \
 			scripts/check_clock.tcl | grep -v '^\[' || failed=1; \
 	done; done; exit $$failed
@@ -215,8 +216,12 @@ check-cases: check-floorplan-case
 		$(BUILD)/6_final.v $(BUILD)/3_scan.chains.rpt $(BUILD)/scan_flush_case,scan_flush)
 	$(call expect_failure,CHECK_CASE=tests/cases/spares_missing_cluster.tcl $(OPENROAD) -no_init -exit \
 		scripts/check_spares.tcl,check_spares)
-	$(call expect_failure,CHECK_SDC=tests/cases/clock_tight_transition.sdc $(OPENROAD) -no_init -exit \
-		-threads $(THREADS) scripts/check_clock.tcl,check_clock)
+	$(call expect_failure,CHECK_BUDGETS=tests/cases/clock_tight_insertion.tcl $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) scripts/check_clock.tcl,check_clock_insertion)
+	$(call expect_failure,CHECK_BUDGETS=tests/cases/clock_tight_skew.tcl $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) scripts/check_clock.tcl,check_clock_skew)
+	$(call expect_failure,CHECK_BUDGETS=tests/cases/clock_tight_slew.tcl $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) scripts/check_clock.tcl,check_clock_slew)
 	$(call expect_failure,CHECK_CASE=tests/cases/hook_slow_cells.tcl $(OPENROAD) -no_init -exit \
 		-threads $(THREADS) scripts/check_hook_slack.tcl,check_hook_slack)
 

@@ -1,0 +1,10 @@
+# Clock tree budgets of emip_top by corner, derived in the specification (section Clock tree)
+
+# Insertion and skew
+# The slow budgets scaled by the kit's delay of a clock buffer stage (0.7 typical, 0.5 fast).
+set clock_insertion_budget {slow 4.50 typ 3.15 fast 2.25}
+set clock_skew_budget {slow 0.50 typ 0.35 fast 0.25}
+
+# Slew
+# One limit at every corner, because the tree is built to meet it at the slow one.
+set clock_slew_budget 0.150
