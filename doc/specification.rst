@@ -451,6 +451,138 @@ shift runs on one clock at 25 MHz without lockup latches. Full scan uses
 muxed scan flops in eight chains balanced within 10 flops, and no chain ends
 on the first stage of a synchronizer.
 
+Clock tree
+^^^^^^^^^^
+
+``clk_core`` enters on the notch's vertical edge next to the inner corner of
+the L, which is also the centre of the die's bounding box, so the root stands
+where the hub and both arms meet. The tree stage builds the tree with
+OpenROAD's tree builder from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
+``sg13g2_buf_16``, with a ``sg13g2_buf_16`` at the root. A leaf takes at most 8
+sinks within 60 um, because the kit's fanout limit of 8 binds clock nets too,
+and long wires get a buffer every 100 um. The trunk is the builder's balanced
+tree over all sinks, not a route that the flow draws. Clock nets use Metal2 to
+Metal5, like signals, and only Metal5 crosses a bank, so the router takes most
+of the trunk through the corridors beside the hub's macro column and through
+the pin channels, and a trunk net that must get round a bank detours.
+
+The tree's nets carry no non-default rule. Under congestion the global router
+dropped such nets one or two at a time, each time only after a full round of
+its iterations, so the trunk has the same spacing as signal wires and the
+extracted timing includes its coupling. After global routing the flow runs
+``repair_clock_nets`` once more, on the routed lengths, to buffer the clock
+wires that came out longer than placement assumed. A detour round a bank
+would otherwise slow the edge at every cell below it.
+
+Every unit's ``emip_clock_gate`` is one ``sg13g2_slgcp_1``, placed by the
+global placer at the centre of its loads. The builder treats the gate's clock
+pin as a sink of the parent tree, builds a subtree on its output and balances
+the two, so the gate is clocked earlier than its flops by the depth of its
+subtree. The flow does not clone gates. A gate whose loads lie in more than
+one region, such as the matrix unit's gate with flops in the pin channels of
+both groups, stays one instance, and its subtree carries the gated clock to
+the far region. Where a gate's own output also clocks macros (the vector and
+weight banks), a ``sg13g2_buf_16`` is placed at the output first and
+everything else hangs on its net, because the ``slgcp_1`` cannot drive the
+route to the taps beside the banks.
+
+The gate's enable must arrive before the edge at the gate. Its launching flops
+are clocked at the insertion delay ``L`` and the gate at ``L - d``, where
+``d`` is the depth of the gated subtree, so the enable path has
+``T - d - 0.22`` ns less the latch's setup and the OCV on the unshared part
+of the two clock paths. For example, a gate with up to 512 sinks drives a
+root buffer and three levels of cluster buffers. With the ``slgcp_1`` at about
+0.25 ns and each buffer stage at about 0.15 ns at the slow corner, ``d`` is
+about 0.85 ns, and the enable has 7.30 - 0.85 - 0.22 - 0.2 = 6.0 ns. We hold
+``d`` to 1.0 ns. The enables are ORs of a few request strobes from the units'
+control. A gate clocked near the root while its loads sit several nanoseconds
+lower breaks this first (run r12 missed setup by 6.52 ns at the weight banks'
+gate enable).
+
+The SRAM clock pins are clocked ahead of their flops. A read takes 5.15 to
+5.5 ns at the slow corner and the macro inputs need up to 1.38 ns of hold,
+while the address and write data have about 5 ns to spare. Before the tree is
+built, every macro's ``A_CLK`` is taken off its net, so that the builder
+neither balances the macros against the flops with delay buffers nor pushes
+the flops late. Afterwards each macro gets a tap buffer (``sg13g2_buf_8``)
+beside its clock pin, fed from a net of its own branch, which is the net the
+macro had and every net that the tree's buffers drive below it. The target is
+the branch's mean flop arrival less the advance of 1.0 ns and the tap
+buffer's estimated 0.15 ns. The tap is the branch net nearest the macro that
+arrives within 0.4 ns before the target, or else the latest one before it, so
+a macro's clock leads its flops by 1.0 to 1.4 ns. At 1.0 ns a read leaves
+7.30 + 1.0 - 0.22 - 5.5 = 2.58 ns for the wire and the capture flop's setup,
+and the inputs' hold needs only 1.38 + 0.05 - 1.0 = 0.43 ns of clock-to-Q
+and wire from the launching flop beside the pins.
+
+In functional mode ``u_reg_clock_mux`` (a ``sg13g2_mux2_1``) passes
+``clk_reg`` from the north edge to the register port's front end, which has a
+small tree of its own. With ``test_mode`` high it passes ``clk_core``, and the
+front end's flops join ``clk_core``'s tree and the scan chains. The mux's
+``clk_core`` input is therefore tapped from the ``clk_core`` tree net whose
+arrival, plus the mux and the front end's subtree, lands on the mean arrival
+of ``clk_core``'s registers, so the chains cross into that domain without
+lockup latches. Every chain ends on an ungated flop, so the ``scan_out``
+registers sit at the mean as well. Spare flops sit on existing ungated leaves
+with their resets tied inactive, so they add no load to the core reset's
+tree.
+
+The tree is held to three budgets, derived from the period, the uncertainty
+(0.22 ns setup and 0.05 ns hold in both modes), the 5% derates and the port
+limits. They apply to the registers of every clock in a mode, which in shift
+mode include the front end's flops. The SRAM clock pins are early on purpose
+and are judged by neither insertion nor skew.
+
+=====================================================  =====  =======  =====
+budget (ns)                                            slow   typical  fast
+=====================================================  =====  =======  =====
+insertion, latest register clock pin                   4.50   3.15     2.25
+skew, latest less earliest register clock pin          0.50   0.35     0.25
+slew at every pin of the tree                          0.150  0.150    0.150
+=====================================================  =====  =======  =====
+
+The skew budget comes from the ports and from hold. The port limits hold every
+register on a port path within 0.5 ns of the registers' mean arrival in
+functional mode (1.2 ns in shift mode). A spread of 0.5 ns over all registers
+keeps every one inside, whichever register a port reaches, and a launch 0.5 ns
+late still leaves a path 7.30 - 0.22 - 0.50 = 6.58 ns. On hold, a scan link
+(``Q`` straight to ``SCD`` of ``sg13g2_sdfrbpq_1``) covers a late capture by
+its clock-to-Q, less the ``SCD`` hold time (negative in this cell) and the
+uncertainty, which the kit's Liberty puts at about 0.35 + 0.22 - 0.05 = 0.52
+ns at slow and 0.16 + 0.09 - 0.05 = 0.20 ns at fast (150 ps clock edge, early
+derate). At the budgets above a link needs no hold buffer at slow and at most
+one ``sg13g2_buf_1`` at typical or fast. Shift mode keeps 0.5 ns, because its
+port limit is looser but the hold of the chain links does not depend on the
+period.
+
+The insertion budget comes from OCV. The derates give a register pair whose
+clock paths part at the root up to 10% of the insertion as extra skew on setup
+and on hold, since path pessimism removal credits only the shared part. At 4.5
+ns that is 0.45 ns, and the clock then takes 0.22 + 0.50 + 0.45 = 1.17 ns
+(16%) of the period, leaving 6.13 ns for the logic. The tree cannot be much
+shorter. The far ends of both arms are about 2.4 mm from the root (half the
+bounding box's width plus half its height). A ``sg13g2_buf_16`` stage every
+100 um costs about 0.11 ns at slow, which makes about 2.7 ns for the trunk,
+and a gate with its buffers adds about 0.85 ns, about 3.5 ns in all. The
+budget leaves about 1 ns for detours round the banks and the spread of the
+leaves.
+
+The slew budget is sign-off's limit of 150 ps at the clock pins at the typical
+corner. We build the tree to meet it at the slow corner, and every pin from
+the clock ports through buffers, gates and the mux to the register and macro
+clock pins is held to 150 ps at every corner. A tighter clock-path limit in a
+mode's SDC would take its place.
+
+Insertion and skew scale across corners with the delay of a clock buffer
+stage, which the kit gives at about 0.7 of the slow figure at typical and 0.5
+at fast (``sg13g2_buf_16`` and ``sg13g2_buf_8`` driving 100 um of clock wire).
+The typical and fast budgets are the slow ones scaled by those factors. A tree
+whose delay lies more in wire than in cells, as on a detour, scales less and
+is caught at the fast corner, where hold is tightest. The project's own clock
+check measures all three budgets on the final layout in both modes at all
+three corners, on sign-off's extracted parasitics where a sign-off run left
+them, and ``make signoff`` fails on any miss.
+
 Floorplan
 ---------
 
