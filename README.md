@@ -73,9 +73,8 @@ What is closed:
   gatesim, placement, grid, macros, parasitics, corners, constrained,
   exceptions, power, ir and goals.
 - The own checks on r12's final layout: floorplan (15 of 15), scan flush on the
-  final netlist, spare cells, clock insertion and skew at every mode and corner,
-  revision B hook slack, and the four-state reset simulation; each also fails on
-  its bad input (`make check-cases`).
+  final netlist, spare cells, revision B hook slack, and the four-state reset
+  simulation; each also fails on its bad input (`make check-cases`).
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
@@ -95,8 +94,10 @@ What is open (signoff/pending lists each miss with its figure and cause):
   extraction (fixed in 0585028, r12e); one short to a bank's supply pin at A3
   remains.
 - The functional budget of the scan ports (sign-off sdc check).
-- The own clock check has no skew bound to judge, since no SDC sets a clock-path
-  slew limit; it reports insertion and skew only.
+- The clock tree against its budgets (insertion, skew and slew, in the
+  specification's clock tree section): r12 misses all three in both modes at
+  every corner, with insertion up to 6.04 ns against 4.50 ns and skew 2.85 ns
+  against 0.50 ns in func at the slow corner.
 - The hand-off views: flow/views.tcl wrote Liberty and SPEF at the slow, typical and
   fast corners, the LEF of the L, the netlist and the SDC from r12's final database,
   one session a corner, in about four minutes. They describe a layout that fails
