@@ -538,7 +538,7 @@ budget (ns)                                            slow   typical  fast
 =====================================================  =====  =======  =====
 insertion, latest register clock pin                   4.50   3.15     2.25
 skew, latest less earliest register clock pin          0.50   0.35     0.25
-slew at every pin of the tree                          0.150  0.150    0.150
+slew at every pin of the tree                          0.214  0.150    0.107
 =====================================================  =====  =======  =====
 
 The skew budget comes from the ports and from hold. The port limits hold every
@@ -568,10 +568,10 @@ budget leaves about 1 ns for detours round the banks and the spread of the
 leaves.
 
 The slew budget is sign-off's limit of 150 ps at the clock pins at the typical
-corner. We build the tree to meet it at the slow corner, and every pin from
-the clock ports through buffers, gates and the mux to the register and macro
-clock pins is held to 150 ps at every corner. A tighter clock-path limit in a
-mode's SDC would take its place.
+corner, held at every pin from the clock ports through buffers, gates and the
+mux to the register and macro clock pins. At slow and fast it scales with the
+stage delay, as below. A tighter clock-path limit in a mode's SDC would take
+its place.
 
 Insertion and skew scale across corners with the delay of a clock buffer
 stage, which the kit gives at about 0.7 of the slow figure at typical and 0.5

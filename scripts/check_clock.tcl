@@ -10,7 +10,7 @@ if {[catch {
     set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
     set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
     set sdc $flow_dir/constraints/$mode.sdc
-    if {![dict exists $clock_insertion_budget $corner] || ![dict exists $clock_skew_budget $corner]} {
+    if {![dict exists $clock_insertion_budget $corner] || ![dict exists $clock_skew_budget $corner] || ![dict exists $clock_slew_budget $corner]} {
         error "no clock budgets for corner $corner"
     }
     set insertion_budget [dict get $clock_insertion_budget $corner]
@@ -82,7 +82,7 @@ if {[catch {
     # Clock-tree slew
     # Every pin from the mode's clock ports through buffers, inverters, gates and the clock
     # mux to the register and macro clock pins. A tighter clock-path limit in the SDC wins.
-    set limit $clock_slew_budget
+    set limit [dict get $clock_slew_budget $corner]
     set channel [open $sdc]
     foreach line [split [read $channel] "\n"] {
         if {![regexp {^\s*set_max_transition\s} $line] || ![string match *-clock_path* $line]} continue

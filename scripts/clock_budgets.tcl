@@ -6,5 +6,5 @@ set clock_insertion_budget {slow 4.50 typ 3.15 fast 2.25}
 set clock_skew_budget {slow 0.50 typ 0.35 fast 0.25}
 
 # Slew
-# One limit at every corner, because the tree is built to meet it at the slow one.
-set clock_slew_budget 0.150
+# Sign-off's 150 ps at typical, scaled to the other corners like the stage delay.
+set clock_slew_budget {slow 0.214 typ 0.150 fast 0.107}
