@@ -220,6 +220,53 @@ check-cases: check-floorplan-case
 	$(call expect_failure,CHECK_CASE=tests/cases/hook_slow_cells.tcl $(OPENROAD) -no_init -exit \
 		-threads $(THREADS) scripts/check_hook_slack.tcl,check_hook_slack)
 
+# Revision B
+# Revision B's RTL and testbench are revision A's with the patches of eco/ applied to a
+# copy in build/revb. A patch that does not apply exactly fails the target. The copy is
+# synthesized with the same script, for the equivalence check of revision B.
+REVB ?= build/revb
+REVB_RTL_PATCHES := $(sort $(wildcard eco/rtl/*.patch))
+REVB_TB_PATCHES := $(sort $(wildcard eco/tb/*.patch))
+REVB_RTL_FILES := $(addprefix $(REVB)/,$(RTL_SOURCES))
+REVB_SYNTH_INPUTS := flow/synth.tcl $(FLOW_SHARED) $(REVB_RTL_FILES)
+
+.PHONY: revb-rtl revb-synth revb-cases
+revb-rtl: $(REVB)/patched.stamp
+revb-synth: $(REVB)/1_synth.v
+
+$(REVB)/patched.stamp: $(RTL_SOURCES) tb/emip_tb.sv $(REVB_RTL_PATCHES) $(REVB_TB_PATCHES)
+	rm -rf $(REVB)/rtl $(REVB)/tb
+	mkdir -p $(REVB)/rtl $(REVB)/tb
+	cp $(RTL_SOURCES) $(REVB)/rtl/
+	cp tb/emip_tb.sv $(REVB)/tb/
+	@for patch in $(REVB_RTL_PATCHES) $(REVB_TB_PATCHES); do \
+		echo "applying $$patch"; \
+		patch --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet \
+			-p1 -d $(REVB) < $$patch || { echo "$$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+$(REVB)/1_synth.inputs: FORCE $(REVB)/patched.stamp
+	$(call stamp,$(REVB_SYNTH_INPUTS),$(YOSYS_VERSION))
+
+$(REVB)/1_synth.v $(REVB)/1_synth.keep &: $(REVB)/1_synth.inputs
+	BUILD_DIR=$(abspath $(REVB)) RTL_FILES="$(abspath $(REVB_RTL_FILES))" \
+		$(YOSYS) -q -l $(REVB)/logs/1_synth.log -c flow/synth.tcl
+
+# A patch whose context no longer matches revision A must stop revb-rtl.
+.PHONY: revb-rtl-case
+revb-rtl-case:
+	@mkdir -p $(REVB)
+	@status=0; $(MAKE) --no-print-directory revb-rtl REVB=$(REVB)/stale_case \
+		REVB_RTL_PATCHES=tests/cases/eco_stale_patch.patch REVB_TB_PATCHES= \
+		> $(REVB)/stale_case.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ]; then echo "revb-rtl stopped at the stale patch, as it must"; \
+	else echo "revb-rtl applied the stale patch, see $(REVB)/stale_case.log"; exit 1; fi
+
+# The committed revision B cases must equal what the model writes for them.
+revb-cases:
+	$(PYTHON) model/gen_cases.py --revision B --check
+
 # Sign-off
 # The whole run reads build/emip (signoff/emip.toml), then the project's own checks follow.
 .PHONY: signoff
