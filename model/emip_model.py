@@ -28,6 +28,7 @@ class Timing:
     ready_poll: int = 40          # READY set to the testbench resuming
     turnaround: int = 22
     predict: int = 72
+    dot_sign: int = 1166          # acceptance to the first cycle in which STATUS.NEGATIVE shows x < 0
 
 
 TIMING = Timing()
@@ -56,7 +57,10 @@ ID_VALUE = 0x454D4950
 CONTROL_RESET = 0x1A
 INIT_SCALE_RESET = 0x040000
 
-READY, TRAINING, PENDING, HOLD, OVERRUN, CLEAN = 0x01, 0x02, 0x04, 0x08, 0x10, 0x40
+READY, TRAINING, PENDING, HOLD, OVERRUN, NEGATIVE, CLEAN = 0x01, 0x02, 0x04, 0x08, 0x10, 0x20, 0x40
+
+# Revision B jams the LSB of every matrix write-back and adds STATUS.NEGATIVE.
+REVISIONS = ("A", "B")
 
 TAPS = 8
 REFERENCES = 4
@@ -119,6 +123,7 @@ class Staged:
     hold: bool
     x: int
     r: int
+    negative: bool
 
 
 class Core:
@@ -223,8 +228,12 @@ class Core:
 
     # Gain
     @staticmethod
+    def dot(u, pi):
+        return int(u[0] @ pi[0] + u[1] @ pi[1])
+
+    @staticmethod
     def gain(u, pi, m, hold):
-        x = max(int(u[0] @ pi[0] + u[1] @ pi[1]), 0)
+        x = max(Core.dot(u, pi), 0)
         lam = 1 << 30 if hold else LAMBDA[m]
         alpha = min((x >> 9) + lam, (1 << 40) - 1)
         r = reciprocal(alpha)
@@ -240,7 +249,7 @@ class Core:
         k, x, r = self.gain(u, pi, m, hold)
         for name, value in (("k", self.k), ("pi", self.pi), ("pi", pi), ("r", r)):
             self._peak(name, value)
-        return Staged(xi, p, pi, k, hold, x, r)
+        return Staged(xi, p, pi, k, hold, x, r, self.dot(u, pi) < 0)
 
     def commit(self, staged):
         self.p, self.pi, self.k, self.xi = staged.p, staged.pi, staged.k, staged.xi
@@ -317,9 +326,11 @@ PORT_ACTIONS = ("write", "read", "accept", "reset")
 
 # Engine
 class Emip:
-    def __init__(self, timing=TIMING):
+    def __init__(self, timing=TIMING, revision="A"):
+        assert revision in REVISIONS, "unknown revision %s" % revision
         self.timing = timing
-        self.core = Core()
+        self.revision = revision
+        self.core = Core(jam=revision == "B")
         self.history = np.zeros((8, 256), np.int64)
         self.actions = []
         self.order = 0
@@ -417,6 +428,8 @@ class Emip:
         self.predict_cycles = 0
         self.pointer = 0
         self.overrun = False
+        self.negative = False
+        self.negative_cycle = None
         self.ready = False
         self.in_reset = False
         self.activity = None
@@ -543,8 +556,17 @@ class Emip:
         self.activity = "train"
         self.step_lock_end = cycle + self.timing.step_locked
         self.staged = self.core.train(u, d, self.control & 0xF)
+        if self.revision == "B" and self.staged.negative:
+            self._push(cycle + self.timing.dot_sign, 1, "dot_sign", self.step_id)
         self._push(self.step_lock_end, 1, "lock_end", self.step_id)
         self._push(cycle + self.timing.step, 1, "complete", self.step_id)
+
+    # The gain unit loads the sign of the final x whatever the step's fate afterwards.
+    def _dot_sign(self, cycle, step_id):
+        if self.activity == "train" and self.step_id == step_id:
+            self._note(cycle, "negative x")
+            self.negative = True
+            self.negative_cycle = cycle
 
     def _lock_end(self, cycle, step_id):
         if self.activity == "train" and self.step_id == step_id and self.restart_request:
@@ -594,8 +616,11 @@ class Emip:
                 self._abandon(cycle, "restart")
             if self.activity is None:
                 self._start_init(cycle + self.timing.restart_start)
-        elif address == STATUS and data & OVERRUN:
-            self.overrun = False
+        elif address == STATUS:
+            if data & OVERRUN:
+                self.overrun = False
+            if data & NEGATIVE and self.negative_cycle != cycle:
+                self.negative = False
 
     def _read(self, cycle, index, address):
         assert not self.in_reset, "register read during a core reset"
@@ -607,7 +632,8 @@ class Emip:
 
     def _status(self):
         return (READY * self.ready | TRAINING * (self.activity == "train") | PENDING * self.core.pending
-                | HOLD * self.core.hold | OVERRUN * self.overrun | CLEAN * (self.clean_run >= 7))
+                | HOLD * self.core.hold | OVERRUN * self.overrun | NEGATIVE * self.negative
+                | CLEAN * (self.clean_run >= 7))
 
     def _register(self, address):
         if WEIGHT <= address < WEIGHT + 256:
@@ -637,5 +663,5 @@ class Emip:
         return values.get(address, 0) & 0xFFFFFFFF
 
 
-def run(events, timing=TIMING):
-    return Emip(timing).run(events)
+def run(events, timing=TIMING, revision="A"):
+    return Emip(timing, revision).run(events)

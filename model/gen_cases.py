@@ -27,6 +27,10 @@ STEP_SPACING = 1230
 # Rounding echoes move two reference samples by up to ROUNDING_SEARCH LSB each.
 ROUNDING_SEARCH = 64
 STATUS_MASK = emip.READY | emip.PENDING | emip.HOLD | emip.OVERRUN | emip.CLEAN
+
+# Revision B's cases sit beside revision A's, in folders named with this prefix, and
+# every STATUS check of revision B covers STATUS.NEGATIVE too.
+REVISION_PREFIX = {"A": "", "B": "revb_"}
 ALL = 0xFFFFFFFF
 MEASUREMENTS = (emip.STEP_CYCLES, emip.TURNAROUND_CYCLES, emip.PREDICT_CYCLES)
 
@@ -40,8 +44,10 @@ TOGETHER = 3
 
 
 class Case:
-    def __init__(self, name, seed, length=1024, coupled=False, **scene_options):
+    def __init__(self, name, seed, revision="A", length=1024, coupled=False, **scene_options):
         self.name = name
+        self.revision = revision
+        self.folder = REVISION_PREFIX[revision] + name
         self.rows = []
         self.last = 0
         self.index = 0
@@ -51,6 +57,7 @@ class Case:
             self._couple(seed)
         self.levels = None            # coil and reference levels in dBFS, else the scene's
         self.read_rows = []
+        self.read_wanted = {}
         self.expectations = []
         self.segment = 0
         self.peak_bits = {}
@@ -105,7 +112,12 @@ class Case:
     def write(self, cycle, address, data):
         self._add(cycle, emip.REG_WRITE, 0, emip.register_payload(address, data))
 
-    def read(self, cycle, address, mask=ALL):
+    def read(self, cycle, address, mask=ALL, wanted=None):
+        """A register read checked against the model, and against wanted where it is given."""
+        if address == emip.STATUS and self.revision == "B":
+            mask |= emip.NEGATIVE
+        if wanted is not None:
+            self.read_wanted[len(self.rows)] = (mask, wanted)
         self.read_rows.append(len(self.rows))
         self._add(cycle, emip.REG_READ, 0, emip.register_payload(address, 0, mask))
 
@@ -133,13 +145,17 @@ class Case:
 
     # Expected values
     def resolve(self, timing=emip.TIMING):
-        result = emip.run(self.events(), timing)
+        result = emip.run(self.events(), timing, self.revision)
         for segment, cycle, text in self.expectations:
             cycle += result.resumes[segment]
             assert (cycle, text) in result.log, "%s: no %s at cycle %d" % (self.name, text, cycle)
         for name, bits in self.peak_bits.items():
             assert result.peaks[name].bit_length() > bits, \
                 "%s: the largest %s is %d, below bit %d" % (self.name, name, result.peaks[name], bits)
+        for row, (mask, wanted) in self.read_wanted.items():
+            assert (result.reads[row] ^ wanted) & mask == 0, \
+                "%s: read %d gives %08X, the case is built for %08X under %08X" % (
+                    self.folder, row, result.reads[row], wanted, mask)
         for row in self.read_rows:
             address = (self.rows[row][3] >> 32) & 0xFFF
             mask = self.rows[row][3] >> 64
@@ -147,19 +163,24 @@ class Case:
         return result
 
 
-def expected(result):
+def status_mask(revision):
+    return STATUS_MASK | (emip.NEGATIVE if revision == "B" else 0)
+
+
+def expected(result, revision="A"):
     registers = result.registers
     cleaned = [emip.pack_channels(c[0], c[1]) for _, c in result.outputs]
+    mask = status_mask(revision)
     meta = [len(cleaned), registers[emip.STEP_COUNT], registers[emip.ABANDON_COUNT],
-            registers[emip.STATUS] & STATUS_MASK, STATUS_MASK, registers[emip.SAMPLE_COUNT],
+            registers[emip.STATUS] & mask, mask, registers[emip.SAMPLE_COUNT],
             registers[emip.ECHO_COUNT]]
     return {"cln": cleaned, "weights": list(result.weights), "meta": meta, "reads": result.reads}
 
 
 # Cases
-def workload():
+def workload(revision="A"):
     """Converged cancellation: a long noise window, two gap samples, then an echo window."""
-    case = Case("workload", 11, narrowband=2, broadband=1)
+    case = Case("workload", 11, revision, narrowband=2, broadband=1)
     t = case.samples(200, ["noise"] * 124)
     t = case.samples(t, ["gap"] * 2)
     t = case.samples(t, ["echo"] * 20)
@@ -169,9 +190,9 @@ def workload():
     return case
 
 
-def echo_phases():
+def echo_phases(revision="A"):
     """Echo samples in each phase of a step, with and without a gap sample first."""
-    case = Case("echo_phases", 12)
+    case = Case("echo_phases", 12, revision)
     t = case.samples(200, ["noise"] * 8)
 
     # Two noise samples leave an update pending, which the step started at t applies
@@ -218,9 +239,9 @@ def echo_phases():
     return case
 
 
-def clip():
+def clip(revision="A"):
     """Clip flags on coils and references, their effect on training and the clean run."""
-    case = Case("clip", 13)
+    case = Case("clip", 13, revision)
     t = case.samples(200, ["noise"] * 11)
 
     # Coil clip on a sample that would train
@@ -262,9 +283,9 @@ def clip():
     return case
 
 
-def quiet():
+def quiet(revision="A"):
     """A silent reference antenna at m = 4 until the hold engages, then the antenna returns."""
-    case = Case("quiet", 14)
+    case = Case("quiet", 14, revision)
     case.write(100, emip.CONTROL, 0x14)
     case.read(400, emip.CONTROL)
     t = 1000
@@ -277,10 +298,10 @@ def quiet():
     return case
 
 
-def restart():
+def restart(revision="A"):
     """Restart with a new INIT_SCALE from an update-only pass and from the sweep and the weight
     pass of a step, then with a negative INIT_SCALE."""
-    case = Case("restart", 15)
+    case = Case("restart", 15, revision)
     t = case.samples(200, ["noise"] * 19)
     case.write(t - SPACING + 300, emip.INIT_SCALE, 0x020000)
     case.sample(t, "gap")
@@ -324,20 +345,109 @@ def restart():
     t = case.samples(500, ["noise"] * 12)
     t = case.samples(t, ["gap"])
     t = case.samples(t, ["echo"] * 4)
-    case.end(t)
 
     # Imaginary parts of P at the limit
-    engine = emip.Emip()
-    engine.run(case.events())
+    engine = emip.Emip(revision=revision)
+    engine.run(case.events() + [(t - case.last, emip.END, 0, 0)])
     stored_limit = emip.limit(32) >> 8
     saturated = np.isin(engine.core.p[1], (stored_limit, -stored_limit - 1)).sum()
     assert saturated, "restart: no imaginary part of P reaches its limit"
+
+    if revision == "B":
+        t = negative_dot(case, t)
+    case.end(t)
     return case
 
 
-def regs():
+def references(case, cycle, kind, values):
+    """A sample with the given reference values (complex, in LSB) and silent coils."""
+    re = np.zeros(8, np.int64)
+    im = np.zeros(8, np.int64)
+    re[emip.COILS:] = np.real(values)
+    im[emip.COILS:] = np.imag(values)
+    case.offer(cycle, kind, re, im, 0)
+
+
+def dot_partial_sums(u, pi):
+    """Partial sums of x in the gain unit's order: row by row, the real part first."""
+    return np.cumsum(np.stack((u[0] * pi[0], u[1] * pi[1]), axis=1).ravel())
+
+
+class StepLog(emip.Emip):
+    def _start_step(self, cycle, u, d):
+        super()._start_step(cycle, u, d)
+        self.steps.append((cycle, u, self.staged))
+
+
+def negative_dot(case, t):
+    """STATUS.NEGATIVE of revision B: set by the negative INIT_SCALE above and cleared by a
+    core reset, left clear by a step abandoned before its gain, kept over a restart and a
+    write of zero, cleared by a write of one, and left clear by a negative partial sum of x."""
+    negative = emip.NEGATIVE
+    case.read(t, emip.STATUS, negative, wanted=negative)
+    case.core_reset(t + 100)
+    case.wait_ready(t + 300)
+    case.read(100, emip.STATUS, negative, wanted=0)
+    case.read(160, emip.INIT_SCALE, wanted=emip.INIT_SCALE_RESET)
+
+    # P = -I: the step abandoned in its sweep sets nothing, the next one sets the flag.
+    case.write(300, emip.INIT_SCALE, 0xFC0000)
+    case.write(400, emip.COMMAND, 1)
+    case.wait_ready(500)
+    t = case.samples(500, ["gap"] * 7)
+    case.sample(t, "noise")
+    case.expect(t, "step")
+    case.sample(t + 650, "echo")
+    case.expect(t + 650, "abandon by echo")
+    t += 650 + SPACING
+    case.read(t - 300, emip.STATUS, negative, wanted=0)
+    case.sample(t, "noise")
+    case.expect(t, "step")
+    t += STEP_SPACING
+    case.read(t, emip.STATUS, negative, wanted=negative)
+
+    # Only a write of one clears the flag, a restart does not.
+    case.write(t + 100, emip.INIT_SCALE, 0x200000)
+    case.write(t + 200, emip.COMMAND, 1)
+    case.wait_ready(t + 300)
+    case.read(100, emip.STATUS, negative, wanted=negative)
+    case.write(200, emip.STATUS, emip.OVERRUN)
+    case.read(300, emip.STATUS, negative, wanted=negative)
+    case.write(400, emip.STATUS, negative)
+    case.read(500, emip.STATUS, negative, wanted=0)
+
+    # From P = 8 I, a step with u = (0.5, 0.5) leaves P close to [[4.8, -3.2], [-3.2, 4.8]]
+    # in its first two rows. The next step's u starts (0.1, 0.9), so its first row alone
+    # gives x a term of about -0.24, and x ends near 7.4.
+    t = 1000
+    for _ in range(7):
+        references(case, t, "gap", np.zeros(4))
+        t += SPACING
+    first = t
+    references(case, first, "noise", np.array([16384, 16384, 0, 0]))
+    second = first + STEP_SPACING
+    references(case, second, "noise", np.array([3277, 29491, 0, 0]))
+    case.expect(first, "step")
+    case.expect(second, "step")
+    t = second + STEP_SPACING
+    case.read(t, emip.STATUS, negative, wanted=0)
+
+    engine = StepLog(revision="B")
+    engine.steps = []
+    engine.run(case.events() + [(t + 100 - case.last, emip.END, 0, 0)])
+    _, u, staged = engine.steps[-1]
+    partial = dot_partial_sums(u, staged.pi)
+    assert partial[:-1].min() < 0 < partial[-1], "restart: no negative partial sum of x"
+
+    # Training on the scene again, for the final weights
+    t = case.samples(t + 300, ["noise"] * 12)
+    t = case.samples(t, ["gap"])
+    return case.samples(t, ["echo"] * 4)
+
+
+def regs(revision="A"):
     """Register access, CONTROL during a step, STATUS W1C, the history and weight windows."""
-    case = Case("regs", 16)
+    case = Case("regs", 16, revision)
     t = 100
     for address, mask in ((emip.ID, ALL), (emip.CONTROL, ALL), (emip.INIT_SCALE, ALL),
                           (emip.STATUS, STATUS_MASK | emip.TRAINING), (emip.COMMAND, ALL), (0x00D, ALL),
@@ -396,9 +506,9 @@ def regs():
     return case
 
 
-def overrun():
+def overrun(revision="A"):
     """Samples dropped during locked stretches, and the 680-cycle boundary after an update-only pass."""
-    case = Case("overrun", 17)
+    case = Case("overrun", 17, revision)
     t = case.samples(200, ["noise"] * 8)
     step = t - SPACING
     case.sample(step + 60, "noise")
@@ -479,9 +589,9 @@ def rounding_echo(case, engine, cycle, coil, part, tie):
     engine.recent = (engine.recent + [(re[emip.COILS:], im[emip.COILS:])])[-(emip.TAPS - 1):]
 
 
-def scale():
+def scale(revision="A"):
     """Weak references, strongly coupled coils, INIT_SCALE near its top and a small FORGET."""
-    case = Case("scale", 19, coupled=True)
+    case = Case("scale", 19, revision, coupled=True)
     case.peak_bits = {"pi": 28, "xi": 27, "w": 27, "r": 29}
     case.write(100, emip.INIT_SCALE, 0x7F0000)
     case.write(200, emip.CONTROL, 0x11)
@@ -494,7 +604,7 @@ def scale():
     t = case.samples(t, ["gap"])
 
     # Frozen weights: echoes on a rounding tie and one unit below it, for every coil part
-    engine = emip.Emip()
+    engine = emip.Emip(revision=revision)
     engine.run(case.events() + [(t - case.last, emip.END, 0, 0)])
     assert not engine.core.pending
     case.levels = (-20.0, -40.0)
@@ -519,9 +629,9 @@ def scale():
     return case
 
 
-def reset_core():
+def reset_core(revision="A"):
     """Minimum-length core resets in a step's sweep and among echoes, with samples offered meanwhile."""
-    case = Case("reset_core", 18)
+    case = Case("reset_core", 18, revision)
     t = case.samples(200, ["noise"] * 9 + ["echo"] + ["noise"])
     step = t - SPACING
     case.expect(step - SPACING, "predict")
@@ -590,9 +700,9 @@ def write_case(case, values, folder):
     write_hex(folder / "expect_meta.hex", values["meta"], 8)
 
 
-def check_files(folder, values):
+def check_files(folder, values, revision):
     events = [emip.unpack_event(word) for word in read_hex(folder / "events.hex")]
-    again = expected(emip.run(events))
+    again = expected(emip.run(events, revision=revision), revision)
     assert read_hex(folder / "expect_cln.hex") == again["cln"] == values["cln"]
     assert read_hex(folder / "expect_weights.hex") == again["weights"] == values["weights"]
     assert read_hex(folder / "expect_meta.hex") == again["meta"] == values["meta"]
@@ -603,7 +713,7 @@ def check_files(folder, values):
 
 
 def perturbed(margin, together):
-    large = ("init", "step", "step_locked", "update", "predict_locked", "output")
+    large = ("init", "step", "step_locked", "update", "predict_locked", "output", "dot_sign")
     small = ("accept", "reset_to_init", "init_start", "update_start", "restart_start")
     base = emip.TIMING
     variants = []
@@ -620,10 +730,10 @@ def perturbed(margin, together):
 
 def check_margins(case, values):
     for timing in perturbed(MARGIN, TOGETHER):
-        result = emip.run(case.events(), timing)
-        again = expected(result)
+        result = emip.run(case.events(), timing, case.revision)
+        again = expected(result, case.revision)
         for key in ("cln", "weights", "meta"):
-            assert again[key] == values[key], "%s: %s changes with %s" % (case.name, key, timing)
+            assert again[key] == values[key], "%s: %s changes with %s" % (case.folder, key, timing)
         for row in case.read_rows:
             address = (case.rows[row][3] >> 32) & 0xFFF
             mask = case.rows[row][3] >> 64
@@ -632,18 +742,18 @@ def check_margins(case, values):
             # The measurement registers report the moved constants themselves, so only
             # whether they have been set is compared.
             same = (value == 0) == (wanted == 0) if address in MEASUREMENTS else value == wanted
-            assert same, "%s: read check %d changes with %s" % (case.name, row, timing)
+            assert same, "%s: read check %d changes with %s" % (case.folder, row, timing)
         assert not result.uncertain_reads and not result.lost_outputs
 
 
 def summary(case, result):
     log = [text for _, text in result.log]
     count = lambda word: sum(word in text for text in log)
-    line = ("%-12s %6d events %4d samples %8d cycles %4d outputs %3d steps %3d abandoned %3d dropped"
-            % (case.name, len(case.rows), case.index, result.end_cycle, len(result.outputs),
+    line = ("%-16s %6d events %4d samples %8d cycles %4d outputs %3d steps %3d abandoned %3d dropped"
+            % (case.folder, len(case.rows), case.index, result.end_cycle, len(result.outputs),
                result.registers[emip.STEP_COUNT], result.registers[emip.ABANDON_COUNT], count("dropped")))
     if case.peak_bits:
-        line += "\n%-12s highest operand bit of multiplier A: %s" % (
+        line += "\n%-16s highest operand bit of multiplier A: %s" % (
             "", ", ".join("%s %d" % (name, result.peaks[name].bit_length() - 1) for name in emip.PEAK_NAMES))
     return line
 
@@ -656,6 +766,8 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="compare with the case folders already written instead of writing them")
     parser.add_argument("--log", action="store_true", help="print the engine activity of each case")
+    parser.add_argument("--revision", choices=emip.REVISIONS, default="A",
+                        help="revision of the model, B writes the revb_ folders")
     arguments = parser.parse_args()
     names = [make.__name__ for make in CASES]
     for name in arguments.cases:
@@ -663,21 +775,21 @@ def main():
             parser.error("unknown case %s, the cases are %s" % (name, ", ".join(names)))
     selected = [make for make in CASES if not arguments.cases or make.__name__ in arguments.cases]
     for make in selected:
-        case = make()
+        case = make(arguments.revision)
         result = case.resolve()
         assert not result.uncertain_reads, "%s: weight read during a pass" % case.name
         assert not result.lost_outputs, "%s: output lost to a reset" % case.name
-        values = expected(result)
-        folder = arguments.out / case.name
+        values = expected(result, case.revision)
+        folder = arguments.out / case.folder
         if arguments.check:
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(case, values, pathlib.Path(scratch))
                 stale = [name for name in FILES
                          if (folder / name).read_text() != (pathlib.Path(scratch) / name).read_text()]
-            assert not stale, "%s: %s differ from the generator" % (case.name, ", ".join(stale))
+            assert not stale, "%s: %s differ from the generator" % (case.folder, ", ".join(stale))
         else:
             write_case(case, values, folder)
-        check_files(folder, values)
+        check_files(folder, values, case.revision)
         if not arguments.no_margins:
             check_margins(case, values)
         print(summary(case, result))

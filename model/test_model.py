@@ -91,6 +91,13 @@ def test_first_step_by_hand():
     assert not core.pending
 
 
+# Write-back of revision A and B
+def test_write_back_truncates_or_jams():
+    v = np.array([0x100, 0x0FF, 0x200, 0x201, 0x2FF, -1, -256, -257, -512, -511], np.int64)
+    assert list(emip.Core(jam=False).write_back(v)) == [1, 0, 2, 2, 2, -1, -1, -2, -2, -2]
+    assert list(emip.Core(jam=True).write_back(v)) == [1, 1, 2, 3, 3, -1, -1, -1, -2, -1]
+
+
 # Hermitian read
 def trained_core(steps=40, seed=1):
     rng = np.random.default_rng(seed)
@@ -171,9 +178,9 @@ class Events:
         self.last = cycle
         return len(self.rows) - 1
 
-    def run(self, end):
+    def run(self, end, revision="A"):
         self.rows.append((end - self.last, emip.END, 0, 2000))
-        return emip.run(self.rows)
+        return emip.run(self.rows, revision=revision)
 
 
 def activity(result, text):
@@ -290,3 +297,35 @@ def test_restart_in_the_completion_cycle_keeps_the_step():
     assert activity(result, "complete") == [start + emip.TIMING.step]
     assert not activity(result, "abandon by restart")
     assert activity(result, "init") == [start + emip.TIMING.step + 1 + emip.TIMING.init_start]
+
+
+# STATUS.NEGATIVE of revision B
+def negative_window(revision):
+    events = Events()
+    events.write(100, emip.INIT_SCALE, 0xFC0000)
+    events.write(200, emip.COMMAND, 1)
+    t = events.window(1000, ["noise"] * 8)
+    reads = [events.read(t + 1000, emip.STATUS)]
+    events.write(t + 1100, emip.COMMAND, 1)
+    reads.append(events.read(t + 1500, emip.STATUS))
+    events.write(t + 1600, emip.STATUS, emip.NEGATIVE)
+    reads.append(events.read(t + 1700, emip.STATUS))
+    t = events.window(t + 2000, ["noise"] * 8)
+    reads.append(events.read(t + 1000, emip.STATUS))
+    events.rows.append((t + 1100 - events.last, emip.CORE_RESET, 0, 9))
+    events.last = t + 1100
+    reads.append(events.read(t + 1600, emip.STATUS))
+    result = events.run(t + 2000, revision)
+    return [bool(result.reads[read] & emip.NEGATIVE) for read in reads], result
+
+
+def test_negative_flag_is_sticky_in_revision_b():
+    flags, result = negative_window("B")
+    assert flags == [True, True, False, True, False]
+    step = activity(result, "step")[0]
+    assert activity(result, "negative x")[0] == step + emip.TIMING.dot_sign
+
+
+def test_revision_a_has_no_negative_flag():
+    flags, result = negative_window("A")
+    assert not any(flags) and not activity(result, "negative x")
