@@ -73,8 +73,11 @@ only the floorplan or a margin is affected.
      - The kept nets keep at least 1.3 ns of setup slack to the write-back
        register, and a cluster with three OR4 gates for each part sits beside
        each lane's write-back register.
-     - A project script reads that slack from revision A's sign-off timing;
-       revision B's own sign-off.
+     - Revision A: the project's hook slack check on its sign-off timing
+       (1.81 ns, run r12). Revision B: setup at every corner in the slack
+       check of its own sign-off (signoff/emip_revb.toml), which can run once
+       the ECO database exists; the jammed words are compared bit for bit
+       with the model in every case run of the revision B testbench.
    * - DR-7
      - A sticky bit on a gated leaf loses its set or clear pulse; a sign taken
        from the running dot product sets falsely (P = [[1, -0.9], [-0.9, 1]]
@@ -82,8 +85,12 @@ only the floorplan or a margin is affected.
      - medium
      - The status register is on an ungated leaf with a reserved spare flop,
        and the kept nets are the final sign and its load strobe.
-     - Revision B testbench run with a non-positive-definite P and with a
-       negative partial sum.
+     - Revision B testbench run restart: a negative INIT_SCALE sets the flag,
+       a write of one and a core reset clear it, a restart and a write of zero
+       keep it, a step abandoned in its sweep and a step built on this case
+       (first-row term about -0.24, final x about 7.4) leave it clear; every
+       other revision B run checks it clear. The status flop's setup and hold
+       are in revision B's own sign-off timing, as for DR-6.
    * - DR-8
      - The first clean noise sample after reset takes 28 taps from history
        written before the reset or never written; a clipped reference sample

@@ -90,38 +90,44 @@ Registers
 Addresses are word addresses. Fields not listed read as zero and ignore
 writes.
 
-==========  ==================  ======  =======  ===================================================
-address     name                access  reset    function
-==========  ==================  ======  =======  ===================================================
-0x000       ID                  RO      0x454D4950 identification, "EMIP"
-0x001       CONTROL             RW      0x1A     [3:0] FORGET ``m``, ``1/lambda = 1 + 2^-m``;
-                                                 [4] TRAIN, 1 lets noise samples start steps
-0x002       INIT_SCALE          RW      0x040000 [23:0] ``c``, the diagonal of ``P`` at
-                                                 initialization (two's complement, 18 fraction
-                                                 bits; only positive values are meaningful)
-0x003       COMMAND             WO      --       [0] RESTART: write 1 to rerun initialization
-0x004       STATUS              RO/W1C  0x0      [0] READY, [1] TRAINING (a step is running),
-                                                 [2] PENDING, [3] HOLD, [4] OVERRUN (sticky,
-                                                 write 1 to clear), [5] reserved, [6] CLEAN (the
-                                                 clean run has reached 7)
-0x005       STEP_COUNT          RO      0        completed training steps, wraps
-0x006       ABANDON_COUNT       RO      0        steps abandoned by an echo sample or a restart
-0x007       STEP_CYCLES         RO      0        cycles from acceptance to completion of the last
-                                                 completed step
-0x008       TURNAROUND_CYCLES   RO      0        gain turnaround of the last completed step
-0x009       PREDICT_CYCLES      RO      0        cycles from the first weight read to the cleaned
-                                                 output of the last prediction
-0x00A       ECHO_COUNT          RO      0        cleaned samples sent, wraps
-0x00B       SAMPLE_COUNT        RO      0        accepted samples, wraps
-0x00C       HIST_POINTER        RO      0        [7:0] history word that the next sample takes
-0x100       WEIGHT              RO      --       0x100 + 64 c + 2 j + q: coil ``c``, index ``j``,
-.. 0x1FF                                         ``q`` = 0 for I, 1 for Q, 32 bits each
-0x800       HISTORY             RO      --       0x800 + 256 ch + a: channel ``ch`` at history
-.. 0xFFF                                         word ``a``, Q in [31:16], I in [15:0]
-==========  ==================  ======  =======  ===================================================
+==========  ==================  ======  ==========  ===================================================
+address     name                access  reset       function
+==========  ==================  ======  ==========  ===================================================
+0x000       ID                  RO      0x454D4950  identification, "EMIP"
+0x001       CONTROL             RW      0x1A        [3:0] FORGET ``m``, ``1/lambda = 1 + 2^-m``;
+                                                    [4] TRAIN, 1 lets noise samples start steps
+0x002       INIT_SCALE          RW      0x040000    [23:0] ``c``, the diagonal of ``P`` at
+                                                    initialization (two's complement, 18 fraction
+                                                    bits; only positive values are meaningful)
+0x003       COMMAND             WO      --          [0] RESTART: write 1 to rerun initialization
+0x004       STATUS              RO/W1C  0x0         [0] READY, [1] TRAINING (a step is running),
+                                                    [2] PENDING, [3] HOLD, [4] OVERRUN (sticky,
+                                                    write 1 to clear), [5] NEGATIVE (revision B: a
+                                                    step's final ``u^H pi`` was negative; sticky,
+                                                    write 1 to clear; zero in revision A), [6] CLEAN
+                                                    (the clean run has reached 7)
+0x005       STEP_COUNT          RO      0           completed training steps, wraps
+0x006       ABANDON_COUNT       RO      0           steps abandoned by an echo sample or a restart
+0x007       STEP_CYCLES         RO      0           cycles from acceptance to completion of the last
+                                                    completed step
+0x008       TURNAROUND_CYCLES   RO      0           gain turnaround of the last completed step
+0x009       PREDICT_CYCLES      RO      0           cycles from the first weight read to the cleaned
+                                                    output of the last prediction
+0x00A       ECHO_COUNT          RO      0           cleaned samples sent, wraps
+0x00B       SAMPLE_COUNT        RO      0           accepted samples, wraps
+0x00C       HIST_POINTER        RO      0           [7:0] history word that the next sample takes
+0x100       WEIGHT              RO      --          0x100 + 64 c + 2 j + q: coil ``c``, index ``j``,
+.. 0x1FF                                            ``q`` = 0 for I, 1 for Q, 32 bits each
+0x800       HISTORY             RO      --          0x800 + 256 ch + a: channel ``ch`` at history
+.. 0xFFF                                            word ``a``, Q in [31:16], I in [15:0]
+==========  ==================  ======  ==========  ===================================================
 
 The counters and STATUS are reset by ``rst_core_n`` only; a restart clears
-none of them. STATUS bit 5 reads zero in revision A. A write ignores the bits
+none of them. In revision B, NEGATIVE is set in cycle 1,167 after the
+acceptance of a step whose final ``u^H pi`` is negative, so the matrix has lost
+positive definiteness, and it stays set through a restart until the host writes
+1 to bit 5 (Cowberry-EMIP specification, section *Revision B*). A negative
+partial sum of ``u^H pi`` never sets it. A write ignores the bits
 above the register's field; no field reaches above bit 23, so ``reg_wdata[31:24]``
 is never read.
 
@@ -149,6 +155,9 @@ RESTART during a step                                      acts at the end of th
                                                            sweep or gain; the step counts as abandoned
 RESTART during a prediction or update pass                 takes effect when that activity ends
 two RESTART writes before initialization starts            one initialization
+W1C of NEGATIVE in the cycle of a negative ``u^H pi``      NEGATIVE stays set (revision B)
+RESTART while NEGATIVE is set                              NEGATIVE stays set (revision B)
+echo or RESTART abandoning a step before cycle 1,166       that step sets no NEGATIVE (revision B)
 echo sample during a step's sweep or gain                  the step is abandoned (ABANDON_COUNT), P, pi and k stay
                                                            as they were, the sample is predicted at once
 echo sample during a weight pass, update pass, prediction  dropped (OVERRUN); cannot happen at 680-cycle spacing

@@ -3,7 +3,10 @@ Cowberry-EMIP reference model
 
 The reference model computes exactly the integer arithmetic of the
 Cowberry-EMIP specification (section *Arithmetic*) and runs the engine at event
-level, so the RTL can be checked against it bit for bit from the ports. It has
+level, so the RTL can be checked against it bit for bit from the ports. It
+models either revision: ``Emip(revision="B")`` jams the LSB of every stored
+matrix word and keeps STATUS.NEGATIVE, and revision A, the default, is
+unchanged by the switch. It has
 two layers. The arithmetic core holds ``P``, ``pi``, ``k``, the weights, the
 errors and the flags, and performs the weight pass, the sweep, the gain and the
 prediction on signed 64-bit integers, vectorized over each step. Because every
@@ -54,6 +57,9 @@ restart_start                             3       RESTART seen by the core to th
 register_to_core                          11      ``reg_req`` raised to the access
 register_transfer                         28      one four-phase transfer
 ready_poll                                40      READY set to the testbench resuming
+dot_sign                                  1,166   acceptance of a step to the cycle in which
+                                                  the gain unit loads the sign of ``x``
+                                                  (revision B)
 ========================================  ======  ===========================================
 
 A sample is accepted in the cycle after it is offered if the engine is not in
@@ -116,6 +122,18 @@ scale          large operands, see below
 
 The whole set is about 740,000 ``clk_core`` cycles long.
 
+``python3 model/gen_cases.py --revision B`` writes the same cases for revision
+B, with the model at revision B, into folders named ``revb_`` and the case
+(``tests/cases/revb_workload`` and so on). Their STATUS checks also cover
+NEGATIVE, and the timing margins include ``dot_sign``. The scale case finds
+its rounding echoes again from revision B's weights, so its inputs differ from
+revision A's there. The restart case of revision B goes on after its negative
+INIT_SCALE with the cases of the flag (Cowberry-EMIP specification, section
+*Revision B*) and asserts each expected flag value. The generator also checks
+that the step built on a negative first row really has a negative partial sum
+of ``x`` in the gain unit's order (row by row, real part first) and a positive
+final sum.
+
 Large operands
 ^^^^^^^^^^^^^^
 
@@ -171,6 +189,7 @@ sample in a step's completion cycle         an echo is predicted without abandon
 INIT_SCALE of ``2^23`` or more              taken as a signed 24-bit ``P`` word
 restart and HIST_POINTER                    the pointer and the history words keep their values
 core reset and CONTROL, INIT_SCALE          both return to their reset values
+negative ``x`` in the cycle of a clear      NEGATIVE stays set (revision B)
 TRAIN cleared                               update-only passes still run
 COMMAND read                                zero
 lower triangle of ``Pnew``                  computed from the mirrored element and used in
@@ -324,6 +343,7 @@ Running the model
 command                                                         time on one core
 ==============================================================  ================
 ``python3 model/gen_cases.py``                                  about 9 s
+``python3 model/gen_cases.py --revision B``                     about 9 s
 ``python3 -m pytest -p no:cacheprovider model/test_model.py``   about 1 s
 ``python3 model/precision.py formats``                          about 10 s
 ``python3 model/precision.py breakdown``                        about 1 min

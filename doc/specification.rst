@@ -192,6 +192,7 @@ Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
     else:       s = t + (t >> m)            # each part
     v = sat(32, s)                          # each part
     Pnew[i][j] = v >> 8                     # 24 bits, truncated (revision A)
+    Pnew[i][j] |= (v & 0x1FF) != 0          # jammed LSB (revision B)
 
     pi_acc[i].re += Pnew[i][j].re * u[j].re - Pnew[i][j].im * u[j].im
     pi_acc[i].im += Pnew[i][j].re * u[j].im + Pnew[i][j].im * u[j].re
@@ -201,12 +202,15 @@ Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
     if i == j and Pnew[i][i].re >= 2^22:  hold_staged = 1
 
 Revision B replaces the truncation by a jammed LSB: bit 0 of each part of
-``Pnew[i][j]`` becomes bit 8 of ``v`` ORed with bits 7 to 0 of ``v``.
+``Pnew[i][j]`` becomes bit 8 of ``v`` ORed with bits 7 to 0 of ``v`` (see
+*Revision B*).
 
 Gain::
 
     x = sum over i of (u[i].re * pi_new[i].re + u[i].im * pi_new[i].im)
-    if x < 0:  x = 0                        # loss of positive definiteness
+    if x < 0:                               # loss of positive definiteness
+        negative = 1                        # STATUS.NEGATIVE (revision B)
+        x = 0
     lam = 2^30 if hold_staged else LAMBDA[m]
     A = min((x >> 9) + lam, 2^40 - 1)       # alpha, 30 fraction bits
 
@@ -526,12 +530,65 @@ lane's matrix group. ``LANES = 2`` synthesizes, with the second lane reading
 its off-diagonal block directly rather than transposed, but it is not
 verified and does not agree with the model.
 
-Revision B hooks
-----------------
+Revision B
+----------
 
-Revision B changes the matrix write-back rounding to a jammed LSB and adds a
-sticky status bit set when the final dot product is negative. It is a
-metal-only change made from spare cells, so revision A already carries:
+Revision B is a metal-only respin of revision A's final layout, made from
+spare cells. It changes the rounding of the matrix write-back and adds one
+status flag. Everything else, the cycle budgets included, is as in revision A.
+
+Jammed write-back
+^^^^^^^^^^^^^^^^^
+
+Revision A stores ``v >> 8`` and so always rounds down, which biases every
+element of ``P`` by half an LSB per step (Cowberry-EMIP reference model,
+section *Precision study*). Revision B keeps bits 31 to 9 of ``v`` and stores
+in bit 0 the OR of bits 8 to 0 of ``v``. The kept LSB is therefore ORed with
+the eight discarded bits, not replaced by their OR, and only a word whose
+discarded bits are all zero is stored as in revision A. This holds for both
+parts of every element that the sweep writes, in every lane.
+
+==========  ==============  ==============
+``v``       revision A      revision B
+==========  ==============  ==============
+0x200       2               2
+0x201       2               3
+0x2FF       2               3
+0x100       1               1
+-511        -2              -1
+-512        -2              -2
+==========  ==============  ==============
+
+Only the sweep's write-back is jammed. Initialization writes ``cI`` directly,
+and the weights, ``pi`` and ``k`` round as before. The row sum ``pi_acc`` and
+the hold check take the jammed word, as they take the stored word in
+revision A. The hold check cannot change, because the jam only turns an even
+word odd and ``2^22 - 1`` is odd.
+
+Negative dot product flag
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+STATUS bit 5 (NEGATIVE) is set when the gain unit loads a final ``x`` that is
+negative, before it is clamped to zero. Since ``x = u^H P u``, a negative
+``x`` shows that the matrix which the sweep read is no longer positive
+definite. The gain unit loads ``x`` with ``alpha`` in cycle 1,166 of a step,
+and the flag reads 1 from cycle 1,167. Only the final sum counts, because a
+partial sum can be negative while ``P`` is positive definite. For example
+``P = [[1, -0.9], [-0.9, 1]]`` and ``u = (1, 2)`` give ``pi = (-0.8, 1.1)``,
+so the first term of ``x`` is -0.8 and ``x`` is 1.4. A step abandoned before
+cycle 1,166 sets nothing, and one abandoned later keeps the flag that it has
+set.
+
+The flag is sticky. A write to STATUS with bit 5 set clears it, and so does
+``rst_core_n``. If a negative ``x`` is loaded in the cycle of the clearing
+write, the flag stays set. COMMAND.RESTART leaves it as it is, as it leaves
+OVERRUN, so the flag still records the event after the host has restarted
+training. Revision A reads bit 5 as zero.
+
+Hooks in revision A
+^^^^^^^^^^^^^^^^^^^
+
+Revision A already carries what the respin needs:
 
 - the nets ``v[8:0]`` of each part at the stage before each lane's write-back
   register, kept by name, with at least 1.3 ns of setup slack to that register
@@ -541,3 +598,30 @@ metal-only change made from spare cells, so revision A already carries:
 - STATUS bit 5, reserved, whose address select and write-one-to-clear strobe
   are kept nets, on the ungated leaf of the status register, with a spare scan
   flop reserved on that leaf.
+
+Implementation
+^^^^^^^^^^^^^^
+
+The RTL of revision B is revision A's with the patches of ``eco/rtl`` applied
+to a copy (``make revb-rtl``). The lane ORs the nine kept nets of each part
+into bit 0 of the matrix word, and the gain unit's strobe and sign set one new
+flop beside the status register. In the synthesized copy (``make
+revb-synth``) bit 0 of each part is held in two flops, because synthesis
+merges the write-back register with multiplier B's operand copies. With three
+OR4 gates beside each copy (12 in all) and the flag's flop with up to five
+gates for its set, clear and read path, we expect the respin to use at most
+18 spare cells, against the limit of 30. No register is added beyond that
+flop.
+
+Revision B has its own testbench runs (``eco/design_revb.json``). The nine
+cases are regenerated by the model at revision B under ``tests/cases/revb_*``
+and compared bit for bit, and every STATUS check there covers bit 5. The
+revision B restart case adds the flag's cases: set by a negative INIT_SCALE,
+cleared by a core reset, not set by a step abandoned in its sweep, kept over a
+restart and a write of zero, cleared by a write of one, and left clear by a
+step whose ``x`` has a negative first row and a positive end. That step is
+built like the example above. From ``P = 8 I`` a step with
+``u = (0.5, 0.5, 0, ...)`` leaves the first two rows of ``P`` near
+``[[4.8, -3.2], [-3.2, 4.8]]``, and the next step's ``u`` starts
+``(0.1, 0.9)``, so the partial sum after row 0 is about -0.24 and ``x`` ends
+near 7.4.
