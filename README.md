@@ -116,7 +116,12 @@ What is open (signoff/pending lists each miss with its figure and cause):
   initialization rewrites before reading; W0's read enable stuck at 1 adds
   reads whose data no user takes, since every user reads the capture register
   right after its own read.
-- Revision B.
+- Revision B's layout: the ECO script on revision A's final database, and
+  the sign-off of its result (signoff/emip_revb.toml). Revision B's function
+  is in place: the RTL and testbench patches in eco/, the model's revision
+  switch and the revb_ cases in tests/cases, whose twelve testbench runs pass
+  on the patched RTL (`signoff run signoff/emip_revb.toml --only
+  lock,design,bench`).
 
 Flat timing across a hierarchy is not needed, because the block is one flat
 level.
@@ -141,7 +146,11 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
 | `make views` | the hand-off views: Liberty and SPEF for each corner, LEF of the L, netlist and SDC |
-| `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
+| `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases from the model (`--revision B` writes the revb_ cases) |
+| `make revb-rtl` | revision B's RTL and testbench: rtl/ and tb/ copied to build/revb with the patches of eco/ applied |
+| `make revb-synth` | synthesis of revision B's RTL into build/revb, for its equivalence check |
+| `make revb-rtl-case` | revb-rtl on a stale patch, where it must stop |
+| `make revb-cases` | the committed revb_ cases against what the model writes for them |
 | `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
 
 Every stage uses `THREADS` threads (4 unless set); runs repeat exactly at a
