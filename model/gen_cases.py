@@ -27,12 +27,12 @@ STEP_SPACING = 1230
 # Rounding echoes move two reference samples by up to ROUNDING_SEARCH LSB each.
 ROUNDING_SEARCH = 64
 STATUS_MASK = emip.READY | emip.PENDING | emip.HOLD | emip.OVERRUN | emip.CLEAN
+ALL = 0xFFFFFFFF
+MEASUREMENTS = (emip.STEP_CYCLES, emip.TURNAROUND_CYCLES, emip.PREDICT_CYCLES)
 
 # Revision B's cases sit beside revision A's, in folders named with this prefix, and
 # every STATUS check of revision B covers STATUS.NEGATIVE too.
 REVISION_PREFIX = {"A": "", "B": "revb_"}
-ALL = 0xFFFFFFFF
-MEASUREMENTS = (emip.STEP_CYCLES, emip.TURNAROUND_CYCLES, emip.PREDICT_CYCLES)
 
 # Every case must keep its expected values when one cycle constant moves by MARGIN, or the
 # large ones all together by TOGETHER. The overrun case probes a boundary on purpose: an echo sample 680
@@ -300,7 +300,7 @@ def quiet(revision="A"):
 
 def restart(revision="A"):
     """Restart with a new INIT_SCALE from an update-only pass and from the sweep and the weight
-    pass of a step, then with a negative INIT_SCALE."""
+    pass of a step, then with a negative INIT_SCALE; revision B goes on with STATUS.NEGATIVE."""
     case = Case("restart", 15, revision)
     t = case.samples(200, ["noise"] * 19)
     case.write(t - SPACING + 300, emip.INIT_SCALE, 0x020000)
