@@ -123,10 +123,10 @@ address     name                access  reset       function
 ==========  ==================  ======  ==========  ===================================================
 
 The counters and STATUS are reset by ``rst_core_n`` only; a restart clears
-none of them. In revision B, NEGATIVE is set in cycle 1,167 after the
-acceptance of a step whose final ``u^H pi`` is negative, so the matrix has lost
-positive definiteness, and it stays set through a restart until the host writes
-1 to bit 5 (Cowberry-EMIP specification, section *Revision B*). A negative
+none of them. In revision B, NEGATIVE reads 1 from cycle 1,167 after the
+acceptance of a step whose final ``u^H pi`` is negative, which shows that the
+matrix has lost positive definiteness, and it stays set through a restart until
+the host writes 1 to bit 5 (Cowberry-EMIP specification, section *Revision B*). A negative
 partial sum of ``u^H pi`` never sets it. A write ignores the bits
 above the register's field; no field reaches above bit 23, so ``reg_wdata[31:24]``
 is never read.

@@ -28,7 +28,7 @@ class Timing:
     ready_poll: int = 40          # READY set to the testbench resuming
     turnaround: int = 22
     predict: int = 72
-    dot_sign: int = 1166          # acceptance to the first cycle in which STATUS.NEGATIVE shows x < 0
+    dot_sign: int = 1166          # acceptance to the cycle in which the gain unit loads the sign of x
 
 
 TIMING = Timing()
