@@ -110,40 +110,6 @@ report_summary "after global routing"
 set global_route_repair 1
 if {$global_route_repair} {
     global_route -start_incremental
-
-    # Clock nets that detour round the banks
-    # Sign-off holds clock pins to 150 ps at the typical corner, and run r12 had 109 over,
-    # on tree nets of a few hundred um that the guides took round the macros. A buffer
-    # whose loads see more than clock_slew_slow at the slow corner hands its far half to
-    # a copy placed among them. Only one round runs: a second start of the incremental
-    # route stopped the next repair with EST-0104 (run r14).
-    set clock_slew_slow 0.22
-    set slow_buffers {}
-    foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} continue
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { incr loads }
-        }
-        if {$loads > $cts_cluster_size} {
-            lappend slow_buffers $inst
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-            if {$pin eq ""} continue
-            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_slow} {
-                lappend slow_buffers $inst
-                break
-            }
-        }
-    }
-    puts "clock slew: [llength $slow_buffers] buffers with loads over $clock_slew_slow ns"
-    foreach inst $slow_buffers { split_clock_buffer $inst }
-    detailed_placement
     repair_design -slew_margin 10 -cap_margin 10
     report_summary "after electrical repair on global routing"
     repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
@@ -151,6 +117,47 @@ if {$global_route_repair} {
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.incremental.rpt
     estimate_parasitics -global_routing
     report_summary "after repair on global routing"
+}
+
+# Clock nets that detour round the banks
+# Sign-off holds clock pins to 150 ps at the typical corner, and run r12 had 109 over, on
+# tree nets of a few hundred um that the guides took round the macros. A buffer whose
+# loads see more than clock_slew_slow at the slow corner hands its far half to a copy
+# placed among them. This runs after the repair in an incremental route of its own,
+# since a repair after these edits in the same incremental route stopped with EST-0104
+# (run r14).
+set clock_slew_slow 0.22
+set slow_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $cts_cluster_size} {
+        lappend slow_buffers $inst
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $clock_slew_slow} {
+            lappend slow_buffers $inst
+            break
+        }
+    }
+}
+puts "clock slew: [llength $slow_buffers] buffers with loads over $clock_slew_slow ns"
+if {[llength $slow_buffers]} {
+    global_route -start_incremental
+    foreach inst $slow_buffers { split_clock_buffer $inst }
+    detailed_placement
+    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.clock.rpt
+    estimate_parasitics -global_routing
+    report_summary "after clock-net splits"
 }
 
 # Reports
