@@ -82,6 +82,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $global_route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+source $flow_dir/bank_edges.tcl
 
 # Global route
 # An overflow stops the stage with the congestion report and the database as it stands,
