@@ -69,8 +69,8 @@ took 53 minutes and stopped at 2 markers after round 5::
     Short                2
 
 Both markers are one short between ``net18050`` and VSS on Metal4 and Via4 at
-(2287.7, 338.9) um, where the net reaches a pin at the top edge of bank A3 beside the
-bank's own Metal4 supply pins. On extracted parasitics the ECO stage read -5.41 ns of
+(2287.7, 338.9) um, just inside the top edge of bank A3, where the net drops from Metal5
+to Metal4 onto the bank's VSS! pin (see the section on the short below). On extracted parasitics the ECO stage read -5.41 ns of
 setup (TNS -2,457 ns) and -1.60 ns of hold, so it only reported.
 
 .. image:: r12_final.png
@@ -172,6 +172,80 @@ DRC found minimum-area markers from the dropped patches (M2.d 69,226, M3.d 9,392
 3,570), 6 Metal2 width and 15 Metal2 spacing markers; it did not check density. The
 verdict was SIGNOFF FAIL with 21 checks passed; levels, faults and record were not
 applicable, and the run wrote its figures to runs/signoff.csv.
+
+The short at A3
+---------------
+
+``net18050`` joins four cells, ``place18050/X`` above A3 and ``_210880_/A1`` beside it,
+and ``_210853_/A`` and ``_210968_/A`` in the channel below the bank. It touches no pin of
+the bank. Its global route ran west on Metal5 in the gcell row from 338.4 to 345.6 um,
+which straddles A3's pin edge at 341.38 um. Outside the bank, that row's Metal5 tracks
+were taken by A3's own ``dout`` and ``wdata_q`` nets. Inside it, the only free tracks lie
+between the VSS strap at 333.6 um and the VDD strap at 339.6 um, which crosses the edge.
+Metal4 under them is supply pin and obstruction, so they can be reached only from the
+bank's ends. The detailed router came in from the west end along 338.52 um and went up
+to Metal4 at x = 2287.68 um, on VSS! (2285.24 to 2288.05 um), and no round could move
+it.
+
+Every bank has such tracks, because the strap nearest each long edge closes off the gap
+behind it. Whether the global router counts them depends on where the gcell rows fall.
+On r12's grid, 54 such tracks fall in the gcells on the pin edges of eleven banks and 13
+in those on the far edges. The power grid stage now puts a Metal5 blockage behind that
+strap, to 7.2 um (one gcell) from each long edge of every bank, 32 in all. The straps and
+vias are unchanged.
+
+The test (r12g) rebuilt the grid on r12's scan database and global-routed r12's tree
+database with the blockages, on 4 threads without repair. ``net18050`` now runs on
+Metal5 above the bank (gcell row 360.0 to 367.2 um) and goes down the corridor west of
+A3. The router's own check of the window round the short finds only that old route
+inside a new blockage, and no marker between a blockage and the grid::
+
+    Metal5     Horizontal     924860        813671          12.02%
+    Metal5          813671        300985           36.99%             0 /  0 /  0
+    Total          2565216       1066111           41.56%             0 /  0 /  0
+
+=================================================  ==============  ==============
+figure                                             r12             r12g
+=================================================  ==============  ==============
+enclosed Metal5 tracks in edge gcells (pin / far)  54 / 13         0 / 0
+grid shapes on VDD and VSS                         82,151          82,151, same
+Metal5 resource at global route                    813,913         813,671
+global-route overflow                              0               0
+routed nets with Metal5 in the new blockages       6 (1,682 um)    not routed
+=================================================  ==============  ==============
+
+Placement reads the global router's congestion, so it will differ slightly on the next
+run. A detailed route of the nets whose guides reach the window round the short (317 and
+321, with every other net and the cells away from them removed) was clean with the new
+guides, but it was clean with r12's guides too, so it does not reproduce the short. The
+whole detailed route was not run with the blockages.
+
+The Metal2 markers
+------------------
+
+All 21 Metal2 markers come from the ECO stage's database, whose wires the extraction in
+that session had rewritten. Each was measured again in KLayout on both final GDS files:
+all 21 are in r12's and none is in r12e's. A width and space check of the whole of
+Metal2 finds the same 21 places in r12's GDS and none in r12e's.
+
+=====================  =============================================================
+markers                cause
+=====================  =============================================================
+13 M2.b                a notch of 5 to 60 nm between the Metal2 pads of a Via1 and a
+                       Via2 stacked on one wire; r12e's DEF carries the router's patch
+                       over each (``_013620_`` at (1389.02, 1234.11) um, patch 1389.015
+                       to 1389.215 by 1234.100 to 1234.265 um), and r12's had dropped it
+6 M2.a and 2 M2.b      four wires that r12's DEF writes as one path through a point
+                       with no extension, so KLayout draws the corner without it:
+                       ``u_wgt0.dout[52]`` and ``u_wgt0.dout[27]`` at W0's pins
+                       (2393.1 and 2057.0, 1672.4 um), ``net25613`` at H0's
+                       A_BIST_DIN[61] (862.8, 1072.8 um) and ``net37839`` at A0's
+                       A_DIN[7] (187.15, 1749.55 um, also the routing check's NS_Metal
+                       marker); r12e writes each segment apart
+=====================  =============================================================
+
+None of them is drawn by a cell, a macro, the grid, fill or a diode, so the fix of 0585028
+covers them, though r12e has not been through the kit's whole DRC.
 
 The worst setup path of the run is a chain of weak drivers on long nets, which repair on
 global-route parasitics (522e4d7, r12c) addresses::

@@ -21,3 +21,4 @@ r12c,2026-12-24,24200c5+,global route,-1.13,-39.2,-1.19,0,,,,r12a's tree with el
 r12e,2026-12-25,0585028,final,-5.41,-2457,-1.60,0,2,,,r12's routed database through the ECO stage with extraction in its own session and the final stage again; signoff --only routing: only the Metal4/Via4 short of net18050 to VSS at bank A3 (the min-area failures of the whole run are gone); timing from the ECO stage's extraction
 r13,2026-12-25,5e43009,global route,-2.88,-1495,-0.74,6,,,,scan chains within clock-gate domains (36 crossings) and a buf_16 at the vector and weight clock gates before the SRAM taps; on r12's placement, 4 threads, no repair on global routing; hold endpoints 1751 -> 801; overflow 6 at the V/W mouths; scan flush and crossings pass
 r12,2026-12-24,24200c5,sign-off,-6.52,,-1.80,0,2,,,first pass to GDS and a whole signoff run in both modes (floorplan of 7e646ab; flow without repair on global routing and without diodes; 8 threads); detailed route 53 minutes to 2 markers (one short to VSS at bank A3); fails: antenna 520 nets, electrical, slack (shift hold -2.24), clocks, sdc (scan port budget in func), routing and DRC (82188 min-area from the ECO's extraction, 6 width, 15 spacing), LVS short; verdict SIGNOFF FAIL, 21 checks passed
+r12g,2026-12-25,55f72f8,global route,,,,0,,,,Metal5 blockages behind the strap nearest each long bank edge (32) on r12's scan and tree databases; 4 threads; no clock split and no repair; enclosed Metal5 tracks in edge gcells 67 -> 0; Metal5 resource 813913 -> 813671; net18050 routed above A3; whole detailed route not run
