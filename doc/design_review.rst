@@ -8,6 +8,10 @@ that covers it. Severity is high where the block would miss a requirement or
 compute wrong results, medium where a corner case misbehaves and low where
 only the floorplan or a margin is affected.
 
+Rows DR-14 to DR-24 come from a review of the clock tree plan against the tree
+that run r12 built, timed at the slow corner on its placement and global-route
+parasitics. A row marked open has no test or run that covers it yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -135,3 +139,174 @@ only the floorplan or a margin is affected.
      - Initialization clears both vector banks, and COMMAND.RESTART reruns
        it with the scale written before.
      - Bench run restart against the model.
+   * - DR-14
+     - On r12's tree with placement parasitics the ``clk_core`` registers
+       arrive between 3.15 ns (``u_engine.u_matrix.bank_wdata[125]``) and
+       4.02 ns (``u_engine.u_error.carry_re[102]``), a spread of 0.87 ns
+       against the skew budget of 0.50 ns, before any wire detours round the
+       banks. The builder does not bring the gated subtrees to one latency
+       (sample word gate 3.29 ns, vector gate 3.91 ns on average), and no
+       stage measures or corrects this before the final check.
+     - high
+     - After the tree, each gate's clock pin is hung on the ungated net that
+       lands its domain's mean on the ``clk_core`` mean, as is done for the
+       clock mux. The stage stops when the spread on placement parasitics is
+       above 0.35 ns, which leaves room for routing.
+     - Open. The own clock check sees the spread only on the final layout.
+   * - DR-15
+     - The SRAM tap is the net whose bounding-box centre lies nearest the
+       clock pin, timed at its driver. In r12, A0 and B0 hang on
+       ``clknet_2_1_0`` of the matrix gate, whose driver stands at
+       (1,167, 1,285) um while the tap buffers stand at (397, 1,690) and
+       (397, 1,746) um, about 1.2 mm of new wire on a trunk net. The tap
+       inputs see 0.57 ns of slew at slow against 0.214 ns and arrive 0.30 ns
+       after the driver, and the tap buffers take 0.28 ns instead of 0.15 ns.
+       A_CLK then leads the branch by 0.71 ns (A1 and B1 0.83 ns, A3 and B3
+       0.89 ns) instead of 1.0 to 1.4 ns, while the stage's tap report still
+       shows the estimate. The clock mux's test-mode tap is chosen the same
+       way.
+     - high
+     - Candidate nets are ranked by the distance from the clock pin to their
+       driver and taken only within one buffer distance (100 um). The arrival
+       at the tap is estimated with the wire and the tap buffer's input slew,
+       and the report gives the advance that results. The stage stops when an
+       advance falls outside 1.0 to 1.4 ns or a tap input is over the slew
+       budget.
+     - Open.
+   * - DR-16
+     - A gated branch can have no net in the tap window. The window ends
+       1.15 ns before the branch mean, but the vector gate's output arrives
+       only 0.95 ns before its flops (2.97 against 3.91 ns), so the fallback
+       takes the branch root, which is later than the target. V0, V1, W0 and
+       W1 lead their flops by 0.68 to 0.69 ns, and by 0.57 to 0.79 ns on
+       global route. The buffer now placed at these gate outputs makes the
+       root later still. The read budget is also smaller than stated, because
+       the access time reaches 5.57 ns in the kit's Liberty and takes the 5%
+       late derate (5.85 ns), which leaves 7.30 + 1.0 - 0.22 - 5.85 = 2.23 ns
+       at an advance of 1.0 ns rather than 2.58 ns.
+     - medium
+     - When the branch cannot give the advance, the tap is taken from the
+       gate's input net at the target. The bank's ``A_MEN`` already stops an
+       access, so only the idle clock's power is lost. An empty window stops
+       the stage instead of falling back, and the read budget in the
+       specification is restated with the derate.
+     - Open.
+   * - DR-17
+     - On r12's tree with placement parasitics, the enables of the weight and
+       vector bank gates have -0.004 and +0.050 ns of slack at slow, and those
+       of the matrix, coil sum and sample word gates 0.41 to 0.51 ns. The
+       weight gate's enable is decoded from ``u_engine.u_sequencer.count_q``
+       through about 5 ns of logic, not an OR of a few strobes. The depth
+       ``d`` also grows with the span of a gate's loads rather than with their
+       number. In 14 of the 35 gates it is over 1.0 ns, and it reaches 2.42 ns
+       at the matrix gate (922 sinks in both arms) and 2.48 ns at the lane's
+       pipe gate (839 sinks over the whole die). At 2.48 ns an enable has
+       7.30 - 2.48 - 0.22 - 0.21 - 0.23 = 4.2 ns (latch setup and the OCV of
+       the unshared clock paths), not 6.0 ns. Run r12 then missed setup by
+       6.52 ns at the weight gate's enable.
+     - high
+     - Every enable is computed one cycle ahead and registered in a flop
+       beside its gate, as the lane's x, y and write-back gates and the
+       result gates already are, so an enable path is a clock-to-Q and a
+       wire. The matrix gate and the lane's pipe gate are cloned, one for
+       each region of their loads. The tree stage reports ``d`` and the
+       enable slack of every gate.
+     - Sign-off's setup check, which includes the gating checks. Open until a
+       run meets it.
+   * - DR-18
+     - The skew budget assumes that a scan link keeps 0.52 ns (slow) and
+       0.20 ns (fast) of hold margin. With the kit's Liberty and the early
+       derate, ``Q`` to ``SCD`` of ``sg13g2_sdfrbpq_1`` gives
+       0.276 + 0.248 - 0.05 = 0.47 ns at slow and 0.119 + 0.097 - 0.05 =
+       0.17 ns at fast. A link between domains whose clock paths part near
+       the root also carries the OCV that the insertion budget counts, 10% of
+       the insertion. At the fast skew budget such a link lacks
+       0.25 + 0.23 - 0.17 = 0.31 ns, about seven ``sg13g2_buf_1`` at 0.043 ns
+       each rather than one, and at slow 0.50 + 0.45 - 0.47 = 0.48 ns. The
+       chains cross domains at about 36 links, and at up to eight more into
+       their end flops, all without lockup latches.
+     - medium
+     - A lockup latch at each domain crossing and before each end flop, or
+       the hold buffers of those links counted in the plan. The skew
+       derivation in the specification includes the OCV term.
+     - Sign-off's hold check in shift mode at the fast corner. Open until a
+       run passes it.
+   * - DR-19
+     - Every chain ends on an ungated flop near its ``scan_out`` pin, but
+       chains 1 to 7 start wherever the previous chain's share ran out, in
+       any gate domain. In r12, chain 5 started on
+       ``u_engine.u_error.result[1].xi_q[38]``, whose domain arrived at 4.23
+       to 4.27 ns on global route against a mean of 3.74 ns. That flop
+       captures ``scan_in``, which has a budget in both modes, and sign-off
+       holds it within 0.5 ns of the mean in functional mode.
+     - high
+     - Each chain also starts on an ungated ``clk_core`` flop, the one
+       nearest its ``scan_in`` pin, chosen in the same way as the end flops.
+     - Open.
+   * - DR-20
+     - The specification has ``repair_clock_nets`` run again on the routed
+       lengths, but the global-route stage instead splits clock buffers once,
+       where a load sees more than 0.22 ns at slow. That is above the slow
+       budget of 0.214 ns, and the typical corner, where sign-off's 150 ps
+       applies, is never loaded in the flow. A detoured net's slew is mostly
+       wire, which scales with the extraction corner (about 11%) rather than
+       with the cells (0.65 from slow to typical for ``sg13g2_buf_16``), so a
+       net at 0.20 ns at slow can be over 150 ps at typical. Only drivers
+       named ``clkbuf_*`` are split, so gate outputs, the mux output and the
+       tap nets stay as routed. Each copy adds a load and a wire to its
+       original's input net, and the taps, the mux branch and the status leaf
+       are not checked again.
+     - medium
+     - The global-route stage loads the typical views and splits against
+       150 ps there as well as against the slow budget, takes every clock
+       driver, and reports the SRAM advances and the mux branch after the
+       split. The specification describes the repair that the flow runs.
+     - Open. The own clock check sees the result at three corners on the
+       final layout.
+   * - DR-21
+     - The typical and fast budgets scale the slow ones by 0.7 and 0.5. In
+       the kit's Liberty a ``sg13g2_buf_16`` driving 100 um of clock wire
+       takes 0.101, 0.064 and 0.044 ns at slow, typical and fast (0.63 and
+       0.44), ``sg13g2_buf_8`` 0.63 and 0.43, and only ``sg13g2_slgcp_1``
+       reaches 0.69 and 0.48. The faster corners are 11 to 14% looser than
+       the slow budgets imply (fast insertion 2.25 against 1.98 ns, fast skew
+       0.25 against 0.22 ns), and the fast skew budget is larger than a
+       link's fast hold margin of 0.17 ns.
+     - low
+     - Scale by 0.63 and 0.44, which gives 2.84 and 0.32 ns at typical and
+       1.98 and 0.22 ns at fast, in the budgets and the specification.
+     - Open.
+   * - DR-22
+     - The tree stage puts the reserved spare flop on the status register's
+       leaf, but the later split moves the farther half of a leaf's loads to
+       a copy without keeping the two together, so ``u_regmap.overrun_q`` and
+       ``spare_status_sdfrbpq_1_0`` can end on different leaves, and nothing
+       checks the leaf after the tree. The specification also says that
+       every spare flop has its reset tied inactive, while the reserved flop
+       keeps the core reset that revision B's sticky bit needs.
+     - low
+     - The split keeps both flops in one half, the spare check confirms the
+       shared leaf on the final database, and the specification names the
+       reserved flop's reset.
+     - Open.
+   * - DR-23
+     - Where no sign-off SPEF exists for a corner, the own clock check
+       extracts with the platform's single RC model and uses it at every
+       corner. Sign-off times slow with maximum and fast with minimum RC,
+       about 11% from nominal, so the fallback reads the slow insertion and
+       slew of wire-heavy nets low and still passes.
+     - low
+     - The check fails with status 2 when sign-off's SPEF of the corner is
+       missing, or scales the extracted RC to the corner.
+     - Open.
+   * - DR-24
+     - The specification gives the minimum reset as 60 ns, three ``clk_reg``
+       periods or nine ``clk_core`` periods, but nine ``clk_core`` periods are
+       65.7 ns and 60 ns holds only eight. The bench's reset_core run holds
+       the core reset for nine cycles (65.7 ns), so no run resets at the
+       stated minimum.
+     - low
+     - The specification states the length that the handshake needs in both
+       periods, and the bench holds each reset for exactly that length,
+       independent of the clock edges.
+     - Open.
