@@ -190,11 +190,12 @@ it.
 Every bank has such tracks, because the strap nearest each long edge closes off the gap
 behind it. Whether the global router counts them depends on where the gcell rows fall.
 On r12's grid, 54 such tracks fall in the gcells on the pin edges of eleven banks and 13
-in those on the far edges. The power grid stage now puts a Metal5 blockage behind that
-strap, to 7.2 um (one gcell) from each long edge of every bank, 32 in all. The straps and
-vias are unchanged.
+in those on the far edges. The global route stage now puts a Metal5 blockage behind that
+strap, to 7.2 um (one gcell) from each long edge of every bank, 32 in all, before it
+routes (flow/bank_edges.tcl). The straps and vias are unchanged, and placement does not
+read the blockages, so the placement of run r14 stands.
 
-The test (r12g) rebuilt the grid on r12's scan database and global-routed r12's tree
+The test (r12g) made the same blockages in the grid stage on r12's scan database and global-routed r12's tree
 database with the blockages, on 4 threads without repair. ``net18050`` now runs on
 Metal5 above the bank (gcell row 360.0 to 367.2 um) and goes down the corridor west of
 A3. The router's own check of the window round the short finds only that old route
