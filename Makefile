@@ -171,14 +171,34 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gd
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/6_final.log flow/final.tcl
 
 # Block views
-# Liberty and SPEF at each corner, one session a corner; LEF, netlist and SDC with the slow one.
+# Revision A's views come from $(BUILD), revision B's from build/revb. The target reads the
+# final database and GDS as they stand and never rebuilds a stage, so run `make final` first.
+REVISION ?= A
+ifeq ($(REVISION),B)
+VIEWS_FROM ?= build/revb
+VIEWS ?= build/views/revb
+else
+VIEWS_FROM ?= $(BUILD)
 VIEWS ?= build/views
+endif
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEW_ENV = BUILD_DIR=$(abspath $(VIEWS_FROM)) VIEWS_DIR=$(abspath $(VIEWS))
+
 .PHONY: views
-views: $(BUILD)/6_final.odb
+views:
+	@for file in 6_final.odb 6_final.gds; do \
+		test -f $(VIEWS_FROM)/$$file || { echo "views: no $(VIEWS_FROM)/$$file"; exit 2; }; \
+	done
 	@mkdir -p $(VIEWS)/logs
-	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner VIEWS_DIR=$(abspath $(VIEWS)) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	cp $(VIEWS_FROM)/6_final.gds $(VIEWS)/emip_top.gds
+	for corner in $(VIEW_CORNERS); do \
+		$(VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) \
 			-log $(VIEWS)/logs/$$corner.log flow/views.tcl || exit 1; \
+	done
+	for mode in $(VIEW_MODES); do \
+		$(VIEW_ENV) VIEW_MODE=$$mode $(OPENROAD) -no_init -exit -threads $(THREADS) \
+			-log $(VIEWS)/logs/sdc_$$mode.log flow/view_sdc.tcl || exit 1; \
 	done
 
 # Own checks of the final layout

@@ -1,10 +1,10 @@
-# Block views of emip_top at one corner: Liberty and SPEF, and at the slow corner also
-# the LEF abstract, netlist and SDC
+# Block views of emip_top at one corner: SPEF and Liberty, and at the slow corner also
+# the LEF abstract and the netlist
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 set corner $::env(VIEW_CORNER)
 set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$root_dir/build/views"}]
-file mkdir $views_dir
+file mkdir $views_dir $views_dir/work
 
 # One corner a session
 # With several corners loaded, every view gets the slow corner's clock-to-output.
@@ -17,37 +17,38 @@ foreach master $sram_masters { read_liberty $sram_dir/lib/${master}_$sram_suffix
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set ::clock_tree_built 1
+
+# Parasitics
+# The platform's extraction rules have one corner, so every view reads the same RC. The
+# SPEF is read before the constraints, so that the mean clock arrivals come from it.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views_dir/$design.$corner.spef
+read_spef $views_dir/$design.$corner.spef
 
 # Constraints without the input drivers
 # write_timing_model counts a port's driving cell into every arc from it, so the parent
-# would see that delay twice. The views are written from the SDC less set_driving_cell.
+# would see that delay twice. The Liberty is written from the SDC less set_driving_cell.
 set sdc_in [open $flow_dir/constraints/func.sdc]
-set view_sdc $views_dir/func_no_drivers.$corner.sdc
-set sdc_out [open $view_sdc w]
+set model_sdc $views_dir/work/func_no_drivers.sdc
+set sdc_out [open $model_sdc w]
+puts $sdc_out "# func.sdc without set_driving_cell, written by flow/views.tcl"
 foreach line [split [read $sdc_in] "\n"] {
     if {![regexp {^\s*set_driving_cell\s} $line]} { puts $sdc_out $line }
 }
 close $sdc_in
 close $sdc_out
-read_sdc $view_sdc
+set ::clock_tree_built 1
+read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-
-# Parasitics
-# The platform's extraction rules have one corner, so every view reads the same RC.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/$design.$corner.spef
-read_spef $views_dir/$design.$corner.spef
 
 # Liberty
 write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/$design.$corner.lib
 
 if {$corner ne "slow"} { exit }
 
-# Netlist and SDC
+# Netlist
 write_verilog -remove_cells $fill_cells $views_dir/$design.v
-write_sdc -no_timestamp $views_dir/$design.sdc
 
 # LEF abstract
 # write_abstract_lef covers the bounding box, so the abstract is written here instead. Its
