@@ -185,7 +185,7 @@ VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_ENV = BUILD_DIR=$(abspath $(VIEWS_FROM)) VIEWS_DIR=$(abspath $(VIEWS))
 
-.PHONY: views
+.PHONY: views check-views check-views-case compare-views
 views:
 	@for file in 6_final.odb 6_final.gds; do \
 		test -f $(VIEWS_FROM)/$$file || { echo "views: no $(VIEWS_FROM)/$$file"; exit 2; }; \
@@ -200,6 +200,36 @@ views:
 		$(VIEW_ENV) VIEW_MODE=$$mode $(OPENROAD) -no_init -exit -threads $(THREADS) \
 			-log $(VIEWS)/logs/sdc_$$mode.log flow/view_sdc.tcl || exit 1; \
 	done
+
+# Views read back and compared with flat timing
+# Each exits with 1 when a view misses and with 2 when it can't run.
+check-views:
+	@set -o pipefail; worst=0; \
+	for run in $(foreach corner,$(VIEW_CORNERS),$(corner):func) slow:shift; do \
+		status=0; VIEWS_DIR=$(abspath $(VIEWS)) CHECK_CORNER=$${run%:*} CHECK_MODE=$${run#*:} $(OPENROAD) \
+			-no_init -exit -threads $(THREADS) scripts/check_views.tcl | grep -v '^\[' || status=$$?; \
+		if [ $$status -gt $$worst ]; then worst=$$status; fi; \
+	done; \
+	status=0; $(PYTHON_EXE) scripts/check_views.py $(VIEWS) || status=$$?; \
+	if [ $$status -gt $$worst ]; then worst=$$status; fi; \
+	exit $$worst
+
+compare-views:
+	@set -o pipefail; worst=0; \
+	for corner in $(VIEW_CORNERS); do \
+		status=0; VIEWS_DIR=$(abspath $(VIEWS)) CHECK_CORNER=$$corner $(OPENROAD) -no_init -exit -threads $(THREADS) \
+			scripts/compare_views.tcl | grep -v '^\[' || status=$$?; \
+		if [ $$status -gt $$worst ]; then worst=$$status; fi; \
+	done; \
+	exit $$worst
+
+check-views-case:
+	@mkdir -p $(BUILD)/logs
+	$(call expect_failure,VIEWS_DIR=$(abspath $(VIEWS)) CHECK_CASE=tests/cases/views_renamed_pin.sed $(OPENROAD) \
+		-no_init -exit -threads $(THREADS) scripts/check_views.tcl,check_views)
+	$(call expect_failure,$(PYTHON_EXE) scripts/check_views.py $(VIEWS) --case tests/cases/views_renamed_pin.sed,check_views_gds)
+	$(call expect_failure,VIEWS_DIR=$(abspath $(VIEWS)) CHECK_CASE=tests/cases/views_shifted_setup.sed $(OPENROAD) \
+		-no_init -exit -threads $(THREADS) scripts/compare_views.tcl,compare_views)
 
 # Own checks of the final layout
 # Each exits with 1 when a target is missed and with 2 when it can't run.
@@ -230,7 +260,7 @@ define expect_failure
 	else echo "$(2) gave status $$status on its bad case, see $(BUILD)/logs/case_$(2).log"; exit 1; fi
 endef
 
-check-cases: check-floorplan-case
+check-cases: check-floorplan-case check-views-case
 	$(call expect_failure,SCAN_CASE=tests/cases/scan_cut_link.sed THREADS=$(THREADS) scripts/scan_flush.sh \
 		$(BUILD)/6_final.v $(BUILD)/3_scan.chains.rpt $(BUILD)/scan_flush_case,scan_flush)
 	$(call expect_failure,CHECK_CASE=tests/cases/spares_missing_cluster.tcl $(OPENROAD) -no_init -exit \
