@@ -1,54 +1,227 @@
 Cowberry-EMIP integration notes
 ===============================
 
-Cowberry-EMIP is delivered as one hard block, ``emip_top``, with an L-shaped
-outline. This note is for the team that places it in the receive processor.
+Cowberry-EMIP is delivered as one flat hard block, ``emip_top``, with an
+L-shaped outline of 2,846.4 x 1,897.56 um. This note is for the team that
+places it in the receive processor. Unless a figure names another run, it
+comes from the views of run r12, whose layout fails sign-off, and is to be
+refreshed from the views of the signed-off run.
 
 Outline and pins
 ----------------
 
-The block's bounding box has an aspect of 3:2, and its southwest quarter is
-notched out for the ADC deserializer and down-converter. The notch is a
-keep-out on every layer of the block, and the LEF abstract shows the L by
-obstructions that cover everything but the notch, so the neighbour may use
-the notch on every layer.
+The bounding box has an aspect of 3:2, and its southwest quarter (x below
+1,423.2 um, y below 948.78 um) is notched out for the ADC deserializer and
+down-converter. The LEF abstract shows the L by obstructions on every layer
+that cover everything but the notch, so the neighbour may use the notch on
+every layer.
 
-===========================================  =====================================
-pins                                         edge
-===========================================  =====================================
-smp_data[127:0], smp_clip[3:0] (coils)       notch, horizontal inner edge
-smp_data[255:128], smp_clip[7:4]             notch, vertical inner edge
-(references), smp_valid
-seq_noise, seq_echo, clk_core, rst_core_n    notch, vertical inner edge, next to
-                                             the inner corner
-cln_data, cln_valid                          east
-clk_reg, rst_reg_n, reg_*                    north, east of the notch line
-test_mode, scan_en, scan_in, scan_out        north
-===========================================  =====================================
+Signal pins are 0.2 um wide and reach 0.72 um into the block. Their positions
+below are the centres, from the LEF abstract.
 
-Signals use Metal1 to Metal5. The supply pins (VDD, VSS) are on TopMetal2,
-which the block's grid covers with straps over the whole L. TopMetal1 and
-TopMetal2 above the block carry only its grid.
+========================================================  ===================================  =========  ===================
+pins                                                      edge                                 layer      position (um)
+========================================================  ===================================  =========  ===================
+smp_data[127:0], smp_clip[3:0]                            notch, horizontal inner edge         Metal2     x 592.8 to 1,400.2
+smp_data[255:128], smp_clip[7:4]                          notch, vertical inner edge           Metal3     y 363.3 to 877.0
+smp_valid, seq_noise, seq_echo, rst_core_n, clk_core      notch, vertical edge, at the corner  Metal3     y 894.2 to 938.3
+cln_data[127:0], cln_valid                                east                                 Metal3     y 976.1 to 1,870.3
+test_mode, scan_en, scan_in[7:0], scan_out[7:0]           north                                Metal2     x 1,448.2 to 1,618.1
+clk_reg, rst_reg_n, reg_req, reg_we, reg_addr, reg_wdata  north                                Metal2     x 1,649.3 to 2,228.6
+reg_ack, reg_rdata                                        north                                Metal2     x 2,241.1 to 2,635.2
+VDD, VSS                                                  25 straps each over the whole L      TopMetal2
+========================================================  ===================================  =========  ===================
+
+Signals use Metal1 to Metal5. TopMetal1 and TopMetal2 above the block carry
+only its grid.
 
 Timing at the ports
 -------------------
 
-The port budgets are the specification's. The block was timed with every
-input driven by an ``sg13g2_buf_4`` and every output loaded with 10 fF,
-because no drivers or loads were given. A neighbour with a weaker driver or a
-longer wire must recheck the budget.
+The port budgets are the specification's. They count from the mean clock
+arrival at the block's registers, and the block was timed with every input
+driven by an ``sg13g2_buf_4`` and every output loaded with 10 fF, because no
+drivers or loads were given. A neighbour with a weaker driver or a longer
+wire must recheck the budget.
 
-==============================  ==========================================
-ports                           budget, from the mean clock arrival
-==============================  ==========================================
-smp_*                           input 2.6 ns on clk_core
-seq_*                           input 2.9 ns on clk_core
-cln_*                           output 3.65 ns on clk_core
-reg_*                           input and output 9 ns on clk_reg
-every port in scan shift        20 ns (half of the 40 ns shift period)
-==============================  ==========================================
+==============================  ===========  ==========  ===========================
+ports                           mode         clock       budget, from the mean arrival
+==============================  ===========  ==========  ===========================
+smp_*                           functional   clk_core    input 2.6 ns
+seq_*                           functional   clk_core    input 2.9 ns
+cln_*                           functional   clk_core    output 3.65 ns
+reg_*                           functional   clk_reg     input and output 9 ns
+scan_in, scan_out               functional   clk_core    input and output 3.65 ns
+every port                      scan shift   clk_core    input and output 20 ns
+==============================  ===========  ==========  ===========================
 
-``clk_reg`` is asynchronous to ``clk_core``. The resets are asserted
-asynchronously and must be held for at least 60 ns. ``test_mode`` and
-``scan_en`` are static in operation and must be tied low or driven by the
+The minimum delays are 0 ns, so a parent's data must not change before the
+mean clock arrival at the block's registers. ``clk_reg`` is
+asynchronous to ``clk_core``, and the register port crosses by a four-phase
+handshake (Cowberry-EMIP interface specification, section *Register port*).
+
+Clock insertion
+---------------
+
+The parent must balance its own registers on a port path against the block's
+register arrivals below. They were measured by flat timing of the netlist view
+with the view's SPEF at each corner, the functional SDC without input drivers,
+and propagated clocks (``make compare-views``, r12 views). The SRAMs are
+clocked about 1 ns ahead of the flops of their bank on purpose, so they are
+listed apart.
+
+The figures are the latest arrivals at the clock pins, in ns, with the SDC's
+5% late derate.
+
+==================  =====  =====================  =====================  =====================
+registers           count  slow, min/mean/max     typical                fast
+==================  =====  =====================  =====================  =====================
+flops on clk_core   8,562  2.875 / 3.514 / 5.506  1.870 / 2.315 / 3.751  1.319 / 1.653 / 2.722
+SRAMs on clk_core   16     2.007 / 2.723 / 4.543  1.303 / 1.828 / 3.085  0.927 / 1.318 / 2.227
+flops on clk_reg    77     0.758 / 0.761 / 0.764  0.515 / 0.518 / 0.522  0.367 / 0.369 / 0.373
+==================  =====  =====================  =====================  =====================
+
+The Liberty model gives the same insertion without the derate, as its
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.911 and 5.244 ns
+for ``clk_core`` at the slow corner, rising).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
+released through two-flop synchronizers in the block, so a parent may release
+them at any time. Each must be held low for at least 60 ns, and a reset of
+one domain leaves the other running. Inside the block the wire from each
+reset pin to its synchronizer is bounded to 3.65 ns, which the Liberty model
+can carry only as a recovery arc.
+
+Test
+----
+
+In scan shift, ``test_mode`` and ``scan_en`` are high and ``clk_core`` runs
+at 25 MHz (40 ns). ``test_mode`` also clocks the ``clk_reg`` domain from
+``clk_core`` and bypasses the reset synchronizers, so the tester must hold
+``rst_core_n`` and ``rst_reg_n`` high (inactive) during shift. The tester
+drives and strobes every port at half the shift period.
+
+Data moves from ``scan_in[n]`` to ``scan_out[n]`` through chain ``n``. There
+are eight chains of muxed scan flops, 8,639 flops in all:
+
+======  ======
+chain   flops
+======  ======
+0 to 3  1,080
+4       1,079
+5 to 7  1,080
+======  ======
+
+``test_mode`` and ``scan_en`` must be tied low in operation or driven by the
 chip's test controller.
+
+Power
+-----
+
+The supply pins are VDD and VSS, each 25 straps on TopMetal2 that cover the
+whole L. The specification's limit of static IR drop is 3%. The block's own
+drop in run r12 is 0.235% on VDD and 0.210% on VSS. Because the drops of the
+block and its parent add, the parent's grid may drop at most 2.765% on VDD
+and 2.790% on VSS up to the block's pins.
+
+Revision B
+----------
+
+Revision B is a metal-only change of revision A made from its spare cells. It
+has the same outline, pins and timing budgets, and its views are written by
+the same target. Its function differs in two ways:
+
+- The matrix write-back rounds by a jammed LSB instead of truncating: the
+  LSB of each part is ORed with the eight bits that the shift drops. This
+  keeps the inverse correlation matrix positive definite much longer
+  (Cowberry-EMIP specification, section *Revision B hooks*).
+- STATUS bit 5, which reads zero in revision A, becomes a sticky flag that is
+  set when the final dot product of a gain step is negative and is cleared by
+  writing 1.
+
+The spare cells left after the revision B change are to be taken from the
+ECO report of revision B. That figure has not yet been measured.
+
+Views
+-----
+
+``make views`` writes the views of revision A from ``build/emip`` into
+``build/views``, and ``make views REVISION=B`` those of revision B from
+``build/revb`` into ``build/views/revb``. Each timing view is written in an
+OpenROAD session of its own corner, because with several corners loaded
+every view gets the slow corner's clock-to-output. ``make check-views`` reads
+every view back with the tool that consumes it, and ``make compare-views``
+compares the Liberty model with flat timing of the netlist.
+
+================  ================================  ======================================================
+view              files                             read back by ``make check-views``
+================  ================================  ======================================================
+GDS               emip_top.gds                      KLayout: one top cell, ``emip_top``, whose bounding
+                                                    box equals the LEF's
+LEF abstract      emip_top.lef                      OpenROAD ``read_lef``: a BLOCK macro of the outline's
+                                                    size, every signal pin with a shape and the netlist's
+                                                    direction
+Liberty           emip_top.{slow,typ,fast}.lib      OpenSTA ``read_liberty``: one cell whose pins are the
+                                                    netlist's ports; compared with flat timing below
+netlist           emip_top.v                        ``read_verilog`` and ``link_design`` on the corner's
+                                                    cell and SRAM Liberty
+SPEF              emip_top.{slow,typ,fast}.spef     ``read_spef`` onto the netlist: every driver of a net
+                                                    with a load is annotated
+SDC               emip_top.{func,shift}.sdc         ``read_sdc`` on the netlist, and written again without
+                                                    a lost command
+================  ================================  ======================================================
+
+The GDS is a copy of the final GDS. The SDC views are written by
+``write_sdc`` from the mode's SDC with its drivers and loads, so the mean
+clock arrivals appear as reference pins chosen at the slow corner. The SPEF
+views are all extracted with the platform's one set of rules, so the three
+files hold the same nominal RC, while sign-off extracts the slow and fast
+corners at its own RC corners. The views have not been read by a parent's
+flow: no parent has placed or routed against the LEF, merged the GDS,
+timed the Liberty in a hierarchy or simulated the netlist view.
+
+Liberty model against flat timing
+---------------------------------
+
+The Liberty model was compared arc by arc with flat timing of the netlist view
+at each corner, with that corner's SPEF and the functional SDC without input
+drivers. Each port was given a zero delay on the clock of its arcs, and the
+clock uncertainty was set to zero, because the model leaves it to the parent.
+For a setup arc the flat figure is the clock period less the worst slack from
+the port, for a hold arc the negated worst hold slack, and for a
+clock-to-output arc the latest arrival at the port at the 10 fF load.
+
+Differences are the model's value less the flat one, in ns, over 626 setup
+arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (r12 views).
+
+========  =======================  =======================  =======================
+corner    setup and hold           setup and hold           clock-to-output
+          with the SDC's derates   without derates          without derates
+========  =======================  =======================  =======================
+slow      -0.229 (scan_in[5])      below 0.001              +0.033 (cln_data[24])
+typical   -0.158 (scan_in[5])      below 0.001              +0.021 (cln_data[24])
+fast      -0.118 (scan_in[5])      below 0.001              +0.014 (cln_data[24])
+========  =======================  =======================  =======================
+
+Without derates the constraint arcs equal flat timing. At the slow corner
+the clock-to-output arcs lie within 12 ps before and 33 ps after it, because
+their tables are read at 10 fF between points at 1 fF and 94 fF and the
+model lumps each output's last wire. ``make compare-views`` fails when a constraint arc is more than
+10 ps or a clock-to-output arc more than 50 ps off.
+
+``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
+block's own clock insertion included. A parent that derates the model's
+clock-to-output arcs by the same 5% gets close to the flat figures (-0.313 ns
+at scan_out[4] at the slow corner, against 0.33 ns of derate on 6.6 ns).
+OpenSTA does not derate setup and hold constraints, so at the inputs the
+model stays optimistic by the figures of the first column. A parent must
+leave that margin on the block's input setup and hold, or time the block
+flat. Each clock-to-output arc has one table, the latest path, which without
+derates lies at most 33 ps after the earliest flat arrival at the slow corner.
+
+The paths from ``rst_core_n`` and ``rst_reg_n`` are bounded by
+``set_max_delay``, which no Liberty arc carries, so their arcs were not
+compared.

@@ -97,11 +97,15 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - The functional budget of the scan ports (sign-off sdc check).
 - The own clock check has no skew bound to judge, since no SDC sets a clock-path
   slew limit; it reports insertion and skew only.
-- The hand-off views: flow/views.tcl wrote Liberty and SPEF at the slow, typical and
-  fast corners, the LEF of the L, the netlist and the SDC from r12's final database,
-  one session a corner, in about four minutes. They describe a layout that fails
-  sign-off, and no parent has read them yet. `make views` itself was not run on r12,
-  since it would first rebuild the stages changed after that run.
+- The hand-off views: `make views` wrote the GDS, the LEF of the L, Liberty and SPEF
+  at the slow, typical and fast corners, the netlist and the SDC of both modes from a
+  copy of r12's final database, one session a corner, in about eight minutes. They
+  describe a layout that fails sign-off, and no parent has read them yet. Every view
+  reads back (`make check-views`). Without derates the Liberty model agrees with flat
+  timing of the netlist within 1 ps on setup and hold and 35 ps on clock-to-output,
+  but it leaves out the 5% derates, which at the slow corner makes it up to 0.23 ns
+  optimistic on input setup and hold (integration notes, section *Liberty model
+  against flat timing*). The SPEF of every corner has the platform's one RC corner.
 - The cell count is about twice the estimate of 32,000 (runs/r00).
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
@@ -140,7 +144,9 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make signoff` | `signoff run signoff/emip.toml` on build/emip, then the four-state simulation and the project's own checks |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
-| `make views` | the hand-off views: Liberty and SPEF for each corner, LEF of the L, netlist and SDC |
+| `make views` | the hand-off views from build/emip/6_final.odb as it stands, into build/views: GDS, LEF of the L, Liberty and SPEF for each corner, netlist and the SDC of both modes (`REVISION=B` reads build/revb into build/views/revb) |
+| `make check-views` | every view read back by OpenROAD at each corner and the GDS by KLayout |
+| `make compare-views` | the Liberty model of each corner against flat timing of the netlist with that corner's SPEF |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 | `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
 
