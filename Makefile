@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
+.SECONDEXPANSION:
 .PHONY: FORCE
 
 YOSYS ?= yosys
@@ -219,6 +220,91 @@ check-cases: check-floorplan-case
 		-threads $(THREADS) scripts/check_clock.tcl,check_clock)
 	$(call expect_failure,CHECK_CASE=tests/cases/hook_slow_cells.tcl $(OPENROAD) -no_init -exit \
 		-threads $(THREADS) scripts/check_hook_slack.tcl,check_hook_slack)
+
+# Proofs of the mutant survivors
+# Each proof reads rtl/ and a mutated copy under build/formal/rtl, which its patch in
+# formal/mutants makes from the original and which takes the suffix _mutant. The task
+# "case" of each proof reads the bad copy under build/formal/case instead, made by a
+# patch in tests/cases, and must fail.
+FORMAL := build/formal
+PROOFS := sequencer_reads turn_value weight_read matrix_busy
+
+# $(call mutant_copy,source,patch,module to rename or nothing)
+define mutant_copy
+	@mkdir -p $(@D)
+	cp $(1) $@
+	patch -s $@ $(2)
+	$(if $(3),sed -i 's/^module $(3) /module $(3)_mutant /' $@)
+endef
+
+$(FORMAL)/rtl/emip_sequencer_30.v: rtl/emip_sequencer.v formal/mutants/30_turn_value.patch
+	$(call mutant_copy,$<,formal/mutants/30_turn_value.patch,emip_sequencer)
+
+$(FORMAL)/rtl/emip_sram_64x64_108.v: rtl/emip_sram_64x64.v formal/mutants/108_weight_read_enable.patch
+	$(call mutant_copy,$<,formal/mutants/108_weight_read_enable.patch,emip_sram_64x64)
+
+$(FORMAL)/rtl/emip_matrix_11.v: rtl/emip_matrix.v formal/mutants/11_matrix_busy.patch
+	$(call mutant_copy,$<,formal/mutants/11_matrix_busy.patch,emip_matrix)
+
+$(FORMAL)/case/emip_sequencer.v: rtl/emip_sequencer.v tests/cases/proof_late_weight_read.patch
+	$(call mutant_copy,$<,tests/cases/proof_late_weight_read.patch,)
+
+$(FORMAL)/case/emip_sequencer_30.v: rtl/emip_sequencer.v tests/cases/proof_history_address.patch
+	$(call mutant_copy,$<,tests/cases/proof_history_address.patch,emip_sequencer)
+
+$(FORMAL)/case/emip_sram_64x64_108.v: rtl/emip_sram_64x64.v tests/cases/proof_lost_weight_write.patch
+	$(call mutant_copy,$<,tests/cases/proof_lost_weight_write.patch,emip_sram_64x64)
+
+$(FORMAL)/case/emip_matrix_11.v: rtl/emip_matrix.v tests/cases/proof_swapped_write_groups.patch
+	$(call mutant_copy,$<,tests/cases/proof_swapped_write_groups.patch,emip_matrix)
+
+# W1 and every other macro of the weight banks stay original.
+$(FORMAL)/rtl/emip_weights_108.v: rtl/emip_weights.v
+	@mkdir -p $(@D)
+	sed 's/^module emip_weights /module emip_weights_mutant /; s/emip_sram_64x64 u_wgt0/emip_sram_64x64_mutant u_wgt0/' $< > $@
+
+$(FORMAL)/turn_value_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
+	@mkdir -p $(@D)
+	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --skip turn_value_q --outputs > $@
+
+$(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sram_64x64.v
+	@mkdir -p $(@D)
+	{ $(PYTHON) formal/pairs.py rtl/emip_weights.v --skip pass_word_q,host_data_q; \
+	  for bank in u_wgt0 u_wgt1; do \
+	    $(PYTHON) formal/pairs.py rtl/emip_sram_64x64.v --gold u_gold.$$bank --gate u_gate.$$bank --skip rdata_q; \
+	  done; } > $@
+
+PROOF_FILES_sequencer_reads := formal/sequencer_reads.sby formal/sequencer_reads.sv rtl/emip_sequencer.v
+PROOF_FILES_turn_value := formal/turn_value.sby formal/turn_value.sv $(FORMAL)/turn_value_pairs.svh \
+	$(FORMAL)/rtl/emip_sequencer_30.v
+PROOF_FILES_weight_read := formal/weight_read.sby formal/weight_read.sv $(FORMAL)/weight_read_pairs.svh \
+	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_watch.v
+PROOF_FILES_matrix_busy := formal/matrix_busy.sby formal/matrix_busy.sv $(FORMAL)/rtl/emip_matrix_11.v \
+	formal/models/sram_watch.v
+CASE_FILES_sequencer_reads := $(FORMAL)/case/emip_sequencer.v
+CASE_FILES_turn_value := $(FORMAL)/case/emip_sequencer_30.v
+CASE_FILES_weight_read := $(FORMAL)/case/emip_sram_64x64_108.v
+CASE_FILES_matrix_busy := $(FORMAL)/case/emip_matrix_11.v
+
+# A proof passes only on PASS: FAIL, UNKNOWN, ERROR and TIMEOUT all stop make.
+$(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)
+	cd formal && sby -f -d ../$(FORMAL)/$*/proof $*.sby proof > /dev/null || true
+	@status=$$(cat $(FORMAL)/$*/proof/status 2>/dev/null | cut -d' ' -f1); \
+	grep -h "summary: \(Elapsed clock\|engine_\|successful\|failed\)" $(FORMAL)/$*/proof/logfile.txt 2>/dev/null | sed 's/^SBY [0-9:]* //'; \
+	if [ "$$status" = PASS ]; then echo "$*: PASS"; echo PASS > $@; \
+	else echo "$*: $${status:-no status}, see $(FORMAL)/$*/proof/logfile.txt"; exit 1; fi
+
+.PHONY: proofs proof-cases
+proofs: $(foreach proof,$(PROOFS),$(FORMAL)/$(proof)/proof.status)
+
+# Each proof on its bad copy, where it must end in FAIL
+proof-cases: $(foreach proof,$(PROOFS),$(PROOF_FILES_$(proof)) $(CASE_FILES_$(proof)))
+	@failed=0; for proof in $(PROOFS); do \
+		( cd formal && sby -f -d ../$(FORMAL)/$$proof/case $$proof.sby case > /dev/null ); \
+		status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/case/status 2>/dev/null); \
+		if [ "$$status" = FAIL ]; then echo "$$proof failed its bad case, as it must"; \
+		else echo "$$proof gave $${status:-no status} on its bad case"; failed=1; fi; \
+	done; exit $$failed
 
 # Sign-off
 # The whole run reads build/emip (signoff/emip.toml), then the project's own checks follow.

@@ -1,0 +1,83 @@
+// Sequencer against mutant 30, whose turn_value_q has no reset
+module turn_value_check (
+    input        clk,
+    input        rst_n,
+    input        smp_accept,
+    input        smp_echo,
+    input        smp_noise,
+    input        smp_clean,
+    input  [7:0] smp_hist_addr,
+    input  [2:0] smp_depth,
+    input  [3:0] cfg_forget,
+    input        cfg_train,
+    input [23:0] cfg_init_scale,
+    input        cmd_restart,
+    input        diag_high,
+    input        upper_diag_high
+);
+
+    emip_sequencer u_gold (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .smp_accept     (smp_accept),
+        .smp_echo       (smp_echo),
+        .smp_noise      (smp_noise),
+        .smp_clean      (smp_clean),
+        .smp_hist_addr  (smp_hist_addr),
+        .smp_depth      (smp_depth),
+        .cfg_forget     (cfg_forget),
+        .cfg_train      (cfg_train),
+        .cfg_init_scale (cfg_init_scale),
+        .cmd_restart    (cmd_restart),
+        .diag_high      (diag_high),
+        .upper_diag_high(upper_diag_high)
+    );
+
+    emip_sequencer_mutant u_gate (
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .smp_accept     (smp_accept),
+        .smp_echo       (smp_echo),
+        .smp_noise      (smp_noise),
+        .smp_clean      (smp_clean),
+        .smp_hist_addr  (smp_hist_addr),
+        .smp_depth      (smp_depth),
+        .cfg_forget     (cfg_forget),
+        .cfg_train      (cfg_train),
+        .cfg_init_scale (cfg_init_scale),
+        .cmd_restart    (cmd_restart),
+        .diag_high      (diag_high),
+        .upper_diag_high(upper_diag_high)
+    );
+
+    // Reset in the first cycle, free afterwards
+    reg started = 1'b0;
+
+    always @(posedge clk)
+        started <= 1'b1;
+
+    always @(*)
+        if (!started)
+            assume (!rst_n);
+
+    // Every completed step loads turn_value_q at its first k write, eight cycles after
+    // the first gain token, so past that cycle of a step the two registers agree.
+    localparam STEP = 3'd2;
+    wire [10:0] first_k_write_count = u_gold.GAIN_FIRST + 11'd8;
+
+    wire in_step = u_gold.state_q == STEP;
+
+    always @(*) begin
+        if (in_step && u_gold.count_q == first_k_write_count)
+            assert (u_gold.first_k_write);
+        if (in_step && u_gold.count_q > first_k_write_count)
+            assert (u_gold.turn_value_q == u_gate.turn_value_q);
+    end
+
+    // Outputs and every other register agree
+    always @(*) begin
+        assert (u_gold.finish_copy[0].finish_q == u_gate.finish_copy[0].finish_q);
+        `include "turn_value_pairs.svh"
+    end
+
+endmodule
