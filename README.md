@@ -64,6 +64,8 @@ What is closed:
 - The full-size RTL at one lane, with all 16 macros, the revision B hooks and
   the register crossing, frozen at 3c7a8d7.
 - The self-checking testbench, with coverage and mutants in CI.
+- Proofs that three of r12's four mutant survivors (11, 30 and 108) change no
+  output that is used (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, and a floorplan
   that global-routes without overflow (banks back to back, corridors at every
   row end).
@@ -106,20 +108,69 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
   lasts much longer.
-- Mutant survivors, each judged equivalent by reading the RTL, without a
-  proof: matrix busy_q[1] stuck at 1 only keeps the matrix unit's gated clock
-  running, and the group read registers are used only in the cycle after the
-  load that belongs to each sweep read; turn_value_q's reset is never seen,
-  since every completed step has loaded it at its first k write before
-  TURNAROUND_CYCLES takes it; '!kill' stuck at 1 leaves one token of an
-  abandoned step, which can only write what the next step or the
-  initialization rewrites before reading; W0's read enable stuck at 1 adds
-  reads whose data no user takes, since every user reads the capture register
-  right after its own read.
+- Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line, so one token
+  of an abandoned step runs on through stages 5 to 12) is neither proved equivalent
+  nor killed. Its extra token writes the matrix, the vector banks, the lane and the
+  gain unit, and the argument that the next step or the initialization rewrites all
+  of these before reading them spans the whole engine, which no proof here covers.
 - Revision B.
 
 Flat timing across a hierarchy is not needed, because the block is one flat
 level.
+
+## Mutant survivors
+
+The sign-off mutants check of r12 left four survivors and set aside two more mutants
+(24 and 101). The check sets a mutant aside, without a proof, when all it changes is a
+RAM's pins while idle, reads that no output uses or one address bit at every access,
+or when it shows only while a clock gate's test pin is high. The help asks the project
+to answer survivors only, so 24 and 101 are left as they are.
+
+`make proofs` runs an SBY proof for three of the survivors and one for the sequencer
+timing that two of them need. Each proof reads rtl/ and a copy of the mutated module
+under build/formal/rtl, which the patch in formal/mutants makes from the original. All
+of them use smtbmc with z3 and k-induction, and `make proofs` fails on anything but
+PASS, a time-out after 900 s included. `make proof-cases` runs every proof on a bad
+copy made by a patch in tests/cases, where it must end in FAIL. The weight and matrix
+proofs model their gated clocks (SBY multiclock), which takes two solver steps a clock
+cycle. The times below are wall-clock times of one `make proofs` run on this machine.
+
+| mutant | change | proof | compared in both copies | induction depth | time | verdict |
+|---|---|---|---|---|---|---|
+| 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 11 s | equivalent |
+| 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 28 s | equivalent |
+| 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 40 s | equivalent |
+| 92 | '!kill' stuck at 1 for stage 5 of the token line | none | | | | open |
+
+The weight and matrix proofs compare a word only in the cycle in which its user takes
+it, and formal/sequencer_reads.sby (16 cycles, 3 s) shows from any inputs when that
+is. The lane loads W0's word with y three cycles after wgt_read_both and the
+weight-pass word four cycles after wgt_read_pass. It adds a matrix word four cycles
+after the read of the group that matrix_group names, and mat_copy does not change
+between that read and the load of the group register. The sequencer also raises no
+matrix request during reset.
+
+The proofs rest on these assumptions, which each wrapper states where it makes them:
+
+| assumption | proofs | ground |
+|---|---|---|
+| reset in the first cycle, free afterwards | 30, 108, timing | none needed |
+| reset in the first cycle only | 11 | a reset just after a request can leave a launch flop set in a stopped bank, which its invariants do not cover |
+| registers without reset start from zeros, the same in both copies (turn_value_q of mutant 30 starts free) | all | the sign-off's own proofs start from zeros |
+| macro contents start equal in both copies and are otherwise free | 108, 11 | none needed |
+| scan_en is low | 108, 11 | [[inserted]] holds it at 0 in function mode |
+| no bank is read and written in one cycle | 108, 11 | the port-use assertion of the SRAM wrappers, which every bench run checks |
+| the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
+| the lane takes W0's word only with y_load and Y_WEIGHT, the weight-pass word only under source_weight and a matrix word only under source_matrix | 108, 11 | read from emip_lane and emip_cmul_32x32, not proved |
+
+The macros follow the kit's behavioural model with the byte mask at ones and BIST off,
+which formal/models/sram_watch.v asserts. Each macro there keeps one word, at a free
+address that the proof ties to a single free value for all macros, so a proof covers
+every address in turn. The clock gate cell follows its Liberty function
+(latch_posedge_precontrol).
+
+Mutant 92 is neither proved nor killed (see what is open above). No test was added
+for any survivor, since the proofs found no counterexample.
 
 ## Tools
 
@@ -140,6 +191,8 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make signoff` | `signoff run signoff/emip.toml` on build/emip, then the four-state simulation and the project's own checks |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
+| `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
+| `make proof-cases` | each proof on its bad mutant copy, where it must fail |
 | `make views` | the hand-off views: Liberty and SPEF for each corner, LEF of the L, netlist and SDC |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 | `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
