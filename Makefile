@@ -294,7 +294,7 @@ $(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)
 	if [ "$$status" = PASS ]; then echo "$*: PASS"; echo PASS > $@; \
 	else echo "$*: $${status:-no status}, see $(FORMAL)/$*/proof/logfile.txt"; exit 1; fi
 
-.PHONY: proofs proof-cases
+.PHONY: proofs proof-cases proof-reach
 proofs: $(foreach proof,$(PROOFS),$(FORMAL)/$(proof)/proof.status)
 
 # Each proof on its bad copy, where it must end in FAIL
@@ -304,6 +304,15 @@ proof-cases: $(foreach proof,$(PROOFS),$(PROOF_FILES_$(proof)) $(CASE_FILES_$(pr
 		status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/case/status 2>/dev/null); \
 		if [ "$$status" = FAIL ]; then echo "$$proof failed its bad case, as it must"; \
 		else echo "$$proof gave $${status:-no status} on its bad case"; failed=1; fi; \
+	done; exit $$failed
+
+# The cycles in which the weight and matrix proofs compare words, reached by a trace
+proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy)
+	@failed=0; for proof in weight_read matrix_busy; do \
+		( cd formal && sby -f -d ../$(FORMAL)/$$proof/reach $$proof.sby reach > /dev/null ); \
+		status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/reach/status 2>/dev/null); \
+		echo "$$proof: $${status:-no status} on its cover statements"; \
+		[ "$$status" = PASS ] || failed=1; \
 	done; exit $$failed
 
 # Sign-off

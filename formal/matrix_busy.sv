@@ -155,4 +155,10 @@ module matrix_busy_check (
     `BANK(6, u_mat_b2)
     `BANK(7, u_mat_b3)
 
+    // Reached with a word other than zero, so that the comparisons are not vacuous
+    always @(*) begin
+        cover (read_w_age[3] && copy_kept && gold_group_w_word != 48'd0);
+        cover (read_s_age[3] && copy_kept && gold_group_s_word != 48'd0);
+    end
+
 endmodule

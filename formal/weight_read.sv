@@ -150,4 +150,11 @@ module weight_read_check (
         assert (u_gold.u_wgt1.u_macro.u_model.word == u_gate.u_wgt1.u_macro.u_model.word);
     end
 
+    // Reached with a word other than zero, so that the comparisons are not vacuous
+    always @(*) begin
+        cover (read0_age[2] && gold_w0_word != 64'd0);
+        cover (pass0_age[3] && gold_pass_word != 64'd0);
+        cover (host_age[3] && !host_addr[6] && gold_host_data != 64'd0);
+    end
+
 endmodule

@@ -131,7 +131,9 @@ timing that two of them need. Each proof reads rtl/ and a copy of the mutated mo
 under build/formal/rtl, which the patch in formal/mutants makes from the original. All
 of them use smtbmc with z3 and k-induction, and `make proofs` fails on anything but
 PASS, a time-out after 900 s included. `make proof-cases` runs every proof on a bad
-copy made by a patch in tests/cases, where it must end in FAIL. The weight and matrix
+copy made by a patch in tests/cases, where it must end in FAIL, and `make proof-reach`
+shows by cover traces that the cycles in which the weight and matrix proofs compare
+words are reached with words other than zero. The weight and matrix
 proofs model their gated clocks (SBY multiclock), which takes two solver steps a clock
 cycle. The times below are wall-clock times of one `make proofs` run on this machine.
 
@@ -193,6 +195,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make check-cases` | each own check on its bad input, where it must fail |
 | `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
 | `make proof-cases` | each proof on its bad mutant copy, where it must fail |
+| `make proof-reach` | cover traces of the cycles that the weight and matrix proofs compare |
 | `make views` | the hand-off views: Liberty and SPEF for each corner, LEF of the L, netlist and SDC |
 | `python3 model/gen_cases.py` | regenerates the bench's cases in tests/cases from the model |
 | `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
