@@ -227,7 +227,7 @@ check-cases: check-floorplan-case
 # "case" of each proof reads the bad copy under build/formal/case instead, made by a
 # patch in tests/cases, and must fail.
 FORMAL := build/formal
-PROOFS := sequencer_reads turn_value weight_read matrix_busy
+PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill
 
 # $(call mutant_copy,source,patch,module to rename or nothing)
 define mutant_copy
@@ -245,6 +245,12 @@ $(FORMAL)/rtl/emip_sram_64x64_108.v: rtl/emip_sram_64x64.v formal/mutants/108_we
 
 $(FORMAL)/rtl/emip_matrix_11.v: rtl/emip_matrix.v formal/mutants/11_matrix_busy.patch
 	$(call mutant_copy,$<,formal/mutants/11_matrix_busy.patch,emip_matrix)
+
+$(FORMAL)/rtl/emip_sequencer_92.v: rtl/emip_sequencer.v formal/mutants/92_token_kill.patch
+	$(call mutant_copy,$<,formal/mutants/92_token_kill.patch,emip_sequencer)
+
+$(FORMAL)/case/emip_sequencer_92.v: rtl/emip_sequencer.v tests/cases/proof_token_on_kill.patch
+	$(call mutant_copy,$<,tests/cases/proof_token_on_kill.patch,emip_sequencer)
 
 $(FORMAL)/case/emip_sequencer.v: rtl/emip_sequencer.v tests/cases/proof_late_weight_read.patch
 	$(call mutant_copy,$<,tests/cases/proof_late_weight_read.patch,)
@@ -267,6 +273,14 @@ $(FORMAL)/turn_value_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
 	@mkdir -p $(@D)
 	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --skip turn_value_q --outputs > $@
 
+# Mutant 92 changes the controls of the lane, the gain unit and the bank writes, so
+# the sequencer proof leaves those out.
+TOKEN_KILL_SKIP := tok_valid,conj_q,diag_q,scale_enable_q,wb_load_q,wb_select_q,pi_add_q,pi_finish_q,align_re_q,align_im_q,matrix_re_q,matrix_im_q,group_re_q,group_im_q,hold_staged_q,turn_start_q,turn_value_q,upper_conj_q,upper_diag_q,lane_enable,align,source_matrix,matrix_group,conj,diag,scale_enable,wb_load,wb_select,pi_add,pi_finish,vec_write_self,vec_write_other,mat_write_w,mat_write_s,gain_capture_u,gain_row_done,gain_hold,upper_conj,upper_diag
+
+$(FORMAL)/token_kill_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
+	@mkdir -p $(@D)
+	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --outputs --skip $(TOKEN_KILL_SKIP) > $@
+
 $(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sram_64x64.v
 	@mkdir -p $(@D)
 	{ $(PYTHON) formal/pairs.py rtl/emip_weights.v --skip pass_word_q,host_data_q; \
@@ -281,10 +295,13 @@ PROOF_FILES_weight_read := formal/weight_read.sby formal/weight_read.sv $(FORMAL
 	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_watch.v
 PROOF_FILES_matrix_busy := formal/matrix_busy.sby formal/matrix_busy.sv $(FORMAL)/rtl/emip_matrix_11.v \
 	formal/models/sram_watch.v
+PROOF_FILES_token_kill := formal/token_kill.sby formal/token_kill.sv $(FORMAL)/token_kill_pairs.svh \
+	$(FORMAL)/rtl/emip_sequencer_92.v
 CASE_FILES_sequencer_reads := $(FORMAL)/case/emip_sequencer.v
 CASE_FILES_turn_value := $(FORMAL)/case/emip_sequencer_30.v
 CASE_FILES_weight_read := $(FORMAL)/case/emip_sram_64x64_108.v
 CASE_FILES_matrix_busy := $(FORMAL)/case/emip_matrix_11.v
+CASE_FILES_token_kill := $(FORMAL)/case/emip_sequencer_92.v
 
 # A proof passes only on PASS: FAIL, UNKNOWN, ERROR and TIMEOUT all stop make.
 $(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)

@@ -108,11 +108,12 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
   lasts much longer.
-- Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line, so one token
-  of an abandoned step runs on through stages 5 to 12) is neither proved equivalent
-  nor killed. Its extra token writes the matrix, the vector banks, the lane and the
-  gain unit, and the argument that the next step or the initialization rewrites all
-  of these before reading them spans the whole engine, which no proof here covers.
+- Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
+  proved equivalent nor killed. formal/token_kill.sby proves only its sequencer part,
+  where one token of the abandoned step runs on through stages 5 to 12. That token
+  writes the matrix and vector banks and loads the lane and the gain unit, and the
+  argument that the next step or the initialization rewrites all of these before
+  reading them spans the whole engine, which no proof here covers.
 - Revision B.
 
 Flat timing across a hierarchy is not needed, because the block is one flat
@@ -142,7 +143,7 @@ cycle. The times below are wall-clock times of one `make proofs` run on this mac
 | 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 11 s | equivalent |
 | 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 28 s | equivalent |
 | 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 40 s | equivalent |
-| 92 | '!kill' stuck at 1 for stage 5 of the token line | none | | | | open |
+| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 60 s | open |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
 it, and formal/sequencer_reads.sby (16 cycles, 3 s) shows from any inputs when that
@@ -171,8 +172,17 @@ address that the proof ties to a single free value for all macros, so a proof co
 every address in turn. The clock gate cell follows its Liberty function
 (latch_posedge_precontrol).
 
-Mutant 92 is neither proved nor killed (see what is open above). No test was added
-for any survivor, since the proofs found no counterexample.
+For mutant 92 the sequencer proof shows that the kept token is the only difference
+in the token line, that it belongs to the sweep, the gain or the Newton steps (never
+to the weight pass or a prediction) and that it only runs during the initialization
+or the prediction that abandoned the step. Every request to the weight banks, the
+coil-sum controls, cln_valid and the status and measurement outputs agree with the
+original, turnaround_cycles included. The lane controls (lane_enable, conj, diag,
+scale_enable, align, source_matrix, matrix_group, wb_load, wb_select, pi_add and
+pi_finish), the matrix and vector writes, gain_capture_u, gain_row_done and gain_hold
+can differ, and so can upper_conj and upper_diag, which only a second lane reads. What
+these do to the datapath is not proved, so 92 stays open. No test was added for any
+survivor, since no proof found a counterexample and none is known for 92.
 
 ## Tools
 
