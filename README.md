@@ -127,26 +127,28 @@ RAM's pins while idle, reads that no output uses or one address bit at every acc
 or when it shows only while a clock gate's test pin is high. The help asks the project
 to answer survivors only, so 24 and 101 are left as they are.
 
-`make proofs` runs an SBY proof for three of the survivors and one for the sequencer
-timing that two of them need. Each proof reads rtl/ and a copy of the mutated module
-under build/formal/rtl, which the patch in formal/mutants makes from the original. All
-of them use smtbmc with z3 and k-induction, and `make proofs` fails on anything but
-PASS, a time-out after 900 s included. `make proof-cases` runs every proof on a bad
-copy made by a patch in tests/cases, where it must end in FAIL, and `make proof-reach`
-shows by cover traces that the cycles in which the weight and matrix proofs compare
-words are reached with words other than zero. The weight and matrix
-proofs model their gated clocks (SBY multiclock), which takes two solver steps a clock
-cycle. The times below are wall-clock times of one `make proofs` run on this machine.
+`make proofs` runs an SBY proof for each survivor, the sequencer part only for 92, and
+one for the sequencer timing that the proofs of 108 and 11 need. Each proof reads rtl/
+and a copy of the mutated module under build/formal/rtl, which the patch in
+formal/mutants makes from the original. All of them use smtbmc with z3 and
+k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
+included. `make proof-cases` runs every proof on a bad copy made by a patch in
+tests/cases, where it must end in FAIL, and `make proof-reach` shows by cover traces
+that the cycles in which the weight and matrix proofs compare words are reached with
+words other than zero. The weight and matrix proofs model their gated clocks (SBY
+multiclock), which takes two solver steps a clock cycle. The times below are wall-
+clock times from one `make proofs` run on this machine, which took 2 min 29 s in all
+on a shared load.
 
 | mutant | change | proof | compared in both copies | induction depth | time | verdict |
 |---|---|---|---|---|---|---|
 | 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 11 s | equivalent |
-| 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 28 s | equivalent |
-| 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 40 s | equivalent |
-| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 60 s | open |
+| 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 47 s | equivalent |
+| 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 39 s | equivalent |
+| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 44 s | open |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
-it, and formal/sequencer_reads.sby (16 cycles, 3 s) shows from any inputs when that
+it, and formal/sequencer_reads.sby (16 cycles, 2 s) shows from any inputs when that
 is. The lane loads W0's word with y three cycles after wgt_read_both and the
 weight-pass word four cycles after wgt_read_pass. It adds a matrix word four cycles
 after the read of the group that matrix_group names, and mat_copy does not change
@@ -157,10 +159,10 @@ The proofs rest on these assumptions, which each wrapper states where it makes t
 
 | assumption | proofs | ground |
 |---|---|---|
-| reset in the first cycle, free afterwards | 30, 108, timing | none needed |
+| reset in the first cycle, free afterwards | 30, 92, 108, timing | the most general case |
 | reset in the first cycle only | 11 | a reset just after a request can leave a launch flop set in a stopped bank, which its invariants do not cover |
 | registers without reset start from zeros, the same in both copies (turn_value_q of mutant 30 starts free) | all | the sign-off's own proofs start from zeros |
-| macro contents start equal in both copies and are otherwise free | 108, 11 | none needed |
+| macro contents start equal in both copies and are otherwise free | 108, 11 | the most general start that two copies of one block can share |
 | scan_en is low | 108, 11 | [[inserted]] holds it at 0 in function mode |
 | no bank is read and written in one cycle | 108, 11 | the port-use assertion of the SRAM wrappers, which every bench run checks |
 | the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
