@@ -136,9 +136,9 @@ included. `make proof-cases` runs every proof on a bad copy made by a patch in
 tests/cases, where it must end in FAIL, and `make proof-reach` shows by cover traces
 that the cycles in which the weight and matrix proofs compare words are reached with
 words other than zero. The weight and matrix proofs model their gated clocks (SBY
-multiclock), which takes two solver steps a clock cycle. The times below are wall-
-clock times from one `make proofs` run on this machine, which took 2 min 29 s in all
-on a shared load.
+multiclock), which takes two solver steps a clock cycle. The times below are
+wall-clock times from one `make proofs` run on this machine, which took 2 min 29 s in
+all on a shared load.
 
 | mutant | change | proof | compared in both copies | induction depth | time | verdict |
 |---|---|---|---|---|---|---|
