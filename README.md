@@ -66,6 +66,8 @@ What is closed:
 - The full-size RTL at one lane, with all 16 macros, the revision B hooks and
   the register crossing, frozen at 3c7a8d7.
 - The self-checking testbench, with coverage and mutants in CI.
+- Proofs that three of r12's four mutant survivors (11, 30 and 108) change no
+  output that is used (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, and a floorplan
   that global-routes without overflow (banks back to back, corridors at every
   row end).
@@ -112,16 +114,12 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - Revision A's truncated write-back loses positive definiteness after about
   500 training steps at m = 10 (precision study); revision B's jammed LSB
   lasts much longer.
-- Mutant survivors, each judged equivalent by reading the RTL, without a
-  proof: matrix busy_q[1] stuck at 1 only keeps the matrix unit's gated clock
-  running, and the group read registers are used only in the cycle after the
-  load that belongs to each sweep read; turn_value_q's reset is never seen,
-  since every completed step has loaded it at its first k write before
-  TURNAROUND_CYCLES takes it; '!kill' stuck at 1 leaves one token of an
-  abandoned step, which can only write what the next step or the
-  initialization rewrites before reading; W0's read enable stuck at 1 adds
-  reads whose data no user takes, since every user reads the capture register
-  right after its own read.
+- Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
+  proved equivalent nor killed. formal/token_kill.sby proves only its sequencer part,
+  where one token of the abandoned step runs on through stages 5 to 12. That token
+  writes the matrix and vector banks and loads the lane and the gain unit, and the
+  argument that the next step or the initialization rewrites all of these before
+  reading them spans the whole engine, which no proof here covers.
 - Revision B's layout: the ECO script on revision A's final database, and
   the sign-off of its result (signoff/emip_revb.toml). Revision B's function
   is in place: the RTL and testbench patches in eco/, the model's revision
@@ -131,6 +129,73 @@ What is open (signoff/pending lists each miss with its figure and cause):
 
 Flat timing across a hierarchy is not needed, because the block is one flat
 level.
+
+## Mutant survivors
+
+The sign-off mutants check of r12 left four survivors and set aside two more mutants
+(24 and 101). The check sets a mutant aside, without a proof, when all it changes is a
+RAM's pins while idle, reads that no output uses or one address bit at every access,
+or when it shows only while a clock gate's test pin is high. The help asks the project
+to answer survivors only, so 24 and 101 are left as they are.
+
+`make proofs` runs an SBY proof for each survivor, the sequencer part only for 92, and
+one for the sequencer timing that the proofs of 108 and 11 need. Each proof reads rtl/
+and a copy of the mutated module under build/formal/rtl, which the patch in
+formal/mutants makes from the original. All of them use smtbmc with z3 and
+k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
+included. `make proof-cases` runs every proof on a bad copy made by a patch in
+tests/cases, where it must end in FAIL, and `make proof-reach` shows by cover traces
+that the cycles in which the weight and matrix proofs compare words are reached with
+words other than zero. The weight and matrix proofs model their gated clocks (SBY
+multiclock), which takes two solver steps a clock cycle. The times below are
+wall-clock times from one `make proofs` run on this machine, which took 2 min 29 s in
+all on a shared load.
+
+| mutant | change | proof | compared in both copies | induction depth | time | verdict |
+|---|---|---|---|---|---|---|
+| 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 11 s | equivalent |
+| 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 47 s | equivalent |
+| 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 39 s | equivalent |
+| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 44 s | open |
+
+The weight and matrix proofs compare a word only in the cycle in which its user takes
+it, and formal/sequencer_reads.sby (16 cycles, 2 s) shows from any inputs when that
+is. The lane loads W0's word with y three cycles after wgt_read_both and the
+weight-pass word four cycles after wgt_read_pass. It adds a matrix word four cycles
+after the read of the group that matrix_group names, and mat_copy does not change
+between that read and the load of the group register. The sequencer also raises no
+matrix request during reset.
+
+The proofs rest on these assumptions, which each wrapper states where it makes them:
+
+| assumption | proofs | ground |
+|---|---|---|
+| reset in the first cycle, free afterwards | 30, 92, 108, timing | the most general case |
+| reset in the first cycle only | 11 | a reset just after a request can leave a launch flop set in a stopped bank, which its invariants do not cover |
+| registers without reset start from zeros, the same in both copies (turn_value_q of mutant 30 starts free) | all | the sign-off's own proofs start from zeros |
+| macro contents start equal in both copies and are otherwise free | 108, 11 | the most general start that two copies of one block can share |
+| scan_en is low | 108, 11 | [[inserted]] holds it at 0 in function mode |
+| no bank is read and written in one cycle | 108, 11 | the port-use assertion of the SRAM wrappers, which every bench run checks |
+| the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
+| the lane takes W0's word only with y_load and Y_WEIGHT, the weight-pass word only under source_weight and a matrix word only under source_matrix | 108, 11 | read from emip_lane and emip_cmul_32x32, not proved |
+
+The macros follow the kit's behavioural model with the byte mask at ones and BIST off,
+which formal/models/sram_watch.v asserts. Each macro there keeps one word, at a free
+address that the proof ties to a single free value for all macros, so a proof covers
+every address in turn. The clock gate cell follows its Liberty function
+(latch_posedge_precontrol).
+
+For mutant 92 the sequencer proof shows that the kept token is the only difference
+in the token line, that it belongs to the sweep, the gain or the Newton steps (never
+to the weight pass or a prediction) and that it only runs during the initialization
+or the prediction that abandoned the step. Every request to the weight banks, the
+coil-sum controls, cln_valid and the status and measurement outputs agree with the
+original, turnaround_cycles included. The lane controls (lane_enable, conj, diag,
+scale_enable, align, source_matrix, matrix_group, wb_load, wb_select, pi_add and
+pi_finish), the matrix and vector writes, gain_capture_u, gain_row_done and gain_hold
+can differ, and so can upper_conj and upper_diag, which only a second lane reads. What
+these do to the datapath is not proved, so 92 stays open. No test was added for any
+survivor, since no proof found a counterexample and none is known for 92.
 
 ## Tools
 
@@ -151,6 +216,9 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make signoff` | `signoff run signoff/emip.toml` on build/emip, then the four-state simulation and the project's own checks |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
+| `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
+| `make proof-cases` | each proof on its bad mutant copy, where it must fail |
+| `make proof-reach` | cover traces of the cycles that the weight and matrix proofs compare |
 | `make views` | the hand-off views from build/emip/6_final.odb as it stands, into build/views: GDS, LEF of the L, Liberty and SPEF for each corner, netlist and the SDC of both modes (`REVISION=B` reads build/revb into build/views/revb) |
 | `make check-views` | every view read back by OpenROAD at each corner and the GDS by KLayout |
 | `make compare-views` | the Liberty model of each corner against flat timing of the netlist with that corner's SPEF |
