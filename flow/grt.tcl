@@ -108,7 +108,10 @@ report_summary "after global routing"
 # and reroutes only the nets that repair touched. Hold is left to the ECO stage: here
 # 2,426 endpoints missed, mostly scan links, and 620 rounds of hold repair took 25
 # minutes for a third of the TNS and overflowed the incremental route by 20 (run r12).
-set global_route_repair 1
+# GLOBAL_ROUTE_REPAIR=0 leaves every repair to the ECO stage on extracted parasitics.
+# With a few overflows left, each buffer that repair_design adds here reroutes its dirty
+# nets by maze routing, and run r14 spent over 30 minutes in the first pass.
+set global_route_repair [expr {[info exists ::env(GLOBAL_ROUTE_REPAIR)] ? $::env(GLOBAL_ROUTE_REPAIR) : 1}]
 if {$global_route_repair} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
