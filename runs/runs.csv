@@ -22,3 +22,5 @@ r12e,2026-12-25,0585028,final,-5.41,-2457,-1.60,0,2,,,r12's routed database thro
 r13,2026-12-25,5e43009,global route,-2.88,-1495,-0.74,6,,,,scan chains within clock-gate domains (36 crossings) and a buf_16 at the vector and weight clock gates before the SRAM taps; on r12's placement, 4 threads, no repair on global routing; hold endpoints 1751 -> 801; overflow 6 at the V/W mouths; scan flush and crossings pass
 r12,2026-12-24,24200c5,sign-off,-6.52,,-1.80,0,2,,,first pass to GDS and a whole signoff run in both modes (floorplan of 7e646ab; flow without repair on global routing and without diodes; 8 threads); detailed route 53 minutes to 2 markers (one short to VSS at bank A3); fails: antenna 520 nets, electrical, slack (shift hold -2.24), clocks, sdc (scan port budget in func), routing and DRC (82188 min-area from the ECO's extraction, 6 width, 15 spacing), LVS short; verdict SIGNOFF FAIL, 21 checks passed
 r12g,2026-12-25,55f72f8,global route,,,,0,,,,Metal5 blockages behind the strap nearest each long bank edge (32) on r12's scan and tree databases; 4 threads; no clock split and no repair; enclosed Metal5 tracks in edge gcells 67 -> 0; Metal5 resource 813913 -> 813671; net18050 routed above A3; whole detailed route not run
+r14a,2026-12-25,200114e,global route,-2.99,-835,-0.66,11,,,,spare resets tied off, chains ending on ungated flops, clock mux tapped 2.58 ns (target 2.66) on r12's repaired placement, 8 threads; after the tree -0.075 ns and +0.046 ns; three rounds of clock-net splits (66, 41, 34 buffers) then EST-0104 in repair_design
+r14b,2026-12-25,2d18ef6,global route,-2.99,-835,-0.66,11,,,,r14a with one round of splits inside the repair's incremental route; EST-0104 again at the first repair_design
