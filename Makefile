@@ -17,6 +17,12 @@ PYTHON ?= python3
 
 BUILD ?= build/emip
 THREADS ?= 4
+
+# Global route leaves its last few overflows to the detailed router, and every repair to
+# the routed ECO: with overflow left, repair on global-route parasitics stopped with
+# GRT-0232 after 70 minutes (run r14c).
+export ROUTE_ALLOW_OVERFLOW ?= 1
+export GLOBAL_ROUTE_REPAIR ?= 0
 export BUILD_DIR := $(abspath $(BUILD))
 export THREADS
 

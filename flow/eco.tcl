@@ -68,7 +68,7 @@ if {$wns < $eco_limit} {
 }
 set before [snapshot]
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent }
 if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
@@ -89,7 +89,7 @@ detailed_placement
 set after [snapshot]
 if {$before eq $after} {
     puts "ECO: nothing changed"
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     filler_placement $fill_cells
     global_connect
     write_db $build_dir/5_3_eco.odb
@@ -118,7 +118,7 @@ foreach name [lsort -unique $touched] {
     }
 }
 puts "ECO: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco.congestion.rpt
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
 filler_placement $fill_cells
 global_connect
