@@ -24,3 +24,4 @@ r12,2026-12-24,24200c5,sign-off,-6.52,,-1.80,0,2,,,first pass to GDS and a whole
 r12g,2026-12-25,55f72f8,global route,,,,0,,,,Metal5 blockages behind the strap nearest each long bank edge (32) on r12's scan and tree databases; 4 threads; no clock split and no repair; enclosed Metal5 tracks in edge gcells 67 -> 0; Metal5 resource 813913 -> 813671; net18050 routed above A3; whole detailed route not run
 r14a,2026-12-25,200114e,global route,-2.99,-835,-0.66,11,,,,spare resets tied off, chains ending on ungated flops, clock mux tapped 2.58 ns (target 2.66) on r12's repaired placement, 8 threads; after the tree -0.075 ns and +0.046 ns; three rounds of clock-net splits (66, 41, 34 buffers) then EST-0104 in repair_design
 r14b,2026-12-25,2d18ef6,global route,-2.99,-835,-0.66,11,,,,r14a with one round of splits inside the repair's incremental route; EST-0104 again at the first repair_design
+r14c,2026-12-25,b3404a1,global route,-2.42,-907,-0.68,8,,,,r14b's tree with the Metal5 blockages at the bank edges (32) and the clock splits after the repair; 8 threads; repair_design on global-route parasitics ran 70 minutes in its first pass and stopped with GRT-0232, because the incremental route refused the overflow left by global route
