@@ -220,6 +220,59 @@ check-cases: check-floorplan-case
 	$(call expect_failure,CHECK_CASE=tests/cases/hook_slow_cells.tcl $(OPENROAD) -no_init -exit \
 		-threads $(THREADS) scripts/check_hook_slack.tcl,check_hook_slack)
 
+# Revision B
+# A metal-only ECO on revision A's final database, from spare cells. Revision A's database
+# is an input by content, so this target never rebuilds revision A.
+REVISION_A ?= build/emip
+REVB ?= build/revb
+REVB_INPUTS := flow/eco_revb.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(REVISION_A)/6_final.odb
+REVB_FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(REVB)/5_3_eco.odb
+
+.PHONY: revb
+revb: $(REVB)/6_final.gds
+
+$(REVB)/5_3_eco.inputs: FORCE
+	@test -f $(REVISION_A)/6_final.odb || { echo "no revision A database $(REVISION_A)/6_final.odb"; exit 1; }
+	$(call stamp,$(REVB_INPUTS),$(OPENROAD_VERSION))
+
+$(REVB)/5_3_eco.odb $(REVB)/eco_revb.rpt &: $(REVB)/5_3_eco.inputs
+	BUILD_DIR=$(abspath $(REVB)) REVISION_A_DIR=$(abspath $(REVISION_A)) $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(REVB)/logs/5_3_eco.log flow/eco_revb.tcl
+
+$(REVB)/6_final.inputs: FORCE $(REVB)/5_3_eco.odb
+	$(call stamp,$(REVB_FINAL_INPUTS),$(OPENROAD_VERSION))
+
+$(REVB)/6_final.odb $(REVB)/6_final.def $(REVB)/6_final.v $(REVB)/6_final.gds &: $(REVB)/6_final.inputs
+	BUILD_DIR=$(abspath $(REVB)) $(OPENROAD) -no_init -exit -threads $(THREADS) \
+		-log $(REVB)/logs/6_final.log flow/final.tcl
+
+# Own checks of revision B
+# Base layers against revision A, spare use and spare coverage of both revisions.
+.PHONY: checks-revb check-xor check-spare-use check-spare-coverage check-cases-revb
+check-xor: $(REVB)/6_final.gds
+	$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) $(REVISION_A)/6_final.gds $(REVB)/6_final.gds
+
+check-spare-use: $(REVB)/6_final.v
+	$(PYTHON) scripts/check_spare_use.py $(REVISION_A)/6_final.v $(REVB)/6_final.v
+
+check-spare-coverage: $(REVB)/6_final.odb
+	@failed=0; for database in $(REVISION_A)/6_final.odb $(REVB)/6_final.odb; do \
+		CHECK_DB=$$database $(OPENROAD) -no_init -exit scripts/spare_coverage.tcl || failed=1; \
+	done; exit $$failed
+
+checks-revb: check-xor check-spare-use check-spare-coverage
+
+check-cases-revb: $(REVB)/6_final.gds $(REVB)/6_final.v
+	@mkdir -p $(REVB)/cases $(BUILD)/logs
+	$(PYTHON_EXE) tests/cases/xor_shifted_activ.py $(REVB)/6_final.gds $(REVB)/cases/shifted_activ.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/xor_base_layers.py --threads $(THREADS) \
+		$(REVISION_A)/6_final.gds $(REVB)/cases/shifted_activ.gds,xor_base_layers)
+	sed -E -f tests/cases/spare_use_overrun.sed $(REVISION_A)/6_final.v > $(REVB)/cases/spare_use_overrun.v
+	$(call expect_failure,$(PYTHON) scripts/check_spare_use.py $(REVISION_A)/6_final.v \
+		$(REVB)/cases/spare_use_overrun.v,check_spare_use)
+	$(call expect_failure,CHECK_DB=$(REVB)/6_final.odb CHECK_CASE=tests/cases/spares_missing_cluster.tcl \
+		$(OPENROAD) -no_init -exit scripts/spare_coverage.tcl,spare_coverage)
+
 # Sign-off
 # The whole run reads build/emip (signoff/emip.toml), then the project's own checks follow.
 .PHONY: signoff

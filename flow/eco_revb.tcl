@@ -1,0 +1,414 @@
+# Revision B of emip_top on revision A's routed database, from spare cells and metal only
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+read_views
+set revision_a [expr {[info exists ::env(REVISION_A_DIR)] ? $::env(REVISION_A_DIR) : "$root_dir/build/emip"}]
+read_db $revision_a/6_final.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+file mkdir $build_dir
+
+proc find_net {pattern} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp $pattern [$net getName]]} { lappend found $net }
+    }
+    if {[llength $found] != 1} { error "[llength $found] nets match $pattern" }
+    return [lindex $found 0]
+}
+
+proc find_inst {pattern {masters *}} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName]] && [string match $masters [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "[llength $found] instances match $pattern" }
+    return [lindex $found 0]
+}
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc driver {net {must 1}} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    if {$must} { error "[$net getName] has no driver" }
+    return ""
+}
+
+proc mean {insts} {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+        lassign [centre $inst] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    return [list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]]
+}
+
+proc tied {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
+# Free spares
+# A spare gate is free while every input is on a tie cell and its output drives nothing.
+set free {}
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master] || $master in $scan_flop_masters} continue
+    set unused 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && ![tied [$iterm getNet]]} { set unused 0 }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} { set unused 0 }
+    }
+    if {$unused} { dict lappend free $master $inst }
+}
+puts "free spares: [join [lmap {master insts} $free {string cat $master " " [llength $insts]}] {, }]"
+
+# The nearest free spare of a master to a point
+set used {}
+proc take {master point function} {
+    global free used
+    if {![dict exists $free $master]} { error "no free $master" }
+    lassign $point x y
+    set best {}
+    set best_distance 1e30
+    foreach inst [dict get $free $master] {
+        lassign [centre $inst] cx cy
+        set distance [expr {hypot($cx - $x, $cy - $y)}]
+        if {$distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no free $master" }
+    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+    lappend used [list $best $function]
+    return $best
+}
+
+# Connections
+# The global router follows every change from here on, and routes the changed nets again
+# at the end. Spares, kept nets and tie nets are dont_touch, which odb honours, so the flag is lifted
+# for the edit and set again after it.
+global_route -start_incremental
+set touched {}
+proc attach {inst pin net} {
+    global touched
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    if {$old ne "NULL"} {
+        lappend flags [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        lappend touched $old
+        $old setDoNotTouch [lindex $flags 2]
+    }
+    $iterm connect $net
+    lappend touched $net
+    $inst setDoNotTouch [lindex $flags 0]
+    $net setDoNotTouch [lindex $flags 1]
+}
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    if {$net eq "NULL"} { error "net $name exists already" }
+    return $net
+}
+
+# Write-back bits
+# Synthesis merged each part's write-back register with multiplier B's operand copies,
+# so bit 0 of a part is every flop that both v[0] and v[8] of that part reach.
+proc reached_flops {nets} {
+    global scan_flop_masters
+    set found {}
+    set frontier $nets
+    for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] getName] in $scan_flop_masters} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { lappend found $inst }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [lsort -unique $found]
+}
+proc outputs {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+set parts {}
+foreach net [$block getNets] {
+    if {[regexp {^u_engine\.u_lane(\d+)\.rb_jam_(re|im)\\\[(\d)\\\]$} [$net getName] -> lane part bit]} {
+        dict set parts "lane${lane}_$part" $bit $net
+    }
+}
+if {![dict size $parts]} { error "no kept nets rb_jam_re or rb_jam_im" }
+
+# Jammed LSB
+# v[8] reaches bit 0 only through the matrix write-back select, so the gate inputs of
+# v[8] that lead to bit 0 and to no other flop take the jam instead: the OR of v[8:0],
+# from two first-level OR4 gates of four bits each and a second-level OR4.
+set report_lines {}
+dict for {part bits} $parts {
+    for {set bit 0} {$bit <= 8} {incr bit} {
+        if {![dict exists $bits $bit]} { error "$part: kept net v\[$bit\] not found" }
+    }
+    set low [reached_flops [list [dict get $bits 0]]]
+    set bit_zero {}
+    foreach inst [reached_flops [list [dict get $bits 8]]] {
+        if {$inst in $low} { lappend bit_zero $inst }
+    }
+    if {![llength $bit_zero]} { error "$part: no write-back flop" }
+
+    set select_pins {}
+    set covered {}
+    foreach iterm [[dict get $bits 8] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set reached [reached_flops [outputs [$iterm getInst]]]
+        set inside [llength [lmap inst $reached {if {$inst in $bit_zero} {set inst} else continue}]]
+        if {!$inside} continue
+        if {$inside != [llength $reached]} {
+            error "$part: [[$iterm getInst] getName] feeds bit 0 and other flops"
+        }
+        lappend select_pins $iterm
+        lappend covered {*}$reached
+    }
+    if {[llength [lsort -unique $covered]] != [llength $bit_zero]} {
+        error "$part: the select inputs of v\[8\] reach [llength [lsort -unique $covered]] of [llength $bit_zero] bit-0 flops"
+    }
+
+    # Bits 0 to 7 in two groups of four, split by the drivers' x
+    set order [lsort -real -index 1 [lmap bit {0 1 2 3 4 5 6 7} {list $bit [lindex [centre [driver [dict get $bits $bit]]] 0]}]]
+    set groups [list [lmap entry [lrange $order 0 3] {lindex $entry 0}] [lmap entry [lrange $order 4 7] {lindex $entry 0}]]
+    set first {}
+    set index 0
+    foreach group $groups {
+        set sources [lmap bit $group {driver [dict get $bits $bit]}]
+        set gate [take sg13g2_or4_1 [mean $sources] "$part jam, OR of v\[[join [lsort -integer $group] ,]\]"]
+        set net [new_net "revb_${part}_jam_$index"]
+        foreach pin {A B C D} bit $group { attach $gate $pin [dict get $bits $bit] }
+        attach $gate X $net
+        lappend first $gate $net
+        incr index
+    }
+    set sinks [lmap iterm $select_pins {$iterm getInst}]
+    set gate [take sg13g2_or4_1 [mean [concat [dict keys $first] [list [driver [dict get $bits 8]]] $sinks]] \
+        "$part jam, OR of the first level and v\[8\]"]
+    set jam [new_net "revb_${part}_jam"]
+    attach $gate A [lindex $first 1]
+    attach $gate B [lindex $first 3]
+    attach $gate C [dict get $bits 8]
+    attach $gate X $jam
+    foreach iterm $select_pins {
+        attach [$iterm getInst] [[$iterm getMTerm] getName] $jam
+        lappend report_lines "$part: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the jam in place of v\[8\]"
+    }
+    lappend report_lines "$part: bit-0 flops [join [lmap inst $bit_zero {$inst getName}] {, }]"
+}
+
+# Sticky status bit
+# STATUS bit 5 is set when the sign of the final dot product is one at its load strobe
+# and cleared by a write of one to it. A set in the same cycle as the clear wins, as
+# for the overrun bit. The reserved flop already has the core reset and the ungated leaf.
+set sign [find_net {^u_engine\.u_gain\.rb_dot_sign$}]
+set strobe [find_net {^u_engine\.u_gain\.rb_dot_strobe$}]
+set select [find_net {^u_regmap\.rb_status_select$}]
+set clear [find_net {^u_regmap\.rb_status_clear$}]
+set sticky [find_inst {^spare_status_} $spare_flop_master]
+set sticky_q [[$sticky findITerm Q] getNet]
+
+set gate [take sg13g2_a21o_1 [mean [list [driver $sign] [driver $strobe]]] "status bit 5 set, strobe and sign"]
+set negative [new_net revb_dot_negative]
+attach $gate A1 $strobe
+attach $gate A2 $sign
+attach $gate X $negative
+
+set gate [take sg13g2_inv_1 [centre $sticky] "status bit 5 clear, inverted"]
+set clear_n [new_net revb_status_clear_n]
+attach $gate A $clear
+attach $gate Y $clear_n
+
+set gate [take sg13g2_a21o_1 [centre $sticky] "status bit 5 next state"]
+set next [new_net revb_status_next]
+attach $gate A1 $sticky_q
+attach $gate A2 $clear_n
+attach $gate B1 $negative
+attach $gate X $next
+attach $sticky D $next
+lappend used [list $sticky "status bit 5 register"]
+
+# Status read
+# Bit 5 of a register read is an OR of select-and-data terms, one of which is the weight
+# window's held Q word, a NAND2 of its select and weight_q_hold_q[5] into an AND-OR-invert
+# gate. That term takes (sticky and rb_status_select) as well.
+set read_flop [find_inst {^u_regport\.core_rdata_q\\\[5\\\]} sg13g2_sdf*]
+set hold_net [find_net {^u_regmap\.weight_q_hold_q\\\[5\\\]$}]
+set frontier [list [[$read_flop findITerm D] getNet]]
+set term {}
+for {set depth 0} {$depth < 8 && $term eq ""} {incr depth} {
+    set next_frontier {}
+    foreach net $frontier {
+        set inst [driver $net 0]
+        if {$inst eq "" || [[$inst getMaster] getName] in $scan_flop_masters} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm getNet] eq $hold_net} { set term $net }
+            lappend next_frontier [$iterm getNet]
+        }
+    }
+    set frontier $next_frontier
+}
+if {$term eq ""} { error "no read term of weight_q_hold_q\[5\] before [$read_flop getName]" }
+set term_driver [[driver $term] getMaster]
+set term_loads [lmap iterm [$term getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+if {![string match sg13g2_nand2_* [$term_driver getName]] || [llength $term_loads] != 1 || \
+        ![string match sg13g2_a21oi_* [[[[lindex $term_loads 0] getInst] getMaster] getName]] || \
+        [[[lindex $term_loads 0] getMTerm] getName] ni {A1 A2}} {
+    error "read term [$term getName] is not a NAND2 into an AND input of an AND-OR-invert gate"
+}
+set term_load [lindex $term_loads 0]
+set load_inst [$term_load getInst]
+set load_pin [[$term_load getMTerm] getName]
+
+set gate [take sg13g2_inv_1 [centre $load_inst] "status bit 5 read, inverted term"]
+set term_n [new_net revb_status_term_n]
+attach $gate A $term
+attach $gate Y $term_n
+
+set gate [take sg13g2_a22oi_1 [centre $load_inst] "status bit 5 read, term with sticky and select"]
+set read_term [new_net revb_status_term]
+attach $gate A1 $term_n
+attach $gate A2 $term_n
+attach $gate B1 $sticky_q
+attach $gate B2 $select
+attach $gate Y $read_term
+attach $load_inst $load_pin $read_term
+lappend report_lines "status read: [$load_inst getName]/$load_pin takes [$read_term getName] in place of [$term getName]"
+
+# Report
+set count [llength $used]
+set report [open $build_dir/eco_revb.rpt w]
+puts $report "Revision B on [file normalize $revision_a/6_final.odb]"
+puts $report ""
+puts $report [format "%-34s %-18s %-12s %s" instance master "place (um)" function]
+foreach entry $used {
+    lassign $entry inst function
+    lassign [centre $inst] x y
+    puts $report [format "%-34s %-18s %-12s %s" [$inst getName] [[$inst getMaster] getName] [format "%.0f,%.0f" $x $y] $function]
+}
+puts $report ""
+foreach entry $used {
+    set inst [lindex $entry 0]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            lappend pins "[[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]"
+        }
+    }
+    puts $report "[$inst getName]: [join $pins]"
+}
+puts $report ""
+foreach line $report_lines { puts $report $line }
+puts $report ""
+puts $report "spare instances used $count of at most 30"
+close $report
+puts [read [open $build_dir/eco_revb.rpt]]
+if {$count > 30} { error "$count spare instances used, more than 30" }
+
+# Routing
+# Only the touched nets lose their wires. Fill stays in place, since no cell may move or
+# go, and the router reaches the spares' pins through the fill's free Metal1.
+set rerouted {}
+foreach net [lsort -unique $touched] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    lappend rerouted [$net getName]
+}
+puts "revision B: [llength $rerouted] changed nets routed again"
+
+# The detailed router misreads a stored wire that ends on an extended point, as the
+# router itself writes them at off-grid SRAM pins and ports, and stops with DRT-1010
+# (non-orthogonal wire). Those nets lose their wires too and are routed again from
+# their guides.
+set extended 0
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $decoder begin [$net getWire]
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            odb::dbWire_destroy [$net getWire]
+            incr extended
+            break
+        }
+    }
+}
+puts "revision B: $extended nets with extended wire ends routed again"
+global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+global_connect
+check_placement
+
+write_db $build_dir/5_3_eco.odb
+
+# Timing on extracted parasitics
+# Extraction runs in its own session on the written database.
+set spef $build_dir/5_3_eco.spef
+set ::env(EXTRACT_DB) $build_dir/5_3_eco.odb
+set ::env(EXTRACT_SPEF) $spef
+exec openroad -no_init -exit -threads $threads $flow_dir/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+set timing [open $build_dir/eco_revb.timing.rpt w]
+foreach entry $used {
+    set inst [lindex $entry 0]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        foreach {kind corner} {max slow min fast} {
+            set paths [find_timing_paths -through [get_pins $pin] -path_delay $kind -corner $corner]
+            set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+            puts $timing [format "%-34s %-4s %-5s slack %s" $pin $kind $corner $slack]
+        }
+    }
+}
+close $timing
+puts [read [open $build_dir/eco_revb.timing.rpt]]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
