@@ -106,12 +106,11 @@ proc take {master point function} {
 }
 
 # Connections
-# The global router follows every change from here on, and routes the changed nets again
-# at the end. Spares, kept nets and tie nets are dont_touch, which odb honours, so the flag is lifted
+# The global router follows every change from here on. Spares, kept nets and tie nets are dont_touch, which odb honours, so the flag is lifted
 # for the edit and set again after it.
 global_route -start_incremental
 set touched {}
-proc attach {inst pin net} {
+proc reconnect {inst pin net} {
     global touched
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
@@ -221,8 +220,8 @@ dict for {part bits} $parts {
         set sources [lmap bit $group {driver [dict get $bits $bit]}]
         set gate [take sg13g2_or4_1 [mean $sources] "$part jam, OR of v\[[join [lsort -integer $group] ,]\]"]
         set net [new_net "revb_${part}_jam_$index"]
-        foreach pin {A B C D} bit $group { attach $gate $pin [dict get $bits $bit] }
-        attach $gate X $net
+        foreach pin {A B C D} bit $group { reconnect $gate $pin [dict get $bits $bit] }
+        reconnect $gate X $net
         lappend first $gate $net
         incr index
     }
@@ -230,12 +229,12 @@ dict for {part bits} $parts {
     set gate [take sg13g2_or4_1 [mean [concat [dict keys $first] [list [driver [dict get $bits 8]]] $sinks]] \
         "$part jam, OR of the first level and v\[8\]"]
     set jam [new_net "revb_${part}_jam"]
-    attach $gate A [lindex $first 1]
-    attach $gate B [lindex $first 3]
-    attach $gate C [dict get $bits 8]
-    attach $gate X $jam
+    reconnect $gate A [lindex $first 1]
+    reconnect $gate B [lindex $first 3]
+    reconnect $gate C [dict get $bits 8]
+    reconnect $gate X $jam
     foreach iterm $select_pins {
-        attach [$iterm getInst] [[$iterm getMTerm] getName] $jam
+        reconnect [$iterm getInst] [[$iterm getMTerm] getName] $jam
         lappend report_lines "$part: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the jam in place of v\[8\]"
     }
     lappend report_lines "$part: bit-0 flops [join [lmap inst $bit_zero {$inst getName}] {, }]"
@@ -254,22 +253,22 @@ set sticky_q [[$sticky findITerm Q] getNet]
 
 set gate [take sg13g2_a21o_1 [mean [list [driver $sign] [driver $strobe]]] "status bit 5 set, strobe and sign"]
 set negative [new_net revb_dot_negative]
-attach $gate A1 $strobe
-attach $gate A2 $sign
-attach $gate X $negative
+reconnect $gate A1 $strobe
+reconnect $gate A2 $sign
+reconnect $gate X $negative
 
 set gate [take sg13g2_inv_1 [centre $sticky] "status bit 5 clear, inverted"]
 set clear_n [new_net revb_status_clear_n]
-attach $gate A $clear
-attach $gate Y $clear_n
+reconnect $gate A $clear
+reconnect $gate Y $clear_n
 
 set gate [take sg13g2_a21o_1 [centre $sticky] "status bit 5 next state"]
 set next [new_net revb_status_next]
-attach $gate A1 $sticky_q
-attach $gate A2 $clear_n
-attach $gate B1 $negative
-attach $gate X $next
-attach $sticky D $next
+reconnect $gate A1 $sticky_q
+reconnect $gate A2 $clear_n
+reconnect $gate B1 $negative
+reconnect $gate X $next
+reconnect $sticky D $next
 lappend used [list $sticky "status bit 5 register"]
 
 # Status read
@@ -307,17 +306,17 @@ set load_pin [[$term_load getMTerm] getName]
 
 set gate [take sg13g2_inv_1 [centre $load_inst] "status bit 5 read, inverted term"]
 set term_n [new_net revb_status_term_n]
-attach $gate A $term
-attach $gate Y $term_n
+reconnect $gate A $term
+reconnect $gate Y $term_n
 
 set gate [take sg13g2_a22oi_1 [centre $load_inst] "status bit 5 read, term with sticky and select"]
 set read_term [new_net revb_status_term]
-attach $gate A1 $term_n
-attach $gate A2 $term_n
-attach $gate B1 $sticky_q
-attach $gate B2 $select
-attach $gate Y $read_term
-attach $load_inst $load_pin $read_term
+reconnect $gate A1 $term_n
+reconnect $gate A2 $term_n
+reconnect $gate B1 $sticky_q
+reconnect $gate B2 $select
+reconnect $gate Y $read_term
+reconnect $load_inst $load_pin $read_term
 lappend report_lines "status read: [$load_inst getName]/$load_pin takes [$read_term getName] in place of [$term getName]"
 
 # Report
@@ -352,8 +351,12 @@ puts [read [open $build_dir/eco_revb.rpt]]
 if {$count > 30} { error "$count spare instances used, more than 30" }
 
 # Routing
-# Only the touched nets lose their wires. Fill stays in place, since no cell may move or
-# go, and the router reaches the spares' pins through the fill's free Metal1.
+# The detailed router routes again every net that has guides, over the wires it finds,
+# and misreads stored wires on this database (DRT-1010 on wires that end on an extended
+# point, and spacing faults all over). So every net that keeps its wiring is held: its
+# wire is detached and its shapes stand in as special wiring while the changed nets are
+# routed, and it gets its own wire back afterwards. Fill stays in place, since no cell may
+# move or go, and the router reaches the spares' pins through the fill's free Metal1.
 set rerouted {}
 foreach net [lsort -unique $touched] {
     if {[$net isSpecial]} continue
@@ -361,28 +364,129 @@ foreach net [lsort -unique $touched] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     lappend rerouted [$net getName]
 }
-puts "revision B: [llength $rerouted] changed nets routed again"
+puts "revision B: [llength $rerouted] nets routed again"
 
-# The detailed router misreads a stored wire that ends on an extended point, as the
-# router itself writes them at off-grid SRAM pins and ports, and stops with DRT-1010
-# (non-orthogonal wire). Those nets lose their wires too and are routed again from
-# their guides.
-set extended 0
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $decoder begin [$net getWire]
-    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $::odb::dbWireDecoder_POINT_EXT} {
-            odb::dbWire_destroy [$net getWire]
-            incr extended
-            break
+# Wires of other nets often run over a spare cell's pins, which they would then block, so
+# every net with a wire on Metal1 to Metal3 over a changed net's cells is routed again.
+set pin_cells {}
+foreach net [lsort -unique $touched] {
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        dict set pin_cells [$iterm getInst] [list [expr {[$box xMin] - 500}] [expr {[$box yMin] - 500}] \
+            [expr {[$box xMax] + 500}] [expr {[$box yMax] + 500}]]
+    }
+}
+set bucket [expr {50 * $dbu}]
+set pin_buckets {}
+foreach box [dict values $pin_cells] {
+    lassign $box x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            dict lappend pin_buckets $bx,$by $box
         }
     }
 }
-puts "revision B: $extended nets with extended wire ends routed again"
+proc near_pins {x0 y0 x1 y1} {
+    global bucket pin_buckets
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+            if {![dict exists $pin_buckets $bx,$by]} continue
+            foreach box [dict get $pin_buckets $bx,$by] {
+                lassign $box px0 py0 px1 py1
+                if {$x0 < $px1 && $x1 > $px0 && $y0 < $py1 && $y1 > $py0} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+set lower_layers {Metal1 Via1 Metal2 Via2 Metal3}
+
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set path_iterator [odb::dbWirePathItr]
+set released 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set wire [$net getWire]
+    set blocking 0
+    $path_iterator begin $wire
+    while {!$blocking && [$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ni $lower_layers} continue
+            if {[near_pins [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set blocking 1
+                break
+            }
+        }
+    }
+    if {$blocking} {
+        odb::dbWire_destroy $wire
+        incr released
+    }
+}
+puts "revision B: $released nets near the changed cells routed again"
+
+# Held nets
+# A held net's old guides go, since the router takes a guide of a special net for a fault
+# (DRT-0218). A tie net whose last load moved has no route, and the router stops on its
+# lone pin (DRT-0222), so it is held as well.
 global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            $net clearGuides
+            $net setSpecial
+            lappend held $net NULL
+        }
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $path_iterator begin $wire
+    while {[$path_iterator getNextPath $path]} {
+        while {[$path_iterator getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set point [$path_shape cget -point]
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            }
+        }
+    }
+    $wire detach
+    $net clearGuides
+    $net setSpecial
+    lappend held $net $wire
+}
+puts "revision B: [expr {[llength $held] / 2}] nets held"
+
+# The router stops with a crash when it writes its access points over those of the
+# first route (signal 11 in setAccessPoint), so the old ones go first.
+foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
+
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+
+foreach {net wire} $held {
+    odb::dbNet_destroySWires $net
+    $net clearSpecial
+    if {$wire ne "NULL"} { $wire attach $net }
+}
 global_connect
 check_placement
 
