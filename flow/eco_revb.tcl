@@ -108,7 +108,7 @@ proc take {master point function} {
 # Connections
 # The global router follows every change from here on. Spares, kept nets and tie nets are dont_touch, which odb honours, so the flag is lifted
 # for the edit and set again after it.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 set touched {}
 proc reconnect {inst pin net} {
     global touched
@@ -351,12 +351,14 @@ puts [read [open $build_dir/eco_revb.rpt]]
 if {$count > 30} { error "$count spare instances used, more than 30" }
 
 # Routing
-# The detailed router routes again every net that has guides, over the wires it finds,
-# and misreads stored wires on this database (DRT-1010 on wires that end on an extended
-# point, and spacing faults all over). So every net that keeps its wiring is held: its
-# wire is detached and its shapes stand in as special wiring while the changed nets are
-# routed, and it gets its own wire back afterwards. Fill stays in place, since no cell may
-# move or go, and the router reaches the spares' pins through the fill's free Metal1.
+# The touched nets and those whose lower-layer wires cover the changed cells lose their
+# wires and are routed again over the rest, as in the routed ECO of revision A. Fill
+# stays in place, since no cell may move or go, and the router reaches the spares' pins
+# through the fill's free Metal1. On a database whose stored wires the router misreads
+# (r12's, written after an extraction in the same session: DRT-1010 on wires that end on
+# an extended point), REVB_ROUTE=held detaches every other net's wire and holds its
+# shapes as special wiring while the changed nets are routed.
+set route_mode [expr {[info exists ::env(REVB_ROUTE)] ? $::env(REVB_ROUTE) : "plain"}]
 set rerouted {}
 foreach net [lsort -unique $touched] {
     if {[$net isSpecial]} continue
@@ -438,8 +440,9 @@ puts "revision B: $released nets near the changed cells routed again"
 # A held net's old guides go, since the router takes a guide of a special net for a fault
 # (DRT-0218). A tie net whose last load moved has no route, and the router stops on its
 # lone pin (DRT-0222), so it is held as well.
-global_route -end_incremental -congestion_report_file $build_dir/5_3_eco.congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco.congestion.rpt
 set held {}
+if {$route_mode eq "held"} {
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
@@ -478,6 +481,7 @@ puts "revision B: [expr {[llength $held] / 2}] nets held"
 foreach access_point [$block getAccessPoints] { odb::dbAccessPoint_destroy $access_point }
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] { $iterm clearPrefAccessPoints }
+}
 }
 
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
