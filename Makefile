@@ -492,12 +492,23 @@ check-cases-revb: $(REVB)/6_final.gds $(REVB)/6_final.v
 		$(OPENROAD) -no_init -exit scripts/spare_coverage.tcl,spare_coverage)
 
 # Sign-off
-# The whole run reads build/emip (signoff/emip.toml), then the project's own checks follow.
-.PHONY: signoff
-signoff: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
+# Revision A's whole run reads build/emip (signoff/emip.toml), then its own checks follow.
+# Revision B is then built by the ECO on that database and signed off on its own
+# (signoff/emip_revb.toml), with the checks of the base layers and the spares.
+.PHONY: signoff signoff-a signoff-b
+signoff: signoff-a signoff-b
+
+signoff-a: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
 	@test "$(abspath $(BUILD))" = "$(abspath build/emip)" || { echo "signoff reads build/emip; run it with BUILD=build/emip"; exit 1; }
 	@failed=0; \
-	signoff run signoff/emip.toml -j $(THREADS) || failed=1; \
+	signoff run signoff/emip.toml -j $(THREADS) --out build/signoff/emip || failed=1; \
 	scripts/fourstate.sh build/fourstate || failed=1; \
-	$(MAKE) --no-print-directory checks || failed=1; \
+	$(MAKE) --no-print-directory checks check-cases || failed=1; \
+	exit $$failed
+
+signoff-b: $(BUILD)/6_final.odb
+	@failed=0; \
+	$(MAKE) --no-print-directory revb-synth revb || exit 1; \
+	signoff run signoff/emip_revb.toml -j $(THREADS) --out build/signoff/emip_revb || failed=1; \
+	$(MAKE) --no-print-directory checks-revb check-cases-revb || failed=1; \
 	exit $$failed

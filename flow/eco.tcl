@@ -58,9 +58,10 @@ proc snapshot {} {
 set wns [sta::worst_slack -max]
 set whs [sta::worst_slack -min]
 puts "ECO: worst setup $wns ns, worst hold $whs ns"
-# An ECO mends the last violations. A block that misses setup by more than eco_limit
-# needs another placement, so the stage then only reports.
-set eco_limit -3.0
+# The ECO is where the flow repairs on extracted parasitics, since global route leaves
+# repair alone (GRT-0232 in run r14c). Only a block that misses setup by more than
+# eco_limit needs another placement, and the stage then only reports.
+set eco_limit -10.0
 if {$wns < $eco_limit} {
     puts "ECO: worst setup below $eco_limit ns, left for the next placement"
     write_db $build_dir/5_3_eco.odb
