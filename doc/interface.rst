@@ -213,5 +213,6 @@ Test ports
 
 ``test_mode`` and ``scan_en`` must be low in operation. In scan shift
 (``test_mode`` and ``scan_en`` high, ``clk_core`` at 25 MHz) data moves from
-``scan_in[n]`` to ``scan_out[n]`` through chain ``n``. Chain lengths are given
-in the integration notes.
+``scan_in[n]`` to ``scan_out[n]`` through chain ``n``. Both resets must be held
+high (inactive) for the whole of shift. Chain lengths are given in the
+integration notes.

@@ -451,7 +451,9 @@ specification.
 
 With ``test_mode`` high the ``clk_reg`` domain is clocked from ``clk_core``
 through ``emip_clock_mux`` and the reset synchronizers are bypassed, so scan
-shift runs on one clock at 25 MHz without lockup latches. Full scan uses
+shift runs on one clock at 25 MHz without lockup latches. The tester holds both
+resets inactive (high) for the whole of shift, and the shift constraints set
+them so by case analysis, so no reset edge is timed in shift. Full scan uses
 muxed scan flops in eight chains balanced within 10 flops, and no chain ends
 on the first stage of a synchronizer.
 
