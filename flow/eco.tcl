@@ -62,6 +62,13 @@ puts "ECO: worst setup $wns ns, worst hold $whs ns"
 # repair alone (GRT-0232 in run r14c). Only a block that misses setup by more than
 # eco_limit needs another placement, and the stage then only reports.
 set eco_limit -10.0
+# ECO_REPAIR=0 keeps the routed database as it is, with its fill and connections only.
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+if {!$eco_repair} {
+    puts "ECO: repair left out (ECO_REPAIR=0)"
+    write_db $build_dir/5_3_eco.odb
+    exit
+}
 if {$wns < $eco_limit} {
     puts "ECO: worst setup below $eco_limit ns, left for the next placement"
     write_db $build_dir/5_3_eco.odb
