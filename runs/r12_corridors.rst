@@ -73,7 +73,8 @@ Both markers are one short between ``net18050`` and VSS on Metal4 and Via4 at
 to Metal4 onto the bank's VSS! pin (see the section on the short below). On extracted parasitics the ECO stage read -5.41 ns of
 setup (TNS -2,457 ns) and -1.60 ns of hold, so it only reported.
 
-.. image:: r12_final.png
+The picture of r12's final layout committed with this record was a copy of the global-route
+picture above, drawn from the wrong DEF, and has been removed.
 
 The whole run (``signoff run signoff/emip.toml -j 8 --record``), in the order the tool
 reported (its DRC took 113 minutes, most of it in one deck)::

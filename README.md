@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Routed block, run r12](runs/r12_final.png)
+![Routed block, run r14e](runs/r14e_final.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
