@@ -67,12 +67,6 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously and released through a two-flop synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers are bypassed and every domain shifts on clk_core"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.front_req_q", "u_regport.core_ack_q"]
 reason = "four-phase register handshake: request into clk_core, acknowledge into clk_reg"
