@@ -99,7 +99,8 @@ if {[catch {
     verdict "spare inputs tied" [expr {![llength $faults]}] [lrange $faults 0 5]
 
     # Spare flops
-    # Each is clocked from the clk_core tree, reset like the status register, and in a chain.
+    # Each is clocked from the clk_core tree and in a chain. The flop reserved for STATUS
+    # bit 5 is reset like the status register, and every other has its reset tied high.
     proc source_net {net} {
         while {$net ne "NULL"} {
             if {[$net get1stBTerm] ne "NULL"} { return [$net getName] }
@@ -126,10 +127,18 @@ if {[catch {
         set reset [source_net [[$inst findITerm RESET_B] getNet]]
         set scan [[$inst findITerm $scan_data_pin] getNet]
         if {$clock ne "clk_core"} { lappend faults "[$inst getName] clock from $clock" }
-        if {$reset ne $core_reset} { lappend faults "[$inst getName] reset from $reset" }
+        if {[string match spare_status_* [$inst getName]]} {
+            if {$reset ne $core_reset} { lappend faults "[$inst getName] reset from $reset" }
+        } else {
+            set tied_high 0
+            foreach iterm [[[$inst findITerm RESET_B] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match sg13g2_tiehi* [[[$iterm getInst] getMaster] getName]]} { set tied_high 1 }
+            }
+            if {!$tied_high} { lappend faults "[$inst getName] reset from $reset, not tied high" }
+        }
         if {$scan eq "NULL" || $scan eq [[$inst findITerm Q] getNet]} { lappend faults "[$inst getName] not in a chain" }
     }
-    verdict "spare flops on clk_core, the core reset and a chain" [expr {![llength $faults]}] [lrange $faults 0 5]
+    verdict "spare flops on clk_core and a chain, resets tied high but the reserved one" [expr {![llength $faults]}] [lrange $faults 0 5]
 
     # Status leaf
     set ok 0
