@@ -22,9 +22,10 @@ keep = [
     "pin_order",
     "outline",
 ]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
-          "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "revision B is a metal-only change from spare cells: only Metal1 and the layers above it, with their vias, may differ from revision A, while the cells, their places, the clock tree, the ports and pins and the outline stay as revision A built them"
+# The signal layers Metal1 to Metal5 and their vias may change, so none of them is held.
+# The grid above them is not touched by the ECO.
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision B is a metal-only change from spare cells: only the signal layers Metal1 to Metal5 and their vias may differ from revision A, while the cells, their places, the clock tree, the ports and pins, the outline and the grid on TopMetal1 and TopMetal2 stay as revision A built them"
 
 [[mode]]
 name = "func"
