@@ -25,3 +25,5 @@ r12g,2026-12-25,55f72f8,global route,,,,0,,,,Metal5 blockages behind the strap n
 r14a,2026-12-25,200114e,global route,-2.99,-835,-0.66,11,,,,spare resets tied off, chains ending on ungated flops, clock mux tapped 2.58 ns (target 2.66) on r12's repaired placement, 8 threads; after the tree -0.075 ns and +0.046 ns; three rounds of clock-net splits (66, 41, 34 buffers) then EST-0104 in repair_design
 r14b,2026-12-25,2d18ef6,global route,-2.99,-835,-0.66,11,,,,r14a with one round of splits inside the repair's incremental route; EST-0104 again at the first repair_design
 r14c,2026-12-25,b3404a1,global route,-2.42,-907,-0.68,8,,,,r14b's tree with the Metal5 blockages at the bank edges (32) and the clock splits after the repair; 8 threads; repair_design on global-route parasitics ran 70 minutes in its first pass and stopped with GRT-0232, because the incremental route refused the overflow left by global route
+r14d,2026-12-25,61b0ee6,ECO,-5.37,-2369,-0.73,8,2674,,,r14c's tree with no repair on global routing; 66 clock buffers split; diodes 547 -> 0 on global route; detailed route 79 minutes on 6 threads to 0 markers; ECO on extracted parasitics: 88 buffers for slew and capacitance, 609 resized for setup, 5374 hold buffers, 13292 wires removed; the reroute stood at 2674 markers (1974 Metal4 shorts) after six rounds and was stopped; timing figures from the ECO's extraction before repair
+r14e,2026-12-25,5d5a6ab,sign-off,-6.47,-3899,-0.79,8,0,,,r14d's clean route without the ECO's repair (ECO_REPAIR=0), final stage and GDS on 3 threads; routing, LVS and crossings pass (the shift reset entry removed, a02d48c); revision B by the metal-only ECO from 12 spares, routed clean, base-layer XOR empty; timing, electrical and antenna figures from revision B's whole run on the same wiring
