@@ -107,3 +107,93 @@ slew, capacitance and fanout with 88 buffers, resized 609 cells for setup
 (-5.37 to -2.40 ns as the repair estimates it, with the new wires unextracted), and put
 in 5,374 hold buffers (-0.73 to +0.050 ns). It then removed the wires of 13,292 of the
 18,757 nets that those changes touched and routed again.
+The reroute did not converge. Its incremental global route ended with congestion, and
+after six rounds the detailed router still had 2,694 markers, 1,974 of them Metal4
+shorts, the kind that r11's overflowing route left over the banks::
+
+    [INFO DRT-0199]   Number of violations = 2694.
+    Viol/Layer      Metal2 Metal3 Metal4   Via4 Metal5
+    Metal Spacing       31      0    442      0    100
+    Short               10      7   1974      0     93
+
+The stage was stopped there. The hold buffers went in with no parasitics on their new
+wires, so each was judged against an ideal net, and 5,374 of them in a routed design
+are more than the routes round the banks can take.
+
+r14e: the clean route to sign-off
+----------------------------------
+
+r14e took r14d's clean route through the ECO stage without repair (``ECO_REPAIR=0``)
+and the final stage, so that a whole sign-off run could be made on a layout that routes
+clean. Revision B was built from it by the metal-only ECO and signed off on its own.
+
+=====================================  ===========================  ===========================
+check                                  r12                          r14e
+=====================================  ===========================  ===========================
+routing                                19,558 min-area, 30          clean
+                                       spacing, 1 short
+LVS                                    1 short (net18050 to VSS)    clean
+crossings                              pass                         pass, once the shift reset
+                                                                    entry was removed
+sdc                                    scan ports without a budget  pass
+recovery, func slow                    -3.73 ns (176 endpoints)     -0.154 ns (10 endpoints)
+shift removal                          -2.23 ns                     pass
+shift hold, clk_reg flops              -2.24 ns                     pass; -0.79 ns on a
+                                                                    functional path
+port skew, scan_out / shift            1.14 / 2.20 ns               pass / pass
+port skew, func slow                   1.14 ns                      1.16 ns at a chain's first
+                                                                    flop
+clock-pin slew, typical                777 ps at 109 pins           578 ps at 66 pins
+setup, func slow                       -6.52 ns                     -6.47 ns (no repair)
+hold, func                             -1.80 ns                     -0.79 ns
+own clock check, insertion / skew      6.04 / 2.85 ns               5.13 / 2.18 ns
+(func slow)
+scan flush, spares, four-state,        pass                         pass (spare check
+hook slack                                                          updated for tied resets),
+                                                                    hook slack 1.84 ns
+=====================================  ===========================  ===========================
+
+The timing, electrical and antenna rows of r14e come from revision B's whole run,
+which reads the same wiring but for the 45 changed nets; revision A's own whole run was
+still in its DRC when this record was written.
+
+.. image:: r14e_final.png
+
+Revision B
+----------
+
+The ECO used 12 spare instances of the 30 allowed (six OR4 for the two jammed LSBs, and
+an A21O, an inverter, an A21O, an inverter, an A22OI and the reserved flop for STATUS
+bit 5), rerouted 45 changed nets and 392 nets whose lower-layer wires covered the
+changed cells, and ended detailed routing clean::
+
+    spare instances used 12 of at most 30
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The XOR of the two GDS files on every layer below Metal1 is empty::
+
+    layer                      shapes A     shapes B      XOR
+    Activ 1/0                   9521463      9521463        0
+    GatPoly 5/0                 7500274      7500274        0
+    Cont 6/0                   18719916     18719916        0
+    pSD 14/0                    1937010      1937010        0
+    NWell 31/0                  1520294      1520294        0
+    10 layers, 0 differ, 454 s
+
+Its whole run passes frozen (once ``layers`` named the grid layers that are held, not
+the signal layers that may change), equiv, bench, crossings, routing and LVS, and
+fails on the same timing, electrical, clock and antenna items as revision A.
+
+What failed or was not checked
+------------------------------
+
+- No repair after the tree has reached a routed layout, so setup, hold, the
+  electrical limits and antennas fail. The next pass should repair on global-route
+  parasitics with ``-allow_congestion`` on the incremental route, or with no overflow
+  left, and repair hold in the ECO with extracted or estimated wires on the new nets.
+- The chain starts are not chosen, so a chain can start in a late domain (review row
+  DR-19).
+- Antenna repair runs only on the global route.
+- The clock splits after global route did not bring the clock-pin slew within
+  150 ps.
