@@ -18,117 +18,104 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The design has been through every stage to GDS
-once and through a whole `signoff run` in both modes (run r12, RTL of 3c7a8d7, flow
-of 24200c5 with the floorplan of 7e646ab), whose verdict is SIGNOFF FAIL with 21
-checks passed. Function, equivalence, crossings, power, IR drop, grid, placement,
-macros and goals pass. Timing, electrical limits, clocks, antennas, routing, DRC,
-LVS and one SDC item fail, each listed in signoff/pending with its figure and cause.
-Several causes are already fixed in later commits that have not yet been through a
-whole run (see below). runs/signoff.csv holds that run's main figures, as
-`signoff run --record` wrote them.
+Cowberry-EMIP is **not signed off**. Its latest pass, r14e (RTL of 3c7a8d7, flow of
+a02d48c, the floorplan of 7e646ab), routes clean and passes routing, LVS, crossings,
+equivalence, the bench and the SDC checks, but it reached the routed layout without any
+timing repair after the tree, so setup, hold, the electrical limits, clock-pin slew and
+antennas fail. Revision B was built from it by the metal-only ECO (12 spare cells, base
+layers unchanged) and fails on the same items. Every miss is in signoff/pending with its
+figure and cause, and runs/r14_closure.rst holds the record with the tool's own lines.
+Revision A's whole `signoff run` of r14e was still in its DRC when this was written;
+the figures below marked "revision B's run" come from revision B's whole run, which
+reads the same wiring but for the 45 nets that the ECO changed.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
-change there now needs a reason from a report, a review or a failing test. Figures
-name their run; runs/runs.csv lists every run with its commit, and runs/r12_corridors.rst
-holds the record of the whole sign-off run with the tool's own lines.
+change there needs a reason from a report, a review or a failing test. Figures name
+their run; runs/runs.csv lists every run with its commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 and r14e |
 | prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 |
 | gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 |
 | echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
 | line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | sign-off mutants, r12 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 and r14e; `make proofs` |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 |
-| global-route overflow | none | 0 (5,057 in r11) | r12 |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.52 ns (-1.13 ns on global-route parasitics with the repair of 522e4d7, r12c) | sign-off slack, r12 |
-| hold, every mode and corner | no miss | -1.80 ns func, -2.24 ns shift | sign-off slack, r12 |
-| scan ports in the functional mode | input and output delay within [0, 3.65] ns | not judged in r12, which ran before this budget was locked; scan_out[4] misses output setup by 0.26 ns | sign-off sdc and slack, r12 |
-| antennas | none | 520 nets (0 on global route with the diode repair of 522e4d7) | sign-off antenna, r12 |
-| DRC and LVS | clean | 82,188 minimum-area, 6 width and 15 spacing markers on Metal2 to Metal4; one short to VSS | sign-off drc and lvs, r12 |
-| routing | clean | one short after the ECO fix of 0585028 | sign-off routing, r12e |
-| static IR drop | at most 3% | passes | sign-off ir, r12 |
-| spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r12 |
-| scan | 8 chains balanced within 10 flops | 8 chains of 1,079 or 1,080 flops, flush passes on the final netlist | own check, r12 |
-| revision B hook slack | at least 1.3 ns with OCV | 1.81 ns on sign-off's extracted parasitics | own check, r12 |
+| global-route overflow | none | 8 (0 in r12), left to the detailed router, which ended clean | r14d |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.47 ns, no repair after the tree | revision B's run, r14e |
+| hold, every mode and corner | no miss | -0.79 ns func and shift (r12: -1.80 and -2.24 ns) | revision B's run, r14e |
+| recovery and removal | no miss | recovery -0.154 ns at 10 flops (r12: -3.73 ns at 176); removal passes | revision B's run, r14e |
+| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r14e |
+| port-register skew | 0.5 ns func, 1.2 ns shift | 1.16 ns func at a chain's first flop; shift passes | revision B's run, r14e |
+| clock-pin slew, typical | 150 ps | 578 ps at 66 pins (r12: 777 ps at 109) | revision B's run, r14e |
+| slew and capacitance | no miss | 554 and 341 pins over at slow | revision B's run, r14e |
+| antennas | none | 112 nets | revision B's run, r14e |
+| routing and LVS | clean | clean (r12: one short to VSS at A3) | sign-off routing and lvs, r14e |
+| DRC | clean, no waiver | running when written (r12: markers from the ECO's old extraction) | sign-off drc, r14e |
+| static IR drop | at most 3% | passes | sign-off ir, r14e |
+| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.13 ns, 2.18 ns, 0.75 ns | own clock check, r14e |
+| spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r14e |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r14e |
+| revision B hook slack | at least 1.3 ns with OCV | 1.84 ns on sign-off's extracted parasitics | own check, r14e |
+| revision B spare cells | at most 30 | 12 | own check, r14e |
+| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r14e |
 
 What is closed:
 
-- The specification, the interface, the review table and the integration
-  notes.
-- The bit-exact reference model with its precision study, and the cases that it
-  generates.
-- The full-size RTL at one lane, with all 16 macros, the revision B hooks and
-  the register crossing, frozen at 3c7a8d7.
-- The self-checking testbench, with coverage and mutants in CI.
-- Proofs that three of r12's four mutant survivors (11, 30 and 108) change no
-  output that is used (`make proofs`, see Mutant survivors).
-- The flow from RTL to GDS in make stages with content stamps, and a floorplan
-  that global-routes without overflow (banks back to back, corridors at every
-  row end).
-- The first whole `signoff run signoff/emip.toml` on a routed GDS, in modes
-  func and shift at the slow, typical and fast corners (r12). Passing there: lock,
-  design, bench, coverage, mutants, size, structure, equiv, rtl, crossings,
-  gatesim, placement, grid, macros, parasitics, corners, constrained,
-  exceptions, power, ir and goals.
-- The own checks on r12's final layout: floorplan (15 of 15), scan flush on the
-  final netlist, spare cells, revision B hook slack, and the four-state reset
-  simulation; each also fails on its bad input (`make check-cases`).
+- The specification (with the floorplan and power grid as built and the clock plan
+  with its budgets), the interface, the review table and the integration notes.
+- The bit-exact reference model with its precision study and revision switch, and the
+  cases that it generates for both revisions.
+- The full-size RTL at one lane, frozen at 3c7a8d7, and revision B's RTL and testbench
+  as patches in eco/ that `make revb-rtl` applies to a copy.
+- The self-checking testbench, with coverage and mutants in CI, and twelve revision B
+  runs that pass on the patched RTL.
+- Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
+  that is used (`make proofs`, see Mutant survivors).
+- The flow from RTL to GDS in make stages with content stamps. Its route is clean:
+  no routing or LVS fault in r14e, after the Metal5 blockages behind the edge straps of
+  every bank (the cause of r12's short).
+- Resets held inactive in shift, spare flops off the core reset, chains ending on
+  ungated flops and the test-mode clock tap (shift removal, shift port skew and
+  scan_out skew pass in r14e).
+- Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
+  configuration, and the checks of its base layers, spare use and spare coverage.
+- The own checks, each also seen to fail on its bad input: floorplan, scan flush,
+  spares, clock budgets (judged and failing, see below), hook slack, the four-state
+  reset simulation, the views, the XOR and the spare count.
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Timing on extracted parasitics. The run had no repair after global routing,
-  so nets of 0.25 to 0.35 pF behind weak drivers miss setup by up to 6.5 ns;
-  repair on global-route parasitics (522e4d7) reached -1.13 ns there. Hold
-  misses come mostly from scan links that cross clock-gate domains with up to
-  2.4 ns of skew; 5e43009 stitches within domains and buffers the vector and
-  weight clock gates, which halved the hold misses at global route but left 6
-  overflows at those banks' mouths (r13). Shift-mode hold and removal at the
-  clk_reg flops, which the clock mux clocks late, are not yet addressed.
-- Electrical limits and clock-pin slew, from the same unrepaired long nets and
-  from clock nets that detour round the banks.
-- Antennas: diode repair is on since 522e4d7 (469 to 0 on global route), not yet
-  through detailed routing.
-- Routing, DRC and LVS: the minimum-area markers came from the ECO stage's
-  extraction (fixed in 0585028, r12e); one short to a bank's supply pin at A3
-  remains.
-- The functional budget of the scan ports (sign-off sdc check).
-- The clock tree against its budgets (insertion, skew and slew, in the
-  specification's clock tree section): r12 misses all three in both modes at
-  every corner, with insertion up to 6.04 ns against 4.50 ns and skew 2.85 ns
-  against 0.50 ns in func at the slow corner.
-- The hand-off views: `make views` wrote the GDS, the LEF of the L, Liberty and SPEF
-  at the slow, typical and fast corners, the netlist and the SDC of both modes from a
-  copy of r12's final database, one session a corner, in about eight minutes. They
-  describe a layout that fails sign-off, and no parent has read them yet. Every view
-  reads back (`make check-views`). Without derates the Liberty model agrees with flat
-  timing of the netlist within 1 ps on setup and hold and 35 ps on clock-to-output,
-  but it leaves out the 5% derates, which at the slow corner makes it up to 0.23 ns
-  optimistic on input setup and hold (integration notes, section *Liberty model
-  against flat timing*). The SPEF of every corner has the platform's one RC corner.
-- Revision A's truncated write-back loses positive definiteness after about
-  500 training steps at m = 10 (precision study); revision B's jammed LSB
-  lasts much longer.
+- Timing repair after the tree. Repair on global-route parasitics stopped with
+  GRT-0232 when the incremental route refused the 8 overflows that global route left
+  (r14c), and the routed ECO's 5,374 hold buffers did not route clean (r14d). Setup,
+  hold, the electrical limits and antennas fail for that reason; the next pass must
+  repair with the congestion allowed and hold buffers judged on real wires.
+- The clock tree against its budgets and sign-off's clock-pin slew; port skew at the
+  first flop of a chain that starts in a late domain.
+- Antenna repair after detailed routing.
+- Revision A's whole DRC of r14e, still running when this was written.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed. formal/token_kill.sby proves only its sequencer part,
   where one token of the abandoned step runs on through stages 5 to 12. That token
   writes the matrix and vector banks and loads the lane and the gain unit, and the
   argument that the next step or the initialization rewrites all of these before
   reading them spans the whole engine, which no proof here covers.
-- Revision B's layout: the ECO script on revision A's final database, and
-  the sign-off of its result (signoff/emip_revb.toml). Revision B's function
-  is in place: the RTL and testbench patches in eco/, the model's revision
-  switch and the revb_ cases in tests/cases, whose twelve testbench runs pass
-  on the patched RTL (`signoff run signoff/emip_revb.toml --only
-  lock,design,bench`).
+- The hand-off views were written and read back from r12's final database only
+  (`make views`). Without derates the Liberty model agrees with flat timing within 1 ps
+  on setup and hold and 35 ps on clock-to-output, but it leaves out the 5% derates,
+  which at the slow corner makes it up to 0.23 ns optimistic on input setup and hold
+  (integration notes, section *Liberty model against flat timing*).
+- Release 1.0, which waits for both revisions to pass one `make signoff`.
+- Revision A's truncated write-back loses positive definiteness after about 500
+  training steps at m = 10 (precision study); revision B's jammed LSB lasts much
+  longer.
 
-Flat timing across a hierarchy is not needed, because the block is one flat
-level.
+Flat timing across a hierarchy is not needed, because the block is one flat level.
 
 ## Mutant survivors
 
@@ -212,8 +199,9 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 |---|---|
 | `bash .ci/run` | the continuous-integration run, and the project's test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
-| `make final` | every stage to the final database, netlist and GDS (`ROUTE_ALLOW_OVERFLOW=1` lets a run go on past an overflowing global route) |
-| `make signoff` | `signoff run signoff/emip.toml` on build/emip, then the four-state simulation and the project's own checks |
+| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `GLOBAL_ROUTE_REPAIR=0` (leave repair to the routed ECO), and `ECO_REPAIR=0` keeps the routed database unrepaired, as in r14e |
+| `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, the own checks and their bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml` and the XOR, spare-use and spare-coverage checks with their bad cases |
+| `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, and its final GDS |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
 | `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
