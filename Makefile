@@ -23,6 +23,9 @@ THREADS ?= 4
 # GRT-0232 after 70 minutes (run r14c).
 export ROUTE_ALLOW_OVERFLOW ?= 1
 export GLOBAL_ROUTE_REPAIR ?= 0
+# The routed ECO's 5,374 hold buffers did not route clean (2,674 markers, run r14d), so
+# the release keeps the clean route without repair, as run r14e; ECO_REPAIR=1 repairs.
+export ECO_REPAIR ?= 0
 export BUILD_DIR := $(abspath $(BUILD))
 export THREADS
 
