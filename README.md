@@ -22,12 +22,14 @@ Cowberry-EMIP is **not signed off**. Its latest pass, r14e (RTL of 3c7a8d7, flow
 a02d48c, the floorplan of 7e646ab), routes clean and passes routing, LVS, crossings,
 equivalence, the bench and the SDC checks, but it reached the routed layout without any
 timing repair after the tree, so setup, hold, the electrical limits, clock-pin slew and
-antennas fail. Revision B was built from it by the metal-only ECO (12 spare cells, base
+antennas fail. DRC, LVS and routing are clean. Revision B was built from it by the metal-only ECO (12 spare cells, base
 layers unchanged) and fails on the same items. Every miss is in signoff/pending with its
 figure and cause, and runs/r14_closure.rst holds the record with the tool's own lines.
-Revision A's whole `signoff run` of r14e was still in its DRC when this was written;
-the figures below marked "revision B's run" come from revision B's whole run, which
-reads the same wiring but for the 45 nets that the ECO changed.
+Revision A's whole `signoff run` of r14e (`--record`, runs/signoff.csv) ended SIGNOFF
+FAIL with 20 checks passed, DRC clean among them. It failed crossings on a stale entry
+for shift, which a02d48c removed (`--only crossings` then passes), and routing, DRC, LVS
+and sdc only because their pending rows had nothing left under them; those rows are gone.
+Antenna, slack, clocks and electrical remain open.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -46,16 +48,16 @@ their run; runs/runs.csv lists every run with its commit.
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 |
 | global-route overflow | none | 8 (0 in r12), left to the detailed router, which ended clean | r14d |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.47 ns, no repair after the tree | revision B's run, r14e |
-| hold, every mode and corner | no miss | -0.79 ns func and shift (r12: -1.80 and -2.24 ns) | revision B's run, r14e |
-| recovery and removal | no miss | recovery -0.154 ns at 10 flops (r12: -3.73 ns at 176); removal passes | revision B's run, r14e |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.47 ns, no repair after the tree | sign-off slack, r14e |
+| hold, every mode and corner | no miss | -0.80 ns func and shift (r12: -1.80 and -2.24 ns) | sign-off slack, r14e |
+| recovery and removal | no miss | recovery -0.167 ns at 10 flops (r12: -3.73 ns at 176); removal passes | sign-off slack, r14e |
 | scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r14e |
-| port-register skew | 0.5 ns func, 1.2 ns shift | 1.16 ns func at a chain's first flop; shift passes | revision B's run, r14e |
-| clock-pin slew, typical | 150 ps | 578 ps at 66 pins (r12: 777 ps at 109) | revision B's run, r14e |
-| slew and capacitance | no miss | 554 and 341 pins over at slow | revision B's run, r14e |
-| antennas | none | 112 nets | revision B's run, r14e |
+| port-register skew | 0.5 ns func, 1.2 ns shift | 1.16 ns func at a chain's first flop; shift passes | sign-off clocks, r14e |
+| clock-pin slew, typical | 150 ps | 579 ps at 66 pins (r12: 777 ps at 109) | sign-off clocks, r14e |
+| slew and capacitance | no miss | 554 and 341 pins over at slow | sign-off electrical, r14e |
+| antennas | none | 107 nets (112 in revision B) | sign-off antenna, r14e |
 | routing and LVS | clean | clean (r12: one short to VSS at A3) | sign-off routing and lvs, r14e |
-| DRC | clean, no waiver | running when written (r12: markers from the ECO's old extraction) | sign-off drc, r14e |
+| DRC | clean, no waiver | clean; the deck does not check density (r12: markers from the ECO's old extraction) | sign-off drc, r14e |
 | static IR drop | at most 3% | passes | sign-off ir, r14e |
 | clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.13 ns, 2.18 ns, 0.75 ns | own clock check, r14e |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r14e |
@@ -98,7 +100,6 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - The clock tree against its budgets and sign-off's clock-pin slew; port skew at the
   first flop of a chain that starts in a late domain.
 - Antenna repair after detailed routing.
-- Revision A's whole DRC of r14e, still running when this was written.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed. formal/token_kill.sby proves only its sequencer part,
   where one token of the abandoned step runs on through stages 5 to 12. That token
