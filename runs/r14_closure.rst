@@ -132,20 +132,22 @@ check                                  r12                          r14e
 =====================================  ===========================  ===========================
 routing                                19,558 min-area, 30          clean
                                        spacing, 1 short
+DRC                                    82,188 min-area, 21 Metal2   clean
+                                       width and spacing
 LVS                                    1 short (net18050 to VSS)    clean
 crossings                              pass                         pass, once the shift reset
                                                                     entry was removed
 sdc                                    scan ports without a budget  pass
-recovery, func slow                    -3.73 ns (176 endpoints)     -0.154 ns (10 endpoints)
+recovery, func slow                    -3.73 ns (176 endpoints)     -0.167 ns (10 endpoints)
 shift removal                          -2.23 ns                     pass
-shift hold, clk_reg flops              -2.24 ns                     pass; -0.79 ns on a
+shift hold, clk_reg flops              -2.24 ns                     pass; -0.80 ns on a
                                                                     functional path
 port skew, scan_out / shift            1.14 / 2.20 ns               pass / pass
 port skew, func slow                   1.14 ns                      1.16 ns at a chain's first
                                                                     flop
-clock-pin slew, typical                777 ps at 109 pins           578 ps at 66 pins
+clock-pin slew, typical                777 ps at 109 pins           579 ps at 66 pins
 setup, func slow                       -6.52 ns                     -6.47 ns (no repair)
-hold, func                             -1.80 ns                     -0.79 ns
+hold, func                             -1.80 ns                     -0.80 ns
 own clock check, insertion / skew      6.04 / 2.85 ns               5.13 / 2.18 ns
 (func slow)
 scan flush, spares, four-state,        pass                         pass (spare check
@@ -153,9 +155,20 @@ hook slack                                                          updated for 
                                                                     hook slack 1.84 ns
 =====================================  ===========================  ===========================
 
-The timing, electrical and antenna rows of r14e come from revision B's whole run,
-which reads the same wiring but for the 45 changed nets; revision A's own whole run was
-still in its DRC when this record was written.
+Revision A's whole run (``signoff run signoff/emip.toml -j 8 --record``, DRC 93
+minutes) ended::
+
+    FAIL  drc          3 of 4 items passed, 5577 s
+            fail pending/*: nothing fails under the pending row emip:drc: remove the row
+            note: density was not checked
+    SIGNOFF FAIL emip (not signed off): 20 passed; failed: crossings, routing, drc, lvs, sdc;
+    open: antenna, slack, clocks, electrical
+
+Routing, DRC, LVS and sdc failed only on their pending rows, which had nothing left
+under them and are now removed, and crossings on the stale shift entry, which a02d48c
+removed (``--only crossings`` then passes). The timing figures in the table are
+revision A's; revision B's run gives the same to within 15 ps, and 112 antenna nets
+against 107.
 
 .. image:: r14e_final.png
 
