@@ -16,3 +16,10 @@ emip,setup_slack_ns,-6.46992
 emip,synth_cells,138507
 emip,timed_endpoints,37194
 emip,wire_length_um,7.99494e+06
+emip_revb,bench_echo_latency_cycles,75
+emip_revb,bench_gain_turnaround_cycles,22
+emip_revb,bench_predict_cycles,72
+emip_revb,bench_train_cycles,1216
+emip_revb,cell_area_um2,1.50175e+06
+emip_revb,core_area_um2,5.36155e+06
+emip_revb,die_area_um2,5.40121e+06

@@ -29,7 +29,12 @@ Revision A's whole `signoff run` of r14e (`--record`, runs/signoff.csv) ended SI
 FAIL with 20 checks passed, DRC clean among them. It failed crossings on a stale entry
 for shift, which a02d48c removed (`--only crossings` then passes), and routing, DRC, LVS
 and sdc only because their pending rows had nothing left under them; those rows are gone.
-Antenna, slack, clocks and electrical remain open.
+Antenna, slack, clocks and electrical remain open. Revision B's whole run ended SIGNOFF
+FAIL with 25 checks passed (DRC, LVS, routing, equiv, bench and crossings among them);
+it failed frozen on a [frozen] table that held the signal layers, which 5d12826 changed
+to the grid layers (`--only frozen` then passes), record, since runs/signoff.csv had no
+row for it (written afterwards by a partial `--record` run of lock, design, bench,
+placement and goals), and antenna, slack, clocks and electrical on revision A's wiring.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
