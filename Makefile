@@ -110,17 +110,19 @@ SPARES_INPUTS := flow/spares.tcl $(FLOW_SHARED) $(BUILD)/3_repair.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_SHARED) $(BUILD)/3_spares.odb
 CTS_INPUTS := flow/cts.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
 GRT_INPUTS := flow/grt.tcl flow/bank_edges.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
-ANTENNA_INPUTS := flow/antenna.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
+GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
+ANTENNA_INPUTS := flow/antenna.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
 FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
 
-.PHONY: scan-replace spares scan cts grt antenna route eco final
+.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco final
 scan-replace: $(BUILD)/2_scan.odb
 spares: $(BUILD)/3_spares.odb
 scan: $(BUILD)/3_scan.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
+grt-repair: $(BUILD)/5_1_repair.odb
 antenna: $(BUILD)/5_2_antenna.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco.odb
@@ -156,7 +158,13 @@ $(BUILD)/5_1_grt.inputs: FORCE $(BUILD)/4_cts.odb
 $(BUILD)/5_1_grt.odb: $(BUILD)/5_1_grt.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_1_grt.log flow/grt.tcl
 
-$(BUILD)/5_2_antenna.inputs: FORCE $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_repair.inputs: FORCE $(BUILD)/5_1_grt.odb
+	$(call stamp,$(GRT_REPAIR_INPUTS),$(OPENROAD_VERSION))
+
+$(BUILD)/5_1_repair.odb: $(BUILD)/5_1_repair.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_1_repair.log flow/grt_repair.tcl
+
+$(BUILD)/5_2_antenna.inputs: FORCE $(BUILD)/5_1_repair.odb
 	$(call stamp,$(ANTENNA_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/5_2_antenna.odb: $(BUILD)/5_2_antenna.inputs

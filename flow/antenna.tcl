@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 read_views
-read_db $build_dir/5_1_grt.odb
+read_db $build_dir/5_1_repair.odb
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]

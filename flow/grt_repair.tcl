@@ -1,0 +1,66 @@
+# Repair of emip_top on global-route parasitics
+# The routed layout of run r14e missed setup by 6.47 ns on nets that detour round the
+# banks: the sinks of one net stand on both sides of a bank pair, where only Metal5 runs
+# over the macros and only east to west, so a net of 185 um half-perimeter was routed in
+# 1,161 um. Placement parasitics see none of that, and the tree stage's repair met setup
+# within 0.08 ns. The global route sees the detours, so repair runs here, on the fitted
+# wire parasitics (parasitics.tcl), before any wire is drawn.
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/parasitics.tcl
+set_thread_count $threads
+read_views
+read_db $build_dir/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc $flow_dir/constraints/func.sdc
+set_propagated_clock [all_clocks]
+set_flow_rc {slow fast}
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $global_route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc report_summary {title} {
+    puts "$title"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_design_area
+}
+
+# The global route keeps a few overflows at the bank ends (8 in run r14d), which the
+# detailed router clears. The resizer reroutes the nets it changes incrementally, and
+# that reroute stops with GRT-0232 unless congestion is allowed (run r14c, where the
+# incremental route was started without it), so every reroute here allows it.
+grt::set_allow_congestion 1
+estimate_parasitics -global_routing
+report_summary "global route, fitted parasitics"
+
+# Slew, capacitance and fanout
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_repair.design.rpt
+estimate_parasitics -global_routing
+report_summary "after electrical repair"
+
+# Setup, then hold with the margin that the tree stage uses, then setup again for what
+# the hold buffers took.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
+report_summary "after setup repair"
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -verbose
+report_summary "after hold repair"
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_repair.timing.rpt
+estimate_parasitics -global_routing
+check_placement
+report_summary "after repair on global routing"
+
+# Reports
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/5_1_repair.paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $build_dir/5_1_repair.paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $build_dir/5_1_repair.electrical.rpt
+
+write_db $build_dir/5_1_repair.odb
