@@ -24,15 +24,23 @@ proc report_summary {title} {
 
 # Parasitics
 # Extraction runs in its own session (extract.tcl), since it drops the router's patches
-# from the database it runs on. The platform's extraction rules have one corner; both
-# corners read the same SPEF.
+# from the database it runs on. The platform's extraction rules have one corner. Each
+# corner reads it with its capacitance scale (layer_rc.tcl: 1.12 at slow, 0.88 at fast,
+# as the sign-off SPEF of each corner has it); run r14d's ECO read both corners at the
+# nominal one and saw setup 1.1 ns better than sign-off.
+source $flow_dir/layer_rc.tcl
 proc extract {tag database} {
-    global flow_dir build_dir threads
+    global flow_dir build_dir threads layer_rc_corner_scale
     set spef $build_dir/5_3_eco.$tag.spef
     set ::env(EXTRACT_DB) $database
     set ::env(EXTRACT_SPEF) $spef
     exec openroad -no_init -exit -threads $threads $flow_dir/extract.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    foreach corner {slow fast} {
+        set scale [dict get $layer_rc_corner_scale $corner]
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $spef.$corner
+        if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $spef.$corner}]} { error "no capacitance unit to scale in $spef" }
+        read_spef -corner $corner $spef.$corner
+    }
 }
 extract before $build_dir/5_route.odb
 report_summary "routed, extracted"
