@@ -108,8 +108,8 @@ check-floorplan-case: $(BUILD)/3_place.odb
 SCAN_REPLACE_INPUTS := flow/scan_replace.tcl $(FLOW_SHARED) $(BUILD)/2_floorplan.odb
 SPARES_INPUTS := flow/spares.tcl $(FLOW_SHARED) $(BUILD)/3_repair.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_SHARED) $(BUILD)/3_spares.odb
-CTS_INPUTS := flow/cts.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
-GRT_INPUTS := flow/grt.tcl flow/bank_edges.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
+CTS_INPUTS := flow/cts.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
+GRT_INPUTS := flow/grt.tcl flow/bank_edges.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
 GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
 ANTENNA_INPUTS := flow/antenna.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb

@@ -4,7 +4,8 @@ set_thread_count $threads
 read_views
 read_db $build_dir/3_scan.odb
 read_sdc $flow_dir/constraints/func.sdc
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_flow_rc {slow fast}
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

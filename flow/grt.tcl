@@ -6,7 +6,8 @@ read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $flow_dir/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
+source $flow_dir/parasitics.tcl
+set_flow_rc {slow fast}
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -103,25 +104,7 @@ estimate_parasitics -global_routing
 report_summary "after global routing"
 
 
-# Repair on global-route parasitics
-# Wires longer than placement assumed break slew and setup. The router keeps its guides
-# and reroutes only the nets that repair touched. Hold is left to the ECO stage: here
-# 2,426 endpoints missed, mostly scan links, and 620 rounds of hold repair took 25
-# minutes for a third of the TNS and overflowed the incremental route by 20 (run r12).
-# GLOBAL_ROUTE_REPAIR=0 leaves every repair to the ECO stage on extracted parasitics.
-# With a few overflows left, each buffer that repair_design adds here reroutes its dirty
-# nets by maze routing, and run r14 spent over 30 minutes in the first pass.
-set global_route_repair [expr {[info exists ::env(GLOBAL_ROUTE_REPAIR)] ? $::env(GLOBAL_ROUTE_REPAIR) : 1}]
-if {$global_route_repair} {
-    global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    report_summary "after electrical repair on global routing"
-    repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
-    detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.incremental.rpt
-    estimate_parasitics -global_routing
-    report_summary "after repair on global routing"
-}
+# Repair on global-route parasitics runs in a stage of its own (grt_repair.tcl).
 
 # Clock nets that detour round the banks
 # Sign-off holds clock pins to 150 ps at the typical corner, and run r12 had 109 over, on
@@ -156,7 +139,7 @@ foreach inst [$block getInsts] {
 }
 puts "clock slew: [llength $slow_buffers] buffers with loads over $clock_slew_slow ns"
 if {[llength $slow_buffers]} {
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     foreach inst $slow_buffers { split_clock_buffer $inst }
     detailed_placement
     global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_grt.clock.rpt

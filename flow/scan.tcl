@@ -157,15 +157,18 @@ if {[llength $muxed]} {
 }
 set sequence [concat {*}$runs]
 
-# Chain ends
+# Chain ends and starts
 # Each chain ends on an ungated clk_core flop, the one nearest its scan_out pin, since
 # the register that drives a scan port must sit on a leaf near the tree's mean (run r12
-# ended chains in the late result domains and missed the port-register skew).
+# ended chains in the late result domains and missed the port-register skew). For the
+# same reason each chain starts on the ungated clk_core flop nearest its scan_in pin: run
+# r14e started chain 6 at u_vec0.wdata_q[29], in the vector gate's domain, clocked
+# 1.16 ns after the mean at slow.
 set core_domain [[[$block findBTerm clk_core] getNet] getName]
-set chain_end {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set term [$block findBTerm "scan_out\[$chain\]"]
-    if {$term eq "NULL"} { error "no scan port for chain $chain" }
+proc nearest_free_flop {port taken} {
+    global block sequence domain_of core_domain follower
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} { error "no scan port $port" }
     set box [[lindex [$term getBPins] 0] getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -175,26 +178,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set members [lindex $unit 1]
         set inst [lindex $members 0]
         if {[llength $members] != 1 || [dict get $domain_of $inst] ne $core_domain} continue
-        if {[string match spare_* [$inst getName]] || [dict exists $follower $inst] || $unit in [dict values $chain_end]} continue
+        if {[string match spare_* [$inst getName]] || [dict exists $follower $inst] || $unit in $taken} continue
         set gap [distance $unit $px $py]
         if {$gap < $best_distance} {
             set best_distance $gap
             set best $unit
         }
     }
-    if {$best eq ""} { error "no ungated flop left to end chain $chain" }
-    dict set chain_end $chain $best
+    if {$best eq ""} { error "no ungated flop left for $port" }
+    return $best
 }
-foreach unit [dict values $chain_end] {
+set chain_end {}
+set chain_start {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    dict set chain_end $chain [nearest_free_flop "scan_out\[$chain\]" [concat [dict values $chain_end] [dict values $chain_start]]]
+    dict set chain_start $chain [nearest_free_flop "scan_in\[$chain\]" [concat [dict values $chain_end] [dict values $chain_start]]]
+}
+foreach unit [concat [dict values $chain_end] [dict values $chain_start]] {
     set sequence [lsearch -all -inline -not -exact $sequence $unit]
 }
 
 # Chains of balanced length
 # A chain that is within a few flops of its share ends early where a domain ends, which
 # saves a crossing. The allowance keeps the spread inside scan_balance.
-set total [expr {[llength $flops] - $scan_chains}]
+set total [expr {[llength $flops] - 2 * $scan_chains}]
 set allowance [expr {max(0, ($scan_balance - 3) / 2)}]
 set chain_members {}
+dict for {chain unit} $chain_start { dict set chain_members $chain [lindex $unit 1] }
 set chain 0
 set count 0
 set previous_domain {}
@@ -209,6 +219,9 @@ foreach unit $sequence {
     set previous_domain $domain
 }
 if {[dict size $chain_members] != $scan_chains} { error "only [dict size $chain_members] chains were filled" }
+dict for {chain members} $chain_members {
+    if {[llength $members] < 2} { error "chain $chain has only its start flop" }
+}
 dict for {chain unit} $chain_end { dict lappend chain_members $chain {*}[lindex $unit 1] }
 set total [llength $flops]
 
