@@ -45,6 +45,105 @@ foreach iterm [$core_root getITerms] {
 }
 if {$clock_mux eq ""} { error "no clock mux on clk_core" }
 
+# Clock gate clones
+# A gate whose registers spread wider than gate_clone_span gets a copy for each part of
+# them, placed at the part's centre, with the same clock, enable and test enable. In run
+# r14e the matrix and lane pipe gates each fed over 900 flops across the whole die and
+# the coil sum gates 240 flops over 1.6 mm, so their branches were long and late, and a
+# gate's own clock pin, near the root, arrived up to 1.8 ns before the registers that
+# drive its enable. A part is split in two at its median along its longer side until it
+# fits the span or has fewer than twice gate_clone_sinks registers.
+set gate_clone_span [expr {round(450 * $dbu)}]
+set gate_clone_sinks 16
+proc iterm_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_sinks {sinks} {
+    global gate_clone_span gate_clone_sinks
+    set xs [lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]
+    set ys [lmap iterm $sinks {lindex [iterm_centre $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {max($width, $height) <= $gate_clone_span || [llength $sinks] < 2 * $gate_clone_sinks} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ranked [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [iterm_centre $iterm] $axis] $iterm}]]
+    set half [expr {[llength $ranked] / 2}]
+    set lower [lmap entry [lrange $ranked 0 [expr {$half - 1}]] {lindex $entry 1}]
+    set upper [lmap entry [lrange $ranked $half end] {lindex $entry 1}]
+    return [concat [split_sinks $lower] [split_sinks $upper]]
+}
+set gate_clones 0
+set gate_report {}
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} continue
+    set gclk [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {![llength $sinks]} continue
+    set groups [split_sinks $sinks]
+    set parts {}
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set inst $gate
+            set net $gclk
+        } else {
+            set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$index"]
+            foreach pin {CLK GATE SCE} {
+                set pin_net [[$gate findITerm $pin] getNet]
+                if {$pin_net ne "NULL"} { [$inst findITerm $pin] connect $pin_net }
+            }
+            set net [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+            $net setSigType CLOCK
+            [$inst findITerm GCLK] connect $net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_clones
+        }
+        set sx 0
+        set sy 0
+        foreach iterm $group {
+            lassign [iterm_centre $iterm] x y
+            incr sx $x
+            incr sy $y
+        }
+        set cx [expr {$sx / [llength $group]}]
+        set cy [expr {$sy / [llength $group]}]
+        $inst setLocation $cx $cy
+        $inst setPlacementStatus PLACED
+        lappend parts [list $net $cx $cy]
+        incr index
+    }
+    # A bank on the gate hangs on the part nearest it.
+    dict for {macro root} $sram_clock {
+        if {$root ne $gclk} continue
+        set pin_box [[$macro findITerm A_CLK] getBBox]
+        set best_distance 1e30
+        foreach part $parts {
+            lassign $part net cx cy
+            set distance [expr {abs($cx - [$pin_box xMin]) + abs($cy - [$pin_box yMin])}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                dict set sram_clock $macro $net
+            }
+        }
+    }
+    lappend gate_report [list [$gate getName] [llength $sinks] [llength $groups]]
+}
+puts "clock gates: $gate_clones clones added"
+foreach entry $gate_report {
+    if {[lindex $entry 2] > 1} { puts [format "  %-50s %5d registers in %d parts" {*}$entry] }
+}
+detailed_placement
+estimate_parasitics -placement
+
 # Tree
 # No non-default rule on the tree's nets: under congestion the global router drops them
 # one or two at a time, each time after a full round of its iterations.
