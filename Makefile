@@ -109,11 +109,11 @@ SCAN_REPLACE_INPUTS := flow/scan_replace.tcl $(FLOW_SHARED) $(BUILD)/2_floorplan
 SPARES_INPUTS := flow/spares.tcl $(FLOW_SHARED) $(BUILD)/3_repair.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_SHARED) $(BUILD)/3_spares.odb
 CTS_INPUTS := flow/cts.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
-GRT_INPUTS := flow/grt.tcl flow/bank_edges.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
-GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
-ANTENNA_INPUTS := flow/antenna.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
+GRT_INPUTS := flow/grt.tcl flow/routing.tcl flow/bank_edges.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
+GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/routing.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
+ANTENNA_INPUTS := flow/antenna.tcl flow/routing.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
+ECO_INPUTS := flow/eco.tcl flow/routing.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
 FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
 
 .PHONY: scan-replace spares scan cts grt grt-repair antenna route eco final
@@ -454,7 +454,7 @@ proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy)
 # A metal-only ECO on revision A's final database, from spare cells. Revision A's database
 # is an input by content, so this target never rebuilds revision A.
 REVISION_A ?= build/emip
-REVB_INPUTS := flow/eco_revb.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(REVISION_A)/6_final.odb
+REVB_INPUTS := flow/eco_revb.tcl flow/routing.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(REVISION_A)/6_final.odb
 REVB_FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(REVB)/5_3_eco.odb
 
 .PHONY: revb

@@ -1,5 +1,6 @@
 # Antennas and fill of emip_top after global routing
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/routing.tcl
 set_thread_count $threads
 read_views
 read_db $build_dir/5_1_repair.odb

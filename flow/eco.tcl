@@ -1,6 +1,7 @@
 # ECO on the routed database of emip_top: setup, hold and electrical repair on extracted
 # parasitics, then incremental global and detailed routing of the nets that changed
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/routing.tcl
 set_thread_count $threads
 read_views
 read_db $build_dir/5_route.odb

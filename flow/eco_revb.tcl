@@ -1,5 +1,6 @@
 # Revision B of emip_top on revision A's routed database, from spare cells and metal only
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/routing.tcl
 set_thread_count $threads
 read_views
 set revision_a [expr {[info exists ::env(REVISION_A_DIR)] ? $::env(REVISION_A_DIR) : "$root_dir/build/emip"}]

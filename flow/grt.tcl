@@ -1,5 +1,6 @@
 # Global routing of emip_top
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/routing.tcl
 set_thread_count $threads
 read_views
 read_db $build_dir/4_cts.odb

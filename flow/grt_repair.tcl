@@ -6,6 +6,7 @@
 # within 0.08 ns. The global route sees the detours, so repair runs here, on the fitted
 # wire parasitics (parasitics.tcl), before any wire is drawn.
 source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/routing.tcl
 source $flow_dir/parasitics.tcl
 set_thread_count $threads
 read_views
