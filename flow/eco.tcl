@@ -67,9 +67,9 @@ proc snapshot {} {
 set wns [sta::worst_slack -max]
 set whs [sta::worst_slack -min]
 puts "ECO: worst setup $wns ns, worst hold $whs ns"
-# The ECO is where the flow repairs on extracted parasitics, since global route leaves
-# repair alone (GRT-0232 in run r14c). Only a block that misses setup by more than
-# eco_limit needs another placement, and the stage then only reports.
+# The ECO repairs what the repair on global routing left, on extracted parasitics. Only
+# a block that misses setup by more than eco_limit needs another placement, and the
+# stage then only reports.
 set eco_limit -10.0
 # ECO_REPAIR=0 keeps the routed database as it is, with its fill and connections only.
 set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
@@ -86,16 +86,35 @@ if {$wns < $eco_limit} {
 set before [snapshot]
 remove_fillers
 global_route -start_incremental -allow_congestion
+
+# The test-mode and scan-enable trees sit under case analysis in func.sdc, which repair
+# skips, so they are repaired with it lifted (r15c left nine SCE pins at 2.89 ns).
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent }
-if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations }
+# Run r14d's ECO put in 5,374 hold buffers, whose reroute did not come clean, so the
+# hold buffers here are held to 2% of the cells.
+if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 2 }
 
 # Shift-mode hold is not repaired here. Reading shift.sdc over func.sdc in one session
 # stops at the register port's inputs, which already have a delay with a reference pin
 # that OpenSTA can't replace (run r14d), so shift relies on the functional hold repair
 # of the same scan links.
 report_summary "after repair, functional mode"
+
+# Only new and resized cells move; every other cell keeps its place and its wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 set after [snapshot]
 if {$before eq $after} {
     puts "ECO: nothing changed"
@@ -130,6 +149,15 @@ foreach name [lsort -unique $touched] {
 puts "ECO: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco.congestion.rpt
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+
+# Antennas on the rerouted nets, as after the first route
+set antenna_rounds 0
+while {[check_antennas -report_file $build_dir/5_3_eco.antenna.$antenna_rounds.rpt] > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 10
+    detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+}
+puts "ECO: antenna rounds $antenna_rounds"
 filler_placement $fill_cells
 global_connect
 check_placement
