@@ -105,15 +105,16 @@ at 25 MHz (40 ns). ``test_mode`` also clocks the ``clk_reg`` domain from
 drives and strobes every port at half the shift period.
 
 Data moves from ``scan_in[n]`` to ``scan_out[n]`` through chain ``n``. There
-are eight chains of muxed scan flops, 8,639 flops in all:
+are eight chains of muxed scan flops, 8,641 flops in all (run r15c):
 
-======  ======
-chain   flops
-======  ======
-0 to 3  1,080
-4       1,079
-5 to 7  1,080
-======  ======
+==============  ======
+chain           flops
+==============  ======
+0 to 2, 4 to 7  1,080
+3               1,081
+==============  ======
+
+Each chain starts and ends on an ungated ``clk_core`` flop beside its ports.
 
 ``test_mode`` and ``scan_en`` must be tied low in operation or driven by the
 chip's test controller.

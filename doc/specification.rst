@@ -528,8 +528,9 @@ front end's flops join ``clk_core``'s tree and the scan chains. The mux's
 ``clk_core`` input is therefore tapped from the ``clk_core`` tree net whose
 arrival, plus the mux and the front end's subtree, lands on the mean arrival
 of ``clk_core``'s registers, so the chains cross into that domain without
-lockup latches. Every chain ends on an ungated flop, so the ``scan_out``
-registers sit at the mean as well. Spare flops sit on existing ungated leaves
+lockup latches. Every chain starts and ends on the ungated flop nearest its
+``scan_in`` and ``scan_out`` pins, so the scan port registers sit at the mean as
+well. Spare flops sit on existing ungated leaves
 with their resets tied inactive, so they add no load to the core reset's
 tree.
 
