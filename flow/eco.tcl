@@ -93,7 +93,9 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
-if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent }
+# Setup is repaired on the worst paths only: on the global route the same repair took 25
+# minutes a pass for what is left here (run r15c).
+if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns 0 }
 # Run r14d's ECO put in 5,374 hold buffers, whose reroute did not come clean, so the
 # hold buffers here are held to 2% of the cells.
 if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 2 }
