@@ -18,14 +18,12 @@ PYTHON ?= python3
 BUILD ?= build/emip
 THREADS ?= 4
 
-# Global route leaves its last few overflows to the detailed router, and every repair to
-# the routed ECO: with overflow left, repair on global-route parasitics stopped with
-# GRT-0232 after 70 minutes (run r14c).
+# Global route may leave a few overflows to the detailed router (ROUTE_ALLOW_OVERFLOW=0
+# stops the stage on any). Repair runs on the global route (grt_repair.tcl) and, for what
+# is left, in the ECO on extracted parasitics; ECO_REPAIR=0 keeps the routed database as
+# it is.
 export ROUTE_ALLOW_OVERFLOW ?= 1
-export GLOBAL_ROUTE_REPAIR ?= 0
-# The routed ECO's 5,374 hold buffers did not route clean (2,674 markers, run r14d), so
-# the release keeps the clean route without repair, as run r14e; ECO_REPAIR=1 repairs.
-export ECO_REPAIR ?= 0
+export ECO_REPAIR ?= 1
 export BUILD_DIR := $(abspath $(BUILD))
 export THREADS
 
