@@ -451,6 +451,20 @@ proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy)
 		[ "$$status" = PASS ] || failed=1; \
 	done; exit $$failed
 
+# Token sweep of mutant 92: a step abandoned by an echo sample or a restart at every
+# cycle of the abandonable window, then whole steps and predictions, on the original
+# RTL and on the mutated copy side by side with every output compared
+.PHONY: token-sweep token-sweep-case
+token-sweep:
+	scripts/token_sweep.sh formal/mutants/92_token_kill.patch build/token_sweep
+
+# The sweep on a copy that also swaps the matrix copies on an abandon, where it must fail
+token-sweep-case:
+	@scripts/token_sweep.sh tests/cases/token_sweep_swapped_copy.patch build/token_sweep_case \
+		+first=200 +last=400 +stride=100; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "token_sweep failed the bad case, as it must"; \
+	else echo "token_sweep gave status $$status on the bad case"; exit 1; fi
+
 # A metal-only ECO on revision A's final database, from spare cells. Revision A's database
 # is an input by content, so this target never rebuilds revision A.
 REVISION_A ?= build/emip
