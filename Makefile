@@ -383,6 +383,15 @@ $(FORMAL)/case/emip_sram_64x64_108.v: rtl/emip_sram_64x64.v tests/cases/proof_lo
 $(FORMAL)/case/emip_matrix_11.v: rtl/emip_matrix.v tests/cases/proof_swapped_write_groups.patch
 	$(call mutant_copy,$<,tests/cases/proof_swapped_write_groups.patch,emip_matrix)
 
+# The bank proof of mutant 92 puts the original matrix under the mutant's name, and its
+# bad case one that initializes copy B.
+$(FORMAL)/rtl/emip_matrix_92.v: rtl/emip_matrix.v
+	@mkdir -p $(@D)
+	sed 's/^module emip_matrix /module emip_matrix_mutant /' $< > $@
+
+$(FORMAL)/case/emip_matrix_92.v: rtl/emip_matrix.v tests/cases/proof_init_wrong_copy.patch
+	$(call mutant_copy,$<,tests/cases/proof_init_wrong_copy.patch,emip_matrix)
+
 # W1 and every other macro of the weight banks stay original.
 $(FORMAL)/rtl/emip_weights_108.v: rtl/emip_weights.v
 	@mkdir -p $(@D)
@@ -422,6 +431,11 @@ CASE_FILES_weight_read := $(FORMAL)/case/emip_sram_64x64_108.v
 CASE_FILES_matrix_busy := $(FORMAL)/case/emip_matrix_11.v
 CASE_FILES_token_kill := $(FORMAL)/case/emip_sequencer_92.v
 
+PROOF_FILES_token_writes := formal/token_writes.sby formal/token_writes.sv $(FORMAL)/token_kill_pairs.svh \
+	$(FORMAL)/rtl/emip_sequencer_92.v $(FORMAL)/rtl/emip_matrix_92.v formal/models/sram_free.v \
+	formal/models/free_values.v formal/models/clock_toggle.v
+CASE_FILES_token_writes := $(FORMAL)/case/emip_matrix_92.v
+
 # A proof passes only on PASS: FAIL, UNKNOWN, ERROR and TIMEOUT all stop make.
 $(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)
 	cd formal && sby -f -d ../$(FORMAL)/$*/proof $*.sby proof > /dev/null || true
@@ -440,6 +454,19 @@ proof-cases: $(foreach proof,$(PROOFS),$(PROOF_FILES_$(proof)) $(CASE_FILES_$(pr
 		status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/case/status 2>/dev/null); \
 		if [ "$$status" = FAIL ]; then echo "$$proof failed its bad case, as it must"; \
 		else echo "$$proof gave $${status:-no status} on its bad case"; failed=1; fi; \
+	done; exit $$failed
+
+# The bank writes of mutant 92, which do not close yet and so stay out of PROOFS: the
+# proof, which must end in PASS, and its bad case, which must end in FAIL
+.PHONY: proof-token-writes
+proof-token-writes: $(PROOF_FILES_token_writes) $(CASE_FILES_token_writes)
+	@failed=0; for task in proof case; do \
+		( cd formal && sby -f -d ../$(FORMAL)/token_writes/$$task token_writes.sby $$task > /dev/null ); \
+		status=$$(cut -d' ' -f1 $(FORMAL)/token_writes/$$task/status 2>/dev/null); \
+		grep -h "summary: Elapsed clock" $(FORMAL)/token_writes/$$task/logfile.txt 2>/dev/null | sed 's/^SBY [0-9:]* //'; \
+		echo "token_writes $$task: $${status:-no status}"; \
+		if [ "$$task" = proof ] && [ "$$status" != PASS ]; then failed=1; fi; \
+		if [ "$$task" = case ] && [ "$$status" != FAIL ]; then failed=1; fi; \
 	done; exit $$failed
 
 # The cycles in which the weight and matrix proofs compare words, reached by a trace

@@ -1,0 +1,120 @@
+// Single-port macro for proofs, as in sram_watch.v, with its free values taken from
+// free_values.v so that they stay free under read_slang
+module sram_free #(
+    parameter ADDR = 6,
+    parameter DATA = 64
+) (
+    input             clk,
+    input             men,
+    input             wen,
+    input             ren,
+    input  [ADDR-1:0] addr,
+    input  [DATA-1:0] din,
+    output [DATA-1:0] dout
+);
+
+    wire [63:0]     free_addr;
+    wire [63:0]     free_init;
+    wire [63:0]     free_word;
+    wire [ADDR-1:0] watch_addr = free_addr[ADDR-1:0];
+    wire [DATA-1:0] watch_init = free_init[DATA-1:0];
+    wire [DATA-1:0] other_word = free_word[DATA-1:0];
+
+    free_constant u_free_addr (.value(free_addr));
+    free_constant u_free_init (.value(free_init));
+    free_sequence u_free_word (.value(free_word));
+
+    reg             written;
+    reg  [DATA-1:0] word_q;
+    reg  [DATA-1:0] dout_q;
+    wire [DATA-1:0] word = written ? word_q : watch_init;
+    wire            watched = addr == watch_addr;
+
+    initial written = 1'b0;
+
+    always @(posedge clk) begin
+        if (men && wen) begin
+            if (watched) begin
+                word_q <= din;
+                written <= 1'b1;
+            end
+            if (ren)
+                dout_q <= din;
+        end else if (men && ren) begin
+            dout_q <= watched ? word : other_word;
+        end
+    end
+
+    assign dout = dout_q;
+
+endmodule
+
+module RM_IHPSG13_1P_64x64_c2_bm_bist (
+    input         A_CLK,
+    input         A_MEN,
+    input         A_WEN,
+    input         A_REN,
+    input  [5:0]  A_ADDR,
+    input  [63:0] A_DIN,
+    input         A_DLY,
+    output [63:0] A_DOUT,
+    input  [63:0] A_BM,
+    input         A_BIST_CLK,
+    input         A_BIST_EN,
+    input         A_BIST_MEN,
+    input         A_BIST_WEN,
+    input         A_BIST_REN,
+    input  [5:0]  A_BIST_ADDR,
+    input  [63:0] A_BIST_DIN,
+    input  [63:0] A_BIST_BM
+);
+
+    sram_free #(.ADDR(6), .DATA(64)) u_model (
+        .clk (A_CLK),
+        .men (A_MEN),
+        .wen (A_WEN),
+        .ren (A_REN),
+        .addr(A_ADDR),
+        .din (A_DIN),
+        .dout(A_DOUT)
+    );
+
+    always @(*)
+        assert (&A_BM && !A_BIST_EN);
+
+endmodule
+
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+    input         A_CLK,
+    input         A_MEN,
+    input         A_WEN,
+    input         A_REN,
+    input  [7:0]  A_ADDR,
+    input  [47:0] A_DIN,
+    input         A_DLY,
+    output [47:0] A_DOUT,
+    input  [47:0] A_BM,
+    input         A_BIST_CLK,
+    input         A_BIST_EN,
+    input         A_BIST_MEN,
+    input         A_BIST_WEN,
+    input         A_BIST_REN,
+    input  [7:0]  A_BIST_ADDR,
+    input  [47:0] A_BIST_DIN,
+    input  [47:0] A_BIST_BM
+);
+
+    sram_free #(.ADDR(8), .DATA(48)) u_model (
+        .clk (A_CLK),
+        .men (A_MEN),
+        .wen (A_WEN),
+        .ren (A_REN),
+        .addr(A_ADDR),
+        .din (A_DIN),
+        .dout(A_DOUT)
+    );
+
+    always @(*)
+        assert (&A_BM && !A_BIST_EN);
+
+endmodule

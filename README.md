@@ -106,11 +106,13 @@ What is open (signoff/pending lists each miss with its figure and cause):
   first flop of a chain that starts in a late domain.
 - Antenna repair after detailed routing.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
-  proved equivalent nor killed. formal/token_kill.sby proves only its sequencer part,
-  where one token of the abandoned step runs on through stages 5 to 12. That token
-  writes the matrix and vector banks and loads the lane and the gain unit, and the
-  argument that the next step or the initialization rewrites all of these before
-  reading them spans the whole engine, which no proof here covers.
+  proved equivalent nor killed, and no bench case is known that could kill it. The
+  token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
+  window, by an echo sample and by a restart, and no output of the mutant ever differs
+  from the original. formal/token_kill.sby proves the sequencer part. The proof that
+  the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
+  the lane and gain registers that the token loads are argued and simulated but not
+  proved (see Mutant survivors).
 - The hand-off views were written and read back from r12's final database only
   (`make views`). Without derates the Liberty model agrees with flat timing within 1 ps
   on setup and hold and 35 ps on clock-to-output, but it leaves out the 5% derates,
@@ -150,6 +152,7 @@ all on a shared load.
 | 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 47 s | equivalent |
 | 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 39 s | equivalent |
 | 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 44 s | open |
+| 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks (not in `make proofs`) | each watched bank word in the cycle it is read | 6 cycles tried | UNKNOWN after 10 min 54 s | open |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
 it, and formal/sequencer_reads.sby (16 cycles, 2 s) shows from any inputs when that
@@ -166,11 +169,15 @@ The proofs rest on these assumptions, which each wrapper states where it makes t
 | reset in the first cycle, free afterwards | 30, 92, 108, timing | the most general case |
 | reset in the first cycle only | 11 | a reset just after a request can leave a launch flop set in a stopped bank, which its invariants do not cover |
 | registers without reset start from zeros, the same in both copies (turn_value_q of mutant 30 starts free) | all | the sign-off's own proofs start from zeros |
-| macro contents start equal in both copies and are otherwise free | 108, 11 | the most general start that two copies of one block can share |
+| macro contents start equal in both copies and are otherwise free | 108, 11, 92 banks | the most general start that two copies of one block can share |
 | scan_en is low | 108, 11 | [[inserted]] holds it at 0 in function mode |
-| no bank is read and written in one cycle | 108, 11 | the port-use assertion of the SRAM wrappers, which every bench run checks |
+| no bank is read and written in one cycle | 108, 11, 92 banks | the port-use assertion of the SRAM wrappers, which every bench run checks |
 | the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
 | the lane takes W0's word only with y_load and Y_WEIGHT, the weight-pass word only under source_weight and a matrix word only under source_matrix | 108, 11 | read from emip_lane and emip_cmul_32x32, not proved |
+| the token line and every control outside the skip list agree, as formal/token_kill.sby proves | 92 banks | taken as given |
+| the lanes of both copies present the same write word whenever both copies write | 92 banks | the argued part of the lane, not proved |
+| the sample port accepts only while the engine is ready and not locked | 92 banks | read from emip_sample_in, not proved |
+| reset in the first cycle only, and one clock edge in every solver step | 92 banks | as for 11, and so that the induction depth counts cycles |
 
 The macros follow the kit's behavioural model with the byte mask at ones and BIST off,
 which formal/models/sram_watch.v asserts. Each macro there keeps one word, at a free
@@ -189,6 +196,74 @@ pi_finish), the matrix and vector writes, gain_capture_u, gain_row_done and gain
 can differ, and so can upper_conj and upper_diag, which only a second lane reads. What
 these do to the datapath is not proved, so 92 stays open. No test was added for any
 survivor, since no proof found a counterexample and none is known for 92.
+
+A step is abandoned in two ways, and only after its weight pass (from cycle 136 of
+the step, when the step has stopped locking the sample port). An echo sample accepted
+during the sweep, the Newton steps or the gain pass starts a prediction, and a restart
+command waits for that window and then starts the initialization. The cycle in which
+either starts is the kill, and in the mutant the token in stage 4 at that moment runs
+on to stage 12. For a sweep token it writes one matrix word, and at a row end it
+finishes pi, writes it to the vector bank and starts a row of the gain unit's serial
+sum, or at element (31, 31) the whole reciprocal sequence. A gain token writes one k
+word. All of this lands in places that nothing reads before a later step rewrites
+them:
+
+| what the kept token changes | why nothing reads it first |
+|---|---|
+| a matrix word | it is in the copy the sweep writes; the abandoned step never swaps the copies, and the next whole step writes every word of that copy before the swap. After a restart it lands in copy B, and the initialization sets copy A and reads from it |
+| pi in the other vector bank | the next sweep writes pi of each row before the gain pass reads it; during an initialization the clear wins over the write |
+| k in the step's own bank | read only after the swap of banks at the end of a whole step, whose gain pass writes all 32 words first |
+| the lane pipeline, wb and pi registers | every later token loads its own operands and write-back word, and each pipeline register is written by the token that reads it |
+| u, x and the reciprocal sequence of the gain unit | the next step captures u of each row before its serial sum starts, clears x at row 0, and runs the whole reciprocal sequence again |
+| hold_staged_q | cleared when the next step starts, and taken into hold_q only when a step ends |
+
+The token sweep (scripts/token_sweep.sh, with the testbench scripts/token_sweep_tb.sv)
+simulates the original RTL and a copy under build/token_sweep that carries the patch
+of formal/mutants side by side in Verilator, and compares cln_data, cln_valid,
+reg_ack, reg_rdata and scan_out in every cycle. It starts a step, abandons it d cycles
+later by an echo sample (followed by an echo, a noise sample or nothing in the first
+cycle the prediction allows) or by a restart, then runs two whole steps with a
+prediction after each and reads every counter, for each d from 128 to 1,240, and
+reads all 256 weight words at the end. One run of `make token-sweep` on one thread
+took 10 min 25 s:
+
+| figure | value |
+|---|---|
+| steps abandoned | 2,162 |
+| kept tokens | 2,114: 2,043 sweep (63 on the diagonal, 61 at a row end, 1 at element (31, 31)), 65 gain, 1 dot, 3 Newton p, 2 Newton y |
+| whole steps and cleaned outputs | 4,517 and 14,814 |
+| cycles simulated | 21,433,737 |
+| cycles with an output difference | 0 (SWEEP PASS) |
+
+`make token-sweep-case` runs the sweep on a copy that also swaps the matrix copies on
+an abandon (tests/cases/token_sweep_swapped_copy.patch), and there it ends in SWEEP
+FAIL with 2,795 cycles of difference after six abandoned steps. Because the sign-off
+compares only these outputs, no bench case of this kind can catch mutant 92, so none
+was added to design.json, and the bench already has the twelve runs the sign-off
+allows.
+
+formal/token_writes.sby is an attempt at the bank part. It puts the matrix and vector
+banks of both copies behind the two sequencers, with the lane's write words as shared
+inputs, and asserts that a watched word may differ only where the table above says
+and is equal whenever it is read. It takes the token-line facts of
+formal/token_kill.sby as given, accepts samples only while the engine is ready and
+not locked (as emip_sample_in does), resets in the first cycle only and moves the
+clock on every solver step. Its bad case (tests/cases/proof_init_wrong_copy.patch, an
+initialization of copy B) fails in 10 s. The proof itself passes its base case at 12
+steps (6 cycles), but its induction ended UNKNOWN after 10 min 54 s, with an
+induction trace in which a write of the kept token to the vector banks during a
+prediction breaks the invariant. We have not yet traced whether an invariant is
+missing there or the claim is wrong, so the proof is not part of `make proofs`, and
+`make proof-token-writes` runs it and its bad case alone. A whole-engine proof that
+the outputs are equal, with the lane, the gain unit and both multipliers in both
+copies, was not tried.
+
+While building it we found that read_slang leaves a register with the anyconst or
+anyseq attribute undriven, and the later passes tie it to zero. The free addresses,
+start words and read words of formal/models/sram_watch.v are therefore zero in the
+proofs that read it through read_slang. formal/token_writes.sby takes its free values
+from formal/models/free_values.v, read with read_verilog -formal, through its own
+macro model formal/models/sram_free.v.
 
 ## Tools
 
@@ -213,6 +288,9 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
 | `make proof-cases` | each proof on its bad mutant copy, where it must fail |
 | `make proof-reach` | cover traces of the cycles that the weight and matrix proofs compare |
+| `make token-sweep` | mutant 92 against the original in Verilator, with a step abandoned at every cycle of its window (build/token_sweep) |
+| `make token-sweep-case` | the token sweep on its bad copy, where it must fail |
+| `make proof-token-writes` | the open proof of mutant 92's bank writes, alone, and its bad case |
 | `make views` | the hand-off views from build/emip/6_final.odb as it stands, into build/views: GDS, LEF of the L, Liberty and SPEF for each corner, netlist and the SDC of both modes (`REVISION=B` reads build/revb into build/views/revb) |
 | `make check-views` | every view read back by OpenROAD at each corner and the GDS by KLayout |
 | `make compare-views` | the Liberty model of each corner against flat timing of the netlist with that corner's SPEF |
