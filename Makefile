@@ -420,9 +420,10 @@ PROOF_FILES_sequencer_reads := formal/sequencer_reads.sby formal/sequencer_reads
 PROOF_FILES_turn_value := formal/turn_value.sby formal/turn_value.sv $(FORMAL)/turn_value_pairs.svh \
 	$(FORMAL)/rtl/emip_sequencer_30.v
 PROOF_FILES_weight_read := formal/weight_read.sby formal/weight_read.sv $(FORMAL)/weight_read_pairs.svh \
-	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_watch.v
+	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_free.v \
+	formal/models/free_values.v
 PROOF_FILES_matrix_busy := formal/matrix_busy.sby formal/matrix_busy.sv $(FORMAL)/rtl/emip_matrix_11.v \
-	formal/models/sram_watch.v
+	formal/models/sram_free.v formal/models/free_values.v
 PROOF_FILES_token_kill := formal/token_kill.sby formal/token_kill.sv $(FORMAL)/token_kill_pairs.svh \
 	$(FORMAL)/rtl/emip_sequencer_92.v
 CASE_FILES_sequencer_reads := $(FORMAL)/case/emip_sequencer.v
@@ -469,13 +470,19 @@ proof-token-writes: $(PROOF_FILES_token_writes) $(CASE_FILES_token_writes)
 		if [ "$$task" = case ] && [ "$$status" != FAIL ]; then failed=1; fi; \
 	done; exit $$failed
 
-# The cycles in which the weight and matrix proofs compare words, reached by a trace
-proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy)
+# The cycles in which the weight and matrix proofs compare words, reached by a trace at
+# a watched address and with words other than zero. The same covers on the macro model
+# whose free values read_slang ties to zero must fail.
+proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy) tests/cases/proof_tied_free_values.v
 	@failed=0; for proof in weight_read matrix_busy; do \
-		( cd formal && sby -f -d ../$(FORMAL)/$$proof/reach $$proof.sby reach > /dev/null ); \
-		status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/reach/status 2>/dev/null); \
-		echo "$$proof: $${status:-no status} on its cover statements"; \
-		[ "$$status" = PASS ] || failed=1; \
+		for task in reach reach_tied; do \
+			( cd formal && sby -f -d ../$(FORMAL)/$$proof/$$task $$proof.sby $$task > /dev/null ); \
+			status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/$$task/status 2>/dev/null); \
+			grep -h "summary: Elapsed clock" $(FORMAL)/$$proof/$$task/logfile.txt 2>/dev/null | sed 's/^SBY [0-9:]* //'; \
+			echo "$$proof $$task: $${status:-no status} on its cover statements"; \
+			if [ "$$task" = reach ] && [ "$$status" != PASS ]; then failed=1; fi; \
+			if [ "$$task" = reach_tied ] && [ "$$status" != FAIL ]; then failed=1; fi; \
+		done; \
 	done; exit $$failed
 
 # Token sweep of mutant 92: a step abandoned by an echo sample or a restart at every

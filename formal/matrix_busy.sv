@@ -54,16 +54,21 @@ module matrix_busy_check (
     end
 
     // One watched address for every bank of both copies, with the same contents
-    (* anyconst *) reg [7:0] watch;
+    wire [63:0] free_watch;
+    wire [7:0]  watch = free_watch[7:0];
+
+    free_constant u_free_watch (.value(free_watch));
 
     // Watched reads by bank and by group, by cycles since the request
     reg  [2:0] bank_age [0:7];
     reg  [3:0] read_w_age;
     reg  [3:0] read_s_age;
+    reg  [1:0] other_age;
     reg  [3:0] copy_age;
     reg  [2:0] low_w_age;
     reg  [2:0] low_s_age;
     wire [7:0] bank_read;
+    wire [7:0] bank_written;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -71,11 +76,13 @@ module matrix_busy_check (
                 bank_age[bank] <= 3'd0;
             read_w_age <= 4'd0;
             read_s_age <= 4'd0;
+            other_age <= 2'd0;
         end else begin
             for (int bank = 0; bank < 8; bank++)
                 bank_age[bank] <= {bank_age[bank][1:0], bank_read[bank]};
             read_w_age <= {read_w_age[2:0], read_w && read_w_addr == watch};
             read_s_age <= {read_s_age[2:0], read_s && read_s_addr == watch};
+            other_age <= {other_age[0], u_gold.bank_ren[0] && u_gold.bank_addr[0] != watch};
         end
     end
 
@@ -122,6 +129,7 @@ module matrix_busy_check (
 
 `define BANK(index, name) \
     assign bank_read[index] = u_gold.bank_ren[index] && u_gold.bank_addr[index] == watch; \
+    assign bank_written[index] = u_gold.name.u_macro.u_model.written; \
     always @(*) begin \
         assume (u_gold.name.u_macro.u_model.watch_addr == watch); \
         assume (u_gate.name.u_macro.u_model.watch_addr == watch); \
@@ -155,10 +163,13 @@ module matrix_busy_check (
     `BANK(6, u_mat_b2)
     `BANK(7, u_mat_b3)
 
-    // Reached with a word other than zero, so that the comparisons are not vacuous
+    // Reached at a watched address and with words other than zero, so that the
+    // comparisons are not vacuous and the free values are seen to be free
     always @(*) begin
-        cover (read_w_age[3] && copy_kept && gold_group_w_word != 48'd0);
-        cover (read_s_age[3] && copy_kept && gold_group_s_word != 48'd0);
+        cover (read_w_age[3] && copy_kept && watch != 8'd0 && gold_group_w_word != 48'd0);
+        cover (read_s_age[3] && copy_kept && watch != 8'd0 && gold_group_s_word != 48'd0);
+        cover (read_w_age[3] && copy_kept && bank_written == 8'd0 && gold_group_w_word != 48'd0);
+        cover (other_age[1] && u_gold.u_mat_a0.dout != 48'd0);
     end
 
 endmodule

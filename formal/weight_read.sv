@@ -66,7 +66,10 @@ module weight_read_check (
     end
 
     // One watched address for every bank of both copies, with the same contents
-    (* anyconst *) reg [5:0] watch;
+    wire [63:0] free_watch;
+    wire [5:0]  watch = free_watch[5:0];
+
+    free_constant u_free_watch (.value(free_watch));
 
     always @(*) begin
         assume (u_gold.u_wgt0.u_macro.u_model.watch_addr == watch);
@@ -88,6 +91,7 @@ module weight_read_check (
     reg  [3:0] pass0_age;
     reg  [3:0] pass1_age;
     reg  [3:0] host_age;
+    reg  [1:0] other0_age;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -96,12 +100,14 @@ module weight_read_check (
             pass0_age <= 4'd0;
             pass1_age <= 4'd0;
             host_age <= 4'd0;
+            other0_age <= 2'd0;
         end else begin
             read0_age <= {read0_age[1:0], read0};
             read1_age <= {read1_age[1:0], read1};
             pass0_age <= {pass0_age[2:0], pass_read0};
             pass1_age <= {pass1_age[2:0], pass_read1};
             host_age <= {host_age[2:0], host_read};
+            other0_age <= {other0_age[0], u_gold.u_wgt0.ren && u_gold.u_wgt0.addr != watch};
         end
     end
 
@@ -150,11 +156,14 @@ module weight_read_check (
         assert (u_gold.u_wgt1.u_macro.u_model.word == u_gate.u_wgt1.u_macro.u_model.word);
     end
 
-    // Reached with a word other than zero, so that the comparisons are not vacuous
+    // Reached at a watched address and with words other than zero, so that the
+    // comparisons are not vacuous and the free values are seen to be free
     always @(*) begin
-        cover (read0_age[2] && gold_w0_word != 64'd0);
-        cover (pass0_age[3] && gold_pass_word != 64'd0);
-        cover (host_age[3] && !host_addr[6] && gold_host_data != 64'd0);
+        cover (read0_age[2] && watch != 6'd0 && gold_w0_word != 64'd0);
+        cover (pass0_age[3] && watch != 6'd0 && gold_pass_word != 64'd0);
+        cover (host_age[3] && !host_addr[6] && watch != 6'd0 && gold_host_data != 64'd0);
+        cover (read0_age[2] && !u_gold.u_wgt0.u_macro.u_model.written && gold_w0_word != 64'd0);
+        cover (other0_age[1] && u_gold.u_wgt0.dout != 64'd0);
     end
 
 endmodule

@@ -1,5 +1,4 @@
-// Single-port macro for proofs, as in sram_watch.v, with its free values taken from
-// free_values.v so that they stay free under read_slang
+// Single-port macro for proofs, which keeps one word at a free address
 module sram_free #(
     parameter ADDR = 6,
     parameter DATA = 64
@@ -13,6 +12,8 @@ module sram_free #(
     output [DATA-1:0] dout
 );
 
+    // Free values come from free_values.v, because read_slang ties an anyconst or anyseq
+    // register to zero.
     wire [63:0]     free_addr;
     wire [63:0]     free_init;
     wire [63:0]     free_word;

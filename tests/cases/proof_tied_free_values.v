@@ -1,7 +1,4 @@
-// Single-port macro for proofs. It behaves like the kit's behavioural model with the
-// byte mask at all ones and BIST off, but it keeps one word only, at watch_addr. A read
-// elsewhere returns an arbitrary word. A proof ties watch_addr to one free address of
-// its own, so that it covers every address without holding the whole array.
+// Macro model for proofs whose anyconst and anyseq registers read_slang ties to zero
 module sram_watch #(
     parameter ADDR = 6,
     parameter DATA = 64
