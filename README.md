@@ -139,19 +139,17 @@ and a copy of the mutated module under build/formal/rtl, which the patch in
 formal/mutants makes from the original. All of them use smtbmc with z3 and
 k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
 included. `make proof-cases` runs every proof on a bad copy made by a patch in
-tests/cases, where it must end in FAIL, and `make proof-reach` shows by cover traces
-that the cycles in which the weight and matrix proofs compare words are reached with
-words other than zero. The weight and matrix proofs model their gated clocks (SBY
-multiclock), which takes two solver steps a clock cycle. The times below are
-wall-clock times from one `make proofs` run on this machine, which took 2 min 29 s in
-all on a shared load.
+tests/cases, where it must end in FAIL. The weight and matrix proofs model their gated
+clocks (SBY multiclock), which takes two solver steps a clock cycle. The times below
+are wall-clock times from one `make proofs` run on this machine, which took 2 min 39 s
+in all on a shared load.
 
 | mutant | change | proof | compared in both copies | induction depth | time | verdict |
 |---|---|---|---|---|---|---|
-| 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 11 s | equivalent |
-| 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word in the cycle its user takes it | 8 cycles | 47 s | equivalent |
-| 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word in the cycle the lane takes it | 4 cycles | 39 s | equivalent |
-| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 44 s | open |
+| 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 8 s | equivalent |
+| 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word of any address in the cycle its user takes it | 8 cycles | 26 s | equivalent |
+| 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word of any address in the cycle the lane takes it | 4 cycles | 48 s | equivalent |
+| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 71 s | open |
 | 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks (not in `make proofs`) | each watched bank word in the cycle it is read | 6 cycles tried | UNKNOWN after 10 min 54 s | open |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
@@ -170,6 +168,7 @@ The proofs rest on these assumptions, which each wrapper states where it makes t
 | reset in the first cycle only | 11 | a reset just after a request can leave a launch flop set in a stopped bank, which its invariants do not cover |
 | registers without reset start from zeros, the same in both copies (turn_value_q of mutant 30 starts free) | all | the sign-off's own proofs start from zeros |
 | macro contents start equal in both copies and are otherwise free | 108, 11, 92 banks | the most general start that two copies of one block can share |
+| each macro holds only the word at the watched address, one free address for every macro of both copies, and a read of any other address returns a free word | 108, 11, 92 banks | a proof for a free address holds for every address, and a word read elsewhere is never compared |
 | scan_en is low | 108, 11 | [[inserted]] holds it at 0 in function mode |
 | no bank is read and written in one cycle | 108, 11, 92 banks | the port-use assertion of the SRAM wrappers, which every bench run checks |
 | the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
@@ -180,10 +179,32 @@ The proofs rest on these assumptions, which each wrapper states where it makes t
 | reset in the first cycle only, and one clock edge in every solver step | 92 banks | as for 11, and so that the induction depth counts cycles |
 
 The macros follow the kit's behavioural model with the byte mask at ones and BIST off,
-which formal/models/sram_watch.v asserts. Each macro there keeps one word, at a free
+which formal/models/sram_free.v asserts. Each macro there keeps one word, at a free
 address that the proof ties to a single free value for all macros, so a proof covers
 every address in turn. The clock gate cell follows its Liberty function
 (latch_posedge_precontrol).
+
+The free values (the watched address, the start words and the words read elsewhere)
+come from formal/models/free_values.v, read with read_verilog -formal. An earlier
+version of the proofs of 108 and 11 declared them as registers with the anyconst or
+anyseq attribute, which read_slang leaves undriven and the later passes tie to zero, so
+both proofs covered address 0 with zero start words only. The proofs of 30, of the
+sequencer part of 92 and of the sequencer timing declare no such register, and their
+only free values are the inputs of their wrappers.
+
+`make proof-reach` shows by cover traces that the cycles in which the weight and
+matrix proofs compare words are reached at a watched address other than zero and with
+words other than zero, and that a free start word and a free word read elsewhere come
+through. It then runs the same covers on the earlier macro model
+(tests/cases/proof_tied_free_values.v), where none of them is reached and the run
+must end in FAIL. One run took 1 min 42 s:
+
+| proof | macro model | covers reached | watched addresses in the traces | time |
+|---|---|---|---|---|
+| weight_read | formal/models/sram_free.v | 5 of 5 | 0x00, 0x01, 0x20 | 4 s |
+| weight_read | tests/cases/proof_tied_free_values.v | 0 of 5 (FAIL) | none | 13 s |
+| matrix_busy | formal/models/sram_free.v | 4 of 4 | 0x00, 0x40, 0x80, 0x82 | 18 s |
+| matrix_busy | tests/cases/proof_tied_free_values.v | 0 of 4 (FAIL) | none | 62 s |
 
 For mutant 92 the sequencer proof shows that the kept token is the only difference
 in the token line, that it belongs to the sweep, the gain or the Newton steps (never
@@ -258,13 +279,6 @@ missing there or the claim is wrong, so the proof is not part of `make proofs`, 
 the outputs are equal, with the lane, the gain unit and both multipliers in both
 copies, was not tried.
 
-While building it we found that read_slang leaves a register with the anyconst or
-anyseq attribute undriven, and the later passes tie it to zero. The free addresses,
-start words and read words of formal/models/sram_watch.v are therefore zero in the
-proofs that read it through read_slang. formal/token_writes.sby takes its free values
-from formal/models/free_values.v, read with read_verilog -formal, through its own
-macro model formal/models/sram_free.v.
-
 ## Tools
 
 The project needs the `signoff` command (the project's sign-off; only its
@@ -287,7 +301,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make check-cases` | each own check on its bad input, where it must fail |
 | `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
 | `make proof-cases` | each proof on its bad mutant copy, where it must fail |
-| `make proof-reach` | cover traces of the cycles that the weight and matrix proofs compare |
+| `make proof-reach` | cover traces of the cycles that the weight and matrix proofs compare, at a free address and with free words, and the same covers on the model with tied free values, where they must fail |
 | `make token-sweep` | mutant 92 against the original in Verilator, with a step abandoned at every cycle of its window (build/token_sweep) |
 | `make token-sweep-case` | the token sweep on its bad copy, where it must fail |
 | `make proof-token-writes` | the open proof of mutant 92's bank writes, alone, and its bad case |
