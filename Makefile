@@ -381,6 +381,15 @@ $(FORMAL)/case/emip_sram_64x64_108.v: rtl/emip_sram_64x64.v tests/cases/proof_lo
 $(FORMAL)/case/emip_matrix_11.v: rtl/emip_matrix.v tests/cases/proof_swapped_write_groups.patch
 	$(call mutant_copy,$<,tests/cases/proof_swapped_write_groups.patch,emip_matrix)
 
+# The bank proof of mutant 92 puts the original matrix under the mutant's name, and its
+# bad case one that initializes copy B.
+$(FORMAL)/rtl/emip_matrix_92.v: rtl/emip_matrix.v
+	@mkdir -p $(@D)
+	sed 's/^module emip_matrix /module emip_matrix_mutant /' $< > $@
+
+$(FORMAL)/case/emip_matrix_92.v: rtl/emip_matrix.v tests/cases/proof_init_wrong_copy.patch
+	$(call mutant_copy,$<,tests/cases/proof_init_wrong_copy.patch,emip_matrix)
+
 # W1 and every other macro of the weight banks stay original.
 $(FORMAL)/rtl/emip_weights_108.v: rtl/emip_weights.v
 	@mkdir -p $(@D)
@@ -409,9 +418,10 @@ PROOF_FILES_sequencer_reads := formal/sequencer_reads.sby formal/sequencer_reads
 PROOF_FILES_turn_value := formal/turn_value.sby formal/turn_value.sv $(FORMAL)/turn_value_pairs.svh \
 	$(FORMAL)/rtl/emip_sequencer_30.v
 PROOF_FILES_weight_read := formal/weight_read.sby formal/weight_read.sv $(FORMAL)/weight_read_pairs.svh \
-	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_watch.v
+	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_free.v \
+	formal/models/free_values.v
 PROOF_FILES_matrix_busy := formal/matrix_busy.sby formal/matrix_busy.sv $(FORMAL)/rtl/emip_matrix_11.v \
-	formal/models/sram_watch.v
+	formal/models/sram_free.v formal/models/free_values.v
 PROOF_FILES_token_kill := formal/token_kill.sby formal/token_kill.sv $(FORMAL)/token_kill_pairs.svh \
 	$(FORMAL)/rtl/emip_sequencer_92.v
 CASE_FILES_sequencer_reads := $(FORMAL)/case/emip_sequencer.v
@@ -419,6 +429,11 @@ CASE_FILES_turn_value := $(FORMAL)/case/emip_sequencer_30.v
 CASE_FILES_weight_read := $(FORMAL)/case/emip_sram_64x64_108.v
 CASE_FILES_matrix_busy := $(FORMAL)/case/emip_matrix_11.v
 CASE_FILES_token_kill := $(FORMAL)/case/emip_sequencer_92.v
+
+PROOF_FILES_token_writes := formal/token_writes.sby formal/token_writes.sv $(FORMAL)/token_kill_pairs.svh \
+	$(FORMAL)/rtl/emip_sequencer_92.v $(FORMAL)/rtl/emip_matrix_92.v formal/models/sram_free.v \
+	formal/models/free_values.v formal/models/clock_toggle.v
+CASE_FILES_token_writes := $(FORMAL)/case/emip_matrix_92.v
 
 # A proof passes only on PASS: FAIL, UNKNOWN, ERROR and TIMEOUT all stop make.
 $(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)
@@ -440,14 +455,47 @@ proof-cases: $(foreach proof,$(PROOFS),$(PROOF_FILES_$(proof)) $(CASE_FILES_$(pr
 		else echo "$$proof gave $${status:-no status} on its bad case"; failed=1; fi; \
 	done; exit $$failed
 
-# The cycles in which the weight and matrix proofs compare words, reached by a trace
-proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy)
-	@failed=0; for proof in weight_read matrix_busy; do \
-		( cd formal && sby -f -d ../$(FORMAL)/$$proof/reach $$proof.sby reach > /dev/null ); \
-		status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/reach/status 2>/dev/null); \
-		echo "$$proof: $${status:-no status} on its cover statements"; \
-		[ "$$status" = PASS ] || failed=1; \
+# The bank writes of mutant 92, which do not close yet and so stay out of PROOFS: the
+# proof, which must end in PASS, and its bad case, which must end in FAIL
+.PHONY: proof-token-writes
+proof-token-writes: $(PROOF_FILES_token_writes) $(CASE_FILES_token_writes)
+	@failed=0; for task in proof case; do \
+		( cd formal && sby -f -d ../$(FORMAL)/token_writes/$$task token_writes.sby $$task > /dev/null ); \
+		status=$$(cut -d' ' -f1 $(FORMAL)/token_writes/$$task/status 2>/dev/null); \
+		grep -h "summary: Elapsed clock" $(FORMAL)/token_writes/$$task/logfile.txt 2>/dev/null | sed 's/^SBY [0-9:]* //'; \
+		echo "token_writes $$task: $${status:-no status}"; \
+		if [ "$$task" = proof ] && [ "$$status" != PASS ]; then failed=1; fi; \
+		if [ "$$task" = case ] && [ "$$status" != FAIL ]; then failed=1; fi; \
 	done; exit $$failed
+
+# The cycles in which the weight and matrix proofs compare words, reached by a trace at
+# a watched address and with words other than zero. The same covers on the macro model
+# whose free values read_slang ties to zero must fail.
+proof-reach: $(PROOF_FILES_weight_read) $(PROOF_FILES_matrix_busy) tests/cases/proof_tied_free_values.v
+	@failed=0; for proof in weight_read matrix_busy; do \
+		for task in reach reach_tied; do \
+			( cd formal && sby -f -d ../$(FORMAL)/$$proof/$$task $$proof.sby $$task > /dev/null ); \
+			status=$$(cut -d' ' -f1 $(FORMAL)/$$proof/$$task/status 2>/dev/null); \
+			grep -h "summary: Elapsed clock" $(FORMAL)/$$proof/$$task/logfile.txt 2>/dev/null | sed 's/^SBY [0-9:]* //'; \
+			echo "$$proof $$task: $${status:-no status} on its cover statements"; \
+			if [ "$$task" = reach ] && [ "$$status" != PASS ]; then failed=1; fi; \
+			if [ "$$task" = reach_tied ] && [ "$$status" != FAIL ]; then failed=1; fi; \
+		done; \
+	done; exit $$failed
+
+# Token sweep of mutant 92: a step abandoned by an echo sample or a restart at every
+# cycle of the abandonable window, then whole steps and predictions, on the original
+# RTL and on the mutated copy side by side with every output compared
+.PHONY: token-sweep token-sweep-case
+token-sweep:
+	scripts/token_sweep.sh formal/mutants/92_token_kill.patch build/token_sweep
+
+# The sweep on a copy that also swaps the matrix copies on an abandon, where it must fail
+token-sweep-case:
+	@scripts/token_sweep.sh tests/cases/token_sweep_swapped_copy.patch build/token_sweep_case \
+		+first=200 +last=400 +stride=100; \
+	status=$$?; if [ $$status -eq 1 ]; then echo "token_sweep failed the bad case, as it must"; \
+	else echo "token_sweep gave status $$status on the bad case"; exit 1; fi
 
 # A metal-only ECO on revision A's final database, from spare cells. Revision A's database
 # is an input by content, so this target never rebuilds revision A.
