@@ -1,0 +1,84 @@
+r15: Repair on the global route, with wire RC fitted to extraction
+====================================================================
+
+Run r14e reached a clean route with no repair after the tree and read setup
+-6.47 ns at sign-off. Its worst paths run through nets of a few hundred um of
+half-perimeter that were drawn three to six times as long::
+
+    net       half-perimeter   routed
+    _074148_  347 um           1,106 um   (driver _152588_, nor2_1, 283 fF)
+    _074293_  185 um           1,161 um   (driver _152740_, nand2_1, 265 fF)
+    net23253  426 um           1,333 um   (driver place23253, buf_1, 319 fF)
+
+Their sinks stand on both sides of the weight bank pair. Metal4 over a bank is supply
+pin and obstruction and Metal5 runs east to west only, so a net can cross a pair only
+round its ends. Placement parasitics cannot see that, and the tree stage's repair met
+setup within 0.08 ns.
+
+Two further causes showed up when the global-route estimate was set against the
+extraction:
+
+- The platform's setRC gives Metal5 0.086 fF/um, where sign-off's extraction of the
+  r14e layout reads 0.204 fF/um (coupling counted as grounded), and 2.5 ohm/um and
+  2 ohm a cut where it reads 0.44 and 20. The fit (scripts/rc_fit.py, 38,678 nets over
+  20 um, median error 8% on nets over 50 fF) is kept in flow/layer_rc.tcl.
+- Sign-off reads the slow corner at 1.12 times the nominal capacitance and the fast
+  corner at 0.88 (the unit line of each corner's SPEF). The flow's estimates and the
+  ECO's extraction now use the same scale.
+
+With the fitted values the global route of r14e's tree reads -6.05 ns, against
+-6.47 ns at sign-off, where setRC gave -2.42 ns.
+
+Runs
+----
+
+All four start from r14e's placement and spares (RTL 3c7a8d7). Repair on the global
+route is a stage of its own (flow/grt_repair.tcl): electrical repair, setup, hold,
+setup again, each reroute allowing congestion.
+
+=====  ==============================================  ========  =================  ================  ===============
+run    change                                          overflow  GR, fitted RC      after repair      outcome
+=====  ==============================================  ========  =================  ================  ===============
+r15a   r14e's tree and global route                    8         -6.05 / -0.81 ns   setup stuck at    stopped after
+                                                                                    -1.16 ns          16 minutes
+r15b   r14e's tree; Metal3 and Metal5 adjustments      0         -5.32 / -0.57 ns   -1.11 / -0.16 ns  routed as a
+       0.25 and 0.05 (were 0.3 and 0.1)                                             TNS -80 ns        spare
+r15c   r15b's adjustments; chains start beside         0         -5.84 / -0.61 ns   -0.52 / -0.21 ns  routed
+       scan_in; tree built on the fitted RC                                         TNS -56 ns
+r15d   r15c with each clock gate cloned for every      24        -6.67 / -2.82 ns   --                stopped
+       450 um of its registers (134 copies)
+=====  ==============================================  ========  =================  ================  ===============
+
+Figures are worst setup and hold slack at the slow corner in functional mode.
+
+r15a. With 8 overflows at the ends of the bank pairs, each incremental reroute of the
+resizer searched round them. Electrical repair took 3 minutes (1,016 buffers, -3.67
+ns), and setup repair then sat at -1.164 ns on ``u_engine.u_error.xi_result_q[52]``
+for over 1,300 iterations. The run was stopped, since r15b routed the same tree
+without overflow.
+
+r15b. Lowering the Metal3 and Metal5 adjustments by 0.05 routed the same tree without
+overflow in 5 minutes instead of 12, with 2% less wire (9.47 m against 9.68 m). The
+repair stage took 51 minutes: 939 buffers for slew and capacitance, 882 cells resized
+and 406 buffers for setup, 64 hold buffers.
+
+r15c. The tree stage estimates with the fitted RC, and each chain starts on the
+ungated flop nearest its ``scan_in`` pin (design review DR-19). On placement
+parasitics after the tree, the flops arrive at 3.45 ns on average, 3.03 to 3.79 ns
+from the 1st to the 99th percentile, and setup and hold read -0.22 and +0.05 ns. The
+clock-net splits after global route took 55 buffers and moved hold from -0.40 to
+-0.61 ns. The repair stage took 41 minutes. Nine electrical misses remained, all on
+``SCE`` pins of the scan-enable and test-mode trees, which func.sdc holds by case
+analysis and repair skips; the ECO now repairs them with the case analysis lifted.
+
+r15d. Cloning the gates shortened the tree (mean arrival 2.89 ns, 1st to 99th
+percentile 2.57 to 3.22 ns on placement parasitics), but the cuts were taken at the
+median of each part's longer side, and the parts of the vector and weight gates kept
+registers on both sides of their bank pair. On the global route the vector bank
+``u_vec1`` was clocked 1.55 ns after its write-data flops (hold -1.27 ns at fast) and
+the route overflowed by 24, so the run was stopped and the flow keeps one gate for
+each enable. A split at the banks rather than at the median is left open.
+
+Hold repair on the global route stopped early in r15b and r15c (RSZ-0064, 64 and 77
+buffers) and left -0.16 and -0.21 ns, at SRAM data inputs and scan links. That is left
+to the ECO on extracted parasitics.
