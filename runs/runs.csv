@@ -28,6 +28,6 @@ r14c,2026-12-25,b3404a1,global route,-2.42,-907,-0.68,8,,,,r14b's tree with the 
 r14d,2026-12-25,61b0ee6,ECO,-5.37,-2369,-0.73,8,2674,,,r14c's tree with no repair on global routing; 66 clock buffers split; diodes 547 -> 0 on global route; detailed route 79 minutes on 6 threads to 0 markers; ECO on extracted parasitics: 88 buffers for slew and capacitance, 609 resized for setup, 5374 hold buffers, 13292 wires removed; the reroute stood at 2674 markers (1974 Metal4 shorts) after six rounds and was stopped; timing figures from the ECO's extraction before repair
 r14e,2026-12-25,5d5a6ab,sign-off,-6.47,-3899,-0.79,8,0,,,r14d's clean route without the ECO's repair (ECO_REPAIR=0), final stage and GDS on 3 threads; routing, LVS and crossings pass (the shift reset entry removed, a02d48c); revision B by the metal-only ECO from 12 spares, routed clean, base-layer XOR empty; timing, electrical and antenna figures from revision B's whole run on the same wiring
 r15a,2026-12-25,a5edb36,global route repair,-1.16,,-0.81,8,,,,r14e's tree and global route; wire RC fitted to sign-off extraction (flow/layer_rc.tcl): global route reads -6.05 ns (setRC -2.42); electrical repair 1016 buffers in 3 minutes to -3.67 ns; setup repair then held at -1.164 ns on u_error.xi_result_q[52] for 1390 iterations with the 8 overflows; stopped after 16 minutes
-r15b,2026-12-25,a5edb36+,global route repair,-1.11,-80,-0.16,0,,,,r14e's tree; Metal3 and Metal5 adjustments 0.25 and 0.05: global route clean in 5 minutes with 9.47 m of wire; fitted RC -5.32/-0.57 ns; repair 51 minutes (939 buffers electrical; 882 resized and 406 buffers setup; 64 hold buffers); detailed route started on 5 threads as a spare
-r15c,2026-12-25,72eedcc,global route repair,-0.52,-56,-0.21,0,,,,chains start on the ungated flop nearest scan_in; tree built on the fitted RC (after the tree -0.22/+0.05 ns, flops 3.03 to 3.79 ns from 1st to 99th percentile); global route clean, fitted RC -5.84/-0.61 ns after 55 clock splits; repair 41 minutes; nine SCE pins over the slew limit under case analysis
+r15b,2026-12-25,a5edb36 with the adjustments of 364e7d3,global route repair,-1.11,-80,-0.16,0,,,,r14e's tree; Metal3 and Metal5 adjustments 0.25 and 0.05: global route clean in 5 minutes with 9.47 m of wire; fitted RC -5.32/-0.57 ns; repair 51 minutes (939 buffers electrical; 882 resized and 406 buffers setup; 64 hold buffers); detailed route started on 5 threads as a spare
+r15c,2026-12-25,dc56fed,global route repair,-0.52,-56,-0.21,0,,,,chains start on the ungated flop nearest scan_in; tree built on the fitted RC (after the tree -0.22/+0.05 ns, flops 3.03 to 3.79 ns from 1st to 99th percentile); global route clean, fitted RC -5.84/-0.61 ns after 55 clock splits; repair 41 minutes; nine SCE pins over the slew limit under case analysis
 r15d,2026-12-25,8108d36,global route,-6.67,-5161,-2.82,24,,,,r15c with 134 clock-gate clones cut at the median of each part: after the tree -0.14/+0.03 ns and flops 2.57 to 3.22 ns; the vector and weight parts straddle their bank pairs, global route overflows by 24 and u_vec1 is clocked 1.55 ns after its write-data flops; stopped, and the flow keeps one gate an enable
