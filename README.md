@@ -18,23 +18,32 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. Its latest pass, r14e (RTL of 3c7a8d7, flow of
-a02d48c, the floorplan of 7e646ab), routes clean and passes routing, LVS, crossings,
-equivalence, the bench and the SDC checks, but it reached the routed layout without any
-timing repair after the tree, so setup, hold, the electrical limits, clock-pin slew and
-antennas fail. DRC, LVS and routing are clean. Revision B was built from it by the metal-only ECO (12 spare cells, base
-layers unchanged) and fails on the same items. Every miss is in signoff/pending with its
-figure and cause, and runs/r14_closure.rst holds the record with the tool's own lines.
-Revision A's whole `signoff run` of r14e (`--record`, runs/signoff.csv) ended SIGNOFF
-FAIL with 20 checks passed, DRC clean among them. It failed crossings on a stale entry
-for shift, which a02d48c removed (`--only crossings` then passes), and routing, DRC, LVS
-and sdc only because their pending rows had nothing left under them; those rows are gone.
-Antenna, slack, clocks and electrical remain open. Revision B's whole run ended SIGNOFF
-FAIL with 25 checks passed (DRC, LVS, routing, equiv, bench and crossings among them);
-it failed frozen on a [frozen] table that held the signal layers, which 5d12826 changed
-to the grid layers (`--only frozen` then passes), record, since runs/signoff.csv had no
-row for it (written afterwards by a partial `--record` run of lock, design, bench,
-placement and goals), and antenna, slack, clocks and electrical on revision A's wiring.
+Cowberry-EMIP is **not signed off**. The latest whole sign-off runs are those of r14e
+(RTL of 3c7a8d7, flow of a02d48c): revision A ended SIGNOFF FAIL with 20 checks passed
+and revision B SIGNOFF FAIL with 25, both with DRC, LVS and routing clean, and both
+missing setup, hold, the electrical limits, clock-pin slew and antennas, because r14e
+reached its routed layout with no timing repair after the tree.
+
+Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
+
+- The worst nets of r14e were drawn three to six times their half-perimeter round the
+  bank pairs, and the platform's wire RC read Metal5 at less than half of sign-off's
+  extraction. The flow now estimates with wire RC fitted to that extraction
+  (scripts/rc_fit.py, flow/layer_rc.tcl), at each corner's capacitance scale, and
+  repairs slew, capacitance, setup and hold on the global route in a stage of its own
+  (flow/grt_repair.tcl). On r15c's global route this took setup from -5.84 to
+  -0.52 ns, TNS from -3,707 to -56 ns and hold from -0.61 to -0.21 ns, with nine
+  electrical misses left on the scan-enable tree.
+- Global-route adjustments of 0.25 on Metal3 and 0.05 on Metal5 route without
+  overflow (8 before), which the repair's incremental reroutes need.
+- Each chain starts, as it ends, on the ungated flop beside its scan port (DR-19).
+- Antennas are repaired again after detailed routing, and the ECO on the routed
+  database repairs the scan-enable tree, hold and the worst setup paths with only new
+  and resized cells moving.
+
+r15c's detailed route and its sign-off runs were not finished when this README was
+written; the figures in the table below are r14e's unless a row says otherwise. Every
+miss is in signoff/pending with its figure and cause.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -97,14 +106,16 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Timing repair after the tree. Repair on global-route parasitics stopped with
-  GRT-0232 when the incremental route refused the 8 overflows that global route left
-  (r14c), and the routed ECO's 5,374 hold buffers did not route clean (r14d). Setup,
-  hold, the electrical limits and antennas fail for that reason; the next pass must
-  repair with the congestion allowed and hold buffers judged on real wires.
-- The clock tree against its budgets and sign-off's clock-pin slew; port skew at the
-  first flop of a chain that starts in a late domain.
-- Antenna repair after detailed routing.
+- Setup and hold. After the repair on r15c's global route, setup misses by 0.52 ns
+  (TNS 56 ns) on the lane multipliers' and the error unit's result paths, whose
+  registers spread over a millimetre, and hold by 0.21 ns at SRAM data inputs and scan
+  links, where hold repair stopped early (RSZ-0064). Whether the routed ECO closes
+  hold, and what sign-off reads on r15c's layout, is not known yet.
+- The clock tree against its budgets (r14e: insertion 5.13 ns, skew 2.18 ns, slew
+  0.75 ns at slow) and sign-off's clock-pin slew. Cloning every clock gate for each
+  450 um of its registers (r15d) shortened the tree on placement parasitics but cut
+  the vector and weight gates' registers across their bank pairs, and was dropped.
+- Antennas after the new repair rounds, the routed ECO and sign-off on r15c.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
