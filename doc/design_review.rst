@@ -249,7 +249,9 @@ parasitics. A row marked open has no test or run that covers it yet.
      - high
      - Each chain also starts on an ungated ``clk_core`` flop, the one
        nearest its ``scan_in`` pin, chosen in the same way as the end flops.
-     - Open.
+     - Fixed in the scan stage (run r15c, whose chains start on sequencer
+       flops beside their ``scan_in`` pins). Sign-off's port-register skew on
+       r15c's routed layout is still to be read.
    * - DR-20
      - The specification has ``repair_clock_nets`` run again on the routed
        lengths, but the global-route stage instead splits clock buffers once,
