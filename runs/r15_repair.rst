@@ -51,11 +51,10 @@ r15d   r15c with each clock gate cloned for every      24        -6.67 / -2.82 n
 
 Figures are worst setup and hold slack at the slow corner in functional mode.
 
-r15a. With 8 overflows at the ends of the bank pairs, each incremental reroute of the
-resizer searched round them. Electrical repair took 3 minutes (1,016 buffers, -3.67
-ns), and setup repair then sat at -1.164 ns on ``u_engine.u_error.xi_result_q[52]``
-for over 1,300 iterations. The run was stopped, since r15b routed the same tree
-without overflow.
+r15a. Electrical repair took 3 minutes (1,016 buffers, -3.67 ns), and setup repair then
+sat at -1.164 ns on ``u_engine.u_error.xi_result_q[52]`` for over 1,300 iterations. It
+was not slower than r15b's, but r15b routed the same tree without overflow and with
+0.7 ns more slack at the same point, so r15a was stopped after 16 minutes.
 
 r15b. Lowering the Metal3 and Metal5 adjustments by 0.05 routed the same tree without
 overflow in 5 minutes instead of 12, with 2% less wire (9.47 m against 9.68 m). The
