@@ -81,3 +81,34 @@ each enable. A split at the banks rather than at the median is left open.
 Hold repair on the global route stopped early in r15b and r15c (RSZ-0064, 64 and 77
 buffers) and left -0.16 and -0.21 ns, at SRAM data inputs and scan links. That is left
 to the ECO on extracted parasitics.
+
+Detailed route
+--------------
+
+r15c's repaired database went to detailed routing on 8 threads (antenna diodes on the
+global route first: 484 nets to 0). The router's markers fell far more slowly than in
+r14d, whose guides had the adjustments of 0.3 and 0.1::
+
+    iteration     0       1       2       3      4      5
+    r14d      49,116  19,759  18,391    913    122     46   (0 after 7)
+    r15c      85,456  40,945  39,547  10,142  8,059  7,448
+
+Most of r15c's markers were shorts (2,819 on Metal2, 1,820 on Metal3, 1,429 on Metal4
+and 680 on Metal5 after the fourth iteration). The route was stopped after three
+hours. The lower adjustments that let global route end without overflow leave the
+detailed router too little room, so flow/routing.tcl is back at 0.3 and 0.1 (146a9a3),
+and the repair stage works on that route with its few overflows, as r15a did.
+
+r15e tried to keep both: the repaired database of r15c was routed globally again with
+0.3 and 0.1 for the detailed router's guides. The fresh route overflowed by 80 and
+read setup -4.26 ns (a ``nand2_1`` of the matrix read path now drove 566 fF), since
+repair had sized the cells for the other route. Its detailed route was started on 12
+threads; the idea is not in the flow.
+
+r15f is the flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1, then the
+repair stage on it. It was started at the end of this pass and had not reached the
+detailed router when this record was written.
+
+Not done in r15: the ECO on a routed r15 database, the antenna rounds after detailed
+routing, and any sign-off run of an r15 layout. The latest sign-off figures remain
+r14e's.
