@@ -35,15 +35,18 @@ Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
   -0.52 ns, TNS from -3,707 to -56 ns and hold from -0.61 to -0.21 ns, with nine
   electrical misses left on the scan-enable tree.
 - Global-route adjustments of 0.25 on Metal3 and 0.05 on Metal5 route without
-  overflow (8 before), which the repair's incremental reroutes need.
+  overflow and gave that repair a 0.7 ns better start, but the detailed router could
+  not finish on those guides (7,448 markers after six iterations, where r14d had 46
+  after five). The flow is back at 0.3 and 0.1 (146a9a3), on which r14d routed clean,
+  and repairs on that route with its few overflows (run r15f, not finished).
 - Each chain starts, as it ends, on the ungated flop beside its scan port (DR-19).
 - Antennas are repaired again after detailed routing, and the ECO on the routed
   database repairs the scan-enable tree, hold and the worst setup paths with only new
   and resized cells moving.
 
-r15c's detailed route and its sign-off runs were not finished when this README was
-written; the figures in the table below are r14e's unless a row says otherwise. Every
-miss is in signoff/pending with its figure and cause.
+No r15 layout has reached the ECO, the final stage or a sign-off run, so the figures
+in the table below are r14e's unless a row says otherwise. Every miss is in
+signoff/pending with its figure and cause.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -115,7 +118,8 @@ What is open (signoff/pending lists each miss with its figure and cause):
   0.75 ns at slow) and sign-off's clock-pin slew. Cloning every clock gate for each
   450 um of its registers (r15d) shortened the tree on placement parasitics but cut
   the vector and weight gates' registers across their bank pairs, and was dropped.
-- Antennas after the new repair rounds, the routed ECO and sign-off on r15c.
+- A routed r15 layout: the detailed route on the repair stage's output, the antenna
+  rounds after it, the ECO on extracted parasitics, and sign-off of both revisions.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
