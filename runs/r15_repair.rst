@@ -102,13 +102,24 @@ and the repair stage works on that route with its few overflows, as r15a did.
 r15e tried to keep both: the repaired database of r15c was routed globally again with
 0.3 and 0.1 for the detailed router's guides. The fresh route overflowed by 80 and
 read setup -4.26 ns (a ``nand2_1`` of the matrix read path now drove 566 fF), since
-repair had sized the cells for the other route. Its detailed route was started on 12
-threads; the idea is not in the flow.
+repair had sized the cells for the other route. On those guides the detailed router
+behaved as in r14d (51,014, 18,180, 645 and 51 markers after iterations 1, 2, 3 and 4)
+and ended clean after 93 minutes on 12 threads. OpenROAD's antenna check then found 15
+nets, and two rounds of diodes and rerouting took them to 0 in 35 minutes. With
+ECO_REPAIR=0 the ECO stage only extracted::
+
+    routed, extracted
+    worst slack max -3.802
+    worst slack min -0.427
+    tns max -149.126
+
+against -6.47 ns and TNS -3,899 ns for r14e at sign-off. The idea is on branch
+run-r15e (60f2d45) and not in the flow of main.
 
 r15f is the flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1, then the
 repair stage on it. It was started at the end of this pass and had not reached the
 detailed router when this record was written.
 
-Not done in r15: the ECO on a routed r15 database, the antenna rounds after detailed
-routing, and any sign-off run of an r15 layout. The latest sign-off figures remain
-r14e's.
+Not done in r15: the ECO with repair on a routed r15 database. A whole sign-off run of
+r15e's final database (revision A, --record) was started at the end of the pass;
+revision B's ECO was not run on r15e.
