@@ -104,7 +104,7 @@ r15e tried to keep both: the repaired database of r15c was routed globally again
 read setup -4.26 ns (a ``nand2_1`` of the matrix read path now drove 566 fF), since
 repair had sized the cells for the other route. On those guides the detailed router
 behaved as in r14d (51,014, 18,180, 645 and 51 markers after iterations 1, 2, 3 and 4)
-and ended clean after 93 minutes on 12 threads. OpenROAD's antenna check then found 15
+and ended clean after about an hour on 12 threads. OpenROAD's antenna check then found 15
 nets, and two rounds of diodes and rerouting took them to 0 in 35 minutes. With
 ECO_REPAIR=0 the ECO stage only extracted::
 
