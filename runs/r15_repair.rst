@@ -103,8 +103,8 @@ r15e tried to keep both: the repaired database of r15c was routed globally again
 0.3 and 0.1 for the detailed router's guides. The fresh route overflowed by 80 and
 read setup -4.26 ns (a ``nand2_1`` of the matrix read path now drove 566 fF), since
 repair had sized the cells for the other route. On those guides the detailed router
-behaved as in r14d (51,014, 18,180, 645 and 51 markers after iterations 1, 2, 3 and 4)
-and ended clean after about an hour on 12 threads. OpenROAD's antenna check then found 15
+behaved as in r14d (51,014, 19,278, 18,180, 415 and 17 markers after iterations 0 to
+4) and ended clean after about an hour on 12 threads. OpenROAD's antenna check then found 15
 nets, and two rounds of diodes and rerouting took them to 0 in 35 minutes. With
 ECO_REPAIR=0 the ECO stage only extracted::
 
