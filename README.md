@@ -44,9 +44,13 @@ Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
   database repairs the scan-enable tree, hold and the worst setup paths with only new
   and resized cells moving.
 
-No r15 layout has reached the ECO, the final stage or a sign-off run, so the figures
-in the table below are r14e's unless a row says otherwise. Every miss is in
-signoff/pending with its figure and cause.
+Run r15e (branch run-r15e, 60f2d45) took r15c's repaired database through a fresh
+global route with 0.3 and 0.1 to a clean detailed route, with its antenna nets
+repaired to 0 by OpenROAD's check, and to GDS without the ECO's repair. Its own
+extraction at sign-off's corner scales reads setup -3.80 ns (TNS -149 ns) and hold
+-0.43 ns, against r14e's -6.47 and -0.80 ns at sign-off. Its whole sign-off run was
+started at the end of this pass; the figures in the table below are r14e's unless a
+row says otherwise. Every miss is in signoff/pending with its figure and cause.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
