@@ -18,11 +18,12 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The latest whole sign-off runs are those of r14e
-(RTL of 3c7a8d7, flow of a02d48c): revision A ended SIGNOFF FAIL with 20 checks passed
-and revision B SIGNOFF FAIL with 25, both with DRC, LVS and routing clean, and both
-missing setup, hold, the electrical limits, clock-pin slew and antennas, because r14e
-reached its routed layout with no timing repair after the tree.
+Cowberry-EMIP is **not signed off**. The latest finished whole sign-off runs are those
+of r14e (RTL of 3c7a8d7, flow of a02d48c): revision A ended SIGNOFF FAIL with 20 checks
+passed and revision B SIGNOFF FAIL with 25, both with DRC, LVS and routing clean, and
+both missing setup, hold, the electrical limits, clock-pin slew and antennas, because
+r14e reached its routed layout with no timing repair after the tree. Revision A of run
+r15e was being signed off at the end of this pass (below).
 
 Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
 
@@ -46,11 +47,28 @@ Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
 
 Run r15e (branch run-r15e, 60f2d45) took r15c's repaired database through a fresh
 global route with 0.3 and 0.1 to a clean detailed route, with its antenna nets
-repaired to 0 by OpenROAD's check, and to GDS without the ECO's repair. Its own
-extraction at sign-off's corner scales reads setup -3.80 ns (TNS -149 ns) and hold
--0.43 ns, against r14e's -6.47 and -0.80 ns at sign-off. Its whole sign-off run was
-started at the end of this pass; the figures in the table below are r14e's unless a
-row says otherwise. Every miss is in signoff/pending with its figure and cause.
+repaired to 0 by OpenROAD's check, and to GDS without the ECO's repair. Its whole
+revision A sign-off run (`--record`) reads, against r14e:
+
+| item | r14e | r15e |
+|---|---|---|
+| setup, func slow | -6.47 ns, 2,930 endpoints | -3.80 ns, 474 endpoints, TNS 149 ns |
+| hold, worst corner | -0.80 ns | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7 |
+| recovery and removal | recovery -0.167 ns | pass |
+| slew and capacitance, slow | 554 and 341 pins | 74 and 40 pins |
+| clock-pin slew, typical | 579 ps at 66 pins | 569 ps at 82 pins |
+| port-register skew | 1.16 ns in func | pass in both modes |
+| antennas | 107 nets | pass |
+| LVS, routing, crossings, sdc | pass (after the stale rows) | pass |
+
+DRC was still running when this README was written, so the run has no verdict here; LVS, routing and the other checks above had finished.
+
+The worst setup path runs through a `nand2_1` that drives 582 fF: the fresh global
+route detoured a net that the repair had sized on the repair's own route, which is why
+main's flow (146a9a3) repairs on the route that the detailed router follows. The own
+checks (clock budgets, scan flush, spares, hook slack) and revision B were not run on
+r15e. Every miss is in signoff/pending with its figure and cause; the other rows of the
+table below are r14e's unless they say otherwise.
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
