@@ -120,6 +120,23 @@ r15f is the flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1, the
 repair stage on it. It was started at the end of this pass and had not reached the
 detailed router when this record was written.
 
+Sign-off of r15e
+----------------
+
+The whole revision A run (``signoff run signoff/emip.toml -j 13 --record``) on r15e's
+final database gave, before its DRC had finished::
+
+    FAIL  antenna      nothing fails under the pending row emip:antenna: remove the row
+    OPEN  slack        setup/func/slow -3.8016 ns, 474 of 18017 endpoints, 149.1 ns in all
+                       hold/func/fast -0.42733 ns, q_window[12] to u_lane0.q_im_q[28], 610 endpoints
+    OPEN  electrical   slew/func/slow 74 pins over, worst _150248_/B1 5.564 ns
+                       capacitance/func/slow 40 pins over, worst _150243_/Y 582 fF
+    OPEN  clocks       slew/func/typ 569.48 ps at u_lane0.t_re_q[11]/CLK, 82 of 8641 pins over
+    PASS  routing, lvs, crossings, sdc, equiv, gatesim, rtl, power, ir, constrained, exceptions
+
+Recovery, removal and the port-register skew pass in both modes. The antenna row is
+removed from signoff/pending.
+
 Not done in r15: the ECO with repair on a routed r15 database. A whole sign-off run of
 r15e's final database (revision A, --record) was started at the end of the pass;
 revision B's ECO was not run on r15e.
