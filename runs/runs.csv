@@ -33,4 +33,4 @@ r15c,2026-12-25,dc56fed,global route repair,-0.52,-56,-0.21,0,,,,chains start on
 r15d,2026-12-25,8108d36,global route,-6.67,-5161,-2.82,24,,,,r15c with 134 clock-gate clones cut at the median of each part: after the tree -0.14/+0.03 ns and flops 2.57 to 3.22 ns; the vector and weight parts straddle their bank pairs, global route overflows by 24 and u_vec1 is clocked 1.55 ns after its write-data flops; stopped, and the flow keeps one gate an enable
 r15c-route,2026-12-25,dc56fed,detailed route,,,,0,7448,,,r15c's repaired database; diodes on global route 484 nets to 0; detailed route on 8 threads: markers 85456 40945 39547 10142 8059 7448 after iterations 0 to 5 (r14d: 49116 19759 18391 913 122 46); stopped after three hours; the adjustments that gave the clean global route leave the detailed router too little room
 r15e,2026-12-25,60f2d45 (branch run-r15e),final,-3.80,-149,-0.43,80,0,,,r15c's repaired database routed globally again with 0.3 and 0.1 for the detailed router's guides: 80 overflows and -4.26 ns on global route (a nand2_1 of the matrix read path drives 566 fF); detailed route on 12 threads clean in about an hour (51014 19278 18180 415 17 4 4 0); 15 antenna nets then two rounds of diodes and rerouting to 0; ECO_REPAIR=0; timing figures from the ECO stage's own extraction at sign-off's corner scales; final stage and GDS; whole sign-off run started
-r15f,2026-12-25,146a9a3,global route,,,,,,,,flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1 and repair on it with congestion allowed; started at the end of the pass
+r15f,2026-12-25,146a9a3,global route repair,-1.34,-102,-0.10,,,,,flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1 and the repair stage on it with congestion allowed; setup -1.07 ns after the first setup pass and -1.34/-0.10 ns after hold repair; the second setup pass had not ended when the pass ended
