@@ -117,8 +117,9 @@ against -6.47 ns and TNS -3,899 ns for r14e at sign-off. The idea is on branch
 run-r15e (60f2d45) and not in the flow of main.
 
 r15f is the flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1, then the
-repair stage on it. It was started at the end of this pass and had not reached the
-detailed router when this record was written.
+repair stage on it. Its first setup pass ended at -1.07 ns and hold repair at -1.34
+and -0.10 ns (TNS -102 ns); the second setup pass had not ended when this record was
+written, so it never reached the detailed router.
 
 Sign-off of r15e
 ----------------
