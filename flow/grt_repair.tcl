@@ -59,6 +59,19 @@ estimate_parasitics -global_routing
 check_placement
 report_summary "after repair on global routing"
 
+# Guides for the detailed router
+# The repair needs a global route without overflow, which the adjustments of routing.tcl
+# give, but on those guides run r15c's detailed route still had 8,059 markers after five
+# iterations. The guides for the detailed router come from a fresh global route with 0.3
+# on Metal3 and 0.1 on Metal5, on which run r14d's detailed route ended clean.
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -congestion_report_file $build_dir/5_1_repair.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_summary "global route for the detailed router"
+
 # Reports
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/5_1_repair.paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $build_dir/5_1_repair.paths.rpt
