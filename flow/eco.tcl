@@ -219,17 +219,16 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
 
 # Antennas on the rerouted nets, as after the first route
-set antenna_rounds 0
-while {[check_antennas -report_file $build_dir/5_3_eco.antenna.$antenna_rounds.rpt] > 0 && $antenna_rounds < 3} {
-    incr antenna_rounds
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin 10
-    detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
-}
-puts "ECO: antenna rounds $antenna_rounds"
-filler_placement $fill_cells
-global_connect
-check_placement
+# The routed database is kept, and the antenna rounds run in a session of their own
+# (eco_antenna.tcl), which writes 5_3_eco.odb. In this session the incremental global
+# route keeps its congested guides, and detailed_route after repair_antennas stopped
+# with DRT-0352 (run r15g); route.tcl's rounds, on a database read afresh, routed.
+write_db $build_dir/5_3_eco.routed.odb
+set ::env(ECO_ANTENNA_DB) $build_dir/5_3_eco.routed.odb
+exec openroad -no_init -exit -threads $threads -log $build_dir/logs/5_3_eco_antenna.log \
+    $flow_dir/eco_antenna.tcl >@ stdout 2>@ stderr
 
-write_db $build_dir/5_3_eco.odb
+# This session's netlist has no diodes of the antenna rounds, so the SPEF's diode pins
+# are left out here; sign-off reads the final database.
 extract after $build_dir/5_3_eco.odb
 report_summary "after the ECO, extracted"
