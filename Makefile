@@ -19,11 +19,13 @@ BUILD ?= build/emip
 THREADS ?= 4
 
 # Global route may leave a few overflows to the detailed router (ROUTE_ALLOW_OVERFLOW=0
-# stops the stage on any). Repair runs on the global route (grt_repair.tcl) and, for what
-# is left, in the ECO on extracted parasitics; ECO_REPAIR=0 keeps the routed database as
-# it is.
+# stops the stage on any). Repair runs on the global route (grt_repair.tcl). The ECO on
+# extracted parasitics (ECO_REPAIR=1) made run r15g worse: its reroute drew new nets
+# across the bank pairs round their ends, up to 1 pF each, and setup went from -3.80 to
+# -6.42 ns and hold from -0.43 to -1.57 ns. So ECO_REPAIR=0 keeps the routed database
+# as it is, with its fill and connections only.
 export ROUTE_ALLOW_OVERFLOW ?= 1
-export ECO_REPAIR ?= 1
+export ECO_REPAIR ?= 0
 export BUILD_DIR := $(abspath $(BUILD))
 export THREADS
 

@@ -74,7 +74,7 @@ puts "ECO: worst setup $wns ns, worst hold $whs ns"
 # stage then only reports.
 set eco_limit -10.0
 # ECO_REPAIR=0 keeps the routed database as it is, with its fill and connections only.
-set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 1}]
+set eco_repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : 0}]
 if {!$eco_repair} {
     puts "ECO: repair left out (ECO_REPAIR=0)"
     write_db $build_dir/5_3_eco.odb
