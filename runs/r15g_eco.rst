@@ -90,4 +90,55 @@ script had changed) and the final stage. Both revisions were then signed off on
 their own (``signoff run ... -j 8 --record`` and ``-j 7 --record``), side by side with
 revision B's ECO.
 
-RESULTS_R15H
+Revision A's whole run (``signoff run signoff/emip.toml -j 8 --record``, 88 minutes,
+DRC the last at 5,259 s) ended::
+
+    OPEN  electrical   slew/func/slow 74 pins over, worst _150248_/B1 5.564 ns (at most 2.507)
+                       capacitance/func/slow 40 pins over, worst _150243_/Y 582 fF (at most 300)
+                       slew/func/typ 19 pins over, worst u_mat_b0 A_DIN[32] 1.51 ns (at most 0.476)
+    OPEN  slack        setup/func/slow -3.8016 ns, read_low_q[0][4] to matrix_w_word[30]; 474 of 18017 endpoints, 149.1 ns in all
+                       hold/func/fast -0.42733 ns, q_window[12] to u_lane0.q_im_q[28]/SCD; 610 endpoints
+                       hold/func/slow -0.32271 ns, matrix_w_word[2] to u_matrix.rdata[375]/SCD; 7 endpoints
+    OPEN  clocks       slew/func/typ 569.48 ps at u_lane0.t_re_q[11]/CLK; 82 of 8641 pins over
+    PASS  drc          3 of 3 items passed, 5259 s   (note: density was not checked)
+    PASS  lock, design, bench, placement, size, structure, antenna, coverage, crossings, grid,
+          equiv, parasitics, corners, macros, exceptions, constrained, sdc, gatesim, power,
+          routing, mutants, ir, rtl, lvs, goals
+    SIGNOFF OPEN emip (not signed off): 26 passed; open: slack, clocks, electrical
+
+Revision B's ECO used 12 spare instances of 30 and routed clean (207, 2 and 0
+markers). Its first whole run, on dbe82cd, gave revision A's figures to within 20 ps
+(setup -3.81 ns at 477 endpoints, hold -0.45 ns at fast) and passed frozen, equiv and
+the antenna check, but failed on its pending antenna row, which had nothing left
+under it; the row is removed (6fcd125), and that run was stopped in its DRC. A second whole run on 6fcd125 had not ended when this record was written.
+
+The own checks on r15h (sign-off's SPEF of each corner where they time):
+
+===============================  ==========================================================
+check                            result
+===============================  ==========================================================
+floorplan                        15 passed
+scan flush, final netlist        pass, 8 chains of 1,080 or 1,081 flops
+spare cells                      8 passed, spare area 3.54% of the cell area
+clock budgets, func slow         insertion 5.007 ns (4.50), skew 1.944 ns (0.50), slew up
+                                 to 1.189 ns with 209 pins over 0.214 ns: fail
+hook slack (revision B)          1.357 ns, at least 1.3 ns: pass
+base layers, A against B         10 layers, 0 differ (401 s)
+spare use                        12 of 3,982 spare instances changed, limit 30
+views of revision A              written one corner a session, read back at slow, typical
+                                 and fast and in shift; Liberty within 0.010 ns of flat
+                                 timing on constraints and 0.050 ns on clock-to-output
+bad cases                        each of the above fails its bad case, as it must
+===============================  ==========================================================
+
+.. image:: r15h_final.png
+
+What r15 leaves open
+--------------------
+
+- Setup and hold, from nets that cross the bank pairs round their ends. The repair on
+  the global route and the detailed router work on different guides, and repair on
+  the routed database draws its new nets round the pairs.
+- Clock-pin slew and the clock budgets, from registers on the tree's long level nets.
+  The buffers of r15g's ECO fixed the pins, but belong before routing.
+- The electrical limits on the same detoured nets.

@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Routed block, run r14e](runs/r14e_final.png)
+![Routed block, run r15h](runs/r15h_final.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
@@ -18,14 +18,15 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The latest finished whole sign-off runs are those
-of r14e (RTL of 3c7a8d7, flow of a02d48c): revision A ended SIGNOFF FAIL with 20 checks
-passed and revision B SIGNOFF FAIL with 25, both with DRC, LVS and routing clean, and
-both missing setup, hold, the electrical limits, clock-pin slew and antennas, because
-r14e reached its routed layout with no timing repair after the tree. Revision A of run
-r15e was being signed off at the end of this pass (below).
+Cowberry-EMIP is **not signed off**. The latest whole sign-off runs are those of r15h
+(RTL of 3c7a8d7, flow of main at dbe82cd, which is run r15e's route with no repair
+after the detailed route). Revision A's run (`signoff run signoff/emip.toml -j 8
+--record`) ended SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical
+open; DRC, LVS, routing and antennas pass. Revision B's first run (dbe82cd) failed only on its pending antenna row, which had nothing left under it and is now removed; its second run, on 6fcd125, had not ended when this was written. Both revisions miss setup, hold, the
+electrical limits and clock-pin slew; port-register skew, recovery and removal now
+pass. Records: runs/r15_repair.rst (r15a to r15f) and runs/r15g_eco.rst (r15g, r15h).
 
-Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
+Run r15 found why r14e missed timing by 6.47 ns and changed the flow:
 
 - The worst nets of r14e were drawn three to six times their half-perimeter round the
   bank pairs, and the platform's wire RC read Metal5 at less than half of sign-off's
@@ -33,24 +34,28 @@ Run r15 (runs/r15_repair.rst) found the causes and changed the flow:
   (scripts/rc_fit.py, flow/layer_rc.tcl), at each corner's capacitance scale, and
   repairs slew, capacitance, setup and hold on the global route in a stage of its own
   (flow/grt_repair.tcl). On r15c's global route this took setup from -5.84 to
-  -0.52 ns, TNS from -3,707 to -56 ns and hold from -0.61 to -0.21 ns, with nine
-  electrical misses left on the scan-enable tree.
-- Global-route adjustments of 0.25 on Metal3 and 0.05 on Metal5 route without
-  overflow and gave that repair a 0.7 ns better start, but the detailed router could
-  not finish on those guides (7,448 markers after six iterations, where r14d had 46
-  after five). The flow is back at 0.3 and 0.1 (146a9a3), on which r14d routed clean,
-  and repairs on that route with its few overflows (run r15f, not finished).
-- Each chain starts, as it ends, on the ungated flop beside its scan port (DR-19).
-- Antennas are repaired again after detailed routing, and the ECO on the routed
-  database repairs the scan-enable tree, hold and the worst setup paths with only new
-  and resized cells moving.
+  -0.52 ns, TNS from -3,707 to -56 ns and hold from -0.61 to -0.21 ns.
+- That repair runs on a global route with 0.25 on Metal3 and 0.05 on Metal5, which
+  ends without overflow; the detailed router could not finish on those guides (r15c:
+  7,448 markers after six iterations). The repair stage therefore ends with a fresh
+  global route at 0.3 and 0.1 for the detailed router (r15e), which then ended clean
+  in about an hour on 12 threads. That route detoured some nets that the repair had
+  sized for the other one, which is where r15e's worst setup path (a `nand2_1` that
+  drives 582 fF) comes from.
+- Each chain starts, as it ends, on the ungated flop beside its scan port (DR-19), and
+  port-register skew passes in both modes.
+- Antennas are repaired after the detailed route, in rounds, and the antenna check
+  passes.
+- The ECO's repair on extracted parasitics (r15g) made the layout worse: the nets that
+  it added across the bank pairs were drawn round their ends, up to 1 pF each, and
+  setup went from -3.80 to -6.42 ns and hold from -0.43 to -1.57 ns. The flow keeps
+  the routed database without it (`ECO_REPAIR=0`, dbe82cd). Its buffers beside slow
+  clock pins did bring clock-pin slew from 82 pins over to 5.
 
-Run r15e (branch run-r15e, 60f2d45) took r15c's repaired database through a fresh
-global route with 0.3 and 0.1 to a clean detailed route, with its antenna nets
-repaired to 0 by OpenROAD's check, and to GDS without the ECO's repair. Its whole
-revision A sign-off run (`--record`) reads, against r14e:
+Sign-off of r15h against r14e (revision A; revision B's figures follow it to within
+20 ps):
 
-| item | r14e | r15e |
+| item | r14e | r15h |
 |---|---|---|
 | setup, func slow | -6.47 ns, 2,930 endpoints | -3.80 ns, 474 endpoints, TNS 149 ns |
 | hold, worst corner | -0.80 ns | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7 |
@@ -59,16 +64,8 @@ revision A sign-off run (`--record`) reads, against r14e:
 | clock-pin slew, typical | 579 ps at 66 pins | 569 ps at 82 pins |
 | port-register skew | 1.16 ns in func | pass in both modes |
 | antennas | 107 nets | pass |
-| LVS, routing, crossings, sdc | pass (after the stale rows) | pass |
-
-DRC was still running when this README was written, so the run has no verdict here; LVS, routing and the other checks above had finished.
-
-The worst setup path runs through a `nand2_1` that drives 582 fF: the fresh global
-route detoured a net that the repair had sized on the repair's own route, which is why
-main's flow (146a9a3) repairs on the route that the detailed router follows. The own
-checks (clock budgets, scan flush, spares, hook slack) and revision B were not run on
-r15e. Every miss is in signoff/pending with its figure and cause; the other rows of the
-table below are r14e's unless they say otherwise.
+| DRC | pass (after its stale row) | pass; the deck does not check density |
+| LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -76,34 +73,35 @@ their run; runs/runs.csv lists every run with its commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 and r14e |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r15h |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r15h |
 | gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r15h |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
 | line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 and r14e; `make proofs` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r15h; `make proofs` |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 |
-| global-route overflow | none | 8 (0 in r12), left to the detailed router, which ended clean | r14d |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -6.47 ns, no repair after the tree | sign-off slack, r14e |
-| hold, every mode and corner | no miss | -0.80 ns func and shift (r12: -1.80 and -2.24 ns) | sign-off slack, r14e |
-| recovery and removal | no miss | recovery -0.167 ns at 10 flops (r12: -3.73 ns at 176); removal passes | sign-off slack, r14e |
-| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r14e |
-| port-register skew | 0.5 ns func, 1.2 ns shift | 1.16 ns func at a chain's first flop; shift passes | sign-off clocks, r14e |
-| clock-pin slew, typical | 150 ps | 579 ps at 66 pins (r12: 777 ps at 109) | sign-off clocks, r14e |
-| slew and capacitance | no miss | 554 and 341 pins over at slow | sign-off electrical, r14e |
-| antennas | none | 107 nets (112 in revision B) | sign-off antenna, r14e |
-| routing and LVS | clean | clean (r12: one short to VSS at A3) | sign-off routing and lvs, r14e |
-| DRC | clean, no waiver | clean; the deck does not check density (r12: markers from the ECO's old extraction) | sign-off drc, r14e |
-| static IR drop | at most 3% | passes | sign-off ir, r14e |
-| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.13 ns, 2.18 ns, 0.75 ns | own clock check, r14e |
-| spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r14e |
-| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r14e |
-| revision B hook slack | at least 1.3 ns with OCV | 1.84 ns on sign-off's extracted parasitics | own check, r14e |
-| revision B spare cells | at most 30 | 12 | own check, r14e |
-| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r14e |
+| global-route overflow | none | 0 on the repair stage's route; 80 on the detailed router's guides, which it routed clean | r15e |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -3.80 ns, 474 endpoints, TNS 149 ns (r14e: -6.47 ns) | sign-off slack, r15h |
+| hold, every mode and corner | no miss | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7; shift the same (r14e: -0.80 ns) | sign-off slack, r15h |
+| recovery and removal | no miss | pass | sign-off slack, r15h |
+| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r15h |
+| port-register skew | 0.5 ns func, 1.2 ns shift | pass in both modes (r14e: 1.16 ns func) | sign-off clocks, r15h |
+| clock-pin slew, typical | 150 ps | 569 ps at 82 pins (r15g's ECO: 269 ps at 5) | sign-off clocks, r15h |
+| slew and capacitance | no miss | 74 and 40 pins over at slow (r14e: 554 and 341) | sign-off electrical, r15h |
+| antennas | none | pass in both revisions (r14e: 107 nets) | sign-off antenna, r15h |
+| routing and LVS | clean | clean | sign-off routing and lvs, r15h |
+| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r15h |
+| static IR drop | at most 3% | passes | sign-off ir, r15h |
+| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.01 ns, 1.94 ns, 1.19 ns (r14e: 5.13, 2.18, 0.75) | own clock check, r15h |
+| spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r15h |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r15h |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast, without derates | `make views check-views compare-views`, r15h |
+| revision B hook slack | at least 1.3 ns with OCV | 1.357 ns | own check, r15h |
+| revision B spare cells | at most 30 | 12 | own check, r15h |
+| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r15h |
 
 What is closed:
 
@@ -117,31 +115,39 @@ What is closed:
   runs that pass on the patched RTL.
 - Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
   that is used (`make proofs`, see Mutant survivors).
-- The flow from RTL to GDS in make stages with content stamps. Its route is clean:
-  no routing or LVS fault in r14e, after the Metal5 blockages behind the edge straps of
-  every bank (the cause of r12's short).
-- Resets held inactive in shift, spare flops off the core reset, chains ending on
-  ungated flops and the test-mode clock tap (shift removal, shift port skew and
-  scan_out skew pass in r14e).
+- The flow from RTL to GDS in make stages with content stamps, with repair on the
+  global route. Its route is clean: routing, LVS and antennas pass in r15h, in both
+  revisions.
+- Resets held inactive in shift, spare flops off the core reset, chains that start
+  and end on ungated flops beside their scan ports, and the test-mode clock tap
+  (recovery, removal and port-register skew pass in both modes in r15h).
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
+- The hand-off views of revision A from r15h's final database (`make views`), read
+  back at every corner and compared with flat timing (see the table).
 - The own checks, each also seen to fail on its bad input: floorplan, scan flush,
   spares, clock budgets (judged and failing, see below), hook slack, the four-state
   reset simulation, the views, the XOR and the spare count.
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Setup and hold. After the repair on r15c's global route, setup misses by 0.52 ns
-  (TNS 56 ns) on the lane multipliers' and the error unit's result paths, whose
-  registers spread over a millimetre, and hold by 0.21 ns at SRAM data inputs and scan
-  links, where hold repair stopped early (RSZ-0064). Whether the routed ECO closes
-  hold, and what sign-off reads on r15c's layout, is not known yet.
-- The clock tree against its budgets (r14e: insertion 5.13 ns, skew 2.18 ns, slew
-  0.75 ns at slow) and sign-off's clock-pin slew. Cloning every clock gate for each
-  450 um of its registers (r15d) shortened the tree on placement parasitics but cut
-  the vector and weight gates' registers across their bank pairs, and was dropped.
-- A routed r15 layout: the detailed route on the repair stage's output, the antenna
-  rounds after it, the ECO on extracted parasitics, and sign-off of both revisions.
+- Setup and hold: -3.80 ns (474 endpoints) and -0.43 ns (610 endpoints at fast) in
+  r15h. The lane multipliers' copies, the error unit's result registers and the
+  matrix read path have registers on both sides of a bank pair, and a net can cross a
+  pair only round its ends, since Metal5 is the only layer over a bank and it runs
+  east to west. The repair on the global route sizes for one route and the detailed
+  router follows another (the fresh one at 0.3 and 0.1), and the ECO's repair on the
+  routed database drew its new nets round the pairs (r15g). Placement that keeps each
+  such group on one side of its pair, or guides on which both the repair and the
+  detailed router can work, were not tried.
+- The electrical limits: 74 slew and 40 capacitance pins at slow, on the same
+  detoured nets, and the first matrix bank's data inputs at typical.
+- The clock tree: clock-pin slew at typical (569 ps at 82 pins against 150 ps) and
+  the specification's budgets (insertion 5.01 ns, skew 1.94 ns, slew 1.19 ns at slow).
+  The tree builder hangs registers on its long level nets beside the next level's
+  buffers. Buffers beside those pins took clock-pin slew to 269 ps at 5 pins in r15g's
+  ECO, whose reroute broke timing; the same buffers at the tree stage, before
+  routing, were not tried.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
@@ -150,11 +156,10 @@ What is open (signoff/pending lists each miss with its figure and cause):
   the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
   the lane and gain registers that the token loads are argued and simulated but not
   proved (see Mutant survivors).
-- The hand-off views were written and read back from r12's final database only
-  (`make views`). Without derates the Liberty model agrees with flat timing within 1 ps
-  on setup and hold and 35 ps on clock-to-output, but it leaves out the 5% derates,
-  which at the slow corner makes it up to 0.23 ns optimistic on input setup and hold
-  (integration notes, section *Liberty model against flat timing*).
+- The views leave out the 5% derates, which at the slow corner makes the Liberty
+  model up to 0.23 ns optimistic on input setup and hold (integration notes, section
+  *Liberty model against flat timing*, measured on r12's views). Revision B's views
+  were not written from r15h.
 - Release 1.0, which waits for both revisions to pass one `make signoff`.
 - Revision A's truncated write-back loses positive definiteness after about 500
   training steps at m = 10 (precision study); revision B's jammed LSB lasts much
@@ -331,7 +336,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 |---|---|
 | `bash .ci/run` | the continuous-integration run, and the project's test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
-| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `GLOBAL_ROUTE_REPAIR=0` (leave repair to the routed ECO), and `ECO_REPAIR=0` keeps the routed database unrepaired, as in r14e |
+| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=0` (keep the routed database without the ECO's repair, as in r15h; `ECO_REPAIR=1` repairs on extracted parasitics, as in r15g) |
 | `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, the own checks and their bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml` and the XOR, spare-use and spare-coverage checks with their bad cases |
 | `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, and its final GDS |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
