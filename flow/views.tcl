@@ -19,11 +19,20 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Parasitics
-# The platform's extraction rules have one corner, so every view reads the same RC. The
-# SPEF is read before the constraints, so that the mean clock arrivals come from it.
+# The platform's extraction rules have one corner. Sign-off reads the slow corner at 1.12
+# times their capacitance and the fast corner at 0.88 (the unit line of each corner's
+# SPEF), so each view's SPEF carries its corner's scale from layer_rc.tcl. Views written
+# at the nominal scale put r15h's latest flop at 4.38 ns at slow without derates, where
+# the own clock check on sign-off's SPEF reads 5.01 ns. The SPEF is read before the
+# constraints, so that the mean clock arrivals come from it.
+source $flow_dir/layer_rc.tcl
+set scale [dict get $layer_rc_corner_scale $corner]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/$design.$corner.spef
+write_spef $views_dir/work/$design.$corner.nominal.spef
+exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $views_dir/work/$design.$corner.nominal.spef > $views_dir/$design.$corner.spef
+if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $views_dir/$design.$corner.spef}]} { error "no capacitance unit to scale in the SPEF" }
+file delete $views_dir/work/$design.$corner.nominal.spef
 read_spef $views_dir/$design.$corner.spef
 
 # Constraints without the input drivers
