@@ -250,8 +250,8 @@ parasitics. A row marked open has no test or run that covers it yet.
      - Each chain also starts on an ungated ``clk_core`` flop, the one
        nearest its ``scan_in`` pin, chosen in the same way as the end flops.
      - Fixed in the scan stage (run r15c, whose chains start on sequencer
-       flops beside their ``scan_in`` pins). Sign-off's port-register skew on
-       r15c's routed layout is still to be read.
+       flops beside their ``scan_in`` pins). Sign-off's port-register skew
+       passes in both modes on r15e's and r15h's routed layout.
    * - DR-20
      - The specification has ``repair_clock_nets`` run again on the routed
        lengths, but the global-route stage instead splits clock buffers once,
@@ -297,7 +297,12 @@ parasitics. A row marked open has no test or run that covers it yet.
      - The split keeps both flops in one half, the spare check confirms the
        shared leaf on the final database, and the specification names the
        reserved flop's reset.
-     - Open.
+     - Partly fixed. The specification names the reserved flop's reset
+       (section *Clock tree*), and the own spare check confirms the shared
+       leaf on the final database (r15h: pass). The split in the
+       global-route stage still does not keep the two flops together, so a
+       split that parted them would fail that check rather than be
+       avoided.
    * - DR-23
      - Where no sign-off SPEF exists for a corner, the own clock check
        extracts with the platform's single RC model and uses it at every

@@ -532,7 +532,9 @@ lockup latches. Every chain starts and ends on the ungated flop nearest its
 ``scan_in`` and ``scan_out`` pins, so the scan port registers sit at the mean as
 well. Spare flops sit on existing ungated leaves
 with their resets tied inactive, so they add no load to the core reset's
-tree.
+tree, except the flop reserved for STATUS bit 5, which keeps the core reset
+that revision B's sticky bit needs and sits on the status register's leaf;
+the own spare check confirms that leaf on the final database.
 
 The tree is held to three budgets, derived from the period, the uncertainty
 (0.22 ns setup and 0.05 ns hold in both modes), the 5% derates and the port
