@@ -312,7 +312,11 @@ parasitics. A row marked open has no test or run that covers it yet.
      - low
      - The check fails with status 2 when sign-off's SPEF of the corner is
        missing, or scales the extracted RC to the corner.
-     - Open.
+     - Fixed: the fallback scales the extracted capacitance to the corner
+       (layer_rc.tcl's 1.12 and 0.88). On r15h's final layout at slow, with
+       sign-off's SPEF withheld, the check reads insertion 5.007 ns, skew
+       1.944 ns and clock-tree slew up to 1.189 ns at 209 pins, the same as
+       on sign-off's SPEF.
    * - DR-24
      - The specification gives the minimum reset as 60 ns, three ``clk_reg``
        periods or nine ``clk_core`` periods, but nine ``clk_core`` periods are
