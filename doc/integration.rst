@@ -4,7 +4,8 @@ Cowberry-EMIP integration notes
 Cowberry-EMIP is delivered as one flat hard block, ``emip_top``, with an
 L-shaped outline of 2,846.4 x 1,897.56 um. This note is for the team that
 places it in the receive processor. Unless a figure names another run, it
-comes from the views of run r12, whose layout fails sign-off, and is to be
+comes from the views of revision A of run r15h, which is not signed off
+(setup, hold, the electrical limits and clock-pin slew are open), and is to be
 refreshed from the views of the signed-off run.
 
 Outline and pins
@@ -66,7 +67,8 @@ Clock insertion
 The parent must balance its own registers on a port path against the block's
 register arrivals below. They were measured by flat timing of the netlist view
 with the view's SPEF at each corner, the functional SDC without input drivers,
-and propagated clocks (``make compare-views``, r12 views). The SRAMs are
+and propagated clocks (``make compare-views``, views of r15h's revision A, whose SPEF
+carries sign-off's capacitance scale of each corner). The SRAMs are
 clocked about 1 ns ahead of the flops of their bank on purpose, so they are
 listed apart.
 
@@ -76,14 +78,16 @@ The figures are the latest arrivals at the clock pins, in ns, with the SDC's
 ==================  =====  =====================  =====================  =====================
 registers           count  slow, min/mean/max     typical                fast
 ==================  =====  =====================  =====================  =====================
-flops on clk_core   8,562  2.875 / 3.514 / 5.506  1.870 / 2.315 / 3.751  1.319 / 1.653 / 2.722
-SRAMs on clk_core   16     2.007 / 2.723 / 4.543  1.303 / 1.828 / 3.085  0.927 / 1.318 / 2.227
-flops on clk_reg    77     0.758 / 0.761 / 0.764  0.515 / 0.518 / 0.522  0.367 / 0.369 / 0.373
+flops on clk_core   8,564  2.807 / 3.459 / 4.752  1.803 / 2.241 / 3.230  1.254 / 1.571 / 2.351
+SRAMs on clk_core   16     2.150 / 2.579 / 3.644  1.370 / 1.682 / 2.451  0.948 / 1.181 / 1.760
+flops on clk_reg    77     0.756 / 0.760 / 0.764  0.495 / 0.499 / 0.503  0.337 / 0.340 / 0.344
 ==================  =====  =====================  =====================  =====================
 
 The Liberty model gives the same insertion without the derate, as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.911 and 5.244 ns
-for ``clk_core`` at the slow corner, rising).
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (2.048 and 4.525 ns
+for ``clk_core`` at the slow corner, rising). The own clock check on sign-off's
+SPEF, with the SDC's input drivers, reads 5.007 ns at slow for the latest register
+(u_vec1.wdata_q[52]); that 0.25 ns gap to the views was not traced.
 
 Resets
 ------
@@ -196,32 +200,37 @@ the port, for a hold arc the negated worst hold slack, and for a
 clock-to-output arc the latest arrival at the port at the 10 fF load.
 
 Differences are the model's value less the flat one, in ns, over 626 setup
-arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (r12 views).
+arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (views of r15h's
+revision A).
 
 ========  =======================  =======================  =======================
 corner    setup and hold           setup and hold           clock-to-output
           with the SDC's derates   without derates          without derates
 ========  =======================  =======================  =======================
-slow      -0.229 (scan_in[5])      below 0.001              +0.033 (cln_data[24])
-typical   -0.158 (scan_in[5])      below 0.001              +0.021 (cln_data[24])
-fast      -0.118 (scan_in[5])      below 0.001              +0.014 (cln_data[24])
+slow      -0.242 (smp_data[190])   below 0.001              -0.019 (cln_data[125])
+typical   -0.152 (smp_data[190])   below 0.001              -0.010 (cln_data[125])
+fast      -0.103 (smp_data[190])   below 0.001              +0.006 (scan_out[6])
 ========  =======================  =======================  =======================
 
 Without derates the constraint arcs equal flat timing. At the slow corner
-the clock-to-output arcs lie within 12 ps before and 33 ps after it, because
+the clock-to-output arcs lie up to 19 ps before the latest flat arrival and up
+to 14 ps after the earliest, because
 their tables are read at 10 fF between points at 1 fF and 94 fF and the
 model lumps each output's last wire. ``make compare-views`` fails when a constraint arc is more than
 10 ps or a clock-to-output arc more than 50 ps off.
 
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
 block's own clock insertion included. A parent that derates the model's
-clock-to-output arcs by the same 5% gets close to the flat figures (-0.313 ns
-at scan_out[4] at the slow corner, against 0.33 ns of derate on 6.6 ns).
+clock-to-output arcs by the same 5% gets close to the flat figures (r12
+views: -0.313 ns at scan_out[4] at the slow corner, against 0.33 ns of derate
+on 6.6 ns; r15h views without the parent's derate: -0.213 ns at
+cln_data[125]).
 OpenSTA does not derate setup and hold constraints, so at the inputs the
 model stays optimistic by the figures of the first column. A parent must
 leave that margin on the block's input setup and hold, or time the block
 flat. Each clock-to-output arc has one table, the latest path, which without
-derates lies at most 33 ps after the earliest flat arrival at the slow corner.
+derates lies at most 14 ps after the earliest flat arrival at the slow corner
+(r15h views).
 
 The paths from ``rst_core_n`` and ``rst_reg_n`` are bounded by
 ``set_max_delay``, which no Liberty arc carries, so their arcs were not

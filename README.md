@@ -98,7 +98,7 @@ their run; runs/runs.csv lists every run with its commit.
 | clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.01 ns, 1.94 ns, 1.19 ns (r14e: 5.13, 2.18, 0.75) | own clock check, r15h |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r15h |
 | scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r15h |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast, without derates | `make views check-views compare-views`, r15h |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast, without derates; each corner's SPEF at sign-off's capacitance scale | `make views check-views compare-views`, r15h at a7597e5 |
 | revision B hook slack | at least 1.3 ns with OCV | 1.357 ns | own check, r15h |
 | revision B spare cells | at most 30 | 12 | own check, r15h |
 | revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r15h |
@@ -157,8 +157,10 @@ What is open (signoff/pending lists each miss with its figure and cause):
   the lane and gain registers that the token loads are argued and simulated but not
   proved (see Mutant survivors).
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
-  model up to 0.23 ns optimistic on input setup and hold (integration notes, section
-  *Liberty model against flat timing*, measured on r12's views). Revision B's views
+  model up to 0.24 ns optimistic on input setup and hold (integration notes, section
+  *Liberty model against flat timing*, r15h's views). The views' latest flop at slow
+  (4.53 ns without derates) lies 0.25 ns before the own clock check's on sign-off's
+  SPEF with the input drivers (5.01 ns), a gap that was not traced. Revision B's views
   were not written from r15h.
 - Release 1.0, which waits for both revisions to pass one `make signoff`.
 - Revision A's truncated write-back loses positive definiteness after about 500
