@@ -57,6 +57,7 @@ Sign-off of r15h against r14e (revision A; revision B's figures follow it to wit
 
 | item | r14e | r15h |
 |---|---|---|
+| verdict, revision A | SIGNOFF FAIL, 20 passed | SIGNOFF OPEN, 26 passed |
 | setup, func slow | -6.47 ns, 2,930 endpoints | -3.80 ns, 474 endpoints, TNS 149 ns |
 | hold, worst corner | -0.80 ns | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7 |
 | recovery and removal | recovery -0.167 ns | pass |
@@ -98,7 +99,7 @@ their run; runs/runs.csv lists every run with its commit.
 | clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.01 ns, 1.94 ns, 1.19 ns (r14e: 5.13, 2.18, 0.75) | own clock check, r15h |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r15h |
 | scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r15h |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast, without derates; each corner's SPEF at sign-off's capacitance scale | `make views check-views compare-views`, r15h at a7597e5 |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast in both revisions, without derates; each corner's SPEF at sign-off's capacitance scale | `make views check-views compare-views`, r15h at a7597e5 |
 | revision B hook slack | at least 1.3 ns with OCV | 1.357 ns | own check, r15h |
 | revision B spare cells | at most 30 | 12 | own check, r15h |
 | revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r15h |
@@ -123,8 +124,9 @@ What is closed:
   (recovery, removal and port-register skew pass in both modes in r15h).
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
-- The hand-off views of revision A from r15h's final database (`make views`), read
-  back at every corner and compared with flat timing (see the table).
+- The hand-off views of both revisions from r15h's final databases (`make views`,
+  `REVISION=B` for revision B), read back at every corner and compared with flat
+  timing (see the table).
 - The own checks, each also seen to fail on its bad input: floorplan, scan flush,
   spares, clock budgets (judged and failing, see below), hook slack, the four-state
   reset simulation, the views, the XOR and the spare count.
@@ -160,8 +162,7 @@ What is open (signoff/pending lists each miss with its figure and cause):
   model up to 0.24 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*, r15h's views). The views' latest flop at slow
   (4.53 ns without derates) lies 0.25 ns before the own clock check's on sign-off's
-  SPEF with the input drivers (5.01 ns), a gap that was not traced. Revision B's views
-  were not written from r15h.
+  SPEF with the input drivers (5.01 ns), a gap that was not traced.
 - Release 1.0, which waits for both revisions to pass one `make signoff`.
 - Revision A's truncated write-back loses positive definiteness after about 500
   training steps at m = 10 (precision study); revision B's jammed LSB lasts much
