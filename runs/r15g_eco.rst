@@ -121,13 +121,16 @@ floorplan                        15 passed
 scan flush, final netlist        pass, 8 chains of 1,080 or 1,081 flops
 spare cells                      8 passed, spare area 3.54% of the cell area
 clock budgets, func slow         insertion 5.007 ns (4.50), skew 1.944 ns (0.50), slew up
-                                 to 1.189 ns with 209 pins over 0.214 ns: fail
+                                 to 1.189 ns with 209 pins over 0.214 ns: fail; the same
+                                 with sign-off's SPEF withheld and the fallback extraction
+                                 scaled to the corner (DR-23)
 hook slack (revision B)          1.357 ns, at least 1.3 ns: pass
 base layers, A against B         10 layers, 0 differ (401 s)
 spare use                        12 of 3,982 spare instances changed, limit 30
-views of revision A              written one corner a session, read back at slow, typical
-                                 and fast and in shift; Liberty within 0.010 ns of flat
-                                 timing on constraints and 0.050 ns on clock-to-output
+views of both revisions          written one corner a session, each SPEF at sign-off's
+                                 scale (a7597e5), read back at slow, typical and fast and
+                                 in shift; Liberty within 0.010 ns of flat timing on
+                                 constraints and 0.050 ns on clock-to-output
 bad cases                        each of the above fails its bad case, as it must
 ===============================  ==========================================================
 
