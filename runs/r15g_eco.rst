@@ -110,7 +110,15 @@ Revision B's ECO used 12 spare instances of 30 and routed clean (207, 2 and 0
 markers). Its first whole run, on dbe82cd, gave revision A's figures to within 20 ps
 (setup -3.81 ns at 477 endpoints, hold -0.45 ns at fast) and passed frozen, equiv and
 the antenna check, but failed on its pending antenna row, which had nothing left
-under it; the row is removed (6fcd125), and that run was stopped in its DRC. A second whole run on 6fcd125 had not ended when this record was written.
+under it; the row is removed (6fcd125), and that run was stopped in its DRC. The
+second whole run, on 6fcd125 (``signoff run signoff/emip_revb.toml -j 8 --record``,
+DRC at 4,732 s), ended::
+
+    OPEN  slack        setup/func/slow -3.8119 ns, 477 of 18018 endpoints; hold/func/fast -0.44645 ns, 610 endpoints
+    OPEN  electrical   74 slew and 40 capacitance pins at slow, worst _150243_/Y 582.5 fF
+    OPEN  clocks       slew/func/typ 569.73 ps at u_lane0.t_re_q[11]/CLK, 82 of 8641 pins
+    PASS  frozen, equiv, antenna, drc, lvs, routing and the rest
+    SIGNOFF OPEN emip_revb (not signed off): 27 passed; open: slack, clocks, electrical
 
 The own checks on r15h (sign-off's SPEF of each corner where they time):
 

@@ -35,4 +35,4 @@ r15c-route,2026-12-25,dc56fed,detailed route,,,,0,7448,,,r15c's repaired databas
 r15e,2026-12-25,60f2d45 (branch run-r15e),final,-3.80,-149,-0.43,80,0,,,r15c's repaired database routed globally again with 0.3 and 0.1 for the detailed router's guides: 80 overflows and -4.26 ns on global route (a nand2_1 of the matrix read path drives 566 fF); detailed route on 12 threads clean in about an hour (51014 19278 18180 415 17 4 4 0); 15 antenna nets then two rounds of diodes and rerouting to 0; ECO_REPAIR=0; timing figures from the ECO stage's own extraction at sign-off's corner scales; final stage and GDS; whole sign-off run started
 r15f,2026-12-25,146a9a3,global route repair,-1.34,-102,-0.10,,,,,flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1 and the repair stage on it with congestion allowed; setup -1.07 ns after the first setup pass and -1.34/-0.10 ns after hold repair; the second setup pass had not ended when the pass ended
 r15g,2026-12-25,779c537 (branch run-r15g),final,-6.42,-513,-1.57,,0,,,r15e's routed database with the ECO's repair (ECO_REPAIR=1): 88 clock buffers for 113 slow clock pins; 103 electrical buffers; 260 cells sized for setup; 1604 hold buffers; 6017 nets rerouted clean in 14 minutes and 36 antenna nets to 0 in three rounds; worse than before the repair because new nets crossing the bank pairs were drawn round their ends (up to 1 pF); sign-off stopped after timing: setup -6.42 ns at 769 endpoints; hold -1.57 ns; 152 slew and 55 capacitance pins; clock-pin slew 269 ps at 5 pins (r15e 82)
-r15h,2026-12-25,dbe82cd (branch run-r15h),sign-off,-3.80,-149,-0.43,80,0,1556880,,r15e's routed database through main's flow with ECO_REPAIR=0 (stamps of every stage to the route matched; ECO and final redone); revision A SIGNOFF OPEN with 26 passed and slack clocks electrical open; DRC LVS routing antenna pass; revision B within 20 ps; own checks: clock budgets fail (insertion 5.01 skew 1.94 slew 1.19 ns at slow) and the rest pass; views of revision A written and read back
+r15h,2026-12-25,dbe82cd (branch run-r15h),sign-off,-3.80,-149,-0.43,80,0,1556880,,r15e's routed database through main's flow with ECO_REPAIR=0 (stamps of every stage to the route matched; ECO and final redone); revision A SIGNOFF OPEN with 26 passed and slack clocks electrical open; DRC LVS routing antenna pass; revision B (second run on 6fcd125) SIGNOFF OPEN with 27 passed and the same three open, within 20 ps of A; own checks: clock budgets fail (insertion 5.01 skew 1.94 slew 1.19 ns at slow) and the rest pass; views of revision A written and read back

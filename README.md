@@ -21,10 +21,13 @@ integration notes (Cowberry-EMIP integration notes).
 Cowberry-EMIP is **not signed off**. The latest whole sign-off runs are those of r15h
 (RTL of 3c7a8d7, flow of main at dbe82cd, which is run r15e's route with no repair
 after the detailed route). Revision A's run (`signoff run signoff/emip.toml -j 8
---record`) ended SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical
-open; DRC, LVS, routing and antennas pass. Revision B's first run (dbe82cd) failed only on its pending antenna row, which had nothing left under it and is now removed; its second run, on 6fcd125, had not ended when this was written. Both revisions miss setup, hold, the
-electrical limits and clock-pin slew; port-register skew, recovery and removal now
-pass. Records: runs/r15_repair.rst (r15a to r15f) and runs/r15g_eco.rst (r15g, r15h).
+--record`) ended SIGNOFF OPEN with 26 checks passed, and revision B's (on 6fcd125,
+`-j 8 --record`) SIGNOFF OPEN with 27. In both, slack, clocks and electrical are
+open, and DRC, LVS, routing, antennas, equivalence and the rest pass. Both revisions
+miss setup, hold, the electrical limits and clock-pin slew; port-register skew,
+recovery and removal now pass. CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a
+fresh clone of 28ebed1. Records: runs/r15_repair.rst (r15a to r15f) and
+runs/r15g_eco.rst (r15g, r15h).
 
 Run r15 found why r14e missed timing by 6.47 ns and changed the flow:
 
@@ -57,7 +60,7 @@ Sign-off of r15h against r14e (revision A; revision B's figures follow it to wit
 
 | item | r14e | r15h |
 |---|---|---|
-| verdict, revision A | SIGNOFF FAIL, 20 passed | SIGNOFF OPEN, 26 passed |
+| verdict | A: SIGNOFF FAIL, 20 passed; B: FAIL, 25 | A: SIGNOFF OPEN, 26 passed; B: OPEN, 27 |
 | setup, func slow | -6.47 ns, 2,930 endpoints | -3.80 ns, 474 endpoints, TNS 149 ns |
 | hold, worst corner | -0.80 ns | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7 |
 | recovery and removal | recovery -0.167 ns | pass |
