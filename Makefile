@@ -6,6 +6,11 @@ SHELL := /bin/bash
 .PHONY: FORCE
 
 YOSYS ?= yosys
+# Yosys 0.69 runs opt_clean on a pool of threads, and one CI run stopped in synthesis
+# with a segmentation fault: a worker thread failed a log_assert, and the error message
+# recursed until the stack ran out (seen in a core dump once in 32 runs here). One
+# thread gives the same netlist, byte for byte, in the same time (2 min 52 s).
+export YOSYS_MAX_THREADS ?= 1
 OPENROAD ?= openroad
 PYTHON ?= python3
 
