@@ -327,4 +327,12 @@ parasitics. A row marked open has no test or run that covers it yet.
      - The specification states the length that the handshake needs in both
        periods, and the bench holds each reset for exactly that length,
        independent of the clock edges.
-     - Open.
+     - Fixed: the register reset sets the minimum at 21.9 ns, three
+       ``clk_core`` periods or two whole ``clk_reg`` periods (specification,
+       section *Clocks, resets and test*), and the interface, the integration
+       notes and the precision study give the same. The resets of the cases
+       and of the reset trials last exactly 21.9 ns from a point off both
+       clocks' edges. ``signoff run signoff/emip.toml --only bench`` passed 16
+       of 16 items, and revision B's (``signoff/emip_revb.toml``) 16 of 16.
+       The power-up resets and the protocol run's reset, which spans four
+       samples, stay longer.

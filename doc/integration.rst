@@ -94,7 +94,8 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
 released through two-flop synchronizers in the block, so a parent may release
-them at any time. Each must be held low for at least 60 ns, and a reset of
+them at any time. Each must be held low for at least 21.9 ns (three
+``clk_core`` periods, or two whole ``clk_reg`` periods), and a reset of
 one domain leaves the other running. Inside the block the wire from each
 reset pin to its synchronizer is bounded to 3.65 ns, which the Liberty model
 can carry only as a recovery arc.

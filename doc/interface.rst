@@ -172,7 +172,8 @@ clipped sample                                             written into the hist
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` must each be held low for at least 60 ns.
+``rst_core_n`` and ``rst_reg_n`` must each be held low for at least 21.9 ns
+(three ``clk_core`` periods, or two whole ``clk_reg`` periods).
 A reset of one domain leaves the other running.
 
 While ``rst_core_n`` is low, and during the initialization that follows,

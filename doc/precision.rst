@@ -112,11 +112,11 @@ regs           reads of ID, CONTROL, INIT_SCALE and unused words, writes to read
                register, a register port reset
 overrun        samples dropped in a weight pass, a prediction and an update-only pass, and the
                680-cycle boundary above
-reset_core     core resets of 9 cycles (65.7 ns, just above the 60 ns minimum) in the sweep
-               of a step and among echoes, each after a step and a prediction, with samples
-               offered during each reset and the initialization after it, and STEP_CYCLES,
-               TURNAROUND_CYCLES and PREDICT_CYCLES read as zero after each reset and with
-               their values after the next step and prediction
+reset_core     core resets of exactly the 21.9 ns minimum, started off the clock edges, in
+               the sweep of a step and among echoes, each after a step and a prediction, with
+               samples offered during each reset and the initialization after it, and
+               STEP_CYCLES, TURNAROUND_CYCLES and PREDICT_CYCLES read as zero after each
+               reset and with their values after the next step and prediction
 scale          large operands, see below
 =============  ==============================================================================
 

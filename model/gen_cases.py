@@ -121,11 +121,12 @@ class Case:
         self.read_rows.append(len(self.rows))
         self._add(cycle, emip.REG_READ, 0, emip.register_payload(address, 0, mask))
 
-    # 9 cycles are 65.7 ns, the shortest whole number of cycles above the 60 ns minimum.
-    def core_reset(self, cycle, length=9):
+    # The bench holds a reset for its length in clk_core cycles, and three are exactly the
+    # specification's minimum.
+    def core_reset(self, cycle, length=3):
         self._add(cycle, emip.CORE_RESET, 0, length)
 
-    def register_reset(self, cycle, length=4):
+    def register_reset(self, cycle, length=3):
         self._add(cycle, emip.REG_RESET, 0, length)
 
     def wait_ready(self, cycle):

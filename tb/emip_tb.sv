@@ -36,7 +36,6 @@ module emip_tb;
   localparam int MAX_EVENTS = 65536;
   localparam int MAX_OUTPUTS = 32768;
   localparam longint STRETCH_CYCLES = 40000;
-  localparam real RESET_MIN_NS = 60.0;
 
   // fill words that show a short vector file
   localparam logic [287:0] EVENT_FILL = {16'd0, 4'hE, 12'd0, 256'd0};
@@ -55,7 +54,7 @@ module emip_tb;
   real reg_phase = 2.718;
   real core_skew = 1.825;
   real reg_skew = 3.0;
-  real reg_reset_skew = 1.0;
+  real reset_length = 21.9;
   bit reg_clock_on = 1'b1;
   string test_name = "";
   string case_dir = "tests/cases";
@@ -521,28 +520,31 @@ module emip_tb;
     end
   endtask
 
-  task automatic pulse_core_reset(input int cycles);
-    rst_core_n = 1'b0;
+  // A reset from a case lasts its number of clk_core periods to the picosecond and
+  // starts at a random point of the cycle, so that neither edge keeps a fixed phase
+  // to either clock.
+  function automatic real reset_start();
+    return $urandom_range(1, int'(core_period * 1000.0) - 1) / 1000.0;
+  endfunction
+
+  task automatic pulse_core_reset(input int periods);
     fork
       begin
-        automatic int count = (cycles < 1) ? 1 : cycles;
-        repeat (count) @(posedge clk_core);
-        #(core_skew);
+        #(reset_start());
+        rst_core_n = 1'b0;
+        #(periods * core_period);
         rst_core_n = 1'b1;
         core_release_time = $realtime;
       end
     join_none
   endtask
 
-  task automatic pulse_reg_reset(input int cycles);
+  task automatic pulse_reg_reset(input int periods);
     fork
       begin
-        automatic int count = (cycles < 1) ? 1 : cycles;
-        @(posedge clk_reg);
-        #(reg_reset_skew);
+        #(reset_start());
         rst_reg_n = 1'b0;
-        repeat (count) @(posedge clk_reg);
-        #(reg_reset_skew);
+        #(periods * core_period);
         rst_reg_n = 1'b1;
       end
     join_none
@@ -937,7 +939,7 @@ module emip_tb;
     if (reg_hit) rst_reg_n = 1'b0;
     #0.5;
     if (reg_hit && reg_ack) fail({tag, ": reg_ack did not drop with rst_reg_n"});
-    #(RESET_MIN_NS - 0.5);
+    #(reset_length - 0.5);
     release_time = $realtime;
     if (core_hit) begin
       rst_core_n = 1'b1;
@@ -1039,7 +1041,7 @@ module emip_tb;
     // minimum-length power-up from whatever the flops and memories hold
     #1.0;
     monitors_on = 1'b1;
-    #(RESET_MIN_NS - 1.0);
+    #(reset_length - 1.0);
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
     core_release_time = $realtime;
@@ -1132,7 +1134,7 @@ module emip_tb;
     rst_reg_n = 1'b0;
     #0.5;
     if (reg_ack) fail({tag, ": reg_ack did not drop with rst_reg_n"});
-    #(RESET_MIN_NS - 0.5);
+    #(reset_length - 0.5);
     rst_reg_n = 1'b1;
 
     while (!trial_first_done) @(trial_first_end);
@@ -1487,6 +1489,7 @@ module emip_tb;
     core_skew = core_period / 4.0;
     // The phase moves with the seed on a grid that keeps the two clocks' edges apart.
     if (test_name == "reset_both") reg_phase = 1.013 + 1.1 * (seed % 17);
+    reset_length = 3.0 * core_period;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk_core %0.3f ns, clk_reg %0.1f ns at %0.3f ns", test_name,
              seed, core_period, reg_period, reg_phase);
