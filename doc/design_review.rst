@@ -284,7 +284,15 @@ parasitics. A row marked open has no test or run that covers it yet.
      - low
      - Scale by 0.63 and 0.44, which gives 2.84 and 0.32 ns at typical and
        1.98 and 0.22 ns at fast, in the budgets and the specification.
-     - Open.
+     - Fixed with 0.63 and 0.43: a chain of ``sg13g2_buf_16`` stages, each
+       driving 100 um of clock wire and the next buffer, takes 0.119, 0.076
+       and 0.051 ns once its input edge has settled (``sg13g2_buf_8`` 0.63
+       and 0.41), and 0.44 holds only for the Liberty's smallest input slew.
+       Insertion is 2.835 and 1.935 ns and skew 0.315 and 0.215 ns at typical
+       and fast (scripts/clock_budgets.tcl and the specification, section
+       *Clock tree*). The own clock check reads the new budgets and, without
+       a routed database here, stops with status 2 at every corner. It was
+       not run on a layout, and neither were its bad cases, which need one.
    * - DR-22
      - The tree stage puts the reserved spare flop on the status register's
        leaf, but the later split moves the farther half of a leaf's loads to

@@ -552,8 +552,8 @@ and are judged by neither insertion nor skew.
 =====================================================  =====  =======  =====
 budget (ns)                                            slow   typical  fast
 =====================================================  =====  =======  =====
-insertion, latest register clock pin                   4.50   3.15     2.25
-skew, latest less earliest register clock pin          0.50   0.35     0.25
+insertion, latest register clock pin                   4.50   2.835    1.935
+skew, latest less earliest register clock pin          0.50   0.315    0.215
 slew at every pin of the tree                          0.214  0.150    0.107
 =====================================================  =====  =======  =====
 
@@ -590,14 +590,17 @@ stage delay, as below. A tighter clock-path limit in a mode's SDC would take
 its place.
 
 Insertion and skew scale across corners with the delay of a clock buffer
-stage, which the kit gives at about 0.7 of the slow figure at typical and 0.5
-at fast (``sg13g2_buf_16`` and ``sg13g2_buf_8`` driving 100 um of clock wire).
-The typical and fast budgets are the slow ones scaled by those factors. A tree
-whose delay lies more in wire than in cells, as on a detour, scales less and
-is caught at the fast corner, where hold is tightest. The project's own clock
-check measures all three budgets on the final layout in both modes at all
-three corners, on sign-off's extracted parasitics where a sign-off run left
-them, and ``make signoff`` fails on any miss.
+stage, which the kit's Liberty gives at 0.63 of the slow figure at typical and
+0.43 at fast. In a chain of ``sg13g2_buf_16``, each driving 100 um of clock
+wire (44 fF) and the next buffer, a stage takes 0.119, 0.076 and 0.051 ns at
+slow, typical and fast once the input edge has settled, and a ``sg13g2_buf_8``
+stage 0.63 and 0.41 of its slow delay. The typical and fast budgets are the
+slow ones times 0.63 and 0.43. A tree whose delay lies more in wire than in
+cells, as on a detour, scales less and is caught at the fast corner, where
+hold is tightest. The project's own clock check measures all three budgets on
+the final layout in both modes at all three corners, on sign-off's extracted
+parasitics where a sign-off run left them, and ``make signoff`` fails on any
+miss.
 
 Floorplan
 ---------
