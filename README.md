@@ -173,6 +173,30 @@ What is open (signoff/pending lists each miss with its figure and cause):
 
 Flat timing across a hierarchy is not needed, because the block is one flat level.
 
+## Release 1.0
+
+Release 1.0 is **not released**: under the release bars both revisions fail on the
+same three classes that three or more attempts have missed (slack, clocks and
+electrical; see What is open and the run records r14 to r16). The bars were run at
+commit 9fad3c8 on run r15h's final databases, and neither run is a `make signoff`
+from a clean checkout (runs/r16_release.rst says why).
+
+| | revision A | revision B |
+|---|---|---|
+| `signoff run --release` | SIGNOFF FAIL, 27 passed; failed slack, clocks, electrical | SIGNOFF FAIL, 28 passed; failed slack, clocks, electrical |
+| setup, func slow | -3.80 ns, 474 endpoints | -3.81 ns, 477 endpoints |
+| hold, fast | -0.43 ns, 610 endpoints | -0.45 ns, 610 endpoints |
+| slew and capacitance, slow | 74 and 40 pins | 74 and 40 pins |
+| clock-pin slew, typical | 569 ps at 82 pins | 570 ps at 82 pins |
+| DRC, LVS, routing, antennas, IR, equivalence, gate-level simulation | pass | pass |
+| frozen base layers, pins, placement and outline | | pass, 11 of 11 items |
+| XOR below Metal1 | | empty on all 10 layers |
+| spare instances used | | 12 of 30 |
+| spare cells (own check) | 3.54% of cell area, every row point within 75.4 um of a full cluster | 3.53% unused, within 155.2 um of an untouched full cluster |
+
+The targets tables of both revisions are the one under Status; revision B's figures
+follow revision A's to within 20 ps in every timing row.
+
 ## Mutant survivors
 
 The sign-off mutants check of r12 left four survivors and set aside two more mutants
