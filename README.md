@@ -25,9 +25,11 @@ after the detailed route). Revision A's run (`signoff run signoff/emip.toml -j 8
 `-j 8 --record`) SIGNOFF OPEN with 27. In both, slack, clocks and electrical are
 open, and DRC, LVS, routing, antennas, equivalence and the rest pass. Both revisions
 miss setup, hold, the electrical limits and clock-pin slew; port-register skew,
-recovery and removal now pass. CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a
-fresh clone of 28ebed1. Records: runs/r15_repair.rst (r15a to r15f) and
-runs/r15g_eco.rst (r15g, r15h).
+recovery and removal now pass. The release bars on the same databases fail both
+revisions on those three classes (see Release 1.0). CI (`bash .ci/run`, empty HOME)
+passed 9 of 9 on fresh clones of 9fad3c8 and 9501203. Records: runs/r15_repair.rst
+(r15a to r15f), runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release
+bars) and runs/r16_guides.rst (r16a, r16b).
 
 Run r15 found why r14e missed timing by 6.47 ns and changed the flow:
 
@@ -165,8 +167,18 @@ What is open (signoff/pending lists each miss with its figure and cause):
   model up to 0.24 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*, r15h's views). The views' latest flop at slow
   (4.53 ns without derates) lies 0.25 ns before the own clock check's on sign-off's
-  SPEF with the input drivers (5.01 ns), a gap that was not traced.
-- Release 1.0, which waits for both revisions to pass one `make signoff`.
+  SPEF with the input drivers (5.01 ns), a gap that was not traced. The clock port's
+  driving cell is not its cause: on sign-off's slow SPEF of r15h the latest flop reads
+  5.007 ns both with that cell and with a zero input transition on clk_core.
+- Release 1.0: the release bars fail both revisions on the three classes above (see
+  Release 1.0), and no `make signoff` from a clean checkout has been run.
+- Review rows DR-14 to DR-18 and DR-20 (the tree stage's own measurements and the
+  hold margin of scan links across gate domains), and DR-22 in part (design review).
+  DR-21 and DR-24 are fixed in 9501203 and 8d480e5.
+- Yosys 0.69 stopped once in CI with a segmentation fault in synthesis: a worker
+  thread of its opt_clean pool failed an assertion, seen in a core dump once in 32
+  runs here. The Makefile and CI run Yosys with `YOSYS_MAX_THREADS=1`, which gives
+  the same netlist byte for byte in the same time; the crash itself is the tool's.
 - Revision A's truncated write-back loses positive definiteness after about 500
   training steps at m = 10 (precision study); revision B's jammed LSB lasts much
   longer.
