@@ -290,9 +290,10 @@ parasitics. A row marked open has no test or run that covers it yet.
        and 0.41), and 0.44 holds only for the Liberty's smallest input slew.
        Insertion is 2.835 and 1.935 ns and skew 0.315 and 0.215 ns at typical
        and fast (scripts/clock_budgets.tcl and the specification, section
-       *Clock tree*). The own clock check reads the new budgets and, without
-       a routed database here, stops with status 2 at every corner. It was
-       not run on a layout, and neither were its bad cases, which need one.
+       *Clock tree*). On r15h's final layout in functional mode the own clock
+       check misses them as it missed the old ones: insertion 3.374 ns and
+       skew 1.427 ns at typical, 2.432 and 1.097 ns at fast. Its three bad
+       cases still fail with status 1 there.
    * - DR-22
      - The tree stage puts the reserved spare flop on the status register's
        leaf, but the later split moves the farther half of a leaf's loads to

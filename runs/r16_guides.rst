@@ -39,6 +39,11 @@ builds the tree with a buffer every 200 um instead of every 100 um. r15h's lates
 register sat behind about 20 ``buf_16`` and 0.9 ns of the builder's delay buffers at
 the root, each repeater driving a 20 to 60 fF segment in 0.10 to 0.13 ns.
 
+r16c (9e0bbd1 on run-r16c) is r16b with a lighter repair on the guides, electrical
+and one setup pass over the worst tenth of the endpoints, since the passes over every
+endpoint in r16a and r16b had not ended after 80 minutes (see below). It starts from
+r16b's global route.
+
 Figures
 -------
 
@@ -84,3 +89,30 @@ pins in r16a, and 93 for 120 in r16b. The fresh route ended with 81 overflows in
 The routing of critical nets first did not help on r15h's tree: r16a's fresh route
 read -4.78 ns where r15e's, without it, read -4.26 ns. The repair on the guides does
 recover most of it.
+
+Hold misses of r15h, traced
+---------------------------
+
+The two worst hold paths of r15h's sign-off were traced at the fast corner with
+sign-off's SPEF and 5% derates in OpenSTA, which reproduces sign-off's -0.427 ns.
+Both are scan links, and both miss because the capture clock arrives late on a clock
+net that the router drew round a bank pair:
+
+- ``u_engine.q_window[12]`` to ``u_engine.u_lane0.q_im_q[28]/SCD`` (-0.427 ns). Both
+  flops sit on u_lane0's pipe_clk tree, which spans the die. The launch clock arrives
+  at 1.318 ns, the capture clock at 2.296 ns: ``clkbuf_5_25_0`` drives 0.468 pF, and
+  the split copy behind it takes 0.596 ns; earlier on the same branch
+  ``clkbuf_3_6_0`` drives 0.251 pF and the next buffer takes 0.225 ns. The link has
+  three hold buffers already.
+- ``tap_slot[0].antenna[1].u_q[30]`` to ``tap_slot[2].antenna[1].u_q[29]/SCD``
+  (-0.327 ns). The two flops sit behind different clock gates, whose clock pins
+  arrive 0.62 ns apart (1.171 against 1.789 ns). The later gate hangs behind
+  ``delaybuf_27``, which drives 0.314 pF, and the buffer after it takes 0.313 ns.
+  The repair stage's hold pass stops on the same endpoint in r15c and r16a (-0.207
+  ns after about 1,300 iterations, RSZ-0064), and in r16b, whose tree differs, on
+  another scan link of the lane multiplier (-0.253 ns).
+
+So the hold misses, like the clock-pin slew, come from the tree's nets that cross
+bank pairs, and from gate domains that the builder lands up to 0.6 ns apart (review
+rows DR-14 and DR-18). Hold buffers on each link cannot keep up with 0.6 to 1.0 ns of
+skew; the fix belongs in the tree stage.
