@@ -81,14 +81,27 @@ on the global route):
      -
      - -1.938 / -0.403 / -369
      - -1.046 / -0.602 / -282
+   * - after setup repair at every endpoint on those guides
+     -
+     - -0.852 / -0.403 / -65
+     - -0.655 / -0.604 / -51
 
 The clock-pin buffers went in as planned: 96 buffers for 124 register and macro clock
 pins in r16a, and 93 for 120 in r16b. The fresh route ended with 81 overflows in r16a
 (r15e: 80), which the detailed router cleared in r15e.
 
 The routing of critical nets first did not help on r15h's tree: r16a's fresh route
-read -4.78 ns where r15e's, without it, read -4.26 ns. The repair on the guides does
-recover most of it.
+read -4.78 ns where r15e's, without it, read -4.26 ns. The repair on the guides
+recovers most of it. The electrical repair there takes minutes, but the setup pass
+over every endpoint took about two hours in each run, most of it with the worst
+endpoint unchanged (r16a's ``u_engine.u_error.xi_result_q[20]`` at -0.852 ns, r16b's
+``engine_cln_data[42]`` at -0.655 ns) while the total fell from -369 to -65 ns and
+from -282 to -51 ns.
+
+The sparser tree (r16b) took 0.48 ns off the latest clock pin at the tree stage and
+read 0.24 ns better setup on the first global route and 2.1 ns better on the fresh
+one, but its hold on the guides is 0.2 ns worse (-0.60 against -0.40 ns). Clock-pin
+slew and the tree's budgets on it are not known before a route.
 
 Hold misses of r15h, traced
 ---------------------------

@@ -36,3 +36,6 @@ r15e,2026-12-25,60f2d45 (branch run-r15e),final,-3.80,-149,-0.43,80,0,,,r15c's r
 r15f,2026-12-25,146a9a3,global route repair,-1.34,-102,-0.10,,,,,flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1 and the repair stage on it with congestion allowed; setup -1.07 ns after the first setup pass and -1.34/-0.10 ns after hold repair; the second setup pass had not ended when the pass ended
 r15g,2026-12-25,779c537 (branch run-r15g),final,-6.42,-513,-1.57,,0,,,r15e's routed database with the ECO's repair (ECO_REPAIR=1): 88 clock buffers for 113 slow clock pins; 103 electrical buffers; 260 cells sized for setup; 1604 hold buffers; 6017 nets rerouted clean in 14 minutes and 36 antenna nets to 0 in three rounds; worse than before the repair because new nets crossing the bank pairs were drawn round their ends (up to 1 pF); sign-off stopped after timing: setup -6.42 ns at 769 endpoints; hold -1.57 ns; 152 slew and 55 capacitance pins; clock-pin slew 269 ps at 5 pins (r15e 82)
 r15h,2026-12-25,dbe82cd (branch run-r15h),sign-off,-3.80,-149,-0.43,80,0,1556880,,r15e's routed database through main's flow with ECO_REPAIR=0 (stamps of every stage to the route matched; ECO and final redone); revision A SIGNOFF OPEN with 26 passed and slack clocks electrical open; DRC LVS routing antenna pass; revision B (second run on 6fcd125) SIGNOFF OPEN with 27 passed and the same three open, within 20 ps of A; own checks: clock budgets fail (insertion 5.01 skew 1.94 slew 1.19 ns at slow) and the rest pass; views of revision A written and read back
+r16-release,2026-12-26,9fad3c8,release bars,-3.80,-149,-0.43,80,0,1556880,,signoff run --release on r15h's final databases of both revisions (-j 4 and -j 3 side by side): revision A SIGNOFF FAIL with 27 passed and revision B SIGNOFF FAIL with 28 passed; failed slack clocks electrical in both (pending rows count as failed under the release bars); DRC LVS routing antenna IR equiv gatesim mutants coverage pass; revision B frozen 11 of 11; no make signoff from a clean checkout
+r16a,2026-12-26,9a6a3c3 (branch run-r16a),global route repair,-0.852,-65,-0.403,81,,,,r15h's global route: 96 buffers beside 124 slow clock pins before any repair; the repair of r15e; the fresh global route for the detailed router with -critical_nets_percentage 10 read -4.784 ns (r15e -4.26 without it); electrical repair on it -1.938 ns; setup repair at every endpoint on it -0.852 ns TNS -65 after about two hours; hold repair at 0.10 ns and a second setup pass were still running at the time of this record
+r16b,2026-12-26,7b850cd (branch run-r16b),global route repair,-0.655,-51,-0.604,,,,,r16a's flow on a tree with a buffer every 200 um: latest clock pin 3.317 ns at the tree stage (r15h 3.800); first global route -5.605 ns hold -0.312 ns; fresh route for the detailed router -2.692 ns; electrical repair on it -1.046 ns; setup at every endpoint -0.655 ns TNS -51; hold and second setup pass still running at the time of this record

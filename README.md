@@ -144,17 +144,24 @@ What is open (signoff/pending lists each miss with its figure and cause):
   pair only round its ends, since Metal5 is the only layer over a bank and it runs
   east to west. The repair on the global route sizes for one route and the detailed
   router follows another (the fresh one at 0.3 and 0.1), and the ECO's repair on the
-  routed database drew its new nets round the pairs (r15g). Placement that keeps each
-  such group on one side of its pair, or guides on which both the repair and the
-  detailed router can work, were not tried.
+  routed database drew its new nets round the pairs (r15g). Runs r16a to r16c
+  (runs/r16_guides.rst, branches run-r16a to run-r16c) repair again on the detailed
+  router's guides. On global routing this took r15h's tree from -4.78 to -0.85 ns
+  and a sparser tree (a buffer every 200 um) from -2.69 to -0.66 ns, but none of
+  them had reached a detailed route when this was written, so nothing of it is in
+  main's flow. Placement that keeps each such group on one side of its pair was not
+  tried. The two worst hold misses were traced to clock nets that the router drew
+  round bank pairs (0.47 and 0.31 pF), which put the capture clock 0.6 to 1.0 ns
+  late, so the hold fix belongs in the tree stage.
 - The electrical limits: 74 slew and 40 capacitance pins at slow, on the same
   detoured nets, and the first matrix bank's data inputs at typical.
 - The clock tree: clock-pin slew at typical (569 ps at 82 pins against 150 ps) and
   the specification's budgets (insertion 5.01 ns, skew 1.94 ns, slew 1.19 ns at slow).
   The tree builder hangs registers on its long level nets beside the next level's
   buffers. Buffers beside those pins took clock-pin slew to 269 ps at 5 pins in r15g's
-  ECO, whose reroute broke timing; the same buffers at the tree stage, before
-  routing, were not tried.
+  ECO, whose reroute broke timing. The same buffers now go in on the global route,
+  before any wire is drawn, in r16a to r16c (96 buffers for 124 pins in r16a), whose
+  routes had not ended when this was written.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
