@@ -86,6 +86,12 @@ on the global route):
      - -0.852 / -0.403 / -65
      - -0.655 / -0.604 / -51
 
+r16c, on r16b's tree with the lighter repair on the guides, read -0.655 ns during its
+one setup pass, but -1.433 ns, hold -0.604 ns and TNS -162 ns after the legalization
+and incremental global route that close the stage, 0.78 ns worse on the worst path
+than the pass had seen. Its detailed route started at 04:34 on eight threads. r16a and
+r16b end their stage with the same legalization and reroute, after their hold passes.
+
 The clock-pin buffers went in as planned: 96 buffers for 124 register and macro clock
 pins in r16a, and 93 for 120 in r16b. The fresh route ended with 81 overflows in r16a
 (r15e: 80), which the detailed router cleared in r15e.

@@ -11,31 +11,32 @@ r08,2026-12-24,f740087+,repair,0.035,0.000,-0.83,8181,,1079969,81785,RTL working
 r09,2026-12-24,1e4f81d,repair,0.000,0.000,-0.732,,,,87278,CI flow of the final RTL in a fresh clone; place gave -0.747 ns and -34.4 ns; revision B nets 3.11 and 2.34 ns of slack with placement parasitics; scan enable unbuffered
 r10a,2026-12-24,080cf50+,global route,,,,38500,,,,first arrangement through scan spares and tree; adjustments 0.65/0.5/0.15/0.15; 33089 of the overflow on zero-capacity gcells; 18885 in group S's band
 r10b,2026-12-24,fc9b132,global route,-8.42,-2152,-2.43,27698,,,,flow of fc9b132 with H2 and H3 still on the notch edge and the former adjustments 0.65/0.5/0.15/0.15; group S in two columns with a corridor; WNS -0.183 ns after the tree; overflow from the congestion report (router's total 35391)
-r10c,2026-12-24,fc9b132,global route,,,,15253,,,,r10b with the adjustments of fc9b132 (0.4/0.3/0.1/0.1), on 4 threads; 13654 of the overflow on zero-capacity gcells; 4003 in the notch
+r10c,2026-12-24,fc9b132,global route,,,,15253,,,,"r10b with the adjustments of fc9b132 (0.4/0.3/0.1/0.1), on 4 threads; 13654 of the overflow on zero-capacity gcells; 4003 in the notch"
 r10d,2026-12-24,fc9b132,global route,-9.27,-2018,-1.73,5057,,,,H2 and H3 on the east edge; WNS -0.053 ns and hold +0.028 ns after the tree; 4527 of the overflow on zero-capacity gcells; none in the notch; repair on global-route parasitics stopped after 13 minutes without progress
 r11,2026-12-24,196cbc3,detailed route,-9.27,-2018,-1.73,5057,16667,,,first pass to detailed routing; tree and repair -0.053 ns setup and +0.028 ns hold; timing figures on global-route parasitics; markers after round 1 of 16 on 12 threads; 539 antenna nets unrepaired; route still running when recorded
 r11b,2026-12-24,196cbc3,detailed route,-9.27,-2018,-1.73,5057,1734,,,detailed route of r11 stopped after round 9 of 16 (rounds 9 and 10 took 21 and over 30 minutes); 1462 of the markers are Metal4 shorts over the banks; timing figures on global-route parasitics
 r12a,2026-12-24,7e646ab,global route,-2.42,-1415,-1.19,0,,,,banks back to back with corridors at every row end (floorplan of 7e646ab) on 3 threads without repair on global routing; after the tree -0.145 ns setup (TNS -3.23) and +0.049 ns hold; largest net 0.25 pF; placement to global route 53 minutes
-r12b,2026-12-24,7e646ab+,global route,-6.24,-805,-2.54,62,,,,r12a with group W in one row along the north edge (a trial copy of the floorplan, not committed); the overflow sits in a new face-to-face band between W0 and group W
+r12b,2026-12-24,7e646ab+,global route,-6.24,-805,-2.54,62,,,,"r12a with group W in one row along the north edge (a trial copy of the floorplan, not committed); the overflow sits in a new face-to-face band between W0 and group W"
 r12c,2026-12-24,24200c5+,global route,-1.13,-39.2,-1.19,0,,,,r12a's tree with electrical and setup repair on global-route parasitics (403 buffers in 311 nets; 117 buffers and 334 resized in setup repair) and no hold repair; a first try that also repaired hold ran 620 rounds in 25 minutes (hold TNS -216 -> -89) and then overflowed the incremental route by 20 (GRT-0232)
 r12e,2026-12-25,0585028,final,-5.41,-2457,-1.60,0,2,,,r12's routed database through the ECO stage with extraction in its own session and the final stage again; signoff --only routing: only the Metal4/Via4 short of net18050 to VSS at bank A3 (the min-area failures of the whole run are gone); timing from the ECO stage's extraction
-r13,2026-12-25,5e43009,global route,-2.88,-1495,-0.74,6,,,,scan chains within clock-gate domains (36 crossings) and a buf_16 at the vector and weight clock gates before the SRAM taps; on r12's placement, 4 threads, no repair on global routing; hold endpoints 1751 -> 801; overflow 6 at the V/W mouths; scan flush and crossings pass
-r12,2026-12-24,24200c5,sign-off,-6.52,,-1.80,0,2,,,first pass to GDS and a whole signoff run in both modes (floorplan of 7e646ab; flow without repair on global routing and without diodes; 8 threads); detailed route 53 minutes to 2 markers (one short to VSS at bank A3); fails: antenna 520 nets, electrical, slack (shift hold -2.24), clocks, sdc (scan port budget in func), routing and DRC (82188 min-area from the ECO's extraction, 6 width, 15 spacing), LVS short; verdict SIGNOFF FAIL, 21 checks passed
+r13,2026-12-25,5e43009,global route,-2.88,-1495,-0.74,6,,,,"scan chains within clock-gate domains (36 crossings) and a buf_16 at the vector and weight clock gates before the SRAM taps; on r12's placement, 4 threads, no repair on global routing; hold endpoints 1751 -> 801; overflow 6 at the V/W mouths; scan flush and crossings pass"
+r12,2026-12-24,24200c5,sign-off,-6.52,,-1.80,0,2,,,"first pass to GDS and a whole signoff run in both modes (floorplan of 7e646ab; flow without repair on global routing and without diodes; 8 threads); detailed route 53 minutes to 2 markers (one short to VSS at bank A3); fails: antenna 520 nets, electrical, slack (shift hold -2.24), clocks, sdc (scan port budget in func), routing and DRC (82188 min-area from the ECO's extraction, 6 width, 15 spacing), LVS short; verdict SIGNOFF FAIL, 21 checks passed"
 r12g,2026-12-25,55f72f8,global route,,,,0,,,,Metal5 blockages behind the strap nearest each long bank edge (32) on r12's scan and tree databases; 4 threads; no clock split and no repair; enclosed Metal5 tracks in edge gcells 67 -> 0; Metal5 resource 813913 -> 813671; net18050 routed above A3; whole detailed route not run
-r14a,2026-12-25,200114e,global route,-2.99,-835,-0.66,11,,,,spare resets tied off, chains ending on ungated flops, clock mux tapped 2.58 ns (target 2.66) on r12's repaired placement, 8 threads; after the tree -0.075 ns and +0.046 ns; three rounds of clock-net splits (66, 41, 34 buffers) then EST-0104 in repair_design
+r14a,2026-12-25,200114e,global route,-2.99,-835,-0.66,11,,,,"spare resets tied off, chains ending on ungated flops, clock mux tapped 2.58 ns (target 2.66) on r12's repaired placement, 8 threads; after the tree -0.075 ns and +0.046 ns; three rounds of clock-net splits (66, 41, 34 buffers) then EST-0104 in repair_design"
 r14b,2026-12-25,2d18ef6,global route,-2.99,-835,-0.66,11,,,,r14a with one round of splits inside the repair's incremental route; EST-0104 again at the first repair_design
-r14c,2026-12-25,b3404a1,global route,-2.42,-907,-0.68,8,,,,r14b's tree with the Metal5 blockages at the bank edges (32) and the clock splits after the repair; 8 threads; repair_design on global-route parasitics ran 70 minutes in its first pass and stopped with GRT-0232, because the incremental route refused the overflow left by global route
-r14d,2026-12-25,61b0ee6,ECO,-5.37,-2369,-0.73,8,2674,,,r14c's tree with no repair on global routing; 66 clock buffers split; diodes 547 -> 0 on global route; detailed route 79 minutes on 6 threads to 0 markers; ECO on extracted parasitics: 88 buffers for slew and capacitance, 609 resized for setup, 5374 hold buffers, 13292 wires removed; the reroute stood at 2674 markers (1974 Metal4 shorts) after six rounds and was stopped; timing figures from the ECO's extraction before repair
-r14e,2026-12-25,5d5a6ab,sign-off,-6.47,-3899,-0.79,8,0,,,r14d's clean route without the ECO's repair (ECO_REPAIR=0), final stage and GDS on 3 threads; routing, LVS and crossings pass (the shift reset entry removed, a02d48c); revision B by the metal-only ECO from 12 spares, routed clean, base-layer XOR empty; timing, electrical and antenna figures from revision B's whole run on the same wiring
+r14c,2026-12-25,b3404a1,global route,-2.42,-907,-0.68,8,,,,"r14b's tree with the Metal5 blockages at the bank edges (32) and the clock splits after the repair; 8 threads; repair_design on global-route parasitics ran 70 minutes in its first pass and stopped with GRT-0232, because the incremental route refused the overflow left by global route"
+r14d,2026-12-25,61b0ee6,ECO,-5.37,-2369,-0.73,8,2674,,,"r14c's tree with no repair on global routing; 66 clock buffers split; diodes 547 -> 0 on global route; detailed route 79 minutes on 6 threads to 0 markers; ECO on extracted parasitics: 88 buffers for slew and capacitance, 609 resized for setup, 5374 hold buffers, 13292 wires removed; the reroute stood at 2674 markers (1974 Metal4 shorts) after six rounds and was stopped; timing figures from the ECO's extraction before repair"
+r14e,2026-12-25,5d5a6ab,sign-off,-6.47,-3899,-0.79,8,0,,,"r14d's clean route without the ECO's repair (ECO_REPAIR=0), final stage and GDS on 3 threads; routing, LVS and crossings pass (the shift reset entry removed, a02d48c); revision B by the metal-only ECO from 12 spares, routed clean, base-layer XOR empty; timing, electrical and antenna figures from revision B's whole run on the same wiring"
 r15a,2026-12-25,a5edb36,global route repair,-1.16,,-0.81,8,,,,r14e's tree and global route; wire RC fitted to sign-off extraction (flow/layer_rc.tcl): global route reads -6.05 ns (setRC -2.42); electrical repair 1016 buffers in 3 minutes to -3.67 ns; setup repair then held at -1.164 ns on u_error.xi_result_q[52] for 1390 iterations with the 8 overflows; stopped after 16 minutes
 r15b,2026-12-25,a5edb36 with the adjustments of 364e7d3,global route repair,-1.11,-80,-0.16,0,,,,r14e's tree; Metal3 and Metal5 adjustments 0.25 and 0.05: global route clean in 5 minutes with 9.47 m of wire; fitted RC -5.32/-0.57 ns; repair 51 minutes (939 buffers electrical; 882 resized and 406 buffers setup; 64 hold buffers); detailed route started on 5 threads as a spare
-r15c,2026-12-25,dc56fed,global route repair,-0.52,-56,-0.21,0,,,,chains start on the ungated flop nearest scan_in; tree built on the fitted RC (after the tree -0.22/+0.05 ns, flops 3.03 to 3.79 ns from 1st to 99th percentile); global route clean, fitted RC -5.84/-0.61 ns after 55 clock splits; repair 41 minutes; nine SCE pins over the slew limit under case analysis
-r15d,2026-12-25,8108d36,global route,-6.67,-5161,-2.82,24,,,,r15c with 134 clock-gate clones cut at the median of each part: after the tree -0.14/+0.03 ns and flops 2.57 to 3.22 ns; the vector and weight parts straddle their bank pairs, global route overflows by 24 and u_vec1 is clocked 1.55 ns after its write-data flops; stopped, and the flow keeps one gate an enable
+r15c,2026-12-25,dc56fed,global route repair,-0.52,-56,-0.21,0,,,,"chains start on the ungated flop nearest scan_in; tree built on the fitted RC (after the tree -0.22/+0.05 ns, flops 3.03 to 3.79 ns from 1st to 99th percentile); global route clean, fitted RC -5.84/-0.61 ns after 55 clock splits; repair 41 minutes; nine SCE pins over the slew limit under case analysis"
+r15d,2026-12-25,8108d36,global route,-6.67,-5161,-2.82,24,,,,"r15c with 134 clock-gate clones cut at the median of each part: after the tree -0.14/+0.03 ns and flops 2.57 to 3.22 ns; the vector and weight parts straddle their bank pairs, global route overflows by 24 and u_vec1 is clocked 1.55 ns after its write-data flops; stopped, and the flow keeps one gate an enable"
 r15c-route,2026-12-25,dc56fed,detailed route,,,,0,7448,,,r15c's repaired database; diodes on global route 484 nets to 0; detailed route on 8 threads: markers 85456 40945 39547 10142 8059 7448 after iterations 0 to 5 (r14d: 49116 19759 18391 913 122 46); stopped after three hours; the adjustments that gave the clean global route leave the detailed router too little room
 r15e,2026-12-25,60f2d45 (branch run-r15e),final,-3.80,-149,-0.43,80,0,,,r15c's repaired database routed globally again with 0.3 and 0.1 for the detailed router's guides: 80 overflows and -4.26 ns on global route (a nand2_1 of the matrix read path drives 566 fF); detailed route on 12 threads clean in about an hour (51014 19278 18180 415 17 4 4 0); 15 antenna nets then two rounds of diodes and rerouting to 0; ECO_REPAIR=0; timing figures from the ECO stage's own extraction at sign-off's corner scales; final stage and GDS; whole sign-off run started
 r15f,2026-12-25,146a9a3,global route repair,-1.34,-102,-0.10,,,,,flow of 146a9a3 from r15c's tree: global route with 0.3 and 0.1 and the repair stage on it with congestion allowed; setup -1.07 ns after the first setup pass and -1.34/-0.10 ns after hold repair; the second setup pass had not ended when the pass ended
 r15g,2026-12-25,779c537 (branch run-r15g),final,-6.42,-513,-1.57,,0,,,r15e's routed database with the ECO's repair (ECO_REPAIR=1): 88 clock buffers for 113 slow clock pins; 103 electrical buffers; 260 cells sized for setup; 1604 hold buffers; 6017 nets rerouted clean in 14 minutes and 36 antenna nets to 0 in three rounds; worse than before the repair because new nets crossing the bank pairs were drawn round their ends (up to 1 pF); sign-off stopped after timing: setup -6.42 ns at 769 endpoints; hold -1.57 ns; 152 slew and 55 capacitance pins; clock-pin slew 269 ps at 5 pins (r15e 82)
-r15h,2026-12-25,dbe82cd (branch run-r15h),sign-off,-3.80,-149,-0.43,80,0,1556880,,r15e's routed database through main's flow with ECO_REPAIR=0 (stamps of every stage to the route matched; ECO and final redone); revision A SIGNOFF OPEN with 26 passed and slack clocks electrical open; DRC LVS routing antenna pass; revision B (second run on 6fcd125) SIGNOFF OPEN with 27 passed and the same three open, within 20 ps of A; own checks: clock budgets fail (insertion 5.01 skew 1.94 slew 1.19 ns at slow) and the rest pass; views of revision A written and read back
+r15h,2026-12-25,dbe82cd (branch run-r15h),sign-off,-3.80,-149,-0.43,80,0,1556880,,"r15e's routed database through main's flow with ECO_REPAIR=0 (stamps of every stage to the route matched; ECO and final redone); revision A SIGNOFF OPEN with 26 passed and slack clocks electrical open; DRC LVS routing antenna pass; revision B (second run on 6fcd125) SIGNOFF OPEN with 27 passed and the same three open, within 20 ps of A; own checks: clock budgets fail (insertion 5.01 skew 1.94 slew 1.19 ns at slow) and the rest pass; views of revision A written and read back"
 r16-release,2026-12-26,9fad3c8,release bars,-3.80,-149,-0.43,80,0,1556880,,signoff run --release on r15h's final databases of both revisions (-j 4 and -j 3 side by side): revision A SIGNOFF FAIL with 27 passed and revision B SIGNOFF FAIL with 28 passed; failed slack clocks electrical in both (pending rows count as failed under the release bars); DRC LVS routing antenna IR equiv gatesim mutants coverage pass; revision B frozen 11 of 11; no make signoff from a clean checkout
 r16a,2026-12-26,9a6a3c3 (branch run-r16a),global route repair,-0.852,-65,-0.403,81,,,,r15h's global route: 96 buffers beside 124 slow clock pins before any repair; the repair of r15e; the fresh global route for the detailed router with -critical_nets_percentage 10 read -4.784 ns (r15e -4.26 without it); electrical repair on it -1.938 ns; setup repair at every endpoint on it -0.852 ns TNS -65 after about two hours; hold repair at 0.10 ns and a second setup pass were still running at the time of this record
 r16b,2026-12-26,7b850cd (branch run-r16b),global route repair,-0.655,-51,-0.604,,,,,r16a's flow on a tree with a buffer every 200 um: latest clock pin 3.317 ns at the tree stage (r15h 3.800); first global route -5.605 ns hold -0.312 ns; fresh route for the detailed router -2.692 ns; electrical repair on it -1.046 ns; setup at every endpoint -0.655 ns TNS -51; hold and second setup pass still running at the time of this record
+r16c,2026-12-26,9e0bbd1 (branch run-r16c),global route repair,-1.433,-162,-0.604,,,,,r16b's tree and global route with a lighter repair on the detailed router's guides (electrical and one setup pass over the worst tenth): -1.046 ns after the electrical repair and -0.655 ns during the setup pass; -1.433 ns hold -0.604 ns TNS -162 after the closing legalization and incremental global route; detailed route started at 04:34 on eight threads
