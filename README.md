@@ -27,7 +27,7 @@ open, and DRC, LVS, routing, antennas, equivalence and the rest pass. Both revis
 miss setup, hold, the electrical limits and clock-pin slew; port-register skew,
 recovery and removal now pass. The release bars on the same databases fail both
 revisions on those three classes (see Release 1.0). CI (`bash .ci/run`, empty HOME)
-passed 9 of 9 on fresh clones of 9fad3c8 and 9501203. Records: runs/r15_repair.rst
+passed 9 of 9 on fresh clones of 9fad3c8, 9501203 and 75f48ff. Records: runs/r15_repair.rst
 (r15a to r15f), runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release
 bars) and runs/r16_guides.rst (r16a, r16b).
 
