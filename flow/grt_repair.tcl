@@ -37,6 +37,20 @@ grt::set_allow_congestion 1
 estimate_parasitics -global_routing
 report_summary "global route, fitted parasitics"
 
+# Clock pins at the far end of long tree nets (clock_sinks.tcl)
+# Run r15h's sign-off read clock-pin slew up to 569 ps at typical on 82 pins, and the
+# ECO's buffers beside them (run r15g) took it to 5 pins, but only the ECO's reroute drew
+# them, round the bank pairs. Here the buffers go in before any wire is drawn, and the
+# repairs below see their delay. The limit at slow is 0.14 ns, under the ECO's 0.16,
+# since the global route's clock nets read faster than the extracted ones.
+source $flow_dir/clock_sinks.tcl
+global_route -start_incremental -allow_congestion
+repair_clock_sinks 0.14 40.0
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_summary "after clock pin buffers"
+
 # Slew, capacitance and fanout
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental -allow_congestion
@@ -64,13 +78,42 @@ report_summary "after repair on global routing"
 # give, but on those guides run r15c's detailed route still had 8,059 markers after five
 # iterations. The guides for the detailed router come from a fresh global route with 0.3
 # on Metal3 and 0.1 on Metal5, on which run r14d's detailed route ended clean.
+#
+# That fresh route drew the nets that the repair had sized on other routes anew: in run
+# r15e slack went from -0.52 ns to -4.26 ns, and the worst path at sign-off (r15h, -3.80
+# ns) runs through a nand2_1 whose net the fresh route detoured round a bank pair to
+# 582 fF. The fresh route therefore routes the most critical tenth of the nets first
+# (-critical_nets_percentage), and the repair runs once more on it, so that the guides
+# that the detailed router follows are the ones that the last repair saw.
 foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
+    -critical_nets_percentage 10 \
     -congestion_report_file $build_dir/5_1_repair.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_summary "global route for the detailed router"
+
+# Repair on the detailed router's guides
+# Hold is repaired with twice the margin, since run r15h's sign-off read hold 0.22 ns
+# worse than this stage did (-0.43 against -0.21 ns at fast).
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_summary "guides: after electrical repair"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+report_summary "guides: after setup repair"
+repair_timing -hold -hold_margin [expr {2 * $hold_margin}] -allow_setup_violations -verbose
+report_summary "guides: after hold repair"
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+global_route -start_incremental -allow_congestion
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_repair.guides.rpt
+estimate_parasitics -global_routing
+check_placement
+report_summary "guides: after repair"
 
 # Reports
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/5_1_repair.paths.rpt
