@@ -43,7 +43,12 @@ report_summary "global route, fitted parasitics"
 # them, round the bank pairs. Here the buffers go in before any wire is drawn, and the
 # repairs below see their delay. The limit at slow is 0.14 ns, under the ECO's 0.16,
 # since the global route's clock nets read faster than the extracted ones.
+# insert_buffer legalizes each buffer with the detailed placer, whose grid is only set up
+# by a detailed_placement in this session; without it the first buffer stopped the stage
+# with a floating point exception in dpl::Opendp::pointOffMacro. The placement is legal,
+# so this detailed_placement moves nothing.
 source $flow_dir/clock_sinks.tcl
+detailed_placement
 global_route -start_incremental -allow_congestion
 repair_clock_sinks 0.14 40.0
 detailed_placement
