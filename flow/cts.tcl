@@ -46,6 +46,11 @@ foreach iterm [$core_root getITerms] {
 if {$clock_mux eq ""} { error "no clock mux on clk_core" }
 
 # Tree
+# Run r15h's tree repeated buf_16 every 100 um on its trunks and level nets, so that a
+# register sat behind about 20 buffers and 0.9 ns of delay buffers at the root, 5.0 ns
+# at slow; each repeater drove a 20 to 60 fF segment at 0.10 to 0.13 ns. A buf_16 drives
+# 200 um of the tree's wire within the slow slew budget, with half the repeaters.
+set cts_buffer_distance 200
 # No non-default rule on the tree's nets: under congestion the global router drops them
 # one or two at a time, each time after a full round of its iterations.
 clock_tree_synthesis -apply_ndr none -buf_list $cts_buffers -root_buf $cts_root_buffer \
