@@ -88,8 +88,7 @@ report_summary "after repair on global routing"
 # r15e slack went from -0.52 ns to -4.26 ns, and the worst path at sign-off (r15h, -3.80
 # ns) runs through a nand2_1 whose net the fresh route detoured round a bank pair to
 # 582 fF. The fresh route therefore routes the most critical tenth of the nets first
-# (-critical_nets_percentage), and the repair runs once more on it, so that the guides
-# that the detailed router follows are the ones that the last repair saw.
+# (-critical_nets_percentage), and the repair runs once more on it.
 foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -100,19 +99,16 @@ estimate_parasitics -global_routing
 report_summary "global route for the detailed router"
 
 # Repair on the detailed router's guides
-# Hold is repaired with twice the margin, since run r15h's sign-off read hold 0.22 ns
-# worse than this stage did (-0.43 against -0.21 ns at fast).
+# Electrical repair and one setup pass over the worst tenth of the endpoints. In run
+# r16b the electrical repair alone took this route from -2.69 to -1.05 ns, while a
+# setup pass over every endpoint had not ended after 80 minutes.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_summary "guides: after electrical repair"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-report_summary "guides: after setup repair"
-repair_timing -hold -hold_margin [expr {2 * $hold_margin}] -allow_setup_violations -verbose
-report_summary "guides: after hold repair"
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent -verbose
 global_route -start_incremental -allow_congestion
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_repair.guides.rpt
