@@ -89,29 +89,44 @@ set before [snapshot]
 remove_fillers
 global_route -start_incremental -allow_congestion
 
-# Clock pins at the far end of long tree nets (clock_sinks.tcl)
-source $flow_dir/clock_sinks.tcl
-set clock_slew_limit 0.16
-set clock_cluster_radius 40.0
-repair_clock_sinks $clock_slew_limit $clock_cluster_radius
+if {$eco_repair == 1} {
+    # Clock pins at the far end of long tree nets (clock_sinks.tcl)
+    source $flow_dir/clock_sinks.tcl
+    set clock_slew_limit 0.16
+    set clock_cluster_radius 40.0
+    repair_clock_sinks $clock_slew_limit $clock_cluster_radius
 
-# The test-mode and scan-enable trees sit under case analysis in func.sdc, which repair
-# skips, so they are repaired with it lifted (r15c left nine SCE pins at 2.89 ns).
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10 -cap_margin 10
-# Setup is repaired at every missing endpoint. Run r15e missed at 474 endpoints, 386 of
-# them by less than 0.5 ns, and at all but 15 by less than 1 ns.
-if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose }
-# Run r14d's ECO put in 5,374 hold buffers, whose reroute did not come clean, so the
-# hold buffers here are held to 2% of the cells.
-if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 2 }
+    # The test-mode and scan-enable trees sit under case analysis in func.sdc, which repair
+    # skips, so they are repaired with it lifted (r15c left nine SCE pins at 2.89 ns).
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_design -slew_margin 10 -cap_margin 10
+    # Setup is repaired at every missing endpoint. Run r15e missed at 474 endpoints, 386 of
+    # them by less than 0.5 ns, and at all but 15 by less than 1 ns.
+    if {$wns < 0} { repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose }
+    # Run r14d's ECO put in 5,374 hold buffers, whose reroute did not come clean, so the
+    # hold buffers here are held to 2% of the cells.
+    if {$whs < 0} { repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 2 }
+} else {
+    # Local repair (ECO_REPAIR=2)
+    # Run r15g's repair drew its new nets round the bank pairs: hold buffers beside the
+    # launching flops drove the crossings, and buffered nets were routed again from
+    # placement estimates that know nothing of the banks. Here no existing net gains a
+    # new route of its own: setup and the electrical limits are repaired by sizing the
+    # cells in place, and hold by delay cells beside the capturing pin, so that every
+    # new net is a few microns long and each old net keeps its course.
+    source $flow_dir/eco_local.tcl
+    if {$wns < 0} {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
+    }
+    report_summary "after sizing for setup"
+    size_electrical_drivers
+    report_summary "after sizing for the electrical limits"
+    repair_hold_at_loads $hold_margin
+}
 
-# Shift-mode hold is not repaired here. Reading shift.sdc over func.sdc in one session
-# stops at the register port's inputs, which already have a delay with a reference pin
-# that OpenSTA can't replace (run r14d), so shift relies on the functional hold repair
-# of the same scan links.
 report_summary "after repair, functional mode"
 
 # Only new and resized cells move; every other cell keeps its place and its wires.
@@ -158,7 +173,7 @@ foreach name [lsort -unique $touched] {
 }
 puts "ECO: [llength [lsort -unique $touched]] nets touched, $rerouted wires removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_3_eco.congestion.rpt
-detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -verbose 1
+detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_3_eco.drc.rpt -drc_report_iter_step 1 -verbose 1
 
 # Antennas on the rerouted nets, as after the first route
 # The routed database is kept, and the antenna rounds run in a session of their own

@@ -1,0 +1,155 @@
+# Local repair on the routed database, sourced by the ECO (ECO_REPAIR=2)
+# Every change here keeps the old nets on their course: cells are sized in place, and
+# hold delay goes in beside the capturing pin, so that each new net is a few microns
+# long. The ECO then routes again only the nets whose pins changed or moved.
+
+# Pins named in a check report's violator lines ("pin limit value slack (VIOLATED)")
+# The report is written to a file, since report commands print and return nothing.
+proc violating_pins {check} {
+    set file $::build_dir/5_3_eco.violators.rpt
+    report_check_types $check -violators -format end -max_count 100000 -digits 4 > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)" $line]} continue
+        if {[llength $line] != 5} { error "eco_local: unparsed line in the $check report: $line" }
+        lappend pins [lindex $line 0]
+    }
+    set count [expr {$check eq "-max_capacitance" ? [sta::max_capacitance_violation_count] : [sta::max_slew_violation_count]}]
+    if {$count > 0 && ![llength $pins]} { error "eco_local: $count violations counted and none read from the $check report" }
+    return [lsort -unique $pins]
+}
+
+# The equivalent cell of the next drive strength up, or "" at the top
+proc next_drive {master} {
+    set lib_cell [get_lib_cells -quiet */$master]
+    if {$lib_cell eq ""} { return "" }
+    set area [get_property $lib_cell area]
+    set best ""
+    set best_area 1e30
+    foreach cell [sta::find_equiv_cells $lib_cell] {
+        set name [get_name $cell]
+        set barred 0
+        foreach pattern $::dont_use { if {[string match $pattern $name]} { set barred 1 } }
+        if {$barred} continue
+        set cell_area [get_property $cell area]
+        if {$cell_area > $area && $cell_area < $best_area} {
+            set best $name
+            set best_area $cell_area
+        }
+    }
+    return $best
+}
+
+# Electrical limits
+# Each driver of a net over its capacitance limit, or of a pin over its slew limit, takes
+# the next drive strength of its function, for up to three rounds. A macro output stays,
+# and is listed.
+proc size_electrical_drivers {} {
+    set block [ord::get_db_block]
+    set sized 0
+    for {set round 1} {$round <= 3} {incr round} {
+        set drivers {}
+        foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew]] {
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                puts "ECO: electrical miss at $name, no such pin, left"
+                continue
+            }
+            if {[get_property $pin direction] eq "output"} {
+                set driver $pin
+            } else {
+                set driver ""
+                foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                    set driver $candidate
+                }
+            }
+            if {$driver eq ""} continue
+            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+        }
+        set changed 0
+        foreach inst_name [lsort -unique $drivers] {
+            set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+            if {[[$inst getMaster] isBlock]} {
+                puts "ECO: electrical miss at macro or port $inst_name left"
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            set bigger [next_drive $master]
+            if {$bigger eq ""} {
+                puts "ECO: $inst_name ($master) has no stronger equivalent"
+                continue
+            }
+            replace_cell [get_cells $inst_name] $bigger
+            incr changed
+        }
+        puts "ECO: electrical round $round, [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew violations, [llength [lsort -unique $drivers]] drivers, $changed sized up"
+        incr sized $changed
+        if {$changed == 0} break
+    }
+    puts "ECO: $sized drivers sized up for the electrical limits"
+}
+
+# Hold
+# Each endpoint that misses hold gets delay cells in front of the capturing pin, on a net
+# of its own: the largest of dlygate4sd3_1 (about 0.29 ns at fast and 0.66 ns at slow),
+# dlygate4sd1_1 (0.12 and 0.28 ns) and buf_1 (0.08 and 0.18 ns) that the miss calls for
+# and the pin's setup slack allows, at hold_setup_ratio times the fast-corner delay,
+# since the cells are about 2.3 times slower at slow. Up to six rounds, each timed again
+# with the new cells, whose nets of a few microns carry no wire parasitics.
+set hold_delay_cells {sg13g2_dlygate4sd3_1 0.29 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_1 0.08}
+set hold_setup_ratio 2.6
+proc repair_hold_at_loads {margin} {
+    global hold_delay_cells hold_setup_ratio
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    set skipped {}
+    for {set round 1} {$round <= 6} {incr round} {
+        # Endpoints and slacks are read out before any other query, since a property read
+        # of a pin invalidates the path ends.
+        set ends {}
+        foreach path [find_timing_paths -path_delay min -slack_max [expr {-$margin}] \
+                          -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+            lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+        set added 0
+        foreach end $ends {
+            lassign $end name slack
+            if {[lsearch -exact $skipped $name] >= 0} continue
+            set pin [sta::find_pin $name]
+            if {$pin eq "NULL"} {
+                lappend skipped $name
+                puts "ECO: hold miss at port $name ($slack ns) left"
+                continue
+            }
+            set need [expr {$margin - $slack}]
+            set setup [get_property $pin slack_max]
+            if {$setup eq "INF" || $setup eq ""} { set setup 1e30 }
+            # The largest cell that the need calls for and the setup slack allows
+            set cell ""
+            foreach {candidate delay} $hold_delay_cells {
+                if {$setup < $hold_setup_ratio * $delay} continue
+                set cell $candidate
+                if {$delay <= $need} break
+            }
+            if {$cell eq ""} {
+                lappend skipped $name
+                puts "ECO: hold miss at $name ($slack ns) left, setup slack $setup ns"
+                continue
+            }
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+                -location [list $x $y] -buffer_name eco_hold -net_name eco_holdnet
+            incr added
+        }
+        puts "ECO: hold round $round, [llength $ends] endpoints under the margin, $added delay cells"
+        incr inserted $added
+        if {$added == 0} break
+    }
+    puts "ECO: $inserted hold delay cells, [llength $skipped] endpoints left"
+}
