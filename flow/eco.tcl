@@ -117,13 +117,13 @@ if {$eco_repair == 1} {
     # cells in place, and hold by delay cells beside the capturing pin, so that every
     # new net is a few microns long and each old net keeps its course.
     source $flow_dir/eco_local.tcl
-    if {$wns < 0} {
+    repair_electrical_locally
+    report_summary "after the electrical repair"
+    if {[sta::worst_slack -max] < 0} {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
             -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     }
     report_summary "after sizing for setup"
-    size_electrical_drivers
-    report_summary "after sizing for the electrical limits"
     repair_hold_at_loads $hold_margin
 }
 

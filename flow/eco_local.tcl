@@ -22,22 +22,21 @@ proc violating_pins {check} {
     return [lsort -unique $pins]
 }
 
-# The equivalent cell of the next drive strength up, or "" at the top
+# The cell of the next drive strength up: the kit names each drive of a function
+# FUNCTION_DRIVE (sg13g2_nand2_1 and sg13g2_nand2_2), or "" at the top
 proc next_drive {master} {
-    set lib_cell [get_lib_cells -quiet */$master]
-    if {$lib_cell eq ""} { return "" }
-    set area [get_property $lib_cell area]
+    if {![regexp {^(.*)_([0-9]+)$} $master -> function drive]} { return "" }
     set best ""
-    set best_area 1e30
-    foreach cell [sta::find_equiv_cells $lib_cell] {
+    set best_drive 1000
+    foreach cell [get_lib_cells -quiet */${function}_*] {
         set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $function]_(\[0-9\]+)\$" $name -> other]} continue
         set barred 0
         foreach pattern $::dont_use { if {[string match $pattern $name]} { set barred 1 } }
         if {$barred} continue
-        set cell_area [get_property $cell area]
-        if {$cell_area > $area && $cell_area < $best_area} {
+        if {$other > $drive && $other < $best_drive} {
             set best $name
-            set best_area $cell_area
+            set best_drive $other
         }
     }
     return $best
@@ -45,51 +44,77 @@ proc next_drive {master} {
 
 # Electrical limits
 # Each driver of a net over its capacitance limit, or of a pin over its slew limit, takes
-# the next drive strength of its function, for up to three rounds. A macro output stays,
-# and is listed.
-proc size_electrical_drivers {} {
-    set block [ord::get_db_block]
-    set sized 0
-    for {set round 1} {$round <= 3} {incr round} {
-        set drivers {}
-        foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew]] {
-            set pin [sta::find_pin $name]
-            if {$pin eq "NULL"} {
-                puts "ECO: electrical miss at $name, no such pin, left"
-                continue
-            }
-            if {[get_property $pin direction] eq "output"} {
-                set driver $pin
-            } else {
-                set driver ""
-                foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-                    set driver $candidate
-                }
-            }
-            if {$driver eq ""} continue
-            lappend drivers [get_full_name [get_cells -of_objects $driver]]
+# the next drive strength of its function, for up to three rounds. A driver with no
+# stronger equivalent, or a macro output, gets a buf_8 beside its pin that drives the
+# whole net, so that the old net keeps its loads and its course and the new one is a few
+# microns long.
+set electrical_buffer sg13g2_buf_8
+proc electrical_drivers {} {
+    set drivers {}
+    foreach name [concat [violating_pins -max_capacitance] [violating_pins -max_slew]] {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            puts "ECO: electrical miss at $name, no such pin, left"
+            continue
         }
-        set changed 0
-        foreach inst_name [lsort -unique $drivers] {
-            set inst [sta::sta_to_db_inst [get_cells $inst_name]]
-            if {[[$inst getMaster] isBlock]} {
-                puts "ECO: electrical miss at macro or port $inst_name left"
-                continue
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            set driver ""
+            foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                set driver $candidate
             }
-            set master [[$inst getMaster] getName]
-            set bigger [next_drive $master]
-            if {$bigger eq ""} {
-                puts "ECO: $inst_name ($master) has no stronger equivalent"
-                continue
-            }
-            replace_cell [get_cells $inst_name] $bigger
-            incr changed
         }
-        puts "ECO: electrical round $round, [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew violations, [llength [lsort -unique $drivers]] drivers, $changed sized up"
-        incr sized $changed
-        if {$changed == 0} break
+        if {$driver eq ""} {
+            puts "ECO: electrical miss at $name, driven by a port, left"
+            continue
+        }
+        lappend drivers [get_full_name $driver]
     }
-    puts "ECO: $sized drivers sized up for the electrical limits"
+    return [lsort -unique $drivers]
+}
+proc repair_electrical_locally {} {
+    global electrical_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sized 0
+    set buffered {}
+    for {set round 1} {$round <= 4} {incr round} {
+        set changed 0
+        set added 0
+        foreach driver_name [electrical_drivers] {
+            set driver [get_pins $driver_name]
+            set sta_inst [get_cells -of_objects $driver]
+            set inst [sta::sta_to_db_inst $sta_inst]
+            set master [[$inst getMaster] getName]
+            set bigger [expr {[[$inst getMaster] isBlock] ? "" : [next_drive $master]}]
+            if {$bigger ne ""} {
+                replace_cell $sta_inst $bigger
+                incr changed
+                continue
+            }
+            if {[lsearch -exact $buffered $driver_name] >= 0} {
+                puts "ECO: electrical miss behind $driver_name ($master) left after its buffer"
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            if {[[$inst getMaster] isBlock]} {
+                set box [[sta::sta_to_db_pin $driver] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.0}]
+            }
+            insert_buffer -buffer_cell $electrical_buffer -net [get_full_name [get_nets -of_objects $driver]] \
+                -location [list $x $y] -buffer_name eco_elbuf -net_name eco_elnet
+            lappend buffered $driver_name
+            incr added
+        }
+        puts "ECO: electrical round $round, [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew violations before it, $changed sized up, $added buffered"
+        incr sized $changed
+        if {$changed == 0 && $added == 0} break
+    }
+    puts "ECO: $sized drivers sized up and [llength $buffered] buffered for the electrical limits, [sta::max_capacitance_violation_count] capacitance and [sta::max_slew_violation_count] slew violations left"
 }
 
 # Hold
@@ -119,11 +144,20 @@ proc repair_hold_at_loads {margin} {
         foreach end $ends {
             lassign $end name slack
             if {[lsearch -exact $skipped $name] >= 0} continue
-            set pin [sta::find_pin $name]
-            if {$pin eq "NULL"} {
-                lappend skipped $name
-                puts "ECO: hold miss at port $name ($slack ns) left"
-                continue
+            # An output port takes its cells beside the port buffer that drives it.
+            set pin [get_pins -quiet $name]
+            set place_pin $pin
+            if {[llength $pin] != 1} {
+                set pin [get_ports -quiet $name]
+                set place_pin ""
+                foreach candidate [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"] {
+                    set place_pin $candidate
+                }
+                if {[llength $pin] != 1 || $place_pin eq ""} {
+                    lappend skipped $name
+                    puts "ECO: hold miss at $name ($slack ns) left, neither a pin nor a driven output port"
+                    continue
+                }
             }
             set need [expr {$margin - $slack}]
             set setup [get_property $pin slack_max]
@@ -140,7 +174,7 @@ proc repair_hold_at_loads {margin} {
                 puts "ECO: hold miss at $name ($slack ns) left, setup slack $setup ns"
                 continue
             }
-            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $place_pin]] getBBox]
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
