@@ -25,12 +25,14 @@ THREADS ?= 4
 
 # Global route may leave a few overflows to the detailed router (ROUTE_ALLOW_OVERFLOW=0
 # stops the stage on any). Repair runs on the global route (grt_repair.tcl). The ECO on
-# extracted parasitics (ECO_REPAIR=1) made run r15g worse: its reroute drew new nets
-# across the bank pairs round their ends, up to 1 pF each, and setup went from -3.80 to
-# -6.42 ns and hold from -0.43 to -1.57 ns. So ECO_REPAIR=0 keeps the routed database
-# as it is, with its fill and connections only.
+# the routed database repairs locally (ECO_REPAIR=2, flow/eco_local.tcl): cells sized in
+# place, buffers and hold delay cells beside the pins they serve, so that no old net is
+# drawn on a new course. Its general repair on extracted parasitics (ECO_REPAIR=1) made
+# run r15g worse: its reroute drew new nets across the bank pairs round their ends, up
+# to 1 pF each, and setup went from -3.80 to -6.42 ns. ECO_REPAIR=0 keeps the routed
+# database as it is, with its fill and connections only.
 export ROUTE_ALLOW_OVERFLOW ?= 1
-export ECO_REPAIR ?= 0
+export ECO_REPAIR ?= 2
 export BUILD_DIR := $(abspath $(BUILD))
 export THREADS
 
@@ -115,10 +117,10 @@ SPARES_INPUTS := flow/spares.tcl $(FLOW_SHARED) $(BUILD)/3_repair.odb
 SCAN_INPUTS := flow/scan.tcl $(FLOW_SHARED) $(BUILD)/3_spares.odb
 CTS_INPUTS := flow/cts.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc flow/constraints/shift.sdc $(BUILD)/3_scan.odb
 GRT_INPUTS := flow/grt.tcl flow/routing.tcl flow/bank_edges.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/4_cts.odb
-GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/routing.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
+GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_sinks.tcl flow/routing.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
 ANTENNA_INPUTS := flow/antenna.tcl flow/routing.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_local.tcl flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
 FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
 
 .PHONY: scan-replace spares scan cts grt grt-repair antenna route eco final
