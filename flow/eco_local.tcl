@@ -136,7 +136,7 @@ proc repair_hold_at_loads {margin} {
         # Endpoints and slacks are read out before any other query, since a property read
         # of a pin invalidates the path ends.
         set ends {}
-        foreach path [find_timing_paths -path_delay min -slack_max [expr {-$margin}] \
+        foreach path [find_timing_paths -path_delay min -slack_max $margin \
                           -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
             lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
         }
