@@ -117,6 +117,13 @@ if {$eco_repair == 1} {
     # cells in place, and hold by delay cells beside the capturing pin, so that every
     # new net is a few microns long and each old net keeps its course.
     source $flow_dir/eco_local.tcl
+    # The test-mode and scan-enable trees sit under case analysis in func.sdc, which
+    # hides their pins from the limit checks in this session but not in sign-off's (run
+    # r16c: eleven scan-enable pins at 2.67 ns against 2.51 ns), so the electrical repair
+    # runs once with the case analysis lifted.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    repair_electrical_locally
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
     repair_electrical_locally
     report_summary "after the electrical repair"
     if {[sta::worst_slack -max] < 0} {
