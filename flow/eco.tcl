@@ -132,6 +132,10 @@ if {$eco_repair == 1} {
     }
     report_summary "after sizing for setup"
     repair_hold_at_loads $hold_margin
+    # Last, so that sizing and the hold repair read the extracted parasitics of the
+    # buffered nets' drivers (this session keeps each driver's reduced parasitics until
+    # the nets are extracted again, and would read them at the buffer's input too)
+    buffer_slow_stages 0.6
 }
 
 report_summary "after repair, functional mode"

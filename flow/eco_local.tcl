@@ -162,12 +162,14 @@ proc repair_hold_at_loads {margin} {
             set need [expr {$margin - $slack}]
             set setup [get_property $pin slack_max]
             if {$setup eq "INF" || $setup eq ""} { set setup 1e30 }
-            # The largest cell that the need calls for and the setup slack allows
+            # The largest cell within one and a half times the need that the setup slack
+            # allows, else the smallest that it allows (run r17's first try took the
+            # largest within the need, and 1,660 cells in six rounds)
             set cell ""
             foreach {candidate delay} $hold_delay_cells {
                 if {$setup < $hold_setup_ratio * $delay} continue
                 set cell $candidate
-                if {$delay <= $need} break
+                if {$delay <= 1.5 * $need} break
             }
             if {$cell eq ""} {
                 lappend skipped $name
@@ -186,4 +188,41 @@ proc repair_hold_at_loads {margin} {
         if {$added == 0} break
     }
     puts "ECO: $inserted hold delay cells, [llength $skipped] endpoints left"
+}
+
+# Slow stages on setup paths
+# Sizing cannot help a cell with no stronger drive of its function, such as an o21ai_1
+# that drives 96 fF in 1.19 ns on r16c's worst path. Each output pin with negative setup
+# slack whose edge at slow is slower than slew_limit, and whose cell has no stronger
+# drive, gets a buf_8 beside it that drives its whole net, as the electrical repair does.
+proc buffer_slow_stages {slew_limit} {
+    global electrical_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] != 1} continue
+            set slack [get_property $pin slack_max]
+            if {$slack eq "INF" || $slack >= 0} continue
+            if {[get_property $pin slew_max] <= $slew_limit} continue
+            if {[next_drive [$master getName]] ne ""} continue
+            lappend candidates [list $pin $inst $slack]
+        }
+    }
+    foreach candidate $candidates {
+        lassign $candidate pin inst slack
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $electrical_buffer -net [get_full_name [get_nets -of_objects $pin]] \
+            -location [list $x $y] -buffer_name eco_stagebuf -net_name eco_stagenet
+    }
+    puts "ECO: [llength $candidates] slow stages on setup paths buffered beside their drivers"
 }
