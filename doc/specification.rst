@@ -473,7 +473,10 @@ where the hub and both arms meet. The tree stage builds the tree with
 OpenROAD's tree builder from ``sg13g2_buf_4``, ``sg13g2_buf_8`` and
 ``sg13g2_buf_16``, with a ``sg13g2_buf_16`` at the root. A leaf takes at most 8
 sinks within 60 um, because the kit's fanout limit of 8 binds clock nets too,
-and long wires get a buffer every 100 um. The trunk is the builder's balanced
+and long wires get a buffer every 200 um (run r16b: a buffer every 100 um put
+about 20 ``sg13g2_buf_16`` between root and register in r15h, 5.0 ns at slow,
+and every 200 um took the latest clock pin at the tree stage from 3.80 to
+3.32 ns). The trunk is the builder's balanced
 tree over all sinks, not a route that the flow draws. Clock nets use Metal2 to
 Metal5, like signals, and only Metal5 crosses a bank, so the router takes most
 of the trunk through the corridors beside the hub's macro column and through

@@ -40,3 +40,8 @@ r16-release,2026-12-26,9fad3c8,release bars,-3.80,-149,-0.43,80,0,1556880,,signo
 r16a,2026-12-26,9a6a3c3 (branch run-r16a),global route repair,-0.852,-65,-0.403,81,,,,r15h's global route: 96 buffers beside 124 slow clock pins before any repair; the repair of r15e; the fresh global route for the detailed router with -critical_nets_percentage 10 read -4.784 ns (r15e -4.26 without it); electrical repair on it -1.938 ns; setup repair at every endpoint on it -0.852 ns TNS -65 after about two hours; hold repair at 0.10 ns and a second setup pass were still running at the time of this record
 r16b,2026-12-26,7b850cd (branch run-r16b),global route repair,-0.655,-51,-0.604,,,,,r16a's flow on a tree with a buffer every 200 um: latest clock pin 3.317 ns at the tree stage (r15h 3.800); first global route -5.605 ns hold -0.312 ns; fresh route for the detailed router -2.692 ns; electrical repair on it -1.046 ns; setup at every endpoint -0.655 ns TNS -51; hold and second setup pass still running at the time of this record
 r16c,2026-12-26,9e0bbd1 (branch run-r16c),global route repair,-1.433,-162,-0.604,,,,,r16b's tree and global route with a lighter repair on the detailed router's guides (electrical and one setup pass over the worst tenth): -1.046 ns after the electrical repair and -0.655 ns during the setup pass; -1.433 ns hold -0.604 ns TNS -162 after the closing legalization and incremental global route; detailed route started at 04:34 on eight threads
+r16c-route,2026-12-26,9e0bbd1 (branch run-r16c),final,-0.624,-72.1,-0.579,,0,,,"r16c's repair database routed again after a session stop (8 threads, 90 minutes with three antenna rounds; markers 48454 19214 17523 589 4 0); ECO stage without repair; signoff run --only slack,clocks,electrical -j 4 on its final database: setup -0.624 ns at 325 endpoints, hold -0.579/-0.588/-0.553 ns at slow/typical/fast, 12 slew and 3 capacitance pins at slow (eleven scan-enable pins), clock-pin slew 262 ps at 6 pins, port-register skew 0.539 ns at 11 registers, 3 tree buffers over the fanout limit"
+r17e,2026-12-26,77ac17c (branch run-r17),ECO,-1.144,-25.5,-0.141,,0,,,"first draft of the ECO's local repair on r15h's routed database (6 threads, 79 minutes): 279 cells sized and 192 pin swaps for setup, 324 hold delay cells beside the capturing pins (13 endpoints left, output ports skipped), electrical step read nothing; 1285 wires rerouted, markers 8992 1529 1348 63 41 41 0, antenna rounds to 0; wire 8144 mm (r15h 8151); stage extraction -1.144/-0.141 ns against r15h's -3.802/-0.427"
+r17,2026-12-26,4681a01,sign-off,-0.385,-24.4,-0.227,,0,,,"r16c's stages through the detailed route with main's ECO stage (local repair, ECO_REPAIR=2; 7 threads, 51 minutes): 7 drivers sized and 6 buffered for the electrical limits, 110 cells sized and 94 pin swaps for setup, 1072 hold delay cells, 5 slow stages buffered; 4430 wires rerouted, markers 10845 2094 1875 18 5 5 0; extraction -0.385/-0.008 ns; whole sign-off of both revisions (-j 6 each, --record); hold column is shift at fast, func hold -0.008 ns"
+r19,2026-12-26,0289cdc (branch run-r19),partial sign-off,-0.334,-18.6,-0.032,,0,,,"second pass of the ECO's local repair on r17's ECO database (copied as 5_route.odb; 3 threads, 66 minutes) with shift-mode hold endpoints, buf_1 only at macro pins, electrical repair after the hold cells and buffers at slow clock pins: 10 clock buffers for 14 pins, 21 cells sized up for the electrical limits, 36 for setup, 108 hold cells; 1440 wires rerouted, markers 4163 438 365 5 3 3 0; signoff run --only slack,clocks,electrical,antenna,routing -j 4: setup -0.334 ns at 126 endpoints, hold -0.032 ns in func and shift, 4 slew and 1 capacitance pins, 3 tree buffers over the fanout limit, clock-pin slew passes, port-register skew 0.542 ns; antenna and routing pass"
+r18,2026-12-26,1f34f60 (branch run-r17),ECO,-0.003,-0.005,0.01,,,,,"second pass of r17's ECO script on r17's ECO database (3 threads); session estimate after the repair -0.003/+0.010 ns with 1110 wires to reroute; stopped by hand in its detailed route for r19, which adds the fixes that r17's sign-off called for; no routed figures"

@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Routed block, run r15h](runs/r15h_final.png)
+![Routed block, run r17](runs/r17_final.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
@@ -18,60 +18,54 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The latest whole sign-off runs are those of r15h
-(RTL of 3c7a8d7, flow of main at dbe82cd, which is run r15e's route with no repair
-after the detailed route). Revision A's run (`signoff run signoff/emip.toml -j 8
---record`) ended SIGNOFF OPEN with 26 checks passed, and revision B's (on 6fcd125,
-`-j 8 --record`) SIGNOFF OPEN with 27. In both, slack, clocks and electrical are
-open, and DRC, LVS, routing, antennas, equivalence and the rest pass. Both revisions
-miss setup, hold, the electrical limits and clock-pin slew; port-register skew,
-recovery and removal now pass. The release bars on the same databases fail both
-revisions on those three classes (see Release 1.0). CI (`bash .ci/run`, empty HOME)
-passed 9 of 9 on fresh clones of 9fad3c8, 9501203 and 75f48ff. Records: runs/r15_repair.rst
-(r15a to r15f), runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release
-bars) and runs/r16_guides.rst (r16a, r16b).
+Cowberry-EMIP is **not signed off**. The latest whole sign-off run is that of r17
+(RTL of 3c7a8d7, flow of main at 4681a01: run r16c's tree and route, and the ECO's
+local repair on the routed database). Revision A's run (`signoff run
+signoff/emip.toml -j 6 --record`) ended SIGNOFF OPEN with 26 checks passed; revision B's, on the same
+database through its metal-only ECO (`-j 6 --record`), was stopped by the kernel's
+out-of-memory killer after 23 of its checks, while four sign-off runs and a flow
+stage shared the machine; its antenna check failed on two nets that its ECO routed
+again, slack, clocks and electrical are open as in revision A, and the rest of those
+23 passed. Its remaining checks (routing, IR, LVS, DRC, mutants, rtl, goals) were started again on their own at 10:02 (`--only`, `-j 12`) and had not ended when this was written. Slack, clocks and
+electrical are open in both revisions; DRC, LVS, routing, antennas, equivalence and
+the rest pass in revision A.
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 4681a01; later commits change only documents, run records and signoff/pending. Records: runs/r15_repair.rst (r15a to r15f),
+runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release bars),
+runs/r16_guides.rst (r16a to r16c) and runs/r17_local_eco.rst (r16c routed, r17e,
+r17, r19).
 
-Run r15 found why r14e missed timing by 6.47 ns and changed the flow:
+Runs r16 and r17 changed the flow in three places:
 
-- The worst nets of r14e were drawn three to six times their half-perimeter round the
-  bank pairs, and the platform's wire RC read Metal5 at less than half of sign-off's
-  extraction. The flow now estimates with wire RC fitted to that extraction
-  (scripts/rc_fit.py, flow/layer_rc.tcl), at each corner's capacitance scale, and
-  repairs slew, capacitance, setup and hold on the global route in a stage of its own
-  (flow/grt_repair.tcl). On r15c's global route this took setup from -5.84 to
-  -0.52 ns, TNS from -3,707 to -56 ns and hold from -0.61 to -0.21 ns.
-- That repair runs on a global route with 0.25 on Metal3 and 0.05 on Metal5, which
-  ends without overflow; the detailed router could not finish on those guides (r15c:
-  7,448 markers after six iterations). The repair stage therefore ends with a fresh
-  global route at 0.3 and 0.1 for the detailed router (r15e), which then ended clean
-  in about an hour on 12 threads. That route detoured some nets that the repair had
-  sized for the other one, which is where r15e's worst setup path (a `nand2_1` that
-  drives 582 fF) comes from.
-- Each chain starts, as it ends, on the ungated flop beside its scan port (DR-19), and
-  port-register skew passes in both modes.
-- Antennas are repaired after the detailed route, in rounds, and the antenna check
-  passes.
-- The ECO's repair on extracted parasitics (r15g) made the layout worse: the nets that
-  it added across the bank pairs were drawn round their ends, up to 1 pF each, and
-  setup went from -3.80 to -6.42 ns and hold from -0.43 to -1.57 ns. The flow keeps
-  the routed database without it (`ECO_REPAIR=0`, dbe82cd). Its buffers beside slow
-  clock pins did bring clock-pin slew from 82 pins over to 5.
+- The tree stage puts a buffer every 200 um on the tree's trunks and level nets,
+  where r15h's put one every 100 um (about 20 `buf_16` between root and register,
+  5.0 ns at slow). The latest clock pin at the tree stage moved from 3.80 to 3.32 ns.
+- The repair stage adds buffers beside slow clock pins on the global route, draws the
+  detailed router's global route, and repairs slew, capacitance and setup again on
+  those guides (flow/grt_repair.tcl, flow/clock_sinks.tcl). r16c routed clean and
+  read setup -0.62 ns and hold -0.58 ns on extraction, where r15h read -3.80 and
+  -0.43 ns.
+- The ECO stage repairs on extracted parasitics without drawing any old net on a new
+  course (flow/eco_local.tcl, `ECO_REPAIR=2`, the default): drivers sized in place or
+  given a buffer beside them for the electrical limits, cells sized for setup, hold
+  delay cells in front of the capturing pins, and buffers beside slow stages that no
+  stronger cell can drive. On r16c's route it took setup to -0.385 ns and functional
+  hold to -0.008 ns; run r15g's general repair on the routed database had taken
+  r15h's setup from -3.80 to -6.42 ns.
 
-Sign-off of r15h against r14e (revision A; revision B's figures follow it to within
-20 ps):
+Sign-off of r17 against r15h (revision A; revision B's figures follow):
 
-| item | r14e | r15h |
+| item | r15h | r17 |
 |---|---|---|
-| verdict | A: SIGNOFF FAIL, 20 passed; B: FAIL, 25 | A: SIGNOFF OPEN, 26 passed; B: OPEN, 27 |
-| setup, func slow | -6.47 ns, 2,930 endpoints | -3.80 ns, 474 endpoints, TNS 149 ns |
-| hold, worst corner | -0.80 ns | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7 |
-| recovery and removal | recovery -0.167 ns | pass |
-| slew and capacitance, slow | 554 and 341 pins | 74 and 40 pins |
-| clock-pin slew, typical | 579 ps at 66 pins | 569 ps at 82 pins |
-| port-register skew | 1.16 ns in func | pass in both modes |
-| antennas | 107 nets | pass |
-| DRC | pass (after its stale row) | pass; the deck does not check density |
-| LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass |
+| verdict | A: SIGNOFF OPEN, 26 passed; B: OPEN, 27 | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL |
+| setup, func slow | -3.80 ns, 474 endpoints, TNS 149 ns | -0.385 ns, 148 endpoints, TNS 24.4 ns |
+| hold, func | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow | -0.008 ns at fast, 2 endpoints; slow and typical pass |
+| hold, shift | as func | -0.227 ns at fast, 35 endpoints (register-port flops on clk_core in test mode) |
+| recovery and removal | pass | pass |
+| slew and capacitance, slow | 74 and 40 pins | 23 and 1 pins (history banks' inputs behind the ECO's hold cells) |
+| fanout | pass | 3 tree buffers over 8 (up to 11) |
+| clock-pin slew, typical | 569 ps at 82 pins | 264 ps at 6 pins |
+| port-register skew | pass in both modes | 0.539 ns at 10 of 412 port registers in func (limit 0.5); shift passes |
+| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | A: pass; B: antenna fails on 2 nets that its ECO routed again |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -79,35 +73,35 @@ their run; runs/runs.csv lists every run with its commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r15h |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r15h |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r17 |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r17 |
 | gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r15h |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r17 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
 | line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r15h; `make proofs` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r17; `make proofs` |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 |
-| global-route overflow | none | 0 on the repair stage's route; 80 on the detailed router's guides, which it routed clean | r15e |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -3.80 ns, 474 endpoints, TNS 149 ns (r14e: -6.47 ns) | sign-off slack, r15h |
-| hold, every mode and corner | no miss | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow, 7; shift the same (r14e: -0.80 ns) | sign-off slack, r15h |
-| recovery and removal | no miss | pass | sign-off slack, r15h |
-| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r15h |
-| port-register skew | 0.5 ns func, 1.2 ns shift | pass in both modes (r14e: 1.16 ns func) | sign-off clocks, r15h |
-| clock-pin slew, typical | 150 ps | 569 ps at 82 pins (r15g's ECO: 269 ps at 5) | sign-off clocks, r15h |
-| slew and capacitance | no miss | 74 and 40 pins over at slow (r14e: 554 and 341) | sign-off electrical, r15h |
-| antennas | none | pass in both revisions (r14e: 107 nets) | sign-off antenna, r15h |
-| routing and LVS | clean | clean | sign-off routing and lvs, r15h |
-| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r15h |
-| static IR drop | at most 3% | passes | sign-off ir, r15h |
-| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 5.01 ns, 1.94 ns, 1.19 ns (r14e: 5.13, 2.18, 0.75) | own clock check, r15h |
-| spare cells | within 80 um of a cluster, at least 2% of cell area | passes | own check, r15h |
-| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r15h |
+| global-route overflow | none | 0 on the repair stage's route; 81 on the detailed router's guides in r16a (r16c's not counted), which the detailed router routed clean | r15e, r16c |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -0.385 ns, 148 endpoints, TNS 24.4 ns (r15h: -3.80 ns) | sign-off slack, r17 |
+| hold, every mode and corner | no miss | func -0.008 ns at fast (2 endpoints), slow and typical pass; shift -0.227 ns at fast (35 endpoints), -0.211 ns typical, -0.178 ns slow (r15h: -0.43 ns) | sign-off slack, r17 |
+| recovery and removal | no miss | pass | sign-off slack, r17 |
+| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r17 |
+| port-register skew | 0.5 ns func, 1.2 ns shift | 0.539 ns in func at 10 of 412 port registers; shift passes (r15h: pass in both) | sign-off clocks, r17 |
+| clock-pin slew, typical | 150 ps | 264 ps at 6 pins (r15h: 569 ps at 82) | sign-off clocks, r17 |
+| slew, capacitance and fanout | no miss | 23, 1 and 3 pins over at slow (r15h: 74 and 40, fanout passing) | sign-off electrical, r17 |
+| antennas | none | pass (r14e: 107 nets) | sign-off antenna, r17 |
+| routing and LVS | clean | clean | sign-off routing and lvs, r17 |
+| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r17 |
+| static IR drop | at most 3% | passes | sign-off ir, r17 |
+| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.377 ns (passes), 1.869 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r15h: 5.01, 1.94, 1.19) | own clock check, r17 |
+| spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.57% of cell area | own check, r17 |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r17 |
 | hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast in both revisions, without derates; each corner's SPEF at sign-off's capacitance scale | `make views check-views compare-views`, r15h at a7597e5 |
-| revision B hook slack | at least 1.3 ns with OCV | 1.357 ns | own check, r15h |
-| revision B spare cells | at most 30 | 12 | own check, r15h |
-| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r15h |
+| revision B hook slack | at least 1.3 ns with OCV | 1.682 ns | own check, r17 |
+| revision B spare cells | at most 30 | 12 | own check, r17 |
+| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r17 |
 
 What is closed:
 
@@ -122,11 +116,12 @@ What is closed:
 - Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
   that is used (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
-  global route. Its route is clean: routing, LVS and antennas pass in r15h, in both
-  revisions.
+  global route and on the detailed router's guides, and a local repair on the routed
+  database. Its route is clean: routing, LVS and antennas pass in r17.
 - Resets held inactive in shift, spare flops off the core reset, chains that start
   and end on ungated flops beside their scan ports, and the test-mode clock tap
-  (recovery, removal and port-register skew pass in both modes in r15h).
+  (recovery and removal pass in both modes in r17; port-register skew passed in both
+  modes in r15h, and passes in shift in r17).
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
 - The hand-off views of both revisions from r15h's final databases (`make views`,
@@ -138,30 +133,32 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Setup and hold: -3.80 ns (474 endpoints) and -0.43 ns (610 endpoints at fast) in
-  r15h. The lane multipliers' copies, the error unit's result registers and the
-  matrix read path have registers on both sides of a bank pair, and a net can cross a
-  pair only round its ends, since Metal5 is the only layer over a bank and it runs
-  east to west. The repair on the global route sizes for one route and the detailed
-  router follows another (the fresh one at 0.3 and 0.1), and the ECO's repair on the
-  routed database drew its new nets round the pairs (r15g). Runs r16a to r16c
-  (runs/r16_guides.rst, branches run-r16a to run-r16c) repair again on the detailed
-  router's guides. On global routing this took r15h's tree from -4.78 to -0.85 ns
-  and a sparser tree (a buffer every 200 um) from -2.69 to -0.66 ns, but none of
-  them had reached a detailed route when this was written, so nothing of it is in
-  main's flow. Placement that keeps each such group on one side of its pair was not
-  tried. The two worst hold misses were traced to clock nets that the router drew
-  round bank pairs (0.47 and 0.31 pF), which put the capture clock 0.6 to 1.0 ns
-  late, so the hold fix belongs in the tree stage.
-- The electrical limits: 74 slew and 40 capacitance pins at slow, on the same
-  detoured nets, and the first matrix bank's data inputs at typical.
-- The clock tree: clock-pin slew at typical (569 ps at 82 pins against 150 ps) and
-  the specification's budgets (insertion 5.01 ns, skew 1.94 ns, slew 1.19 ns at slow).
-  The tree builder hangs registers on its long level nets beside the next level's
-  buffers. Buffers beside those pins took clock-pin slew to 269 ps at 5 pins in r15g's
-  ECO, whose reroute broke timing. The same buffers now go in on the global route,
-  before any wire is drawn, in r16a to r16c (96 buffers for 124 pins in r16a), whose
-  routes had not ended when this was written.
+- Setup: -0.385 ns at 148 endpoints in r17 (r15h: -3.80 ns at 474). The worst paths
+  run from the error unit to the engine's output registers (engine_cln_data) and
+  cross a bank pair on one long net (a buf_16 that drives 467 fF). Nets between
+  groups on both sides of a bank pair can cross it only round its ends, since Metal5
+  is the only layer over a bank and it runs east to west; placement that keeps each
+  such group on one side of its pair was not tried.
+- Hold: in func -0.008 ns at 2 endpoints (fast); in shift -0.227 ns at 35 endpoints,
+  between register-port flops (acc_wdata to cfg_forget) that test_mode puts on
+  clk_core, which r17's ECO timed in func only.
+- The electrical limits in r17: 23 slew pins at slow, the history banks' A_DIN pins
+  behind the ECO's hold delay cells; one bank output at 64.8 fF against 64 fF; three
+  tree buffers over the fanout limit of 8, from r16c's tree.
+- The clock tree in r17: clock-pin slew at typical up to 264 ps at 6 pins against
+  150 ps (r15h: 569 ps at 82 pins), port-register skew in func 0.539 ns at 10 of 412
+  registers against 0.5 ns, and the specification's budgets (own clock check, see the
+  table).
+- Run r19 (branch run-r19, runs/r17_local_eco.rst) is a second pass of the ECO's
+  local repair on r17's ECO database with the fixes that r17's misses call for (shift
+  hold endpoints from a session of their own, buffers only in front of bank pins, the
+  electrical repair again after the hold cells, buffers at slow clock pins). In sign-off's slack, clocks, electrical, antenna and
+  routing checks on its final database (a partial run): setup -0.334 ns at 126
+  endpoints, hold -0.032 ns in both modes (shift was -0.227 ns), 4 slew pins, the
+  same capacitance and fanout pins, clock-pin slew passing, port-register skew
+  0.542 ns, antennas and routing pass. The reroute after the repair took
+  back most of the session's estimate (-0.003 ns). It is on its branch only, since
+  main's flow runs one pass.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
@@ -198,7 +195,9 @@ Release 1.0 is **not released**: under the release bars both revisions fail on t
 same three classes that three or more attempts have missed (slack, clocks and
 electrical; see What is open and the run records r14 to r16). The bars were run at
 commit 9fad3c8 on run r15h's final databases, and neither run is a `make signoff`
-from a clean checkout (runs/r16_release.rst says why).
+from a clean checkout (runs/r16_release.rst says why). The bars were not run again on
+r17, whose whole run leaves the same three classes open in revision A (see Status);
+the table below is r15h's.
 
 | | revision A | revision B |
 |---|---|---|
@@ -385,7 +384,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 |---|---|
 | `bash .ci/run` | the continuous-integration run, and the project's test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
-| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=0` (keep the routed database without the ECO's repair, as in r15h; `ECO_REPAIR=1` repairs on extracted parasitics, as in r15g) |
+| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=2` (the ECO's local repair on the routed database, as in r17; `ECO_REPAIR=0` keeps the routed database as it is, as in r15h, and `ECO_REPAIR=1` repairs on extracted parasitics with new routes, as in r15g) |
 | `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, the own checks and their bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml` and the XOR, spare-use and spare-coverage checks with their bad cases |
 | `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, and its final GDS |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
