@@ -192,7 +192,9 @@ fail (insertion 4.377 ns at slow passes its 4.50 ns, skew 1.869 ns against 0.50 
 at typical and fast insertion 3.012 and 2.189 ns and skew 1.418 and 1.104 ns miss
 their scaled budgets; clock-tree slew up to 0.778 ns at slow). Every bad case failed
 as it must, but the views' bad case, which gave status 2 because no views of r17
-existed when it ran.
+existed when it ran; once they were built (below), ``make check-views-case`` passed:
+check_views, check_views_gds and compare_views each failed their bad case, as they
+must.
 
 r19: a second pass with the fixes that r17's misses call for
 -----------------------------------------------------------
@@ -264,3 +266,16 @@ What r17 leaves open
   specification's skew budgets.
 - Revision B: its ECO routes again 394 nets near its changed cells and repairs no
   antennas; two of them broke the antenna rule in r17.
+
+Views of r17's revision A
+-------------------------
+
+``make views`` (2 threads) then ``make -k check-views compare-views`` on r17's final
+database of revision A. The views read back at slow, typical and fast in both modes
+(check_views, and check_views.py on the GDS and LEF outline, 2,846.4 by 1,897.56 um).
+The comparison with flat timing, without derates, reads constraints within 0.000 ns
+at every corner and clock-to-output within 0.033 ns at typical and 0.023 ns at fast,
+but 0.053 ns at slow against its 0.050 ns, at ``cln_data[118]``, so compare-views
+fails at slow; the cause was not traced. The views give clk_core flops 2.225 to
+4.095 ns of insertion at slow (mean 2.864), 1.435 to 2.853 ns at typical and 0.996 to
+2.100 ns at fast. Revision B's views were not built on r17.

@@ -98,7 +98,7 @@ their run; runs/runs.csv lists every run with its commit.
 | clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.377 ns (passes), 1.869 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r15h: 5.01, 1.94, 1.19) | own clock check, r17 |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.57% of cell area | own check, r17 |
 | scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r17 |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | pass at slow, typical and fast in both revisions, without derates; each corner's SPEF at sign-off's capacitance scale | `make views check-views compare-views`, r15h at a7597e5 |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r17: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow. Revision B's views are r15h's (pass); r17's were not built | `make views check-views compare-views`, r17 (A), r15h at a7597e5 (B) |
 | revision B hook slack | at least 1.3 ns with OCV | 1.682 ns | own check, r17 |
 | revision B spare cells | at most 30 | 12 | own check, r17 |
 | revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r17 |
@@ -167,6 +167,11 @@ What is open (signoff/pending lists each miss with its figure and cause):
   the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
   the lane and gain registers that the token loads are argued and simulated but not
   proved (see Mutant survivors).
+- The views of r17's revision A miss the own comparison at slow: the Liberty model's
+  clock-to-output at cln_data[118] is 0.053 ns later than flat timing, against 0.050
+  ns (typical 0.033, fast 0.023 ns); the cause was not traced. The integration notes'
+  clock insertion figures are still r15h's; r17's views give clk_core flops 2.225 to
+  4.095 ns at slow on the views' extraction. Revision B's views were not built on r17.
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.24 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*, r15h's views). The views' latest flop at slow
