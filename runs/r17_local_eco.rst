@@ -160,9 +160,9 @@ Revision B's ECO on r17's final database used 12 of 30 spare instances (12 of 3,
 changed connections), routed 45 nets again and 394 more near the changed cells, and
 ended clean (markers 2,167, 379, 257 and 0). Its whole run (``signoff run
 signoff/emip_revb.toml -j 6 --record``) was stopped by the kernel's out-of-memory
-killer at 08:57, after 23 checks, while revision A's run, the ECO of r18 and the
-stage of r19 shared the machine; r18, a second pass of r17's ECO script, was stopped
-by hand for r19 and has no figures. Of the 23 checks, frozen (11 of 11), equiv, bench,
+killer at 08:57, after 23 checks, while revision A's run and r19's ECO stage shared
+the machine (r18, a second pass of r17's ECO script, had been stopped by hand at
+08:10 for r19, and has no routed figures). Of the 23 checks, frozen (11 of 11), equiv, bench,
 crossings, gatesim and the rest passed, slack, clocks and electrical were open with
 revision A's figures to within 1 ps (setup -0.3852 ns at 142 endpoints, shift hold
 -0.2269 ns at 36, 20 slew pins at slow), and antenna failed::

@@ -23,7 +23,7 @@ Cowberry-EMIP is **not signed off**. The latest whole sign-off run is that of r1
 local repair on the routed database). Revision A's run (`signoff run
 signoff/emip.toml -j 6 --record`) ended SIGNOFF OPEN with 26 checks passed; revision B's, on the same
 database through its metal-only ECO (`-j 6 --record`), was stopped by the kernel's
-out-of-memory killer after 23 of its checks, while four sign-off runs and a flow
+out-of-memory killer after 23 of its checks, while revision A's run and r19's ECO
 stage shared the machine; its antenna check failed on two nets that its ECO routed
 again, slack, clocks and electrical are open as in revision A, and the rest of those
 23 passed. Its remaining checks (routing, IR, LVS, DRC, mutants, rtl, goals) were started again on their own at 10:02 (`--only`, `-j 12`) and had not ended when this was written. Slack, clocks and
