@@ -173,10 +173,11 @@ revision A's figures to within 1 ps (setup -0.3852 ns at 142 endpoints, shift ho
 Both are among the nets that revision B's ECO routes again near its changed cells;
 the ECO repairs no antennas, and a metal-only change can take jumpers only
 (``repair_antennas -jumper_only``), which was not tried. In r15h the same ECO passed.
-The checks that the stopped run had not reached (routing, IR, LVS, DRC, mutants,
-rtl, goals) were started again on their own at 10:02 (``--only``, ``-j 12``,
-``--out build/signoff/emip_revb_rest``) and had not ended when this record was
-written.
+The checks that the stopped run had not reached ran again on their own
+(``signoff run signoff/emip_revb.toml -j 12 --only routing,ir,lvs,drc,mutants,rtl,goals``
+from 10:02): mutants (350 s), routing (876 s), IR (1,112 s), rtl (1,155 s) and LVS
+(1,505 s) passed. The run was stopped by hand in its DRC at 10:49, at the end of the
+session, so revision B's DRC and goals were not run on r17.
 
 The own checks of revision B (``make checks-revb check-cases-revb``): base layers
 XOR, 10 layers, 0 differ (410 s); 12 of 3,982 spare instances changed, limit 30;

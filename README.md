@@ -26,7 +26,7 @@ database through its metal-only ECO (`-j 6 --record`), was stopped by the kernel
 out-of-memory killer after 23 of its checks, while revision A's run and r19's ECO
 stage shared the machine; its antenna check failed on two nets that its ECO routed
 again, slack, clocks and electrical are open as in revision A, and the rest of those
-23 passed. Its remaining checks (routing, IR, LVS, DRC, mutants, rtl, goals) were started again on their own at 10:02 (`--only`, `-j 12`) and had not ended when this was written. Slack, clocks and
+23 passed. Its remaining checks ran again on their own (`--only routing,ir,lvs,drc,mutants,rtl,goals -j 12`): mutants, routing, IR, rtl and LVS passed, and the run was stopped by hand in its DRC after 47 minutes, at the session's end, so revision B's DRC and goals were not run on r17. Slack, clocks and
 electrical are open in both revisions; DRC, LVS, routing, antennas, equivalence and
 the rest pass in revision A.
 CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 4681a01; later commits change only documents, run records and signoff/pending. Records: runs/r15_repair.rst (r15a to r15f),
@@ -56,7 +56,7 @@ Sign-off of r17 against r15h (revision A; revision B's figures follow):
 
 | item | r15h | r17 |
 |---|---|---|
-| verdict | A: SIGNOFF OPEN, 26 passed; B: OPEN, 27 | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL |
+| verdict | A: SIGNOFF OPEN, 26 passed; B: OPEN, 27 | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL; of the rest, LVS, routing, IR, mutants and rtl pass, DRC and goals not run |
 | setup, func slow | -3.80 ns, 474 endpoints, TNS 149 ns | -0.385 ns, 148 endpoints, TNS 24.4 ns |
 | hold, func | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow | -0.008 ns at fast, 2 endpoints; slow and typical pass |
 | hold, shift | as func | -0.227 ns at fast, 35 endpoints (register-port flops on clk_core in test mode) |
