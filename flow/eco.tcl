@@ -117,6 +117,19 @@ if {$eco_repair == 1} {
     # cells in place, and hold by delay cells beside the capturing pin, so that every
     # new net is a few microns long and each old net keeps its course.
     source $flow_dir/eco_local.tcl
+    # Clock nets: fanout over the kit's limit first, then register and macro clock pins
+    # slower than clock_slew_limit at slow, as in ECO_REPAIR=1 (clock_sinks.tcl). Only
+    # leaf nets change; run r17 had 6 clock pins at up to 264 ps at typical and three
+    # tree buffers over the fanout limit.
+    source $flow_dir/clock_sinks.tcl
+    repair_clock_fanout 8
+    repair_clock_sinks 0.16 40.0
+    # Useful skew for the captures that miss setup (eco_local.tcl), whole gated branches
+    # first, then single registers. Run r19's partial sign-off had 93 of its 126 setup
+    # misses on the error unit's result registers, captured 0.3 ns before the mean.
+    delay_gated_domains 0.05 8
+    delay_capture_registers 0.05 6 40.0
+    report_summary "after the clock delays"
     # The test-mode and scan-enable trees sit under case analysis in func.sdc, which
     # hides their pins from the limit checks in this session but not in sign-off's (run
     # r16c: eleven scan-enable pins at 2.67 ns against 2.51 ns), so the electrical repair
@@ -131,11 +144,14 @@ if {$eco_repair == 1} {
             -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
     }
     report_summary "after sizing for setup"
-    repair_hold_at_loads $hold_margin
+    repair_hold_at_loads $hold_margin [shift_hold_ends $build_dir/5_route.odb $build_dir/5_3_eco.before.spef $hold_margin]
     # Last, so that sizing and the hold repair read the extracted parasitics of the
     # buffered nets' drivers (this session keeps each driver's reduced parasitics until
     # the nets are extracted again, and would read them at the buffer's input too)
     buffer_slow_stages 0.6
+    # The hold cells change the loads of the nets they join (run r17: a bank's A_DOUT[56]
+    # at 64.8 fF against 64 fF), so the electrical repair runs once more.
+    repair_electrical_locally
 }
 
 report_summary "after repair, functional mode"

@@ -126,7 +126,7 @@ proc repair_electrical_locally {} {
 # with the new cells, whose nets of a few microns carry no wire parasitics.
 set hold_delay_cells {sg13g2_dlygate4sd3_1 0.29 sg13g2_dlygate4sd1_1 0.12 sg13g2_buf_1 0.08}
 set hold_setup_ratio 2.6
-proc repair_hold_at_loads {margin} {
+proc repair_hold_at_loads {margin {extra_ends {}}} {
     global hold_delay_cells hold_setup_ratio
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -139,6 +139,18 @@ proc repair_hold_at_loads {margin} {
         foreach path [find_timing_paths -path_delay min -slack_max $margin \
                           -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
             lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+        }
+        # Shift-mode endpoints (shift_hold.tcl) join the first round.
+        if {$round == 1} {
+            foreach end $extra_ends {
+                lassign $end name slack
+                set index [lsearch -exact -index 0 $ends $name]
+                if {$index < 0} {
+                    lappend ends $end
+                } elseif {$slack < [lindex $ends $index 1]} {
+                    lset ends $index $end
+                }
+            }
         }
         set added 0
         foreach end $ends {
@@ -165,8 +177,15 @@ proc repair_hold_at_loads {margin} {
             # The largest cell within one and a half times the need that the setup slack
             # allows, else the smallest that it allows (run r17's first try took the
             # largest within the need, and 1,660 cells in six rounds)
+            # A macro pin takes buf_1 only: a delay cell's slow edge broke the banks'
+            # input slew limit of 0.595 ns at slow (run r17: u_hist2 A_DIN[0] at 1.02 ns).
+            set on_macro 0
+            if {$place_pin eq $pin} {
+                set on_macro [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]
+            }
             set cell ""
             foreach {candidate delay} $hold_delay_cells {
+                if {$on_macro && $candidate ne "sg13g2_buf_1"} continue
                 if {$setup < $hold_setup_ratio * $delay} continue
                 set cell $candidate
                 if {$delay <= 1.5 * $need} break
@@ -225,4 +244,245 @@ proc buffer_slow_stages {slew_limit} {
             -location [list $x $y] -buffer_name eco_stagebuf -net_name eco_stagenet
     }
     puts "ECO: [llength $candidates] slow stages on setup paths buffered beside their drivers"
+}
+
+# Shift-mode hold endpoints of a database with its extraction (SPEF.slow and SPEF.fast)
+proc shift_hold_ends {database spef margin} {
+    global flow_dir build_dir threads
+    set ::env(SHIFT_DB) $database
+    set ::env(SHIFT_SPEF) $spef
+    set ::env(SHIFT_MARGIN) $margin
+    set ::env(SHIFT_ENDS) $build_dir/5_3_eco.shift_hold.txt
+    exec openroad -no_init -exit -threads $threads $flow_dir/shift_hold.tcl >@ stdout 2>@ stderr
+    set stream [open $::env(SHIFT_ENDS)]
+    set ends {}
+    foreach line [split [read $stream] "\n"] {
+        if {$line eq ""} continue
+        if {[llength $line] != 2 || ![string is double [lindex $line 1]]} { error "eco_local: unparsed line in the shift hold list: $line" }
+        lappend ends $line
+    }
+    close $stream
+    return $ends
+}
+
+# Late capture domains
+# The error unit's result registers capture words that the finish strobe selects late in
+# the cycle, while their own outputs have 4 to 6 ns to spare (run r19: 93 of 126 setup
+# misses start at err_finish, and the result gates' branches arrive 0.3 ns before the
+# mean). A clock gate whose branch misses setup only as a capture takes buffers in front
+# of its clock pin, which delay the whole branch. Branches with a macro or a port
+# register are left, since those have budgets of their own.
+set domain_buffer sg13g2_buf_8
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+proc gate_of_register {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+    set net [$clock getNet]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match sg13g2_slgcp* $master]} { return $cell }
+        if {![string match sg13g2_buf_* $master]} { return "" }
+        set net [[$cell findITerm A] getNet]
+    }
+    return ""
+}
+proc branch_sinks {gate} {
+    set sinks {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set cell [$iterm getInst]
+            set master [$cell getMaster]
+            if {[string match sg13g2_buf_* [$master getName]]} {
+                set next [[$cell findITerm X] getNet]
+                if {$next ne "NULL"} { lappend nets $next }
+            } else {
+                lappend sinks $cell
+            }
+        }
+    }
+    return $sinks
+}
+proc port_register {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach other [$net getITerms] {
+            set cell [$other getInst]
+            if {$cell eq $inst || ![string match sg13g2_buf_* [[$cell getMaster] getName]]} continue
+            foreach far [$cell getITerms] {
+                if {[$far getSigType] eq "SIGNAL" && [$far getNet] ne "NULL" && [llength [[$far getNet] getBTerms]]} { return 1 }
+            }
+        }
+    }
+    return 0
+}
+proc delay_gated_domains {margin max_stages} {
+    global domain_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set worst {}
+    foreach end $ends {
+        lassign $end name slack
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set gate [gate_of_register [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+        if {$gate eq ""} continue
+        if {![dict exists $worst $gate] || $slack < [dict get $worst $gate]} { dict set worst $gate $slack }
+    }
+    set delayed 0
+    dict for {gate slack} $worst {
+        set gate_name [$gate getName]
+        set launch 1e30
+        set skip ""
+        foreach sink [branch_sinks $gate] {
+            if {[[$sink getMaster] isBlock]} { set skip "a macro"; break }
+            if {[port_register $sink]} { set skip "port register [$sink getName]"; break }
+            foreach iterm [$sink getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set pin [get_pins -quiet [$iterm getName]]
+                if {[llength $pin] != 1} continue
+                set out [get_property $pin slack_max]
+                if {$out ne "INF" && $out < $launch} { set launch $out }
+            }
+        }
+        if {$skip ne ""} {
+            puts "ECO: branch of $gate_name ($slack ns) left, it holds $skip"
+            continue
+        }
+        set delay [expr {min($margin - $slack, $launch - $margin)}]
+        if {$delay < 0.05} {
+            puts "ECO: branch of $gate_name ($slack ns) left, its registers launch at $launch ns"
+            continue
+        }
+        set clock_pin [get_pins [[$gate findITerm CLK] getName]]
+        set start [get_property $clock_pin arrival_max_rise]
+        set box [$gate getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set stages 0
+        set added 0.0
+        while {$stages < $max_stages} {
+            set step [expr {$stages ? $added / $stages : 0.1}]
+            if {$added + 0.5 * $step >= $delay} break
+            insert_buffer -buffer_cell $domain_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] \
+                -load_pins [list $clock_pin] -location [list $x $y] \
+                -buffer_name eco_gatedelay -net_name eco_gatedelaynet
+            incr stages
+            set added [expr {[get_property $clock_pin arrival_max_rise] - $start}]
+        }
+        puts [format "ECO: branch of %s (%.3f ns, launching at %.3f ns) delayed by %.3f ns in %d stages" \
+                  $gate_name $slack $launch $added $stages]
+        incr delayed
+    }
+    sta::arrivals_invalid
+    puts "ECO: $delayed gated branches delayed"
+}
+
+# Late capture registers
+# Where a branch cannot wait as a whole, the capturing registers that miss setup and
+# whose own outputs have time to spare take buffers in front of their clock pins,
+# shared by the pins of one clock net within radius.
+proc delay_capture_registers {margin max_stages radius} {
+    global domain_buffer
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 \
+                      -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    }
+    set by_net {}
+    foreach end $ends {
+        lassign $end name slack
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || [port_register $inst]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set launch 1e30
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            set out [get_property [get_pins [$iterm getName]] slack_max]
+            if {$out ne "INF" && $out < $launch} { set launch $out }
+        }
+        set delay [expr {min($margin - $slack, $launch - $margin)}]
+        if {$delay < 0.05} continue
+        set box [$inst getBBox]
+        dict lappend by_net [[$clock getNet] getName] [list [get_pins [$clock getName]] \
+            [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+            $delay [expr {$launch - $margin}]]
+    }
+    set groups 0
+    set moved 0
+    dict for {net_name sinks} $by_net {
+        set left [lsort -real -decreasing -index 3 $sinks]
+        while {[llength $left]} {
+            lassign [lindex $left 0] pin0 x0 y0
+            set group {}
+            set rest {}
+            foreach sink $left {
+                lassign $sink pin x y
+                if {[llength $group] < 8 && abs($x - $x0) + abs($y - $y0) <= $radius} {
+                    lappend group $sink
+                } else {
+                    lappend rest $sink
+                }
+            }
+            set left $rest
+            set need 0.0
+            set allowed 1e30
+            set sx 0.0
+            set sy 0.0
+            set pins {}
+            foreach sink $group {
+                lassign $sink pin x y delay limit
+                set need [expr {max($need, $delay)}]
+                set allowed [expr {min($allowed, $limit)}]
+                set sx [expr {$sx + $x}]
+                set sy [expr {$sy + $y}]
+                lappend pins $pin
+            }
+            set need [expr {min($need, $allowed)}]
+            set location [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+            set start [get_property $pin0 arrival_max_rise]
+            set net $net_name
+            set stages 0
+            set added 0.0
+            while {$stages < $max_stages} {
+                set step [expr {$stages ? $added / $stages : 0.1}]
+                if {$added + 0.5 * $step >= $need || $added + $step > $allowed} break
+                insert_buffer -buffer_cell $domain_buffer -net $net -load_pins $pins -location $location \
+                    -buffer_name eco_clkdelay -net_name eco_clkdelaynet
+                set net [get_full_name [get_nets -of_objects $pin0]]
+                incr stages
+                set added [expr {[get_property $pin0 arrival_max_rise] - $start}]
+            }
+            if {$stages} {
+                incr groups
+                incr moved [llength $pins]
+            }
+        }
+    }
+    sta::arrivals_invalid
+    puts "ECO: $moved capturing registers in $groups groups behind clock delay buffers"
 }
