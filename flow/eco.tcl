@@ -124,6 +124,7 @@ if {$eco_repair == 1} {
     source $flow_dir/clock_sinks.tcl
     repair_clock_fanout 8
     repair_clock_sinks 0.16 40.0
+    sta::arrivals_invalid
     # Useful skew for the captures that miss setup (eco_local.tcl), whole gated branches
     # first, then single registers. Run r19's partial sign-off had 93 of its 126 setup
     # misses on the error unit's result registers, captured 0.3 ns before the mean.
