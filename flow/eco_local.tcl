@@ -330,6 +330,34 @@ proc port_register {inst} {
     }
     return 0
 }
+# The latest a register's clock may come, in slow-corner delay, before a hold miss at one
+# of its inputs could no longer take a delay cell. A clock stage is about half as slow at
+# fast as at slow, and a hold cell needs hold_setup_ratio times its fast delay of setup
+# slack (run r20: u_regport.core_rdata_q[29] delayed for setup, then -0.12 ns of hold
+# with 0.03 ns of setup slack left).
+set clock_stage_speed 0.5
+proc capture_delay_limit {inst margin} {
+    global clock_stage_speed hold_setup_ratio
+    set limit 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getMTerm] getName] eq "CLK"} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {[llength $pin] != 1} continue
+        set hold [get_property $pin slack_min]
+        if {$hold eq "INF" || $hold eq ""} continue
+        set setup [get_property $pin slack_max]
+        if {$setup eq "INF" || $setup eq ""} { set setup 1e30 }
+        set setup [expr {max($setup, $margin)}]
+        set bound [expr {($hold - $margin) / $clock_stage_speed}]
+        if {$setup - $margin >= $hold_setup_ratio * 0.08} {
+            set bound [expr {max($bound, ($hold - $margin + ($setup - $margin) / $hold_setup_ratio) / $clock_stage_speed)}]
+        }
+        set limit [expr {min($limit, $bound)}]
+    }
+    return $limit
+}
+
 proc delay_gated_domains {margin max_stages} {
     global domain_buffer
     set block [ord::get_db_block]
@@ -352,10 +380,12 @@ proc delay_gated_domains {margin max_stages} {
     dict for {gate slack} $worst {
         set gate_name [$gate getName]
         set launch 1e30
+        set hold_limit 1e30
         set skip ""
         foreach sink [branch_sinks $gate] {
             if {[[$sink getMaster] isBlock]} { set skip "a macro"; break }
             if {[port_register $sink]} { set skip "port register [$sink getName]"; break }
+            set hold_limit [expr {min($hold_limit, [capture_delay_limit $sink $margin])}]
             foreach iterm [$sink getITerms] {
                 if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
                 set pin [get_pins -quiet [$iterm getName]]
@@ -368,9 +398,11 @@ proc delay_gated_domains {margin max_stages} {
             puts "ECO: branch of $gate_name ($slack ns) left, it holds $skip"
             continue
         }
-        set delay [expr {min($margin - $slack, $launch - $margin)}]
+        set allowed [expr {min($launch - $margin, $hold_limit)}]
+        set delay [expr {min($margin - $slack, $allowed)}]
         if {$delay < 0.05} {
-            puts "ECO: branch of $gate_name ($slack ns) left, its registers launch at $launch ns"
+            puts [format "ECO: branch of %s (%.3f ns) left, its registers launch at %.3f ns and allow %.3f ns for hold" \
+                      $gate_name $slack $launch $hold_limit]
             continue
         }
         set clock_pin [get_pins [[$gate findITerm CLK] getName]]
@@ -382,16 +414,16 @@ proc delay_gated_domains {margin max_stages} {
         set added 0.0
         while {$stages < $max_stages} {
             set step [expr {$stages ? $added / $stages : 0.1}]
-            if {$added + 0.5 * $step >= $delay} break
+            if {$added + 0.5 * $step >= $delay || $added + $step > $allowed} break
             insert_buffer -buffer_cell $domain_buffer -net [get_full_name [get_nets -of_objects $clock_pin]] \
                 -load_pins [list $clock_pin] -location [list $x $y] \
                 -buffer_name eco_gatedelay -net_name eco_gatedelaynet
             incr stages
             set added [expr {[get_property $clock_pin arrival_max_rise] - $start}]
         }
-        puts [format "ECO: branch of %s (%.3f ns, launching at %.3f ns) delayed by %.3f ns in %d stages" \
-                  $gate_name $slack $launch $added $stages]
-        incr delayed
+        puts [format "ECO: branch of %s (%.3f ns, launching at %.3f ns, hold allowing %.3f ns) delayed by %.3f ns in %d stages" \
+                  $gate_name $slack $launch $hold_limit $added $stages]
+        if {$stages} { incr delayed }
     }
     sta::arrivals_invalid
     puts "ECO: $delayed gated branches delayed"
@@ -425,12 +457,13 @@ proc delay_capture_registers {margin max_stages radius} {
             set out [get_property [get_pins [$iterm getName]] slack_max]
             if {$out ne "INF" && $out < $launch} { set launch $out }
         }
-        set delay [expr {min($margin - $slack, $launch - $margin)}]
+        set limit [expr {min($launch - $margin, [capture_delay_limit $inst $margin])}]
+        set delay [expr {min($margin - $slack, $limit)}]
         if {$delay < 0.05} continue
         set box [$inst getBBox]
         dict lappend by_net [[$clock getNet] getName] [list [get_pins [$clock getName]] \
             [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-            $delay [expr {$launch - $margin}]]
+            $delay $limit]
     }
     set groups 0
     set moved 0
