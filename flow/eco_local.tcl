@@ -42,6 +42,18 @@ proc next_drive {master} {
     return $best
 }
 
+# A point just outside a macro beside one of its pins, since the macro's own centre can
+# lie hundreds of microns from the pin
+proc beside_macro_pin {iterm} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set pin [$iterm getBBox]
+    set macro [[$iterm getInst] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set offset [expr {$y < ([$macro yMin] + [$macro yMax]) / 2.0 / $dbu ? -2.0 : 2.0}]
+    return [list $x [expr {$y + $offset}]]
+}
+
 # Electrical limits
 # Each driver of a net over its capacitance limit, or of a pin over its slew limit, takes
 # the next drive strength of its function, for up to three rounds. A driver with no
@@ -101,9 +113,7 @@ proc repair_electrical_locally {} {
             set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
             set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
             if {[[$inst getMaster] isBlock]} {
-                set box [[sta::sta_to_db_pin $driver] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.0}]
+                lassign [beside_macro_pin [sta::sta_to_db_pin $driver]] x y
             }
             insert_buffer -buffer_cell $electrical_buffer -net [get_full_name [get_nets -of_objects $driver]] \
                 -location [list $x $y] -buffer_name eco_elbuf -net_name eco_elnet
@@ -195,9 +205,15 @@ proc repair_hold_at_loads {margin {extra_ends {}}} {
                 puts "ECO: hold miss at $name ($slack ns) left, setup slack $setup ns"
                 continue
             }
-            set box [[sta::sta_to_db_inst [get_cells -of_objects $place_pin]] getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            # A bank pin's cell goes beside the pin (run r20: cells at the bank's centre,
+            # legalized far from the pin, drove 23 A_DIN pins at up to 1.0 ns at slow).
+            if {$on_macro} {
+                lassign [beside_macro_pin [sta::sta_to_db_pin $pin]] x y
+            } else {
+                set box [[sta::sta_to_db_inst [get_cells -of_objects $place_pin]] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            }
             insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [list $x $y] -buffer_name eco_hold -net_name eco_holdnet
             incr added
