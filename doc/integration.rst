@@ -67,7 +67,7 @@ Clock insertion
 The parent must balance its own registers on a port path against the block's
 register arrivals below. They were measured by flat timing of the netlist view
 with the view's SPEF at each corner, the functional SDC without input drivers,
-and propagated clocks (``make compare-views``, views of r15h's revision A, whose SPEF
+and propagated clocks (``make compare-views``, views of r22's revision A, whose SPEF
 carries sign-off's capacitance scale of each corner). The SRAMs are
 clocked about 1 ns ahead of the flops of their bank on purpose, so they are
 listed apart.
@@ -78,16 +78,17 @@ The figures are the latest arrivals at the clock pins, in ns, with the SDC's
 ==================  =====  =====================  =====================  =====================
 registers           count  slow, min/mean/max     typical                fast
 ==================  =====  =====================  =====================  =====================
-flops on clk_core   8,564  2.807 / 3.459 / 4.752  1.803 / 2.241 / 3.230  1.254 / 1.571 / 2.351
-SRAMs on clk_core   16     2.150 / 2.579 / 3.644  1.370 / 1.682 / 2.451  0.948 / 1.181 / 1.760
-flops on clk_reg    77     0.756 / 0.760 / 0.764  0.495 / 0.499 / 0.503  0.337 / 0.340 / 0.344
+flops on clk_core   8,564  2.225 / 2.929 / 4.178  1.435 / 1.894 / 2.850  0.997 / 1.321 / 2.097
+SRAMs on clk_core   16     1.740 / 2.112 / 3.071  1.110 / 1.380 / 2.025  0.760 / 0.968 / 1.437
+flops on clk_reg    77     0.739 / 0.743 / 0.746  0.483 / 0.486 / 0.489  0.328 / 0.331 / 0.334
 ==================  =====  =====================  =====================  =====================
 
 The Liberty model gives the same insertion without the derate, as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (2.048 and 4.525 ns
-for ``clk_core`` at the slow corner, rising). The own clock check on sign-off's
-SPEF, with the SDC's input drivers, reads 5.007 ns at slow for the latest register
-(u_vec1.wdata_q[52]); that 0.25 ns gap to the views was not traced.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.657 and 3.979 ns
+for ``clk_core`` at the slow corner, rising). The ECO on the routed database
+delays some registers that capture late paths (specification, section *Clock
+tree*), but none that a port drives or that drives a port through at most one
+buffer.
 
 Resets
 ------

@@ -605,6 +605,19 @@ the final layout in both modes at all three corners, on sign-off's extracted
 parasitics where a sign-off run left them, and ``make signoff`` fails on any
 miss.
 
+The ECO on the routed database uses skew on purpose where a register captures
+a late path while its own outputs have time to spare. A clock gate whose
+registers are such captures gets a short chain of ``sg13g2_buf_8`` in front of
+its clock pin, which delays its whole branch. Single registers get the same
+chain in front of their clock pins, shared by neighbours on one leaf net within
+40 um. Branches and registers with a macro or a port register are left alone,
+so the SRAM advance and the port-register skew keep their own budgets. Each
+delay is held to what the registers' launches can give up and to what the hold
+repair at their inputs can still absorb. The error unit's result gates, for
+example, capture words that the finish strobe selects late in the cycle and
+feed the output stage with 4 to 6 ns to spare, so their branches wait up to
+0.69 ns. The delayed registers count in the skew budget above like any other.
+
 Floorplan
 ---------
 

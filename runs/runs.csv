@@ -45,3 +45,7 @@ r17e,2026-12-26,77ac17c (branch run-r17),ECO,-1.144,-25.5,-0.141,,0,,,"first dra
 r17,2026-12-26,4681a01,sign-off,-0.385,-24.4,-0.227,,0,,,"r16c's stages through the detailed route with main's ECO stage (local repair, ECO_REPAIR=2; 7 threads, 51 minutes): 7 drivers sized and 6 buffered for the electrical limits, 110 cells sized and 94 pin swaps for setup, 1072 hold delay cells, 5 slow stages buffered; 4430 wires rerouted, markers 10845 2094 1875 18 5 5 0; extraction -0.385/-0.008 ns; whole sign-off of both revisions (-j 6 each, --record); hold column is shift at fast, func hold -0.008 ns"
 r19,2026-12-26,0289cdc (branch run-r19),partial sign-off,-0.334,-18.6,-0.032,,0,,,"second pass of the ECO's local repair on r17's ECO database (copied as 5_route.odb; 3 threads, 66 minutes) with shift-mode hold endpoints, buf_1 only at macro pins, electrical repair after the hold cells and buffers at slow clock pins: 10 clock buffers for 14 pins, 21 cells sized up for the electrical limits, 36 for setup, 108 hold cells; 1440 wires rerouted, markers 4163 438 365 5 3 3 0; signoff run --only slack,clocks,electrical,antenna,routing -j 4: setup -0.334 ns at 126 endpoints, hold -0.032 ns in func and shift, 4 slew and 1 capacitance pins, 3 tree buffers over the fanout limit, clock-pin slew passes, port-register skew 0.542 ns; antenna and routing pass"
 r18,2026-12-26,1f34f60 (branch run-r17),ECO,-0.003,-0.005,0.01,,,,,"second pass of r17's ECO script on r17's ECO database (3 threads); session estimate after the repair -0.003/+0.010 ns with 1110 wires to reroute; stopped by hand in its detailed route for r19, which adds the fixes that r17's sign-off called for; no routed figures"
+r20,2026-12-26,42b9b62 (branch run-r20),partial sign-off,-0.135,-0.589,-0.131,,0,,,"r16c's routed database through an ECO with useful skew (8 threads, 47 minutes): 3 clock drivers cloned, 12 slow clock pins buffered, 19 gated branches delayed by 0.1 to 0.69 ns and 109 registers in 81 groups behind clock delay buffers, 1407 hold cells; session -0.039 ns, extracted -0.135/-0.131 ns; signoff run -j 5 stopped by hand in its DRC after 20 checks: setup -0.135 ns at 18 endpoints, hold -0.131 ns at core_rdata_q[29], 23 slew pins behind hold cells placed at the banks' centres, fanout passing"
+r21,2026-12-26,ce3a031 (branch run-r21),ECO,,,,,,,,"r20 with each clock delay held to what the hold repair at the delayed registers' inputs can absorb; session estimate +0.001/+0.003 ns before the reroute; stopped by hand in its detailed route for r22"
+r22,2026-12-26,3c769e9,sign-off,-0.297,-1.13,-0.027,,0,1552927,104025,"r21 with hold cells and electrical buffers of bank pins beside the pin (6 threads, 68 minutes): 17 gated branches and 164 registers delayed, 1320 hold cells, 7262 nets touched, markers 12728 2500 2185 36 0, antenna rounds 11 1 0; extracted -0.297/-0.027 ns; revision A signoff run -j 5 --record: SIGNOFF OPEN with 26 passed (slack, clocks, electrical open); setup -0.297 ns at 25 endpoints, hold -0.027 ns at fast, 5 slew and 1 capacitance pins, clock-pin slew 171.7 ps at 2 pins, port-register skew 0.477 ns passing, fanout passing, DRC LVS routing antenna IR pass"
+r23,2026-12-26,3e4437d (branch run-r23),partial sign-off,-0.059,-0.182,-0.109,,0,,,"r22 with late port registers moved up a tree level (29 of 467) and slow stages within 0.1 ns of a miss buffered (69); session -0.231 ns, extracted -0.059/-0.109 ns; antenna rounds 19 2 1 1; signoff run --only slack,clocks,electrical,antenna,routing -j 3: setup -0.059 ns at 8 endpoints, hold -0.109 ns at 36 endpoints at fast, 1 slew and 1 capacitance pin, antenna FAIL on one net"

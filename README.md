@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Routed block, run r17](runs/r17_final.png)
+![Routed block, run r22](runs/r22_final.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
@@ -18,23 +18,23 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The latest whole sign-off run is that of r17
-(RTL of 3c7a8d7, flow of main at 4681a01: run r16c's tree and route, and the ECO's
-local repair on the routed database). Revision A's run (`signoff run
-signoff/emip.toml -j 6 --record`) ended SIGNOFF OPEN with 26 checks passed; revision B's, on the same
-database through its metal-only ECO (`-j 6 --record`), was stopped by the kernel's
-out-of-memory killer after 23 of its checks, while revision A's run and r19's ECO
-stage shared the machine; its antenna check failed on two nets that its ECO routed
-again, slack, clocks and electrical are open as in revision A, and the rest of those
-23 passed. Its remaining checks ran again on their own (`--only routing,ir,lvs,drc,mutants,rtl,goals -j 12`): mutants, routing, IR, rtl and LVS passed, and the run was stopped by hand in its DRC after 47 minutes, at the session's end, so revision B's DRC and goals were not run on r17. Slack, clocks and
-electrical are open in both revisions; DRC, LVS, routing, antennas, equivalence and
-the rest pass in revision A.
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 4681a01; later commits change only documents, run records and signoff/pending. Records: runs/r15_repair.rst (r15a to r15f),
-runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release bars),
-runs/r16_guides.rst (r16a to r16c) and runs/r17_local_eco.rst (r16c routed, r17e,
-r17, r19).
+Cowberry-EMIP is **not signed off**. The latest whole sign-off run is that of r22
+(RTL of 3c7a8d7, flow of main at 3c769e9, which merges branch run-r22: run r16c's tree
+and route, and the ECO on the routed database with useful skew for late captures).
+Revision A's run (`signoff run signoff/emip.toml -j 5 --record`) ended SIGNOFF OPEN
+with 26 checks passed: slack, clocks and electrical are open, and DRC, LVS, routing,
+antennas, equivalence, gate-level simulation, IR and the rest pass. Revision B's run, on that database through its metal-only ECO (`signoff run
+signoff/emip_revb.toml -j 4 --record`), had passed 24 checks, with antenna, slack,
+clocks and electrical open, and was still in its DRC when this was written; its DRC
+and goals are not yet judged on r22 (pending row emip_revb:drc).
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 3c769e9; later
+commits change only documents, run records and signoff/pending. Records:
+runs/r15_repair.rst (r15a to r15f), runs/r15g_eco.rst (r15g, r15h),
+runs/r16_release.rst (the release bars), runs/r16_guides.rst (r16a to r16c),
+runs/r17_local_eco.rst (r16c routed, r17e, r17, r19) and runs/r20_useful_skew.rst
+(r20 to r23).
 
-Runs r16 and r17 changed the flow in three places:
+Runs r16 to r22 changed the flow in four places:
 
 - The tree stage puts a buffer every 200 um on the tree's trunks and level nets,
   where r15h's put one every 100 um (about 20 `buf_16` between root and register,
@@ -47,25 +47,31 @@ Runs r16 and r17 changed the flow in three places:
 - The ECO stage repairs on extracted parasitics without drawing any old net on a new
   course (flow/eco_local.tcl, `ECO_REPAIR=2`, the default): drivers sized in place or
   given a buffer beside them for the electrical limits, cells sized for setup, hold
-  delay cells in front of the capturing pins, and buffers beside slow stages that no
-  stronger cell can drive. On r16c's route it took setup to -0.385 ns and functional
-  hold to -0.008 ns; run r15g's general repair on the routed database had taken
-  r15h's setup from -3.80 to -6.42 ns.
+  delay cells in front of the capturing pins (beside the pin for a bank), shift-mode
+  hold endpoints from a session of their own, and buffers beside slow stages that no
+  stronger cell can drive. On r16c's route it took setup to -0.385 ns in r17.
+- Ahead of those repairs the ECO now works on the clock (runs r20 to r22). Clock nets
+  over the fanout limit are split by a copy of their driver. Captures that miss setup
+  while their own outputs have time to spare are delayed, a gated branch at a time
+  and then register by register, and each delay is held to what the hold repair at
+  the delayed registers' inputs can still absorb (specification, section *Clock
+  tree*). In r22 this delayed 17 gated branches by up to 0.69 ns and 164 registers.
 
-Sign-off of r17 against r15h (revision A; revision B's figures follow):
+Sign-off of r22 against r17 (revision A; revision B's figures follow):
 
-| item | r15h | r17 |
+| item | r17 | r22 |
 |---|---|---|
-| verdict | A: SIGNOFF OPEN, 26 passed; B: OPEN, 27 | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL; of the rest, LVS, routing, IR, mutants and rtl pass, DRC and goals not run |
-| setup, func slow | -3.80 ns, 474 endpoints, TNS 149 ns | -0.385 ns, 148 endpoints, TNS 24.4 ns |
-| hold, func | -0.43 ns at fast, 610 endpoints; -0.32 ns at slow | -0.008 ns at fast, 2 endpoints; slow and typical pass |
-| hold, shift | as func | -0.227 ns at fast, 35 endpoints (register-port flops on clk_core in test mode) |
+| verdict | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL | A: SIGNOFF OPEN, 26 passed; B: 24 passed, antenna, slack, clocks and electrical open, DRC and goals not judged when this was written |
+| setup, func slow | -0.385 ns, 148 endpoints, TNS 24.4 ns | -0.297 ns, 25 endpoints, TNS 1.13 ns |
+| hold, func | -0.008 ns at fast, 2 endpoints | -0.027 ns at fast, 1 endpoint (a scan link in u_error.result[2]); slow and typical pass |
+| hold, shift | -0.227 ns at fast, 35 endpoints | -0.027 ns at fast, 8 endpoints; slow and typical pass |
 | recovery and removal | pass | pass |
-| slew and capacitance, slow | 74 and 40 pins | 23 and 1 pins (history banks' inputs behind the ECO's hold cells) |
-| fanout | pass | 3 tree buffers over 8 (up to 11) |
-| clock-pin slew, typical | 569 ps at 82 pins | 264 ps at 6 pins |
-| port-register skew | pass in both modes | 0.539 ns at 10 of 412 port registers in func (limit 0.5); shift passes |
-| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | A: pass; B: antenna fails on 2 nets that its ECO routed again |
+| slew, slow | 23 pins (bank inputs behind the ECO's hold cells) | 5 pins (one net at 2.57 ns against 2.51 ns at 3 pins, two bank inputs up to 15 ps over 0.595 ns) |
+| capacitance, slow | 1 pin (u_hist3 A_DOUT[56], 64.8 fF) | 1 pin (hist_rd_h2[26]/Q, 301.9 fF against 300 fF) |
+| fanout | 3 tree buffers over 8 | pass |
+| clock-pin slew, typical | 264 ps at 6 pins | 171.7 ps at 2 pins |
+| port-register skew, func | 0.539 ns at 10 of 412 registers | 0.477 ns, pass |
+| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna fails on 2 nets that its ECO routed again | A: pass; B: antenna open on 2 nets that its ECO routes again (the same ratios as r17), LVS, routing, equiv, gatesim, IR and the rest pass, DRC not judged when this was written |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -73,35 +79,35 @@ their run; runs/runs.csv lists every run with its commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r17 |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r17 |
-| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r17 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r22 |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r22 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r22 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r22 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r17; `make proofs` |
-| standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 |
+| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 to r22 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r22; `make proofs` |
+| standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r22 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
-| die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 |
+| die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r22 |
 | global-route overflow | none | 0 on the repair stage's route; 81 on the detailed router's guides in r16a (r16c's not counted), which the detailed router routed clean | r15e, r16c |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -0.385 ns, 148 endpoints, TNS 24.4 ns (r15h: -3.80 ns) | sign-off slack, r17 |
-| hold, every mode and corner | no miss | func -0.008 ns at fast (2 endpoints), slow and typical pass; shift -0.227 ns at fast (35 endpoints), -0.211 ns typical, -0.178 ns slow (r15h: -0.43 ns) | sign-off slack, r17 |
-| recovery and removal | no miss | pass | sign-off slack, r17 |
-| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r17 |
-| port-register skew | 0.5 ns func, 1.2 ns shift | 0.539 ns in func at 10 of 412 port registers; shift passes (r15h: pass in both) | sign-off clocks, r17 |
-| clock-pin slew, typical | 150 ps | 264 ps at 6 pins (r15h: 569 ps at 82) | sign-off clocks, r17 |
-| slew, capacitance and fanout | no miss | 23, 1 and 3 pins over at slow (r15h: 74 and 40, fanout passing) | sign-off electrical, r17 |
-| antennas | none | pass (r14e: 107 nets) | sign-off antenna, r17 |
-| routing and LVS | clean | clean | sign-off routing and lvs, r17 |
-| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r17 |
-| static IR drop | at most 3% | passes | sign-off ir, r17 |
-| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.377 ns (passes), 1.869 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r15h: 5.01, 1.94, 1.19) | own clock check, r17 |
-| spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.57% of cell area | own check, r17 |
-| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r17 |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r17: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow. Revision B's views are r15h's (pass); r17's were not built | `make views check-views compare-views`, r17 (A), r15h at a7597e5 (B) |
-| revision B hook slack | at least 1.3 ns with OCV | 1.682 ns | own check, r17 |
-| revision B spare cells | at most 30 | 12 | own check, r17 |
-| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r17 |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -0.297 ns, 25 endpoints, TNS 1.13 ns (r17: -0.385 ns at 148) | sign-off slack, r22 |
+| hold, every mode and corner | no miss | -0.027 ns at fast in func (1 endpoint) and shift (8 endpoints); slow and typical pass (r17: -0.227 ns in shift) | sign-off slack, r22 |
+| recovery and removal | no miss | pass | sign-off slack, r22 |
+| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r22 |
+| port-register skew | 0.5 ns func, 1.2 ns shift | 0.477 ns in func, passes in both modes (r17: 0.539 ns) | sign-off clocks, r22 |
+| clock-pin slew, typical | 150 ps | 171.7 ps at 2 pins (r17: 264 ps at 6) | sign-off clocks, r22 |
+| slew, capacitance and fanout | no miss | 5, 1 and 0 pins over at slow (r17: 23, 1 and 3) | sign-off electrical, r22 |
+| antennas | none | pass | sign-off antenna, r22 |
+| routing and LVS | clean | clean | sign-off routing and lvs, r22 |
+| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r22 |
+| static IR drop | at most 3% | 0.19% (2.26 mV) | sign-off ir, r22 |
+| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.460 ns (passes), 1.953 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r17: 4.377, 1.869, 0.778) | own clock check, r22 |
+| spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.55% of cell area, every row point within 75.4 um of a full cluster | own check, r22 |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r22 |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r22: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow, as in r17. Revision B's views are r15h's (pass) | `make views check-views compare-views`, r22 (A), r15h at a7597e5 (B) |
+| revision B hook slack | at least 1.3 ns with OCV | 1.584 ns (r17: 1.682 ns) | own check, r22 |
+| revision B spare cells | at most 30 | 12 of 3,982 spare instances; 3.54% of cell area left unused after revision B, every row point within 155.2 um of an untouched full cluster | own check, r22 |
+| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r22 |
 
 What is closed:
 
@@ -116,49 +122,52 @@ What is closed:
 - Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
   that is used (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
-  global route and on the detailed router's guides, and a local repair on the routed
-  database. Its route is clean: routing, LVS and antennas pass in r17.
+  global route and on the detailed router's guides, and a local repair with useful
+  skew on the routed database. Its route is clean: routing, LVS, antennas and DRC pass
+  in r22.
 - Resets held inactive in shift, spare flops off the core reset, chains that start
   and end on ungated flops beside their scan ports, and the test-mode clock tap
-  (recovery and removal pass in both modes in r17; port-register skew passed in both
-  modes in r15h, and passes in shift in r17).
+  (recovery and removal pass in both modes; port-register skew passes in both modes
+  in r22).
+- Fanout: the three tree buffers over the limit in r17 are split by copies of their
+  drivers in the ECO, and r22 passes the fanout check.
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
-- The hand-off views of both revisions from r15h's final databases (`make views`,
-  `REVISION=B` for revision B), read back at every corner and compared with flat
-  timing (see the table).
+- The hand-off views (`make views`, `REVISION=B` for revision B), read back at every
+  corner and compared with flat timing: revision A's from r22, revision B's from r15h.
 - The own checks, each also seen to fail on its bad input: floorplan, scan flush,
   spares, clock budgets (judged and failing, see below), hook slack, the four-state
   reset simulation, the views, the XOR and the spare count.
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Setup: -0.385 ns at 148 endpoints in r17 (r15h: -3.80 ns at 474). The worst paths
-  run from the error unit to the engine's output registers (engine_cln_data) and
-  cross a bank pair on one long net (a buf_16 that drives 467 fF). Nets between
-  groups on both sides of a bank pair can cross it only round its ends, since Metal5
-  is the only layer over a bank and it runs east to west; placement that keeps each
-  such group on one side of its pair was not tried.
-- Hold: in func -0.008 ns at 2 endpoints (fast); in shift -0.227 ns at 35 endpoints,
-  between register-port flops (acc_wdata to cfg_forget) that test_mode puts on
-  clk_core, which r17's ECO timed in func only.
-- The electrical limits in r17: 23 slew pins at slow, the history banks' A_DIN pins
-  behind the ECO's hold delay cells; one bank output at 64.8 fF against 64 fF; three
-  tree buffers over the fanout limit of 8, from r16c's tree.
-- The clock tree in r17: clock-pin slew at typical up to 264 ps at 6 pins against
-  150 ps (r15h: 569 ps at 82 pins), port-register skew in func 0.539 ns at 10 of 412
-  registers against 0.5 ns, and the specification's budgets (own clock check, see the
-  table).
-- Run r19 (branch run-r19, runs/r17_local_eco.rst) is a second pass of the ECO's
-  local repair on r17's ECO database with the fixes that r17's misses call for (shift
-  hold endpoints from a session of their own, buffers only in front of bank pins, the
-  electrical repair again after the hold cells, buffers at slow clock pins). In sign-off's slack, clocks, electrical, antenna and
-  routing checks on its final database (a partial run): setup -0.334 ns at 126
-  endpoints, hold -0.032 ns in both modes (shift was -0.227 ns), 4 slew pins, the
-  same capacitance and fanout pins, clock-pin slew passing, port-register skew
-  0.542 ns, antennas and routing pass. The reroute after the repair took
-  back most of the session's estimate (-0.003 ns). It is on its branch only, since
-  main's flow runs one pass.
+- Setup: -0.297 ns at 25 endpoints in r22 (r17: -0.385 ns at 148). The ECO's clock
+  delays cleared the error unit's late captures (93 of r19's 126 misses); what is left
+  is inside the lane multiplier and its window, where launches and captures share one
+  gated branch, so that no delay can help. The worst path runs through an `xnor2_1`
+  that drives 186 fF in 1.86 ns on a net that the ECO routed again; the ECO's session
+  had read it at +0.001 ns. r20 (-0.135 ns) and r23 (-0.059 ns, branch run-r23) show
+  how much the reroute moves from run to run.
+- Hold: -0.027 ns at fast on one scan link in func (u_error.result[2].xi_q[1] to
+  xi_q[3]) and on 8 endpoints in shift.
+- The electrical limits in r22: 5 slew pins at slow (one net of 2.57 ns against 2.51
+  ns at 3 pins, a bank's A_DIN[63] and another's A_MEN a few ps over 0.595 ns) and one
+  flop output at 301.9 fF against 300 fF.
+- Clock-pin slew at typical: 171.7 ps at 2 pins (u_error.xi_result_q[40]) against 150
+  ps, and the specification's tree budgets (own clock check, see the table).
+- Run r23 (branch run-r23) adds two ECO steps to r22's: late port registers moved up
+  a tree level, and slow stages within 0.1 ns of a miss buffered. In a partial run
+  (`--only slack,clocks,electrical,antenna,routing -j 3`) it read setup -0.059 ns at 8
+  endpoints, but hold -0.109 ns at 36 endpoints at fast, 1 slew and 1 capacitance pin,
+  and its antenna check failed on the one net that its antenna rounds left, so it
+  stays on its branch.
+- Revision B on r22: its ECO used 12 of 30 spares and routed clean, but the antenna
+  rule fails on the same two rerouted nets as in r17 (ratios 513.5, 517.4 and 247.9
+  against 200). A metal-only change can take no diode. Jumpers add nothing on these
+  routed nets, and a reroute with the layers limited to Metal4 (branch h-revbant, not
+  proved by a sign-off run) cleared one net and left the other at 262.8 on Metal3.
+  Setup misses at 41 endpoints (revision A: 25) with the same worst path. Its DRC had
+  not ended when this was written.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
@@ -167,20 +176,18 @@ What is open (signoff/pending lists each miss with its figure and cause):
   the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
   the lane and gain registers that the token loads are argued and simulated but not
   proved (see Mutant survivors).
-- The views of r17's revision A miss the own comparison at slow: the Liberty model's
+- The views of r22's revision A miss the own comparison at slow: the Liberty model's
   clock-to-output at cln_data[118] is 0.053 ns later than flat timing, against 0.050
-  ns (typical 0.033, fast 0.023 ns); the cause was not traced. The integration notes'
-  clock insertion figures are still r15h's; r17's views give clk_core flops 2.225 to
-  4.095 ns at slow on the views' extraction. Revision B's views were not built on r17.
+  ns (typical 0.033, fast 0.023 ns), as in r17; the cause was not traced. Revision B's
+  views were not built on r22.
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.24 ns optimistic on input setup and hold (integration notes, section
-  *Liberty model against flat timing*, r15h's views). The views' latest flop at slow
-  (4.53 ns without derates) lies 0.25 ns before the own clock check's on sign-off's
-  SPEF with the input drivers (5.01 ns), a gap that was not traced. The clock port's
-  driving cell is not its cause: on sign-off's slow SPEF of r15h the latest flop reads
-  5.007 ns both with that cell and with a zero input transition on clk_core.
-- Release 1.0: the release bars fail both revisions on the three classes above (see
-  Release 1.0), and no `make signoff` from a clean checkout has been run.
+  *Liberty model against flat timing*, r15h's views; r22's views read 0.237 ns).
+  The views' latest flop at slow (4.178 ns in r22) lies 0.28 ns before the own clock
+  check's on sign-off's SPEF with the input drivers (4.460 ns), a gap that was not
+  traced.
+- Release 1.0: the release bars were not run on r22, and no `make signoff` from a
+  clean checkout has been run (see Release 1.0).
 - Review rows DR-14 to DR-18 and DR-20 (the tree stage's own measurements and the
   hold margin of scan links across gate domains), and DR-22 in part (design review).
   DR-21 and DR-24 are fixed in 9501203 and 8d480e5.
@@ -201,8 +208,8 @@ same three classes that three or more attempts have missed (slack, clocks and
 electrical; see What is open and the run records r14 to r16). The bars were run at
 commit 9fad3c8 on run r15h's final databases, and neither run is a `make signoff`
 from a clean checkout (runs/r16_release.rst says why). The bars were not run again on
-r17, whose whole run leaves the same three classes open in revision A (see Status);
-the table below is r15h's.
+r17 or r22, whose whole runs leave the same three classes open in revision A (see
+Status); the table below is r15h's.
 
 | | revision A | revision B |
 |---|---|---|
