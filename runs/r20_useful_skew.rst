@@ -171,11 +171,16 @@ Revision B's ECO (``make revb-synth revb THREADS=4``) used 12 of 30 spares and r
 clean. Its base layers XOR empty on all 10 layers below Metal1, 12 of 3,982 spare
 instances changed connections, and 3.54% of the cell area is left in spares, every row
 point within 155.2 um of an untouched full cluster. Its sign-off run (``signoff run
-signoff/emip_revb.toml -j 4 --record``) had passed 24 checks when this was written,
-with slack, clocks and electrical open on revision A's paths (setup -0.297 ns at 41
-endpoints, 16 more than revision A, on nets that its ECO routes again) and antenna
-open on the same two nets and ratios as in r17 (513.5, 517.4 and 247.9 against 200).
-Its DRC was still running.
+signoff/emip_revb.toml -j 4 --record``, 113 minutes) ended::
+
+    SIGNOFF FAIL emip_revb (not signed off): 25 passed; failed: drc; open: antenna, slack, clocks, electrical
+
+The DRC deck passed with no marker, and the failure is the item ``nothing fails under
+the pending row emip_revb:drc: remove the row``, a row left from r17, which is now
+removed. Slack, clocks and electrical are open on revision A's paths (setup -0.297 ns
+at 41 endpoints, 16 more than revision A, on nets that its ECO routes again), and
+antenna is open on the same two nets and ratios as in r17 (513.5, 517.4 and 247.9
+against 200).
 
 Both nets leave a large driver through a short Metal5 hop, so that the long Metal4
 wire joins the driver only at Metal5. A metal-only change can take no diode.

@@ -49,3 +49,4 @@ r20,2026-12-26,42b9b62 (branch run-r20),partial sign-off,-0.135,-0.589,-0.131,,0
 r21,2026-12-26,ce3a031 (branch run-r21),ECO,,,,,,,,"r20 with each clock delay held to what the hold repair at the delayed registers' inputs can absorb; session estimate +0.001/+0.003 ns before the reroute; stopped by hand in its detailed route for r22"
 r22,2026-12-26,3c769e9,sign-off,-0.297,-1.13,-0.027,,0,1552927,104025,"r21 with hold cells and electrical buffers of bank pins beside the pin (6 threads, 68 minutes): 17 gated branches and 164 registers delayed, 1320 hold cells, 7262 nets touched, markers 12728 2500 2185 36 0, antenna rounds 11 1 0; extracted -0.297/-0.027 ns; revision A signoff run -j 5 --record: SIGNOFF OPEN with 26 passed (slack, clocks, electrical open); setup -0.297 ns at 25 endpoints, hold -0.027 ns at fast, 5 slew and 1 capacitance pins, clock-pin slew 171.7 ps at 2 pins, port-register skew 0.477 ns passing, fanout passing, DRC LVS routing antenna IR pass"
 r23,2026-12-26,3e4437d (branch run-r23),partial sign-off,-0.059,-0.182,-0.109,,0,,,"r22 with late port registers moved up a tree level (29 of 467) and slow stages within 0.1 ns of a miss buffered (69); session -0.231 ns, extracted -0.059/-0.109 ns; antenna rounds 19 2 1 1; signoff run --only slack,clocks,electrical,antenna,routing -j 3: setup -0.059 ns at 8 endpoints, hold -0.109 ns at 36 endpoints at fast, 1 slew and 1 capacitance pin, antenna FAIL on one net"
+r22-revb,2026-12-26,3c769e9,sign-off,-0.297,-1.55,-0.028,,0,,,"revision B on r22's final database (make revb-synth revb THREADS=4): 12 of 30 spares, routed clean, XOR empty on 10 base layers, 3.54% of cell area left in spares within 155.2 um of an untouched cluster; signoff run signoff/emip_revb.toml -j 4 --record: SIGNOFF FAIL with 25 passed, the failure the stale pending row of its DRC (deck clean, row removed); antenna open on net22692 and _075910_ (513.5, 517.4, 247.9), setup -0.297 ns at 41 endpoints, hold -0.028 ns, revision A's electrical and clock-pin slew misses"

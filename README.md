@@ -24,9 +24,12 @@ and route, and the ECO on the routed database with useful skew for late captures
 Revision A's run (`signoff run signoff/emip.toml -j 5 --record`) ended SIGNOFF OPEN
 with 26 checks passed: slack, clocks and electrical are open, and DRC, LVS, routing,
 antennas, equivalence, gate-level simulation, IR and the rest pass. Revision B's run, on that database through its metal-only ECO (`signoff run
-signoff/emip_revb.toml -j 4 --record`), had passed 24 checks, with antenna, slack,
-clocks and electrical open, and was still in its DRC when this was written; its DRC
-and goals are not yet judged on r22 (pending row emip_revb:drc).
+signoff/emip_revb.toml -j 4 --record`), ended SIGNOFF FAIL with 25 checks passed.
+Its one failure is the pending row for its DRC, which was left from r17: the DRC deck
+passed with no marker, and sign-off fails a pending row under which nothing fails, so
+the row is removed. Antenna (two nets that its ECO routes again), slack, clocks and
+electrical are open, and LVS, routing, equivalence, gate-level simulation, IR, goals
+and the rest pass.
 CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 3c769e9; later
 commits change only documents, run records and signoff/pending. Records:
 runs/r15_repair.rst (r15a to r15f), runs/r15g_eco.rst (r15g, r15h),
@@ -61,7 +64,7 @@ Sign-off of r22 against r17 (revision A; revision B's figures follow):
 
 | item | r17 | r22 |
 |---|---|---|
-| verdict | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL | A: SIGNOFF OPEN, 26 passed; B: 24 passed, antenna, slack, clocks and electrical open, DRC and goals not judged when this was written |
+| verdict | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL | A: SIGNOFF OPEN, 26 passed; B: SIGNOFF FAIL, 25 passed; the one failure is the stale pending row of its DRC, whose deck passed clean; antenna, slack, clocks and electrical open |
 | setup, func slow | -0.385 ns, 148 endpoints, TNS 24.4 ns | -0.297 ns, 25 endpoints, TNS 1.13 ns |
 | hold, func | -0.008 ns at fast, 2 endpoints | -0.027 ns at fast, 1 endpoint (a scan link in u_error.result[2]); slow and typical pass |
 | hold, shift | -0.227 ns at fast, 35 endpoints | -0.027 ns at fast, 8 endpoints; slow and typical pass |
@@ -71,7 +74,7 @@ Sign-off of r22 against r17 (revision A; revision B's figures follow):
 | fanout | 3 tree buffers over 8 | pass |
 | clock-pin slew, typical | 264 ps at 6 pins | 171.7 ps at 2 pins |
 | port-register skew, func | 0.539 ns at 10 of 412 registers | 0.477 ns, pass |
-| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna fails on 2 nets that its ECO routed again | A: pass; B: antenna open on 2 nets that its ECO routes again (the same ratios as r17), LVS, routing, equiv, gatesim, IR and the rest pass, DRC not judged when this was written |
+| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna fails on 2 nets that its ECO routed again | A: pass; B: antenna open on 2 nets that its ECO routes again (the same ratios as r17); DRC, LVS, routing, equiv, gatesim, IR and the rest pass |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -166,8 +169,8 @@ What is open (signoff/pending lists each miss with its figure and cause):
   against 200). A metal-only change can take no diode. Jumpers add nothing on these
   routed nets, and a reroute with the layers limited to Metal4 (branch h-revbant, not
   proved by a sign-off run) cleared one net and left the other at 262.8 on Metal3.
-  Setup misses at 41 endpoints (revision A: 25) with the same worst path. Its DRC had
-  not ended when this was written.
+  Setup misses at 41 endpoints (revision A: 25) with the same worst path. Its DRC is
+  clean.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
