@@ -120,10 +120,11 @@ GRT_INPUTS := flow/grt.tcl flow/routing.tcl flow/bank_edges.tcl flow/parasitics.
 GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_sinks.tcl flow/routing.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
 ANTENNA_INPUTS := flow/antenna.tcl flow/routing.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
-FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
+TOUCHUP_INPUTS := flow/eco_touchup.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_3_eco.odb
+FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_4_touchup.odb
 
-.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco final
+.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco touchup final
 scan-replace: $(BUILD)/2_scan.odb
 spares: $(BUILD)/3_spares.odb
 scan: $(BUILD)/3_scan.odb
@@ -133,6 +134,7 @@ grt-repair: $(BUILD)/5_1_repair.odb
 antenna: $(BUILD)/5_2_antenna.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco.odb
+touchup: $(BUILD)/5_4_touchup.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/2_scan.inputs: FORCE $(BUILD)/2_floorplan.odb
@@ -189,11 +191,18 @@ $(BUILD)/5_3_eco.inputs: FORCE $(BUILD)/5_route.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
 
-$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_3_eco.odb
+$(BUILD)/5_4_touchup.inputs: FORCE $(BUILD)/5_3_eco.odb
+	$(call stamp,$(TOUCHUP_INPUTS),echo "$$($(OPENROAD_VERSION)) ECO_REPAIR=$(ECO_REPAIR)")
+
+$(BUILD)/5_4_touchup.odb: $(BUILD)/5_4_touchup.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_4_touchup.log flow/eco_touchup.tcl
+
+$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_4_touchup.odb
 	$(call stamp,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/6_final.inputs
-	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/6_final.log flow/final.tcl
+	FINAL_FROM=$(abspath $(BUILD))/5_4_touchup.odb $(OPENROAD) -no_init -exit -threads $(THREADS) \
+		-log $(BUILD)/logs/6_final.log flow/final.tcl
 
 # Block views
 # Revision A's views come from $(BUILD), revision B's from build/revb. The target reads the
@@ -527,8 +536,8 @@ $(REVB)/6_final.inputs: FORCE $(REVB)/5_3_eco.odb
 	$(call stamp,$(REVB_FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(REVB)/6_final.odb $(REVB)/6_final.def $(REVB)/6_final.v $(REVB)/6_final.gds &: $(REVB)/6_final.inputs
-	BUILD_DIR=$(abspath $(REVB)) $(OPENROAD) -no_init -exit -threads $(THREADS) \
-		-log $(REVB)/logs/6_final.log flow/final.tcl
+	BUILD_DIR=$(abspath $(REVB)) FINAL_FROM=$(abspath $(REVB))/5_3_eco.odb $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(REVB)/logs/6_final.log flow/final.tcl
 
 # Own checks of revision B
 # Base layers against revision A, spare use and spare coverage of both revisions.

@@ -6,7 +6,7 @@
 # Pins named in a check report's violator lines ("pin limit value slack (VIOLATED)")
 # The report is written to a file, since report commands print and return nothing.
 proc violating_pins {check} {
-    set file $::build_dir/5_3_eco.violators.rpt
+    set file $::build_dir/$::eco_stage.violators.rpt
     report_check_types $check -violators -format end -max_count 100000 -digits 4 > $file
     set stream [open $file]
     set text [read $stream]
@@ -268,7 +268,7 @@ proc shift_hold_ends {database spef margin} {
     set ::env(SHIFT_DB) $database
     set ::env(SHIFT_SPEF) $spef
     set ::env(SHIFT_MARGIN) $margin
-    set ::env(SHIFT_ENDS) $build_dir/5_3_eco.shift_hold.txt
+    set ::env(SHIFT_ENDS) $build_dir/$::eco_stage.shift_hold.txt
     exec openroad -no_init -exit -threads $threads $flow_dir/shift_hold.tcl >@ stdout 2>@ stderr
     set stream [open $::env(SHIFT_ENDS)]
     set ends {}

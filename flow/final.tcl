@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 read_views
-read_db $build_dir/5_3_eco.odb
+# The last database before the final stage, from make: the touch-up's for revision A,
+# revision B's ECO for revision B
+read_db $::env(FINAL_FROM)
 set block [ord::get_db_block]
 
 # Checks
