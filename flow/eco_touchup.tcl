@@ -53,6 +53,36 @@ report_summary "after sizing for setup"
 repair_hold_at_loads $hold_margin [shift_hold_ends $eco_database $build_dir/$eco_stage.before.spef $hold_margin]
 buffer_slow_stages 0.6
 repair_electrical_locally
+
+# Bank inputs near their slew limit
+# The banks' inputs have the SRAM views' max_transition of 0.5952 ns at slow, and their
+# drivers' nets are routed again here. The touch-up of r22's ECO left u_hist1's A_MEN at
+# 0.604 ns after its reroute, which the session had read under the limit. Drivers of bank
+# inputs above 95% of it take the next drive strength, or a buffer beside them where
+# there is none (the write-data flops).
+set bank_slew_limit 0.5952
+set dbu [$block getDbUnitsPerMicron]
+set sized 0
+set buffered 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "direction == input"] {
+    if {[get_property $pin slew_max] < 0.95 * $bank_slew_limit} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        set bigger [next_drive [get_property $cell ref_name]]
+        if {$bigger ne ""} {
+            replace_cell $cell $bigger
+            incr sized
+            continue
+        }
+        set box [[sta::sta_to_db_inst $cell] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        insert_buffer -buffer_cell $electrical_buffer -net [get_full_name [get_nets -of_objects $driver]] \
+            -location [list $x $y] -buffer_name eco_bankbuf -net_name eco_banknet
+        incr buffered
+    }
+}
+puts "ECO: $sized drivers of bank inputs sized up and $buffered buffered"
 report_summary "after repair, functional mode"
 
 if {![reroute_changes $before]} exit
