@@ -83,6 +83,55 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "di
     }
 }
 puts "ECO: $sized drivers of bank inputs sized up and $buffered buffered"
+
+# Pins near their slew and capacitance limits
+# Run r24's touch-up left u_engine.pi[56]/Q at 301.2 fF and u_hist3's A_DOUT[56] at
+# 64.8 fF after its reroute, both under their limits in the session before it. Drivers
+# of pins above 97% of a limit are sized up, or buffered beside them (a macro's beside
+# its pin) where no stronger drive exists.
+proc near_limit_drivers {check fraction} {
+    set file $::build_dir/$::eco_stage.near_limit.rpt
+    report_check_types $check -max_count 2000 -digits 4 > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {\((MET|VIOLATED)\)$} $line]} continue
+        if {[llength $line] != 5} { error "eco_touchup: unparsed line in the $check report: $line" }
+        lassign $line name limit value
+        if {$value < $fraction * $limit} continue
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} continue
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend drivers [get_full_name $driver]
+        }
+    }
+    return [lsort -unique $drivers]
+}
+set sized 0
+set buffered 0
+foreach driver_name [lsort -unique [concat [near_limit_drivers -max_capacitance 0.97] [near_limit_drivers -max_slew 0.97]]] {
+    set driver [get_pins $driver_name]
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set bigger [expr {[[$inst getMaster] isBlock] ? "" : [next_drive [[$inst getMaster] getName]]}]
+    if {$bigger ne ""} {
+        replace_cell $cell $bigger
+        incr sized
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    if {[[$inst getMaster] isBlock]} {
+        lassign [beside_macro_pin [sta::sta_to_db_pin $driver]] x y
+    }
+    insert_buffer -buffer_cell $electrical_buffer -net [get_full_name [get_nets -of_objects $driver]] \
+        -location [list $x $y] -buffer_name eco_limitbuf -net_name eco_limitnet
+    incr buffered
+}
+puts "ECO: $sized drivers near a slew or capacitance limit sized up and $buffered buffered"
 report_summary "after repair, functional mode"
 
 if {![reroute_changes $before]} exit
