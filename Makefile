@@ -510,7 +510,8 @@ token-sweep-case:
 # is an input by content, so this target never rebuilds revision A.
 REVISION_A ?= build/emip
 REVB_INPUTS := flow/eco_revb.tcl flow/routing.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(REVISION_A)/6_final.odb
-REVB_FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(REVB)/5_3_eco.odb
+REVB_ANTENNA_INPUTS := flow/eco_revb_antenna.tcl flow/routing.tcl $(FLOW_SHARED) $(REVB)/5_3_eco.odb $(REVISION_A)/6_final.odb
+REVB_FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(REVB)/5_4_antenna.odb
 
 .PHONY: revb
 revb: $(REVB)/6_final.gds
@@ -523,12 +524,21 @@ $(REVB)/5_3_eco.odb $(REVB)/eco_revb.rpt &: $(REVB)/5_3_eco.inputs
 	BUILD_DIR=$(abspath $(REVB)) REVISION_A_DIR=$(abspath $(REVISION_A)) $(OPENROAD) -no_init -exit \
 		-threads $(THREADS) -log $(REVB)/logs/5_3_eco.log flow/eco_revb.tcl
 
-$(REVB)/6_final.inputs: FORCE $(REVB)/5_3_eco.odb
+# Nets that the ECO wired again without a logical change and that then break the antenna
+# rule go back to revision A's wiring, in a session of their own (eco_revb_antenna.tcl).
+$(REVB)/5_4_antenna.inputs: FORCE $(REVB)/5_3_eco.odb
+	$(call stamp,$(REVB_ANTENNA_INPUTS),$(OPENROAD_VERSION))
+
+$(REVB)/5_4_antenna.odb: $(REVB)/5_4_antenna.inputs
+	BUILD_DIR=$(abspath $(REVB)) REVISION_A_DIR=$(abspath $(REVISION_A)) $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(REVB)/logs/5_4_antenna.log flow/eco_revb_antenna.tcl
+
+$(REVB)/6_final.inputs: FORCE $(REVB)/5_4_antenna.odb
 	$(call stamp,$(REVB_FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(REVB)/6_final.odb $(REVB)/6_final.def $(REVB)/6_final.v $(REVB)/6_final.gds &: $(REVB)/6_final.inputs
-	BUILD_DIR=$(abspath $(REVB)) $(OPENROAD) -no_init -exit -threads $(THREADS) \
-		-log $(REVB)/logs/6_final.log flow/final.tcl
+	BUILD_DIR=$(abspath $(REVB)) FINAL_SOURCE=$(abspath $(REVB))/5_4_antenna.odb $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(REVB)/logs/6_final.log flow/final.tcl
 
 # Own checks of revision B
 # Base layers against revision A, spare use and spare coverage of both revisions.

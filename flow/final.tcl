@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 read_views
-read_db $build_dir/5_3_eco.odb
+read_db [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "$build_dir/5_3_eco.odb"}]
 set block [ord::get_db_block]
 
 # Checks
