@@ -1,11 +1,10 @@
 # Antennas of revision B, in a session of its own on the ECO's routed database
 # eco_revb.tcl routes the changed nets and those near the changed cells again, and its
-# router moves neighbours as well. Some of these nets carry no logical change and can come
-# out longer on one layer than in revision A: in run r22, net22692 and _075910_ left their
-# drivers over short Metal5 hops, so that their Metal4 wires reached the drivers' diffusion
-# only on Metal5 (ratios 517 and 248 against 200). Revision A's wiring of such a net met
-# the rule, so each round puts it back and routes the nets that now clash with it again,
-# with every other wire held.
+# router moves neighbours as well. Nets without a logical change can then break the rule:
+# in run r22, net22692 and _075910_ left their drivers over short Metal5 hops, so that
+# their Metal4 wires reached the drivers' diffusion only on Metal5 (ratios 517 and 248
+# against 200). Revision A's wiring of such a net met the rule, so it is put back, and the
+# nets that clash with it are put back as well or routed again around it.
 #
 # Each round runs in a session of its own and starts the next: a second global_route in
 # one session left guides that miss the pins (DRT-0215, then DRT-0218).
@@ -340,9 +339,8 @@ while {[llength $restoring]} {
 set released [lsort -unique $released]
 puts "revision B: round $round routes [llength $released] nets again: [join [lmap net $released {$net getName}] {, }]"
 
-# The last markers of a round stand against held wires, which the router cannot move: in
-# run r22 they stayed at 15 to 17 from the fifth iteration on. The next round routes both
-# nets of each marker again instead.
+# A round's last markers held from the router's fifth iteration on (15 to 17 in run r22),
+# so it stops at eight, and the next round routes both nets of each marker again.
 close [open $build_dir/5_4_antenna.$round.drc.rpt w]
 if {[llength $released]} {
     foreach net $released {
