@@ -122,6 +122,29 @@ proc restore_wiring {net net_a} {
     if {![same_wiring [$net getWire] [$net_a getWire]]} { error "[$net getName]: revision A's wiring did not copy word for word" }
 }
 
+# Patches
+# The path iterator leaves out the router's patches (RECT opcodes), so a wire held by its
+# shapes alone let the router draw next to them: sign-off found 15 Metal2 spacing markers
+# and a Metal3 short against held nets' patches after run r22's rounds. The decoder gives
+# each patch's layer, and its offsets count from the last point.
+proc wire_patches {wire} {
+    set patches {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT} {
+            lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint_ext] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+            set id [$decoder getJunctionId]
+            lassign [lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}] dx0 dy0 dx1 dy1
+            lappend patches [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    return $patches
+}
+
 # Shapes by layer, vias as their metal and cut boxes
 proc wire_shapes {wire} {
     global path path_shape path_iterator
@@ -144,6 +167,9 @@ proc wire_shapes {wire} {
                 lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
             }
         }
+    }
+    foreach patch [wire_patches $wire] {
+        lappend shapes [list [[lindex $patch 0] getName] {*}[lrange $patch 1 end]]
     }
     return $shapes
 }
@@ -181,8 +207,9 @@ proc clashes {shapes} {
 }
 
 # Held nets
-# As in eco_revb.tcl: every other wire stands as special wiring while the released nets
-# are routed, without its guides (DRT-0218), and lone tie pins are held too (DRT-0222).
+# As in eco_revb.tcl: every other wire stands as special wiring, patches included, while
+# the released nets are routed, without its guides (DRT-0218), and lone tie pins are held
+# too (DRT-0222).
 proc hold_wiring {} {
     global block path path_shape path_iterator
     set held {}
@@ -211,6 +238,9 @@ proc hold_wiring {} {
                     odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
                 }
             }
+        }
+        foreach patch [wire_patches $wire] {
+            odb::dbSBox_create $swire {*}$patch NONE
         }
         $wire detach
         $net clearGuides
