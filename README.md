@@ -165,12 +165,15 @@ What is open (signoff/pending lists each miss with its figure and cause):
   and its antenna check failed on the one net that its antenna rounds left, so it
   stays on its branch.
 - Revision B on r22: its ECO used 12 of 30 spares and routed clean, but the antenna
-  rule fails on the same two rerouted nets as in r17 (ratios 513.5, 517.4 and 247.9
-  against 200). A metal-only change can take no diode. Jumpers add nothing on these
-  routed nets, and a reroute with the layers limited to Metal4 (branch h-revbant, not
-  proved by a sign-off run) cleared one net and left the other at 262.8 on Metal3.
-  Setup misses at 41 endpoints (revision A: 25) with the same worst path. Its DRC is
-  clean.
+  rule failed on two nets that it routed again without a logical change (ratios 513.5,
+  517.4 and 247.9 against 200). A metal-only change can take no diode. The antenna stage
+  after the ECO (`flow/eco_revb_antenna.tcl`, branch h-revbant2) puts such nets back on
+  revision A's wiring, with every unchanged net that clashes with them (390 in all), and
+  routes the changed nets around them in held rounds (88, 24 and 3 nets). Its sign-off
+  then found no antenna violation, but 15 Metal2 spacing markers and one Metal3 short
+  (routing and LVS fail): the held wiring had lost the router's patches. The stage now
+  holds them too, and has not been run again since. Setup misses at 41 endpoints
+  (revision A: 25) with the same worst path. Its DRC is clean.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
@@ -401,7 +404,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
 | `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=2` (the ECO's local repair on the routed database, as in r17; `ECO_REPAIR=0` keeps the routed database as it is, as in r15h, and `ECO_REPAIR=1` repairs on extracted parasitics with new routes, as in r15g) |
 | `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, the own checks and their bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml` and the XOR, spare-use and spare-coverage checks with their bad cases |
-| `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, and its final GDS |
+| `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, its antenna stage (unchanged nets back on revision A's wiring), and its final GDS |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
 | `make proofs` | the proofs of the mutant survivors (SBY, under build/formal) |
