@@ -122,9 +122,10 @@ ANTENNA_INPUTS := flow/antenna.tcl flow/routing.tcl $(FLOW_SHARED) flow/constrai
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
 ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
 TOUCHUP_INPUTS := flow/eco_touchup.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_3_eco.odb
-FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_4_touchup.odb
+HOLD_INPUTS := flow/eco_hold.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_4_touchup.odb
+FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_5_hold.odb
 
-.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco touchup final
+.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco touchup hold final
 scan-replace: $(BUILD)/2_scan.odb
 spares: $(BUILD)/3_spares.odb
 scan: $(BUILD)/3_scan.odb
@@ -135,6 +136,7 @@ antenna: $(BUILD)/5_2_antenna.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco.odb
 touchup: $(BUILD)/5_4_touchup.odb
+hold: $(BUILD)/5_5_hold.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/2_scan.inputs: FORCE $(BUILD)/2_floorplan.odb
@@ -197,11 +199,17 @@ $(BUILD)/5_4_touchup.inputs: FORCE $(BUILD)/5_3_eco.odb
 $(BUILD)/5_4_touchup.odb: $(BUILD)/5_4_touchup.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_4_touchup.log flow/eco_touchup.tcl
 
-$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_4_touchup.odb
+$(BUILD)/5_5_hold.inputs: FORCE $(BUILD)/5_4_touchup.odb
+	$(call stamp,$(HOLD_INPUTS),echo "$$($(OPENROAD_VERSION)) ECO_REPAIR=$(ECO_REPAIR)")
+
+$(BUILD)/5_5_hold.odb: $(BUILD)/5_5_hold.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_5_hold.log flow/eco_hold.tcl
+
+$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_5_hold.odb
 	$(call stamp,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/6_final.inputs
-	FINAL_FROM=$(abspath $(BUILD))/5_4_touchup.odb $(OPENROAD) -no_init -exit -threads $(THREADS) \
+	FINAL_FROM=$(abspath $(BUILD))/5_5_hold.odb $(OPENROAD) -no_init -exit -threads $(THREADS) \
 		-log $(BUILD)/logs/6_final.log flow/final.tcl
 
 # Block views

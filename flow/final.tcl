@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 read_views
-# The last database before the final stage, named by make: the touch-up's for revision A,
+# The last database before the final stage, named by make: the last hold repair's for revision A,
 # the antenna stage's for revision B
 read_db $::env(FINAL_FROM)
 set block [ord::get_db_block]
