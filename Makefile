@@ -30,7 +30,8 @@ THREADS ?= 4
 # drawn on a new course. Its general repair on extracted parasitics (ECO_REPAIR=1) made
 # run r15g worse: its reroute drew new nets across the bank pairs round their ends, up
 # to 1 pF each, and setup went from -3.80 to -6.42 ns. ECO_REPAIR=0 keeps the routed
-# database as it is, with its fill and connections only.
+# database as it is, with its fill and connections only. With ECO_REPAIR=2 the touch-up
+# and the last hold repair follow, each on the extraction of the reroute before it.
 export ROUTE_ALLOW_OVERFLOW ?= 1
 export ECO_REPAIR ?= 2
 export BUILD_DIR := $(abspath $(BUILD))

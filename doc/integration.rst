@@ -4,9 +4,9 @@ Cowberry-EMIP integration notes
 Cowberry-EMIP is delivered as one flat hard block, ``emip_top``, with an
 L-shaped outline of 2,846.4 x 1,897.56 um. This note is for the team that
 places it in the receive processor. Unless a figure names another run, it
-comes from the views of revision A of run r15h, which is not signed off
-(setup, hold, the electrical limits and clock-pin slew are open), and is to be
-refreshed from the views of the signed-off run.
+comes from the views of revision A of run r26, whose whole sign-off run passes.
+The block as a whole is not signed off (see the README's status), and revision B's
+views were last written from run r15h.
 
 Outline and pins
 ----------------
@@ -67,7 +67,7 @@ Clock insertion
 The parent must balance its own registers on a port path against the block's
 register arrivals below. They were measured by flat timing of the netlist view
 with the view's SPEF at each corner, the functional SDC without input drivers,
-and propagated clocks (``make compare-views``, views of r22's revision A, whose SPEF
+and propagated clocks (``make compare-views``, views of r26's revision A, whose SPEF
 carries sign-off's capacitance scale of each corner). The SRAMs are
 clocked about 1 ns ahead of the flops of their bank on purpose, so they are
 listed apart.
@@ -78,13 +78,13 @@ The figures are the latest arrivals at the clock pins, in ns, with the SDC's
 ==================  =====  =====================  =====================  =====================
 registers           count  slow, min/mean/max     typical                fast
 ==================  =====  =====================  =====================  =====================
-flops on clk_core   8,564  2.225 / 2.929 / 4.178  1.435 / 1.894 / 2.850  0.997 / 1.321 / 2.097
-SRAMs on clk_core   16     1.740 / 2.112 / 3.071  1.110 / 1.380 / 2.025  0.760 / 0.968 / 1.437
-flops on clk_reg    77     0.739 / 0.743 / 0.746  0.483 / 0.486 / 0.489  0.328 / 0.331 / 0.334
+flops on clk_core   8,564  2.225 / 2.930 / 4.189  1.435 / 1.895 / 2.852  0.997 / 1.322 / 2.099
+SRAMs on clk_core   16     1.732 / 2.109 / 3.092  1.106 / 1.378 / 2.041  0.757 / 0.967 / 1.449
+flops on clk_reg    77     0.740 / 0.745 / 0.748  0.483 / 0.487 / 0.490  0.328 / 0.332 / 0.335
 ==================  =====  =====================  =====================  =====================
 
 The Liberty model gives the same insertion without the derate, as its
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.657 and 3.979 ns
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (1.650 and 3.989 ns
 for ``clk_core`` at the slow corner, rising). The ECO on the routed database
 delays some registers that capture late paths (specification, section *Clock
 tree*), but none that a port drives or that drives a port through at most one
@@ -202,24 +202,25 @@ the port, for a hold arc the negated worst hold slack, and for a
 clock-to-output arc the latest arrival at the port at the 10 fF load.
 
 Differences are the model's value less the flat one, in ns, over 626 setup
-arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (views of r15h's
+arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (views of r26's
 revision A).
 
 ========  =======================  =======================  =======================
 corner    setup and hold           setup and hold           clock-to-output
           with the SDC's derates   without derates          without derates
 ========  =======================  =======================  =======================
-slow      -0.242 (smp_data[190])   below 0.001              -0.019 (cln_data[125])
-typical   -0.152 (smp_data[190])   below 0.001              -0.010 (cln_data[125])
-fast      -0.103 (smp_data[190])   below 0.001              +0.006 (scan_out[6])
+slow      -0.248 (smp_data[179])   below 0.001              +0.053 (cln_data[118])
+typical   -0.159 (smp_data[179])   below 0.001              +0.033 (cln_data[118])
+fast      -0.109 (smp_data[179])   below 0.001              +0.023 (cln_data[118])
 ========  =======================  =======================  =======================
 
-Without derates the constraint arcs equal flat timing. At the slow corner
-the clock-to-output arcs lie up to 19 ps before the latest flat arrival and up
-to 14 ps after the earliest, because
-their tables are read at 10 fF between points at 1 fF and 94 fF and the
-model lumps each output's last wire. ``make compare-views`` fails when a constraint arc is more than
-10 ps or a clock-to-output arc more than 50 ps off.
+Without derates the constraint arcs equal flat timing. The clock-to-output arcs'
+tables are read at 10 fF between points at 1 fF and 94 fF, and the model lumps each
+output's last wire. At the slow corner ``cln_data[118]`` comes out 53 ps later in the
+model than the latest flat arrival, so ``make compare-views``, which fails when a
+constraint arc is more than 10 ps or a clock-to-output arc more than 50 ps off, fails
+at slow. The cause was not traced; the error is on the safe side for setup at the
+parent and 53 ps optimistic for hold there.
 
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
 block's own clock insertion included. A parent that derates the model's
@@ -231,8 +232,8 @@ OpenSTA does not derate setup and hold constraints, so at the inputs the
 model stays optimistic by the figures of the first column. A parent must
 leave that margin on the block's input setup and hold, or time the block
 flat. Each clock-to-output arc has one table, the latest path, which without
-derates lies at most 14 ps after the earliest flat arrival at the slow corner
-(r15h views).
+derates lies up to 53 ps after the earliest flat arrival at the slow corner
+(r26 views).
 
 The paths from ``rst_core_n`` and ``rst_reg_n`` are bounded by
 ``set_max_delay``, which no Liberty arc carries, so their arcs were not

@@ -50,3 +50,7 @@ r21,2026-12-26,ce3a031 (branch run-r21),ECO,,,,,,,,"r20 with each clock delay he
 r22,2026-12-26,3c769e9,sign-off,-0.297,-1.13,-0.027,,0,1552927,104025,"r21 with hold cells and electrical buffers of bank pins beside the pin (6 threads, 68 minutes): 17 gated branches and 164 registers delayed, 1320 hold cells, 7262 nets touched, markers 12728 2500 2185 36 0, antenna rounds 11 1 0; extracted -0.297/-0.027 ns; revision A signoff run -j 5 --record: SIGNOFF OPEN with 26 passed (slack, clocks, electrical open); setup -0.297 ns at 25 endpoints, hold -0.027 ns at fast, 5 slew and 1 capacitance pins, clock-pin slew 171.7 ps at 2 pins, port-register skew 0.477 ns passing, fanout passing, DRC LVS routing antenna IR pass"
 r23,2026-12-26,3e4437d (branch run-r23),partial sign-off,-0.059,-0.182,-0.109,,0,,,"r22 with late port registers moved up a tree level (29 of 467) and slow stages within 0.1 ns of a miss buffered (69); session -0.231 ns, extracted -0.059/-0.109 ns; antenna rounds 19 2 1 1; signoff run --only slack,clocks,electrical,antenna,routing -j 3: setup -0.059 ns at 8 endpoints, hold -0.109 ns at 36 endpoints at fast, 1 slew and 1 capacitance pin, antenna FAIL on one net"
 r22-revb,2026-12-26,3c769e9,sign-off,-0.297,-1.55,-0.028,,0,,,"revision B on r22's final database (make revb-synth revb THREADS=4): 12 of 30 spares, routed clean, XOR empty on 10 base layers, 3.54% of cell area left in spares within 155.2 um of an untouched cluster; signoff run signoff/emip_revb.toml -j 4 --record: SIGNOFF FAIL with 25 passed, the failure the stale pending row of its DRC (deck clean, row removed); antenna open on net22692 and _075910_ (513.5, 517.4, 247.9), setup -0.297 ns at 41 endpoints, hold -0.028 ns, revision A's electrical and clock-pin slew misses"
+r24t,2026-12-26,ad1dd1b (branch run-r24),touch-up,-0.028,-0.06,0.002,,0,,,"test touch-up (without pin swaps, before the bank-input step) on a copy of r22's ECO database, scratch folder, 6 threads: 69 cells sized, 5 slow stages buffered, 167 hold cells, 1931 nets touched, markers 4517 531 471 0, antenna rounds 4 1 0; session extraction only, no sign-off run"
+r24,2026-12-26,f2d3d39 (branch run-r24),partial sign-off,0.023,0,0.005,,0,,,"r16c's routed database through the ECO without pin swaps (48 min: extracted -0.102/-0.027) and the touch-up (37 min: 44 sized, 183 hold cells, 2 bank drivers sized and 2 buffered, 1680 nets touched); signoff run -j 5 --record stopped by hand in its DRC after 27 checks: setup +0.023 ns, hold +0.005 ns, slack and clocks failing only on r22's pending rows, electrical open on u_engine.pi[56]/Q at 301.2 fF; LVS routing antenna IR gatesim pass"
+r25,2026-12-26,cf6eb46 (branch run-r25),partial sign-off,0.026,0,-0.0006,,0,,,"r24's ECO database through the touch-up with drivers of pins above 97% of a slew or capacitance limit sized (2) or buffered (7); 2400 nets touched; signoff run -j 5 --record stopped by hand after its slack check: electrical 19 of 19 pass, setup +0.026 ns, hold -0.0006 ns at u_vec1.wdata_q[10]/D at fast in both modes"
+r25-revb,2026-12-26,426d00b (branch run-r25),partial sign-off,-0.024,-0.13,-0.0035,,0,,,"revision B on r25's final database with the antenna stage (make revb-synth revb THREADS=6: antenna rule met, no marker after 2 rounds); signoff run signoff/emip_revb.toml --only slack,electrical,clocks,antenna,routing -j 3: antenna electrical routing clocks pass; setup -0.024 ns at 8 endpoints (rb_dot_sign to alpha_q[6]), hold -0.0005 ns (revision A's r25 miss) and -0.0035 ns in shift at the spare status flop"
