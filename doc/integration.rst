@@ -149,8 +149,12 @@ the same target. Its function differs in two ways:
   set when the final dot product of a gain step is negative and is cleared by
   writing 1.
 
-The spare cells left after the revision B change are to be taken from the
-ECO report of revision B. That figure has not yet been measured.
+Revision B's ECO (run r26) connects 12 of the 3,982 spare instances: six
+``or4_1`` for the jammed LSBs, two ``a21o_1``, one ``a22oi_1`` and two ``inv_1``
+for STATUS bit 5, and one spare flop for its state. After it 351 of the 360 full
+spare clusters are untouched, 3.54% of the cell area is left in unused spares, and
+every row point lies within 155.2 um of an untouched full cluster (75.4 um of any
+full cluster, as in revision A).
 
 Views
 -----

@@ -8,7 +8,7 @@ subtracts the predicted interference from each coil sample. It is one flat
 hard block in IHP SG13G2 with an L-shaped outline, 16 SRAM macros and
 clk_core at 137 MHz (7.30 ns).
 
-![Routed block, run r22](runs/r22_final.png)
+![Routed block, run r26](runs/r26_final.png)
 
 The design is described in doc/ (reStructuredText): the specification
 (Cowberry-EMIP specification), the interface (Cowberry-EMIP interface
@@ -18,26 +18,28 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The latest whole sign-off run is that of r22
-(RTL of 3c7a8d7, flow of main at 3c769e9, which merges branch run-r22: run r16c's tree
-and route, and the ECO on the routed database with useful skew for late captures).
-Revision A's run (`signoff run signoff/emip.toml -j 5 --record`) ended SIGNOFF OPEN
-with 26 checks passed: slack, clocks and electrical are open, and DRC, LVS, routing,
-antennas, equivalence, gate-level simulation, IR and the rest pass. Revision B's run, on that database through its metal-only ECO (`signoff run
-signoff/emip_revb.toml -j 4 --record`), ended SIGNOFF FAIL with 25 checks passed.
-Its one failure is the pending row for its DRC, which was left from r17: the DRC deck
-passed with no marker, and sign-off fails a pending row under which nothing fails, so
-the row is removed. Antenna (two nets that its ECO routes again), slack, clocks and
-electrical are open, and LVS, routing, equivalence, gate-level simulation, IR, goals
-and the rest pass.
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 3c769e9; later
-commits change only documents, run records and signoff/pending. Records:
-runs/r15_repair.rst (r15a to r15f), runs/r15g_eco.rst (r15g, r15h),
-runs/r16_release.rst (the release bars), runs/r16_guides.rst (r16a to r16c),
-runs/r17_local_eco.rst (r16c routed, r17e, r17, r19) and runs/r20_useful_skew.rst
-(r20 to r23).
+Cowberry-EMIP is **not signed off**. Revision A passes its whole sign-off run in r26
+(RTL of 3c7a8d7, flow of branch run-r26 at 701b9af, merged to main): `signoff run
+signoff/emip.toml -j 5 --record` ended **SIGNOFF PASS**, with setup, hold, recovery
+and removal, slew, capacitance, fanout, the clocks, DRC, LVS, routing, antennas,
+equivalence, gate-level simulation and IR passing in both modes at every corner.
+What keeps the block from being signed off:
 
-Runs r16 to r22 changed the flow in four places:
+- Revision B misses setup by 0.024 ns on its own new paths and shift-mode hold by
+  0.0035 ns at its status flop (partial run of r25's revision B, see What is open).
+  Its whole run on r26's database was still running at this commit.
+- The own clock check misses the specification's skew budget (1.964 ns against
+  0.50 ns at slow in r26), which the useful skew of the ECO widens on purpose.
+- No `make signoff` from a clean checkout has been run (see Release 1.0).
+
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 4a32c2f (branch
+run-r26), whose flow, scripts and tests are those of this commit; later commits
+change only documents, run records and signoff/pending. Records: runs/r15_repair.rst (r15a to
+r15f), runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release bars),
+runs/r16_guides.rst (r16a to r16c), runs/r17_local_eco.rst (r16c routed, r17e, r17,
+r19), runs/r20_useful_skew.rst (r20 to r23) and runs/r24_touchup.rst (r24 to r26).
+
+Runs r16 to r26 changed the flow in six places:
 
 - The tree stage puts a buffer every 200 um on the tree's trunks and level nets,
   where r15h's put one every 100 um (about 20 `buf_16` between root and register,
@@ -53,28 +55,35 @@ Runs r16 to r22 changed the flow in four places:
   delay cells in front of the capturing pins (beside the pin for a bank), shift-mode
   hold endpoints from a session of their own, and buffers beside slow stages that no
   stronger cell can drive. On r16c's route it took setup to -0.385 ns in r17.
-- Ahead of those repairs the ECO now works on the clock (runs r20 to r22). Clock nets
+- Ahead of those repairs the ECO works on the clock (runs r20 to r22). Clock nets
   over the fanout limit are split by a copy of their driver. Captures that miss setup
   while their own outputs have time to spare are delayed, a gated branch at a time
   and then register by register, and each delay is held to what the hold repair at
   the delayed registers' inputs can still absorb (specification, section *Clock
   tree*). In r22 this delayed 17 gated branches by up to 0.69 ns and 164 registers.
+- The ECO's sizing swaps no pins (r24). A swapped input is missing from its net's
+  extracted parasitics, so the session timed it without its wire: r22's ECO read
+  +0.001 ns where sign-off read -0.297 ns.
+- Two stages follow the ECO, each on the extraction of the reroute before it
+  (runs r24 to r26, flow/eco_touchup.tcl and flow/eco_hold.tcl, sharing
+  flow/eco_common.tcl). The touch-up repeats the ECO's local repair with a setup
+  margin of 0.05 ns, and sizes or buffers the drivers of pins above 97% of a slew or
+  capacitance limit (95% for the banks' inputs). The last hold repair puts delay
+  cells at the few endpoints that the touch-up's reroute leaves under 0.02 ns. Each
+  routes only what it changed, and sign-off read the same slack as their sessions to
+  the ps.
 
-Sign-off of r22 against r17 (revision A; revision B's figures follow):
+Sign-off of r26 against r22 (revision A; revision B's figures follow):
 
-| item | r17 | r22 |
+| item | r22 | r26 |
 |---|---|---|
-| verdict | A: SIGNOFF OPEN, 26 passed; B: stopped (out of memory) after 23 checks, antenna FAIL | A: SIGNOFF OPEN, 26 passed; B: SIGNOFF FAIL, 25 passed; the one failure is the stale pending row of its DRC, whose deck passed clean; antenna, slack, clocks and electrical open |
-| setup, func slow | -0.385 ns, 148 endpoints, TNS 24.4 ns | -0.297 ns, 25 endpoints, TNS 1.13 ns |
-| hold, func | -0.008 ns at fast, 2 endpoints | -0.027 ns at fast, 1 endpoint (a scan link in u_error.result[2]); slow and typical pass |
-| hold, shift | -0.227 ns at fast, 35 endpoints | -0.027 ns at fast, 8 endpoints; slow and typical pass |
+| verdict | A: SIGNOFF OPEN, 26 passed; B: SIGNOFF FAIL, 25 passed (a stale pending row) | A: SIGNOFF PASS, 29 passed; B: r25's partial run (`--only slack,electrical,clocks,antenna,routing`) fails slack on its own paths, and the rest passes; r26's whole run of B follows in the next commit |
+| setup, func slow | -0.297 ns, 25 endpoints, TNS 1.13 ns | +0.026 ns |
+| hold, func and shift | -0.027 ns at fast, 1 and 8 endpoints | +0.0077 ns at fast in both modes; +0.067 at typical, +0.117 at slow |
 | recovery and removal | pass | pass |
-| slew, slow | 23 pins (bank inputs behind the ECO's hold cells) | 5 pins (one net at 2.57 ns against 2.51 ns at 3 pins, two bank inputs up to 15 ps over 0.595 ns) |
-| capacitance, slow | 1 pin (u_hist3 A_DOUT[56], 64.8 fF) | 1 pin (hist_rd_h2[26]/Q, 301.9 fF against 300 fF) |
-| fanout | 3 tree buffers over 8 | pass |
-| clock-pin slew, typical | 264 ps at 6 pins | 171.7 ps at 2 pins |
-| port-register skew, func | 0.539 ns at 10 of 412 registers | 0.477 ns, pass |
-| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna fails on 2 nets that its ECO routed again | A: pass; B: antenna open on 2 nets that its ECO routes again (the same ratios as r17); DRC, LVS, routing, equiv, gatesim, IR and the rest pass |
+| slew, capacitance, fanout | 5, 1 and 0 pins over at slow | pass; closest a bank's A_DIN[32] at 0.552 ns (0.595 ns) and u_hist3 A_DOUT[23] at 60.9 fF (64 fF) |
+| clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) |
+| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna open on 2 nets | A: pass; B (r25, partial): antenna and routing pass with the antenna stage |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -82,35 +91,35 @@ their run; runs/runs.csv lists every run with its commit.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r22 |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r22 |
-| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r22 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r22 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 to r22 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r22; `make proofs` |
-| standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r22 |
+| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 to r26 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r26; `make proofs` |
+| standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
-| die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r22 |
+| die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
 | global-route overflow | none | 0 on the repair stage's route; 81 on the detailed router's guides in r16a (r16c's not counted), which the detailed router routed clean | r15e, r16c |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | -0.297 ns, 25 endpoints, TNS 1.13 ns (r17: -0.385 ns at 148) | sign-off slack, r22 |
-| hold, every mode and corner | no miss | -0.027 ns at fast in func (1 endpoint) and shift (8 endpoints); slow and typical pass (r17: -0.227 ns in shift) | sign-off slack, r22 |
-| recovery and removal | no miss | pass | sign-off slack, r22 |
-| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r22 |
-| port-register skew | 0.5 ns func, 1.2 ns shift | 0.477 ns in func, passes in both modes (r17: 0.539 ns) | sign-off clocks, r22 |
-| clock-pin slew, typical | 150 ps | 171.7 ps at 2 pins (r17: 264 ps at 6) | sign-off clocks, r22 |
-| slew, capacitance and fanout | no miss | 5, 1 and 0 pins over at slow (r17: 23, 1 and 3) | sign-off electrical, r22 |
-| antennas | none | pass | sign-off antenna, r22 |
-| routing and LVS | clean | clean | sign-off routing and lvs, r22 |
-| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r22 |
-| static IR drop | at most 3% | 0.19% (2.26 mV) | sign-off ir, r22 |
-| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.460 ns (passes), 1.953 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r17: 4.377, 1.869, 0.778) | own clock check, r22 |
-| spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.55% of cell area, every row point within 75.4 um of a full cluster | own check, r22 |
-| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r22 |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r22: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow, as in r17. Revision B's views are r15h's (pass) | `make views check-views compare-views`, r22 (A), r15h at a7597e5 (B) |
-| revision B hook slack | at least 1.3 ns with OCV | 1.584 ns (r17: 1.682 ns) | own check, r22 |
-| revision B spare cells | at most 30 | 12 of 3,982 spare instances; 3.54% of cell area left unused after revision B, every row point within 155.2 um of an untouched full cluster | own check, r22 |
-| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r22 |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | +0.026 ns, no endpoint misses (r22: -0.297 ns at 25) | sign-off slack, r26 |
+| hold, every mode and corner | no miss | +0.0077 ns at fast in both modes, +0.067 ns at typical, +0.117 ns at slow (r22: -0.027 ns at fast) | sign-off slack, r26 |
+| recovery and removal | no miss | pass | sign-off slack, r26 |
+| scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r26 |
+| port-register skew | 0.5 ns func, 1.2 ns shift | passes in both modes (r22: 0.477 ns in func) | sign-off clocks, r26 |
+| clock-pin slew, typical | 150 ps | passes (r22: 171.7 ps at 2 pins) | sign-off clocks, r26 |
+| slew, capacitance and fanout | no miss | pass, 19 of 19 items (r22: 5, 1 and 0 pins over at slow) | sign-off electrical, r26 |
+| antennas | none | pass | sign-off antenna, r26 |
+| routing and LVS | clean | clean | sign-off routing and lvs, r26 |
+| DRC | clean, no waiver | clean; the deck does not check density | sign-off drc, r26 |
+| static IR drop | at most 3% | 0.19% (2.26 mV) | sign-off ir, r26 |
+| clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.471 ns (passes), 1.964 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r22: 4.460, 1.953, 0.778) | own clock check, r26 |
+| spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.55% of cell area, every row point within 75.4 um of a full cluster | own check, r26 |
+| scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r26 |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r26: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow, as in r17 and r22. Revision B's views are r15h's (pass) | `make views check-views compare-views`, r26 (A), r15h at a7597e5 (B) |
+| revision B hook slack | at least 1.3 ns with OCV | 1.583 ns (r22: 1.584 ns) | own check, r26 |
+| revision B spare cells | at most 30 | 12 of 3,982 spare instances; 3.54% of cell area left unused after revision B, every row point within 155.2 um of an untouched full cluster | own check, r26 |
+| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r26 |
 
 What is closed:
 
@@ -125,55 +134,42 @@ What is closed:
 - Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
   that is used (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
-  global route and on the detailed router's guides, and a local repair with useful
-  skew on the routed database. Its route is clean: routing, LVS, antennas and DRC pass
-  in r22.
+  global route and on the detailed router's guides, a local repair with useful skew
+  on the routed database, a touch-up and a last hold repair on the extraction of each
+  reroute. Revision A's sign-off passes in r26: setup, hold, recovery and removal in
+  both modes at every corner, slew, capacitance and fanout, clock-pin slew and
+  port-register skew, routing, LVS, antennas, DRC and IR.
 - Resets held inactive in shift, spare flops off the core reset, chains that start
   and end on ungated flops beside their scan ports, and the test-mode clock tap
   (recovery and removal pass in both modes; port-register skew passes in both modes
-  in r22).
-- Fanout: the three tree buffers over the limit in r17 are split by copies of their
-  drivers in the ECO, and r22 passes the fanout check.
+  in r26).
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
+  Its antenna stage puts the nets that the ECO wired again without a logical change
+  back on revision A's wiring where they break the antenna rule (flow/eco_revb_antenna.tcl),
+  which cleared r22's two antenna nets (513.5, 517.4 and 247.9 against 200).
 - The hand-off views (`make views`, `REVISION=B` for revision B), read back at every
-  corner and compared with flat timing: revision A's from r22, revision B's from r15h.
+  corner and compared with flat timing: revision A's from r26, revision B's from r15h.
 - The own checks, each also seen to fail on its bad input: floorplan, scan flush,
   spares, clock budgets (judged and failing, see below), hook slack, the four-state
   reset simulation, the views, the XOR and the spare count.
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Setup: -0.297 ns at 25 endpoints in r22 (r17: -0.385 ns at 148). The ECO's clock
-  delays cleared the error unit's late captures (93 of r19's 126 misses); what is left
-  is inside the lane multiplier and its window, where launches and captures share one
-  gated branch, so that no delay can help. The worst path runs through an `xnor2_1`
-  that drives 186 fF in 1.86 ns on a net that the ECO routed again; the ECO's session
-  had read it at +0.001 ns. r20 (-0.135 ns) and r23 (-0.059 ns, branch run-r23) show
-  how much the reroute moves from run to run.
-- Hold: -0.027 ns at fast on one scan link in func (u_error.result[2].xi_q[1] to
-  xi_q[3]) and on 8 endpoints in shift.
-- The electrical limits in r22: 5 slew pins at slow (one net of 2.57 ns against 2.51
-  ns at 3 pins, a bank's A_DIN[63] and another's A_MEN a few ps over 0.595 ns) and one
-  flop output at 301.9 fF against 300 fF.
-- Clock-pin slew at typical: 171.7 ps at 2 pins (u_error.xi_result_q[40]) against 150
-  ps, and the specification's tree budgets (own clock check, see the table).
-- Run r23 (branch run-r23) adds two ECO steps to r22's: late port registers moved up
-  a tree level, and slow stages within 0.1 ns of a miss buffered. In a partial run
-  (`--only slack,clocks,electrical,antenna,routing -j 3`) it read setup -0.059 ns at 8
-  endpoints, but hold -0.109 ns at 36 endpoints at fast, 1 slew and 1 capacitance pin,
-  and its antenna check failed on the one net that its antenna rounds left, so it
-  stays on its branch.
-- Revision B on r22: its ECO used 12 of 30 spares and routed clean, but the antenna
-  rule failed on two nets that it routed again without a logical change (ratios 513.5,
-  517.4 and 247.9 against 200). A metal-only change can take no diode. The antenna stage
-  after the ECO (`flow/eco_revb_antenna.tcl`, branch h-revbant2) puts such nets back on
-  revision A's wiring, with every unchanged net that clashes with them (390 in all), and
-  routes the changed nets around them in held rounds (88, 24 and 3 nets). Its sign-off
-  then found no antenna violation, but 15 Metal2 spacing markers and one Metal3 short
-  (routing and LVS fail): the held wiring had lost the router's patches. The stage now
-  holds them too, and has not been run again since. Setup misses at 41 endpoints
-  (revision A: 25) with the same worst path. Its DRC is clean.
+- Revision B's slack, on its own new paths. In the partial run of r25's revision B
+  (`--only slack,electrical,clocks,antenna,routing`), setup missed by 0.024 ns at 8
+  endpoints, worst `u_gain.rb_dot_sign` to `alpha_q[6]`: the sign flop's output now
+  also drives the spare gates of STATUS bit 5 (31.7 fF, 0.452 ns from clock to
+  output). Shift-mode hold missed by 0.0035 ns at 2 endpoints at fast, worst
+  `acc_wdata[5]` to the spare status flop's D. Revision A's paths pass. The next fix
+  is in revision B's ECO: take the sign from the buffer that already copies it
+  (`_163490_`, a `buf_4` beside the flop) instead of the flop's output, and route the
+  status flop's data through a spare inverter pair.
+- The specification's clock tree budgets (own clock check, see the table): skew
+  1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
+  and insertion at typical and fast over their scaled budgets. The ECO's useful skew
+  widens the skew on purpose; sign-off's own clock checks (clock-pin slew and
+  port-register skew) pass.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
@@ -182,21 +178,24 @@ What is open (signoff/pending lists each miss with its figure and cause):
   the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
   the lane and gain registers that the token loads are argued and simulated but not
   proved (see Mutant survivors).
-- The views of r22's revision A miss the own comparison at slow: the Liberty model's
+- The views of r26's revision A miss the own comparison at slow: the Liberty model's
   clock-to-output at cln_data[118] is 0.053 ns later than flat timing, against 0.050
-  ns (typical 0.033, fast 0.023 ns), as in r17; the cause was not traced. Revision B's
-  views were not built on r22.
+  ns (typical 0.033, fast 0.023 ns), as in r17 and r22; the cause was not traced.
+  Revision B's views were last built on r15h.
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
-  model up to 0.24 ns optimistic on input setup and hold (integration notes, section
-  *Liberty model against flat timing*, r15h's views; r22's views read 0.237 ns).
-  The views' latest flop at slow (4.178 ns in r22) lies 0.28 ns before the own clock
-  check's on sign-off's SPEF with the input drivers (4.460 ns), a gap that was not
-  traced.
-- Release 1.0: the release bars were not run on r22, and no `make signoff` from a
+  model up to 0.25 ns optimistic on input setup and hold (integration notes, section
+  *Liberty model against flat timing*; r26's views read 0.248 ns). The views' latest
+  flop at slow (4.189 ns in r26) lies 0.28 ns before the own clock check's on
+  sign-off's SPEF with the input drivers (4.471 ns), a gap that was not traced.
+- Release 1.0: the release bars were not run on r26, and no `make signoff` from a
   clean checkout has been run (see Release 1.0).
 - Review rows DR-14 to DR-18 and DR-20 (the tree stage's own measurements and the
   hold margin of scan links across gate domains), and DR-22 in part (design review).
   DR-21 and DR-24 are fixed in 9501203 and 8d480e5.
+- Code repeated across stages, left so that the ECO and revision B's ECO keep their
+  inputs (each change to them reruns an hour's stage): the touch-up's buffering of
+  drivers near a limit repeats that of eco_local.tcl, and revision B's antenna stage
+  repeats the held wiring of eco_revb.tcl (`duplicates --change`, rows D1 and D4).
 - Yosys 0.69 stopped once in CI with a segmentation fault in synthesis: a worker
   thread of its opt_clean pool failed an assertion, seen in a core dump once in 32
   runs here. The Makefile and CI run Yosys with `YOSYS_MAX_THREADS=1`, which gives
@@ -209,13 +208,12 @@ Flat timing across a hierarchy is not needed, because the block is one flat leve
 
 ## Release 1.0
 
-Release 1.0 is **not released**: under the release bars both revisions fail on the
-same three classes that three or more attempts have missed (slack, clocks and
-electrical; see What is open and the run records r14 to r16). The bars were run at
-commit 9fad3c8 on run r15h's final databases, and neither run is a `make signoff`
-from a clean checkout (runs/r16_release.rst says why). The bars were not run again on
-r17 or r22, whose whole runs leave the same three classes open in revision A (see
-Status); the table below is r15h's.
+Release 1.0 is **not released**. Revision A's whole run passes in r26, but
+revision B misses setup and shift-mode hold on its own new paths (see What is open),
+and no `make signoff` from a clean checkout has been run. The release bars
+(`signoff run --release`) were last run at commit 9fad3c8 on run r15h's final
+databases (runs/r16_release.rst), and the table below is r15h's; they were not run on
+r26.
 
 | | revision A | revision B |
 |---|---|---|
@@ -402,7 +400,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 |---|---|
 | `bash .ci/run` | the continuous-integration run, and the project's test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
-| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=2` (the ECO's local repair on the routed database, as in r17; `ECO_REPAIR=0` keeps the routed database as it is, as in r15h, and `ECO_REPAIR=1` repairs on extracted parasitics with new routes, as in r15g) |
+| `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=2` (the ECO's local repair on the routed database, then the touch-up and the last hold repair, as in r26; `ECO_REPAIR=0` keeps the routed database as it is, as in r15h, and `ECO_REPAIR=1` repairs on extracted parasitics with new routes, as in r15g, and leaves the touch-up and the last hold repair out) |
 | `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, the own checks and their bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml` and the XOR, spare-use and spare-coverage checks with their bad cases |
 | `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, its antenna stage (unchanged nets back on revision A's wiring), and its final GDS |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
