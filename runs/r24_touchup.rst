@@ -124,3 +124,60 @@ nets. Its route and antenna rounds took 25 minutes::
 
     after the touch-up, extracted            worst slack max +0.026   worst slack min -0.001
     after the last hold repair, extracted    worst slack max +0.026   worst slack min +0.008
+
+Sign-off of r26
+---------------
+
+Revision A (``signoff run signoff/emip.toml -j 5 --record`` on r26's final database,
+93 minutes while revision B's ECO and run shared the machine) ended::
+
+    SIGNOFF PASS emip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+===============================  ===================================  ===================================
+item                             r22                                  r26
+===============================  ===================================  ===================================
+setup, func slow                 -0.297 ns, 25 endpoints, TNS 1.13    +0.026 ns
+hold, fast, func and shift       -0.027 ns, 1 and 8 endpoints         +0.0077 ns
+hold, typical and slow           pass                                 +0.067 and +0.117 ns
+slew, capacitance, fanout        5, 1 and 0 pins over                 pass (closest: 43 ps and 3.1 fF)
+clock-pin slew, typical          171.7 ps at 2 pins                   pass
+port-register skew               0.477 ns, pass                       pass
+DRC, LVS, routing, antennas, IR  pass                                 pass (IR 0.19%, 2.26 mV)
+===============================  ===================================  ===================================
+
+The own checks on r26 (``make checks check-cases`` with ``SIGNOFF_OUT`` naming this
+run's folder, ``make -k check-hook-slack check-cases`` after the clock check had
+stopped the first, and ``scripts/fourstate.sh``): floorplan 15 of 15, scan flush on
+all 8 chains, spares 3.55% within 75.4 um, hook slack 1.583 ns and the four-state
+simulation pass, and each check failed its bad case. The clock budget check fails as
+in r22: insertion 4.471 ns at slow passes, skew 1.964 ns misses 0.50 ns, and insertion
+at typical (3.010 ns) and fast (2.188 ns) miss their scaled budgets. The views of r26
+(``make views check-views compare-views``, 2 threads) read back at every corner, and
+compare-views fails at slow on the same clock-to-output arc as in r17 and r22
+(cln_data[118], 0.053 ns against 0.050 ns).
+
+Revision B on r25 and r26
+-------------------------
+
+Revision B's ECO now ends with an antenna stage (flow/eco_revb_antenna.tcl): an
+unchanged net that the ECO wired again and that then breaks the antenna rule gets
+revision A's wiring back, with every unchanged net that clashes with it, and the
+changed nets are routed around them with every other wire held. On r22's database it
+cleared the two nets of r22 (``--only antenna,routing,lvs``: all pass). On r25's
+database it met the rule with no marker after 2 rounds, and a partial run of revision
+B (``--only slack,electrical,clocks,antenna,routing -j 3``) passed antenna,
+electrical, clocks and routing but failed slack on revision B's own paths::
+
+    fail setup/func/slow_1p08V_125C: -0.02396 ns (at least 0), u_engine.u_gain.rb_dot_sign$_DFFE_PP_/Q to
+         u_engine.u_gain.alpha_q[6]$_SDFFCE_PP1P_/D; 8 of 18018 endpoints miss, by 0.1305 ns in all
+    fail hold/shift/fast_1p32V_m40C: -0.003494 ns (at least 0), acc_wdata[5]$_DFFE_PP_/Q to spare_status_sdfrbpq_1_0/D;
+         2 of 18016 endpoints miss, by 0.004005 ns in all
+
+The sign flop's output now also drives the spare ``a21o_1`` of STATUS bit 5 (31.7 fF,
+0.452 ns from clock to output), and the spare status flop's data arrives early in
+shift. The next fix is in revision B's ECO: take the sign from the ``buf_4`` that
+already copies it beside the flop, and pass the status flop's data through a spare
+inverter pair. On r26's database revision B used 12 of 30 spares, its XOR is empty on
+all 10 base layers, 3.54% of the cell area is left in unused spares within 155.2 um
+of an untouched cluster, and its whole run was still running when this record was
+written.
