@@ -30,7 +30,8 @@ THREADS ?= 4
 # drawn on a new course. Its general repair on extracted parasitics (ECO_REPAIR=1) made
 # run r15g worse: its reroute drew new nets across the bank pairs round their ends, up
 # to 1 pF each, and setup went from -3.80 to -6.42 ns. ECO_REPAIR=0 keeps the routed
-# database as it is, with its fill and connections only.
+# database as it is, with its fill and connections only. With ECO_REPAIR=2 the touch-up
+# and the last hold repair follow, each on the extraction of the reroute before it.
 export ROUTE_ALLOW_OVERFLOW ?= 1
 export ECO_REPAIR ?= 2
 export BUILD_DIR := $(abspath $(BUILD))
@@ -120,10 +121,12 @@ GRT_INPUTS := flow/grt.tcl flow/routing.tcl flow/bank_edges.tcl flow/parasitics.
 GRT_REPAIR_INPUTS := flow/grt_repair.tcl flow/clock_sinks.tcl flow/routing.tcl flow/parasitics.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_grt.odb
 ANTENNA_INPUTS := flow/antenna.tcl flow/routing.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_1_repair.odb
 ROUTE_INPUTS := flow/route.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_2_antenna.odb
-ECO_INPUTS := flow/eco.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
-FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_3_eco.odb
+ECO_INPUTS := flow/eco.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_route.odb
+TOUCHUP_INPUTS := flow/eco_touchup.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/clock_sinks.tcl flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_3_eco.odb
+HOLD_INPUTS := flow/eco_hold.tcl flow/eco_common.tcl flow/eco_local.tcl flow/shift_hold.tcl flow/constraints/shift.sdc flow/eco_antenna.tcl flow/routing.tcl flow/parasitics.tcl flow/extract.tcl flow/layer_rc.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(BUILD)/5_4_touchup.odb
+FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(BUILD)/5_5_hold.odb
 
-.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco final
+.PHONY: scan-replace spares scan cts grt grt-repair antenna route eco touchup hold final
 scan-replace: $(BUILD)/2_scan.odb
 spares: $(BUILD)/3_spares.odb
 scan: $(BUILD)/3_scan.odb
@@ -133,6 +136,8 @@ grt-repair: $(BUILD)/5_1_repair.odb
 antenna: $(BUILD)/5_2_antenna.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_3_eco.odb
+touchup: $(BUILD)/5_4_touchup.odb
+hold: $(BUILD)/5_5_hold.odb
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/2_scan.inputs: FORCE $(BUILD)/2_floorplan.odb
@@ -189,11 +194,24 @@ $(BUILD)/5_3_eco.inputs: FORCE $(BUILD)/5_route.odb
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_3_eco.inputs
 	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_3_eco.log flow/eco.tcl
 
-$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_3_eco.odb
+$(BUILD)/5_4_touchup.inputs: FORCE $(BUILD)/5_3_eco.odb
+	$(call stamp,$(TOUCHUP_INPUTS),echo "$$($(OPENROAD_VERSION)) ECO_REPAIR=$(ECO_REPAIR)")
+
+$(BUILD)/5_4_touchup.odb: $(BUILD)/5_4_touchup.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_4_touchup.log flow/eco_touchup.tcl
+
+$(BUILD)/5_5_hold.inputs: FORCE $(BUILD)/5_4_touchup.odb
+	$(call stamp,$(HOLD_INPUTS),echo "$$($(OPENROAD_VERSION)) ECO_REPAIR=$(ECO_REPAIR)")
+
+$(BUILD)/5_5_hold.odb: $(BUILD)/5_5_hold.inputs
+	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/5_5_hold.log flow/eco_hold.tcl
+
+$(BUILD)/6_final.inputs: FORCE $(BUILD)/5_5_hold.odb
 	$(call stamp,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/6_final.inputs
-	$(OPENROAD) -no_init -exit -threads $(THREADS) -log $(BUILD)/logs/6_final.log flow/final.tcl
+	FINAL_FROM=$(abspath $(BUILD))/5_5_hold.odb $(OPENROAD) -no_init -exit -threads $(THREADS) \
+		-log $(BUILD)/logs/6_final.log flow/final.tcl
 
 # Block views
 # Revision A's views come from $(BUILD), revision B's from build/revb. The target reads the
@@ -510,7 +528,8 @@ token-sweep-case:
 # is an input by content, so this target never rebuilds revision A.
 REVISION_A ?= build/emip
 REVB_INPUTS := flow/eco_revb.tcl flow/routing.tcl flow/extract.tcl $(FLOW_SHARED) flow/constraints/func.sdc $(REVISION_A)/6_final.odb
-REVB_FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(REVB)/5_3_eco.odb
+REVB_ANTENNA_INPUTS := flow/eco_revb_antenna.tcl flow/routing.tcl $(FLOW_SHARED) $(REVB)/5_3_eco.odb $(REVISION_A)/6_final.odb
+REVB_FINAL_INPUTS := flow/final.tcl flow/stream.py $(FLOW_SHARED) $(REVB)/5_4_antenna.odb
 
 .PHONY: revb
 revb: $(REVB)/6_final.gds
@@ -523,12 +542,21 @@ $(REVB)/5_3_eco.odb $(REVB)/eco_revb.rpt &: $(REVB)/5_3_eco.inputs
 	BUILD_DIR=$(abspath $(REVB)) REVISION_A_DIR=$(abspath $(REVISION_A)) $(OPENROAD) -no_init -exit \
 		-threads $(THREADS) -log $(REVB)/logs/5_3_eco.log flow/eco_revb.tcl
 
-$(REVB)/6_final.inputs: FORCE $(REVB)/5_3_eco.odb
+# Nets that the ECO wired again without a logical change and that then break the antenna
+# rule go back to revision A's wiring, in a session of their own (eco_revb_antenna.tcl).
+$(REVB)/5_4_antenna.inputs: FORCE $(REVB)/5_3_eco.odb
+	$(call stamp,$(REVB_ANTENNA_INPUTS),$(OPENROAD_VERSION))
+
+$(REVB)/5_4_antenna.odb: $(REVB)/5_4_antenna.inputs
+	BUILD_DIR=$(abspath $(REVB)) REVISION_A_DIR=$(abspath $(REVISION_A)) $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(REVB)/logs/5_4_antenna.log flow/eco_revb_antenna.tcl
+
+$(REVB)/6_final.inputs: FORCE $(REVB)/5_4_antenna.odb
 	$(call stamp,$(REVB_FINAL_INPUTS),$(OPENROAD_VERSION))
 
 $(REVB)/6_final.odb $(REVB)/6_final.def $(REVB)/6_final.v $(REVB)/6_final.gds &: $(REVB)/6_final.inputs
-	BUILD_DIR=$(abspath $(REVB)) $(OPENROAD) -no_init -exit -threads $(THREADS) \
-		-log $(REVB)/logs/6_final.log flow/final.tcl
+	BUILD_DIR=$(abspath $(REVB)) FINAL_FROM=$(abspath $(REVB))/5_4_antenna.odb $(OPENROAD) -no_init -exit \
+		-threads $(THREADS) -log $(REVB)/logs/6_final.log flow/final.tcl
 
 # Own checks of revision B
 # Base layers against revision A, spare use and spare coverage of both revisions.
