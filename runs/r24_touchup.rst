@@ -178,6 +178,16 @@ The sign flop's output now also drives the spare ``a21o_1`` of STATUS bit 5 (31.
 shift. The next fix is in revision B's ECO: take the sign from the ``buf_4`` that
 already copies it beside the flop, and pass the status flop's data through a spare
 inverter pair. On r26's database revision B used 12 of 30 spares, its XOR is empty on
-all 10 base layers, 3.54% of the cell area is left in unused spares within 155.2 um
-of an untouched cluster, and its whole run was still running when this record was
-written.
+all 10 base layers, and 3.54% of the cell area is left in unused spares within 155.2
+um of an untouched cluster. Its whole run (``signoff run signoff/emip_revb.toml -j 5
+--record``, 95 minutes) ended::
+
+    SIGNOFF OPEN emip_revb (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+    fail setup/func/slow_1p08V_125C: -0.033067 ns (at least 0), u_engine.u_gain.rb_dot_sign$_DFFE_PP_/Q to
+         u_engine.u_gain.alpha_q[6]$_SDFFCE_PP1P_/D; 9 of 18018 endpoints miss, by 0.2089 ns in all
+    fail hold/shift/fast_1p32V_m40C: -0.022958 ns (at least 0), acc_wdata[5]$_DFFE_PP_/Q to spare_status_sdfrbpq_1_0/D;
+         1 of 18016 endpoints miss, by 0.02296 ns in all
+
+DRC, LVS, routing, antennas, electrical, clocks, the frozen base layers (11 of 11)
+and the rest pass. The XOR, spare-use and spare-coverage checks and their bad cases
+pass (``make checks-revb check-cases-revb``).

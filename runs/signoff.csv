@@ -20,16 +20,16 @@ emip_revb,bench_echo_latency_cycles,75
 emip_revb,bench_gain_turnaround_cycles,22
 emip_revb,bench_predict_cycles,72
 emip_revb,bench_train_cycles,1216
-emip_revb,cell_area_um2,1.55293e+06
+emip_revb,cell_area_um2,1.55502e+06
 emip_revb,core_area_um2,5.36155e+06
 emip_revb,die_area_um2,5.40121e+06
 emip_revb,excepted_endpoints,262
 emip_revb,exceptions,11
-emip_revb,hold_slack_ns,-0.02757
+emip_revb,hold_slack_ns,-0.022958
 emip_revb,max_delays_ns,10.95
 emip_revb,period_ns,7.3
-emip_revb,power_mw,97.5504
-emip_revb,setup_slack_ns,-0.297268
+emip_revb,power_mw,97.5409
+emip_revb,setup_slack_ns,-0.033067
 emip_revb,synth_cells,131871
 emip_revb,timed_endpoints,37196
-emip_revb,wire_length_um,8.11209e+06
+emip_revb,wire_length_um,8.1118e+06

@@ -25,9 +25,10 @@ and removal, slew, capacitance, fanout, the clocks, DRC, LVS, routing, antennas,
 equivalence, gate-level simulation and IR passing in both modes at every corner.
 What keeps the block from being signed off:
 
-- Revision B misses setup by 0.024 ns on its own new paths and shift-mode hold by
-  0.0035 ns at its status flop (partial run of r25's revision B, see What is open).
-  Its whole run on r26's database was still running at this commit.
+- Revision B's whole run on r26's database (`signoff run signoff/emip_revb.toml -j 5
+  --record`) ended SIGNOFF OPEN with 29 checks passed, DRC, LVS, antennas and the
+  frozen base layers among them. Slack is open on revision B's own new paths: setup
+  -0.033 ns and shift-mode hold -0.023 ns (see What is open).
 - The own clock check misses the specification's skew budget (1.964 ns against
   0.50 ns at slow in r26), which the useful skew of the ECO widens on purpose.
 - No `make signoff` from a clean checkout has been run (see Release 1.0).
@@ -77,13 +78,13 @@ Sign-off of r26 against r22 (revision A; revision B's figures follow):
 
 | item | r22 | r26 |
 |---|---|---|
-| verdict | A: SIGNOFF OPEN, 26 passed; B: SIGNOFF FAIL, 25 passed (a stale pending row) | A: SIGNOFF PASS, 29 passed; B: r25's partial run (`--only slack,electrical,clocks,antenna,routing`) fails slack on its own paths, and the rest passes; r26's whole run of B follows in the next commit |
+| verdict | A: SIGNOFF OPEN, 26 passed; B: SIGNOFF FAIL, 25 passed (a stale pending row) | A: SIGNOFF PASS, 29 passed; B: SIGNOFF OPEN, 29 passed; open: slack, on its own new paths |
 | setup, func slow | -0.297 ns, 25 endpoints, TNS 1.13 ns | +0.026 ns |
 | hold, func and shift | -0.027 ns at fast, 1 and 8 endpoints | +0.0077 ns at fast in both modes; +0.067 at typical, +0.117 at slow |
 | recovery and removal | pass | pass |
 | slew, capacitance, fanout | 5, 1 and 0 pins over at slow | pass; closest a bank's A_DIN[32] at 0.552 ns (0.595 ns) and u_hist3 A_DOUT[23] at 60.9 fF (64 fF) |
 | clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) |
-| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna open on 2 nets | A: pass; B (r25, partial): antenna and routing pass with the antenna stage |
+| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna open on 2 nets | A: pass; B: pass, antennas with the antenna stage |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -156,12 +157,12 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Revision B's slack, on its own new paths. In the partial run of r25's revision B
-  (`--only slack,electrical,clocks,antenna,routing`), setup missed by 0.024 ns at 8
-  endpoints, worst `u_gain.rb_dot_sign` to `alpha_q[6]`: the sign flop's output now
-  also drives the spare gates of STATUS bit 5 (31.7 fF, 0.452 ns from clock to
-  output). Shift-mode hold missed by 0.0035 ns at 2 endpoints at fast, worst
-  `acc_wdata[5]` to the spare status flop's D. Revision A's paths pass. The next fix
+- Revision B's slack, on its own new paths. In its whole run on r26, setup misses
+  by 0.033 ns at 9 endpoints (TNS 0.21 ns), worst `u_gain.rb_dot_sign` to
+  `alpha_q[6]`: the sign flop's output now also drives the spare gates of STATUS bit
+  5 (r25: 31.7 fF, 0.452 ns from clock to output). Shift-mode hold misses by 0.023 ns
+  at fast at one endpoint, `acc_wdata[5]` to the spare status flop's D. Revision A's
+  paths pass. The next fix
   is in revision B's ECO: take the sign from the buffer that already copies it
   (`_163490_`, a `buf_4` beside the flop) instead of the flop's output, and route the
   status flop's data through a spare inverter pair.
@@ -209,7 +210,7 @@ Flat timing across a hierarchy is not needed, because the block is one flat leve
 ## Release 1.0
 
 Release 1.0 is **not released**. Revision A's whole run passes in r26, but
-revision B misses setup and shift-mode hold on its own new paths (see What is open),
+revision B's ends SIGNOFF OPEN on setup and shift-mode hold of its own new paths,
 and no `make signoff` from a clean checkout has been run. The release bars
 (`signoff run --release`) were last run at commit 9fad3c8 on run r15h's final
 databases (runs/r16_release.rst), and the table below is r15h's; they were not run on
