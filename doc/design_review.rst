@@ -218,8 +218,10 @@ parasitics. A row marked open has no test or run that covers it yet.
        wire. The matrix gate and the lane's pipe gate are cloned, one for
        each region of their loads. The tree stage reports ``d`` and the
        enable slack of every gate.
-     - Sign-off's setup check, which includes the gating checks. Open until a
-       run meets it.
+     - Sign-off's setup check, which includes the gating checks. Met in run
+       r26, whose whole run passes setup at +0.026 ns at slow. The kit's Liberty
+       gives each gate's ``GATE`` pin a setup check, so the enables are among
+       the endpoints.
    * - DR-18
      - The skew budget assumes that a scan link keeps 0.52 ns (slow) and
        0.20 ns (fast) of hold margin. With the kit's Liberty and the early
@@ -236,8 +238,10 @@ parasitics. A row marked open has no test or run that covers it yet.
      - A lockup latch at each domain crossing and before each end flop, or
        the hold buffers of those links counted in the plan. The skew
        derivation in the specification includes the OCV term.
-     - Sign-off's hold check in shift mode at the fast corner. Open until a
-       run passes it.
+     - Sign-off's hold check in shift mode at the fast corner. Met in run
+       r26, whose whole run passes shift-mode hold at fast at +0.0077 ns, with
+       the hold cells that the routed ECO put on the links (no lockup
+       latches).
    * - DR-19
      - Every chain ends on an ungated flop near its ``scan_out`` pin, but
        chains 1 to 7 start wherever the previous chain's share ran out, in

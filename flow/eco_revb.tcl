@@ -106,6 +106,54 @@ proc take {master point function} {
     return $best
 }
 
+# Source of the sign
+# The sign flop's output feeds the dot product's select logic through a tree of buffer
+# copies, and its own net lies on the gain unit's worst path to alpha_q (revision B's
+# first run on r26: -0.033 ns at slow, with the spare's wire on the flop's output, 32.4 fF
+# in all). The set gate therefore takes the copy whose driver has the most setup
+# slack, on parasitics estimated from placement before any change; of copies with equal
+# slack, the one nearest to the strobe's driver.
+proc sta_driver {net} {
+    set name [string map {\\ {} [ \\[ ] \\]} [$net getName]]
+    set pins [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
+    if {[llength $pins] != 1} { error "no timing driver for [$net getName]" }
+    return $pins
+}
+set sign [find_net {^u_engine\.u_gain\.rb_dot_sign$}]
+set strobe [find_net {^u_engine\.u_gain\.rb_dot_strobe$}]
+estimate_parasitics -placement
+set copies [list $sign]
+set frontier [list $sign]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+            }
+        }
+    }
+    lappend copies {*}$next
+    set frontier $next
+}
+lassign [centre [driver $strobe]] strobe_x strobe_y
+set sign_source {}
+set sign_lines {}
+foreach net $copies {
+    set slack [get_property [sta_driver $net] slack_max]
+    lassign [centre [driver $net]] x y
+    set distance [expr {hypot($x - $strobe_x, $y - $strobe_y)}]
+    lappend sign_lines [format "sign copy %-32s driver %-28s setup slack %7.3f ns, %6.1f um from the strobe's driver" \
+        [$net getName] [[driver $net] getName] $slack $distance]
+    if {$sign_source eq "" || $slack > $best_slack + 1e-6 || (abs($slack - $best_slack) <= 1e-6 && $distance < $best_distance)} {
+        set sign_source $net
+        set best_slack $slack
+        set best_distance $distance
+    }
+}
+lappend sign_lines "status bit 5 set takes the sign from [$sign_source getName]"
+
 # Connections
 # The global router follows every change from here on. Spares, kept nets and tie nets are dont_touch, which odb honours, so the flag is lifted
 # for the edit and set again after it.
@@ -245,22 +293,29 @@ dict for {part bits} $parts {
 # STATUS bit 5 is set when the sign of the final dot product is one at its load strobe
 # and cleared by a write of one to it. A set in the same cycle as the clear wins, as
 # for the overrun bit. The reserved flop already has the core reset and the ungated leaf.
-set sign [find_net {^u_engine\.u_gain\.rb_dot_sign$}]
-set strobe [find_net {^u_engine\.u_gain\.rb_dot_strobe$}]
 set select [find_net {^u_regmap\.rb_status_select$}]
 set clear [find_net {^u_regmap\.rb_status_clear$}]
 set sticky [find_inst {^spare_status_} $spare_flop_master]
 set sticky_q [[$sticky findITerm Q] getNet]
 
-set gate [take sg13g2_a21o_1 [mean [list [driver $sign] [driver $strobe]]] "status bit 5 set, strobe and sign"]
+set gate [take sg13g2_a21o_1 [mean [list [driver $sign_source] [driver $strobe]]] "status bit 5 set, strobe and sign"]
 set negative [new_net revb_dot_negative]
 reconnect $gate A1 $strobe
-reconnect $gate A2 $sign
+reconnect $gate A2 $sign_source
 reconnect $gate X $negative
+
+# The clear comes from the register write data, whose flops the shift mode clocks through
+# the register clock's mux, earlier than the reserved flop's leaf: revision B's first run
+# on r26 missed hold at its D by 0.023 ns at fast in shift, through the clear. The clear
+# passes an OR4 of the same cluster, with its other inputs tied low, as a delay.
+set gate [take sg13g2_or4_1 [centre $sticky] "status bit 5 clear, delay"]
+set clear_late [new_net revb_status_clear_late]
+reconnect $gate A $clear
+reconnect $gate X $clear_late
 
 set gate [take sg13g2_inv_1 [centre $sticky] "status bit 5 clear, inverted"]
 set clear_n [new_net revb_status_clear_n]
-reconnect $gate A $clear
+reconnect $gate A $clear_late
 reconnect $gate Y $clear_n
 
 set gate [take sg13g2_a21o_1 [centre $sticky] "status bit 5 next state"]
@@ -344,7 +399,7 @@ foreach entry $used {
     puts $report "[$inst getName]: [join $pins]"
 }
 puts $report ""
-foreach line $report_lines { puts $report $line }
+foreach line [concat $sign_lines $report_lines] { puts $report $line }
 puts $report ""
 puts $report "spare instances used $count of at most 30"
 close $report
