@@ -70,7 +70,8 @@ with the view's SPEF at each corner, the functional SDC without input drivers,
 and propagated clocks (``make compare-views``, views of r26's revision A, whose SPEF
 carries sign-off's capacitance scale of each corner). The SRAMs are
 clocked about 1 ns ahead of the flops of their bank on purpose, so they are
-listed apart.
+listed apart. The parent's driver on each clock pin comes on top of these
+figures (section *Liberty model against flat timing*).
 
 The figures are the latest arrivals at the clock pins, in ns, with the SDC's
 5% late derate.
@@ -188,11 +189,12 @@ SDC               emip_top.{func,shift}.sdc         ``read_sdc`` on the netlist,
 The GDS is a copy of the final GDS. The SDC views are written by
 ``write_sdc`` from the mode's SDC with its drivers and loads, so the mean
 clock arrivals appear as reference pins chosen at the slow corner. The SPEF
-views are all extracted with the platform's one set of rules, so the three
-files hold the same nominal RC, while sign-off extracts the slow and fast
-corners at its own RC corners. The views have not been read by a parent's
-flow: no parent has placed or routed against the LEF, merged the GDS,
-timed the Liberty in a hierarchy or simulated the netlist view.
+views are extracted with the platform's rules at the capacitance scale of
+their corner (1.12 at slow, 0.88 at fast), so in r26 each equals sign-off's
+SPEF of its corner but for the date line. The views have not been read by a
+parent's flow: no parent has placed or routed against the LEF, merged the
+GDS or simulated the netlist view, and the Liberty was timed only in a parent
+netlist that holds nothing but the model (see below).
 
 Liberty model against flat timing
 ---------------------------------
@@ -218,13 +220,49 @@ typical   -0.159 (smp_data[179])   below 0.001              +0.033 (cln_data[118
 fast      -0.109 (smp_data[179])   below 0.001              +0.023 (cln_data[118])
 ========  =======================  =======================  =======================
 
-Without derates the constraint arcs equal flat timing. The clock-to-output arcs'
-tables are read at 10 fF between points at 1 fF and 94 fF, and the model lumps each
-output's last wire. At the slow corner ``cln_data[118]`` comes out 53 ps later in the
-model than the latest flat arrival, so ``make compare-views``, which fails when a
-constraint arc is more than 10 ps or a clock-to-output arc more than 50 ps off, fails
-at slow. The cause was not traced; the error is on the safe side for setup at the
-parent and 53 ps optimistic for hold there.
+Without derates the constraint arcs equal flat timing. The clock-to-output
+arcs come out late because ``write_timing_model`` counts the SDC's output load
+twice. It starts each output's table from the flat arrival at the port with
+``set_load 0.010 [all_outputs]`` in place, and then adds the driver cell's
+delay from the port net's own wire capacitance up to each index load. A table
+read at 10 fF therefore gives about the flat arrival at 20 fF, and the error is
+10 fF times the delay slope of the cell that drives the port. At the slow
+corner that is 12 to 56 ps over the 340 arcs. ``cln_data[118]`` is driven by
+a hold delay cell (``eco_hold42378``, ``sg13g2_dlygate4sd3_1``, 5.6 ps per fF
+at slow) with only 0.6 fF of wire, so it shows the largest difference.
+
+Note that a parent reads each table at the total capacitance of its net, and
+that includes the model's output pin capacitance, which is the block's own
+wire from the driver to the pin (0.6 fF at ``cln_data[118]``, 18.0 fF at
+``cln_data[61]``). ``make compare-views`` reads the table at the 10 fF load
+alone, so it misses the driver's delay into that wire, for example -0.045 ns
+at ``cln_data[61]`` at slow. We separated the two effects with a parent
+netlist that holds only the model, timed in OpenSTA with 10 fF on every
+output, and with models written again from r26's database without the output
+load. The figures are the range of model less flat over the 340
+clock-to-output arcs without derates, in ns.
+
+========  ================  =======================  =================
+corner    model             read by compare-views    read by a parent
+========  ================  =======================  =================
+slow      r26 views         -0.045 to +0.053         +0.011 to +0.057
+slow      no output load    -0.096 to -0.001         -0.001 to +0.001
+typical   r26 views         -0.021 to +0.033         +0.007 to +0.035
+typical   no output load    -0.055 to -0.001         -0.001 to +0.001
+fast      r26 views         -0.010 to +0.023         +0.005 to +0.024
+fast      no output load    -0.034 to 0.000          -0.001 to +0.001
+========  ================  =======================  =================
+
+A model written without the output load matches flat timing at a parent to
+1 ps. The tables are read linearly between the driver's own index points
+(1 fF and 23.4 fF at ``cln_data[118]``), exactly as flat timing reads the
+cell's table, so interpolation adds nothing, and the transition tables equal
+the flat slews at the index points measured (1 to 108 fF). The views stage still writes the model
+with the load, and ``make compare-views`` still reads it without the pin
+capacitance, so the check fails at slow on r26's views. Until both change, a
+parent must take the r26 model's clock-to-output as up to 57 ps late at slow
+(35 ps at typical, 24 ps at fast). That is on the safe side for setup at the
+parent and optimistic for hold there.
 
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
 block's own clock insertion included. A parent that derates the model's
@@ -235,9 +273,34 @@ cln_data[125]).
 OpenSTA does not derate setup and hold constraints, so at the inputs the
 model stays optimistic by the figures of the first column. A parent must
 leave that margin on the block's input setup and hold, or time the block
-flat. Each clock-to-output arc has one table, the latest path, which without
-derates lies up to 53 ps after the earliest flat arrival at the slow corner
-(r26 views).
+flat.
+
+The model's clock-tree arcs are single values, timed from an ideal edge at
+each clock pin with no slew. With the SDC's ``sg13g2_buf_4`` on every input,
+as the own clock check times the block, the latest flop on ``clk_core`` at
+slow comes 0.282 ns later (4.471 against 4.189 ns, both with the 5% derate),
+and the latest on ``clk_reg`` 0.277 ns later (1.025 against 0.748 ns). The
+views' SPEF and netlist are sign-off's, byte for byte but the SPEF's date
+line, so the whole gap comes from the driver. Along the clock path of
+``u_engine.u_vectors.u_vec1.wdata_q[42]`` it splits as follows.
+
+==============================================================  ======
+part of the gap at slow, with the 5% derate                     ns
+==============================================================  ======
+``buf_4`` into the 148.5 fF on ``clk_core``, up to the root     0.1809
+buffer's input
+root buffer ``clkbuf_0_clk_core`` with a 0.254 ns input slew    0.0956
+instead of 0.042 ns
+next buffer, ``delaybuf_50_clk_core``, with 0.060 ns instead    0.0058
+of 0.051 ns, and every later stage
+total                                                           0.2823
+==============================================================  ======
+
+A parent times its own driver into the clock pin's capacitance of 148.5 fF,
+which gives it the first part. The second part can't be carried by a single
+value, because the root buffer's delay grows with the slew that the parent
+brings to ``clk_core``. A parent must add it to the model's insertion, about
+0.1 ns at slow for a ``buf_4`` edge.
 
 The paths from ``rst_core_n`` and ``rst_reg_n`` are bounded by
 ``set_max_delay``, which no Liberty arc carries, so their arcs were not

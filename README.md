@@ -38,7 +38,8 @@ run-r26), whose flow, scripts and tests are those of this commit; later commits
 change only documents, run records and signoff/pending. Records: runs/r15_repair.rst (r15a to
 r15f), runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release bars),
 runs/r16_guides.rst (r16a to r16c), runs/r17_local_eco.rst (r16c routed, r17e, r17,
-r19), runs/r20_useful_skew.rst (r20 to r23) and runs/r24_touchup.rst (r24 to r26).
+r19), runs/r20_useful_skew.rst (r20 to r23) and runs/r24_touchup.rst (r24 to r26). The views of
+r26 against flat timing have a record of their own, *r26: the views against flat timing*.
 
 Runs r16 to r26 changed the flow in six places:
 
@@ -117,7 +118,7 @@ their run; runs/runs.csv lists every run with its commit.
 | clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.471 ns (passes), 1.964 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r22: 4.460, 1.953, 0.778) | own clock check, r26 |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.55% of cell area, every row point within 75.4 um of a full cluster | own check, r26 |
 | scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r26 |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r26: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow, as in r17 and r22. Revision B's views are r15h's (pass) | `make views check-views compare-views`, r26 (A), r15h at a7597e5 (B) |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r26: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow, as in r17 and r22 (the model counts the 10 fF output load twice). Revision B's views are r15h's (pass) | `make views check-views compare-views`, r26 (A), r15h at a7597e5 (B) |
 | revision B hook slack | at least 1.3 ns with OCV | 1.583 ns (r22: 1.584 ns) | own check, r26 |
 | revision B spare cells | at most 30 | 12 of 3,982 spare instances; 3.54% of cell area left unused after revision B, every row point within 155.2 um of an untouched full cluster | own check, r26 |
 | revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r26 |
@@ -181,13 +182,21 @@ What is open (signoff/pending lists each miss with its figure and cause):
   proved (see Mutant survivors).
 - The views of r26's revision A miss the own comparison at slow: the Liberty model's
   clock-to-output at cln_data[118] is 0.053 ns later than flat timing, against 0.050
-  ns (typical 0.033, fast 0.023 ns), as in r17 and r22; the cause was not traced.
+  ns (typical 0.033, fast 0.023 ns), as in r17 and r22. write_timing_model counts the
+  SDC's 10 fF output load twice, and cln_data[118]'s hold delay cell makes that
+  worth 53 ps. Models written again without the load match flat timing to 1 ps in a
+  parent netlist, but compare-views reads each table without the output pin's own
+  capacitance and would then fail at -0.096 ns (cln_data[61]). The views stage and
+  compare-views must change together, and neither has (run record *r26: the views
+  against flat timing*).
   Revision B's views were last built on r15h.
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.25 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*; r26's views read 0.248 ns). The views' latest
-  flop at slow (4.189 ns in r26) lies 0.28 ns before the own clock check's on
-  sign-off's SPEF with the input drivers (4.471 ns), a gap that was not traced.
+  flop at slow (4.189 ns in r26) lies 0.282 ns before the own clock check's (4.471
+  ns). All of that is the SDC's buf_4 on clk_core, because the two read the same SPEF
+  and netlist. About 0.10 ns of it is the root buffer's slower input, which the
+  model's single clock-tree value can't carry.
 - Release 1.0: the release bars were not run on r26, and no `make signoff` from a
   clean checkout has been run (see Release 1.0).
 - Review rows DR-14 to DR-18 and DR-20 (the tree stage's own measurements and the
