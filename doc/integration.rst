@@ -257,9 +257,9 @@ A model written without the output load matches flat timing at a parent to
 1 ps. The tables are read linearly between the driver's own index points
 (1 fF and 23.4 fF at ``cln_data[118]``), exactly as flat timing reads the
 cell's table, so interpolation adds nothing, and the transition tables equal
-the flat slews at the index points measured (1 to 108 fF). The views stage still writes the model
-with the load, and ``make compare-views`` still reads it without the pin
-capacitance, so the check fails at slow on r26's views. Until both change, a
+the flat slews at the index points measured (1 to 108 fF). The views stage
+still writes the model with the load, and ``make compare-views`` still reads
+it without the pin capacitance, so the check fails at slow on r26's views. Until both change, a
 parent must take the r26 model's clock-to-output as up to 57 ps late at slow
 (35 ps at typical, 24 ps at fast). That is on the safe side for setup at the
 parent and optimistic for hold there.
@@ -287,12 +287,9 @@ line, so the whole gap comes from the driver. Along the clock path of
 ==============================================================  ======
 part of the gap at slow, with the 5% derate                     ns
 ==============================================================  ======
-``buf_4`` into the 148.5 fF on ``clk_core``, up to the root     0.1809
-buffer's input
-root buffer ``clkbuf_0_clk_core`` with a 0.254 ns input slew    0.0956
-instead of 0.042 ns
-next buffer, ``delaybuf_50_clk_core``, with 0.060 ns instead    0.0058
-of 0.051 ns, and every later stage
+``buf_4`` into 148.5 fF, up to the root buffer's input          0.1809
+``clkbuf_0_clk_core``, 0.254 ns input slew instead of 0.042 ns  0.0956
+``delaybuf_50_clk_core`` (0.060 instead of 0.051 ns) and later  0.0058
 total                                                           0.2823
 ==============================================================  ======
 
