@@ -108,11 +108,12 @@ proc take {master point function} {
 
 # Source of the sign
 # The sign flop's output feeds the dot product's select logic through a tree of buffer
-# copies, and its own net lies on the gain unit's worst path to alpha_q (revision B's
-# first run on r26: -0.033 ns at slow, with the spare's wire on the flop's output, 32.4 fF
-# in all). The set gate therefore takes the copy whose driver has the most setup
-# slack, on parasitics estimated from placement before any change; of copies with equal
-# slack, the one nearest to the strobe's driver.
+# copies, and its own net lies on the gain unit's worst path to alpha_q (run r26-revb:
+# -0.033 ns at slow, with the spare's wire on the flop's output, 32.4 fF in all). The set
+# gate therefore takes the copy whose driver has the most setup slack, on parasitics
+# estimated from placement before any change, and of copies with equal slack the one
+# nearest to the strobe's driver. A copy that already drives the kit's fanout limit of 8
+# is passed over (net2466 in run r27a).
 proc sta_driver {net} {
     set name [string map {\\ {} [ \\[ ] \\]} [$net getName]]
     set pins [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == output"]
@@ -141,17 +142,23 @@ lassign [centre [driver $strobe]] strobe_x strobe_y
 set sign_source {}
 set sign_lines {}
 foreach net $copies {
+    set loads [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]
+    if {$loads >= 8} {
+        lappend sign_lines "sign copy [$net getName] passed over, $loads loads"
+        continue
+    }
     set slack [get_property [sta_driver $net] slack_max]
     lassign [centre [driver $net]] x y
     set distance [expr {hypot($x - $strobe_x, $y - $strobe_y)}]
-    lappend sign_lines [format "sign copy %-32s driver %-28s setup slack %7.3f ns, %6.1f um from the strobe's driver" \
-        [$net getName] [[driver $net] getName] $slack $distance]
+    lappend sign_lines [format "sign copy %-32s driver %-28s %d loads, setup slack %7.3f ns, %6.1f um from the strobe's driver" \
+        [$net getName] [[driver $net] getName] $loads $slack $distance]
     if {$sign_source eq "" || $slack > $best_slack + 1e-6 || (abs($slack - $best_slack) <= 1e-6 && $distance < $best_distance)} {
         set sign_source $net
         set best_slack $slack
         set best_distance $distance
     }
 }
+if {$sign_source eq ""} { error "no copy of the sign below the fanout limit" }
 lappend sign_lines "status bit 5 set takes the sign from [$sign_source getName]"
 
 # Connections
@@ -305,9 +312,9 @@ reconnect $gate A2 $sign_source
 reconnect $gate X $negative
 
 # The clear comes from the register write data, whose flops the shift mode clocks through
-# the register clock's mux, earlier than the reserved flop's leaf: revision B's first run
-# on r26 missed hold at its D by 0.023 ns at fast in shift, through the clear. The clear
-# passes an OR4 of the same cluster, with its other inputs tied low, as a delay.
+# the register clock's mux, earlier than the reserved flop's leaf. Run r26-revb missed
+# hold at its D by 0.023 ns at fast in shift, through the clear. The clear passes an OR4
+# of the same cluster, with its other inputs tied low, as a delay.
 set gate [take sg13g2_or4_1 [centre $sticky] "status bit 5 clear, delay"]
 set clear_late [new_net revb_status_clear_late]
 reconnect $gate A $clear

@@ -47,8 +47,22 @@ foreach line [split [read $sdc_in] "\n"] {
 }
 close $sdc_in
 close $sdc_out
+
+# The model is written without the output load as well. write_timing_model starts each
+# output table from the flat arrival at the SDC's load and adds the driver's delay up to
+# every index load, so r26's views counted the 10 fF twice (53 ps at cln_data[118] at slow).
+# func_no_drivers.sdc keeps the load for the comparison with flat timing.
+set no_load_sdc $views_dir/work/func_model.sdc
+set sdc_in [open $model_sdc]
+set sdc_out [open $no_load_sdc w]
+puts $sdc_out "# func.sdc without set_driving_cell and set_load, written by flow/views.tcl"
+foreach line [lrange [split [read $sdc_in] "\n"] 1 end] {
+    if {![regexp {^\s*set_load\s} $line]} { puts $sdc_out $line }
+}
+close $sdc_in
+close $sdc_out
 set ::clock_tree_built 1
-read_sdc $model_sdc
+read_sdc $no_load_sdc
 set_propagated_clock [all_clocks]
 
 # Liberty

@@ -9,6 +9,8 @@ proc read_model {file} {
     foreach line [split [read $channel] "\n"] {
         if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
             set clock ""
+        } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)\s*;} $line -> capacitance]} {
+            dict set arcs [list $pin "" capacitance ""] $capacitance
         } elseif {[regexp {^\s*timing\(\)} $line]} {
             set clock ""
             set type ""
@@ -177,6 +179,10 @@ if {[catch {
             if {$clock eq "" || $table_name ni {rise_constraint fall_constraint cell_rise cell_fall}} continue
             set edge [expr {$table_name in {rise_constraint cell_rise} ? "rise" : "fall"}]
             set model [table_value [dict get $arcs $key] $load]
+            if {$type eq "rising_edge"} {
+                if {![dict exists $arcs [list $pin "" capacitance ""]]} { error "no capacitance for output $pin in the model" }
+                set model [table_value [dict get $arcs $key] [expr {$load + [dict get $arcs [list $pin "" capacitance ""]]}]]
+            }
             set period [get_property [get_clocks $clock] period]
             if {$pin in $bounded} {
                 puts $report [format "%-16s %-9s %-12s %-15s %9.3f %9s" $pin $clock $type $table_name $model bounded]
@@ -223,8 +229,8 @@ if {[catch {
     close $report
 
     # Agreement
-    # The output tables span 1 fF to 1.2 pF in seven points, and the model lumps each output's
-    # last wire, so a clock-to-output arc read at 10 fF lands up to about 35 ps off the flat one.
+    # A parent reads an output table at its load plus the pin's own capacitance, which is the
+    # block's wire to the pin, so the model is read the same way here.
     set tolerance(setup) 0.010
     set tolerance(hold) 0.010
     set tolerance(clock_to_output) 0.050
