@@ -209,60 +209,39 @@ clock-to-output arc the latest arrival at the port at the 10 fF load.
 
 Differences are the model's value less the flat one, in ns, over 626 setup
 arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (views of r26's
-revision A).
+revision A, written again by the views stage of run r27).
 
 ========  =======================  =======================  =======================
 corner    setup and hold           setup and hold           clock-to-output
           with the SDC's derates   without derates          without derates
 ========  =======================  =======================  =======================
-slow      -0.248 (smp_data[179])   below 0.001              +0.053 (cln_data[118])
-typical   -0.159 (smp_data[179])   below 0.001              +0.033 (cln_data[118])
-fast      -0.109 (smp_data[179])   below 0.001              +0.023 (cln_data[118])
+slow      -0.248 (smp_data[179])   below 0.001              -0.011 (reg_rdata[0])
+typical   -0.159 (smp_data[179])   below 0.001              -0.007 (reg_rdata[0])
+fast      -0.109 (smp_data[179])   below 0.001              -0.004 (reg_rdata[0])
 ========  =======================  =======================  =======================
 
-Without derates the constraint arcs equal flat timing. The clock-to-output
-arcs come out late because ``write_timing_model`` counts the SDC's output load
-twice. It starts each output's table from the flat arrival at the port with
-``set_load 0.010 [all_outputs]`` in place, and then adds the driver cell's
-delay from the port net's own wire capacitance up to each index load. A table
-read at 10 fF therefore gives about the flat arrival at 20 fF, and the error is
-10 fF times the delay slope of the cell that drives the port. At the slow
-corner that is 12 to 56 ps over the 340 arcs. ``cln_data[118]`` is driven by
-a hold delay cell (``eco_hold42378``, ``sg13g2_dlygate4sd3_1``, 5.6 ps per fF
-at slow) with only 0.6 fF of wire, so it shows the largest difference.
+Without derates the constraint arcs equal flat timing, and the clock-to-output
+arcs come within 11 ps. Two details of the output tables matter here. First,
+``write_timing_model`` starts each output's table from the flat arrival at the
+port with the SDC's load in place, and then adds the driver cell's delay from
+the port net's own wire capacitance up to each index load. With the load in the
+SDC it is counted twice, so the views stage writes the model from a copy of the
+SDC without ``set_load``. Second, a parent reads each table at the total
+capacitance of its net, which includes the model's output pin capacitance (the
+block's own wire from the driver to the pin, 0.6 fF at ``cln_data[118]`` and
+18.0 fF at ``cln_data[61]``). ``make compare-views`` reads the table the same
+way, at the 10 fF load plus that pin capacitance.
 
-Note that a parent reads each table at the total capacitance of its net, and
-that includes the model's output pin capacitance, which is the block's own
-wire from the driver to the pin (0.6 fF at ``cln_data[118]``, 18.0 fF at
-``cln_data[61]``). ``make compare-views`` reads the table at the 10 fF load
-alone, so it misses the driver's delay into that wire, for example -0.045 ns
-at ``cln_data[61]`` at slow. We separated the two effects with a parent
-netlist that holds only the model, timed in OpenSTA with 10 fF on every
-output, and with models written again from r26's database without the output
-load. The figures are the range of model less flat over the 340
-clock-to-output arcs without derates, in ns.
-
-========  ================  =======================  =================
-corner    model             read by compare-views    read by a parent
-========  ================  =======================  =================
-slow      r26 views         -0.045 to +0.053         +0.011 to +0.057
-slow      no output load    -0.096 to -0.001         -0.001 to +0.001
-typical   r26 views         -0.021 to +0.033         +0.007 to +0.035
-typical   no output load    -0.055 to -0.001         -0.001 to +0.001
-fast      r26 views         -0.010 to +0.023         +0.005 to +0.024
-fast      no output load    -0.034 to 0.000          -0.001 to +0.001
-========  ================  =======================  =================
-
-A model written without the output load matches flat timing at a parent to
-1 ps. The tables are read linearly between the driver's own index points
-(1 fF and 23.4 fF at ``cln_data[118]``), exactly as flat timing reads the
-cell's table, so interpolation adds nothing, and the transition tables equal
-the flat slews at the index points measured (1 to 108 fF). The views stage
-still writes the model with the load, and ``make compare-views`` still reads
-it without the pin capacitance, so the check fails at slow on r26's views. Until both change, a
-parent must take the r26 model's clock-to-output as up to 57 ps late at slow
-(35 ps at typical, 24 ps at fast). That is on the safe side for setup at the
-parent and optimistic for hold there.
+The first views of r26 had neither change. There the model read 12 to 56 ps late
+at slow, 10 fF times the delay slope of the cell that drives the port, and
+``cln_data[118]``, driven by a hold delay cell (``eco_hold42378``,
+``sg13g2_dlygate4sd3_1``, 5.6 ps per fF at slow), came out 53 ps late, so
+compare-views failed at slow. A parent netlist that holds only the model, timed
+in OpenSTA with 10 fF on every output, read those views 11 to 57 ps late at
+slow, and a model written without the load within 1 ps (run record *r26: the views against flat timing*).
+The tables are read linearly between the driver's own index points, exactly
+as flat timing reads the cell's table, so interpolation adds nothing, and the
+transition tables equal the flat slews from 1 to 108 fF.
 
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
 block's own clock insertion included. A parent that derates the model's

@@ -8,8 +8,7 @@ views' latest flop at slow, 4.189 ns, also lies 0.28 ns before the own clock
 check's 4.471 ns. We traced both with probe sessions in OpenROAD (2 threads) on
 r26's views and final database. The sessions ran flat timing of the netlist view
 on its SPEF, wrote the model again with the output load left out, and timed a
-parent netlist in OpenSTA that holds nothing but the model. No flow stage, view or
-check script was changed.
+parent netlist in OpenSTA that holds nothing but the model. No flow stage was changed.
 
 Clock-to-output
 ---------------
@@ -95,15 +94,40 @@ SPEF and netlist, views against sign-off                    0
 total                                                       0.2823
 ==========================================================  ======
 
+Fix
+---
+
+Both changes went in together. The views stage writes the model from a copy of
+the SDC without ``set_load`` (flow/views.tcl), and compare-views reads each output
+table at the 10 fF load plus the model's capacitance of that pin. The views of
+r26's revision A were then written again (``make views THREADS=2``, run r27,
+about six minutes) and checked::
+
+    slow clock_to_output without derates: 340 arcs, largest difference -0.011 ns at reg_rdata[0] (clk_reg, cell_rise)
+    PASS compare_views slow, within 0.010 ns on constraints and 0.050 ns on clock-to-output
+    typ clock_to_output without derates: 340 arcs, largest difference -0.007 ns at reg_rdata[0] (clk_reg, cell_rise)
+    fast clock_to_output without derates: 340 arcs, largest difference -0.004 ns at reg_rdata[0] (clk_reg, cell_rise)
+
+========  ==========================  ==========================
+corner    clock-to-output, r26 views  clock-to-output, r27 views
+========  ==========================  ==========================
+slow      +0.053 (cln_data[118])      -0.011 (reg_rdata[0])
+typical   +0.033 (cln_data[118])      -0.007 (reg_rdata[0])
+fast      +0.023 (cln_data[118])      -0.004 (reg_rdata[0])
+========  ==========================  ==========================
+
+``make check-views`` passed at every corner in both modes, and ``make
+check-views-case`` saw the read-back, the GDS and the comparison each fail on
+their bad cases. The constraint arcs did not move (below 0.001 ns without
+derates, -0.248 ns at slow with them).
+
 Not checked
 -----------
 
-The views were not written again, and neither flow/views.tcl nor
-scripts/compare_views.tcl was changed, so ``make compare-views`` still fails at
-slow on r26's views. The two changes must go in together: with models written
-without the output load alone, compare-views failed at slow (-0.096 ns at
-``cln_data[61]``) and typical (-0.055 ns) and passed at fast (-0.034 ns).
-``make check-views-case`` was not run, since the check script is unchanged.
+With models written without the output load alone, and the tables still read
+at 10 fF, compare-views failed at slow (-0.096 ns at ``cln_data[61]``) and
+typical (-0.055 ns) and passed at fast (-0.034 ns), so the two changes went in
+together.
 
 A load sweep by ``set_load`` within one session is not reliable here. In the first
 probe, loads of 0 to 10 fF all gave the 10 fF arrival. In the second, once the
