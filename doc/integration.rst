@@ -4,9 +4,11 @@ Cowberry-EMIP integration notes
 Cowberry-EMIP is delivered as one flat hard block, ``emip_top``, with an
 L-shaped outline of 2,846.4 x 1,897.56 um. This note is for the team that
 places it in the receive processor. Unless a figure names another run, it
-comes from the views of revision A of run r26, whose whole sign-off run passes.
-The block as a whole is not signed off (see the README's status), and revision B's
-views were last written from run r15h.
+comes from the views of revision A of run r26, written by the views stage of run
+r27. Both revisions pass sign-off under the release bars (revision A on r26's
+database, revision B on r27's), but the block as a whole is not signed off (see
+the README's status). Revision B's views come from run r27's final database and
+give figures within 1 ps of these in every comparison below.
 
 Outline and pins
 ----------------
@@ -150,12 +152,15 @@ the same target. Its function differs in two ways:
   set when the final dot product of a gain step is negative and is cleared by
   writing 1.
 
-Revision B's ECO (run r26) connects 12 of the 3,982 spare instances: six
-``or4_1`` for the jammed LSBs, two ``a21o_1``, one ``a22oi_1`` and two ``inv_1``
-for STATUS bit 5, and one spare flop for its state. After it 351 of the 360 full
-spare clusters are untouched, 3.54% of the cell area is left in unused spares, and
-every row point lies within 155.2 um of an untouched full cluster (75.4 um of any
-full cluster, as in revision A).
+Revision B's ECO (run r27) connects 13 of the 3,982 spare instances: six
+``or4_1`` for the jammed LSBs, and for STATUS bit 5 two ``a21o_1``, one
+``a22oi_1``, two ``inv_1``, one ``or4_1`` that delays the clear for hold in shift
+mode, and one spare flop for its state. The set gate takes the sign from a
+buffer copy of the sign flop with setup slack to spare (``net2467``), so the
+flop's own net on the gain unit's worst path keeps revision A's load. After
+the ECO 351 of the 360 full spare clusters are untouched, 3.53% of the cell
+area is left in unused spares, and every row point lies within 155.2 um of an
+untouched full cluster (75.4 um of any full cluster, as in revision A).
 
 Views
 -----
@@ -238,10 +243,11 @@ at slow, 10 fF times the delay slope of the cell that drives the port, and
 ``sg13g2_dlygate4sd3_1``, 5.6 ps per fF at slow), came out 53 ps late, so
 compare-views failed at slow. A parent netlist that holds only the model, timed
 in OpenSTA with 10 fF on every output, read those views 11 to 57 ps late at
-slow, and a model written without the load within 1 ps (run record *r26: the views against flat timing*).
-The tables are read linearly between the driver's own index points, exactly
-as flat timing reads the cell's table, so interpolation adds nothing, and the
-transition tables equal the flat slews from 1 to 108 fF.
+slow, and a model written without the load within 1 ps (run record *r26: the
+views against flat timing*). The tables are read linearly between the driver's
+own index points, exactly as flat timing reads the cell's table, so
+interpolation adds nothing, and the transition tables equal the flat slews from
+1 to 108 fF.
 
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
 block's own clock insertion included. A parent that derates the model's
