@@ -57,5 +57,5 @@ r25-revb,2026-12-26,426d00b (branch run-r25),partial sign-off,-0.024,-0.13,-0.00
 r26,2026-12-26,701b9af (branch run-r26),sign-off,0.026,0,0.0077,,0,1555021,104244,"r25's touch-up through the last hold repair (1 delay cell at u_vec1.wdata_q[10], 10 nets touched, 25 minutes); extracted +0.026/+0.008 ns; revision A signoff run -j 5 --record (93 minutes): SIGNOFF PASS with 29 passed; own checks pass but the clock budgets (skew 1.964 ns); views read back, compare-views fails at slow (0.053 ns at cln_data[118])"
 r26-revb,2026-12-26,60d63f4 (branch run-r26),sign-off,-0.033,-0.209,-0.023,,0,,,"revision B on r26's final database (make revb-synth revb THREADS=6, antenna stage met the rule at once): 12 of 30 spares, XOR empty on 10 base layers, 3.54% left in spares within 155.2 um of an untouched cluster; signoff run signoff/emip_revb.toml -j 5 --record (95 min): SIGNOFF OPEN with 29 passed, open slack: setup -0.033 ns at 9 endpoints (rb_dot_sign to alpha_q[6]), shift hold -0.023 ns at the spare status flop"
 r27a,2026-12-27,c34c789 (branch run-r27),partial sign-off,0.028,0,0.0089,,,,,"revision B on r26's final database with the sticky bit's sign from buffer copy net2466 and the clear through a spare or4_1 (make revb-synth revb THREADS=6, 13 of 30 spares); signoff run signoff/emip_revb.toml -j 5 --record stopped by hand after 19 checks: slack 36 of 36 pass (setup +0.028 ns, hold +0.0089 ns), electrical 13 of 19 (fanout2466/X 9 loads against 8 at every corner and mode)"
-r27,2026-12-27,4c9c7f9 (branch run-r27),sign-off,0.029,0,0.0089,,0,1555021,,"revision B on r26's final database with sign copies at the fanout limit passed over (net2467 taken; make revb THREADS=6, 13 of 30 spares, antenna stage clean after 2 rounds); signoff run signoff/emip_revb.toml --release -j 4 (65 min): SIGNOFF PASS 31 passed; XOR empty on 10 layers, 3.53% left in spares within 155.2 um; views of both revisions written without the output load: compare-views within 0.011 ns at every corner"
+r27,2026-12-27,4c9c7f9 (branch run-r27),sign-off,0.029,0,0.0089,,0,1555021,,"revision B on r26's final database with sign copies at the fanout limit passed over (net2467 taken; make revb THREADS=6, 13 of 30 spares, antenna stage clean after 2 rounds); signoff run signoff/emip_revb.toml --release -j 4 (65 min): SIGNOFF PASS 31 passed; whole run -j 5 --record (118 min, with the kit's extra DRC rules): SIGNOFF PASS 30 passed; XOR empty on 10 layers, 3.53% left in spares within 155.2 um; views of both revisions written without the output load: compare-views within 0.011 ns at every corner"
 r27-a,2026-12-27,4c9c7f9 (branch run-r27),release bars,0.026,0,0.0077,,0,1555021,104244,"revision A's release bars on r26's final database: signoff run signoff/emip.toml --release -j 3 (68 min): SIGNOFF PASS 30 passed"

@@ -25,11 +25,11 @@ emip_revb,core_area_um2,5.36155e+06
 emip_revb,die_area_um2,5.40121e+06
 emip_revb,excepted_endpoints,262
 emip_revb,exceptions,11
-emip_revb,hold_slack_ns,-0.022958
+emip_revb,hold_slack_ns,0.008919
 emip_revb,max_delays_ns,10.95
 emip_revb,period_ns,7.3
-emip_revb,power_mw,97.5409
-emip_revb,setup_slack_ns,-0.033067
+emip_revb,power_mw,97.5364
+emip_revb,setup_slack_ns,0.028798
 emip_revb,synth_cells,131871
 emip_revb,timed_endpoints,37196
-emip_revb,wire_length_um,8.1118e+06
+emip_revb,wire_length_um,8.11177e+06

@@ -18,30 +18,33 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. Revision A passes its whole sign-off run in r26
-(RTL of 3c7a8d7, flow of branch run-r26 at 701b9af, merged to main): `signoff run
-signoff/emip.toml -j 5 --record` ended **SIGNOFF PASS**, with setup, hold, recovery
-and removal, slew, capacitance, fanout, the clocks, DRC, LVS, routing, antennas,
-equivalence, gate-level simulation and IR passing in both modes at every corner.
-What keeps the block from being signed off:
+Cowberry-EMIP is **not signed off**, although both revisions pass `signoff` under the
+release bars. Revision A is r26's final database (RTL of 3c7a8d7, flow of 701b9af).
+Revision B is the metal-only ECO of run r27 on that database (flow/eco_revb.tcl of
+4c9c7f9).
 
-- Revision B's whole run on r26's database (`signoff run signoff/emip_revb.toml -j 5
-  --record`) ended SIGNOFF OPEN with 29 checks passed, DRC, LVS, antennas and the
-  frozen base layers among them. Slack is open on revision B's own new paths: setup
-  -0.033 ns and shift-mode hold -0.023 ns (see What is open).
+| configuration | run | verdict |
+|---|---|---|
+| revision A, `signoff run signoff/emip.toml -j 5 --record` | r26 | **SIGNOFF PASS**, 29 passed |
+| revision A, `signoff run signoff/emip.toml --release -j 3` | r27, on r26's database | **SIGNOFF PASS**, 30 passed |
+| revision B, `signoff run signoff/emip_revb.toml --release -j 4` | r27 | **SIGNOFF PASS**, 31 passed |
+| revision B, `signoff run signoff/emip_revb.toml -j 5 --record` | r27 | **SIGNOFF PASS**, 30 passed |
+
+Setup, hold, recovery and removal, slew, capacitance, fanout, the clocks, DRC, LVS,
+routing, antennas, equivalence, gate-level simulation and IR pass in both modes at
+every corner, and revision B's frozen check holds its base layers, pins, placement
+and outline to revision A's. What keeps the block from being signed off:
+
 - The own clock check misses the specification's skew budget (1.964 ns against
   0.50 ns at slow in r26), which the useful skew of the ECO widens on purpose.
-- No `make signoff` from a clean checkout has been run (see Release 1.0).
+- No `make signoff` from a clean checkout has finished (see Release 1.0).
 
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 4a32c2f (branch
-run-r26), whose flow, scripts and tests are those of this commit; later commits
-change only documents, run records and signoff/pending. Records: runs/r15_repair.rst (r15a to
-r15f), runs/r15g_eco.rst (r15g, r15h), runs/r16_release.rst (the release bars),
-runs/r16_guides.rst (r16a to r16c), runs/r17_local_eco.rst (r16c routed, r17e, r17,
-r19), runs/r20_useful_skew.rst (r20 to r23) and runs/r24_touchup.rst (r24 to r26). The views of
-r26 against flat timing have a record of their own, *r26: the views against flat timing*.
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 91683e5 (branch
+run-r27), whose flow, scripts and tests are those of this commit; later commits
+change only documents and run records. The run records are in runs/, one for each run that decided something, and
+runs/runs.csv lists every run with its commit.
 
-Runs r16 to r26 changed the flow in six places:
+Runs r16 to r27 changed the flow in seven places:
 
 - The tree stage puts a buffer every 200 um on the tree's trunks and level nets,
   where r15h's put one every 100 um (about 20 `buf_16` between root and register,
@@ -74,18 +77,22 @@ Runs r16 to r26 changed the flow in six places:
   cells at the few endpoints that the touch-up's reroute leaves under 0.02 ns. Each
   routes only what it changed, and sign-off read the same slack as their sessions to
   the ps.
+- Revision B's ECO takes the sticky bit's sign from a buffer copy with setup slack
+  to spare, below the fanout limit, and delays the bit's clear through a spare OR4
+  (r27). The views are written without the output load, which write_timing_model
+  had counted twice (runs r26 and r27 of the views).
 
-Sign-off of r26 against r22 (revision A; revision B's figures follow):
+Sign-off of revision A in r26 and of revision B in r27, against r22:
 
-| item | r22 | r26 |
-|---|---|---|
-| verdict | A: SIGNOFF OPEN, 26 passed; B: SIGNOFF FAIL, 25 passed (a stale pending row) | A: SIGNOFF PASS, 29 passed; B: SIGNOFF OPEN, 29 passed; open: slack, on its own new paths |
-| setup, func slow | -0.297 ns, 25 endpoints, TNS 1.13 ns | +0.026 ns |
-| hold, func and shift | -0.027 ns at fast, 1 and 8 endpoints | +0.0077 ns at fast in both modes; +0.067 at typical, +0.117 at slow |
-| recovery and removal | pass | pass |
-| slew, capacitance, fanout | 5, 1 and 0 pins over at slow | pass; closest a bank's A_DIN[32] at 0.552 ns (0.595 ns) and u_hist3 A_DOUT[23] at 60.9 fF (64 fF) |
-| clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) |
-| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | A: pass; B: antenna open on 2 nets | A: pass; B: pass, antennas with the antenna stage |
+| item | r22, revision A | r26, revision A | r27, revision B |
+|---|---|---|---|
+| verdict | SIGNOFF OPEN, 26 passed | SIGNOFF PASS, 29 passed; release bars PASS, 30 passed | release bars PASS, 31 passed; whole run SIGNOFF PASS, 30 passed |
+| setup, func slow | -0.297 ns, 25 endpoints, TNS 1.13 ns | +0.026 ns | +0.029 ns |
+| hold, func and shift | -0.027 ns at fast, 1 and 8 endpoints | +0.0077 ns at fast in both modes; +0.067 at typical, +0.117 at slow | +0.0089 ns at fast in both modes; +0.067 at typical, +0.117 at slow |
+| recovery and removal | pass | pass | pass |
+| slew, capacitance, fanout | 5, 1 and 0 pins over at slow | pass; closest a bank's A_DIN[32] at 0.552 ns (0.595 ns) and u_hist3 A_DOUT[23] at 60.9 fF (64 fF) | pass, the same closest pins |
+| clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) | pass (13 of 13 items) |
+| antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass, IR 0.19% (2.26 mV) | pass, IR 0.19% (2.26 mV); frozen 11 of 11 |
 
 The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
 change there needs a reason from a report, a review or a failing test. Figures name
@@ -104,8 +111,8 @@ their run; runs/runs.csv lists every run with its commit.
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
 | global-route overflow | none | 0 on the repair stage's route; 81 on the detailed router's guides in r16a (r16c's not counted), which the detailed router routed clean | r15e, r16c |
-| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | +0.026 ns, no endpoint misses (r22: -0.297 ns at 25) | sign-off slack, r26 |
-| hold, every mode and corner | no miss | +0.0077 ns at fast in both modes, +0.067 ns at typical, +0.117 ns at slow (r22: -0.027 ns at fast) | sign-off slack, r26 |
+| clk_core setup, slow corner, extracted | WNS no worse than -0.37 ns | +0.026 ns in revision A, +0.029 ns in revision B, no endpoint misses (r22: -0.297 ns at 25) | sign-off slack, r26 (A), r27 (B) |
+| hold, every mode and corner | no miss | +0.0077 ns at fast in both modes, +0.067 ns at typical, +0.117 ns at slow; revision B +0.0089 ns at fast (r22: -0.027 ns at fast) | sign-off slack, r26 (A), r27 (B) |
 | recovery and removal | no miss | pass | sign-off slack, r26 |
 | scan ports in the functional mode | input and output delay within [0, 3.65] ns | pass | sign-off sdc, r26 |
 | port-register skew | 0.5 ns func, 1.2 ns shift | passes in both modes (r22: 0.477 ns in func) | sign-off clocks, r26 |
@@ -118,10 +125,10 @@ their run; runs/runs.csv lists every run with its commit.
 | clock tree budgets (specification) | insertion 4.50 ns, skew 0.50 ns, slew 0.214 ns at slow | 4.471 ns (passes), 1.964 ns, 0.778 ns; at typical and fast insertion and skew miss their scaled budgets (r22: 4.460, 1.953, 0.778) | own clock check, r26 |
 | spare cells | within 80 um of a cluster, at least 2% of cell area | passes, 3.55% of cell area, every row point within 75.4 um of a full cluster | own check, r26 |
 | scan | 8 chains balanced within 10 flops | 8 chains of 1,080 or 1,081 flops, flush passes on the final netlist | own check, r26 |
-| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | revision A of r26: read back at slow, typical and fast in both modes; constraints within 0.000 ns at every corner without derates; clock-to-output within 0.033 and 0.023 ns at typical and fast, but 0.053 ns at slow against the check's 0.050 ns (cln_data[118]), so compare-views fails at slow, as in r17 and r22 (the model counts the 10 fF output load twice). Revision B's views are r15h's (pass) | `make views check-views compare-views`, r26 (A), r15h at a7597e5 (B) |
+| hand-off views | read back at every corner, within 10 ps of flat timing on constraints | both revisions read back at slow, typical and fast (shift mode at slow); without derates the constraints agree within 0.000 ns and clock-to-output within 0.011, 0.007 and 0.004 ns at slow, typical and fast, so compare-views passes (r26's first views: 0.053 ns at slow, the output load counted twice) | `make views check-views compare-views`, r27 (A on r26's database, B on r27's) |
 | revision B hook slack | at least 1.3 ns with OCV | 1.583 ns (r22: 1.584 ns) | own check, r26 |
-| revision B spare cells | at most 30 | 12 of 3,982 spare instances; 3.54% of cell area left unused after revision B, every row point within 155.2 um of an untouched full cluster | own check, r26 |
-| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r26 |
+| revision B spare cells | at most 30 | 13 of 3,982 spare instances; 3.53% of cell area left unused after revision B, every row point within 155.2 um of an untouched full cluster | own check, r27 |
+| revision B base layers | unchanged | XOR empty on all 10 layers below Metal1 | own check, r27 |
 
 What is closed:
 
@@ -147,26 +154,19 @@ What is closed:
   in r26).
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
-  Its antenna stage puts the nets that the ECO wired again without a logical change
+  Its sign-off passes in r27, under the release bars too, with 13 of 30 spares. Its
+  antenna stage puts the nets that the ECO wired again without a logical change
   back on revision A's wiring where they break the antenna rule (flow/eco_revb_antenna.tcl),
   which cleared r22's two antenna nets (513.5, 517.4 and 247.9 against 200).
 - The hand-off views (`make views`, `REVISION=B` for revision B), read back at every
-  corner and compared with flat timing: revision A's from r26, revision B's from r15h.
+  corner and compared with flat timing within 0.011 ns, both revisions' from r27's
+  views stage (revision A on r26's database).
 - The own checks, each also seen to fail on its bad input: floorplan, scan flush,
   spares, clock budgets (judged and failing, see below), hook slack, the four-state
   reset simulation, the views, the XOR and the spare count.
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Revision B's slack, on its own new paths. In its whole run on r26, setup misses
-  by 0.033 ns at 9 endpoints (TNS 0.21 ns), worst `u_gain.rb_dot_sign` to
-  `alpha_q[6]`: the sign flop's output now also drives the spare gates of STATUS bit
-  5 (r25: 31.7 fF, 0.452 ns from clock to output). Shift-mode hold misses by 0.023 ns
-  at fast at one endpoint, `acc_wdata[5]` to the spare status flop's D. Revision A's
-  paths pass. The next fix
-  is in revision B's ECO: take the sign from the buffer that already copies it
-  (`_163490_`, a `buf_4` beside the flop) instead of the flop's output, and route the
-  status flop's data through a spare inverter pair.
 - The specification's clock tree budgets (own clock check, see the table): skew
   1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
   and insertion at typical and fast over their scaled budgets. The ECO's useful skew
@@ -180,16 +180,6 @@ What is open (signoff/pending lists each miss with its figure and cause):
   the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
   the lane and gain registers that the token loads are argued and simulated but not
   proved (see Mutant survivors).
-- The views of r26's revision A miss the own comparison at slow: the Liberty model's
-  clock-to-output at cln_data[118] is 0.053 ns later than flat timing, against 0.050
-  ns (typical 0.033, fast 0.023 ns), as in r17 and r22. write_timing_model counts the
-  SDC's 10 fF output load twice, and cln_data[118]'s hold delay cell makes that
-  worth 53 ps. Models written again without the load match flat timing to 1 ps in a
-  parent netlist, but compare-views reads each table without the output pin's own
-  capacitance and would then fail at -0.096 ns (cln_data[61]). The views stage and
-  compare-views must change together, and neither has (run record *r26: the views
-  against flat timing*).
-  Revision B's views were last built on r15h.
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.25 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*; r26's views read 0.248 ns). The views' latest
@@ -197,11 +187,12 @@ What is open (signoff/pending lists each miss with its figure and cause):
   ns). All of that is the SDC's buf_4 on clk_core, because the two read the same SPEF
   and netlist. About 0.10 ns of it is the root buffer's slower input, which the
   model's single clock-tree value can't carry.
-- Release 1.0: the release bars were not run on r26, and no `make signoff` from a
-  clean checkout has been run (see Release 1.0).
-- Review rows DR-14 to DR-18 and DR-20 (the tree stage's own measurements and the
-  hold margin of scan links across gate domains), and DR-22 in part (design review).
-  DR-21 and DR-24 are fixed in 9501203 and 8d480e5.
+- Release 1.0: no `make signoff` from a clean checkout has finished (see Release 1.0).
+- Review rows DR-14 to DR-16 and DR-20 (the tree stage's own measurements), and
+  DR-22 in part (design review). Each needs a change to the tree or global-route
+  stage and a whole new run. DR-21 and DR-24 are fixed in 9501203 and 8d480e5, and
+  r26's whole run meets DR-17 (the gate enables' setup) and DR-18 (shift-mode hold
+  across gate domains).
 - Code repeated across stages, left so that the ECO and revision B's ECO keep their
   inputs (each change to them reruns an hour's stage): the touch-up's buffering of
   drivers near a limit repeats that of eco_local.tcl, and revision B's antenna stage
@@ -218,28 +209,39 @@ Flat timing across a hierarchy is not needed, because the block is one flat leve
 
 ## Release 1.0
 
-Release 1.0 is **not released**. Revision A's whole run passes in r26, but
-revision B's ends SIGNOFF OPEN on setup and shift-mode hold of its own new paths,
-and no `make signoff` from a clean checkout has been run. The release bars
-(`signoff run --release`) were last run at commit 9fad3c8 on run r15h's final
-databases (runs/r16_release.rst), and the table below is r15h's; they were not run on
-r26.
+Release 1.0 is **not released**. Both configurations pass the release bars, but the
+own clock check still misses the specification's skew budget, and no `make signoff`
+from a clean checkout has finished. The bars ran on run r27, with the configurations
+of 4c9c7f9, on r26's final database (revision A) and on revision B's ECO of it
+(run record *r27: revision B's own paths, and the release bars*):
+
+    signoff run signoff/emip.toml --release -j 3 --out /var/cache/emip-r27/release_a
+    signoff run signoff/emip_revb.toml --release -j 4 --out /var/cache/emip-r27/release_b
 
 | | revision A | revision B |
 |---|---|---|
-| `signoff run --release` | SIGNOFF FAIL, 27 passed; failed slack, clocks, electrical | SIGNOFF FAIL, 28 passed; failed slack, clocks, electrical |
-| setup, func slow | -3.80 ns, 474 endpoints | -3.81 ns, 477 endpoints |
-| hold, fast | -0.43 ns, 610 endpoints | -0.45 ns, 610 endpoints |
-| slew and capacitance, slow | 74 and 40 pins | 74 and 40 pins |
-| clock-pin slew, typical | 569 ps at 82 pins | 570 ps at 82 pins |
+| `signoff run --release` | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
+| setup, func slow | +0.026 ns | +0.029 ns |
+| hold, fast, func and shift | +0.0077 ns | +0.0089 ns |
+| slew, capacitance and fanout | pass, 19 of 19 items | pass, 19 of 19 items |
+| clock-pin slew and port-register skew | pass | pass |
 | DRC, LVS, routing, antennas, IR, equivalence, gate-level simulation | pass | pass |
 | frozen base layers, pins, placement and outline | | pass, 11 of 11 items |
 | XOR below Metal1 | | empty on all 10 layers |
-| spare instances used | | 12 of 30 |
-| spare cells (own check) | 3.54% of cell area, every row point within 75.4 um of a full cluster | 3.53% unused, within 155.2 um of an untouched full cluster |
+| spare instances used | | 13 of 30 |
+| spare cells (own check) | 3.55% of cell area, every row point within 75.4 um of a full cluster | 3.53% unused, within 155.2 um of an untouched full cluster |
+| clock tree budgets (own check) | skew 1.964 ns against 0.50 ns at slow, miss | revision A's tree, unchanged |
 
-The targets tables of both revisions are the one under Status; revision B's figures
-follow revision A's to within 20 ps in every timing row.
+The targets tables of both revisions are the one under Status.
+
+A `make signoff` from a clean checkout is under way and has not finished. A fresh
+clone of 5ff224e, with an empty build folder, ran `make THREADS=8 final` from 23:31
+on 26 December. Through the global-route repair its stage reports equal r26's byte
+for byte, and its detailed route left the same markers after each iteration (48,454,
+19,214, 17,523, 589, 4 and 0, then 5,258, 559, 432 and 0 after the first antenna
+round). r26's ECO, touch-up and last hold repair ran on 6 threads, and the rebuild
+runs them on 8, so its final database is not yet known to equal r26's. Revision B's
+ECO changed after 5ff224e, which only revision B's stages read.
 
 ## Mutant survivors
 
