@@ -4,9 +4,11 @@ Cowberry-EMIP integration notes
 Cowberry-EMIP is delivered as one flat hard block, ``emip_top``, with an
 L-shaped outline of 2,846.4 x 1,897.56 um. This note is for the team that
 places it in the receive processor. Unless a figure names another run, it
-comes from the views of revision A of run r26, whose whole sign-off run passes.
-The block as a whole is not signed off (see the README's status), and revision B's
-views were last written from run r15h.
+comes from the views of revision A of run r26, written by the views stage of run
+r27. Both revisions pass sign-off under the release bars (revision A on r26's
+database, revision B on r27's), but the block as a whole is not signed off (see
+the README's status). Revision B's views come from run r27's final database and
+give figures within 1 ps of these in every comparison below.
 
 Outline and pins
 ----------------
@@ -70,7 +72,8 @@ with the view's SPEF at each corner, the functional SDC without input drivers,
 and propagated clocks (``make compare-views``, views of r26's revision A, whose SPEF
 carries sign-off's capacitance scale of each corner). The SRAMs are
 clocked about 1 ns ahead of the flops of their bank on purpose, so they are
-listed apart.
+listed apart. The parent's driver on each clock pin comes on top of these
+figures (section *Liberty model against flat timing*).
 
 The figures are the latest arrivals at the clock pins, in ns, with the SDC's
 5% late derate.
@@ -149,12 +152,15 @@ the same target. Its function differs in two ways:
   set when the final dot product of a gain step is negative and is cleared by
   writing 1.
 
-Revision B's ECO (run r26) connects 12 of the 3,982 spare instances: six
-``or4_1`` for the jammed LSBs, two ``a21o_1``, one ``a22oi_1`` and two ``inv_1``
-for STATUS bit 5, and one spare flop for its state. After it 351 of the 360 full
-spare clusters are untouched, 3.54% of the cell area is left in unused spares, and
-every row point lies within 155.2 um of an untouched full cluster (75.4 um of any
-full cluster, as in revision A).
+Revision B's ECO (run r27) connects 13 of the 3,982 spare instances: six
+``or4_1`` for the jammed LSBs, and for STATUS bit 5 two ``a21o_1``, one
+``a22oi_1``, two ``inv_1``, one ``or4_1`` that delays the clear for hold in shift
+mode, and one spare flop for its state. The set gate takes the sign from a
+buffer copy of the sign flop with setup slack to spare (``net2467``), so the
+flop's own net on the gain unit's worst path keeps revision A's load. After
+the ECO 351 of the 360 full spare clusters are untouched, 3.53% of the cell
+area is left in unused spares, and every row point lies within 155.2 um of an
+untouched full cluster (75.4 um of any full cluster, as in revision A).
 
 Views
 -----
@@ -188,11 +194,12 @@ SDC               emip_top.{func,shift}.sdc         ``read_sdc`` on the netlist,
 The GDS is a copy of the final GDS. The SDC views are written by
 ``write_sdc`` from the mode's SDC with its drivers and loads, so the mean
 clock arrivals appear as reference pins chosen at the slow corner. The SPEF
-views are all extracted with the platform's one set of rules, so the three
-files hold the same nominal RC, while sign-off extracts the slow and fast
-corners at its own RC corners. The views have not been read by a parent's
-flow: no parent has placed or routed against the LEF, merged the GDS,
-timed the Liberty in a hierarchy or simulated the netlist view.
+views are extracted with the platform's rules at the capacitance scale of
+their corner (1.12 at slow, 0.88 at fast), so in r26 each equals sign-off's
+SPEF of its corner but for the date line. The views have not been read by a
+parent's flow: no parent has placed or routed against the LEF, merged the
+GDS or simulated the netlist view, and the Liberty was timed only in a parent
+netlist that holds nothing but the model (see below).
 
 Liberty model against flat timing
 ---------------------------------
@@ -207,24 +214,40 @@ clock-to-output arc the latest arrival at the port at the 10 fF load.
 
 Differences are the model's value less the flat one, in ns, over 626 setup
 arcs, 626 hold arcs and 340 clock-to-output arcs at each corner (views of r26's
-revision A).
+revision A, written again by the views stage of run r27).
 
 ========  =======================  =======================  =======================
 corner    setup and hold           setup and hold           clock-to-output
           with the SDC's derates   without derates          without derates
 ========  =======================  =======================  =======================
-slow      -0.248 (smp_data[179])   below 0.001              +0.053 (cln_data[118])
-typical   -0.159 (smp_data[179])   below 0.001              +0.033 (cln_data[118])
-fast      -0.109 (smp_data[179])   below 0.001              +0.023 (cln_data[118])
+slow      -0.248 (smp_data[179])   below 0.001              -0.011 (reg_rdata[0])
+typical   -0.159 (smp_data[179])   below 0.001              -0.007 (reg_rdata[0])
+fast      -0.109 (smp_data[179])   below 0.001              -0.004 (reg_rdata[0])
 ========  =======================  =======================  =======================
 
-Without derates the constraint arcs equal flat timing. The clock-to-output arcs'
-tables are read at 10 fF between points at 1 fF and 94 fF, and the model lumps each
-output's last wire. At the slow corner ``cln_data[118]`` comes out 53 ps later in the
-model than the latest flat arrival, so ``make compare-views``, which fails when a
-constraint arc is more than 10 ps or a clock-to-output arc more than 50 ps off, fails
-at slow. The cause was not traced; the error is on the safe side for setup at the
-parent and 53 ps optimistic for hold there.
+Without derates the constraint arcs equal flat timing, and the clock-to-output
+arcs come within 11 ps. Two details of the output tables matter here. First,
+``write_timing_model`` starts each output's table from the flat arrival at the
+port with the SDC's load in place, and then adds the driver cell's delay from
+the port net's own wire capacitance up to each index load. With the load in the
+SDC it is counted twice, so the views stage writes the model from a copy of the
+SDC without ``set_load``. Second, a parent reads each table at the total
+capacitance of its net, which includes the model's output pin capacitance (the
+block's own wire from the driver to the pin, 0.6 fF at ``cln_data[118]`` and
+18.0 fF at ``cln_data[61]``). ``make compare-views`` reads the table the same
+way, at the 10 fF load plus that pin capacitance.
+
+The first views of r26 had neither change. There the model read 12 to 56 ps late
+at slow, 10 fF times the delay slope of the cell that drives the port, and
+``cln_data[118]``, driven by a hold delay cell (``eco_hold42378``,
+``sg13g2_dlygate4sd3_1``, 5.6 ps per fF at slow), came out 53 ps late, so
+compare-views failed at slow. A parent netlist that holds only the model, timed
+in OpenSTA with 10 fF on every output, read those views 11 to 57 ps late at
+slow, and a model written without the load within 1 ps (run record *r26: the
+views against flat timing*). The tables are read linearly between the driver's
+own index points, exactly as flat timing reads the cell's table, so
+interpolation adds nothing, and the transition tables equal the flat slews from
+1 to 108 fF.
 
 ``write_timing_model`` leaves the SDC's 5% derates out of every arc, the
 block's own clock insertion included. A parent that derates the model's
@@ -235,9 +258,31 @@ cln_data[125]).
 OpenSTA does not derate setup and hold constraints, so at the inputs the
 model stays optimistic by the figures of the first column. A parent must
 leave that margin on the block's input setup and hold, or time the block
-flat. Each clock-to-output arc has one table, the latest path, which without
-derates lies up to 53 ps after the earliest flat arrival at the slow corner
-(r26 views).
+flat.
+
+The model's clock-tree arcs are single values, timed from an ideal edge at
+each clock pin with no slew. With the SDC's ``sg13g2_buf_4`` on every input,
+as the own clock check times the block, the latest flop on ``clk_core`` at
+slow comes 0.282 ns later (4.471 against 4.189 ns, both with the 5% derate),
+and the latest on ``clk_reg`` 0.277 ns later (1.025 against 0.748 ns). The
+views' SPEF and netlist are sign-off's, byte for byte but the SPEF's date
+line, so the whole gap comes from the driver. Along the clock path of
+``u_engine.u_vectors.u_vec1.wdata_q[42]`` it splits as follows.
+
+==============================================================  ======
+part of the gap at slow, with the 5% derate                     ns
+==============================================================  ======
+``buf_4`` into 148.5 fF, up to the root buffer's input          0.1809
+``clkbuf_0_clk_core``, 0.254 ns input slew instead of 0.042 ns  0.0956
+``delaybuf_50_clk_core`` (0.060 instead of 0.051 ns) and later  0.0058
+total                                                           0.2823
+==============================================================  ======
+
+A parent times its own driver into the clock pin's capacitance of 148.5 fF,
+which gives it the first part. The second part can't be carried by a single
+value, because the root buffer's delay grows with the slew that the parent
+brings to ``clk_core``. A parent must add it to the model's insertion, about
+0.1 ns at slow for a ``buf_4`` edge.
 
 The paths from ``rst_core_n`` and ``rst_reg_n`` are bounded by
 ``set_max_delay``, which no Liberty arc carries, so their arcs were not
