@@ -171,7 +171,9 @@ Views
 OpenROAD session of its own corner, because with several corners loaded
 every view gets the slow corner's clock-to-output. ``make check-views`` reads
 every view back with the tool that consumes it, and ``make compare-views``
-compares the Liberty model with flat timing of the netlist.
+compares the Liberty model with flat timing of the netlist. The Liberty models
+are written from the functional SDC without its input drivers and output load,
+because the parent brings its own.
 
 ================  ================================  ======================================================
 view              files                             read back by ``make check-views``
