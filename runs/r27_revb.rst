@@ -15,7 +15,8 @@ drives a ``buf_4`` copy and one scan input beside it. The ECO had hung the spare
 32.4 fF and took 0.456 ns from clock to output. The hold path is the clear of the
 sticky bit. It starts at a register write-data flop, which shift mode clocks through
 the register clock's mux at 1.21 ns at fast, and reaches the reserved flop, whose leaf
-arrives at 1.69 ns, through three gates and the spare ``inv_1``.
+arrives at 1.69 ns, through three gates, the spare ``inv_1`` and the next-state
+``a21o_1``.
 
 Fixes in the ECO
 ----------------
@@ -44,8 +45,8 @@ The ECO's report lists the copies it weighed (r27)::
     sign copy net2463                      driver fanout2463                             4 loads, setup slack 1.432 ns, 109.9 um
     status bit 5 set takes the sign from net2467
 
-The ``buf_4`` that the first plan named (``_163490_``) lies on the worst path too, so
-it was not taken.
+The ``buf_4`` beside the flop (``_163490_``), which r26-revb's record had named as the
+next source, lies on the worst path too, so it was not taken.
 
 r27a: the fanout limit
 ----------------------
