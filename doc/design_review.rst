@@ -78,10 +78,11 @@ parasitics. A row marked open has no test or run that covers it yet.
        register, and a cluster with three OR4 gates for each part sits beside
        each lane's write-back register.
      - Revision A: the project's hook slack check on its sign-off timing
-       (1.81 ns, run r12). Revision B: setup at every corner in the slack
-       check of its own sign-off (signoff/emip_revb.toml), which can run once
-       the ECO database exists; the jammed words are compared bit for bit
-       with the model in every case run of the revision B testbench.
+       (1.81 ns in run r12, 1.583 ns in r26). Revision B: setup at every
+       corner in the slack check of its own sign-off, which passes in run
+       r27 (worst +0.029 ns at slow, on a lane path away from the jam); the
+       jammed words are compared bit for bit with the model in every case
+       run of the revision B testbench.
    * - DR-7
      - A sticky bit on a gated leaf loses its set or clear pulse; a sign taken
        from the running dot product sets falsely (P = [[1, -0.9], [-0.9, 1]]
@@ -94,7 +95,9 @@ parasitics. A row marked open has no test or run that covers it yet.
        keep it, a step abandoned in its sweep and a step built on this case
        (first-row term about -0.24, final x about 7.4) leave it clear; every
        other revision B run checks it clear. The status flop's setup and hold
-       are in revision B's own sign-off timing, as for DR-6.
+       are in revision B's own sign-off timing, as for DR-6, and pass in run
+       r27, where the clear passes a spare OR4 as a delay (run r26-revb had
+       missed shift-mode hold there by 0.023 ns).
    * - DR-8
      - The first clean noise sample after reset takes 28 taps from history
        written before the reset or never written; a clipped reference sample
