@@ -237,10 +237,11 @@ The targets tables of both revisions are the one under Status.
 A `make signoff` from a clean checkout is under way and has not finished. A fresh
 clone of 5ff224e, with an empty build folder, ran `make THREADS=8 final` from 23:31
 on 26 December. Through the global-route repair its stage reports equal r26's byte
-for byte, and its detailed route left the same markers after each iteration (48,454,
-19,214, 17,523, 589, 4 and 0, then 5,258, 559, 432 and 0 after the first antenna
-round). r26's ECO, touch-up and last hold repair ran on 6 threads, and the rebuild
-runs them on 8, so its final database is not yet known to equal r26's. Revision B's
+for byte, its detailed route left the same markers after each iteration and
+antenna round (48,454, 19,214, 17,523, 589, 4 and 0 in the first route), and the
+ECO's extraction of the routed database equals r26's but for the SPEF's date line.
+r26's ECO, touch-up and last hold repair ran on 6 threads, and the rebuild runs them
+on 8, so its final database is not yet known to equal r26's. Revision B's
 ECO changed after 5ff224e, which only revision B's stages read.
 
 ## Mutant survivors
