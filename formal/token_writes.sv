@@ -219,6 +219,10 @@ module token_writes_check (
     // A vector word may differ in pi of the other bank until its row of the next sweep
     // ends, in k of the step's own bank until the next gain pass writes it, and
     // anywhere until the initialization clears it.
+    //
+    // A write of the mutant alone is the kept token's, during a prediction, of pi to the
+    // other bank or of k to the step's own bank. Its address is taken from the mutant's
+    // launch flops, because the original's hold a stale address while its clock is off.
     wire [5:0]  vector_watch = watch[5:0];
     wire [10:0] pi_write = u_gold.SWEEP_FIRST + {1'b0, vector_watch[4:0], 5'd31} + 11'd14;
     wire [10:0] k_write = u_gold.GAIN_FIRST + {6'd0, vector_watch[4:0]} + 11'd11;
@@ -242,7 +246,7 @@ module token_writes_check (
                 name``_write_kept: assert (u_gate_vectors.name.wen_q && u_gold_vectors.name.addr_q == u_gate_vectors.name.addr_q \
                         && u_gold_vectors.name.wdata_q == u_gate_vectors.name.wdata_q); \
             else if (u_gate_vectors.name.wen_q) \
-                name``_write_own: assert (u_gold.state_q == PREDICT && u_gold_vectors.name.addr_q[5] == (u_gold.select_q == index)); \
+                name``_write_own: assert (u_gold.state_q == PREDICT && u_gate_vectors.name.addr_q[5] == (u_gold.select_q == index)); \
             if (u_gold_vectors.name.u_macro.u_model.word != u_gate_vectors.name.u_macro.u_model.word) \
                 name``_differs: assert ((u_gold_vectors.name.wen_q && u_gold_vectors.name.addr_q == vector_watch) \
                         || (initializing && (u_gold.state_q != INIT || count <= {5'd0, vector_watch} + 11'd3)) \
