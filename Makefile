@@ -371,7 +371,7 @@ revb-cases:
 # "case" of each proof reads the bad copy under build/formal/case instead, made by a
 # patch in tests/cases, and must fail.
 FORMAL := build/formal
-PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill
+PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill token_writes
 
 # $(call mutant_copy,source,patch,module to rename or nothing)
 define mutant_copy
@@ -482,8 +482,8 @@ proof-cases: $(foreach proof,$(PROOFS),$(PROOF_FILES_$(proof)) $(CASE_FILES_$(pr
 		else echo "$$proof gave $${status:-no status} on its bad case"; failed=1; fi; \
 	done; exit $$failed
 
-# The bank writes of mutant 92, which do not close yet and so stay out of PROOFS: the
-# proof, which must end in PASS, and its bad case, which must end in FAIL
+# The bank writes of mutant 92 alone, the longest proof (about 11 min): the proof, which
+# must end in PASS, and its bad case, which must end in FAIL
 .PHONY: proof-token-writes
 proof-token-writes: $(PROOF_FILES_token_writes) $(CASE_FILES_token_writes)
 	@failed=0; for task in proof case; do \

@@ -141,7 +141,9 @@ What is closed:
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
 - Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
-  that is used (`make proofs`, see Mutant survivors).
+  that is used, and for the fourth (92) that the sequencer differs only by the kept
+  token and that the token's bank writes land only in words rewritten before they are
+  read (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
   global route and on the detailed router's guides, a local repair with useful skew
   on the routed database, a touch-up and a last hold repair on the extraction of each
@@ -176,10 +178,10 @@ What is open (signoff/pending lists each miss with its figure and cause):
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
   window, by an echo sample and by a restart, and no output of the mutant ever differs
-  from the original. formal/token_kill.sby proves the sequencer part. The proof that
-  the kept token's bank writes are dead (formal/token_writes.sby) ends UNKNOWN, and
-  the lane and gain registers that the token loads are argued and simulated but not
-  proved (see Mutant survivors).
+  from the original. formal/token_kill.sby proves the sequencer part and
+  formal/token_writes.sby proves that the kept token's matrix and vector writes are
+  dead. The lane and gain registers that the token loads are argued and simulated but
+  not proved (see Mutant survivors).
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.25 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*; r26's views read 0.248 ns). The views' latest
@@ -251,16 +253,17 @@ RAM's pins while idle, reads that no output uses or one address bit at every acc
 or when it shows only while a clock gate's test pin is high. The help asks the project
 to answer survivors only, so 24 and 101 are left as they are.
 
-`make proofs` runs an SBY proof for each survivor, the sequencer part only for 92, and
-one for the sequencer timing that the proofs of 108 and 11 need. Each proof reads rtl/
-and a copy of the mutated module under build/formal/rtl, which the patch in
-formal/mutants makes from the original. All of them use smtbmc with z3 and
-k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
+`make proofs` runs an SBY proof for each survivor, two for 92 (the sequencer and the
+bank writes), and one for the sequencer timing that the proofs of 108 and 11 need.
+Each proof reads rtl/ and a copy of the mutated module under build/formal/rtl, which
+the patch in formal/mutants makes from the original. All of them use smtbmc with z3
+and k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
 included. `make proof-cases` runs every proof on a bad copy made by a patch in
-tests/cases, where it must end in FAIL. The weight and matrix proofs model their gated
-clocks (SBY multiclock), which takes two solver steps a clock cycle. The times below
-are wall-clock times from one `make proofs` run on this machine, which took 2 min 39 s
-in all on a shared load.
+tests/cases, where it must end in FAIL. The weight, matrix and bank-write proofs model
+their gated clocks (SBY multiclock), which takes two solver steps a clock cycle. The
+times below are wall-clock times from one `make proofs` run on this machine, which
+took 2 min 39 s in all on a shared load before the bank proof of 92 joined it. That
+proof was timed on its own (`make proof-token-writes`) and adds about 11 min.
 
 | mutant | change | proof | compared in both copies | induction depth | time | verdict |
 |---|---|---|---|---|---|---|
@@ -268,7 +271,7 @@ in all on a shared load.
 | 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word of any address in the cycle its user takes it | 8 cycles | 26 s | equivalent |
 | 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word of any address in the cycle the lane takes it | 4 cycles | 48 s | equivalent |
 | 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 71 s | open |
-| 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks (not in `make proofs`) | each watched bank word in the cycle it is read | 6 cycles tried | UNKNOWN after 10 min 54 s | open |
+| 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks | each watched bank word in the cycle it is read | 6 cycles (12 steps) | 10 min 38 s | banks dead, 92 open |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
 it, and formal/sequencer_reads.sby (16 cycles, 2 s) shows from any inputs when that
@@ -324,17 +327,19 @@ must end in FAIL. One run took 1 min 42 s:
 | matrix_busy | formal/models/sram_free.v | 4 of 4 | 0x00, 0x40, 0x80, 0x82 | 18 s |
 | matrix_busy | tests/cases/proof_tied_free_values.v | 0 of 4 (FAIL) | none | 62 s |
 
-For mutant 92 the sequencer proof shows that the kept token is the only difference
-in the token line, that it belongs to the sweep, the gain or the Newton steps (never
-to the weight pass or a prediction) and that it only runs during the initialization
-or the prediction that abandoned the step. Every request to the weight banks, the
-coil-sum controls, cln_valid and the status and measurement outputs agree with the
+For mutant 92 the sequencer proof shows that the kept token is the only difference in
+the token line, that it belongs to the sweep, the gain or the Newton steps (never to
+the weight pass or a prediction) and that it only runs during the initialization or
+the prediction that abandoned the step. Every request to the weight banks, the coil-
+sum controls, cln_valid and the status and measurement outputs agree with the
 original, turnaround_cycles included. The lane controls (lane_enable, conj, diag,
 scale_enable, align, source_matrix, matrix_group, wb_load, wb_select, pi_add and
 pi_finish), the matrix and vector writes, gain_capture_u, gain_row_done and gain_hold
-can differ, and so can upper_conj and upper_diag, which only a second lane reads. What
-these do to the datapath is not proved, so 92 stays open. No test was added for any
-survivor, since no proof found a counterexample and none is known for 92.
+can differ, and so can upper_conj and upper_diag, which only a second lane reads. The
+bank proof below shows that the matrix and vector writes land only in dead words. What
+the other controls do to the datapath is not proved, so 92 stays open. No test was
+added for any survivor, since no proof found a counterexample and none is known for
+92.
 
 A step is abandoned in two ways, and only after its weight pass (from cycle 136 of
 the step, when the step has stopped locking the sample port). An echo sample accepted
@@ -381,21 +386,41 @@ compares only these outputs, no bench case of this kind can catch mutant 92, so 
 was added to design.json, and the bench already has the twelve runs the sign-off
 allows.
 
-formal/token_writes.sby is an attempt at the bank part. It puts the matrix and vector
-banks of both copies behind the two sequencers, with the lane's write words as shared
-inputs, and asserts that a watched word may differ only where the table above says
-and is equal whenever it is read. It takes the token-line facts of
-formal/token_kill.sby as given, accepts samples only while the engine is ready and
-not locked (as emip_sample_in does), resets in the first cycle only and moves the
-clock on every solver step. Its bad case (tests/cases/proof_init_wrong_copy.patch, an
-initialization of copy B) fails in 10 s. The proof itself passes its base case at 12
-steps (6 cycles), but its induction ended UNKNOWN after 10 min 54 s, with an
-induction trace in which a write of the kept token to the vector banks during a
-prediction breaks the invariant. We have not yet traced whether an invariant is
-missing there or the claim is wrong, so the proof is not part of `make proofs`, and
-`make proof-token-writes` runs it and its bad case alone. A whole-engine proof that
-the outputs are equal, with the lane, the gain unit and both multipliers in both
-copies, was not tried.
+formal/token_writes.sby proves the bank part. It puts the matrix and vector banks of
+both copies behind the two sequencers, with the lane's write words as shared inputs,
+and asserts that a watched word may differ only where the table above says and is
+equal whenever it is read. It takes the token-line facts of formal/token_kill.sby as
+given, accepts samples only while the engine is ready and not locked (as
+emip_sample_in does), resets in the first cycle only and moves the clock on every
+solver step. Its bad case (tests/cases/proof_init_wrong_copy.patch, an initialization
+of copy B) must fail, and fails in 14 s.
+
+The first version of the proof passed its base case at 12 steps but ended UNKNOWN in
+induction after 10 min 54 s (13 min 57 s when we ran it again). Its induction trace
+starts in a prediction at count 2 with vector select 1, where the kept sweep token of
+element (0, 31) writes pi[0] to V0 at count 7, as it does after an abandon at a row
+end. The assertion on a write of the mutant alone took bit 5 of the address from the
+original's launch flops, which held 0x20 because the original's bank clock was off.
+That state can't be reached from reset. The vector clock runs for two cycles past the
+last request, and an edge without a request loads the other bank's launch flops with a
+pi address (bit 5 at 0) and those of the step's own bank with a k address (bit 5 at
+1). The trace also starts with the mutant's vector banks busy from a request at count
+1, which no prediction makes. We did not check this with a bounded run from reset,
+because the first abandon at a row end comes more than 400 cycles after reset. The
+claim was right and only the assertion was misstated, so it now takes the address from
+the mutant's launch flops, which are the ones that write. The proof then passes:
+
+| run | engine | base case | induction | time | result |
+|---|---|---|---|---|---|
+| before | smtbmc z3 | pass, 12 steps | fails at u_vec0_write_own | 13 min 57 s | UNKNOWN |
+| after | smtbmc z3 | pass, 12 steps | pass, 12 steps | 11 min 49 s | PASS |
+| after, `make proof-token-writes` | smtbmc z3 | pass, 12 steps | pass, 12 steps | 10 min 38 s, bad case 14 s | PASS, bad case FAIL |
+
+No other invariant had to be added, and abc pdr was not tried, because the proof holds
+no 64-bit sum. The proof is part of `make proofs` because it finishes within the 900 s
+time-out, though with little margin on a loaded machine. A whole-engine proof that the
+outputs are equal, with the lane, the gain unit and both multipliers in both copies,
+was not tried.
 
 ## Tools
 
@@ -422,7 +447,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make proof-reach` | cover traces of the cycles that the weight and matrix proofs compare, at a free address and with free words, and the same covers on the model with tied free values, where they must fail |
 | `make token-sweep` | mutant 92 against the original in Verilator, with a step abandoned at every cycle of its window (build/token_sweep) |
 | `make token-sweep-case` | the token sweep on its bad copy, where it must fail |
-| `make proof-token-writes` | the open proof of mutant 92's bank writes, alone, and its bad case |
+| `make proof-token-writes` | the proof of mutant 92's bank writes alone, and its bad case |
 | `make views` | the hand-off views from build/emip/6_final.odb as it stands, into build/views: GDS, LEF of the L, Liberty and SPEF for each corner, netlist and the SDC of both modes (`REVISION=B` reads build/revb into build/views/revb) |
 | `make check-views` | every view read back by OpenROAD at each corner and the GDS by KLayout |
 | `make compare-views` | the Liberty model of each corner against flat timing of the netlist with that corner's SPEF |
