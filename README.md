@@ -263,7 +263,8 @@ tests/cases, where it must end in FAIL. The weight, matrix and bank-write proofs
 their gated clocks (SBY multiclock), which takes two solver steps a clock cycle. The
 times below are wall-clock times from one `make proofs` run on this machine, which
 took 2 min 39 s in all on a shared load before the bank proof of 92 joined it. That
-proof was timed on its own (`make proof-token-writes`) and adds about 11 min.
+proof was timed in `make proof-token-writes`, and a whole `make proofs` run with it
+took 15 min 31 s, of which the bank proof took 12 min 26 s.
 
 | mutant | change | proof | compared in both copies | induction depth | time | verdict |
 |---|---|---|---|---|---|---|
@@ -418,9 +419,9 @@ the mutant's launch flops, which are the ones that write. The proof then passes:
 
 No other invariant had to be added, and abc pdr was not tried, because the proof holds
 no 64-bit sum. The proof is part of `make proofs` because it finishes within the 900 s
-time-out, though with little margin on a loaded machine. A whole-engine proof that the
-outputs are equal, with the lane, the gain unit and both multipliers in both copies,
-was not tried.
+time-out, though with little margin on a loaded machine (its three passing runs took
+638 to 746 s). A whole-engine proof that the outputs are equal, with the lane, the
+gain unit and both multipliers in both copies, was not tried.
 
 ## Tools
 
