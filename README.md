@@ -39,9 +39,9 @@ and outline to revision A's. What keeps the block from being signed off:
   0.50 ns at slow in r26), which the useful skew of the ECO widens on purpose.
 - No `make signoff` from a clean checkout has finished (see Release 1.0).
 
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 91683e5 (branch
-run-r27), whose flow, scripts and tests are those of this commit; later commits
-change only documents and run records. The run records are in runs/, one for each run that decided something, and
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of c4fa497, whose
+flow, scripts and tests are those of this commit; later commits change only
+documents. The run records are in runs/, one for each run that decided something, and
 runs/runs.csv lists every run with its commit.
 
 Runs r16 to r27 changed the flow in seven places:
