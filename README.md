@@ -242,8 +242,10 @@ on 26 December. Through the global-route repair its stage reports equal r26's by
 for byte, its detailed route left the same markers after each iteration and
 antenna round (48,454, 19,214, 17,523, 589, 4 and 0 in the first route), and the
 ECO's extraction of the routed database equals r26's but for the SPEF's date line.
-r26's ECO, touch-up and last hold repair ran on 6 threads, and the rebuild runs them
-on 8, so its final database is not yet known to equal r26's. Revision B's
+r26's ECO ran on 6 threads and the rebuild's on 8, and its reroute's extraction again
+equals r26's (setup -0.102 ns and hold -0.027 ns in the session, as in r24). The
+touch-up, the last hold repair, the final stage and both sign-off runs had not
+finished when this was written. Revision B's
 ECO changed after 5ff224e, which only revision B's stages read.
 
 ## Mutant survivors
