@@ -59,3 +59,4 @@ r26-revb,2026-12-26,60d63f4 (branch run-r26),sign-off,-0.033,-0.209,-0.023,,0,,,
 r27a,2026-12-27,c34c789 (branch run-r27),partial sign-off,0.028,0,0.0089,,,,,"revision B on r26's final database with the sticky bit's sign from buffer copy net2466 and the clear through a spare or4_1 (make revb-synth revb THREADS=6, 13 of 30 spares); signoff run signoff/emip_revb.toml -j 5 --record stopped by hand after 19 checks: slack 36 of 36 pass (setup +0.028 ns, hold +0.0089 ns), electrical 13 of 19 (fanout2466/X 9 loads against 8 at every corner and mode)"
 r27,2026-12-27,4c9c7f9 (branch run-r27),sign-off,0.029,0,0.0089,,0,1555021,,"revision B on r26's final database with sign copies at the fanout limit passed over (net2467 taken; make revb THREADS=6, 13 of 30 spares, antenna stage clean after 2 rounds); signoff run signoff/emip_revb.toml --release -j 4 (65 min): SIGNOFF PASS 31 passed; whole run -j 5 --record (118 min, with the kit's extra DRC rules): SIGNOFF PASS 30 passed; XOR empty on 10 layers, 3.53% left in spares within 155.2 um; views of both revisions written without the output load: compare-views within 0.011 ns at every corner"
 r27-a,2026-12-27,4c9c7f9 (branch run-r27),release bars,0.026,0,0.0077,,0,1555021,104244,"revision A's release bars on r26's final database: signoff run signoff/emip.toml --release -j 3 (68 min): SIGNOFF PASS 30 passed"
+r26-arrivals,2026-12-27,d414a34+,reading,,,,,,,,"clock arrivals at every clk_core register of r26's tree-stage, routed and final databases at slow in functional mode (scripts/clock_arrivals.tcl and .py, 3 to 4 threads): spread 0.843 ns on placement estimates, 1.865 ns on the ECO stage's extraction of the route, 1.964 ns on sign-off's SPEF; no stage rerun"

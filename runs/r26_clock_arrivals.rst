@@ -1,0 +1,90 @@
+r26: where the clock spread comes from
+=======================================
+
+The own clock check misses the specification's skew budget on r26's final database:
+1.964 ns at slow against 0.50 ns (specification, section *Clock tree*). This record
+reads r26's databases at three points of the flow and finds at which stage the spread
+arises. No stage was rerun and nothing in the flow was changed.
+
+``scripts/clock_arrivals.tcl`` writes the late rising arrival at every ``clk_core``
+register clock pin in functional mode at the slow corner, keeping only pins that
+``clk_core`` reaches, as the own clock check does, and ``scripts/clock_arrivals.py``
+groups them by unit. Both were run on these databases (OpenROAD, 3 to 4 threads):
+
+==============================  ==============================================  ==========  ============  ========
+database                        parasitics                                      earliest    latest        spread
+==============================  ==============================================  ==========  ============  ========
+4_cts.odb (tree stage)          placement estimate with the flow's fitted RC    2.474 ns    3.317 ns      0.843 ns
+5_route.odb (before the ECO)    the ECO stage's own extraction of it (slow)     2.506 ns    4.371 ns      1.865 ns
+6_final.odb                     sign-off's slow SPEF of r26                     2.507 ns    4.471 ns      1.964 ns
+==============================  ==============================================  ==========  ============  ========
+
+8,564 register clock pins take part in each (macros are left out, as in the own
+check). The final figure equals the own check's. Percentiles (1st, 5th, 50th, 95th,
+99th) in ns::
+
+    tree stage   2.570 2.614 2.914 3.223 3.309
+    routed       2.631 2.688 3.120 3.760 4.026
+    final        2.639 2.727 3.199 3.772 4.026
+
+Causes
+------
+
+1. **The tree stage already misses the budget** (0.843 ns, as review row DR-14
+   found on r12's tree: 0.87 ns). The builder leaves the gated subtrees at different
+   latencies. The sample word gate's registers average 2.610 ns and the error unit's
+   coil sums 2.650 to 2.832 ns, while the result gates of the error unit average
+   3.221 to 3.237 ns and the vector banks' wrappers 3.281 to 3.303 ns.
+2. **Routing adds most of the rest** (from 0.843 to 1.865 ns). Between the tree and the
+   routed database the median pin moves by +0.145 ns, the 95th percentile by +0.603 ns
+   and the most by +1.678 ns. The units that move most are those whose branches run
+   to the banks' taps and pin channels: the vector wrappers (+0.51 and +0.63 ns on
+   average), the error unit's result gates (+0.45 to +0.59 ns), the register port's
+   front end (+0.58 ns), the weight wrapper W0 (+0.47 ns) and the matrix wrappers
+   (+0.22 to +0.42 ns). The sample unit and the coil sums move by 0.07 to 0.10 ns.
+   The tree is built on placement's straight wires, and the routed trunk nets detour
+   round the banks (specification, section *Clock tree*); the repair stage's buffers
+   beside slow clock pins then add their own delay. This is the effect that review
+   rows DR-15, DR-16 and DR-20 describe.
+3. **The ECO's useful skew adds 0.099 ns** to the spread (from 1.865 to 1.964 ns). It
+   moves whole branches later on purpose (for example the regressor's tap slots by
+   about 0.4 ns and the output stage's ``engine_cln_data`` by 0.7 ns), but those land
+   inside the spread that routing left. The latest pin moves from 4.371 ns
+   (``u_engine.u_lane0.u_multiplier_a.im_partial_q[186]``) to 4.471 ns
+   (``u_engine.u_vectors.u_vec1.wdata_q[42]``, behind an ECO delay chain).
+
+Attempts on the tree
+--------------------
+
+Each of these changed the tree stage and was judged in its run record:
+
+=====  =====================================================  ==========================================  ==================
+run    change                                                 figure                                      record
+=====  =====================================================  ==========================================  ==================
+r14    the clock plan of the specification: gates beside      own check at slow 5.13 ns insertion,         r14 record
+       their loads, SRAM taps, the clock mux tapped at the    2.18 ns spread (r12: 6.04 and 2.85 ns)
+       mean, chains ending on ungated flops
+r15c   the tree built on the wire RC fitted to extraction     flops 3.03 to 3.79 ns from the 1st to the    r15 record
+                                                              99th percentile after the tree
+r15d   every clock gate cloned for each part of its loads     flops 2.57 to 3.22 ns after the tree, but    r15 record
+                                                              global route overflowed by 24 and u_vec1
+                                                              was clocked 1.55 ns after its write data;
+                                                              stopped
+r16b   a buffer every 200 um on trunks and level nets in      latest pin at the tree stage 3.80 to         r16 record
+       place of every 100 um                                  3.32 ns; final spread 1.953 ns in r22
+=====  =====================================================  ==========================================  ==================
+
+None of them met 0.50 ns, and the best final figure is r22's 1.953 ns (r26: 1.964 ns).
+The reading above says that a fix has two parts, both in stages before routing: the
+tree stage has to bring the gated subtrees to one latency (0.843 ns now), and the
+tree has to be built on, or repaired against, the routed course of its trunk nets, so
+that the detours round the banks (about 1 ns here) are in the balance. That needs a
+new tree stage and a whole new run, which was not made. The row ``clock_budgets``
+stays in signoff/pending with these figures, and the block is not signed off.
+
+The summaries were made with::
+
+    ARRIVALS_DB=<build>/4_cts.odb ARRIVALS_OUT=cts.txt openroad -no_init -exit scripts/clock_arrivals.tcl
+    ARRIVALS_DB=<build>/5_route.odb ARRIVALS_SPEF=<build>/5_3_eco.before.spef.slow ARRIVALS_OUT=route.txt ...
+    ARRIVALS_DB=<build>/6_final.odb ARRIVALS_SPEF=<sign-off out>/parasitics/slow_1p08V_125C.spef ARRIVALS_OUT=final.txt ...
+    scripts/clock_arrivals.py route.txt cts.txt
