@@ -36,7 +36,7 @@ every corner, and revision B's frozen check holds its base layers, pins, placeme
 and outline to revision A's. What keeps the block from being signed off:
 
 - The own clock check misses the specification's skew budget (1.964 ns against
-  0.50 ns at slow in r26), which the useful skew of the ECO widens on purpose.
+  0.50 ns at slow in r26). The tree stage leaves 0.843 ns and routing most of the rest.
 - No `make signoff` from a clean checkout has finished (see Release 1.0).
 
 CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of c4fa497, whose
@@ -171,8 +171,12 @@ What is open (signoff/pending lists each miss with its figure and cause):
 
 - The specification's clock tree budgets (own clock check, see the table): skew
   1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
-  and insertion at typical and fast over their scaled budgets. The ECO's useful skew
-  widens the skew on purpose; sign-off's own clock checks (clock-pin slew and
+  and insertion at typical and fast over their scaled budgets. The spread is 0.843 ns
+  at the tree stage and 1.865 ns on the routed database before the ECO, whose useful
+  skew adds 0.099 ns (run record *r26: where the clock spread comes from*). Four tree
+  changes (r14, r15c, r15d, r16b) missed the budget; the best final figure is r22's
+  1.953 ns. A fix needs a tree stage balanced against the routed course of its trunk
+  nets and a whole new run. Sign-off's own clock checks (clock-pin slew and
   port-register skew) pass.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
