@@ -56,7 +56,8 @@ Causes
 Attempts on the tree
 --------------------
 
-Each of these changed the tree stage and was judged in its run record:
+Each of these changed the tree stage and was judged in its run record (a fifth, a
+probe of this record, follows below):
 
 =====  =====================================================  ==========================================  ==================
 run    change                                                 figure                                      record
@@ -82,9 +83,52 @@ that the detours round the banks (about 1 ns here) are in the balance. That need
 new tree stage and a whole new run, which was not made. The row ``clock_budgets``
 stays in signoff/pending with these figures, and the block is not signed off.
 
+A fifth attempt: branches balanced at the tree stage (probe)
+-------------------------------------------------------------
+
+``scripts/clock_balance_probe.tcl`` tried the first half of that fix on r26's
+tree-stage database, in scratch folders and on 4 threads, without a flow stage or a
+run past global route. It delays every clock gate whose registers' mean lies more
+than 0.05 ns before 3.10 ns by ``sg13g2_buf_8`` stages in front of the gate's clock
+pin (21 gates, 54 buffers, 0.10 to 0.49 ns each), legalizes, and then runs the flow's
+global-route stage (flow/grt.tcl) on the result. Both figures of each line come from
+the probe's own sessions:
+
+==============================  ================  ====================  ===========================
+point                           r26's tree        branches balanced     worst setup / hold slack
+==============================  ================  ====================  ===========================
+tree stage, placement estimate  2.474 to 3.317,   2.854 to 3.338,       -0.295 / +0.018 ns before,
+                                spread 0.843 ns   spread 0.484 ns       -0.353 / -0.006 ns after
+global route                    2.532 to 4.031,   2.930 to 4.073,       -5.605 / -0.312 ns before,
+                                spread 1.500 ns   spread 1.143 ns       -5.450 / -0.432 ns after
+==============================  ================  ====================  ===========================
+
+At the tree stage the balance meets the budget (0.484 ns against 0.50 ns). On the
+global route the spread is back to 1.143 ns, and it now lies inside the branches:
+the lane's pipeline gate reaches its registers between 2.953 and 3.990 ns, the root's
+own registers between 2.962 and 3.872 ns and the matrix gate between 3.253 and 3.802 ns,
+while the latest branches are the vector gate (mean 3.928 ns) and the error unit's
+result gates (3.719 to 3.784 ns). Leaf by leaf, bringing every leaf net to a common
+arrival on this global route would take 4,053 buffers for a target of 3.50 ns and
+5,549 for 3.60 ns (1,440 and 1,659 of the 1,874 leaf nets, at 0.11 ns a stage; the
+probe counts them and inserts none). That is not a repair to make after routing:
+the late branches have to get earlier, which means a tree whose trunk follows the
+routed course (a designed trunk through the corridors, specification, section
+*Clock tree*), and that is a new tree stage. The probe was not carried past global
+route, and nothing of it is in the flow.
+
 The summaries were made with::
 
     ARRIVALS_DB=<build>/4_cts.odb ARRIVALS_OUT=cts.txt openroad -no_init -exit scripts/clock_arrivals.tcl
     ARRIVALS_DB=<build>/5_route.odb ARRIVALS_SPEF=<build>/5_3_eco.before.spef.slow ARRIVALS_OUT=route.txt ...
     ARRIVALS_DB=<build>/6_final.odb ARRIVALS_SPEF=<sign-off out>/parasitics/slow_1p08V_125C.spef ARRIVALS_OUT=final.txt ...
     scripts/clock_arrivals.py route.txt cts.txt
+
+and the probe with::
+
+    PROBE_STEP=tree PROBE_FROM=<build>/4_cts.odb PROBE_TARGET=3.10 BUILD_DIR=<scratch> THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
+    PROBE_STEP=grt BUILD_DIR=<scratch> THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
+    PROBE_STEP=leaves BUILD_DIR=<scratch> PROBE_TARGETS="3.5 3.6 3.7 3.8" THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
+
+with r26's tree linked as 4_cts.odb in a second scratch folder for the ``grt`` step of
+r26's own tree.

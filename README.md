@@ -175,8 +175,10 @@ What is open (signoff/pending lists each miss with its figure and cause):
   at the tree stage and 1.865 ns on the routed database before the ECO, whose useful
   skew adds 0.099 ns (run record *r26: where the clock spread comes from*). Four tree
   changes (r14, r15c, r15d, r16b) missed the budget; the best final figure is r22's
-  1.953 ns. A fix needs a tree stage balanced against the routed course of its trunk
-  nets and a whole new run. Sign-off's own clock checks (clock-pin slew and
+  1.953 ns. A fifth, a probe on r26's tree (scripts/clock_balance_probe.tcl), balanced
+  the gated branches to 0.484 ns at the tree stage, but read 1.143 ns on global route
+  (r26's tree: 1.500 ns), now inside the branches. A fix needs a tree whose trunk
+  follows the routed course, in a new tree stage, and a whole new run. Sign-off's own clock checks (clock-pin slew and
   port-register skew) pass.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
