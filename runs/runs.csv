@@ -60,3 +60,4 @@ r27a,2026-12-27,c34c789 (branch run-r27),partial sign-off,0.028,0,0.0089,,,,,"re
 r27,2026-12-27,4c9c7f9 (branch run-r27),sign-off,0.029,0,0.0089,,0,1555021,,"revision B on r26's final database with sign copies at the fanout limit passed over (net2467 taken; make revb THREADS=6, 13 of 30 spares, antenna stage clean after 2 rounds); signoff run signoff/emip_revb.toml --release -j 4 (65 min): SIGNOFF PASS 31 passed; whole run -j 5 --record (118 min, with the kit's extra DRC rules): SIGNOFF PASS 30 passed; XOR empty on 10 layers, 3.53% left in spares within 155.2 um; views of both revisions written without the output load: compare-views within 0.011 ns at every corner"
 r27-a,2026-12-27,4c9c7f9 (branch run-r27),release bars,0.026,0,0.0077,,0,1555021,104244,"revision A's release bars on r26's final database: signoff run signoff/emip.toml --release -j 3 (68 min): SIGNOFF PASS 30 passed"
 r26-arrivals,2026-12-27,d414a34+,reading,,,,,,,,"clock arrivals at every clk_core register of r26's tree-stage, routed and final databases at slow in functional mode (scripts/clock_arrivals.tcl and .py, 3 to 4 threads): spread 0.843 ns on placement estimates, 1.865 ns on the ECO stage's extraction of the route, 1.964 ns on sign-off's SPEF; no stage rerun"
+r26-probe,2026-12-27,518eb7e,global route probe,-5.450,,-0.432,,,,,"scripts/clock_balance_probe.tcl on r26's tree-stage database in scratch folders (4 threads): 21 clock gates delayed by 54 buf_8 to a branch mean of 3.10 ns; spread 0.843 -> 0.484 ns at the tree stage (setup -0.295 -> -0.353 ns, hold +0.018 -> -0.006 ns on placement estimates) and 1.500 -> 1.143 ns on the flow's global route (setup -5.605 -> -5.450 ns, hold -0.312 -> -0.432 ns); a leaf-level balance there would need 4,053 to 8,724 buffers for targets of 3.5 to 3.8 ns; not carried past global route"
