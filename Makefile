@@ -589,8 +589,10 @@ check-cases-revb: $(REVB)/6_final.gds $(REVB)/6_final.v
 # Revision A's whole run reads build/emip (signoff/emip.toml), then its own checks follow.
 # Revision B is then built by the ECO on that database and signed off on its own
 # (signoff/emip_revb.toml), with the checks of the base layers and the spares.
-# The own checks run with -k, so that one that fails does not keep the rest from running;
-# the target still fails if any of them does.
+# Each revision's hand-off views are built and checked too, since the views' bad cases
+# read revision A's views (a clean checkout has none before). The own checks run with -k,
+# so that one that fails does not keep the rest from running; the target still fails if
+# any of them does.
 .PHONY: signoff signoff-a signoff-b
 signoff: signoff-a signoff-b
 
@@ -599,7 +601,8 @@ signoff-a: $(BUILD)/6_final.gds $(BUILD)/6_final.odb
 	@failed=0; \
 	signoff run signoff/emip.toml -j $(THREADS) --out build/signoff/emip || failed=1; \
 	scripts/fourstate.sh build/fourstate || failed=1; \
-	$(MAKE) --no-print-directory -k checks check-cases || failed=1; \
+	$(MAKE) --no-print-directory views || failed=1; \
+	$(MAKE) --no-print-directory -k checks check-cases check-views compare-views || failed=1; \
 	exit $$failed
 
 signoff-b: $(BUILD)/6_final.odb
@@ -607,4 +610,6 @@ signoff-b: $(BUILD)/6_final.odb
 	$(MAKE) --no-print-directory revb-synth revb || exit 1; \
 	signoff run signoff/emip_revb.toml -j $(THREADS) --out build/signoff/emip_revb || failed=1; \
 	$(MAKE) --no-print-directory -k checks-revb check-cases-revb || failed=1; \
+	$(MAKE) --no-print-directory REVISION=B views || failed=1; \
+	$(MAKE) --no-print-directory -k REVISION=B check-views compare-views || failed=1; \
 	exit $$failed
