@@ -448,7 +448,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `bash .ci/run` | the continuous-integration run, and the project's test command: model tests, sign-off of lock, design, bench, coverage and mutants, the flow through global placement, the early sign-off on the placed database, the floorplan check and the four-state reset simulation |
 | `make place` | synthesis, floorplan, scan replacement, power grid and global placement into build/emip |
 | `make final` | every stage to the final database, netlist and GDS; the Makefile sets `ROUTE_ALLOW_OVERFLOW=1` (go on past a global route with a few overflows) and `ECO_REPAIR=2` (the ECO's local repair on the routed database, then the touch-up and the last hold repair, as in r26; `ECO_REPAIR=0` keeps the routed database as it is, as in r15h, and `ECO_REPAIR=1` repairs on extracted parasitics with new routes, as in r15g, and leaves the touch-up and the last hold repair out) |
-| `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, the own checks and their bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml` and the XOR, spare-use and spare-coverage checks with their bad cases |
+| `make signoff` | revision A: `signoff run signoff/emip.toml` on build/emip, the four-state simulation, its views, the own checks, the views' checks and the bad cases; then revision B: `make revb-synth revb`, `signoff run signoff/emip_revb.toml`, the XOR, spare-use and spare-coverage checks with their bad cases, and its views with their checks. The own checks run with `-k`, so one miss does not hide the others, and the target fails if any check does |
 | `make revb` | revision B's metal-only ECO on build/emip/6_final.odb into build/revb, its antenna stage (unchanged nets back on revision A's wiring), and its final GDS |
 | `make checks` | the own checks of the final layout: floorplan, scan flush, spare cells, clock tree, revision B hook slack |
 | `make check-cases` | each own check on its bad input, where it must fail |
@@ -467,6 +467,8 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make revb-rtl-case` | revb-rtl on a stale patch, where it must stop |
 | `make revb-cases` | the committed revb_ cases against what the model writes for them |
 | `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
+| `scripts/clock_arrivals.tcl`, `scripts/clock_arrivals.py` | the clock arrival at every clk_core register clock pin of a database, grouped by unit (a reading, not a check; run record *r26: where the clock spread comes from*) |
+| `scripts/clock_balance_probe.tcl` | the probe of a tree balanced by branch on a tree-stage database, in a scratch folder (same record) |
 
 Every stage uses `THREADS` threads (4 unless set); runs repeat exactly at a
 fixed count. build/ is best made a link to a cache folder (`ln -s
