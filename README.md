@@ -18,13 +18,18 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**, although both revisions pass `signoff` under the
-release bars. Revision A is r26's final database (RTL of 3c7a8d7, flow of 701b9af).
-Revision B is the metal-only ECO of run r27 on that database (flow/eco_revb.tcl of
-4c9c7f9).
+Cowberry-EMIP is **not signed off**: the own clock check misses the specification's
+skew budget. Both revisions pass `signoff`, from a clean checkout (run r28) and under
+the release bars (run r27). Revision A is r26's final database (RTL of 3c7a8d7, flow
+of 701b9af), and revision B is the metal-only ECO of r27 on it (flow/eco_revb.tcl of
+4c9c7f9). Run r28 rebuilt both from a fresh clone with an empty build folder, and its
+final databases, DEFs and netlists equal r26's and r27's byte for byte (run record
+*r28: make signoff from a clean checkout*).
 
 | configuration | run | verdict |
 |---|---|---|
+| revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | r28 | **SIGNOFF PASS**, 30 passed |
+| revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 5`) | r28 | **SIGNOFF PASS**, 31 passed |
 | revision A, `signoff run signoff/emip.toml -j 5 --record` | r26 | **SIGNOFF PASS**, 29 passed |
 | revision A, `signoff run signoff/emip.toml --release -j 3` | r27, on r26's database | **SIGNOFF PASS**, 30 passed |
 | revision B, `signoff run signoff/emip_revb.toml --release -j 4` | r27 | **SIGNOFF PASS**, 31 passed |
@@ -33,14 +38,15 @@ Revision B is the metal-only ECO of run r27 on that database (flow/eco_revb.tcl 
 Setup, hold, recovery and removal, slew, capacitance, fanout, the clocks, DRC, LVS,
 routing, antennas, equivalence, gate-level simulation and IR pass in both modes at
 every corner, and revision B's frozen check holds its base layers, pins, placement
-and outline to revision A's. What keeps the block from being signed off:
+and outline to revision A's. Every own check passes in r28 but one, which keeps the
+block from being signed off:
 
 - The own clock check misses the specification's skew budget (1.964 ns against
-  0.50 ns at slow in r26). The tree stage leaves 0.843 ns and routing most of the rest.
-- No `make signoff` from a clean checkout has finished (see Release 1.0).
+  0.50 ns at slow in r26 and r28). The tree stage leaves 0.843 ns and routing most of
+  the rest. Five attempts have missed it, and it stays in signoff/pending.
 
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of c4fa497, whose
-flow, scripts and tests are those of this commit; later commits change only
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 6fd206a (41 min).
+Later commits change the Makefile's sign-off recipe, which CI does not run, and
 documents. The run records are in runs/, one for each run that decided something, and
 runs/runs.csv lists every run with its commit.
 
@@ -147,22 +153,24 @@ What is closed:
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
   global route and on the detailed router's guides, a local repair with useful skew
   on the routed database, a touch-up and a last hold repair on the extraction of each
-  reroute. Revision A's sign-off passes in r26: setup, hold, recovery and removal in
-  both modes at every corner, slew, capacitance and fanout, clock-pin slew and
-  port-register skew, routing, LVS, antennas, DRC and IR.
+  reroute. Revision A's sign-off passes in r26 and again from a clean checkout in r28:
+  setup, hold, recovery and removal in both modes at every corner, slew, capacitance
+  and fanout, clock-pin slew and port-register skew, routing, LVS, antennas, DRC and
+  IR. r28 rebuilt r26's final database byte for byte.
 - Resets held inactive in shift, spare flops off the core reset, chains that start
   and end on ungated flops beside their scan ports, and the test-mode clock tap
   (recovery and removal pass in both modes; port-register skew passes in both modes
   in r26).
 - Revision B's metal-only ECO as a script stage (`make revb`) with its own sign-off
   configuration, and the checks of its base layers, spare use and spare coverage.
-  Its sign-off passes in r27, under the release bars too, with 13 of 30 spares. Its
+  Its sign-off passes in r27, under the release bars too, and in r28 from a clean
+  checkout, with 13 of 30 spares. Its
   antenna stage puts the nets that the ECO wired again without a logical change
   back on revision A's wiring where they break the antenna rule (flow/eco_revb_antenna.tcl),
   which cleared r22's two antenna nets (513.5, 517.4 and 247.9 against 200).
 - The hand-off views (`make views`, `REVISION=B` for revision B), read back at every
-  corner and compared with flat timing within 0.011 ns, both revisions' from r27's
-  views stage (revision A on r26's database).
+  corner and compared with flat timing within 0.011 ns, both revisions' built again
+  in r28's clean checkout (and in r27 before).
 - The own checks, each also seen to fail on its bad input: floorplan, scan flush,
   spares, clock budgets (judged and failing, see below), hook slack, the four-state
   reset simulation, the views, the XOR and the spare count.
@@ -195,7 +203,6 @@ What is open (signoff/pending lists each miss with its figure and cause):
   ns). All of that is the SDC's buf_4 on clk_core, because the two read the same SPEF
   and netlist. About 0.10 ns of it is the root buffer's slower input, which the
   model's single clock-tree value can't carry.
-- Release 1.0: no `make signoff` from a clean checkout has finished (see Release 1.0).
 - Review rows DR-14 to DR-16 and DR-20 (the tree stage's own measurements), and
   DR-22 in part (design review). Each needs a change to the tree or global-route
   stage and a whole new run. DR-21 and DR-24 are fixed in 9501203 and 8d480e5, and
@@ -217,42 +224,46 @@ Flat timing across a hierarchy is not needed, because the block is one flat leve
 
 ## Release 1.0
 
-Release 1.0 is **not released**. Both configurations pass the release bars, but the
-own clock check still misses the specification's skew budget, and no `make signoff`
-from a clean checkout has finished. The bars ran on run r27, with the configurations
-of 4c9c7f9, on r26's final database (revision A) and on revision B's ECO of it
-(run record *r27: revision B's own paths, and the release bars*):
+Release 1.0 is the commit that carries this section. The block is **not signed off**:
+one miss remains, the own clock check's skew budget, which five attempts have left
+(run record *r26: where the clock spread comes from*) and which stays in
+signoff/pending with its figures and cause. Everything else passes in one `make
+signoff` from a clean checkout (run r28, on a fresh clone brought to d527b35, whose
+flow, scripts and tests are those of this commit but for the Makefile's sign-off
+recipe; run record *r28: make signoff from a clean checkout*):
+
+    git clone <repository> emip && cd emip && ln -s /var/cache/<empty folder> build
+    make THREADS=8 final
+    make -j2 signoff THREADS=5
+
+r28 rebuilt revision A to GDS with the same final database, DEF and netlist as r26,
+byte for byte, applied revision B's ECO with the same result as r27, and ran both
+configurations and the own checks. The release bars ran in r27 on those same
+databases (run record *r27: revision B's own paths, and the release bars*):
 
     signoff run signoff/emip.toml --release -j 3 --out /var/cache/emip-r27/release_a
     signoff run signoff/emip_revb.toml --release -j 4 --out /var/cache/emip-r27/release_b
 
 | | revision A | revision B |
 |---|---|---|
-| `signoff run --release` | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
+| `make signoff`, clean checkout (r28) | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
+| `signoff run --release` (r27) | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
 | setup, func slow | +0.026 ns | +0.029 ns |
 | hold, fast, func and shift | +0.0077 ns | +0.0089 ns |
 | slew, capacitance and fanout | pass, 19 of 19 items | pass, 19 of 19 items |
 | clock-pin slew and port-register skew | pass | pass |
-| DRC, LVS, routing, antennas, IR, equivalence, gate-level simulation | pass | pass |
+| DRC, LVS, routing, antennas, IR, equivalence, gate-level simulation | pass; IR 0.19% (2.26 mV) | pass; IR 0.19% (2.26 mV) |
 | frozen base layers, pins, placement and outline | | pass, 11 of 11 items |
-| XOR below Metal1 | | empty on all 10 layers |
-| spare instances used | | 13 of 30 |
+| XOR below Metal1 (own check) | | empty on all 10 layers |
+| spare instances used (own check) | | 13 of 30 |
 | spare cells (own check) | 3.55% of cell area, every row point within 75.4 um of a full cluster | 3.53% unused, within 155.2 um of an untouched full cluster |
-| clock tree budgets (own check) | skew 1.964 ns against 0.50 ns at slow, miss | revision A's tree, unchanged |
+| four-state reset, floorplan, scan flush, hook slack (own checks) | pass; hook slack 1.583 ns | |
+| views read back and compared with flat timing (own checks) | pass; clock-to-output within 0.011, 0.007 and 0.004 ns at slow, typical and fast (r28) | pass, the same figures (r28) |
+| clock tree budgets (own check) | skew 1.964 ns against 0.50 ns at slow, **miss** | revision A's tree, unchanged |
+| each own check on its bad input | fails as it must | fails as it must |
 
-The targets tables of both revisions are the one under Status.
-
-A `make signoff` from a clean checkout is under way and has not finished. A fresh
-clone of 5ff224e, with an empty build folder, ran `make THREADS=8 final` from 23:31
-on 26 December. Through the global-route repair its stage reports equal r26's byte
-for byte, its detailed route left the same markers after each iteration and
-antenna round (48,454, 19,214, 17,523, 589, 4 and 0 in the first route), and the
-ECO's extraction of the routed database equals r26's but for the SPEF's date line.
-r26's ECO ran on 6 threads and the rebuild's on 8, and its reroute's extraction again
-equals r26's (setup -0.102 ns and hold -0.027 ns in the session, as in r24). The
-touch-up, the last hold repair, the final stage and both sign-off runs had not
-finished when this was written. Revision B's
-ECO changed after 5ff224e, which only revision B's stages read.
+The targets of both revisions are the table under Status; revision B meets every
+target of revision A with the figures above. Closed and open are listed under Status.
 
 ## Mutant survivors
 
