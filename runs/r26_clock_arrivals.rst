@@ -56,8 +56,8 @@ Causes
 Attempts on the tree
 --------------------
 
-Each of these changed the tree stage and was judged in its run record (a fifth, a
-probe of this record, follows below):
+Each of these changed the tree stage and was judged in its run record (a fifth and a
+sixth, probes of this record, follow below):
 
 =====  =====================================================  ==========================================  ==================
 run    change                                                 figure                                      record
@@ -117,6 +117,81 @@ routed course (a designed trunk through the corridors, specification, section
 *Clock tree*), and that is a new tree stage. The probe was not carried past global
 route, and nothing of it is in the flow.
 
+A sixth attempt: the tree padded by level on the detailed router's guides (probe)
+--------------------------------------------------------------------------------
+
+The probe above balanced on the first global route, whose clock routes the repair
+stage throws away. Reading the same pins at the end of the repair stage and after
+detailed routing shows where the routed spread is made (``scripts/clock_arrivals.tcl``
+with ``ARRIVALS_GLOBAL_ROUTE=1`` on the two global routes, and on r26's routed database
+with the ECO stage's slow extraction, as above):
+
+==================================================  ================  ===========  ====================================
+database                                            registers         spread       move per pin since the line above
+==================================================  ================  ===========  ====================================
+5_1_grt.odb, first global route                     2.532 to 4.031    1.499 ns
+5_1_repair.odb, the guides of the detailed router   2.534 to 4.469    1.935 ns     -0.156 to +0.915, median +0.011 ns
+5_route.odb, routed, before the ECO                 2.506 to 4.371    1.865 ns     -0.300 to +0.092, median -0.028 ns
+==================================================  ================  ===========  ====================================
+
+The repair stage's clock-pin buffers and its fresh global route for the guides add
+most of what lies between the first global route and the routed layout, and the
+detailed router then keeps every pin within -0.30 and +0.09 ns of the guides. The
+guides are therefore the last point before wires at which a balance holds.
+
+``scripts/clock_balance_probe.tcl`` (step ``pad``) tried that on r26's repair-stage
+database, on 4 threads in a scratch folder. It walks the ``clk_core`` tree from the
+root and, in front of every tree pin whose subtree's latest register ends early, puts
+``sg13g2_buf_2`` stages up to the latest register of the whole tree (4.469 ns). Each of
+four passes pads a share of what is still needed (0.7, 0.9, 1 and 1) and ends in an
+incremental global route on the guides' adjustments:
+
+============  ======  ========  ================  ===========  ===========  ==========
+pass          pins    buffers   registers         spread       setup        hold
+============  ======  ========  ================  ===========  ===========  ==========
+before                          2.534 to 4.469    1.935 ns     -1.433 ns    -0.604 ns
+1             586     893       3.649 to 4.835    1.186 ns     -1.126 ns    -0.656 ns
+2             677     714       4.044 to 4.835    0.792 ns     -1.127 ns    -0.264 ns
+3             220     231       4.068 to 4.835    0.768 ns     -1.236 ns    -0.166 ns
+4             159     161       4.385 to 4.835    0.451 ns     -1.236 ns    -0.074 ns
+============  ======  ========  ================  ===========  ===========  ==========
+
+With 1,999 buffers the spread on the guides comes to 0.451 ns, inside the 0.50 ns
+budget, and setup and hold on the guides get no worse. The latest register, however,
+moves from 4.469 to 4.835 ns. The former latest stays at 4.475 ns, but the pads of the
+first pass come out longer on the incremental route than their stage estimate, and
+1,213 registers end above 4.6 ns (for example the history write data on the root's
+own leaf ``clknet_leaf_13_clk_core_regs``, from 3.170 to 4.835 ns). An earlier version
+of the step, which read the arrival after each insert without a timing update,
+overshot more. The own check would then miss insertion at slow (budget 4.50 ns) as
+well as at typical and fast.
+
+Even a pad without overshoot leaves the latest register where it is. Its clock path
+on the guides (report_checks -format full_clock_expanded on r26's repair-stage
+database) runs through the lane's pipeline gate and 17 ``sg13g2_buf_16`` levels below
+it, 2.34 ns from the gate's output to the leaf, of which two detoured level nets take
+0.376 and 0.440 ns::
+
+    0.801 ^ clkbuf_leaf_8_clk_core/X (sg13g2_buf_16)
+    1.031 ^ u_engine.u_lane0.u_pipe_gate.u_cell/GCLK (sg13g2_slgcp_1)
+    ...
+    1.911 ^ clkbuf_2_3_1_u_engine.u_lane0.pipe_clk/X (sg13g2_buf_16)
+    2.287 ^ clkbuf_2_3_2_u_engine.u_lane0.pipe_clk/X (sg13g2_buf_16)   0.388 pF
+    2.727 ^ clkbuf_3_7_0_u_engine.u_lane0.pipe_clk/X (sg13g2_buf_16)
+    ...
+    3.367 ^ clkbuf_leaf_116_u_engine.u_lane0.pipe_clk/X (sg13g2_buf_16)
+
+A balanced tree puts every register at the latest one, so insertion at typical and
+fast, which r26 already misses (3.010 and 2.188 ns against 2.835 and 1.935 ns), can't
+be met by delay alone, and the ECO's 0.099 ns and the router's -0.30 to +0.09 ns come
+on top of the guides' spread. A fix therefore has three parts: the late branches made
+earlier in the tree stage (the lane's pipeline gate cloned for each region of its
+loads, as review row DR-17 proposes, which r15d tried for every gate and stopped on
+overflow), the rest padded by level on the guides, and the ECO's useful skew held
+inside what is left of the budget. That is a new tree stage and a whole new run, which
+was not made. The probe was not carried past global route, and nothing of it is in
+the flow.
+
 The summaries were made with::
 
     ARRIVALS_DB=<build>/4_cts.odb ARRIVALS_OUT=cts.txt openroad -no_init -exit scripts/clock_arrivals.tcl
@@ -129,6 +204,9 @@ and the probe with::
     PROBE_STEP=tree PROBE_FROM=<build>/4_cts.odb PROBE_TARGET=3.10 BUILD_DIR=<scratch> THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
     PROBE_STEP=grt BUILD_DIR=<scratch> THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
     PROBE_STEP=leaves BUILD_DIR=<scratch> PROBE_TARGETS="3.5 3.6 3.7 3.8" THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
+    PROBE_STEP=pad PROBE_FROM=<build>/5_1_repair.odb PROBE_SHARES="0.7 0.9 1 1" BUILD_DIR=<scratch> THREADS=4 openroad -no_init -exit scripts/clock_balance_probe.tcl
+    ARRIVALS_DB=<build>/5_1_repair.odb ARRIVALS_GLOBAL_ROUTE=1 ARRIVALS_OUT=repair.txt openroad -no_init -exit scripts/clock_arrivals.tcl
+    scripts/clock_arrivals.py route.txt repair.txt
 
 with r26's tree linked as 4_cts.odb in a second scratch folder for the ``grt`` step of
 r26's own tree.

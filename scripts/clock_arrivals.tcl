@@ -1,7 +1,8 @@
 # Clock arrival at every clk_core register clock pin of a database, one line a pin, for
 # scripts/clock_arrivals.py to group by unit. Not a check: it judges nothing.
-# usage: ARRIVALS_DB=db ARRIVALS_OUT=file [ARRIVALS_SPEF=spef] openroad -no_init -exit scripts/clock_arrivals.tcl
-# Without ARRIVALS_SPEF the wires are estimated from placement with the flow's fitted RC.
+# usage: ARRIVALS_DB=db ARRIVALS_OUT=file [ARRIVALS_SPEF=spef | ARRIVALS_GLOBAL_ROUTE=1] openroad -no_init -exit scripts/clock_arrivals.tcl
+# Without ARRIVALS_SPEF the wires are estimated with the flow's fitted RC, from placement
+# or, with ARRIVALS_GLOBAL_ROUTE=1, from the database's global route.
 # Slow corner, functional mode.
 
 if {[catch {
@@ -19,7 +20,11 @@ if {[catch {
         read_spef $::env(ARRIVALS_SPEF)
     } else {
         set_flow_rc slow
-        estimate_parasitics -placement
+        if {[info exists ::env(ARRIVALS_GLOBAL_ROUTE)] && $::env(ARRIVALS_GLOBAL_ROUTE)} {
+            estimate_parasitics -global_routing
+        } else {
+            estimate_parasitics -placement
+        }
     }
     set out [open $::env(ARRIVALS_OUT) w]
     set count 0

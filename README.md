@@ -185,9 +185,14 @@ What is open (signoff/pending lists each miss with its figure and cause):
   changes (r14, r15c, r15d, r16b) missed the budget; the best final figure is r22's
   1.953 ns. A fifth, a probe on r26's tree (scripts/clock_balance_probe.tcl), balanced
   the gated branches to 0.484 ns at the tree stage, but read 1.143 ns on global route
-  (r26's tree: 1.500 ns), now inside the branches. A fix needs a tree whose trunk
-  follows the routed course, in a new tree stage, and a whole new run. Sign-off's own clock checks (clock-pin slew and
-  port-register skew) pass.
+  (r26's tree: 1.500 ns), now inside the branches. A sixth, a probe on the detailed
+  router's guides, padded the tree by level with 1,999 buffers to 0.451 ns there, but
+  the latest register moved from 4.469 to 4.835 ns, over the insertion budget at slow,
+  and padding can't bring insertion at typical and fast within budget. A fix needs the
+  late branches made earlier in a new tree stage (the lane's pipeline gate reaches its
+  latest registers through 17 buffer levels), the rest padded on the guides, and a
+  whole new run. Sign-off's own clock checks (clock-pin slew and port-register skew)
+  pass.
 - Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
   proved equivalent nor killed, and no bench case is known that could kill it. The
   token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
@@ -225,7 +230,7 @@ Flat timing across a hierarchy is not needed, because the block is one flat leve
 ## Release 1.0
 
 Release 1.0 is the commit that carries this section. The block is **not signed off**:
-one miss remains, the own clock check's skew budget, which five attempts have left
+one miss remains, the own clock check's skew budget, which six attempts have left
 (run record *r26: where the clock spread comes from*) and which stays in
 signoff/pending with its figures and cause. Everything else passes in one `make
 signoff` from a clean checkout (run r28, on a fresh clone brought to d527b35, whose
@@ -479,7 +484,7 @@ numpy and pytest, GNU make, and the IHP SG13G2 PDK at
 | `make revb-cases` | the committed revb_ cases against what the model writes for them |
 | `python3 scripts/congestion_summary.py` | overflow of a global-route congestion report by direction, macro and tile |
 | `scripts/clock_arrivals.tcl`, `scripts/clock_arrivals.py` | the clock arrival at every clk_core register clock pin of a database, grouped by unit (a reading, not a check; run record *r26: where the clock spread comes from*) |
-| `scripts/clock_balance_probe.tcl` | the probe of a tree balanced by branch on a tree-stage database, in a scratch folder (same record) |
+| `scripts/clock_balance_probe.tcl` | the probes of a tree balanced by branch on a tree-stage database and padded by level on the repair stage's guides, in a scratch folder (same record) |
 
 Every stage uses `THREADS` threads (4 unless set); runs repeat exactly at a
 fixed count. build/ is best made a link to a cache folder (`ln -s
