@@ -371,7 +371,7 @@ revb-cases:
 # "case" of each proof reads the bad copy under build/formal/case instead, made by a
 # patch in tests/cases, and must fail.
 FORMAL := build/formal
-PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill token_writes
+PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill token_writes token_steps token_reads token_lane
 
 # $(call mutant_copy,source,patch,module to rename or nothing)
 define mutant_copy
@@ -417,6 +417,33 @@ $(FORMAL)/rtl/emip_matrix_92.v: rtl/emip_matrix.v
 $(FORMAL)/case/emip_matrix_92.v: rtl/emip_matrix.v tests/cases/proof_init_wrong_copy.patch
 	$(call mutant_copy,$<,tests/cases/proof_init_wrong_copy.patch,emip_matrix)
 
+# The lane proof of mutant 92 puts the original lane and gain unit under the mutant's
+# names. Its bad case is a gain unit whose kill starts the reciprocal sequence, and that
+# of the step proof a sequencer whose counts start at 2, in both copies.
+$(FORMAL)/rtl/emip_lane_92.v: rtl/emip_lane.v
+	@mkdir -p $(@D)
+	sed 's/^module emip_lane /module emip_lane_mutant /' $< > $@
+
+$(FORMAL)/rtl/emip_gain_92.v: rtl/emip_gain.v
+	@mkdir -p $(@D)
+	sed 's/^module emip_gain /module emip_gain_mutant /' $< > $@
+
+$(FORMAL)/rtl/emip_vectors_92.v: rtl/emip_vectors.v
+	@mkdir -p $(@D)
+	sed 's/^module emip_vectors /module emip_vectors_mutant /' $< > $@
+
+$(FORMAL)/case/emip_vectors_92.v: rtl/emip_vectors.v tests/cases/proof_vector_clock_short.patch
+	$(call mutant_copy,$<,tests/cases/proof_vector_clock_short.patch,emip_vectors)
+
+$(FORMAL)/case/emip_gain_92.v: rtl/emip_gain.v tests/cases/proof_kill_runs_reciprocal.patch
+	$(call mutant_copy,$<,tests/cases/proof_kill_runs_reciprocal.patch,emip_gain)
+
+$(FORMAL)/case/steps/emip_sequencer.v: rtl/emip_sequencer.v tests/cases/proof_late_count.patch
+	$(call mutant_copy,$<,tests/cases/proof_late_count.patch,)
+
+$(FORMAL)/case/steps/emip_sequencer_92.v: $(FORMAL)/case/steps/emip_sequencer.v formal/mutants/92_token_kill.patch
+	$(call mutant_copy,$<,formal/mutants/92_token_kill.patch,emip_sequencer)
+
 # W1 and every other macro of the weight banks stay original.
 $(FORMAL)/rtl/emip_weights_108.v: rtl/emip_weights.v
 	@mkdir -p $(@D)
@@ -433,6 +460,11 @@ TOKEN_KILL_SKIP := tok_valid,conj_q,diag_q,scale_enable_q,wb_load_q,wb_select_q,
 $(FORMAL)/token_kill_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
 	@mkdir -p $(@D)
 	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --outputs --skip $(TOKEN_KILL_SKIP) > $@
+
+$(FORMAL)/token_lane_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
+	@mkdir -p $(@D)
+	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --outputs --skip $(TOKEN_KILL_SKIP) \
+		--gold u_gold.u_sequencer --gate u_gate.u_sequencer > $@
 
 $(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sram_64x64.v
 	@mkdir -p $(@D)
@@ -461,6 +493,23 @@ PROOF_FILES_token_writes := formal/token_writes.sby formal/token_writes.sv $(FOR
 	$(FORMAL)/rtl/emip_sequencer_92.v $(FORMAL)/rtl/emip_matrix_92.v formal/models/sram_free.v \
 	formal/models/free_values.v formal/models/clock_toggle.v
 CASE_FILES_token_writes := $(FORMAL)/case/emip_matrix_92.v
+
+PROOF_FILES_token_steps := formal/token_steps.sby formal/token_steps.sv formal/token_steps.svh \
+	$(FORMAL)/token_kill_pairs.svh $(FORMAL)/rtl/emip_sequencer_92.v
+CASE_FILES_token_steps := $(FORMAL)/case/steps/emip_sequencer.v $(FORMAL)/case/steps/emip_sequencer_92.v
+
+PROOF_FILES_token_reads := formal/token_reads.sby formal/token_reads.sv formal/token_reads_copy.svh \
+	formal/token_facts.svh formal/token_steps.svh $(FORMAL)/token_lane_pairs.svh \
+	$(FORMAL)/rtl/emip_sequencer_92.v $(FORMAL)/rtl/emip_vectors_92.v formal/models/sram_read_free.v \
+	formal/models/free_values.v formal/models/clock_toggle.v
+CASE_FILES_token_reads := $(FORMAL)/case/emip_vectors_92.v
+
+PROOF_FILES_token_lane := formal/token_lane.sby formal/token_lane.sv formal/token_lane_copy.svh \
+	formal/token_facts.svh formal/token_steps.svh $(FORMAL)/token_lane_pairs.svh \
+	$(FORMAL)/rtl/emip_sequencer_92.v $(FORMAL)/rtl/emip_lane_92.v $(FORMAL)/rtl/emip_gain_92.v \
+	formal/models/cmul_free.v formal/models/arith_free.v formal/models/free_values.v \
+	formal/models/clock_toggle.v
+CASE_FILES_token_lane := $(FORMAL)/case/emip_gain_92.v
 
 # A proof passes only on PASS: FAIL, UNKNOWN, ERROR and TIMEOUT all stop make.
 $(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)
