@@ -417,9 +417,8 @@ $(FORMAL)/rtl/emip_matrix_92.v: rtl/emip_matrix.v
 $(FORMAL)/case/emip_matrix_92.v: rtl/emip_matrix.v tests/cases/proof_init_wrong_copy.patch
 	$(call mutant_copy,$<,tests/cases/proof_init_wrong_copy.patch,emip_matrix)
 
-# The lane proof of mutant 92 puts the original lane and gain unit under the mutant's
-# names. Its bad case is a gain unit whose kill starts the reciprocal sequence, and that
-# of the step proof a sequencer whose counts start at 2, in both copies.
+# The read-path and lane proofs of mutant 92 put the original vector banks, lane and gain
+# unit under the mutant's names. The bad case of the step proof patches both sequencers.
 $(FORMAL)/rtl/emip_lane_92.v: rtl/emip_lane.v
 	@mkdir -p $(@D)
 	sed 's/^module emip_lane /module emip_lane_mutant /' $< > $@

@@ -112,7 +112,7 @@ their run; runs/runs.csv lists every run with its commit.
 | echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
 | line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 to r26 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; three survivors proved equivalent | sign-off mutants, r12 to r26; `make proofs` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors proved equivalent | sign-off mutants, r12 to r26; `make proofs` |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -146,10 +146,9 @@ What is closed:
   as patches in eco/ that `make revb-rtl` applies to a copy.
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
-- Proofs that three of r12's four mutant survivors (11, 30 and 108) change no output
-  that is used, and for the fourth (92) that the sequencer differs only by the kept
-  token and that the token's bank writes land only in words rewritten before they are
-  read (`make proofs`, see Mutant survivors).
+- Proofs that r12's four mutant survivors (11, 30, 108 and 92) change no output that
+  is used. Five of them follow the kept token of 92 through the sequencer, the banks,
+  the lane and the gain unit (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
   global route and on the detailed router's guides, a local repair with useful skew
   on the routed database, a touch-up and a last hold repair on the extraction of each
@@ -188,14 +187,6 @@ What is open (signoff/pending lists each miss with its figure and cause):
   (r26's tree: 1.500 ns), now inside the branches. A fix needs a tree whose trunk
   follows the routed course, in a new tree stage, and a whole new run. Sign-off's own clock checks (clock-pin slew and
   port-register skew) pass.
-- Mutant 92 of r12 ('!kill' stuck at 1 for stage 5 of the token line) is neither
-  proved equivalent nor killed, and no bench case is known that could kill it. The
-  token sweep (`make token-sweep`) abandons a step at every cycle of the abandonable
-  window, by an echo sample and by a restart, and no output of the mutant ever differs
-  from the original. formal/token_kill.sby proves the sequencer part and
-  formal/token_writes.sby proves that the kept token's matrix and vector writes are
-  dead. The lane and gain registers that the token loads are argued and simulated but
-  not proved (see Mutant survivors).
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.25 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*; r26's views read 0.248 ns). The views' latest
@@ -273,26 +264,32 @@ RAM's pins while idle, reads that no output uses or one address bit at every acc
 or when it shows only while a clock gate's test pin is high. The help asks the project
 to answer survivors only, so 24 and 101 are left as they are.
 
-`make proofs` runs an SBY proof for each survivor, two for 92 (the sequencer and the
-bank writes), and one for the sequencer timing that the proofs of 108 and 11 need.
+`make proofs` runs an SBY proof for each survivor, five for 92 (the sequencer, its
+states, the bank writes, the bank read paths and the lane), and one for the sequencer
+timing that the proofs of 108 and 11 need.
 Each proof reads rtl/ and a copy of the mutated module under build/formal/rtl, which
 the patch in formal/mutants makes from the original. All of them use smtbmc with z3
 and k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
 included. `make proof-cases` runs every proof on a bad copy made by a patch in
-tests/cases, where it must end in FAIL. The weight, matrix and bank-write proofs model
-their gated clocks (SBY multiclock), which takes two solver steps a clock cycle. The
-times below are wall-clock times from one `make proofs` run on this machine, which
-took 2 min 39 s in all on a shared load before the bank proof of 92 joined it. That
+tests/cases, where it must end in FAIL. The weight, matrix, bank-write, read-path and
+lane proofs model their gated clocks (SBY multiclock), which takes two solver steps a
+clock cycle. The times below are wall-clock times from one `make proofs` run on this
+machine, which took 2 min 39 s in all on a shared load before the bank proof of 92
+joined it. That
 proof was timed in `make proof-token-writes`, and a whole `make proofs` run with it
-took 15 min 31 s, of which the bank proof took 12 min 26 s.
+took 15 min 31 s, of which the bank proof took 12 min 26 s. The three later proofs of
+92 were timed in one `make -j2 proofs` run of all nine proofs, which took 16 min 46 s.
 
 | mutant | change | proof | compared in both copies | induction depth | time | verdict |
 |---|---|---|---|---|---|---|
 | 30 | turn_value_q never reset | formal/turn_value.sby on the sequencer | every output and register | 12 cycles | 8 s | equivalent |
 | 108 | W0's ren_q stuck at 1 | formal/weight_read.sby on the weight banks | the host answer, and each word of any address in the cycle its user takes it | 8 cycles | 26 s | equivalent |
 | 11 | the matrix's busy_q[1] stuck at 1 | formal/matrix_busy.sby on the matrix banks | each group word of any address in the cycle the lane takes it | 4 cycles | 48 s | equivalent |
-| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 71 s | open |
-| 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks | each watched bank word in the cycle it is read | 6 cycles (12 steps) | 10 min 38 s | banks dead, 92 open |
+| 92 | '!kill' stuck at 1 for stage 5 of the token line | formal/token_kill.sby on the sequencer only | every output and register but the controls of the lane, the gain unit and the bank writes | 14 cycles | 71 s | sequencer |
+| 92 | the same | formal/token_steps.sby on both sequencers | the original's reachable states, the stage of each token and its lane controls, and the counts of the kept token | 12 cycles | 61 s | sequencer |
+| 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks | each watched bank word in the cycle it is read | 6 cycles (12 steps) | 10 min 38 s | banks dead |
+| 92 | the same | formal/token_reads.sby on both sequencers with the read paths of the banks | the vector words in every cycle, the matrix group words when a sweep token adds them | 1.5 cycles (3 steps) | 17 s | read paths |
+| 92 | the same | formal/token_lane.sby on both sequencers with a lane and a gain unit each | every bank write word of the original, the hold decision and every product a coil sum takes | 1 cycle (2 steps) | 9 min 6 s | equivalent, with the four above |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
 it, and formal/sequencer_reads.sby (16 cycles, 2 s) shows from any inputs when that
@@ -311,14 +308,20 @@ The proofs rest on these assumptions, which each wrapper states where it makes t
 | registers without reset start from zeros, the same in both copies (turn_value_q of mutant 30 starts free) | all | the sign-off's own proofs start from zeros |
 | macro contents start equal in both copies and are otherwise free | 108, 11, 92 banks | the most general start that two copies of one block can share |
 | each macro holds only the word at the watched address, one free address for every macro of both copies, and a read of any other address returns a free word | 108, 11, 92 banks | a proof for a free address holds for every address, and a word read elsewhere is never compared |
-| scan_en is low | 108, 11 | [[inserted]] holds it at 0 in function mode |
+| scan_en is low | 108, 11, 92 reads, 92 lane | [[inserted]] holds it at 0 in function mode |
 | no bank is read and written in one cycle | 108, 11, 92 banks | the port-use assertion of the SRAM wrappers, which every bench run checks |
 | the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
 | the lane takes W0's word only with y_load and Y_WEIGHT, the weight-pass word only under source_weight and a matrix word only under source_matrix | 108, 11 | read from emip_lane and emip_cmul_32x32, not proved |
-| the token line and every control outside the skip list agree, as formal/token_kill.sby proves | 92 banks | taken as given |
-| the lanes of both copies present the same write word whenever both copies write | 92 banks | the argued part of the lane, not proved |
-| the sample port accepts only while the engine is ready and not locked | 92 banks | read from emip_sample_in, not proved |
-| reset in the first cycle only, and one clock edge in every solver step | 92 banks | as for 11, and so that the induction depth counts cycles |
+| the token line and every control outside the skip list agree, as formal/token_kill.sby proves | 92 banks, steps, reads, lane | taken as given |
+| within a step the hold flags agree, as formal/token_kill.sby proves | 92 reads, lane | taken as given |
+| the original's states, token stages and lane controls and the counts of the kept token, as formal/token_steps.sby proves | 92 reads, lane | taken as given |
+| the lanes of both copies present the same write word whenever both copies write | 92 banks | formal/token_lane.sby proves it for every write of the original, and the mutant makes every write of the original |
+| both sequencers take one diag_high | 92, 92 banks, steps, reads | formal/token_lane.sby proves that the two lanes' diag_high agree whenever the original checks a diagonal, the only time a sequencer reads it |
+| both copies read each macro in the same cycles and get the same word, as formal/token_writes.sby proves | 92 reads | a macro holds its output between reads, as formal/models/sram_free.v does |
+| the lane's bank words agree as formal/token_reads.sby proves | 92 lane | taken as given |
+| the sample port accepts only while the engine is ready and not locked | 92 banks, steps, reads, lane | read from emip_sample_in, not proved |
+| reset in the first cycle only, and one clock edge in every solver step | 92 banks, reads, lane (steps: reset only) | as for 11, and so that the induction depth counts cycles |
+| one lane (LANES = 1) | 92 steps, reads, lane | the configuration that is built |
 
 The macros follow the kit's behavioural model with the byte mask at ones and BIST off,
 which formal/models/sram_free.v asserts. Each macro there keeps one word, at a free
@@ -357,10 +360,9 @@ original, turnaround_cycles included. The lane controls (lane_enable, conj, diag
 scale_enable, align, source_matrix, matrix_group, wb_load, wb_select, pi_add and
 pi_finish), the matrix and vector writes, gain_capture_u, gain_row_done and gain_hold
 can differ, and so can upper_conj and upper_diag, which only a second lane reads. The
-bank proof below shows that the matrix and vector writes land only in dead words. What
-the other controls do to the datapath is not proved, so 92 stays open. No test was
-added for any survivor, since no proof found a counterexample and none is known for
-92.
+bank proof below shows that the matrix and vector writes land only in dead words, and
+the lane proof at the end of this section shows what the other controls do. No test
+was added for any survivor, since no proof found a counterexample.
 
 A step is abandoned in two ways, and only after its weight pass (from cycle 136 of
 the step, when the step has stopped locking the sample port). An echo sample accepted
@@ -440,8 +442,87 @@ the mutant's launch flops, which are the ones that write. The proof then passes:
 No other invariant had to be added, and abc pdr was not tried, because the proof holds
 no 64-bit sum. The proof is part of `make proofs` because it finishes within the 900 s
 time-out, though with little margin on a loaded machine (its three passing runs took
-638 to 746 s). A whole-engine proof that the outputs are equal, with the lane, the
-gain unit and both multipliers in both copies, was not tried.
+638 to 746 s, and 13 min 0 s in the `make -j2 proofs` run that timed the later proofs).
+
+Three further proofs close what the kept token does to the lane and the gain unit.
+formal/token_lane.sby puts a lane and a gain unit behind each of the two sequencers and
+proves that every word the original writes to the matrix, vector and weight banks
+equals the mutant's in the same cycle, that the hold decision sees the same diagonal
+in both copies and that every product a coil sum takes agrees. With the bank proof
+this shows that mutant 92 changes no output, so 92 is equivalent under the
+assumptions in the table above.
+
+The lane proof reduces the datapath in four ways. Each reduction lets the model do
+everything the RTL can, so a pass holds for the RTL:
+
+| reduction | model | ground |
+|---|---|---|
+| multipliers A and B | each keeps the operands that it registers, and its product register loads a free word (formal/models/cmul_free.v) | the product is a function of the registered operands, and the proof ties the free words of the two copies together only in a cycle in which their operands agree |
+| adders, range checks and carry-save trees of the lane and the gain unit | each returns a free word (formal/models/arith_free.v), tied between the copies in the same way | as for the multipliers. The selects, shifts, tables and saturations around them are the RTL's |
+| regressor, coil sums and weight banks | one free word for both copies (u_word, xi_word, w0_word, w1_word and pass_word) | their controls agree in both copies (formal/token_kill.sby), and the proof asserts that the coil sums and the weight banks take the same word in both copies whenever they take one, so each of them holds the same state in both copies |
+| matrix and vector banks | the vector words are one free word for both copies, and the matrix group words of the two copies agree whenever an original sweep token adds them | formal/token_reads.sby proves both |
+
+formal/token_reads.sby puts the read paths of the banks of both copies behind the two
+sequencers and leaves the macro contents out. Each macro's output holds between reads
+and takes a free word at a read, the same in both copies (formal/models/sram_read_free.v),
+because formal/token_writes.sby proves that both copies read each macro in the same
+cycles at the same address and get the same word. The proof shows that the mutant's
+bank clocks run whenever the original's do, that each capture flop follows its macro
+and that the matrix group words agree in the cycle a sweep token adds them.
+formal/token_steps.sby proves the sequencer facts that both need: the reachable states
+of the original, the stage of every sweep, gain, dot, Newton and prediction token at
+each count, the lane controls that each token raises at its stage, and the count at
+which the kept token reaches each stage.
+
+The lane proof holds by k-induction at 2 solver steps with these invariants:
+
+| state | agrees in both copies |
+|---|---|
+| operands of multiplier A | always |
+| each lane pipeline register (the products, q, t, the scaled words and fit flags, wb, the operands of multiplier B) | while an original token is at the stage that reads it |
+| row sum and pi | in a step, from the first row of the sweep on (from counts 139 and 171) |
+| skipped lane controls (conj, diag, scale_enable, align, source_matrix, matrix_group, wb_load, wb_select, pi_add, pi_finish) | outside an initialization or prediction, and in one wherever an original token reads them |
+| serial sum and reciprocal sequence of the gain unit | except from count 8 to count 24 of an initialization or prediction, where the mutant runs the sum or the sequence that a kept row end starts |
+| u, x and the reciprocal words of the gain unit | in a step, from the count after their first write in the step |
+
+The five proofs of 92 take each other's claims as given. This is sound because each
+claim about a cycle rests on the others only in earlier cycles. The banks return words
+written in earlier cycles, the lane's registers hold words taken in earlier cycles,
+and the sequencer reads the diagonal only for its next hold flag. Consider the first
+cycle in which any of the claims fails. Up to that cycle every proof sees a faithful
+copy of both engines, so the claim would fail in its own proof. Only the lane proof
+gives each sequencer its own diag_high. The others give both sequencers one input, and
+the lane proof shows that the two agree whenever the original checks a diagonal, the
+only time a sequencer reads it.
+
+The lane proof took these runs. Counterexamples to induction were found with smtbmc
+yices, which is faster on this model, and every verdict here is z3's.
+
+| run | model | depth | result | time |
+|---|---|---|---|---|
+| 1 | both engines with lanes, gain units and bank read paths, the shared regressor, weight banks and coil sums, the multipliers reduced, the sequencer facts asserted | 8 steps | TIMEOUT in induction | 15 min 1 s |
+| 2 | run 1 | 4 steps | TIMEOUT in induction | 15 min 1 s |
+| 3 | the regressor, weight banks and coil sums as shared free words, the sequencer facts from formal/token_steps.sby, the adders, range checks and carry-save trees reduced | 3 steps | stopped in induction | about 4 min |
+| 4 | run 3 with the read paths in formal/token_reads.sby | 3 steps | PASS | 14 min 1 s |
+| 5 | run 4 with the lock, the lane controls and the prediction tokens added to formal/token_steps.sby | 3 steps | PASS | 7 min 23 s |
+| 6 | run 5 | 2 steps | PASS | 7 min 0 s |
+| 7 | run 6 in `make -j2 proofs` | 2 steps | PASS | 9 min 6 s |
+
+Two runs stopped by hand between runs 2 and 3 are left out. abc pdr, with every
+assertion folded into one output, was tried on the model of run 4 and stopped after
+6 min in its second frame.
+
+Each new proof ends in FAIL on its bad case in `make proof-cases`, which ran all nine
+bad cases in 1 min 8 s:
+
+| proof | bad case | result |
+|---|---|---|
+| formal/token_steps.sby | tests/cases/proof_late_count.patch, both sequencers count from 2 | FAIL in 4 s |
+| formal/token_reads.sby | tests/cases/proof_vector_clock_short.patch, the mutant's vector clock stops a cycle after a request | FAIL in 12 s |
+| formal/token_lane.sby | tests/cases/proof_kill_runs_reciprocal.patch, a kill starts the reciprocal sequence of the mutant's gain unit | FAIL in 15 s |
+
+Each fails in its base case within a few cycles of reset. None of them shows a kept
+token, because the first abandon comes more than 400 cycles after reset.
 
 ## Tools
 
