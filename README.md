@@ -448,9 +448,11 @@ Three further proofs close what the kept token does to the lane and the gain uni
 formal/token_lane.sby puts a lane and a gain unit behind each of the two sequencers and
 proves that every word the original writes to the matrix, vector and weight banks
 equals the mutant's in the same cycle, that the hold decision sees the same diagonal
-in both copies and that every product a coil sum takes agrees. With the bank proof
-this shows that mutant 92 changes no output, so 92 is equivalent under the
-assumptions in the table above.
+in both copies and that every product a coil sum takes agrees. The engine's outputs
+are the sequencer's, which formal/token_kill.sby compares, the cleaned samples of the
+coil sums and the answers of the weight banks, and the last two units hold the same
+state in both copies. With the bank proof this shows that mutant 92 changes no
+output, so 92 is equivalent under the assumptions in the table above.
 
 The lane proof reduces the datapath in four ways. Each reduction lets the model do
 everything the RTL can, so a pass holds for the RTL:
