@@ -111,3 +111,49 @@ Excerpt of the make log::
 What r28 leaves open is the clock budget miss (the ``clock_budgets`` pending row, run
 record *r26: where the clock spread comes from*). The run's figures equal r26's and
 r27's, which the runs table and runs/signoff.csv already carry.
+
+r29: the sign-off recipe of the release, end to end
+----------------------------------------------------
+
+r28 ran the own checks' last steps by hand, because ``make signoff`` at d527b35 had
+built no views. The recipe that builds and checks both revisions' views (867dfce) was
+then run once end to end, in the same clone brought to 5955f78 and with r28's sign-off
+and view folders moved aside. No stage input had changed, so make rebuilt nothing
+before the sign-off::
+
+    git pull && make -j2 signoff THREADS=4
+
+It ran from 11:39 to 15:07 and ended with status 2, for the own clock check alone:
+
+=============================================  ===================================================
+step                                           result
+=============================================  ===================================================
+``signoff run signoff/emip.toml -j 4``         SIGNOFF PASS, 30 passed
+``signoff run signoff/emip_revb.toml -j 4``    SIGNOFF PASS, 31 passed
+four-state reset, scan flush, floorplan,       pass (hook slack 1.583 ns, spare area 3.55%)
+spares, hook slack
+XOR below Metal1, spare use, spare coverage    10 layers, 0 differ; 13 of 30 spares; 3.53% unused,
+                                               155.2 um from an untouched full cluster
+views of both revisions                        built, read back and compared at slow, typical and
+                                               fast within the check's 0.010 ns on constraints
+                                               and 0.050 ns on clock-to-output
+every bad case                                 fails as it must (floorplan, views, XOR, spare use,
+                                               spare coverage, scan flush, spares, the three
+                                               clock budgets, hook slack)
+own clock check                                FAIL at every corner in both modes, skew 1.964 ns
+                                               at slow, as in r26 and r28
+=============================================  ===================================================
+
+Excerpt of the make log::
+
+    SIGNOFF PASS emip_revb: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS emip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    10 layers, 0 differ, 424 s
+    13 of 3982 spare instances changed connections, limit 30
+    PASS check_views.py build/views/revb
+    FAIL check_clock func slow: clk_core skew, slew
+    make[1]: *** [Makefile:290: check-clock] Error 1
+    PASS hook slack 1.583 ns, at least 1.3 ns
+
+With this run, one ``make signoff`` has run every step of the release recipe on a
+build made from a clean checkout, and the only miss it reports is the clock budget.

@@ -64,3 +64,5 @@ r26-probe,2026-12-27,518eb7e,global route probe,-5.450,,-0.432,,,,,"scripts/cloc
 r28,2026-12-27,5ff224e and d527b35 (fresh clone),sign-off,0.026,0,0.0077,,0,1555021,104228,"clean checkout: fresh clone of 5ff224e with an empty build folder, make THREADS=8 final (resumed once at the touch-up after a session stop), brought to d527b35 and make -j2 signoff THREADS=5 (07:16 to 10:44, exit 2 for the clock check and the views' bad case); final database, DEF and netlist byte-identical to r26's; revision A SIGNOFF PASS 30 passed; own checks pass but the clock budgets (skew 1.964 ns); views of both revisions built and checked by hand after it, compare-views within 0.011/0.007/0.004 ns"
 r28-b,2026-12-27,d527b35 (fresh clone),sign-off,0.029,0,0.0089,,0,1555021,,"revision B in the same make signoff: ECO on 5 threads, the same 13 of 30 spares and sign copy net2467 as r27, DEF and netlist byte-identical to r27's; SIGNOFF PASS 31 passed (frozen 11 of 11); XOR empty on 10 layers; spare coverage 3.53% unused within 155.2 um; bad cases fail as they must"
 r26-pad,2026-12-27,83de261,global route probe,-1.236,,-0.074,,,,,"scripts/clock_balance_probe.tcl step pad on r26's repair-stage database (the detailed router's guides) in a scratch folder (4 threads): the tree padded by level with sg13g2_buf_2 toward the latest register (4.469 ns) in four passes of 0.7, 0.9, 1 and 1 of the need, each with an incremental global route; 1,999 buffers; spread 1.935 -> 0.451 ns, latest register 4.469 -> 4.835 ns; setup -1.433 -> -1.236 ns, hold -0.604 -> -0.074 ns on the guides; not carried past global route"
+r29,2026-12-27,5955f78 (r28's clone),sign-off,0.026,0,0.0077,,0,1555021,104228,"make -j2 signoff THREADS=4 in r28's clone brought to 5955f78, nothing rebuilt (11:39 to 15:07): the recipe with both revisions' views run end to end; revision A SIGNOFF PASS 30 passed; every own check and bad case as required but the clock budgets (skew 1.964 ns); exit 2 for check-clock alone"
+r29-b,2026-12-27,5955f78 (r28's clone),sign-off,0.029,0,0.0089,,0,1555021,,"revision B in the same make signoff: SIGNOFF PASS 31 passed; XOR 10 layers, 0 differ; 13 of 30 spares; 3.53% unused within 155.2 um; views built, read back and compared at three corners"

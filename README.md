@@ -19,15 +19,18 @@ integration notes (Cowberry-EMIP integration notes).
 ## Status
 
 Cowberry-EMIP is **not signed off**: the own clock check misses the specification's
-skew budget. Both revisions pass `signoff`, from a clean checkout (run r28) and under
-the release bars (run r27). Revision A is r26's final database (RTL of 3c7a8d7, flow
-of 701b9af), and revision B is the metal-only ECO of r27 on it (flow/eco_revb.tcl of
-4c9c7f9). Run r28 rebuilt both from a fresh clone with an empty build folder, and its
-final databases, DEFs and netlists equal r26's and r27's byte for byte (run record
-*r28: make signoff from a clean checkout*).
+skew budget. Both revisions pass `signoff`, in a build from a clean checkout (runs r28
+and r29) and under the release bars (run r27). Revision A is r26's final database (RTL
+of 3c7a8d7, flow of 701b9af), and revision B is the metal-only ECO of r27 on it
+(flow/eco_revb.tcl of 4c9c7f9). Run r28 rebuilt both from a fresh clone with an empty
+build folder, and its final databases, DEFs and netlists equal r26's and r27's byte
+for byte. Run r29 ran the whole `make signoff` recipe once more in that clone at
+5955f78, views included (run record *r28: make signoff from a clean checkout*).
 
 | configuration | run | verdict |
 |---|---|---|
+| revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
+| revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
 | revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | r28 | **SIGNOFF PASS**, 30 passed |
 | revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 5`) | r28 | **SIGNOFF PASS**, 31 passed |
 | revision A, `signoff run signoff/emip.toml -j 5 --record` | r26 | **SIGNOFF PASS**, 29 passed |
@@ -38,17 +41,20 @@ final databases, DEFs and netlists equal r26's and r27's byte for byte (run reco
 Setup, hold, recovery and removal, slew, capacitance, fanout, the clocks, DRC, LVS,
 routing, antennas, equivalence, gate-level simulation and IR pass in both modes at
 every corner, and revision B's frozen check holds its base layers, pins, placement
-and outline to revision A's. Every own check passes in r28 but one, which keeps the
-block from being signed off:
+and outline to revision A's. Every own check passes in r28 and r29 but one, which
+keeps the block from being signed off:
 
 - The own clock check misses the specification's skew budget (1.964 ns against
-  0.50 ns at slow in r26 and r28). The tree stage leaves 0.843 ns and routing most of
-  the rest. Five attempts have missed it, and it stays in signoff/pending.
+  0.50 ns at slow in r26, r28 and r29). The tree stage leaves 0.843 ns and the
+  global route and repair stage most of the rest. Six attempts have missed it, and it
+  stays in signoff/pending.
 
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 6fd206a (41 min).
-Later commits change the Makefile's sign-off recipe, which CI does not run, and
-documents. The run records are in runs/, one for each run that decided something, and
-runs/runs.csv lists every run with its commit.
+The four mutant survivors of r12 are proved equivalent (`make proofs`, nine proofs,
+PASS in 15 min 5 s in a separate checkout of the merged proofs, see Mutant survivors).
+CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of cb050f6 (18 min).
+Later commits change only documents and the runs table. The run records are in runs/,
+one for each run that decided something, and runs/runs.csv lists every run with its
+commit.
 
 Runs r16 to r27 changed the flow in seven places:
 
@@ -229,25 +235,29 @@ Release 1.0 is the commit that carries this section. The block is **not signed o
 one miss remains, the own clock check's skew budget, which six attempts have left
 (run record *r26: where the clock spread comes from*) and which stays in
 signoff/pending with its figures and cause. Everything else passes in one `make
-signoff` from a clean checkout (run r28, on a fresh clone brought to d527b35, whose
-flow, scripts and tests are those of this commit but for the Makefile's sign-off
-recipe; run record *r28: make signoff from a clean checkout*):
+signoff` on a build from a clean checkout. Run r28 rebuilt revision A to GDS in a
+fresh clone with an empty build folder (`make THREADS=8 final`), with the same final
+database, DEF and netlist as r26, byte for byte, and applied revision B's ECO with the
+same result as r27 (run record *r28: make signoff from a clean checkout*). Run r29
+then ran the whole sign-off recipe once in that clone, brought to 5955f78, whose flow,
+sign-off recipe, scripts and tests are this commit's but for the proofs of mutant 92
+and the clock probes, which `make signoff` does not run. make rebuilt nothing, ran
+both configurations and every own check, built and compared both revisions' views,
+and ended with status 2 for the clock check alone (same record, section *r29*):
 
     git clone <repository> emip && cd emip && ln -s /var/cache/<empty folder> build
     make THREADS=8 final
-    make -j2 signoff THREADS=5
+    make -j2 signoff THREADS=4
 
-r28 rebuilt revision A to GDS with the same final database, DEF and netlist as r26,
-byte for byte, applied revision B's ECO with the same result as r27, and ran both
-configurations and the own checks. The release bars ran in r27 on those same
-databases (run record *r27: revision B's own paths, and the release bars*):
+The release bars ran in r27 on those same databases (run record *r27: revision B's
+own paths, and the release bars*):
 
     signoff run signoff/emip.toml --release -j 3 --out /var/cache/emip-r27/release_a
     signoff run signoff/emip_revb.toml --release -j 4 --out /var/cache/emip-r27/release_b
 
 | | revision A | revision B |
 |---|---|---|
-| `make signoff`, clean checkout (r28) | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
+| `make signoff` on the clean checkout's build (r28, r29) | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
 | `signoff run --release` (r27) | **SIGNOFF PASS**, 30 passed; not applicable: frozen, rebuilt, levels, faults | **SIGNOFF PASS**, 31 passed; not applicable: rebuilt, levels, faults |
 | setup, func slow | +0.026 ns | +0.029 ns |
 | hold, fast, func and shift | +0.0077 ns | +0.0089 ns |
@@ -259,7 +269,7 @@ databases (run record *r27: revision B's own paths, and the release bars*):
 | spare instances used (own check) | | 13 of 30 |
 | spare cells (own check) | 3.55% of cell area, every row point within 75.4 um of a full cluster | 3.53% unused, within 155.2 um of an untouched full cluster |
 | four-state reset, floorplan, scan flush, hook slack (own checks) | pass; hook slack 1.583 ns | |
-| views read back and compared with flat timing (own checks) | pass; clock-to-output within 0.011, 0.007 and 0.004 ns at slow, typical and fast (r28) | pass, the same figures (r28) |
+| views read back and compared with flat timing (own checks) | pass; clock-to-output within 0.011, 0.007 and 0.004 ns at slow, typical and fast (r28), and within the check's bounds again in r29 | pass, the same figures (r28, r29) |
 | clock tree budgets (own check) | skew 1.964 ns against 0.50 ns at slow, **miss** | revision A's tree, unchanged |
 | each own check on its bad input | fails as it must | fails as it must |
 
