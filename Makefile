@@ -472,15 +472,15 @@ $(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sra
 	    $(PYTHON) formal/pairs.py rtl/emip_sram_64x64.v --gold u_gold.$$bank --gate u_gate.$$bank --skip rdata_q; \
 	  done; } > $@
 
-PROOF_FILES_sequencer_reads := formal/sequencer_reads.sby formal/sequencer_reads.sv rtl/emip_sequencer.v
-PROOF_FILES_turn_value := formal/turn_value.sby formal/turn_value.sv $(FORMAL)/turn_value_pairs.svh \
+PROOF_FILES_sequencer_reads := formal/sequencer_reads.sby formal/sequencer_reads.sv formal/sequencer_inputs.svh rtl/emip_sequencer.v
+PROOF_FILES_turn_value := formal/turn_value.sby formal/turn_value.sv formal/sequencer_inputs.svh formal/sequencer_pair.svh $(FORMAL)/turn_value_pairs.svh \
 	$(FORMAL)/rtl/emip_sequencer_30.v
 PROOF_FILES_weight_read := formal/weight_read.sby formal/weight_read.sv $(FORMAL)/weight_read_pairs.svh \
 	$(FORMAL)/rtl/emip_sram_64x64_108.v $(FORMAL)/rtl/emip_weights_108.v formal/models/sram_free.v \
 	formal/models/free_values.v
 PROOF_FILES_matrix_busy := formal/matrix_busy.sby formal/matrix_busy.sv $(FORMAL)/rtl/emip_matrix_11.v \
 	formal/models/sram_free.v formal/models/free_values.v
-PROOF_FILES_token_kill := formal/token_kill.sby formal/token_kill.sv $(FORMAL)/token_kill_pairs.svh \
+PROOF_FILES_token_kill := formal/token_kill.sby formal/token_kill.sv formal/sequencer_inputs.svh formal/sequencer_pair.svh $(FORMAL)/token_kill_pairs.svh \
 	$(FORMAL)/rtl/emip_sequencer_92.v
 CASE_FILES_sequencer_reads := $(FORMAL)/case/emip_sequencer.v
 CASE_FILES_turn_value := $(FORMAL)/case/emip_sequencer_30.v
@@ -493,7 +493,7 @@ PROOF_FILES_token_writes := formal/token_writes.sby formal/token_writes.sv $(FOR
 	formal/models/free_values.v formal/models/clock_toggle.v
 CASE_FILES_token_writes := $(FORMAL)/case/emip_matrix_92.v
 
-PROOF_FILES_token_steps := formal/token_steps.sby formal/token_steps.sv formal/token_steps.svh \
+PROOF_FILES_token_steps := formal/token_steps.sby formal/token_steps.sv formal/sequencer_inputs.svh formal/sequencer_pair.svh formal/token_steps.svh \
 	$(FORMAL)/token_kill_pairs.svh $(FORMAL)/rtl/emip_sequencer_92.v
 CASE_FILES_token_steps := $(FORMAL)/case/steps/emip_sequencer.v $(FORMAL)/case/steps/emip_sequencer_92.v
 

@@ -1,54 +1,9 @@
 // Sequencer against mutant 92, whose stage 5 keeps its token when a step is abandoned
 module token_kill_check (
-    input        clk,
-    input        rst_n,
-    input        smp_accept,
-    input        smp_echo,
-    input        smp_noise,
-    input        smp_clean,
-    input  [7:0] smp_hist_addr,
-    input  [2:0] smp_depth,
-    input  [3:0] cfg_forget,
-    input        cfg_train,
-    input [23:0] cfg_init_scale,
-    input        cmd_restart,
-    input        diag_high,
-    input        upper_diag_high
+`include "sequencer_inputs.svh"
 );
 
-    emip_sequencer u_gold (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .smp_accept     (smp_accept),
-        .smp_echo       (smp_echo),
-        .smp_noise      (smp_noise),
-        .smp_clean      (smp_clean),
-        .smp_hist_addr  (smp_hist_addr),
-        .smp_depth      (smp_depth),
-        .cfg_forget     (cfg_forget),
-        .cfg_train      (cfg_train),
-        .cfg_init_scale (cfg_init_scale),
-        .cmd_restart    (cmd_restart),
-        .diag_high      (diag_high),
-        .upper_diag_high(upper_diag_high)
-    );
-
-    emip_sequencer_mutant u_gate (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .smp_accept     (smp_accept),
-        .smp_echo       (smp_echo),
-        .smp_noise      (smp_noise),
-        .smp_clean      (smp_clean),
-        .smp_hist_addr  (smp_hist_addr),
-        .smp_depth      (smp_depth),
-        .cfg_forget     (cfg_forget),
-        .cfg_train      (cfg_train),
-        .cfg_init_scale (cfg_init_scale),
-        .cmd_restart    (cmd_restart),
-        .diag_high      (diag_high),
-        .upper_diag_high(upper_diag_high)
-    );
+    `include "sequencer_pair.svh"
 
     // Reset in the first cycle, free afterwards
     reg started = 1'b0;

@@ -1,0 +1,15 @@
+// Inputs of a sequencer proof wrapper, free in every cycle
+    input        clk,
+    input        rst_n,
+    input        smp_accept,
+    input        smp_echo,
+    input        smp_noise,
+    input        smp_clean,
+    input  [7:0] smp_hist_addr,
+    input  [2:0] smp_depth,
+    input  [3:0] cfg_forget,
+    input        cfg_train,
+    input [23:0] cfg_init_scale,
+    input        cmd_restart,
+    input        diag_high,
+    input        upper_diag_high

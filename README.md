@@ -219,11 +219,11 @@ What is open (signoff/pending lists each miss with its figure and cause):
   inputs (each change to them reruns an hour's stage): the touch-up's buffering of
   drivers near a limit repeats that of eco_local.tcl, and revision B's antenna stage
   repeats the held wiring of eco_revb.tcl (`duplicates --change`, rows D1 and D4).
-- The proof wrappers repeat one another's sequencer ports and the two sequencer
-  instances (formal/token_steps.sv, token_kill.sv, turn_value.sv and sequencer_reads.sv
-  share up to 55 lines), and the free-value macro models repeat parts of
-  formal/models/sram_free.v (`duplicates --change --base 5955f78`, 55 pairs, most of
-  them in formal/). They are not folded into shared includes yet.
+- The free-value models of formal/models repeat the ports of the modules that they
+  stand for and parts of formal/models/sram_free.v, and the wrappers of the bank and
+  lane proofs repeat the sequencer's input ports (`duplicates --change --base 5955f78`,
+  43 pairs, most of them such interfaces). The sequencer wrappers share
+  formal/sequencer_inputs.svh and formal/sequencer_pair.svh.
 - Yosys 0.69 stopped once in CI with a segmentation fault in synthesis: a worker
   thread of its opt_clean pool failed an assertion, seen in a core dump once in 32
   runs here. The Makefile and CI run Yosys with `YOSYS_MAX_THREADS=1`, which gives
