@@ -49,9 +49,9 @@ keeps the block from being signed off:
   global route and repair stage most of the rest. Six attempts have missed it, and it
   stays in signoff/pending.
 
-The four mutant survivors of r12 are proved equivalent (`make proofs`, nine proofs,
-PASS in 15 min 5 s in a separate checkout of the merged proofs, see Mutant survivors).
-CI (`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of cb050f6 (18 min).
+The four mutant survivors of r12 are proved equivalent (`make -j2 proofs`, nine
+proofs, PASS in 8 min 49 s on a fresh clone of 18193ad, see Mutant survivors). CI
+(`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 18193ad (14 min).
 Later commits change only documents and the runs table. The run records are in runs/,
 one for each run that decided something, and runs/runs.csv lists every run with its
 commit.
@@ -557,6 +557,10 @@ empty build folder, passed all nine proofs in 15 min 5 s. In it token_lane took
 8 min 55 s, token_steps 70 s, token_reads 19 s and token_writes 13 min 15 s, which is
 105 s short of the time-out. `make proof-cases` then failed all nine bad cases, as
 they must, in 63 s.
+After the sequencer wrappers were given shared includes (18193ad), `make -j2 proofs`
+on a fresh clone with an empty build folder, on a lighter load, passed all nine in
+8 min 49 s (token_lane 317 s, token_writes 459 s), and `make proof-cases` failed all
+nine bad cases in 39 s.
 
 ## Tools
 
