@@ -96,6 +96,10 @@ def check_range(bits, *arrays):
     assert largest <= 1 << (bits - 1), "operand outside its format"
 
 
+# P is stored as P 2^-scale, and a diagonal element at the hold level halves it while
+# the scale is below its top.
+MATRIX_SCALE_TOP = 8
+
 LAMBDA = tuple(round_half_up(2**30 * 2**m, 2**m + 1) for m in range(16))
 SEED = tuple(round_half_up(2**31 * 128, 129 + 2 * s) for s in range(64))
 
@@ -121,6 +125,7 @@ class Staged:
     pi: np.ndarray
     k: np.ndarray
     hold: bool
+    scale_up: bool
     x: int
     r: int
     negative: bool
@@ -144,6 +149,7 @@ class Core:
         self.q_shift = 40 - p_fraction
         self.pi_shift = p_fraction - 9
         self.hold_level = 1 << (p_fraction + 4)
+        self.scale_top = MATRIX_SCALE_TOP
         index = np.arange(TAPS_TOTAL)
         self.upper = index[None, :] >= index[:, None]
         self.diagonal = (index, index)
@@ -163,6 +169,8 @@ class Core:
         self.xi = np.zeros((2, COILS), np.int64)
         self.pending = False
         self.hold = False
+        self.scale = 0
+        self.halve = False
 
     # Weight pass
     def apply_update(self):
@@ -205,26 +213,34 @@ class Core:
             word |= (v & 0xFF) != 0
         return word
 
+    @staticmethod
+    def quiet_antennas(u):
+        """Antennas whose eight taps are all zero in this regressor."""
+        return np.array([not u[:, antenna::REFERENCES].any() for antenna in range(REFERENCES)])
+
     def sweep(self, u, m):
         p = self.read_matrix()
         products = self.k[:, None, :, None] * self.pi[None, :, None, :]
         q = np.empty_like(p)
         np.add(products[0, 0], products[1, 1], out=q[0])
         np.subtract(products[1, 0], products[0, 1], out=q[1])
-        t = (p << 8) - (q >> self.q_shift)
+        t = (p << (7 if self.halve else 8)) - (q >> (self.q_shift + self.scale))
         t[1][self.diagonal] = 0
 
+        # no forgetting in the rows and columns of a silent antenna
         if not self.hold:
-            t += t >> m
+            quiet = self.quiet_antennas(u)[np.arange(TAPS_TOTAL) % REFERENCES]
+            forget = ~(quiet[:, None] | quiet[None, :])
+            t += np.where(forget, t >> m, 0)
         p_new = self.write_back(sat(self.lane_bits, t))
 
         acc = p_new @ u.T
         pi = np.empty_like(u)
         np.subtract(acc[0, :, 0], acc[1, :, 1], out=pi[0])
         np.add(acc[0, :, 1], acc[1, :, 0], out=pi[1])
-        pi = sat(32, pi >> self.pi_shift)
-        hold = bool(p_new[0][self.diagonal].max() >= self.hold_level)
-        return p_new, pi, hold
+        pi = sat(32, pi >> (self.pi_shift - self.scale))
+        high = bool(p_new[0][self.diagonal].max() >= self.hold_level)
+        return p_new, pi, high and self.scale == self.scale_top, high and self.scale < self.scale_top
 
     # Gain
     @staticmethod
@@ -245,15 +261,17 @@ class Core:
         if self.pending:
             self._peak("xi", self.xi)
         xi = self.weight_pass(u, d)
-        p, pi, hold = self.sweep(u, m)
+        p, pi, hold, scale_up = self.sweep(u, m)
         k, x, r = self.gain(u, pi, m, hold)
         for name, value in (("k", self.k), ("pi", self.pi), ("pi", pi), ("r", r)):
             self._peak(name, value)
-        return Staged(xi, p, pi, k, hold, x, r, self.dot(u, pi) < 0)
+        return Staged(xi, p, pi, k, hold, scale_up, x, r, self.dot(u, pi) < 0)
 
     def commit(self, staged):
         self.p, self.pi, self.k, self.xi = staged.p, staged.pi, staged.k, staged.xi
         self.hold = staged.hold
+        self.halve = staged.scale_up
+        self.scale += staged.scale_up
         self.pending = True
 
 
@@ -579,6 +597,8 @@ class Emip:
         self._note(cycle, "complete")
         if self.staged.hold != self.core.hold:
             self._note(cycle, "hold " + ("on" if self.staged.hold else "off"))
+        if self.staged.scale_up:
+            self._note(cycle, "matrix halved, scale %d" % (self.core.scale + 1))
         self.core.commit(self.staged)
         self.step_count += 1
         self.step_cycles = self.timing.step

@@ -71,6 +71,35 @@ def emi_scene(length, seed, interference_dbfs=-12.0, noise_dbfs=-50.0, echo_dbfs
     return {"interference": channels, "noise": noise, "echo": echo}
 
 
+def tracking_scene(length, seed, change, noise_dbfs=-50.0, interferer_dbfs=-20.0, taps=3):
+    """Three narrowband interferers on every reference and a three-tap coupling of the
+    references into each coil that changes at sample change."""
+    rng = np.random.default_rng(seed)
+    n = np.arange(length)
+    waves = []
+    for _ in range(3):
+        offset = rng.uniform(-0.42, 0.42)
+        drift = np.cumsum(rng.normal(0.0, 0.004, length))
+        waves.append(np.exp(1j * (2 * np.pi * offset * n + drift)))
+    mixing = (rng.normal(size=(emip.REFERENCES, 3)) + 1j * rng.normal(size=(emip.REFERENCES, 3))) / np.sqrt(2)
+    sigma = np.sqrt(10 ** (noise_dbfs / 10) / 2)
+    noise = sigma * (rng.normal(size=(8, length)) + 1j * rng.normal(size=(8, length)))
+    references = 10 ** (interferer_dbfs / 20) * (mixing @ np.array(waves))
+
+    # The coils take the references as received, their noise included.
+    received = references + noise[emip.COILS:]
+    channels = np.zeros((8, length), complex)
+    channels[emip.COILS:] = references
+    for first, last in ((0, change), (change, length)):
+        coupling = (rng.normal(size=(emip.COILS, emip.REFERENCES, taps))
+                    + 1j * rng.normal(size=(emip.COILS, emip.REFERENCES, taps))) / np.sqrt(2 * taps * emip.REFERENCES)
+        for tap in range(taps):
+            delayed_references = np.zeros_like(received)
+            delayed_references[:, tap:] = received[:, :length - tap]
+            channels[:emip.COILS, first:last] += (coupling[:, :, tap] @ delayed_references)[:, first:last]
+    return {"interference": channels, "noise": noise, "echo": emi_scene(length, seed)["echo"]}
+
+
 def quantize(signal):
     """16-bit I and Q codes and the clip flags of each channel."""
     scaled = signal * FULL_SCALE

@@ -111,6 +111,9 @@ module emip_engine #(
     wire        conj;
     wire        diag;
     wire        scale_enable;
+    wire [3:0]  matrix_scale;
+    wire        halve;
+    wire [3:0]  reg_quiet;
     wire [3:0]  forget;
     wire        wb_load;
     wire [1:0]  wb_select;
@@ -204,6 +207,7 @@ module emip_engine #(
         .reg_tap             (reg_tap),
         .reg_tap_valid       (reg_tap_valid),
         .reg_select          (reg_select),
+        .reg_quiet           (reg_quiet),
         .vec_select          (vec_select),
         .vec_clear           (vec_clear),
         .vec_clear_addr      (vec_clear_addr),
@@ -258,6 +262,8 @@ module emip_engine #(
         .diag                (diag),
         .scale_enable        (scale_enable),
         .forget              (forget),
+        .matrix_scale        (matrix_scale),
+        .halve               (halve),
         .wb_load             (wb_load),
         .wb_select           (wb_select),
         .b_conj              (b_conj),
@@ -303,7 +309,8 @@ module emip_engine #(
         .history_h2  (hist_rd_h2),
         .history_h3  (hist_rd_h3),
         .select      (reg_select),
-        .word        (u_word)
+        .word        (u_word),
+        .quiet       (reg_quiet)
     );
 
     // Banks
@@ -412,6 +419,8 @@ module emip_engine #(
         .diag            (diag),
         .scale_enable    (scale_enable),
         .forget          (forget),
+        .matrix_scale    (matrix_scale),
+        .halve           (halve),
         .wb_load         (wb_load),
         .wb_select       (wb_select),
         .b_conj          (b_conj),
@@ -505,6 +514,8 @@ module emip_engine #(
                 .diag         (upper_diag),
                 .scale_enable (scale_enable),
                 .forget       (forget),
+                .matrix_scale (matrix_scale),
+                .halve        (halve),
                 .wb_load      (upper_wb_load),
                 .wb_select    (2'd1),
                 .b_conj       (1'b0),

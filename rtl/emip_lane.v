@@ -41,6 +41,8 @@ module emip_lane (
     input         diag,
     input         scale_enable,
     input  [3:0]  forget,
+    input  [3:0]  matrix_scale,
+    input         halve,
 
     // Write-back and multiplier B
     input         wb_load,
@@ -183,11 +185,12 @@ module emip_lane (
     // of the gain unit passes m - 2^31 for its unsigned m, and y 2^31 restores it. The
     // last dot term brings the gain unit's sum of the other rows as its addend, so the
     // product comes back as the whole x. The constant and the addend load with y, and a
-    // gain token that keeps y also keeps their zeros.
+    // gain token that keeps y also keeps their zeros. The multiplier merges its last
+    // negation bits into bits 30 and 31 of the constant, so the matrix scale stops at 8.
     always @(*) begin
         case (a_round)
             ROUND_WEIGHT: a_constant = 64'd1 << 23;
-            ROUND_SWEEP:  a_constant = (64'd1 << 22) - 64'd1;
+            ROUND_SWEEP:  a_constant = (64'd1 << (5'd22 + matrix_scale)) - 64'd1;
             ROUND_NEWTON: a_constant = {1'b0, y_next[31:0], 31'd0};
             default:      a_constant = 64'd0;
         endcase
@@ -239,20 +242,26 @@ module emip_lane (
 
     // Memory word plus aligned product
     // A conjugated read takes -p.im as ~p.im + 1, with the 1 entering as the carry. A
-    // weight token without a pending update selects no window, so it adds zero.
+    // weight token without a pending update selects no window, so it adds zero. The
+    // stored matrix is P 2^-e, so the sweep takes its product e bits further down, and a
+    // halving sweep takes the memory word one bit lower.
+    wire [41:0] sweep_re = $signed(q_re_q) >>> matrix_scale;
+    wire [41:0] sweep_im = $signed(q_im_q) >>> matrix_scale;
     wire [41:0] aligned_re = ({42{align[ALIGN_WEIGHT]}} & {{2{q_re_q[41]}}, q_re_q[41:2]})
-                           | ({42{align[ALIGN_SWEEP]}} & q_re_q)
+                           | ({42{align[ALIGN_SWEEP]}} & sweep_re)
                            | ({42{align[ALIGN_GAIN]}} & {{8{q_re_q[41]}}, q_re_q[41:8]})
                            | ({42{align[ALIGN_NEWTON]}} & {{10{q_re_q[41]}}, q_re_q[41:10]});
     wire [41:0] aligned_im = ({42{align[4+ALIGN_WEIGHT]}} & {{2{q_im_q[41]}}, q_im_q[41:2]})
-                           | ({42{align[4+ALIGN_SWEEP]}} & q_im_q)
+                           | ({42{align[4+ALIGN_SWEEP]}} & sweep_im)
                            | ({42{align[4+ALIGN_GAIN]}} & {{8{q_im_q[41]}}, q_im_q[41:8]})
                            | ({42{align[4+ALIGN_NEWTON]}} & {{10{q_im_q[41]}}, q_im_q[41:10]});
     wire [23:0] p_re = matrix_group[0] ? matrix_s_word[23:0] : matrix_w_word[23:0];
     wire [23:0] p_im = (matrix_group[1] ? matrix_s_word[47:24] : matrix_w_word[47:24]) ^ {24{conj}};
-    wire [43:0] base_re = ({44{source_matrix[0]}} & {{12{p_re[23]}}, p_re, 8'd0})
+    wire [43:0] matrix_re = halve ? {{13{p_re[23]}}, p_re, 7'd0} : {{12{p_re[23]}}, p_re, 8'd0};
+    wire [43:0] matrix_im = halve ? {{13{p_im[23]}}, p_im, {7{conj}}} : {{12{p_im[23]}}, p_im, {8{conj}}};
+    wire [43:0] base_re = ({44{source_matrix[0]}} & matrix_re)
                         | ({44{source_weight[0]}} & {{12{weight_word[31]}}, weight_word[31:0]});
-    wire [43:0] base_im = ({44{source_matrix[1]}} & {{12{p_im[23]}}, p_im, {8{conj}}})
+    wire [43:0] base_im = ({44{source_matrix[1]}} & matrix_im)
                         | ({44{source_weight[1]}} & {{12{weight_word[63]}}, weight_word[63:32]});
     wire        carry_im = source_matrix[1] && conj;
     wire [43:0] t_re;
@@ -411,16 +420,20 @@ module emip_lane (
     end
 
     // Saturation into pi
+    // pi leaves at its own scale, so the row sum is shifted e bits less.
+    wire [4:0]  pi_shift = 5'd9 - {1'b0, matrix_scale};
+    wire [45:0] pi_re_scaled = $signed(pi_re_q) >>> pi_shift;
+    wire [45:0] pi_im_scaled = $signed(pi_im_q) >>> pi_shift;
     wire [31:0] pi_re_new;
     wire [31:0] pi_im_new;
 
-    emip_saturate #(.IN(37), .OUT(32)) u_saturate_pi_re (
-        .value (pi_re_q[45:9]),
+    emip_saturate #(.IN(46), .OUT(32)) u_saturate_pi_re (
+        .value (pi_re_scaled),
         .result(pi_re_new)
     );
 
-    emip_saturate #(.IN(37), .OUT(32)) u_saturate_pi_im (
-        .value (pi_im_q[45:9]),
+    emip_saturate #(.IN(46), .OUT(32)) u_saturate_pi_im (
+        .value (pi_im_scaled),
         .result(pi_im_new)
     );
 

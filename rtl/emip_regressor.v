@@ -12,7 +12,8 @@ module emip_regressor (
     input  [63:0]  history_h2,
     input  [63:0]  history_h3,
     input  [31:0]  select,
-    output [31:0]  word
+    output [31:0]  word,
+    output [3:0]   quiet
 );
 
     wire [31:0]  u_words [0:31];
@@ -44,6 +45,14 @@ module emip_regressor (
 
                 assign u_words[4*t+a] = u_q;
             end
+        end
+    endgenerate
+
+    // Silent antennas, all eight taps zero
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : silence
+            assign quiet[a] = ~|{u_words[28+a], u_words[24+a], u_words[20+a], u_words[16+a],
+                                 u_words[12+a], u_words[8+a], u_words[4+a], u_words[a]};
         end
     endgenerate
 

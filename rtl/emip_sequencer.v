@@ -41,6 +41,7 @@ module emip_sequencer #(
     output [2:0]  reg_tap,
     output        reg_tap_valid,
     output [31:0] reg_select,
+    input  [3:0]  reg_quiet,
 
     // Vector banks
     output        vec_select,
@@ -103,6 +104,8 @@ module emip_sequencer #(
     output        diag,
     output        scale_enable,
     output [3:0]  forget,
+    output [3:0]  matrix_scale,
+    output        halve,
     output        wb_load,
     output [1:0]  wb_select,
     output        b_conj,
@@ -208,6 +211,7 @@ module emip_sequencer #(
     localparam WB_WEIGHT = 2'd2;
 
     localparam STAGES = 13;
+    localparam [3:0] MATRIX_SCALE_TOP = 4'd8;
 
     reg  [2:0]  state_q;
     reg  [10:0] count_q;
@@ -218,6 +222,9 @@ module emip_sequencer #(
     reg         pending_q;
     reg         hold_q;
     reg         hold_staged_q;
+    reg  [3:0]  matrix_scale_q;
+    reg         halve_q;
+    reg         scale_up_staged_q;
     reg         latest_noise_q;
     reg         step_update_q;
     reg         copy_q;
@@ -337,6 +344,9 @@ module emip_sequencer #(
             pending_q <= 1'b0;
             hold_q <= 1'b0;
             hold_staged_q <= 1'b0;
+            matrix_scale_q <= 4'd0;
+            halve_q <= 1'b0;
+            scale_up_staged_q <= 1'b0;
             latest_noise_q <= 1'b0;
             step_update_q <= 1'b0;
             copy_q <= 1'b0;
@@ -347,6 +357,8 @@ module emip_sequencer #(
             if (start_init) begin
                 pending_q <= 1'b0;
                 hold_q <= 1'b0;
+                matrix_scale_q <= 4'd0;
+                halve_q <= 1'b0;
                 latest_noise_q <= 1'b0;
                 copy_q <= 1'b0;
                 select_q <= 1'b0;
@@ -359,16 +371,24 @@ module emip_sequencer #(
                     pending_q <= 1'b1;
                 if (step_done_q) begin
                     hold_q <= hold_staged_q;
+                    halve_q <= scale_up_staged_q;
+                    matrix_scale_q <= matrix_scale_q + {3'd0, scale_up_staged_q};
                     copy_q <= !copy_q;
                     select_q <= !select_q;
                 end
             end
+            // A high diagonal halves the matrix while its scale is below the top, and
+            // only at the top holds the forgetting.
             if (start_step) begin
                 step_update_q <= pending_q;
                 forget_q <= cfg_forget;
                 hold_staged_q <= 1'b0;
+                scale_up_staged_q <= 1'b0;
             end else if ((diag_check && diag_high) || (upper_diag_check && upper_diag_high)) begin
-                hold_staged_q <= 1'b1;
+                if (matrix_scale_q == MATRIX_SCALE_TOP)
+                    hold_staged_q <= 1'b1;
+                else
+                    scale_up_staged_q <= 1'b1;
             end
         end
     end
@@ -678,7 +698,7 @@ module emip_sequencer #(
             // Memory word and scaling, stage 6
             conj_q <= sweep5 && !upper5;
             diag_q <= sweep5 && tok_i[5] == tok_j[5];
-            scale_enable_q <= sweep5 && !hold_q;
+            scale_enable_q <= sweep5 && !hold_q && !reg_quiet[tok_i[5][1:0]] && !reg_quiet[tok_j[5][1:0]];
             upper_conj_q <= sweep5 && tok_j[5][4] && tok_j[5] < upper_row5;
             upper_diag_q <= sweep5 && tok_j[5] == upper_row5;
 
@@ -798,6 +818,8 @@ module emip_sequencer #(
     assign diag = diag_q;
     assign scale_enable = scale_enable_q;
     assign forget = forget_q;
+    assign matrix_scale = matrix_scale_q;
+    assign halve = halve_q;
     assign wb_load = wb_load_q;
     assign wb_select = wb_select_q;
     assign b_conj = b_conj_q;
