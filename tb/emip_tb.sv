@@ -1159,6 +1159,124 @@ module emip_tb;
     reg_expect(ADDR_ID, ID_VALUE, '1, {tag, ", ID afterwards"});
   endtask
 
+  // A register reset between the front end's capture of a request and the core's start
+  // of the access, with the host changing the request's data, address or direction
+  // during the reset, as a host in the same reset may. The core then either performs
+  // the access once as captured or not at all.
+  localparam int PAYLOAD_DATA = 0;
+  localparam int PAYLOAD_ADDRESS = 1;
+  localparam int PAYLOAD_DIRECTION = 2;
+  localparam int PAYLOAD_PHASES = 8;
+
+  logic [31:0] payload_control = '0;
+  logic [31:0] payload_init_scale = '0;
+  int payload_trials [3];
+  int payload_completed [3];
+  int payload_wrong [3];
+
+  function automatic string payload_name(input int kind);
+    case (kind)
+      PAYLOAD_DATA: return "write data changed";
+      PAYLOAD_ADDRESS: return "write address changed";
+      default: return "read turned to a write";
+    endcase
+  endfunction
+
+  task automatic payload_reset_trial(input int kind, input int phase, input real offset);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] reset_data;
+    logic [31:0] value;
+    logic [31:0] init_scale;
+    real lead;
+    real bin_width;
+    bit write;
+    bit wrong;
+    string tag;
+    write = (kind != PAYLOAD_DIRECTION);
+    old_value = payload_control;
+    new_value = (old_value == 32'h15) ? 32'h0A : 32'h15;
+    do reset_data = $urandom;
+    while (reset_data[4:0] == old_value[4:0] || reset_data[4:0] == new_value[4:0]);
+
+    // capture edge with the first clk_core edge in the wanted part of its period
+    reg_idle();
+    bin_width = core_period / PAYLOAD_PHASES;
+    forever begin
+      @(posedge clk_reg);
+      lead = core_edge_time - ($realtime + reg_period);
+      while (lead <= 0.0) lead += core_period;
+      if (lead >= phase * bin_width && lead < (phase + 1) * bin_width) break;
+    end
+    tag = $sformatf("%s, reset %0.1f ns after the capture, clk_core %0.2f ns after it",
+                    payload_name(kind), offset, lead);
+    #(reg_skew);
+    reg_we = write;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = write ? ($urandom & ~32'h1F) | new_value : $urandom;
+    reg_req = 1'b1;
+    @(posedge clk_reg);
+
+    // reset, with the host's own outputs changed
+    #(offset);
+    rst_reg_n = 1'b0;
+    reg_req = 1'b0;
+    case (kind)
+      PAYLOAD_DATA: reg_wdata = reset_data;
+      PAYLOAD_ADDRESS: reg_addr = ADDR_INIT_SCALE;
+      default: begin
+        reg_we = 1'b1;
+        reg_wdata = reset_data;
+      end
+    endcase
+    #(reset_length);
+    rst_reg_n = 1'b1;
+
+    // outcome
+    reg_read(ADDR_CONTROL, value);
+    payload_trials[kind]++;
+    wrong = 1'b0;
+    if (write && value === new_value) begin
+      payload_completed[kind]++;
+    end else if (value !== old_value) begin
+      wrong = 1'b1;
+      port_fail("a request cut by rst_reg_n took the host's payload from during the reset",
+                $sformatf(" (%s): CONTROL is %h, it was %h%s", tag, value, old_value,
+                          write ? $sformatf(" and the write was of %h", new_value) : string'("")));
+    end
+    payload_control = value;
+    if (kind == PAYLOAD_ADDRESS) begin
+      reg_read(ADDR_INIT_SCALE, init_scale);
+      if (init_scale !== payload_init_scale) begin
+        wrong = 1'b1;
+        port_fail("a write cut by rst_reg_n went to the address driven during the reset",
+                  $sformatf(" (%s): INIT_SCALE is %h, it was %h", tag, init_scale,
+                            payload_init_scale));
+        reg_write(ADDR_INIT_SCALE, payload_init_scale);
+      end
+    end
+    if (wrong) payload_wrong[kind]++;
+  endtask
+
+  task automatic test_reset_payload();
+    reg_read(ADDR_CONTROL, payload_control);
+    reg_read(ADDR_INIT_SCALE, payload_init_scale);
+    for (int kind = PAYLOAD_DATA; kind <= PAYLOAD_DIRECTION; kind++) begin
+      payload_trials[kind] = 0;
+      payload_completed[kind] = 0;
+      payload_wrong[kind] = 0;
+      for (int phase = 0; phase < PAYLOAD_PHASES; phase++) begin
+        for (int step = 1; step < 40; step += (kind == PAYLOAD_DATA) ? 1 : 2) begin
+          payload_reset_trial(kind, phase, 0.5 * step);
+        end
+      end
+      $display("payload trials, %s: %0d, %0d completed, %0d not performed, %0d wrong",
+               payload_name(kind), payload_trials[kind], payload_completed[kind],
+               payload_trials[kind] - payload_completed[kind] - payload_wrong[kind],
+               payload_wrong[kind]);
+    end
+  endtask
+
   task automatic test_reset_reg();
     int lengths [2];
     watchdog_limit = 6.0e6;
@@ -1178,6 +1296,7 @@ module emip_tb;
         reg_reset_trial(write[0], k, 1'b1);
       end
     end
+    test_reset_payload();
 
     // the core saw none of it
     stream_on = 1'b0;
