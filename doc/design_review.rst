@@ -130,9 +130,11 @@ parasitics. A row marked open has no test or run that covers it yet.
        mixture of old and cleared address and data bits.
      - high
      - The payload holding registers have no reset and load only while the
-       request and the synchronized acknowledge are low; the minimum reset
-       length covers the core seeing the request low.
-     - Bench run reset_reg (reset in each cycle of a transfer).
+       request and the synchronized acknowledge are low and the synchronized
+       register reset is released; the minimum reset length covers the core
+       seeing the request low.
+     - Bench run reset_reg (reset in each cycle of a transfer, and between
+       capture and start with the host's payload changed during the reset).
    * - DR-12
      - A window that ends while a step is running leaves its last update
        pending through the whole echo, because the gap sample came before the

@@ -198,7 +198,7 @@ rst_core_n, acknowledge high                the acknowledge drops; if ``reg_req`
 rst_reg_n, request raised but not yet       the access either completes once with the held address and
 seen by the core                            data, or never happens; no mixture is written, because the
                                             holding registers have no reset and do not change until the
-                                            core's acknowledge is low again
+                                            reset's synchronizer has released
 rst_reg_n, acknowledge high                 ``reg_ack`` drops at once; the transfer is complete in the
                                             core
 after either reset                          the host must wait until ``reg_ack`` is low and start again;

@@ -435,26 +435,26 @@ and the register map are on an ungated ``clk_core`` leaf.
 Register requests cross to ``clk_core`` by a four-phase handshake. The front
 end captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` into holding registers
 that have no reset and load only while its request and its synchronized
-acknowledge are both low, then raises its request. The core synchronizes the
-request (two flops), performs the access, places read data into its own
-holding register (no reset) and raises its acknowledge, which the front end
-synchronizes (two flops) and presents as ``reg_ack``. The front end drops its
-request when ``reg_req`` falls, and the core drops its acknowledge when it
-sees the request low.
+acknowledge are both low and its synchronized reset is released, then raises
+its request. The core synchronizes the request (two flops), performs the
+access, places read data into its own holding register (no reset) and raises
+its acknowledge, which the front end synchronizes (two flops) and presents as
+``reg_ack``. The front end drops its request when ``reg_req`` falls, and the
+core drops its acknowledge when it sees the request low.
 
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own domain. The minimum length of either reset is 21.9 ns,
 which is three ``clk_core`` periods or 1.1 ``clk_reg`` periods, so a host that
 counts ``clk_reg`` cycles holds it for two. The register reset sets it. Its
-front end's request falls at once, but the core can still start that request
-at any ``clk_core`` edge up to two periods after the fall, whichever way the
-first synchronizer flop resolves, and the fall lags the pin by well under a
-period. After the release the host may present a new address and data, which
-the holding registers take at the next ``clk_reg`` edge, so three periods keep
-the core from starting the old request on the new payload. A core reset needs
-less, because it also clears the front end's acknowledge side at once, through
-its own synchronizer on ``clk_reg``. The outcome of each reset in each
-handshake state is given in the interface specification.
+front end's request falls at once, but the core can still start that request at
+any ``clk_core`` edge up to two periods after the fall, whichever way the first
+synchronizer flop resolves, and the fall lags the pin by well under a period.
+The holding registers keep the old payload until the synchronizer releases, and
+the host's new address and data enter at the next ``clk_reg`` edge, so three
+periods keep the core from starting the old request on the new payload. A core
+reset needs less, because it also clears the front end's acknowledge side at
+once, through its own synchronizer on ``clk_reg``. The outcome of each reset in
+each handshake state is given in the interface specification.
 
 With ``test_mode`` high the ``clk_reg`` domain is clocked from ``clk_core``
 through ``emip_clock_mux`` and the reset synchronizers are bypassed, so scan

@@ -42,10 +42,13 @@ module emip_reg_port (
     wire        ack_rst_n;
 
     // Front end holding registers
+    // The holding registers load only while the synchronized register reset is released.
+    // That reset clears front_req_q and ack_sync at once, but the core can still start
+    // the old request with these registers for up to two clk_core periods after it.
     assign front_idle = !front_req_q && !ack_sync;
 
     always @(posedge clk_reg) begin
-        if (front_idle) begin
+        if (front_idle && rst_reg_n) begin
             hold_we_q <= reg_we;
             hold_addr_q <= reg_addr;
             hold_wdata_q <= reg_wdata;
