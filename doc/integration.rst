@@ -99,10 +99,11 @@ Resets
 ``rst_core_n`` and ``rst_reg_n`` are active low, asserted asynchronously and
 released through two-flop synchronizers in the block, so a parent may release
 them at any time. Each must be held low for at least 21.9 ns (three
-``clk_core`` periods, or two whole ``clk_reg`` periods), and a reset of
-one domain leaves the other running. Inside the block the wire from each
-reset pin to its synchronizer is bounded to 3.65 ns, which the Liberty model
-can carry only as a recovery arc.
+``clk_core`` periods) with ``clk_reg`` at 50 MHz. With a slower ``clk_reg``,
+``rst_core_n`` must also last two ``clk_reg`` periods. A reset of one domain
+leaves the other running. Inside the block the wire from each reset pin to its
+synchronizer is bounded to 3.65 ns, which the Liberty model can carry only as a
+recovery arc.
 
 Test
 ----
@@ -147,7 +148,7 @@ the same target. Its function differs in two ways:
 - The matrix write-back rounds by a jammed LSB instead of truncating: the
   LSB of each part is ORed with the eight bits that the shift drops. This
   keeps the inverse correlation matrix positive definite much longer
-  (Cowberry-EMIP specification, section *Revision B hooks*).
+  (Cowberry-EMIP specification, section *Revision B*).
 - STATUS bit 5, which reads zero in revision A, becomes a sticky flag that is
   set when the final dot product of a gain step is negative and is cleared by
   writing 1.

@@ -63,9 +63,9 @@ at most 96 cycles (75 in the RTL) after the sample was offered. ``cln_data``
 then carries ``d_c - w_c^H u`` for each coil, rounded to 16 bits, with the
 weights as they stood when the sample was accepted. Until the first training
 step completes after initialization the weights are zero, so the cleaned
-output equals the coil samples. Outputs leave in the order of their samples.
-``cln_valid`` is low during reset and initialization, and ``cln_data`` is zero
-after reset.
+output equals the coil samples, except that -32768 leaves as -32767. Outputs
+leave in the order of their samples. ``cln_valid`` is low during reset and
+initialization, and ``cln_data`` is zero after reset.
 
 Register port
 -------------
@@ -106,15 +106,16 @@ address     name                access  reset       function
                                                     step's final ``u^H pi`` was negative; sticky,
                                                     write 1 to clear; zero in revision A), [6] CLEAN
                                                     (the clean run has reached 7)
-0x005       STEP_COUNT          RO      0           completed training steps, wraps
-0x006       ABANDON_COUNT       RO      0           steps abandoned by an echo sample or a restart
-0x007       STEP_CYCLES         RO      0           cycles from acceptance to completion of the last
-                                                    completed step
-0x008       TURNAROUND_CYCLES   RO      0           gain turnaround of the last completed step
-0x009       PREDICT_CYCLES      RO      0           cycles from the first weight read to the cleaned
-                                                    output of the last prediction
-0x00A       ECHO_COUNT          RO      0           cleaned samples sent, wraps
-0x00B       SAMPLE_COUNT        RO      0           accepted samples, wraps
+0x005       STEP_COUNT          RO      0           [31:0] completed training steps, wraps
+0x006       ABANDON_COUNT       RO      0           [31:0] steps abandoned by an echo sample or a
+                                                    restart, wraps
+0x007       STEP_CYCLES         RO      0           [15:0] cycles from acceptance to completion of
+                                                    the last completed step
+0x008       TURNAROUND_CYCLES   RO      0           [15:0] gain turnaround of the last completed step
+0x009       PREDICT_CYCLES      RO      0           [15:0] cycles from the first weight read to the
+                                                    cleaned output of the last prediction
+0x00A       ECHO_COUNT          RO      0           [31:0] cleaned samples sent, wraps
+0x00B       SAMPLE_COUNT        RO      0           [31:0] accepted samples, wraps
 0x00C       HIST_POINTER        RO      0           [7:0] history word that the next sample takes
 0x100       WEIGHT              RO      --          0x100 + 64 c + 2 j + q: coil ``c``, index ``j``,
 .. 0x1FF                                            ``q`` = 0 for I, 1 for Q, 32 bits each
@@ -122,14 +123,16 @@ address     name                access  reset       function
 .. 0xFFF                                            word ``a``, Q in [31:16], I in [15:0]
 ==========  ==================  ======  ==========  ===================================================
 
-The counters and STATUS are reset by ``rst_core_n`` only; a restart clears
-none of them. In revision B, NEGATIVE reads 1 from cycle 1,167 after the
-acceptance of a step whose final ``u^H pi`` is negative, which shows that the
-matrix has lost positive definiteness, and it stays set through a restart until
-the host writes 1 to bit 5 (Cowberry-EMIP specification, section *Revision B*). A negative
-partial sum of ``u^H pi`` never sets it. A write ignores the bits
-above the register's field; no field reaches above bit 23, so ``reg_wdata[31:24]``
-is never read.
+Registers STEP_COUNT to HIST_POINTER, OVERRUN and NEGATIVE are reset by
+``rst_core_n`` only, and a restart clears none of them. READY, TRAINING,
+PENDING, HOLD and CLEAN show the engine's state. ``rst_core_n`` and a restart
+leave the history words as they are. In revision B, NEGATIVE reads 1 from
+cycle 1,167 after the acceptance of a step whose final ``u^H pi`` is negative,
+which shows that the matrix has lost positive definiteness, and it stays set
+until the host writes 1 to bit 5 (Cowberry-EMIP specification, section
+*Revision B*). A negative partial sum of ``u^H pi`` never sets it. A write
+ignores the bits above the register's field; no field reaches above bit 23, so
+``reg_wdata[31:24]`` is never read.
 
 Reading a weight's I word returns it and loads the weight's Q word into a
 holding register; reading any Q word returns that holding register. A host
@@ -154,10 +157,16 @@ write to INIT_SCALE                                        used by the next init
 RESTART during a step                                      acts at the end of the weight pass, or at once in the
                                                            sweep or gain; the step counts as abandoned
 RESTART during a prediction or update pass                 takes effect when that activity ends
+RESTART performed in the acceptance cycle of a sample      the sample is taken, and so is one accepted in the next
+                                                           cycle. READY falls two cycles after the write, and the
+                                                           restart acts as one written during the activity that
+                                                           the sample starts
 two RESTART writes before initialization starts            one initialization
 W1C of NEGATIVE in the cycle of a negative ``u^H pi``      NEGATIVE stays set (revision B)
 RESTART while NEGATIVE is set                              NEGATIVE stays set (revision B)
 echo or RESTART abandoning a step before cycle 1,166       that step sets no NEGATIVE (revision B)
+echo or RESTART abandoning a step in cycle 1,166 or later  a negative final ``u^H pi`` of that step still sets
+                                                           NEGATIVE (revision B)
 echo sample during a step's sweep or gain                  the step is abandoned (ABANDON_COUNT), P, pi and k stay
                                                            as they were, the sample is predicted at once
 echo sample during a weight pass, update pass, prediction  dropped (OVERRUN); cannot happen at 680-cycle spacing
@@ -173,8 +182,11 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_reg_n`` must each be held low for at least 21.9 ns
-(three ``clk_core`` periods, or two whole ``clk_reg`` periods).
-A reset of one domain leaves the other running.
+(three ``clk_core`` periods) with ``clk_reg`` at 50 MHz. With a slower
+``clk_reg``, ``rst_core_n`` must also last two ``clk_reg`` periods. A reset of
+one domain leaves the other running. ``clk_core`` can run before ``clk_reg``
+starts, and the register port can be used once ``clk_reg`` runs and
+``rst_reg_n`` has been released.
 
 While ``rst_core_n`` is low, and during the initialization that follows,
 samples are ignored and ``cln_valid`` is low. No register request is

@@ -30,7 +30,9 @@ All cycle figures sit in one table in the model (the ``Timing`` class). The
 values below are those of the RTL as built, counted from the cycle in which an
 activity is decided. That is the acceptance cycle of its sample for a step or a
 prediction, and an idle cycle for an update-only pass or an initialization that
-was waiting. The activity itself runs from the next cycle.
+was waiting. A gap sample accepted while the engine is idle with an update
+pending decides the update-only pass in its own acceptance cycle. The activity
+itself runs from the next cycle.
 
 ========================================  ======  ===========================================
 constant                                  cycles  meaning
@@ -173,10 +175,8 @@ point                                       reading in the model
 ==========================================  =====================================================
 ``E = d[c] * 2^39 - Y[c]``                  ``d`` is aligned to the 39 fraction bits of ``Y``,
                                             so ``E = d * 2^24 - Y``, and the cleaned output
-                                            equals the coil sample while the weights are zero
-window ending on a noise sample that        an echo after the step's completion is predicted
-arrived during a step                       one update behind, because the update-only pass
-                                            waits for a sample that is not a noise sample
+                                            equals the coil sample while the weights are zero,
+                                            except that -32768 leaves as -32767
 RESTART during a step                       acts at the end of the weight pass, or at once in
                                             the sweep or gain, and abandons the step
 RESTART during a prediction or update pass  acts when that activity ends, before any update
@@ -187,7 +187,6 @@ RESTART waiting for an activity to end      READY is low and samples are ignored
 sample in a step's completion cycle         an echo is predicted without abandoning the step,
                                             a noise sample starts nothing
 INIT_SCALE of ``2^23`` or more              taken as a signed 24-bit ``P`` word
-restart and HIST_POINTER                    the pointer and the history words keep their values
 core reset and CONTROL, INIT_SCALE          both return to their reset values
 negative ``x`` in the cycle of a clear      NEGATIVE stays set (revision B)
 TRAIN cleared                               update-only passes still run

@@ -89,8 +89,8 @@ applies the update, so an update is applied exactly once.
   a sample has already arrived, and the echo sample that follows a noise
   sample directly (the pass then runs after that sample's prediction).
 
-Only an echo sample that directly follows the noise sample whose step set the
-flag is predicted with weights one update behind. The update-only pass never
+Only an echo sample that directly follows a noise sample while an update is
+pending is predicted with weights one update behind. The update-only pass never
 runs while the latest sample is a noise sample, because the next noise sample
 may start a step whose weight pass applies the update itself.
 
@@ -272,7 +272,7 @@ that follows a step completing late in the second sample period.
 
 The clean run counts consecutive accepted samples whose reference clip flags
 (channels 4 to 7) are clear. It is cleared by a sample with any of them set,
-by a dropped sample and by initialization, and it saturates at 8. A noise
+by a dropped sample and whenever READY is low, and it saturates at 8. A noise
 sample can train only if the run was at least 7 before it, so every tap of
 its regressor was accepted since initialization with clear flags.
 
@@ -416,10 +416,12 @@ runs, and the sample port accepts nothing.
 A restart written during a step's weight pass takes effect when the pass
 ends, and one written during its sweep or gain at once. Either way the step is
 abandoned. A restart written during a prediction or an update pass takes
-effect when that activity ends, ahead of any update pass. READY is low from the
-write until initialization ends. The host can therefore change
-INIT_SCALE and restart at any time; the new ``c`` is used because it is
-sampled when initialization starts.
+effect when that activity ends, ahead of any update pass. READY falls two
+cycles after the core performs the write and stays low until initialization
+ends. A sample accepted in the cycle of the write or the next is still taken,
+and the restart then acts on the activity that the sample starts. The host can
+change INIT_SCALE and restart at any time, and the new ``c`` is used because
+it is sampled when initialization starts.
 
 FORGET and TRAIN are sampled at the start of each step, so a write during a
 step takes effect from the next one.
@@ -443,17 +445,28 @@ request when ``reg_req`` falls, and the core drops its acknowledge when it
 sees the request low.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The minimum length of either reset is 21.9 ns,
-which is three ``clk_core`` periods or 1.1 ``clk_reg`` periods, so a host that
-counts ``clk_reg`` cycles holds it for two. The register reset sets it. Its
-front end's request falls at once, but the core can still start that request
-at any ``clk_core`` edge up to two periods after the fall, whichever way the
-first synchronizer flop resolves, and the fall lags the pin by well under a
-period. After the release the host may present a new address and data, which
-the holding registers take at the next ``clk_reg`` edge, so three periods keep
-the core from starting the old request on the new payload. A core reset needs
-less, because it also clears the front end's acknowledge side at once, through
-its own synchronizer on ``clk_reg``. The outcome of each reset in each
+synchronizer in its own domain. Either reset must last at least 21.9 ns (three
+``clk_core`` periods) with ``clk_reg`` at 50 MHz. With a slower ``clk_reg``,
+``rst_core_n`` must also last two ``clk_reg`` periods.
+
+The register reset sets this minimum. Its front end's request falls at once,
+but the core can still start that request at any ``clk_core`` edge up to two
+periods after the fall, whichever way the first synchronizer flop resolves,
+and the fall lags the pin by well under a period. After the release the host
+may present a new address and data, which the holding registers take at the
+next ``clk_reg`` edge, so three periods keep the core from starting the old
+request on the new payload.
+
+A core reset clears the front end's acknowledge side at once, through its own
+synchronizer on ``clk_reg``, but not the front end's request. That request
+falls at the first ``clk_reg`` edge after ``reg_req`` falls, up to one
+``clk_reg`` period later. If the host lowers ``reg_req`` on seeing ``reg_ack``
+and resets the core at once, the core must not find the request still high
+after its reset, because it would perform the completed access again. Its
+request synchronizer samples at the earliest five ``clk_core`` periods
+(36.5 ns) after the start of a 21.9 ns reset. With ``clk_reg`` at 50 MHz the
+request has fallen within 20 ns of ``reg_req``, and a reset of two ``clk_reg``
+periods contains that edge at any rate. The outcome of each reset in each
 handshake state is given in the interface specification.
 
 With ``test_mode`` high the ``clk_reg`` domain is clocked from ``clk_core``
@@ -952,8 +965,8 @@ and the flag reads 1 from cycle 1,167. Only the final sum counts, because a
 partial sum can be negative while ``P`` is positive definite. For example
 ``P = [[1, -0.9], [-0.9, 1]]`` and ``u = (1, 2)`` give ``pi = (-0.8, 1.1)``,
 so the first term of ``x`` is -0.8 and ``x`` is 1.4. A step abandoned before
-cycle 1,166 sets nothing, and one abandoned later keeps the flag that it has
-set.
+cycle 1,166 sets nothing, and one abandoned in cycle 1,166 or later keeps the
+flag that it has set.
 
 The flag is sticky. A write to STATUS with bit 5 set clears it, and so does
 ``rst_core_n``. If a negative ``x`` is loaded in the cycle of the clearing
