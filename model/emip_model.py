@@ -97,8 +97,10 @@ def check_range(bits, *arrays):
 
 
 # P is stored as P 2^-scale, and a diagonal element at the hold level halves it while
-# the scale is below its top.
-MATRIX_SCALE_TOP = 8
+# the scale is below its top. At the top of m + 6 the noise-only part of pi stays
+# below 32 at any noise floor.
+def scale_top(m):
+    return min(m + 6, 15)
 
 LAMBDA = tuple(round_half_up(2**30 * 2**m, 2**m + 1) for m in range(16))
 SEED = tuple(round_half_up(2**31 * 128, 129 + 2 * s) for s in range(64))
@@ -149,7 +151,6 @@ class Core:
         self.q_shift = 40 - p_fraction
         self.pi_shift = p_fraction - 9
         self.hold_level = 1 << (p_fraction + 4)
-        self.scale_top = MATRIX_SCALE_TOP
         index = np.arange(TAPS_TOTAL)
         self.upper = index[None, :] >= index[:, None]
         self.diagonal = (index, index)
@@ -224,7 +225,7 @@ class Core:
         q = np.empty_like(p)
         np.add(products[0, 0], products[1, 1], out=q[0])
         np.subtract(products[1, 0], products[0, 1], out=q[1])
-        t = (p << (7 if self.halve else 8)) - (q >> (self.q_shift + self.scale))
+        t = (p << (7 if self.halve else 8)) + ((-(q >> self.q_shift)) >> self.scale)
         t[1][self.diagonal] = 0
 
         # no forgetting in the rows and columns of a silent antenna
@@ -238,9 +239,11 @@ class Core:
         pi = np.empty_like(u)
         np.subtract(acc[0, :, 0], acc[1, :, 1], out=pi[0])
         np.add(acc[0, :, 1], acc[1, :, 0], out=pi[1])
-        pi = sat(32, pi >> (self.pi_shift - self.scale))
+        shift = self.pi_shift - self.scale
+        pi = sat(32, pi >> shift if shift >= 0 else pi << -shift)
         high = bool(p_new[0][self.diagonal].max() >= self.hold_level)
-        return p_new, pi, high and self.scale == self.scale_top, high and self.scale < self.scale_top
+        hold = high and self.scale >= scale_top(m)
+        return p_new, pi, hold, high and not hold
 
     # Gain
     @staticmethod

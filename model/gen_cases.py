@@ -95,9 +95,9 @@ class Case:
             if clip >> channel & 1:
                 re[channel] = 32767 if re[channel] >= 0 else -32768
                 im[channel] = 32767 if im[channel] >= 0 else -32768
-        # a faint antenna 2 alternates between +1 and -1 LSB in its I part
+        # a faint antenna 2 holds +1 LSB in its I part
         if faint:
-            re[emip.COILS + 2] = 1 - 2 * (self.index % 2)
+            re[emip.COILS + 2] = 1
             im[emip.COILS + 2] = 0
         self.index += 1
         return re, im, flags
@@ -294,9 +294,9 @@ def clip(revision="A"):
 
 
 def quiet(revision="A"):
-    """A silent reference antenna at m = 4, then back, then a faint one at m = 1 until the hold."""
+    """A silent reference antenna at m = 4, then back, then a faint one at m = 0 until the hold."""
     case = Case("quiet", 14, revision)
-    case.notes = ["matrix halved, scale 8", "hold on", "hold off"]
+    case.notes = ["matrix halved, scale 6", "hold on", "hold off"]
     case.write(100, emip.CONTROL, 0x14)
     case.read(400, emip.CONTROL)
     t = 1000
@@ -304,9 +304,9 @@ def quiet(revision="A"):
         t = case.samples(t, ["noise"] * count, quiet=quiet_antenna)
         case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
 
-    # The faint antenna brings almost no information, so its diagonal elements grow
-    # by 3/2 a step, halve the matrix up to the top scale and then hold.
-    case.write(t, emip.CONTROL, 0x11)
+    # A faint antenna 2 brings almost no information, so at m = 0 the matrix doubles
+    # every step and halves until pi reaches 32, where the forgetting holds.
+    case.write(t, emip.CONTROL, 0x10)
     t += 400
     for count, faint in ((40, True), (40, True), (30, False)):
         t = case.samples(t, ["noise"] * count, faint=faint)
@@ -689,7 +689,7 @@ def tracking_figure(case, result, forget, init_scale):
     # float64 RLS on the samples that started steps
     steps = {cycle for cycle, text in result.log if text == "step"}
     references = (re[emip.COILS:] + 1j * im[emip.COILS:]) / FULL_SCALE
-    rls = FloatRls(init_scale / 2**18, forget, hold_level=np.inf)
+    rls = FloatRls(init_scale / 2**18, forget)
     def regressor(index):
         u = np.zeros(emip.TAPS_TOTAL, complex)
         for tap in range(min(emip.TAPS, index + 1)):

@@ -126,18 +126,17 @@ def as_complex(pair, scale=FULL_SCALE):
     return (pair[..., 0, :] + 1j * pair[..., 1, :]) / scale
 
 
-# Float64 RLS of the same structure
+# Float64 RLS of the same structure, with the silent-antenna rule and without the
+# matrix scale, which float64 does not need
 class FloatRls:
-    def __init__(self, scale, m, hold_level=16.0):
+    def __init__(self, scale, m):
         self.m = m
-        self.hold_level = hold_level
         self.p = scale * np.eye(emip.TAPS_TOTAL, dtype=complex)
         self.pi = np.zeros(emip.TAPS_TOTAL, complex)
         self.k = np.zeros(emip.TAPS_TOTAL, complex)
         self.w = np.zeros((emip.COILS, emip.TAPS_TOTAL), complex)
         self.xi = np.zeros(emip.COILS, complex)
         self.pending = False
-        self.hold = False
 
     def apply_update(self):
         if self.pending:
@@ -147,15 +146,16 @@ class FloatRls:
     def train(self, u, d):
         self.apply_update()
         xi = d - np.conj(self.w) @ u
-        inverse_lambda = 1.0 if self.hold else 1.0 + 2.0 ** -self.m
-        p = inverse_lambda * (self.p - np.outer(self.k, np.conj(self.pi)))
+        quiet = np.array([not u[antenna::emip.REFERENCES].any() for antenna in range(emip.REFERENCES)])
+        quiet = quiet[np.arange(emip.TAPS_TOTAL) % emip.REFERENCES]
+        forget = np.where(quiet[:, None] | quiet[None, :], 1.0, 1.0 + 2.0 ** -self.m)
+        p = forget * (self.p - np.outer(self.k, np.conj(self.pi)))
         p = np.triu(p) + np.conj(np.triu(p, 1)).T
         p[np.diag_indices_from(p)] = p.diagonal().real
         pi = p @ u
-        hold = bool(p.diagonal().real.max() >= self.hold_level)
         x = max(float(np.real(np.vdot(u, pi))), 0.0)
-        lam = 1.0 if hold else 2.0**self.m / (2.0**self.m + 1)
-        self.p, self.pi, self.k, self.xi, self.hold = p, pi, pi / (lam + x), xi, hold
+        lam = 2.0**self.m / (2.0**self.m + 1)
+        self.p, self.pi, self.k, self.xi = p, pi, pi / (lam + x), xi
         self.pending = True
 
     def predict(self, u, d):
@@ -201,7 +201,7 @@ def figures(scene, window, cleaned, reference=None):
 
 
 def effective_matrix(core):
-    return as_complex(core.read_matrix().transpose(1, 0, 2), 1 << core.p_fraction)
+    return as_complex(core.read_matrix().transpose(1, 0, 2), 1 << core.p_fraction) * 2.0**core.scale
 
 
 def positive_definite(core):
@@ -275,7 +275,7 @@ def long_run(steps=100_000, m=10, jam=False, upper_read=True, reference=False, e
     rls = FloatRls(1.0, m)
     u_complex, d_complex = as_complex(u), as_complex(d)
     lower = ~np.triu(np.ones((emip.TAPS_TOTAL, emip.TAPS_TOTAL), bool))
-    summary = {"first_hold": None, "first_indefinite": None, "diagonal_im": 0}
+    summary = {"first_hold": None, "first_indefinite": None, "diagonal_im": 0, "scale": None}
     table = []
     largest = triangle = hold_steps = 0
     smallest = smallest_float = np.inf
@@ -300,6 +300,7 @@ def long_run(steps=100_000, m=10, jam=False, upper_read=True, reference=False, e
                 summary["first_indefinite"] = summary["first_indefinite"] or step
         if step % (steps // rows) == 0:
             table.append((step, largest, triangle, smallest, smallest_float, hold_steps))
+            summary["scale"] = core.scale
             largest = triangle = hold_steps = 0
             smallest = smallest_float = np.inf
     return summary, table
@@ -332,12 +333,53 @@ def quiet_run(jam, steps=3000, seed=5, m=4, quiet_reference=2):
             row["largest"] = max(row["largest"], int(core.p.max()))
             row["most_negative"] = min(row["most_negative"], int(core.p.min()))
         row["hold_at_end"] = core.hold
+        row["scale_at_end"] = core.scale
         row["positive_definite_at_end"] = positive_definite(core)
         rows.append(row)
     return rows
 
 
+def floor_run(noise_dbfs, m, jam, seed=23, before=600, after=400):
+    """Rejection of the tracking scene after the change, for the core and for float64 RLS."""
+    length = 7 + before + after + 61
+    scene = tracking_scene(length + 8, seed, 7 + before, noise_dbfs=noise_dbfs)
+    signal = scene["interference"] + scene["noise"]
+    re, im, clip = quantize(signal)
+    assert not clip.any()
+    u, d = model_arrays(re, im)
+    window = np.arange(7 + before + after + 1, length)
+    train = np.arange(7, 7 + before + after, 2)
+    core = emip.Core(18, jam)
+    rls = FloatRls(1.0, m)
+    u_complex, d_complex = as_complex(u), as_complex(d)
+    hold_steps = 0
+    for n in train:
+        staged = core.train(u[n], d[n], m)
+        core.commit(staged)
+        hold_steps += staged.hold
+        rls.train(u_complex[n], d_complex[n])
+    core.apply_update()
+    rls.apply_update()
+    interference = scene["interference"][:emip.COILS, window]
+    noise = scene["noise"][:emip.COILS, window]
+    rejection = lambda cleaned: db(np.mean(np.abs(interference) ** 2) / np.mean(np.abs(cleaned - noise) ** 2))
+    fixed = np.stack([as_complex(core.predict(u[n], d[n])) for n in window], axis=1)
+    floating = np.stack([rls.predict(u_complex[n], d_complex[n]) for n in window], axis=1)
+    return rejection(fixed), rejection(floating), core.scale, hold_steps
+
+
 # Reports
+def report_floors():
+    print("Tracking scene, 500 steps with the coupling changed after 300, rejection in dB after the change")
+    print("noise floor  m   float64  revision A  revision B  scale (A, B)  steps in hold (A, B)")
+    for m in (6, 10):
+        for noise_dbfs in (-40.0, -50.0, -60.0, -70.0, -80.0, -90.0):
+            a = floor_run(noise_dbfs, m, False)
+            b = floor_run(noise_dbfs, m, True)
+            print("%6.0f dBFS  %2d  %7.1f  %10.1f  %10.1f  %5d %5d   %5d %5d"
+                  % (noise_dbfs, m, b[1], a[0], b[0], a[2], b[2], a[3], b[3]))
+
+
 def report_formats():
     table = format_study()
     print("Formats, mean of three scenes; rejection and echo error in dB, difference from float64 in output LSB")
@@ -373,7 +415,7 @@ def report_quiet():
 
 
 if __name__ == "__main__":
-    studies = ["formats", "breakdown", "long", "quiet"]
+    studies = ["formats", "breakdown", "long", "quiet", "floors"]
     parser = argparse.ArgumentParser()
     parser.add_argument("study", nargs="*", help="any of %s, all by default" % ", ".join(studies))
     selected = parser.parse_args().study or studies

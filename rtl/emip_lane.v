@@ -185,12 +185,11 @@ module emip_lane (
     // of the gain unit passes m - 2^31 for its unsigned m, and y 2^31 restores it. The
     // last dot term brings the gain unit's sum of the other rows as its addend, so the
     // product comes back as the whole x. The constant and the addend load with y, and a
-    // gain token that keeps y also keeps their zeros. The multiplier merges its last
-    // negation bits into bits 30 and 31 of the constant, so the matrix scale stops at 8.
+    // gain token that keeps y also keeps their zeros.
     always @(*) begin
         case (a_round)
             ROUND_WEIGHT: a_constant = 64'd1 << 23;
-            ROUND_SWEEP:  a_constant = (64'd1 << (5'd22 + matrix_scale)) - 64'd1;
+            ROUND_SWEEP:  a_constant = (64'd1 << 22) - 64'd1;
             ROUND_NEWTON: a_constant = {1'b0, y_next[31:0], 31'd0};
             default:      a_constant = 64'd0;
         endcase
@@ -243,7 +242,7 @@ module emip_lane (
     // Memory word plus aligned product
     // A conjugated read takes -p.im as ~p.im + 1, with the 1 entering as the carry. A
     // weight token without a pending update selects no window, so it adds zero. The
-    // stored matrix is P 2^-e, so the sweep takes its product e bits further down, and a
+    // stored matrix is P 2^-e, so the sweep shifts -(q >> 22) e bits further down, and a
     // halving sweep takes the memory word one bit lower.
     wire [41:0] sweep_re = $signed(q_re_q) >>> matrix_scale;
     wire [41:0] sweep_im = $signed(q_im_q) >>> matrix_scale;
@@ -420,19 +419,19 @@ module emip_lane (
     end
 
     // Saturation into pi
-    // pi leaves at its own scale, so the row sum is shifted e bits less.
-    wire [4:0]  pi_shift = 5'd9 - {1'b0, matrix_scale};
-    wire [45:0] pi_re_scaled = $signed(pi_re_q) >>> pi_shift;
-    wire [45:0] pi_im_scaled = $signed(pi_im_q) >>> pi_shift;
+    // pi leaves at its own scale, so the row sum is shifted 9 - e bits down.
+    wire [3:0]  pi_shift = 4'd15 - matrix_scale;
+    wire [51:0] pi_re_scaled = $signed({pi_re_q, 6'd0}) >>> pi_shift;
+    wire [51:0] pi_im_scaled = $signed({pi_im_q, 6'd0}) >>> pi_shift;
     wire [31:0] pi_re_new;
     wire [31:0] pi_im_new;
 
-    emip_saturate #(.IN(46), .OUT(32)) u_saturate_pi_re (
+    emip_saturate #(.IN(52), .OUT(32)) u_saturate_pi_re (
         .value (pi_re_scaled),
         .result(pi_re_new)
     );
 
-    emip_saturate #(.IN(46), .OUT(32)) u_saturate_pi_im (
+    emip_saturate #(.IN(52), .OUT(32)) u_saturate_pi_im (
         .value (pi_im_scaled),
         .result(pi_im_new)
     );

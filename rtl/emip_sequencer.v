@@ -211,7 +211,6 @@ module emip_sequencer #(
     localparam WB_WEIGHT = 2'd2;
 
     localparam STAGES = 13;
-    localparam [3:0] MATRIX_SCALE_TOP = 4'd8;
 
     reg  [2:0]  state_q;
     reg  [10:0] count_q;
@@ -336,6 +335,7 @@ module emip_sequencer #(
     assign ready = ready_q;
 
     // Step flags and selects
+    wire [3:0] scale_top = (forget_q > 4'd9) ? 4'd15 : forget_q + 4'd6;
     wire diag_check = tok_valid[8] && tok_op[8] == OP_SWEEP && tok_i[8] == tok_j[8];
     wire upper_diag_check = (LANES > 1) && tok_valid[8] && tok_op[8] == OP_SWEEP && tok_j[8] == {1'b1, tok_i[8][3:0]};
 
@@ -377,15 +377,16 @@ module emip_sequencer #(
                     select_q <= !select_q;
                 end
             end
-            // A high diagonal halves the matrix while its scale is below the top, and
-            // only at the top holds the forgetting.
+            // A high diagonal halves the matrix. It holds the forgetting instead once the
+            // scale is at its top, m + 6 or 15, because a larger matrix would take the
+            // noise part of pi beyond 32 at any noise floor.
             if (start_step) begin
                 step_update_q <= pending_q;
                 forget_q <= cfg_forget;
                 hold_staged_q <= 1'b0;
                 scale_up_staged_q <= 1'b0;
             end else if ((diag_check && diag_high) || (upper_diag_check && upper_diag_high)) begin
-                if (matrix_scale_q == MATRIX_SCALE_TOP)
+                if (matrix_scale_q >= scale_top)
                     hold_staged_q <= 1'b1;
                 else
                     scale_up_staged_q <= 1'b1;
