@@ -97,8 +97,10 @@ def check_range(bits, *arrays):
 
 
 # P is stored as P 2^-scale, and a diagonal element at the hold level halves it while
-# the scale is below its top. At the top of m + 6 the noise-only part of pi stays
-# below 32 at any noise floor.
+# the scale is below its top and pi of the last step stayed below 32 (PI_WIDE).
+PI_WIDE = 1 << 29
+
+
 def scale_top(m):
     return min(m + 6, 15)
 
@@ -128,6 +130,7 @@ class Staged:
     k: np.ndarray
     hold: bool
     scale_up: bool
+    pi_wide: bool
     x: int
     r: int
     negative: bool
@@ -172,6 +175,7 @@ class Core:
         self.hold = False
         self.scale = 0
         self.halve = False
+        self.pi_wide = False
 
     # Weight pass
     def apply_update(self):
@@ -242,7 +246,7 @@ class Core:
         shift = self.pi_shift - self.scale
         pi = sat(32, pi >> shift if shift >= 0 else pi << -shift)
         high = bool(p_new[0][self.diagonal].max() >= self.hold_level)
-        hold = high and self.scale >= scale_top(m)
+        hold = high and (self.scale >= scale_top(m) or self.pi_wide)
         return p_new, pi, hold, high and not hold
 
     # Gain
@@ -268,13 +272,15 @@ class Core:
         k, x, r = self.gain(u, pi, m, hold)
         for name, value in (("k", self.k), ("pi", self.pi), ("pi", pi), ("r", r)):
             self._peak(name, value)
-        return Staged(xi, p, pi, k, hold, scale_up, x, r, self.dot(u, pi) < 0)
+        pi_wide = bool(((pi >= PI_WIDE) | (pi < -PI_WIDE)).any())
+        return Staged(xi, p, pi, k, hold, scale_up, pi_wide, x, r, self.dot(u, pi) < 0)
 
     def commit(self, staged):
         self.p, self.pi, self.k, self.xi = staged.p, staged.pi, staged.k, staged.xi
         self.hold = staged.hold
         self.halve = staged.scale_up
         self.scale += staged.scale_up
+        self.pi_wide = staged.pi_wide
         self.pending = True
 
 
@@ -577,6 +583,7 @@ class Emip:
         self.activity = "train"
         self.step_lock_end = cycle + self.timing.step_locked
         self.staged = self.core.train(u, d, self.control & 0xF)
+        self.staged_forget = self.control & 0xF
         if self.revision == "B" and self.staged.negative:
             self._push(cycle + self.timing.dot_sign, 1, "dot_sign", self.step_id)
         self._push(self.step_lock_end, 1, "lock_end", self.step_id)
@@ -602,6 +609,8 @@ class Emip:
             self._note(cycle, "hold " + ("on" if self.staged.hold else "off"))
         if self.staged.scale_up:
             self._note(cycle, "matrix halved, scale %d" % (self.core.scale + 1))
+        if self.staged.hold and self.core.pi_wide and self.core.scale < scale_top(self.staged_forget):
+            self._note(cycle, "hold for pi")
         self.core.commit(self.staged)
         self.step_count += 1
         self.step_cycles = self.timing.step

@@ -294,9 +294,9 @@ def clip(revision="A"):
 
 
 def quiet(revision="A"):
-    """A silent reference antenna at m = 4, then back, then a faint one at m = 0 until the hold."""
+    """A silent antenna at m = 4, a faint one at m = 0 up to the top scale, and pi at 32 after a restart."""
     case = Case("quiet", 14, revision)
-    case.notes = ["matrix halved, scale 6", "hold on", "hold off"]
+    case.notes = ["matrix halved, scale 6", "hold on", "hold off", "hold for pi"]
     case.write(100, emip.CONTROL, 0x14)
     case.read(400, emip.CONTROL)
     t = 1000
@@ -305,12 +305,18 @@ def quiet(revision="A"):
         case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
 
     # A faint antenna 2 brings almost no information, so at m = 0 the matrix doubles
-    # every step and halves until pi reaches 32, where the forgetting holds.
+    # every step and halves up to the top scale of 6, where the forgetting holds.
     case.write(t, emip.CONTROL, 0x10)
     t += 400
     for count, faint in ((40, True), (40, True), (30, False)):
         t = case.samples(t, ["noise"] * count, faint=faint)
         case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
+
+    # After a restart at m = 0, pi reaches 32 below the top and holds the forgetting.
+    case.write(t, emip.COMMAND, 1)
+    case.wait_ready(t + 400)
+    t = case.samples(300, ["noise"] * 30)
+    case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
     t = case.samples(t, ["gap"])
     t = case.samples(t, ["echo"] * 4)
     case.end(t)
@@ -656,6 +662,7 @@ TRACKING_TOLERANCE = 1.0
 
 
 def tracking(name, forget, init_scale, before, after, revision):
+    """Samples 685 cycles apart, so every second noise sample trains."""
     length = 7 + before + after + 61
     case = Case(name, 23, revision, length=length + 8)
     case.scene = tracking_scene(length + 8, 23, 7 + before)

@@ -370,14 +370,15 @@ def floor_run(noise_dbfs, m, jam, seed=23, before=600, after=400):
 
 # Reports
 def report_floors():
-    print("Tracking scene, 500 steps with the coupling changed after 300, rejection in dB after the change")
+    print("Tracking scene with the coupling changed after 300 steps (m = 6) or 3,000 steps (m = 10)")
+    print("rejection after the change in dB, matrix scale at the end, steps in hold")
     print("noise floor  m   float64  revision A  revision B  scale (A, B)  steps in hold (A, B)")
-    for m in (6, 10):
+    for m, before, after in ((6, 600, 400), (10, 6000, 4000)):
         for noise_dbfs in (-40.0, -50.0, -60.0, -70.0, -80.0, -90.0):
-            a = floor_run(noise_dbfs, m, False)
-            b = floor_run(noise_dbfs, m, True)
+            a = floor_run(noise_dbfs, m, False, before=before, after=after)
+            b = floor_run(noise_dbfs, m, True, before=before, after=after)
             print("%6.0f dBFS  %2d  %7.1f  %10.1f  %10.1f  %5d %5d   %5d %5d"
-                  % (noise_dbfs, m, b[1], a[0], b[0], a[2], b[2], a[3], b[3]))
+                  % (noise_dbfs, m, b[1], a[0], b[0], a[2], b[2], a[3], b[3]), flush=True)
 
 
 def report_formats():

@@ -114,6 +114,8 @@ module emip_engine #(
     wire [3:0]  matrix_scale;
     wire        halve;
     wire [3:0]  reg_quiet;
+    wire [63:0] pi_word;
+    wire        pi_wide;
     wire [3:0]  forget;
     wire        wb_load;
     wire [1:0]  wb_select;
@@ -219,6 +221,7 @@ module emip_engine #(
         .vec_write_self_addr (vec_write_self_addr),
         .vec_write_other     (vec_write_other),
         .vec_write_other_addr(vec_write_other_addr),
+        .vec_pi_wide         (pi_wide),
         .wgt_clear           (wgt_clear),
         .wgt_clear_addr      (wgt_clear_addr),
         .wgt_read_pass       (wgt_read_pass),
@@ -313,6 +316,11 @@ module emip_engine #(
         .quiet       (reg_quiet)
     );
 
+    // pi of 32.0 or more in either part, for the sequencer
+    assign pi_word = upper_pi_write ? upper_pi : pi;
+    assign pi_wide = (pi_word[31] != pi_word[30]) || (pi_word[31] != pi_word[29])
+                  || (pi_word[63] != pi_word[62]) || (pi_word[63] != pi_word[61]);
+
     // Banks
     emip_vectors u_vectors (
         .clk             (clk),
@@ -330,7 +338,7 @@ module emip_engine #(
         .write_self_data (wb),
         .write_other     (vec_write_other),
         .write_other_addr(vec_write_other_addr),
-        .write_other_data(upper_pi_write ? upper_pi : pi),
+        .write_other_data(pi_word),
         .self_word       (vector_self),
         .other_word      (vector_other)
     );

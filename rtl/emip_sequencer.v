@@ -55,6 +55,7 @@ module emip_sequencer #(
     output [5:0]  vec_write_self_addr,
     output        vec_write_other,
     output [5:0]  vec_write_other_addr,
+    input         vec_pi_wide,
 
     // Weight banks
     output        wgt_clear,
@@ -224,6 +225,8 @@ module emip_sequencer #(
     reg  [3:0]  matrix_scale_q;
     reg         halve_q;
     reg         scale_up_staged_q;
+    reg         pi_wide_q;
+    reg         pi_wide_seen_q;
     reg         latest_noise_q;
     reg         step_update_q;
     reg         copy_q;
@@ -347,6 +350,8 @@ module emip_sequencer #(
             matrix_scale_q <= 4'd0;
             halve_q <= 1'b0;
             scale_up_staged_q <= 1'b0;
+            pi_wide_q <= 1'b0;
+            pi_wide_seen_q <= 1'b0;
             latest_noise_q <= 1'b0;
             step_update_q <= 1'b0;
             copy_q <= 1'b0;
@@ -359,6 +364,7 @@ module emip_sequencer #(
                 hold_q <= 1'b0;
                 matrix_scale_q <= 4'd0;
                 halve_q <= 1'b0;
+                pi_wide_q <= 1'b0;
                 latest_noise_q <= 1'b0;
                 copy_q <= 1'b0;
                 select_q <= 1'b0;
@@ -373,24 +379,29 @@ module emip_sequencer #(
                     hold_q <= hold_staged_q;
                     halve_q <= scale_up_staged_q;
                     matrix_scale_q <= matrix_scale_q + {3'd0, scale_up_staged_q};
+                    pi_wide_q <= pi_wide_seen_q;
                     copy_q <= !copy_q;
                     select_q <= !select_q;
                 end
             end
             // A high diagonal halves the matrix. It holds the forgetting instead once the
-            // scale is at its top, m + 6 or 15, because a larger matrix would take the
-            // noise part of pi beyond 32 at any noise floor.
+            // scale is at its top, m + 6 or 15, or once pi of the last step reached 32,
+            // because a larger matrix would saturate pi.
             if (start_step) begin
                 step_update_q <= pending_q;
                 forget_q <= cfg_forget;
                 hold_staged_q <= 1'b0;
                 scale_up_staged_q <= 1'b0;
             end else if ((diag_check && diag_high) || (upper_diag_check && upper_diag_high)) begin
-                if (matrix_scale_q >= scale_top)
+                if (matrix_scale_q >= scale_top || pi_wide_q)
                     hold_staged_q <= 1'b1;
                 else
                     scale_up_staged_q <= 1'b1;
             end
+            if (start_step)
+                pi_wide_seen_q <= 1'b0;
+            else if (vec_write_other && vec_pi_wide)
+                pi_wide_seen_q <= 1'b1;
         end
     end
 
