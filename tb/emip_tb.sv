@@ -42,6 +42,8 @@ module emip_tb;
   localparam logic [127:0] CLN_FILL = {4{32'hC1EA_F111}};
   localparam logic [31:0] WEIGHT_FILL = 32'h5A5A_F111;
   localparam logic [31:0] META_FILL = 32'hDEAD_0000;
+  localparam logic [127:0] IDEAL_FILL = {4{32'h1DEA_F111}};
+  localparam logic [31:0] FIGURE_FILL = 32'hF16E_0000;
 
   // reset trial kinds
   localparam int KIND_BOTH = 0;
@@ -185,6 +187,25 @@ module emip_tb;
   logic [127:0] expect_cln [0:MAX_OUTPUTS-1];
   logic [31:0] expect_weights [0:255];
   logic [31:0] expect_meta [0:7];
+  logic [127:0] expect_ideal [0:MAX_OUTPUTS-1];
+  logic [31:0] expect_figure [0:7];
+
+  // rejection sums, in squared output LSB
+  bit measure_rejection = 1'b0;
+  longint interference_power = 0;
+  longint residual_power = 0;
+  int residual_count = 0;
+
+  function automatic longint squared_distance(input logic [127:0] word, input logic [127:0] ideal);
+    longint sum;
+    longint difference;
+    sum = 0;
+    for (int part = 0; part < 8; part++) begin
+      difference = longint'($signed(word[16*part +: 16])) - longint'($signed(ideal[16*part +: 16]));
+      sum += difference * difference;
+    end
+    return sum;
+  endfunction
 
   always @(posedge clk_core) begin
     core_cycle <= core_cycle + 1;
@@ -213,9 +234,15 @@ module emip_tb;
       if (cln_count >= expected_outputs) begin
         fail($sformatf("cleaned output %0d is beyond the %0d that the model expects",
                        cln_count, expected_outputs));
-      end else if (cln_data !== expect_cln[cln_count]) begin
-        fail($sformatf("cleaned output %0d is %h, the model gives %h",
-                       cln_count, cln_data, expect_cln[cln_count]));
+      end else begin
+        if (cln_data !== expect_cln[cln_count]) begin
+          fail($sformatf("cleaned output %0d is %h, the model gives %h",
+                         cln_count, cln_data, expect_cln[cln_count]));
+        end
+        if (measure_rejection) begin
+          residual_power += squared_distance(cln_data, expect_ideal[cln_count]);
+          residual_count++;
+        end
       end
     end
     cln_count++;
@@ -682,11 +709,99 @@ module emip_tb;
     end
     $display("case %s: %0d events over %0d clk_core cycles, %0d cleaned outputs expected",
              name, event_count, case_cycles, expected_outputs);
+    if (ok) load_rejection(base, ok);
+  endtask
+
+  // A folder with either figure file must hold both, and in full.
+  task automatic load_rejection(input string base, inout bit ok);
+    bit have_ideal;
+    bit have_figure;
+    int echoes;
+    logic [287:0] word;
+    measure_rejection = 1'b0;
+    have_ideal = file_exists({base, "expect_ideal.hex"});
+    have_figure = file_exists({base, "expect_figure.hex"});
+    if (!have_ideal && !have_figure) return;
+    if (!have_ideal || !have_figure) begin
+      fail({"vector file ", base, have_ideal ? string'("expect_figure.hex") : string'("expect_ideal.hex"),
+            " is missing"});
+      ok = 1'b0;
+      return;
+    end
+
+    for (int i = 0; i < MAX_OUTPUTS; i++) expect_ideal[i] = IDEAL_FILL;
+    for (int i = 0; i < 8; i++) expect_figure[i] = FIGURE_FILL + i;
+    $readmemh({base, "expect_ideal.hex"}, expect_ideal);
+    $readmemh({base, "expect_figure.hex"}, expect_figure);
+
+    // file sizes
+    if (expect_figure[0] == FIGURE_FILL || expect_figure[1] == FIGURE_FILL + 1) begin
+      fail({base, "expect_figure.hex holds fewer than two words"});
+      ok = 1'b0;
+    end else if (expect_figure[2] != FIGURE_FILL + 2) begin
+      fail({base, "expect_figure.hex holds more than two words"});
+      ok = 1'b0;
+    end
+    if (expected_outputs == 0 || expect_ideal[expected_outputs-1] == IDEAL_FILL) begin
+      fail($sformatf("%sexpect_ideal.hex holds fewer than the %0d words of meta word 0", base,
+                     expected_outputs));
+      ok = 1'b0;
+    end else if (expected_outputs < MAX_OUTPUTS && expect_ideal[expected_outputs] != IDEAL_FILL) begin
+      fail($sformatf("%sexpect_ideal.hex holds more than the %0d words of meta word 0", base,
+                     expected_outputs));
+      ok = 1'b0;
+    end
+    if (!ok) return;
+
+    // interference in the echo samples that the events offer
+    interference_power = 0;
+    echoes = 0;
+    for (int i = 0; i < event_count; i++) begin
+      word = case_events[i];
+      if (word[271:268] == 4'd0 && word[265]) begin
+        if (echoes < expected_outputs) begin
+          interference_power += squared_distance(word[127:0], expect_ideal[echoes]);
+        end
+        echoes++;
+      end
+    end
+    if (echoes != expected_outputs) begin
+      fail($sformatf("%s: %0d echo samples in events.hex for %0d ideal outputs", base, echoes,
+                     expected_outputs));
+      ok = 1'b0;
+    end else if (interference_power == 0) begin
+      fail({base, ": the echo samples equal their ideal outputs, so no rejection can be measured"});
+      ok = 1'b0;
+    end
+    measure_rejection = ok;
+  endtask
+
+  task automatic check_rejection(input string name);
+    real measured;
+    real reference;
+    real least;
+    if (residual_count != expected_outputs) begin
+      fail($sformatf("%s: rejection measured on %0d of %0d cleaned outputs", name, residual_count,
+                     expected_outputs));
+      return;
+    end
+    // A residual of zero gives an infinite rejection, which passes.
+    measured = 10.0 * $log10(real'(interference_power) / real'(residual_power));
+    reference = real'(int'($signed(expect_figure[0]))) / 100.0;
+    least = reference - real'(int'($signed(expect_figure[1]))) / 100.0;
+    $display("%s: rejection %0.1f dB, float64 RLS %0.1f dB, at least %0.1f dB", name, measured,
+             reference, least);
+    if (measured < least) begin
+      fail($sformatf("%s: rejection %0.2f dB is below %0.2f dB, the float64 RLS figure less %0.2f dB",
+                     name, measured, least, reference - least));
+    end
   endtask
 
   task automatic start_case();
     echo_window.delete();
     cln_count = 0;
+    residual_power = 0;
+    residual_count = 0;
     echo_latency_max = 0;
     compare_outputs = 1'b1;
   endtask
@@ -819,17 +934,27 @@ module emip_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input bit figures);
+  task automatic run_case(input string name, input bit figures, input bit rejection);
     bit ok;
     bit finished;
+    int misses;
+    misses = fail_count;
     load_case(name, ok);
-    if (!ok) finish_run();
+    if (ok && rejection && !measure_rejection) begin
+      fail($sformatf("%s: expect_ideal.hex and expect_figure.hex are missing", name));
+      ok = 1'b0;
+    end
+    if (!ok) return;
     watchdog_limit = $realtime + case_cycles * core_period * 1.2 + 3.0e6;
     power_up();
     wait_ready();
     start_case();
     play_events(0, finished);
-    if (finished) final_checks(figures);
+    if (finished) begin
+      final_checks(figures);
+      if (measure_rejection) check_rejection(name);
+    end
+    $display("case %s: %0d misses", name, fail_count - misses);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1533,7 +1658,13 @@ module emip_tb;
   initial begin : case_run
     wait (test_started);
     if (test_name != "reset_reg" && test_name != "reset_both" && test_name != "protocol") begin
-      run_case(test_name, test_name == "workload");
+      run_case(test_name, test_name == "workload", 1'b0);
+      // The tracking cases ride on the quiet run, because the sign-off tool allows a
+      // bench twelve runs and all twelve are taken.
+      if (test_name == "quiet") begin
+        run_case("tracking_m6", 1'b0, 1'b1);
+        run_case("tracking_m8", 1'b0, 1'b1);
+      end
       finish_run();
     end
   end
