@@ -102,7 +102,7 @@ PI_WIDE = 1 << 29
 
 
 def scale_top(m):
-    return min(m + 6, 15)
+    return min(m + 4, 15)
 
 LAMBDA = tuple(round_half_up(2**30 * 2**m, 2**m + 1) for m in range(16))
 SEED = tuple(round_half_up(2**31 * 128, 129 + 2 * s) for s in range(64))

@@ -296,7 +296,7 @@ def clip(revision="A"):
 def quiet(revision="A"):
     """A silent antenna at m = 4, a faint one at m = 0 up to the top scale, and pi at 32 after a restart."""
     case = Case("quiet", 14, revision)
-    case.notes = ["matrix halved, scale 6", "hold on", "hold off", "hold for pi"]
+    case.notes = ["matrix halved, scale 4", "hold on", "hold for pi", "hold off"]
     case.write(100, emip.CONTROL, 0x14)
     case.read(400, emip.CONTROL)
     t = 1000
@@ -305,18 +305,21 @@ def quiet(revision="A"):
         case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
 
     # A faint antenna 2 brings almost no information, so at m = 0 the matrix doubles
-    # every step and halves up to the top scale of 6, where the forgetting holds.
+    # every step and halves up to the top scale of 4, where the forgetting holds.
     case.write(t, emip.CONTROL, 0x10)
     t += 400
     for count, faint in ((40, True), (40, True), (30, False)):
         t = case.samples(t, ["noise"] * count, faint=faint)
         case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
 
-    # After a restart at m = 0, pi reaches 32 below the top and holds the forgetting.
+    # After a restart at m = 0, with the references 6 dB up, pi reaches 32 below the
+    # top and holds the forgetting, which resumes a few steps later.
     case.write(t, emip.COMMAND, 1)
     case.wait_ready(t + 400)
-    t = case.samples(300, ["noise"] * 30)
+    case.levels = (SCENE_DBFS, -6.0)
+    t = case.samples(300, ["noise"] * 40)
     case.read(t - SPACING + 300, emip.STATUS, STATUS_MASK)
+    case.levels = None
     t = case.samples(t, ["gap"])
     t = case.samples(t, ["echo"] * 4)
     case.end(t)

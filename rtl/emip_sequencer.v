@@ -338,7 +338,7 @@ module emip_sequencer #(
     assign ready = ready_q;
 
     // Step flags and selects
-    wire [3:0] scale_top = (forget_q > 4'd9) ? 4'd15 : forget_q + 4'd6;
+    wire [3:0] scale_top = (forget_q > 4'd11) ? 4'd15 : forget_q + 4'd4;
     wire diag_check = tok_valid[8] && tok_op[8] == OP_SWEEP && tok_i[8] == tok_j[8];
     wire upper_diag_check = (LANES > 1) && tok_valid[8] && tok_op[8] == OP_SWEEP && tok_j[8] == {1'b1, tok_i[8][3:0]};
 
@@ -385,7 +385,7 @@ module emip_sequencer #(
                 end
             end
             // A high diagonal halves the matrix. It holds the forgetting instead once the
-            // scale is at its top, m + 6 or 15, or once pi of the last step reached 32,
+            // scale is at its top, m + 4 or 15, or once pi of the last step reached 32,
             // because a larger matrix would saturate pi.
             if (start_step) begin
                 step_update_q <= pending_q;
