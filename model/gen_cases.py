@@ -660,19 +660,22 @@ def scale(revision="A"):
 
 # Tracking after a change of the coupling. A float64 exponentially weighted RLS trains on
 # the same samples, and the bench requires the cleaned echoes to remove at least its
-# rejection less TRACKING_TOLERANCE.
-TRACKING_TOLERANCE = 1.0
+# rejection less TRACKING_TOLERANCE. Revision A gets more, because tracking_m8 trains 800
+# steps and its truncated write-back stays healthy for about 650 at m = 8.
+TRACKING_TOLERANCE = {"A": 4.0, "B": 1.0}
 
 
-def tracking(name, forget, init_scale, before, after, revision):
+def tracking(name, forget, init_scale, before, after, revision, seed=23):
     """Samples 685 cycles apart, so every second noise sample trains."""
     length = 7 + before + after + 61
-    case = Case(name, 23, revision, length=length + 8)
-    case.scene = tracking_scene(length + 8, 23, 7 + before)
+    case = Case(name, seed, revision, length=length + 8)
+    case.scene = tracking_scene(length + 8, seed, 7 + before)
     case.write(100, emip.INIT_SCALE, init_scale)
     case.write(200, emip.CONTROL, 0x10 | forget)
+    case.write(300, emip.COMMAND, 1)
+    case.wait_ready(400)
     case.accepts = []
-    t = 1000
+    t = 300
     for kind, count in (("gap", 7), ("noise", before + after), ("gap", 1), ("echo", 60)):
         for _ in range(count):
             case.accepts.append(t + emip.TIMING.accept)
@@ -696,8 +699,8 @@ def tracking_figure(case, result, forget, init_scale):
     coils = (re[:emip.COILS, -60:] - ideal_re) + 1j * (im[:emip.COILS, -60:] - ideal_im)
     interference = np.mean(np.abs(coils) ** 2)
 
-    # float64 RLS on the samples that started steps
-    steps = {cycle for cycle, text in result.log if text == "step"}
+    # float64 RLS on the samples that started steps, after the restart
+    steps = {cycle - result.resumes[-1] for cycle, text in result.log if text == "step"}
     references = (re[emip.COILS:] + 1j * im[emip.COILS:]) / FULL_SCALE
     rls = FloatRls(init_scale / 2**18, forget)
     def regressor(index):
@@ -893,9 +896,10 @@ def main():
         if case.figure is not None:
             ideal, model_db, float_db, steps = case.figure(result)
             print("%-16s rejection %.1f dB, float64 RLS %.1f dB, %d steps" % (case.folder, model_db, float_db, steps))
-            assert model_db >= float_db - TRACKING_TOLERANCE, "%s: rejection below float64 RLS" % case.folder
+            tolerance = TRACKING_TOLERANCE[case.revision]
+            assert model_db >= float_db - tolerance, "%s: rejection below float64 RLS" % case.folder
             values["ideal"] = ideal
-            values["figure"] = [round(100 * float_db), round(100 * TRACKING_TOLERANCE)]
+            values["figure"] = [round(100 * float_db), round(100 * tolerance)]
         folder = arguments.out / case.folder
         if arguments.check:
             with tempfile.TemporaryDirectory() as scratch:

@@ -73,8 +73,10 @@ def test_first_step_by_hand():
     # weights are zero, so xi = d in 24 fraction bits
     assert list(staged.xi[0]) == [4194304, 0, 0, 0]
 
-    # P = (c / lambda) I: 2^26 + 2^16 in the lane, 2^18 + 2^8 stored
-    assert (staged.p[0] == 262400 * np.eye(32, dtype=np.int64)).all()
+    # P = (c / lambda) I for antenna 0 (2^26 + 2^16 in the lane, 2^18 + 2^8 stored),
+    # while antennas 1 to 3 are silent and keep c
+    diagonal = np.where(np.arange(32) % 4 == 0, 262400, 262144)
+    assert (staged.p[0] == np.diag(diagonal)).all()
     assert not staged.p[1].any()
 
     # pi = P u, x = u^H pi, alpha = x + lambda
@@ -125,25 +127,65 @@ def test_read_matrix_is_hermitian():
     assert (p[0] == p[0].T).all() and (p[1] == -p[1].T).all()
 
 
-# Forgetting hold with a quiet reference antenna
-def test_hold_engages_on_a_quiet_antenna():
+# Silent antenna, matrix scale and forgetting hold
+def test_silent_antenna_keeps_its_elements():
     rng = np.random.default_rng(3)
     core = emip.Core()
     quiet = [j for j in range(32) if j % 4 == 2]
-    first_hold = None
     for step in range(1, 80):
         u = rng.integers(-6000, 6000, (2, 32))
         u[:, quiet] = 0
-        staged = core.train(u, rng.integers(-6000, 6000, (2, 4)), 4)
+        core.commit(core.train(u, rng.integers(-6000, 6000, (2, 4)), 4))
+        # the true diagonal of the silent antenna stays at c = 1.0 through every halving
+        assert (core.p[0].diagonal()[quiet] << core.scale == 1 << 18).all()
+        assert not core.hold
+    assert core.p.max() < 2**23
+
+
+def test_scale_rises_to_its_top_then_holds():
+    rng = np.random.default_rng(4)
+    core = emip.Core()
+    scales = []
+    holds = 0
+    for step in range(1, 40):
+        # antenna 2 holds +1 LSB, so seven of its directions get no information
+        u = rng.integers(-6000, 6000, (2, 32))
+        u[0, 2::4] = 1
+        u[1, 2::4] = 0
+        staged = core.train(u, rng.integers(-6000, 6000, (2, 4)), 0)
         core.commit(staged)
+        scales.append(core.scale)
+        holds += staged.hold
         assert core.p.max() < 2**23
-        if staged.hold and first_hold is None:
-            first_hold = step
-            held = core.p[0].diagonal()[quiet].copy()
-    # c (1 + 2^-4)^n reaches the level 16 after 46 steps
-    assert first_hold == 46
-    assert core.hold
-    assert (core.p[0].diagonal()[quiet] == held).all()
+    # from c = 1 the diagonal reaches 16 in four doublings, then the scale counts
+    # up by one a step at m = 0 and stops at m + 4
+    assert scales[:9] == [0, 0, 0, 0, 1, 2, 3, 4, 4]
+    assert max(scales) == emip.scale_top(0) == 4
+    assert holds > 20
+
+
+def test_halving_keeps_the_true_matrix():
+    rng = np.random.default_rng(5)
+    plain = emip.Core()
+    for step in range(3):
+        plain.commit(plain.train(rng.integers(-6000, 6000, (2, 32)), rng.integers(-6000, 6000, (2, 4)), 10))
+    halved = emip.Core()
+    halved.p, halved.pi, halved.k = plain.p.copy(), plain.pi.copy(), plain.k.copy()
+    halved.halve, halved.scale = True, 1
+    u = rng.integers(-6000, 6000, (2, 32))
+
+    # a halving sweep stores half the matrix and returns the same pi, to rounding
+    p_plain, pi_plain, _, _ = plain.sweep(u, 10)
+    p_halved, pi_halved, _, _ = halved.sweep(u, 10)
+    assert np.abs(p_halved * 2 - p_plain).max() <= 2
+    assert np.abs(pi_halved - pi_plain).max() <= 1 << 12
+
+
+def test_tracking_follows_float64_rls():
+    import precision
+    model_db, float_db, scale, hold_steps = precision.floor_run(-50.0, 6, True)
+    assert model_db > float_db - 1.0
+    assert hold_steps == 0 and scale >= 5
 
 
 # Deferred update rule on the engine
