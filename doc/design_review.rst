@@ -120,11 +120,15 @@ parasitics. A row marked open has no test or run that covers it yet.
      - A quiet reference antenna leaves its diagonal elements of P growing by
        ``1/lambda`` a step, past full scale in about 2,800 steps at m = 10.
      - high
-     - Forgetting hold: a diagonal element at half of full scale makes the
-       step's gain and the next sweep use ``lambda = 1``; all results
-       saturate.
-     - Bench run quiet (m = 4, hold engages); model run in the precision
-       study.
+     - The sweep leaves the rows and columns of an antenna whose eight taps
+       are zero out of the ``1/lambda`` scaling, so they keep their values.
+       A diagonal element at half of full scale halves the stored matrix
+       (matrix scale) up to its top, and only there, or with ``pi`` at 32,
+       holds the forgetting (specification, section *Matrix scale and
+       forgetting hold*).
+     - Bench run quiet (silent antenna at m = 4, a faint one driving the
+       scale to its top and the hold, ``pi`` at 32 after a restart); the
+       tracking cases in the same run; model runs in the precision study.
    * - DR-11
      - A reset of clk_reg alone while the core uses the payload can write a
        mixture of old and cleared address and data bits.
@@ -346,9 +350,10 @@ parasitics. A row marked open has no test or run that covers it yet.
        periods, and the bench holds each reset for exactly that length,
        independent of the clock edges.
      - Fixed: the register reset sets the minimum at 21.9 ns, three
-       ``clk_core`` periods or two whole ``clk_reg`` periods (specification,
-       section *Clocks, resets and test*), and the interface, the integration
-       notes and the precision study give the same. The resets of the cases
+       ``clk_core`` periods, with ``clk_reg`` at 50 MHz, and with a slower
+       ``clk_reg`` the core reset must also last two ``clk_reg`` periods
+       (specification, section *Clocks, resets and test*). The interface, the
+       integration notes and the precision study give the same. The resets of the cases
        and of the reset trials last exactly 21.9 ns from a point off both
        clocks' edges. ``signoff run signoff/emip.toml --only bench`` passed 16
        of 16 items, and revision B's (``signoff/emip_revb.toml``) 16 of 16.

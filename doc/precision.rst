@@ -103,7 +103,10 @@ echo_phases    echoes in the early, middle and late sweep, in the gain and just 
                during a step with echoes long after (PENDING read back)
 clip           coil and reference clip flags on samples that would train, the clean run and
                STATUS.CLEAN, a clipped gap during a step, clipped echoes, both gates high
-quiet          reference antenna 2 silent at ``m = 4`` until STATUS.HOLD reads 1, then back
+quiet          reference antenna 2 silent at ``m = 4`` and back, then faint (a constant 1 LSB) at
+               ``m = 0`` until the matrix scale reaches its top of 6 and STATUS.HOLD reads 1,
+               then a restart at ``m = 0`` in which ``pi`` reaches 32 below the top and holds
+               the forgetting
 restart        RESTART during an update-only pass, in the sweep and in the weight pass of a
                step, each with a new INIT_SCALE, then training with the new ``c``; last an
                INIT_SCALE of 0xC00000 (a negative ``c``), which saturates imaginary parts of
@@ -120,9 +123,22 @@ reset_core     core resets of exactly the 21.9 ns minimum, started off the clock
                STEP_CYCLES, TURNAROUND_CYCLES and PREDICT_CYCLES read as zero after each
                reset and with their values after the next step and prediction
 scale          large operands, see below
+tracking_m6    TRAIN at ``m = 6`` with ``c = 1``, seven gap samples, 600 noise samples (300
+               steps) of the tracking scene below after a restart, a change of the coupling,
+               400 more, one gap sample and 60 echoes
+tracking_m8    the same at ``m = 8`` with ``c = 4`` and 1,000 noise samples after the change
 =============  ==============================================================================
 
-The whole set is about 740,000 ``clk_core`` cycles long.
+The tracking cases also carry the ideal cleaned output of each echo (the echo
+and the coil's own noise, quantized) and the rejection that float64 RLS reaches
+on the same samples. The generator asserts, and the testbench measures on the
+design's outputs, that the cleaned echoes remove at least that rejection less
+1 dB of the coil interference in revision B, and less 4 dB in revision A,
+because tracking_m8 trains 800 steps and the truncated write-back of revision
+A stays healthy for about 650 at ``m = 8`` (see *Precision study*). The model
+gives 22.0 and 13.7 dB in revision A and 22.5 and 17.1 dB in revision B,
+against 22.6 and 17.1 dB for float64. The nine other cases are about 830,000
+``clk_core`` cycles long and the two tracking cases 1,880,000.
 
 ``python3 model/gen_cases.py --revision B`` writes the same cases for revision
 B, with the model at revision B, into folders named ``revb_`` and the case
@@ -139,12 +155,12 @@ final sum.
 Large operands
 ^^^^^^^^^^^^^^
 
-The scale case sets INIT_SCALE to 0x7F0000 (31.75) and FORGET to 1, then
+The scale case sets INIT_SCALE to 0x7F0000 (31.75) and FORGET to 6, then
 trains 120 noise samples (a step each, 1,230 cycles apart) with references at
 -40 dBFS and coils at -3 dBFS. Each coil carries the interference of its own
 reference antenna, so every coil is cancelled by one large weight. The first
-sweep saturates the diagonal of ``P`` and the hold engages at once, because
-``c / lambda`` is above the hold level. About a quarter of the coil samples
+sweep already finds the diagonal of ``P`` above the hold level and halves the
+matrix. About a quarter of the coil samples
 clip at this level and do not train. A gap sample then applies the last
 update, and with the weights frozen 16 echo samples follow. Each of them puts
 the exact error ``E`` of one part of one coil on a rounding tie (half an output
@@ -157,13 +173,11 @@ noise samples with references and coils at -6 dBFS meet the weights of the
 weak references, which gives large errors and large ``pi``.
 
 The generator asserts how far the operands of the 32 by 32 multiplier reach
-and prints it. The highest magnitude bits are 28 for ``pi``, 27 for ``xi``
-and the weights, 29 for ``r`` (which is below 1 while the hold is on) and 23
-for ``k``. We found no input that takes ``k`` much further. Because the
-stored ``P`` saturates at 32, ``k = P u / (lambda + u^H P u)`` stays below
-about 16 (bit 28) even for the least favourable ``u``, and real signals stay
-far below that. The weights grow by ``k xi`` per step, so in a run of a few
-hundred steps they stay within bit 28 as well.
+and prints it. The highest magnitude bits are 29 for ``pi`` and ``r``, 28 for
+``xi``, 27 for the weights and 24 for ``k``. The matrix scale and the record of
+``pi`` at 32 (Cowberry-EMIP specification, section *Matrix scale and
+forgetting hold*) keep ``pi`` below its full scale in every case here, and
+``k = pi / (lambda + x)`` is smaller still.
 
 Readings of the specification
 -----------------------------
@@ -200,7 +214,8 @@ Precision study
 
 ``python3 model/precision.py`` builds a synthetic scene and runs the
 fixed-point core against a float64 RLS of the same structure (deferred update,
-upper-triangle sweep and the same hold rule). Three narrowband interferers
+upper-triangle sweep and the silent-antenna rule, without the matrix scale and
+the hold, which float64 does not need). Three narrowband interferers
 with a slow phase drift and two broadband ones (15 % to 35 % of the sample rate
 wide) reach the four references with delays of 0 to 0.5 samples and the four
 coils with delays of 0.5 to 2 samples, each with its own random complex gain.
@@ -256,15 +271,15 @@ format of ``P``             ``m = 8``    ``m = 10``   ``m = 12``
 ==========================  ===========  ===========  ===========
 16 bits, truncated          250          225          225
 18 bits, truncated (A)      650          450          425
-20 bits, truncated          1,500        1,050        900
-16 bits, jammed             2,725        4,875        1,525
-18 bits, jammed (B)         7,850        27,600       9,175
+20 bits, truncated          1,275        1,050        900
+16 bits, jammed             1,650        4,250        1,525
+18 bits, jammed (B)         5,750        6,700        9,175
 20 bits, jammed             none         none         none
 ==========================  ===========  ===========  ===========
 
 Revision A is therefore safe only if the host restarts training within a few
-hundred steps, and revision B keeps 18 fraction bits healthy for 7,850 to
-27,600 steps in this scene, depending on ``m``. Steps accumulate over every
+hundred steps, and revision B keeps 18 fraction bits healthy for 5,750 to
+9,175 steps in this scene, depending on ``m``. Steps accumulate over every
 noise window between restarts. A design that trains without restarts needs the
 jammed write-back and 20 fraction bits (26-bit matrix words).
 
@@ -280,60 +295,84 @@ while the matrix is healthy, and that difference never accumulates because no
 sweep reads it. Bounded is not the same as healthy, though.
 
 =======================  ===================  ===================  =====================
-run (``m = 10``)         first hold           first indefinite     afterwards
+run (``m = 10``)         matrix scale         first indefinite     afterwards
 =======================  ===================  ===================  =====================
-revision A               never                by step 500          saturated words
-revision B               step 3,353           step 27,600          saturated words
-revision B, full read    step 3,353           step 7,400           not run further
+revision A               0                    by step 500          saturated words
+revision B               3, no hold           step 6,700           saturated words
+revision B, full read    3, no hold           step 5,900           not run further
 =======================  ===================  ===================  =====================
 
-In revision B the hold engages from step 3,353 on, when the noise-only
-directions of ``P`` reach the level, and it holds about three steps in four
-after that. The smallest eigenvalue of the matrix drifts away from the float64
-RLS that runs alongside.
+In revision B the noise-only directions of ``P`` settle near 98, so the
+matrix scale rises to 3 and the hold never engages. The smallest eigenvalue of
+the float64 RLS that runs alongside stays near 1.4e-3, while revision B's
+matrix turns indefinite at step 6,700, after which its words run into
+saturation and the canceller is lost.
 
-=================  ==================  ==================
-steps              revision B          float64
-=================  ==================  ==================
-1 to 10,000        2.5e-4              3.9e-4
-10,001 to 20,000   1.4e-4              3.3e-4
-20,001 to 30,000   -1.7e-4             3.1e-4
-=================  ==================  ==================
-
-The table gives the smallest eigenvalue seen in each stretch. After the
-matrix turns indefinite its words run into saturation and the canceller is
-lost, while the float64 run stays near 3.1e-4 to the end.
-
-The third row of the first table reads the full stored matrix instead of the
-upper triangle. There the two triangles drift apart, from 16 LSB after 1,000
-steps to 854 LSB after 10,000 steps, even with the hold active, and the matrix
-turns indefinite almost four times sooner, so the upper-triangle rule is
-needed.
+The third row reads the full stored matrix instead of the upper triangle.
+There the two triangles drift apart, from 16 LSB after 1,000 steps to 328 LSB
+after 5,000, and the matrix turns indefinite at step 5,900, so the
+upper-triangle rule gains 800 steps here.
 
 Quiet reference antenna
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 With reference antenna 2 silent (zeros, clip flags clear) at ``m = 4``, its
-diagonal elements grow by ``1 + 2^-4`` per step from 1.0 and the hold engages
-at step 46, as expected. We ran 1,500 steps with the antenna silent and 1,500
-with it back.
+rows and columns stay out of the ``1/lambda`` scaling, so its diagonal
+elements keep the 1.0 of initialization through every halving. We ran 1,500
+steps with the antenna silent and 1,500 with it back.
 
-=======================  =================  ==================  =====================
-revision, period         steps in hold      largest word        matrix at the end
-=======================  =================  ==================  =====================
-A, antenna silent        1,455 of 1,500     saturated           indefinite (step 650)
-B, antenna silent        1,455 of 1,500     4,262,585 (16.3)    positive definite
-B, antenna back          1,484 of 1,500     4,455,763 (17.0)    positive definite
-=======================  =================  ==================  =====================
+=======================  =================  ===============  ==================  =====================
+revision, period         steps in hold      matrix scale     largest word        matrix at the end
+=======================  =================  ===============  ==================  =====================
+A, antenna silent        15 of 1,500        8                saturated           indefinite (step 170)
+B, antenna silent        461 of 1,500       8                4,450,775 (17.0)    positive definite
+B, antenna back          705 of 1,500       8                4,446,271 (17.0)    positive definite
+=======================  =================  ===============  ==================  =====================
 
-In revision B the matrix stays inside 24 bits with room to spare, because a
-diagonal element below the level can grow by at most ``1 + 2^-m`` before the
-next sweep holds it. The hold does not release for long once the antenna is
-back, since at ``m = 4`` the noise-only directions settle near
-``(1 - lambda)`` over the noise power, about 5,900, and so reach the level on
-their own. Revision A saturates during the silent period for the reason given
-above, made worse by the hold, which stops the forgetting that would otherwise
-limit the bias.
+At ``m = 4`` the noise-only directions of the other antennas settle near
+``(1 - lambda)`` over the noise power, about 5,900, which is above the top
+of the scale (``16 2^8 = 4,096``), so the forgetting holds whenever they reach
+it, in about a third of the steps while the antenna is silent and half once it
+is back. In revision B the matrix stays inside 24 bits and positive definite.
+Revision A's truncation bias makes its matrix indefinite within 170 steps, for
+the reason given above.
+
+Tracking and the noise floor
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``python3 model/precision.py floors`` runs the scene of the tracking cases:
+three narrowband interferers at -20 dBFS on every reference, a three-tap
+coupling of the references (noise included) into each coil, and the same
+noise floor on every channel. The coupling changes after 300 steps at
+``m = 6`` (3,000 at ``m = 10``), training goes on for 200 (2,000) more, and
+60 echoes are cancelled after an update-only pass. The rejection is that of
+the coil interference, with the coil's own noise taken off.
+
+===========  ===  =======  ==========  ==========  ============  =============
+noise floor  m    float64  revision A  revision B  scale (A, B)  steps in hold
+===========  ===  =======  ==========  ==========  ============  =============
+-40 dBFS     6    20.8     20.6        20.8        4, 4          0
+-50 dBFS     6    22.6     22.0        22.5        6, 6          0
+-60 dBFS     6    23.9     22.8        23.9        7, 7          0
+-70 dBFS     6    24.1     23.0        24.3        8, 8          0
+-80 dBFS     6    24.2     23.1        24.6        8, 8          0
+-90 dBFS     6    24.2     23.2        23.9        8, 8          0
+-40 dBFS     10   15.8     -18.5       15.0        0, 0          0
+-50 dBFS     10   15.8     -18.6       14.5        0, 2          0
+-60 dBFS     10   15.8     -18.6       14.3        0, 3          0
+-70 dBFS     10   15.8     -18.6       12.1        0, 3          0
+-80 dBFS     10   15.8     -18.6       14.6        0, 3          0
+-90 dBFS     10   15.8     -18.6       15.8        0, 3          0
+===========  ===  =======  ==========  ==========  ============  =============
+
+The rejection is in dB. At ``m = 6`` 500 steps are too few for the matrix to
+settle below -60 dBFS, so the scale stops at 8, below its top of 10, and
+both revisions follow float64 within 1.4 dB at every floor. At ``m = 10``
+the 5,000 steps lie beyond revision A's healthy life, and its canceller is lost.
+Revision B stays within 1.3 dB of float64 but at -70 dBFS, where it is 3.7 dB
+short. The tracking cases are the ``m = 6`` run at -50 dBFS and an ``m = 8``
+run with ``c = 4`` and 500 steps after the change (``tests/cases/tracking_m6``
+and ``tracking_m8``).
 
 Running the model
 -----------------
@@ -341,15 +380,18 @@ Running the model
 ==============================================================  ================
 command                                                         time on one core
 ==============================================================  ================
-``python3 model/gen_cases.py``                                  about 9 s
-``python3 model/gen_cases.py --revision B``                     about 9 s
+``python3 model/gen_cases.py``                                  about 30 s
+``python3 model/gen_cases.py --revision B``                     about 30 s
 ``python3 -m pytest -p no:cacheprovider model/test_model.py``   about 1 s
 ``python3 model/precision.py formats``                          about 10 s
 ``python3 model/precision.py breakdown``                        about 1 min
 ``python3 model/precision.py long``                             about 2 min
 ``python3 model/precision.py quiet``                            about 3 s
+``python3 model/precision.py floors``                           about 1 min
 ==============================================================  ================
 
 Every script pins numpy to one thread. The tests cover the constant tables,
 saturation, a hand-worked reciprocal and first step, the upper-triangle read,
-the hold on a quiet antenna and the pending rule cases of the specification.
+a silent antenna, the rise of the matrix scale to its top and the hold, a
+halving sweep against a plain one, tracking against float64 RLS and the pending
+rule cases of the specification.

@@ -66,8 +66,8 @@ One training step, started by noise sample ``n`` with regressor ``u(n)``, does:
 
 A step completes when the last element of ``k_new`` is written. In that cycle
 the matrix copy select and the vector bank select flip together, the staged
-errors become ``xi_prev``, the staged hold flag is adopted and the pending
-flag is set. Until then nothing that a later step reads has changed, except
+errors become ``xi_prev``, the staged halving and hold flags are adopted and
+the pending flag is set. Until then nothing that a later step reads has changed, except
 the weights, so a step can be abandoned at any point after its weight pass.
 
 This is ordinary exponentially weighted RLS in which the weight update of step
@@ -106,17 +106,46 @@ element ``(j, i)`` of the same copy, and the imaginary part of each diagonal
 element is read and written as zero. The sweep still writes every element,
 the lower triangle included, but no later sweep reads it.
 
-Forgetting hold
-^^^^^^^^^^^^^^^
+Matrix scale and forgetting hold
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-When a reference antenna is quiet its rows of ``P`` receive no correction, and
-the factor ``1/lambda`` makes its diagonal elements grow without bound. The
-sweep therefore compares the real part of every new diagonal element with
-``HOLD_LEVEL`` (half of full scale). If any reaches it, the step's hold flag is
-staged: that step's gain uses ``lambda = 1``, and once the step completes the
-next sweep uses ``1/lambda = 1`` as well. Each sweep stages the flag afresh, so
-forgetting resumes once every diagonal element is below the level again.
-STATUS.HOLD shows the adopted flag.
+The directions of ``P`` that no interferer excites settle near
+``(1 - lambda)`` over the references' noise power. At ``m = 6`` and a
+-50 dBFS floor that is about 1,500, far beyond the stored format, so the bank
+holds ``P 2^-e`` with a matrix scale ``e`` that initialization sets to 0. The
+sweep compares the real part of every new diagonal element with
+``HOLD_LEVEL`` (half of full scale, 16.0 in the stored format). If any reaches
+it, the step's halving flag is staged, and once the step completes ``e`` counts
+up by one and the next sweep halves every element that it writes. The sweep
+subtracts ``k pi*`` at the stored scale and returns ``pi`` at the true one, so
+``pi``, ``k``, the gain and the weights never see ``e``, and the block runs the
+same exponentially weighted RLS as before, to rounding, over a far wider range.
+
+A larger matrix also makes a larger ``pi``, whose format ends at 128, and a
+saturated ``pi`` corrupts the next update. The scale therefore stops at
+``m + 4``, or 15 for ``m`` above 11: in the noise-only directions ``pi``
+settles near ``2^-m`` over the noise amplitude, so a true matrix of at most
+``16 2^(m+4)`` keeps that part of ``pi`` near 16 at any noise floor. Other
+directions can still carry more, so the step also records whether any word
+of ``pi`` that it wrote reached 32 in either part. A diagonal element at the
+level stages the hold flag instead of the halving flag when the scale is at
+its top or the last completed step recorded such a ``pi``. That step's gain
+uses ``lambda = 1``, and once the step completes the next sweep uses
+``1/lambda = 1`` as well. Each sweep stages the flags afresh, so forgetting
+resumes once every diagonal element is below the level again. With every
+antenna active and white noise on the references, the hold engages only
+below a noise power of about ``2^-(2m+8)`` of full scale (-60 dBFS at
+``m = 6``, -72 dBFS at ``m = 8``, -84 dBFS at ``m = 10``), or ``2^-(m+19)``
+for ``m`` above 11. STATUS.HOLD shows the adopted hold flag, and a
+restart clears the scale, the flags and the record of ``pi``.
+
+A silent reference antenna, whose eight taps in ``u`` are all zero, brings no
+information, and ``1/lambda`` would make its rows of ``P`` grow without bound.
+In such a step the sweep leaves the rows and columns of that antenna out of the
+``1/lambda`` scaling, so their elements keep their values while the rest
+forgets. The factors (``1/lambda`` where neither index belongs to a silent
+antenna, 1 elsewhere) form a positive semidefinite matrix, so the scaled
+matrix stays positive semidefinite by the Schur product theorem.
 
 Number formats
 --------------
@@ -127,8 +156,8 @@ Values are two's-complement integers with a fixed number of fraction bits.
 quantity                   bits    fraction  range
 =========================  ======  ========  ================================
 samples, ``u``, ``d``      16      15        [-1, 1)
-``P`` (stored)             24      18        [-32, 32)
-``P`` (inside the lane)    32      26        [-32, 32)
+``P 2^-e`` (stored)        24      18        [-32, 32)
+``P 2^-e`` (inside lane)   32      26        [-32, 32)
 ``pi``, ``k``              32      24        [-128, 128)
 weights ``w``              32      24        [-128, 128)
 a priori error ``xi``      32      24        [-128, 128)
@@ -176,7 +205,9 @@ weights (no update) and::
     E = d[c] * 2^24 - Y[c]
     cleaned[c] = sat(16, (E + 2^23) >> 24)  # both parts
 
-Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
+Sweep, element ``(i, j)``, with ``Pold`` the copy being read, ``e`` the matrix
+scale, ``halve`` and ``hold`` the flags adopted by the last step, and
+``silent[a]`` set when every tap ``u[4 t + a]`` is zero in both parts::
 
     if j >= i:  p = Pold[i][j]
     else:       p = conj(Pold[j][i])
@@ -184,11 +215,13 @@ Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
 
     q_re = k_old[i].re * pi_old[j].re + k_old[i].im * pi_old[j].im
     q_im = k_old[i].im * pi_old[j].re - k_old[i].re * pi_old[j].im
-    t_re = p.re * 2^8 - (q_re >> 22)
-    t_im = p.im * 2^8 - (q_im >> 22)
+    b = 7 if halve else 8
+    t_re = p.re * 2^b + ((-(q_re >> 22)) >> e)
+    t_im = p.im * 2^b + ((-(q_im >> 22)) >> e)
     if i == j:  t_im = 0
 
-    if hold:    s = t                       # adopted flag of the last step
+    if hold or silent[i mod 4] or silent[j mod 4]:
+                s = t
     else:       s = t + (t >> m)            # each part
     v = sat(32, s)                          # each part
     Pnew[i][j] = v >> 8                     # 24 bits, truncated (revision A)
@@ -196,10 +229,19 @@ Sweep, element ``(i, j)``, with ``Pold`` the copy being read::
 
     pi_acc[i].re += Pnew[i][j].re * u[j].re - Pnew[i][j].im * u[j].im
     pi_acc[i].im += Pnew[i][j].re * u[j].im + Pnew[i][j].im * u[j].re
-    # at the row end
-    pi_new[i] = sat(32, pi_acc[i] >> 9)     # each part
+    # at the row end, a left shift for e above 9
+    pi_new[i] = sat(32, pi_acc[i] >> (9 - e))   # each part
 
-    if i == j and Pnew[i][i].re >= 2^22:  hold_staged = 1
+    if i == j and Pnew[i][i].re >= 2^22:
+        if e >= min(m + 4, 15) or wide:  hold_staged = 1
+        else:                            halve_staged = 1
+    if any part of pi_new[i] >= 2^29 or < -2^29:  wide_staged = 1
+
+    # once the step completes
+    hold = hold_staged
+    halve = halve_staged
+    e = e + halve_staged
+    wide = wide_staged
 
 Revision B replaces the truncation by a jammed LSB: bit 0 of each part of
 ``Pnew[i][j]`` becomes bit 8 of ``v`` ORed with bits 7 to 0 of ``v`` (see
@@ -409,8 +451,8 @@ Initialization and restart
 Initialization runs when ``rst_core_n`` is released and when the host writes
 COMMAND.RESTART. It writes ``P = cI`` into copy A (``c`` from INIT_SCALE at the
 start of initialization, off-diagonal elements zero), zeros into every weight
-and every word of both vector banks, and clears the selects, the pending and
-hold flags, the staged errors and the clean run. STATUS.READY is low while it
+and every word of both vector banks, and clears the selects, the matrix scale,
+the pending, halving and hold flags, the staged errors and the clean run. STATUS.READY is low while it
 runs, and the sample port accepts nothing.
 
 A restart written during a step's weight pass takes effect when the pass
@@ -1002,7 +1044,7 @@ gates for its set, clear and read path, we expect the respin to use at most
 18 spare cells, against the limit of 30. No register is added beyond that
 flop.
 
-Revision B has its own testbench runs (``eco/design_revb.json``). The nine
+Revision B has its own testbench runs (``eco/design_revb.json``). The eleven
 cases are regenerated by the model at revision B under ``tests/cases/revb_*``
 and compared bit for bit, and every STATUS check there covers bit 5. The
 revision B restart case adds the flag's cases: set by a negative INIT_SCALE,

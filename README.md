@@ -18,45 +18,55 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**: the own clock check misses the specification's
-skew budget. Both revisions pass `signoff`, in a build from a clean checkout (runs r28
-and r29) and under the release bars (run r27). Revision A is r26's final database (RTL
-of 3c7a8d7, flow of 701b9af), and revision B is the metal-only ECO of r27 on it
-(flow/eco_revb.tcl of 4c9c7f9). Run r28 rebuilt both from a fresh clone with an empty
-build folder, and its final databases, DEFs and netlists equal r26's and r27's byte
-for byte. Run r29 ran the whole `make signoff` recipe once more in that clone at
-5955f78, views included (run record *r28: make signoff from a clean checkout*).
+Cowberry-EMIP is **not signed off**. The RTL changed after its layout, to mend two
+design bugs, and the changed RTL has not yet been laid out and signed off:
 
-| configuration | run | verdict |
-|---|---|---|
-| revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
-| revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
-| revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | r28 | **SIGNOFF PASS**, 30 passed |
-| revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 5`) | r28 | **SIGNOFF PASS**, 31 passed |
-| revision A, `signoff run signoff/emip.toml -j 5 --record` | r26 | **SIGNOFF PASS**, 29 passed |
-| revision A, `signoff run signoff/emip.toml --release -j 3` | r27, on r26's database | **SIGNOFF PASS**, 30 passed |
-| revision B, `signoff run signoff/emip_revb.toml --release -j 4` | r27 | **SIGNOFF PASS**, 31 passed |
-| revision B, `signoff run signoff/emip_revb.toml -j 5 --record` | r27 | **SIGNOFF PASS**, 30 passed |
+- The register port's holding registers loaded the host's reset-time payload while
+  the core could still start the old request, so a write cut by `rst_reg_n` could
+  land with the wrong data, address or direction. They now load only while the
+  synchronized register reset is released (805e2fd). The bench's reset_reg run
+  sweeps such cuts over 632 phases: 113 of them were wrong before, none after.
+- The forgetting hold engaged whenever the noise-only directions of `P` reached
+  16.0, which with every antenna active happens at ordinary noise floors (-42 dBFS
+  at m = 10, -30 dBFS at m = 6), so the programmed forgetting factor stopped acting.
+  The stored matrix is now `P 2^-e` with a matrix scale that halves it at the level,
+  a silent antenna's rows and columns stay out of the `1/lambda` scaling, and the
+  hold is left only for the top of the scale or `pi` at 32 (b66289b to fab69ba;
+  specification, section *Matrix scale and forgetting hold*). The new tracking cases
+  (m = 6 and m = 8 at a -50 dBFS floor, the coupling changed after 300 steps) give
+  22.0 and 13.7 dB in revision A and 22.5 and 17.1 dB in revision B, against 22.6
+  and 17.1 dB for float64 RLS; the old rule gave 4.0 and 10.2 dB (revision B 4.1
+  and 11.1).
 
-Setup, hold, recovery and removal, slew, capacitance, fanout, the clocks, DRC, LVS,
-routing, antennas, equivalence, gate-level simulation and IR pass in both modes at
-every corner, and revision B's frozen check holds its base layers, pins, placement
-and outline to revision A's. Every own check passes in r28 and r29 but one, which
-keeps the block from being signed off:
+The last laid-out RTL is 3c7a8d7. Its layout (revision A: r26's final database, flow
+of 701b9af; revision B: r27's metal-only ECO on it, flow/eco_revb.tcl of 4c9c7f9)
+passes `signoff` in both revisions, from a clean checkout too (runs r28 and r29), and
+misses only the own clock budget check. Every layout figure below is of that RTL.
+Run r30 started the flow on the mended RTL (commit baf6187 and later, RTL of 6674e8e)
+and is recorded in runs/ as far as it got.
 
-- The own clock check misses the specification's skew budget (1.964 ns against
-  0.50 ns at slow in r26, r28 and r29). The tree stage leaves 0.843 ns and the
-  global route and repair stage most of the rest. Six attempts have missed it, and it
-  stays in signoff/pending.
+| configuration | RTL | run | verdict |
+|---|---|---|---|
+| function checks of the mended RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4` | 6674e8e | fn3 | lock, design, bench (16 of 16) and coverage pass, see the targets |
+| revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
+| revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
+| revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | 3c7a8d7 | r28 | **SIGNOFF PASS**, 30 passed |
+| revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 5`) | 3c7a8d7 | r28 | **SIGNOFF PASS**, 31 passed |
+| revision A, `signoff run signoff/emip.toml --release -j 3` | 3c7a8d7 | r27, on r26's database | **SIGNOFF PASS**, 30 passed |
+| revision B, `signoff run signoff/emip_revb.toml --release -j 4` | 3c7a8d7 | r27 | **SIGNOFF PASS**, 31 passed |
 
-The four mutant survivors of r12 are proved equivalent (`make -j2 proofs`, nine
-proofs, PASS in 8 min 49 s on a fresh clone of 18193ad, see Mutant survivors). CI
-(`bash .ci/run`, empty HOME) passed 9 of 9 on a fresh clone of 18193ad (14 min).
-Later commits change only documents and the runs table. The run records are in runs/,
-one for each run that decided something, and runs/runs.csv lists every run with its
-commit.
+On the layout of 3c7a8d7, setup, hold, recovery and removal, slew, capacitance,
+fanout, the clocks, DRC, LVS, routing, antennas, equivalence, gate-level simulation
+and IR pass in both modes at every corner, and revision B's frozen check holds its
+base layers, pins, placement and outline to revision A's. Every own check passes in
+r28 and r29 but the own clock check, which misses the specification's skew budget
+(1.964 ns against 0.50 ns at slow). Six attempts have missed it, and it stays in
+signoff/pending.
 
-Runs r16 to r27 changed the flow in seven places:
+The run records are in runs/, one for each run that decided something, and
+runs/runs.csv lists every run with its commit.
+
+Runs r16 to r27 changed the flow in seven places (all on RTL 3c7a8d7):
 
 - The tree stage puts a buffer every 200 um on the tree's trunks and level nets,
   where r15h's put one every 100 um (about 20 `buf_16` between root and register,
@@ -106,9 +116,9 @@ Sign-off of revision A in r26 and of revision B in r27, against r22:
 | clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) | pass (13 of 13 items) |
 | antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass, IR 0.19% (2.26 mV) | pass, IR 0.19% (2.26 mV); frozen 11 of 11 |
 
-The RTL is frozen at commit 3c7a8d7: every later commit leaves rtl/ unchanged, and a
-change there needs a reason from a report, a review or a failing test. Figures name
-their run; runs/runs.csv lists every run with its commit.
+The RTL was frozen at commit 3c7a8d7 and changed since only for the two bugs above,
+each with a test that failed before the change. Figures name their run; runs/runs.csv
+lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -148,8 +158,15 @@ What is closed:
   with its budgets), the interface, the review table and the integration notes.
 - The bit-exact reference model with its precision study and revision switch, and the
   cases that it generates for both revisions.
-- The full-size RTL at one lane, frozen at 3c7a8d7, and revision B's RTL and testbench
-  as patches in eco/ that `make revb-rtl` applies to a copy.
+- The full-size RTL at one lane, and revision B's RTL and testbench as patches in
+  eco/ that `make revb-rtl` applies to a copy. The patches apply unchanged to the
+  mended RTL.
+- The mends of the register port's reset and of the forgetting rule, each with a test
+  that failed before it: the payload trials of the bench's reset_reg run and the
+  tracking cases of its quiet run, whose rejection the bench measures against the
+  float64 figure (at most 1 dB below it in revision B, 4 dB in revision A). The
+  specification, the interface, the reference model and its precision study describe
+  the rule as built.
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
 - Proofs that r12's four mutant survivors (11, 30, 108 and 92) change no output that
@@ -182,6 +199,24 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
+- Layout and sign-off of the mended RTL in both revisions. Run r30 started the flow on
+  it (runs/r30_mended_rtl.rst says how far it got), and revision B's ECO has not been
+  applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
+  flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
+  flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
+  layout needs each of them is not known yet.
+- Limits of the forgetting rule, from the precision study. With every antenna active
+  the hold still engages below a noise power of about `2^-(2m+8)` of full scale
+  (-60 dBFS at m = 6, -84 dBFS at m = 10), where a larger matrix would carry `pi`
+  past its format, so the rule does not meet "any noise floor" for small m. At m = 4
+  in the precision study's scene the forgetting holds in a third to a half of the
+  steps. Revision B's matrix stays positive definite for 5,750 to 9,175 steps at
+  m = 8 to 12, and at m = 10 over 10,000 steps it falls up to 3.7 dB short of float64
+  (at -70 dBFS). A fix of both needs wider `pi`, `k` and `alpha` formats or more
+  fraction bits in the matrix.
+- The bench's twelve runs take 58 s together (fn3), over the 40 s that the sign-off
+  tool asks for, because the two tracking cases are 1.9 million cycles long. Gate-level
+  simulation and mutants take longer for it.
 - The specification's clock tree budgets (own clock check, see the table): skew
   1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
   and insertion at typical and fast over their scaled budgets. The spread is 0.843 ns
@@ -228,9 +263,9 @@ What is open (signoff/pending lists each miss with its figure and cause):
   thread of its opt_clean pool failed an assertion, seen in a core dump once in 32
   runs here. The Makefile and CI run Yosys with `YOSYS_MAX_THREADS=1`, which gives
   the same netlist byte for byte in the same time; the crash itself is the tool's.
-- Revision A's truncated write-back loses positive definiteness after about 500
-  training steps at m = 10 (precision study); revision B's jammed LSB lasts much
-  longer.
+- Revision A's truncated write-back loses positive definiteness after about 450 to
+  650 training steps (precision study), so its tracking bar is 4 dB below float64;
+  revision B's jammed LSB lasts 5,750 to 9,175.
 
 Flat timing across a hierarchy is not needed, because the block is one flat level.
 
