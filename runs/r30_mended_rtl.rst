@@ -1,0 +1,98 @@
+r30: the mended RTL
+===================
+
+Two bugs sat in the RTL that revisions A and B were laid out from. The register
+port's holding registers loaded the host's payload at the first ``clk_reg`` edge
+inside a register reset, while the core could still start the old request for up
+to two ``clk_core`` periods. And the forgetting hold, meant for a silent antenna,
+engaged in ordinary operation, because with every antenna active the directions of
+``P`` that no interferer excites settle near ``(1 - lambda)`` over the noise power,
+which reaches the old level of 16.0 at -42 dBFS for ``m = 10`` and -30 dBFS for
+``m = 6``. Under the hold the sweep and the gain used ``lambda = 1``, so the block's
+memory grew with the noise floor and stopped following CONTROL.FORGET.
+
+Register port
+-------------
+
+The bench's reset_reg run now cuts a CONTROL request with ``rst_reg_n`` 0.5 to
+19.5 ns after the front end took it, over eight ``clk_core`` phases, with the host's
+data, address or direction changed during the reset (632 trials). On the RTL as laid
+out::
+
+    payload trials, write data changed: 312, 208 completed, 49 not performed, 55 wrong
+    payload trials, write address changed: 160, 101 completed, 29 not performed, 30 wrong
+    payload trials, read turned to a write: 160, 0 completed, 132 not performed, 28 wrong
+    BENCH FAIL: 2 misses in reset_reg
+
+With the holding registers loading only while the synchronized register reset is
+released (805e2fd) every trial completes once or not at all, and the run passes.
+No other register that crosses between the domains has a guard that a reset clears
+while the other side can still sample it.
+
+The forgetting rule
+-------------------
+
+The first mend kept ``P 2^-e`` in the banks and halved it at the level, with the
+hold left for the top of the scale. It was judged on the reference model, on a
+scene of three narrowband interferers at -20 dBFS, a three-tap coupling of the
+references into each coil that changes after 300 steps, and -50 dBFS of noise on
+every channel, against float64 RLS on the same samples (the tracking cases):
+
+==============================  ==============  ==============
+rule                            tracking_m6     tracking_m8
+==============================  ==============  ==============
+float64 RLS                     22.6 dB         17.1 dB
+old hold, revision A / B        4.0 / 4.1 dB    10.2 / 11.1 dB
+matrix scale, revision A / B    22.0 / 22.5 dB  13.7 / 17.1 dB
+==============================  ==============  ==============
+
+Three choices of the top of the scale followed from model runs:
+
+- A top of 8 was forced at first by the multiplier, which merges its last negation
+  bits into bits 30 and 31 of the sweep's rounding constant ``2^(22+e) - 1``. The
+  RTL and the model disagreed in 4 of 256 weight words of the quiet case at scale 9,
+  through 1-LSB differences in four elements of ``pi``. The sweep now shifts the
+  rounded ``-(q >> 22)`` by ``e`` instead, with the constant unchanged (48b84a0).
+- With the scale free, a faint antenna at ``m = 0`` took it to 12, ``pi`` reached
+  its full scale, and the matrix went indefinite within two steps. A top of
+  ``m + 6`` keeps the noise-only part of ``pi`` near 32, and a step whose ``pi``
+  reached 32 makes the next high diagonal hold instead of halve (da568b1).
+- In the precision study's quiet scene at ``m = 4`` the top of ``m + 6`` still let
+  revision B's matrix go indefinite at step 760 (890 with every antenna active). At
+  ``m + 4`` neither run lost definiteness within 3,000 steps, and the forgetting held
+  in 1,350 of them instead (6674e8e).
+
+The precision study was rerun on the final rule. Revision B's healthy life in the
+breakdown scene fell from 7,850 to 27,600 steps (old rule, with the hold on in about
+three steps of four at ``m = 10``) to 5,750 to 9,175, because the forgetting now acts
+in every step. Revision A's tracking_m8 trains 800 steps, beyond its about 650
+healthy ones at ``m = 8``, so its bar in the bench is 4 dB below float64 and revision
+B's 1 dB.
+
+Function checks
+---------------
+
+``signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4`` on
+6674e8e (fn3)::
+
+    PASS  bench        16 of 16 items passed, 122 s
+            note: the runs took 58 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 158 s
+    PASS  mutants      2 of 2 items passed, 785 s
+
+Lines 99.6% and branches 98.9%, 28 of 30 mutants caught (18 of 20 in control). The
+survivors are the four of r12 under new numbers (11, 31, 92 and 110), which the
+proofs of ``make proofs`` cover.
+
+Layout
+------
+
+The flow started from synthesis on the mended RTL in a worktree of its own
+(``make THREADS=8 final``, build linked to its own folder). See the runs table for
+the stage it reached.
+
+What went unchecked
+-------------------
+
+The mended RTL has no layout, sign-off, views, ECO or revision B respin yet. Gate-level
+simulation was not run on it.

@@ -271,8 +271,10 @@ Flat timing across a hierarchy is not needed, because the block is one flat leve
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries this section. The block is **not signed off**:
-one miss remains, the own clock check's skew budget, which six attempts have left
+Release 1.0 is of RTL 3c7a8d7, whose layout and sign-off are described here (the
+section as of c0de3f8). That RTL carries the two bugs mended since (see Status), so a
+release of the mended RTL needs its own layout and `make signoff`. At release 1.0 the
+block was **not signed off**: one miss remained, the own clock check's skew budget, which six attempts have left
 (run record *r26: where the clock spread comes from*) and which stays in
 signoff/pending with its figures and cause. Everything else passes in one `make
 signoff` on a build from a clean checkout. Run r28 rebuilt revision A to GDS in a
