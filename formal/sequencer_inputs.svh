@@ -11,5 +11,6 @@
     input        cfg_train,
     input [23:0] cfg_init_scale,
     input        cmd_restart,
+    input  [3:0] reg_quiet,
     input        diag_high,
     input        upper_diag_high

@@ -12,6 +12,7 @@
         .cfg_train      (cfg_train),
         .cfg_init_scale (cfg_init_scale),
         .cmd_restart    (cmd_restart),
+        .reg_quiet      (reg_quiet),
         .diag_high      (diag_high),
         .upper_diag_high(upper_diag_high)
     );
@@ -29,6 +30,7 @@
         .cfg_train      (cfg_train),
         .cfg_init_scale (cfg_init_scale),
         .cmd_restart    (cmd_restart),
+        .reg_quiet      (reg_quiet),
         .diag_high      (diag_high),
         .upper_diag_high(upper_diag_high)
     );

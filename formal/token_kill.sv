@@ -39,12 +39,13 @@ module token_kill_check (
                         && (u_gold.state_q == INIT || u_gold.state_q == PREDICT));
     end
 
-    // Within a step, the measurements and the hold flag agree again
+    // Within a step, the measurements and the hold flags agree again
     always @(*) begin
         if (in_step) begin
             if (u_gold.count_q >= u_gold.SWEEP_FIRST && u_gold.count_q <= u_gold.SWEEP_LAST)
                 assert (u_gold.element_q == sweep_element[9:0]);
             assert (u_gold.hold_staged_q == u_gate.hold_staged_q);
+            assert (u_gold.scale_up_staged_q == u_gate.scale_up_staged_q);
             if (u_gold.count_q > last_row_count)
                 assert (u_gold.turn_start_q == u_gate.turn_start_q);
             if (u_gold.count_q == first_k_write_count)

@@ -33,6 +33,7 @@ module token_lane_check (
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
     input  [31:0] u_word,
+    input  [3:0]  reg_quiet,
     input  [63:0] xi_word,
     input  [63:0] w0_word,
     input  [63:0] w1_word,

@@ -13,6 +13,7 @@ module `COPY_MODULE (
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
     input  [31:0] u_word,
+    input  [3:0]  reg_quiet,
     input  [63:0] xi_word,
     input  [63:0] w0_word,
     input  [63:0] w1_word,
@@ -42,9 +43,9 @@ module `COPY_MODULE (
     wire [7:0]  mat_init_addr, mat_read_w_addr, mat_read_s_addr, mat_write_w_addr, mat_write_s_addr;
     wire [23:0] mat_init_scale;
     wire        lane_enable, x_load, y_load, a_negate, a_dot, conj, diag, scale_enable;
-    wire        wb_load, b_conj, pi_add, pi_finish;
+    wire        halve, wb_load, b_conj, pi_add, pi_finish;
     wire [2:0]  x_select;
-    wire [3:0]  y_select, forget;
+    wire [3:0]  y_select, forget, matrix_scale;
     wire [1:0]  a_round, source_matrix, source_weight, matrix_group, wb_select, pi_first;
     wire [7:0]  align;
     wire        upper_k_load, upper_x_load, upper_y_load, upper_wb_load, upper_conj, upper_diag, upper_pi_write;
@@ -73,9 +74,9 @@ module `COPY_MODULE (
         .ev_step_abandon(ev_step_abandon), .step_cycles(step_cycles), .turnaround_cycles(turnaround_cycles),
         .predict_cycles(predict_cycles), .cln_valid(cln_valid), .reg_load_newest(reg_load_newest),
         .reg_load_history(reg_load_history), .reg_tap(reg_tap), .reg_tap_valid(reg_tap_valid),
-        .reg_select(reg_select), .vec_select(vec_select), .vec_clear(vec_clear), .vec_clear_addr(vec_clear_addr),
-        .vec_read_self(vec_read_self), .vec_read_self_addr(vec_read_self_addr), .vec_read_other(vec_read_other),
-        .vec_read_other_addr(vec_read_other_addr), .vec_write_self(vec_write_self),
+        .reg_select(reg_select), .reg_quiet(reg_quiet), .vec_select(vec_select), .vec_clear(vec_clear),
+        .vec_clear_addr(vec_clear_addr), .vec_read_self(vec_read_self), .vec_read_self_addr(vec_read_self_addr),
+        .vec_read_other(vec_read_other), .vec_read_other_addr(vec_read_other_addr), .vec_write_self(vec_write_self),
         .vec_write_self_addr(vec_write_self_addr), .vec_write_other(vec_write_other),
         .vec_write_other_addr(vec_write_other_addr), .wgt_clear(wgt_clear), .wgt_clear_addr(wgt_clear_addr),
         .wgt_read_pass(wgt_read_pass), .wgt_read_pass_coil(wgt_read_pass_coil),
@@ -90,7 +91,8 @@ module `COPY_MODULE (
         .lane_enable(lane_enable), .x_load(x_load), .x_select(x_select), .y_load(y_load), .y_select(y_select),
         .a_negate(a_negate), .a_round(a_round), .a_dot(a_dot), .align(align), .source_matrix(source_matrix),
         .source_weight(source_weight), .matrix_group(matrix_group), .conj(conj), .diag(diag),
-        .scale_enable(scale_enable), .forget(forget), .wb_load(wb_load), .wb_select(wb_select), .b_conj(b_conj),
+        .scale_enable(scale_enable), .forget(forget), .matrix_scale(matrix_scale), .halve(halve),
+        .wb_load(wb_load), .wb_select(wb_select), .b_conj(b_conj),
         .pi_add(pi_add), .pi_first(pi_first), .pi_finish(pi_finish), .diag_high(diag_high),
         .upper_k_load(upper_k_load), .upper_x_load(upper_x_load), .upper_y_load(upper_y_load),
         .upper_wb_load(upper_wb_load), .upper_conj(upper_conj), .upper_diag(upper_diag),
@@ -109,8 +111,9 @@ module `COPY_MODULE (
         .align(align), .source_matrix(source_matrix), .source_weight(source_weight),
         .matrix_group(matrix_group), .matrix_w_word(matrix_w_word), .matrix_s_word(matrix_s_word),
         .weight_word(pass_word), .conj(conj), .diag(diag), .scale_enable(scale_enable), .forget(forget),
-        .wb_load(wb_load), .wb_select(wb_select), .b_conj(b_conj), .pi_add(pi_add), .pi_first(pi_first),
-        .pi_finish(pi_finish), .wb(wb), .pi(pi), .q_window(q_window), .diag_high(diag_high),
+        .matrix_scale(matrix_scale), .halve(halve), .wb_load(wb_load), .wb_select(wb_select), .b_conj(b_conj),
+        .pi_add(pi_add), .pi_first(pi_first), .pi_finish(pi_finish), .wb(wb), .pi(pi), .q_window(q_window),
+        .diag_high(diag_high),
         .a_re_sum(a_re_sum), .a_re_carry(a_re_carry), .a_im_sum(a_im_sum), .a_im_carry(a_im_carry),
         .b_re_sum(b_re_sum), .b_re_carry(b_re_carry), .b_im_sum(b_im_sum), .b_im_carry(b_im_carry));
 

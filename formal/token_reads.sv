@@ -30,6 +30,7 @@ module token_reads_check (
     input         cfg_train,
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
+    input  [3:0]  reg_quiet,
     input         diag_high
 );
 

@@ -12,6 +12,7 @@ module `COPY_MODULE (
     input         cfg_train,
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
+    input  [3:0]  reg_quiet,
     input         diag_high
 );
 
@@ -34,9 +35,9 @@ module `COPY_MODULE (
     wire [7:0]  mat_init_addr, mat_read_w_addr, mat_read_s_addr, mat_write_w_addr, mat_write_s_addr;
     wire [23:0] mat_init_scale;
     wire        lane_enable, x_load, y_load, a_negate, a_dot, conj, diag, scale_enable;
-    wire        wb_load, b_conj, pi_add, pi_finish;
+    wire        halve, wb_load, b_conj, pi_add, pi_finish;
     wire [2:0]  x_select;
-    wire [3:0]  y_select, forget;
+    wire [3:0]  y_select, forget, matrix_scale;
     wire [1:0]  a_round, source_matrix, source_weight, matrix_group, wb_select, pi_first;
     wire [7:0]  align;
     wire        upper_k_load, upper_x_load, upper_y_load, upper_wb_load, upper_conj, upper_diag, upper_pi_write;
@@ -59,9 +60,9 @@ module `COPY_MODULE (
         .ev_step_abandon(ev_step_abandon), .step_cycles(step_cycles), .turnaround_cycles(turnaround_cycles),
         .predict_cycles(predict_cycles), .cln_valid(cln_valid), .reg_load_newest(reg_load_newest),
         .reg_load_history(reg_load_history), .reg_tap(reg_tap), .reg_tap_valid(reg_tap_valid),
-        .reg_select(reg_select), .vec_select(vec_select), .vec_clear(vec_clear), .vec_clear_addr(vec_clear_addr),
-        .vec_read_self(vec_read_self), .vec_read_self_addr(vec_read_self_addr), .vec_read_other(vec_read_other),
-        .vec_read_other_addr(vec_read_other_addr), .vec_write_self(vec_write_self),
+        .reg_select(reg_select), .reg_quiet(reg_quiet), .vec_select(vec_select), .vec_clear(vec_clear),
+        .vec_clear_addr(vec_clear_addr), .vec_read_self(vec_read_self), .vec_read_self_addr(vec_read_self_addr),
+        .vec_read_other(vec_read_other), .vec_read_other_addr(vec_read_other_addr), .vec_write_self(vec_write_self),
         .vec_write_self_addr(vec_write_self_addr), .vec_write_other(vec_write_other),
         .vec_write_other_addr(vec_write_other_addr), .wgt_clear(wgt_clear), .wgt_clear_addr(wgt_clear_addr),
         .wgt_read_pass(wgt_read_pass), .wgt_read_pass_coil(wgt_read_pass_coil),
@@ -76,7 +77,8 @@ module `COPY_MODULE (
         .lane_enable(lane_enable), .x_load(x_load), .x_select(x_select), .y_load(y_load), .y_select(y_select),
         .a_negate(a_negate), .a_round(a_round), .a_dot(a_dot), .align(align), .source_matrix(source_matrix),
         .source_weight(source_weight), .matrix_group(matrix_group), .conj(conj), .diag(diag),
-        .scale_enable(scale_enable), .forget(forget), .wb_load(wb_load), .wb_select(wb_select), .b_conj(b_conj),
+        .scale_enable(scale_enable), .forget(forget), .matrix_scale(matrix_scale), .halve(halve),
+        .wb_load(wb_load), .wb_select(wb_select), .b_conj(b_conj),
         .pi_add(pi_add), .pi_first(pi_first), .pi_finish(pi_finish), .diag_high(diag_high),
         .upper_k_load(upper_k_load), .upper_x_load(upper_x_load), .upper_y_load(upper_y_load),
         .upper_wb_load(upper_wb_load), .upper_conj(upper_conj), .upper_diag(upper_diag),

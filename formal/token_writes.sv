@@ -13,6 +13,7 @@ module token_writes_check (
     input         cfg_train,
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
+    input  [3:0]  reg_quiet,
     input         diag_high,
     input         upper_diag_high,
     input  [63:0] wb,
@@ -30,7 +31,7 @@ module token_writes_check (
             .clk(clk), .rst_n(rst_n), .smp_accept(smp_accept), .smp_echo(smp_echo), \
             .smp_noise(smp_noise), .smp_clean(smp_clean), .smp_hist_addr(smp_hist_addr), \
             .smp_depth(smp_depth), .cfg_forget(cfg_forget), .cfg_train(cfg_train), \
-            .cfg_init_scale(cfg_init_scale), .cmd_restart(cmd_restart), .diag_high(diag_high), \
+            .cfg_init_scale(cfg_init_scale), .cmd_restart(cmd_restart), .reg_quiet(reg_quiet), .diag_high(diag_high), \
             .upper_diag_high(upper_diag_high), \
             .mat_copy(name``_copy), .mat_init(name``_init), .mat_init_addr(name``_init_addr), \
             .mat_init_scale(name``_init_scale), \
