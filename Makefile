@@ -448,24 +448,25 @@ $(FORMAL)/rtl/emip_weights_108.v: rtl/emip_weights.v
 	@mkdir -p $(@D)
 	sed 's/^module emip_weights /module emip_weights_mutant /; s/emip_sram_64x64 u_wgt0/emip_sram_64x64_mutant u_wgt0/' $< > $@
 
-$(FORMAL)/turn_value_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
+# The pairs files depend on this Makefile too, because it holds their skip lists.
+$(FORMAL)/turn_value_pairs.svh: formal/pairs.py rtl/emip_sequencer.v Makefile
 	@mkdir -p $(@D)
 	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --skip turn_value_q --outputs > $@
 
 # Mutant 92 changes the controls of the lane, the gain unit and the bank writes, so
 # the sequencer proof leaves those out.
-TOKEN_KILL_SKIP := tok_valid,conj_q,diag_q,scale_enable_q,wb_load_q,wb_select_q,pi_add_q,pi_finish_q,align_re_q,align_im_q,matrix_re_q,matrix_im_q,group_re_q,group_im_q,hold_staged_q,scale_up_staged_q,turn_start_q,turn_value_q,upper_conj_q,upper_diag_q,lane_enable,align,source_matrix,matrix_group,conj,diag,scale_enable,wb_load,wb_select,pi_add,pi_finish,vec_write_self,vec_write_other,mat_write_w,mat_write_s,gain_capture_u,gain_row_done,gain_hold,upper_conj,upper_diag
+TOKEN_KILL_SKIP := tok_valid,conj_q,diag_q,scale_enable_q,wb_load_q,wb_select_q,pi_add_q,pi_finish_q,align_re_q,align_im_q,matrix_re_q,matrix_im_q,group_re_q,group_im_q,hold_staged_q,scale_up_staged_q,pi_wide_seen_q,turn_start_q,turn_value_q,upper_conj_q,upper_diag_q,lane_enable,align,source_matrix,matrix_group,conj,diag,scale_enable,wb_load,wb_select,pi_add,pi_finish,vec_write_self,vec_write_other,mat_write_w,mat_write_s,gain_capture_u,gain_row_done,gain_hold,upper_conj,upper_diag
 
-$(FORMAL)/token_kill_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
+$(FORMAL)/token_kill_pairs.svh: formal/pairs.py rtl/emip_sequencer.v Makefile
 	@mkdir -p $(@D)
 	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --outputs --skip $(TOKEN_KILL_SKIP) > $@
 
-$(FORMAL)/token_lane_pairs.svh: formal/pairs.py rtl/emip_sequencer.v
+$(FORMAL)/token_lane_pairs.svh: formal/pairs.py rtl/emip_sequencer.v Makefile
 	@mkdir -p $(@D)
 	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --outputs --skip $(TOKEN_KILL_SKIP) \
 		--gold u_gold.u_sequencer --gate u_gate.u_sequencer > $@
 
-$(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sram_64x64.v
+$(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sram_64x64.v Makefile
 	@mkdir -p $(@D)
 	{ $(PYTHON) formal/pairs.py rtl/emip_weights.v --skip pass_word_q,host_data_q; \
 	  for bank in u_wgt0 u_wgt1; do \

@@ -13,6 +13,7 @@
         .cfg_init_scale (cfg_init_scale),
         .cmd_restart    (cmd_restart),
         .reg_quiet      (reg_quiet),
+        .vec_pi_wide    (vec_pi_wide),
         .diag_high      (diag_high),
         .upper_diag_high(upper_diag_high)
     );
@@ -31,6 +32,7 @@
         .cfg_init_scale (cfg_init_scale),
         .cmd_restart    (cmd_restart),
         .reg_quiet      (reg_quiet),
+        .vec_pi_wide    (vec_pi_wide),
         .diag_high      (diag_high),
         .upper_diag_high(upper_diag_high)
     );

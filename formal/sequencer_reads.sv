@@ -31,6 +31,7 @@ module sequencer_reads_check (
         .cfg_init_scale (cfg_init_scale),
         .cmd_restart    (cmd_restart),
         .reg_quiet      (reg_quiet),
+        .vec_pi_wide    (vec_pi_wide),
         .diag_high      (diag_high),
         .upper_diag_high(upper_diag_high),
         .y_load         (y_load),

@@ -24,7 +24,8 @@
                 assume (!`GOLD.tok_valid[stage] && `GATE.tok_op[stage] != OP_WEIGHT
                         && `GATE.tok_op[stage] != OP_PREDICT && (state == INIT || state == PREDICT));
         if (in_step)
-            assume (`GOLD.hold_staged_q == `GATE.hold_staged_q && `GOLD.scale_up_staged_q == `GATE.scale_up_staged_q);
+            assume (`GOLD.hold_staged_q == `GATE.hold_staged_q && `GOLD.scale_up_staged_q == `GATE.scale_up_staged_q
+                    && `GOLD.pi_wide_seen_q == `GATE.pi_wide_seen_q);
         `include "token_lane_pairs.svh"
     end
 

@@ -46,6 +46,7 @@ module token_kill_check (
                 assert (u_gold.element_q == sweep_element[9:0]);
             assert (u_gold.hold_staged_q == u_gate.hold_staged_q);
             assert (u_gold.scale_up_staged_q == u_gate.scale_up_staged_q);
+            assert (u_gold.pi_wide_seen_q == u_gate.pi_wide_seen_q);
             if (u_gold.count_q > last_row_count)
                 assert (u_gold.turn_start_q == u_gate.turn_start_q);
             if (u_gold.count_q == first_k_write_count)

@@ -34,6 +34,7 @@ module token_lane_check (
     input         cmd_restart,
     input  [31:0] u_word,
     input  [3:0]  reg_quiet,
+    input         vec_pi_wide,
     input  [63:0] xi_word,
     input  [63:0] w0_word,
     input  [63:0] w1_word,

@@ -31,6 +31,7 @@ module token_reads_check (
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
     input  [3:0]  reg_quiet,
+    input         vec_pi_wide,
     input         diag_high
 );
 

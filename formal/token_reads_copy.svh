@@ -13,6 +13,7 @@ module `COPY_MODULE (
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
     input  [3:0]  reg_quiet,
+    input         vec_pi_wide,
     input         diag_high
 );
 
@@ -64,8 +65,8 @@ module `COPY_MODULE (
         .vec_clear_addr(vec_clear_addr), .vec_read_self(vec_read_self), .vec_read_self_addr(vec_read_self_addr),
         .vec_read_other(vec_read_other), .vec_read_other_addr(vec_read_other_addr), .vec_write_self(vec_write_self),
         .vec_write_self_addr(vec_write_self_addr), .vec_write_other(vec_write_other),
-        .vec_write_other_addr(vec_write_other_addr), .wgt_clear(wgt_clear), .wgt_clear_addr(wgt_clear_addr),
-        .wgt_read_pass(wgt_read_pass), .wgt_read_pass_coil(wgt_read_pass_coil),
+        .vec_write_other_addr(vec_write_other_addr), .vec_pi_wide(vec_pi_wide), .wgt_clear(wgt_clear),
+        .wgt_clear_addr(wgt_clear_addr), .wgt_read_pass(wgt_read_pass), .wgt_read_pass_coil(wgt_read_pass_coil),
         .wgt_read_pass_index(wgt_read_pass_index), .wgt_read_both(wgt_read_both),
         .wgt_read_both_half(wgt_read_both_half), .wgt_read_both_index(wgt_read_both_index),
         .wgt_write(wgt_write), .wgt_write_coil(wgt_write_coil), .wgt_write_index(wgt_write_index),

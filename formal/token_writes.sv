@@ -14,6 +14,7 @@ module token_writes_check (
     input  [23:0] cfg_init_scale,
     input         cmd_restart,
     input  [3:0]  reg_quiet,
+    input         vec_pi_wide,
     input         diag_high,
     input         upper_diag_high,
     input  [63:0] wb,
@@ -32,7 +33,7 @@ module token_writes_check (
             .smp_noise(smp_noise), .smp_clean(smp_clean), .smp_hist_addr(smp_hist_addr), \
             .smp_depth(smp_depth), .cfg_forget(cfg_forget), .cfg_train(cfg_train), \
             .cfg_init_scale(cfg_init_scale), .cmd_restart(cmd_restart), .reg_quiet(reg_quiet), .diag_high(diag_high), \
-            .upper_diag_high(upper_diag_high), \
+            .upper_diag_high(upper_diag_high), .vec_pi_wide(vec_pi_wide), \
             .mat_copy(name``_copy), .mat_init(name``_init), .mat_init_addr(name``_init_addr), \
             .mat_init_scale(name``_init_scale), \
             .mat_read_w(name``_read_w), .mat_read_w_bank_low(name``_read_w_low), .mat_read_w_addr(name``_read_w_addr), \

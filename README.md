@@ -338,10 +338,11 @@ The proofs rest on these assumptions, which each wrapper states where it makes t
 | the register map holds wt_rd_req and wt_rd_addr until wt_rd_ack and takes wt_rd_data with wt_rd_ack | 108 | read from emip_regmap, not proved |
 | the lane takes W0's word only with y_load and Y_WEIGHT, the weight-pass word only under source_weight and a matrix word only under source_matrix | 108, 11 | read from emip_lane and emip_cmul_32x32, not proved |
 | the token line and every control outside the skip list agree, as formal/token_kill.sby proves | 92 banks, steps, reads, lane | taken as given |
-| within a step the staged hold and halving flags agree, as formal/token_kill.sby proves | 92 reads, lane | taken as given |
+| within a step the staged hold and halving flags and pi_wide_seen_q agree, as formal/token_kill.sby proves | 92 reads, lane | taken as given |
 | the original's states, token stages and lane controls and the counts of the kept token, as formal/token_steps.sby proves | 92 reads, lane | taken as given |
 | the lanes of both copies present the same write word whenever both copies write | 92 banks | formal/token_lane.sby proves it for every write of the original, and the mutant makes every write of the original |
 | both sequencers take one diag_high | 92, 92 banks, steps, reads | formal/token_lane.sby proves that the two lanes' diag_high agree whenever the original checks a diagonal, the only time a sequencer reads it |
+| both sequencers take one vec_pi_wide | 30, 92, 92 banks, steps, reads, lane | a sequencer reads it only while it writes pi, and formal/token_lane.sby proves that both copies write the same pi whenever the original writes one. A write of the mutant alone leaves the original's value unread |
 | both copies read each macro in the same cycles and get the same word, as formal/token_writes.sby proves | 92 reads | a macro holds its output between reads, as formal/models/sram_free.v does |
 | the lane's bank words agree as formal/token_reads.sby proves | 92 lane | taken as given |
 | the sample port accepts only while the engine is ready and not locked | 92 banks, steps, reads, lane | read from emip_sample_in, not proved |
@@ -407,7 +408,7 @@ them:
 | k in the step's own bank | read only after the swap of banks at the end of a whole step, whose gain pass writes all 32 words first |
 | the lane pipeline, wb and pi registers | every later token loads its own operands and write-back word, and each pipeline register is written by the token that reads it |
 | u, x and the reciprocal sequence of the gain unit | the next step captures u of each row before its serial sum starts, clears x at row 0, and runs the whole reciprocal sequence again |
-| hold_staged_q and scale_up_staged_q | cleared when the next step starts, and taken into hold_q, halve_q and matrix_scale_q only when a step ends |
+| hold_staged_q, scale_up_staged_q and pi_wide_seen_q | cleared when the next step starts, and taken into hold_q, halve_q, matrix_scale_q and pi_wide_q only when a step ends |
 
 The token sweep (scripts/token_sweep.sh, with the testbench scripts/token_sweep_tb.sv)
 simulates the original RTL and a copy under build/token_sweep that carries the patch
@@ -479,7 +480,7 @@ coil sums and the answers of the weight banks, and the last two units hold the s
 state in both copies. With the bank proof this shows that mutant 92 changes no
 output, so 92 is equivalent under the assumptions in the table above.
 
-The lane proof reduces the datapath in four ways. Each reduction lets the model do
+The lane proof reduces the datapath in five ways. Each reduction lets the model do
 everything the RTL can, so a pass holds for the RTL:
 
 | reduction | model | ground |
@@ -487,6 +488,7 @@ everything the RTL can, so a pass holds for the RTL:
 | multipliers A and B | each keeps the operands that it registers, and its product register loads a free word (formal/models/cmul_free.v) | the product is a function of the registered operands, and the proof ties the free words of the two copies together only in a cycle in which their operands agree |
 | adders, range checks and carry-save trees of the lane and the gain unit | each returns a free word (formal/models/arith_free.v), tied between the copies in the same way | as for the multipliers. The selects, shifts, tables and saturations around them are the RTL's |
 | regressor, coil sums and weight banks | one free value for both copies (u_word, reg_quiet, xi_word, w0_word, w1_word and pass_word) | their controls agree in both copies (formal/token_kill.sby), and the proof asserts that the coil sums and the weight banks take the same word in both copies whenever they take one, so each of them holds the same state in both copies |
+| range check of the pi word written to the vector bank (vec_pi_wide) | one free value for both copies | the sequencer reads it only while it writes pi, and the proof asserts that both copies write the same pi whenever the original writes one |
 | matrix and vector banks | the vector words are one free word for both copies, and the matrix group words of the two copies agree whenever an original sweep token adds them | formal/token_reads.sby proves both |
 
 formal/token_reads.sby puts the read paths of the banks of both copies behind the two
@@ -520,7 +522,9 @@ cycle in which any of the claims fails. Up to that cycle every proof sees a fait
 copy of both engines, so the claim would fail in its own proof. Only the lane proof
 gives each sequencer its own diag_high. The others give both sequencers one input, and
 the lane proof shows that the two agree whenever the original checks a diagonal, the
-only time a sequencer reads it.
+only time a sequencer reads it. Every proof gives both sequencers one vec_pi_wide, which
+a sequencer reads only into pi_wide_seen_q and only while it writes pi, and the lane
+proof shows that both copies write the same pi whenever the original writes one.
 This composition is argued here in prose and is not itself checked by a tool.
 
 The lane proof took these runs. Counterexamples to induction were found with smtbmc
