@@ -47,7 +47,8 @@ and is recorded in runs/ as far as it got.
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
-| function checks of the mended RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4` | 6674e8e | fn3 | lock, design, bench (16 of 16) and coverage pass, see the targets |
+| function checks of the mended RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4` | 6674e8e, cases of fab69ba | fn4 | lock, design, bench (16 of 16), coverage and mutants pass, see the targets |
+| revision B's function checks: `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | the same | fn4b | lock, design and bench (16 of 16) pass |
 | revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
 | revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
 | revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | 3c7a8d7 | r28 | **SIGNOFF PASS**, 30 passed |
@@ -122,13 +123,13 @@ lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 |
-| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn4 (mended RTL) |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 and fn4 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn4 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 and fn4 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.2% and 97.9% | sign-off coverage, r12 to r26 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors proved equivalent | sign-off mutants, r12 to r26; `make proofs` |
+| line and branch coverage | 90% | 99.6% and 98.9% on the mended RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn4 (r12 to r26) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors proved equivalent | sign-off mutants, r12 to r26, fn3 and fn4 (mended RTL); `make proofs` (fab69ba) |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -169,7 +170,8 @@ What is closed:
   the rule as built.
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
-- Proofs that r12's four mutant survivors (11, 30, 108 and 92) change no output that
+- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31, 110 and 92 in the
+  function checks of the mended RTL, fn3 and fn4) change no output that
   is used. Five of them follow the kept token of 92 through the sequencer, the banks,
   the lane and the gain unit (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
@@ -214,7 +216,7 @@ What is open (signoff/pending lists each miss with its figure and cause):
   m = 8 to 12, and at m = 10 over 10,000 steps it falls up to 3.7 dB short of float64
   (at -70 dBFS). A fix of both needs wider `pi`, `k` and `alpha` formats or more
   fraction bits in the matrix.
-- The bench's twelve runs take 58 s together (fn3), over the 40 s that the sign-off
+- The bench's twelve runs take 52 to 58 s together (fn3, fn4, fn4b), over the 40 s that the sign-off
   tool asks for, because the two tracking cases are 1.9 million cycles long. Gate-level
   simulation and mutants take longer for it.
 - The specification's clock tree budgets (own clock check, see the table): skew
@@ -235,9 +237,9 @@ What is open (signoff/pending lists each miss with its figure and cause):
   pass.
 - The proofs of mutant 92 rest on a composition of five proofs that is argued and not
   checked by a tool, their new bad cases fail within a few cycles of reset without a
-  kept token, and the bank proof (token_writes) runs within 105 s of the 900 s
-  time-out, so `make proofs` can fail on a heavily loaded machine (see Mutant
-  survivors).
+  kept token, and the bank proof (token_writes) took 309 and 485 s of its 900 s
+  time-out on the mended RTL's wrappers (fab69ba, two runs on a loaded machine), so
+  `make proofs` can fail on a heavily loaded machine (see Mutant survivors).
 - The views leave out the 5% derates, which at the slow corner makes the Liberty
   model up to 0.25 ns optimistic on input setup and hold (integration notes, section
   *Liberty model against flat timing*; r26's views read 0.248 ns). The views' latest
