@@ -101,9 +101,9 @@ address     name                access  reset       function
                                                     bits; only positive values are meaningful)
 0x003       COMMAND             WO      --          [0] RESTART: write 1 to rerun initialization
 0x004       STATUS              RO/W1C  0x0         [0] READY, [1] TRAINING (a step is running),
-                                                    [2] PENDING, [3] HOLD (forgetting held at the
-                                                    top matrix scale), [4] OVERRUN (sticky,
-                                                    write 1 to clear), [5] NEGATIVE (revision B: a
+                                                    [2] PENDING, [3] HOLD (forgetting held),
+                                                    [4] OVERRUN (sticky, write 1 to clear),
+                                                    [5] NEGATIVE (revision B: a
                                                     step's final ``u^H pi`` was negative; sticky,
                                                     write 1 to clear; zero in revision A), [6] CLEAN
                                                     (the clean run has reached 7)
