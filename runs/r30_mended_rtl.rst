@@ -82,14 +82,31 @@ Function checks
 
 Lines 99.6% and branches 98.9%, 28 of 30 mutants caught (18 of 20 in control). The
 survivors are the four of r12 under new numbers (11, 31, 92 and 110), which the
-proofs of ``make proofs`` cover.
+proofs of ``make proofs`` cover: 9 of 9 PASS on the wrappers of f4a76cd, whose
+sequencer copies share the new inputs, and every bad case fails. fn4 repeated the
+checks with the final tracking cases (bench runs 52 s), and fn4b passed revision
+B's lock, design and bench. CI passed 9 of 9 on a fresh clone of 00fbba2.
 
 Layout
 ------
 
-The flow started from synthesis on the mended RTL in a worktree of its own
-(``make THREADS=8 final``, build linked to its own folder). See the runs table for
-the stage it reached.
+The flow started from synthesis on the mended RTL (6674e8e) in a worktree of its own
+at 23:24 on 27 December (``make THREADS=8 final``, build linked to a folder of its
+own). It was paused for the 16 minutes of CI. On the way:
+
+=============================  ==============================================
+stage                          figure
+=============================  ==============================================
+synthesis                      63,187 cells without buffers, 2,090,935 um2
+placement                      HPWL 5.40 m after legalization
+tree stage, repair on          setup -0.355 ns at u_engine.u_lane0.q_im_q[40]
+placement parasitics           (the multiplier's product path), 333 endpoints
+global route                   running at the time of this record
+=============================  ==============================================
+
+The tree stage's setup figure compares with -0.295 ns at the same stage of r26 on
+RTL 3c7a8d7. The lane's new halving select and shifts sit after the product
+register, and the worst path is still the multiplier's.
 
 What went unchecked
 -------------------

@@ -64,8 +64,11 @@ r28 and r29 but the own clock check, which misses the specification's skew budge
 (1.964 ns against 0.50 ns at slow). Six attempts have missed it, and it stays in
 signoff/pending.
 
-The run records are in runs/, one for each run that decided something, and
-runs/runs.csv lists every run with its commit.
+On the mended RTL, `make -j2 proofs` passes 9 of 9 (9 min 15 s, wrappers of f4a76cd on
+fab69ba) and `make proof-cases` fails all nine bad cases, as it must. CI (`bash .ci/run`
+with an empty HOME) passed 9 of 9 on a fresh clone of 00fbba2 in 16 min; the later
+commits change only documents and run records. The run records are in runs/, one for
+each run that decided something, and runs/runs.csv lists every run with its commit.
 
 Runs r16 to r27 changed the flow in seven places (all on RTL 3c7a8d7):
 
