@@ -108,6 +108,23 @@ The tree stage's setup figure compares with -0.295 ns at the same stage of r26 o
 RTL 3c7a8d7. The lane's new halving select and shifts sit after the product
 register, and the worst path is still the multiplier's.
 
+Checks on the intermediate databases
+------------------------------------
+
+The sign-off's equivalence, RTL, crossing and structure checks read the final
+database, which the mended RTL does not have yet. They ran as a probe on r30's
+databases, with a scratch copy of signoff/emip.toml whose ``[files] odb`` named the
+placed database (``--only crossings,structure,rtl,equiv -j 3``) and then the
+scan-stitched one (``--only structure``)::
+
+    PASS  equiv        6 of 6 items passed, 61 s
+    PASS  crossings    5 of 5 items passed, 83 s
+    PASS  rtl          6 of 6 items passed, 413 s
+    PASS  structure    7 of 7 items passed, 24 s
+
+On the placed database structure failed on the scan ports, which scan stitching
+connects only in the next stage. These probes are not sign-off runs.
+
 What went unchecked
 -------------------
 

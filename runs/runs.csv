@@ -67,3 +67,4 @@ r26-pad,2026-12-27,83de261,global route probe,-1.236,,-0.074,,,,,"scripts/clock_
 r29,2026-12-27,5955f78 (r28's clone),sign-off,0.026,0,0.0077,,0,1555021,104228,"make -j2 signoff THREADS=4 in r28's clone brought to 5955f78, nothing rebuilt (11:39 to 15:07): the recipe with both revisions' views run end to end; revision A SIGNOFF PASS 30 passed; every own check and bad case as required but the clock budgets (skew 1.964 ns); exit 2 for check-clock alone"
 r29-b,2026-12-27,5955f78 (r28's clone),sign-off,0.029,0,0.0089,,0,1555021,,"revision B in the same make signoff: SIGNOFF PASS 31 passed; XOR 10 layers, 0 differ; 13 of 30 spares; 3.53% unused within 155.2 um; views built, read back and compared at three corners"
 r30-fn,2026-12-27,6674e8e (cases of fab69ba),function checks,,,,,,,,"mended RTL: signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4 (fn4): 5 passed; bench 16 of 16 with the tracking cases (runs 52 s in all, over the 40 s asked for); lines 99.6%, branches 98.9%; mutants 28 of 30 and 18 of 20, survivors 11, 31, 92 and 110 (r12's 11, 30, 92 and 108); revision B lock, design, bench pass (fn4b); make -j2 proofs 9 of 9 PASS and proof-cases 9 of 9 FAIL on fab69ba's wrappers"
+r30-probe,2026-12-28,6674e8e (worktree run30),function probe,,,,,,,,"signoff run on a scratch copy of signoff/emip.toml naming r30's placed database (--only crossings,structure,rtl,equiv -j 3): equiv 6 of 6, crossings 5 of 5, rtl 6 of 6 pass, structure fails only on the scan ports before stitching; on the scan-stitched database structure 7 of 7 pass; make token-sweep SWEEP PASS over 21,433,737 cycles and token-sweep-case SWEEP FAIL on 0591eff"

@@ -472,7 +472,9 @@ took 10 min 25 s:
 
 `make token-sweep-case` runs the sweep on a copy that also swaps the matrix copies on
 an abandon (tests/cases/token_sweep_swapped_copy.patch), and there it ends in SWEEP
-FAIL with 2,795 cycles of difference after six abandoned steps. Because the sign-off
+FAIL with 2,795 cycles of difference after six abandoned steps. Both ran again on the
+mended RTL (0591eff) with the same figures: SWEEP PASS over 21,433,737 cycles, and
+SWEEP FAIL on the bad copy. Because the sign-off
 compares only these outputs, no bench case of this kind can catch mutant 92, so none
 was added to design.json, and the bench already has the twelve runs the sign-off
 allows.
