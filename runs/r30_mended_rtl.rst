@@ -92,7 +92,7 @@ Layout
 
 The flow started from synthesis on the mended RTL (6674e8e) in a worktree of its own
 at 23:24 on 27 December (``make THREADS=8 final``, build linked to a folder of its
-own). It was paused for the 16 minutes of CI. On the way:
+own), paused for the 16 minutes of CI:
 
 =============================  ==============================================
 stage                          figure
@@ -101,12 +101,19 @@ synthesis                      63,187 cells without buffers, 2,090,935 um2
 placement                      HPWL 5.40 m after legalization
 tree stage, repair on          setup -0.355 ns at u_engine.u_lane0.q_im_q[40]
 placement parasitics           (the multiplier's product path), 333 endpoints
-global route                   running at the time of this record
+repair on the global route     setup -1.124 ns at u_engine.u_lane0.scaled_im_q[18],
+                               TNS -432 ns, 1,461 endpoints; hold -0.363 ns
 =============================  ==============================================
 
-The tree stage's setup figure compares with -0.295 ns at the same stage of r26 on
-RTL 3c7a8d7. The lane's new halving select and shifts sit after the product
-register, and the worst path is still the multiplier's.
+r16c's repair stage had ended at -0.62 ns on RTL 3c7a8d7. Every worst path now ran
+from the product window register through the new shift by ``e``, the alignment, the
+44-bit ``t`` adder and the shift by ``m`` into ``scaled_re_q``. Before repair the
+window register drove 0.428 pF with a 2.67 ns slew, because each of its bits now
+feeds up to sixteen shifter inputs as well. The run was stopped there, and a7ebf48
+moved the shift by ``m`` behind the ``t`` register, in front of the ``s`` adder,
+which leaves the ``t`` stage as deep as before the matrix scale (the results are
+the same bit for bit). The flow started again from synthesis on a7ebf48 at 00:45 on
+28 December.
 
 Checks on the intermediate databases
 ------------------------------------
@@ -129,4 +136,5 @@ What went unchecked
 -------------------
 
 The mended RTL has no layout, sign-off, views, ECO or revision B respin yet. Gate-level
-simulation was not run on it.
+simulation was not run on it. The probes above ran on 6674e8e's databases, before
+the lane's retiming.
