@@ -143,7 +143,8 @@ module emip_lane (
     reg  [41:0] q_im_q;
     reg  [43:0] t_re_q;
     reg  [43:0] t_im_q;
-    reg         scale_q;
+    reg  [43:0] scaled_re_q;
+    reg  [43:0] scaled_im_q;
     reg         fits_re_q;
     reg         fits_im_q;
     reg  [63:0] wb_next;
@@ -281,6 +282,9 @@ module emip_lane (
 
     wire [43:0] t_im = diag ? 44'd0 : t_im_sum;
 
+    wire signed [43:0] shifted_re = $signed(t_re) >>> forget;
+    wire signed [43:0] shifted_im = $signed(t_im) >>> forget;
+
     // Saturation decision
     // s = t + (t >> m) grows with t, so s fits in 32 bits exactly when t lies between
     // two bounds that depend on m alone. We test t against them here, beside its adder,
@@ -311,33 +315,29 @@ module emip_lane (
     always @(posedge pipe_clk) begin
         t_re_q <= t_re;
         t_im_q <= t_im;
-        scale_q <= scale_enable;
+        scaled_re_q <= scale_enable ? shifted_re : 44'd0;
+        scaled_im_q <= scale_enable ? shifted_im : 44'd0;
         fits_re_q <= in_range_re;
         fits_im_q <= diag || in_range_im;
     end
 
     // Scaling and saturation
-    // The shift by m sits after the t register, because the shift of the product by
-    // the matrix scale lengthens the stage in front of it. Revision B inserts its jam
-    // logic on v[8:0] between the saturation and the write-back register. A saturated
-    // s takes the sign of t, because t >> m has the sign of t.
-    wire signed [43:0] shifted_re = $signed(t_re_q) >>> forget;
-    wire signed [43:0] shifted_im = $signed(t_im_q) >>> forget;
-    wire [31:0] scaled_re = scale_q ? shifted_re[31:0] : 32'd0;
-    wire [31:0] scaled_im = scale_q ? shifted_im[31:0] : 32'd0;
+    // This stage stays short because revision B inserts its jam logic on v[8:0]
+    // between the saturation and the write-back register. A saturated s takes the sign
+    // of t, because t >> m has the sign of t.
     wire [31:0] s_re;
     wire [31:0] s_im;
 
     emip_prefix_adder #(.WIDTH(32)) u_s_re_adder (
         .a       (t_re_q[31:0]),
-        .b       (scaled_re),
+        .b       (scaled_re_q[31:0]),
         .carry_in(1'b0),
         .sum     (s_re)
     );
 
     emip_prefix_adder #(.WIDTH(32)) u_s_im_adder (
         .a       (t_im_q[31:0]),
-        .b       (scaled_im),
+        .b       (scaled_im_q[31:0]),
         .carry_in(1'b0),
         .sum     (s_im)
     );
