@@ -381,9 +381,8 @@ T+2      matrix or weight read
 T+3      multiplier A operands loaded
 T+4      multiplier A carry-save tree
 T+5      product sum and shift; read word in the bus register
-T+6      ``t``, with the product shifted by the matrix scale ``e``
-T+7      ``t >> m``, ``s`` and saturation (the revision B nets), write-back
-         register
+T+6      ``t``, with the product shifted by the matrix scale ``e``, and ``t >> m``
+T+7      ``s`` and saturation (the revision B nets), write-back register
 T+8      weight write; matrix write bus; multiplier B; hold check
 T+9      matrix write; ``pi`` and coil accumulation
 T+10     ``xi`` or ``pi`` saturation

@@ -109,11 +109,26 @@ r16c's repair stage had ended at -0.62 ns on RTL 3c7a8d7. Every worst path now r
 from the product window register through the new shift by ``e``, the alignment, the
 44-bit ``t`` adder and the shift by ``m`` into ``scaled_re_q``. Before repair the
 window register drove 0.428 pF with a 2.67 ns slew, because each of its bits now
-feeds up to sixteen shifter inputs as well. The run was stopped there, and a7ebf48
-moved the shift by ``m`` behind the ``t`` register, in front of the ``s`` adder,
-which leaves the ``t`` stage as deep as before the matrix scale (the results are
-the same bit for bit). The flow started again from synthesis on a7ebf48 at 00:45 on
-28 December.
+feeds up to sixteen shifter inputs as well. The run was stopped there.
+
+a7ebf48 then moved the shift by ``m`` behind the ``t`` register, in front of the
+``s`` adder, which would leave the ``t`` stage as deep as before the matrix scale
+(the results were the same bit for bit). The flow started again on it, and synthesis
+gave 70,058 cells without buffers against 63,187, because the ``s`` stage feeds the
+write-back word and multiplier B's operand copies and synthesis sized it up. The
+floorplan sizes the die from the cell area, so the die grew to 2,857.92 x 1,905.12
+um (5,444,602 um2, over the specification's 5,402,000 um2), and the power grid
+stage stopped on its connectivity check::
+
+    [ERROR PSM-0069] Check connectivity failed on VDD.
+
+with rail pieces beside the notch (x 1,433.76 to 1,492.32 um) unconnected. The
+change was reverted (0c80117), and the flow started a third time at 01:09 on
+28 December, on RTL identical to 6674e8e's. The cost of the shift by ``e`` in the
+``t`` stage stays open. Two ways out remain to be judged: a pipeline stage for the
+shift, which moves every cycle figure of the sweep by one, or shifting an operand
+of the product instead, which costs precision that the study would have to show
+is harmless.
 
 Checks on the intermediate databases
 ------------------------------------
