@@ -68,3 +68,6 @@ r29,2026-12-27,5955f78 (r28's clone),sign-off,0.026,0,0.0077,,0,1555021,104228,"
 r29-b,2026-12-27,5955f78 (r28's clone),sign-off,0.029,0,0.0089,,0,1555021,,"revision B in the same make signoff: SIGNOFF PASS 31 passed; XOR 10 layers, 0 differ; 13 of 30 spares; 3.53% unused within 155.2 um; views built, read back and compared at three corners"
 r30-fn,2026-12-27,6674e8e (cases of fab69ba),function checks,,,,,,,,"mended RTL: signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4 (fn4): 5 passed; bench 16 of 16 with the tracking cases (runs 52 s in all, over the 40 s asked for); lines 99.6%, branches 98.9%; mutants 28 of 30 and 18 of 20, survivors 11, 31, 92 and 110 (r12's 11, 30, 92 and 108); revision B lock, design, bench pass (fn4b); make -j2 proofs 9 of 9 PASS and proof-cases 9 of 9 FAIL on fab69ba's wrappers"
 r30-probe,2026-12-28,6674e8e (worktree run30),function probe,,,,,,,,"signoff run on a scratch copy of signoff/emip.toml naming r30's placed database (--only crossings,structure,rtl,equiv -j 3): equiv 6 of 6, crossings 5 of 5, rtl 6 of 6 pass, structure fails only on the scan ports before stitching; on the scan-stitched database structure 7 of 7 pass; make token-sweep SWEEP PASS over 21,433,737 cycles and token-sweep-case SWEEP FAIL on 0591eff"
+r30,2026-12-28,6674e8e (worktree run30),global route repair,-1.124,-432.4,-0.363,,,,,"first start of the flow on the mended RTL (make THREADS=8 final, 23:24 to 00:45): synthesis 63,187 cells without buffers; tree stage setup -0.355 ns (multiplier product path); repair on the global route ended at -1.124 ns at u_engine.u_lane0.scaled_im_q[18] (product window through the new shift by the matrix scale, the t adder and the shift by m), 1,461 endpoints; stopped for the retimed lane"
+r30b,2026-12-28,a7ebf48 (worktree run30),power grid,,,,,,,,"the shift by m moved behind the t register: synthesis 70,058 cells without buffers (+6,871), die 2,857.92 x 1,905.12 um (5,444,602 um2, over the 5,402,000 um2 limit), power grid stage stopped on PSM-0069 (VDD rail pieces beside the notch unconnected); reverted in 0c80117"
+r30c,2026-12-28,0c80117 (worktree run30),in progress,,,,,,,,"third start, RTL identical to 6674e8e's, from 01:09; see run record r30 for the stage it reached"
