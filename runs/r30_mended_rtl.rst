@@ -130,6 +130,27 @@ shift, which moves every cycle figure of the sweep by one, or shifting an operan
 of the product instead, which costs precision that the study would have to show
 is harmless.
 
+A probe synthesized the second way in a scratch worktree (not committed): ``k`` shifted
+by ``e`` on its way into multiplier A, whose operand loads once a row, and the
+product window taken unshifted. OpenROAD timed both synthesized netlists at the slow
+corner with ideal clocks and no wires (``report`` of the worst setup slack at each
+group of lane registers):
+
+=======================================  ================  ================
+lane registers                           6674e8e           probe
+=======================================  ================  ================
+``scaled_re_q``                          0.382 ns          0.956 ns
+``t_re_q``                               1.619 ns          2.459 ns
+multiplier A's first product registers   0.443 ns          1.072 ns
+multiplier A's operand registers         4.098 ns          2.612 ns
+cells without buffers                    63,187            66,970
+=======================================  ================  ================
+
+The operand path has time to spare, but this synthesis came out 3,783 cells larger,
+and the die, which the floorplan sizes from the cell area, already sits at the
+specification's limit. Neither the precision of the shifted ``k`` nor a layout of
+the probe was judged.
+
 Checks on the intermediate databases
 ------------------------------------
 
