@@ -69,7 +69,7 @@ signoff/pending.
 
 On the mended RTL, `make -j2 proofs` passes 9 of 9 (9 min 15 s, wrappers of f4a76cd on
 fab69ba) and `make proof-cases` fails all nine bad cases, as it must. CI (`bash .ci/run`
-with an empty HOME) passed 9 of 9 on a fresh clone of 00fbba2 in 16 min; the later
+with an empty HOME) passed 9 of 9 on a fresh clone of cf3c09b in 15 min; the later
 commits change only documents and run records. The run records are in runs/, one for
 each run that decided something, and runs/runs.csv lists every run with its commit.
 
