@@ -18,25 +18,21 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The RTL changed after its layout, to mend two
-design bugs, and the changed RTL has not yet been laid out and signed off:
+Cowberry-EMIP is **not signed off**. The RTL was mended after its layout in two
+places, and the mended RTL has not yet been laid out and signed off (run record *r30:
+the mended RTL* has the bugs, the runs and the figures before and after):
 
-- The register port's holding registers loaded the host's reset-time payload while
-  the core could still start the old request, so a write cut by `rst_reg_n` could
-  land with the wrong data, address or direction. They now load only while the
-  synchronized register reset is released (805e2fd). The bench's reset_reg run
-  sweeps such cuts over 632 phases: 113 of them were wrong before, none after.
-- The forgetting hold engaged whenever the noise-only directions of `P` reached
-  16.0, which with every antenna active happens at ordinary noise floors (-42 dBFS
-  at m = 10, -30 dBFS at m = 6), so the programmed forgetting factor stopped acting.
-  The stored matrix is now `P 2^-e` with a matrix scale that halves it at the level,
-  a silent antenna's rows and columns stay out of the `1/lambda` scaling, and the
-  hold is left only for the top of the scale or `pi` at 32 (b66289b to fab69ba;
-  specification, section *Matrix scale and forgetting hold*). The new tracking cases
-  (m = 6 and m = 8 at a -50 dBFS floor, the coupling changed after 300 steps) give
-  22.0 and 13.7 dB in revision A and 22.5 and 17.1 dB in revision B, against 22.6
-  and 17.1 dB for float64 RLS; the old rule gave 4.0 and 10.2 dB (revision B 4.1
-  and 11.1).
+- The register port's holding registers load only while the synchronized register
+  reset is released (805e2fd). The bench's reset_reg run cuts a write by `rst_reg_n`
+  at 632 phases with the host's payload changed during the reset, and every access
+  completes once with its own payload or not at all.
+- The banks hold `P 2^-e` with a matrix scale that halves it at the hold level, a
+  silent antenna's rows and columns stay out of the `1/lambda` scaling, and the hold
+  is left for the top of the scale or `pi` at 32 (b66289b to 6674e8e; specification,
+  section *Matrix scale and forgetting hold*). The tracking cases (m = 6 and m = 8 at
+  a -50 dBFS floor, the coupling changed after 300 steps) give 22.0 and 13.7 dB in
+  revision A and 22.5 and 17.1 dB in revision B, against 22.6 and 17.1 dB for float64
+  RLS.
 
 The last laid-out RTL is 3c7a8d7. Its layout (revision A: r26's final database, flow
 of 701b9af; revision B: r27's metal-only ECO on it, flow/eco_revb.tcl of 4c9c7f9)
