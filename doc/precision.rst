@@ -187,10 +187,8 @@ Where the documents leave a choice, the model takes the reading below.
 ==========================================  =====================================================
 point                                       reading in the model
 ==========================================  =====================================================
-``E = d[c] * 2^39 - Y[c]``                  ``d`` is aligned to the 39 fraction bits of ``Y``,
-                                            so ``E = d * 2^24 - Y``, and the cleaned output
-                                            equals the coil sample while the weights are zero,
-                                            except that -32768 leaves as -32767
+cleaned output with zero weights            equals the coil sample, except that -32768 leaves
+                                            as -32767
 RESTART during a step                       acts at the end of the weight pass, or at once in
                                             the sweep or gain, and abandons the step
 RESTART during a prediction or update pass  acts when that activity ends, before any update
