@@ -124,7 +124,12 @@ stage stopped on its connectivity check::
 
 with rail pieces beside the notch (x 1,433.76 to 1,492.32 um) unconnected. The
 change was reverted (0c80117), and the flow started a third time at 01:09 on
-28 December, on RTL identical to 6674e8e's. The cost of the shift by ``e`` in the
+28 December, on RTL identical to 6674e8e's. Synthesis, floorplan, scan replacement
+and the power grid gave the first start's databases again, so make took placement,
+repair, spares, scan, the tree and the global route from it by their content
+stamps and went on with the repair on the global route at 01:12. That repair
+reproduced the first start's figures (setup -1.124 ns, TNS -432.4 ns), and its hold
+pass ended at -0.029 ns with 33 hold buffers. The cost of the shift by ``e`` in the
 ``t`` stage stays open. Two ways out remain to be judged: a pipeline stage for the
 shift, which moves every cycle figure of the sweep by one, or shifting an operand
 of the product instead, which costs precision that the study would have to show
