@@ -153,8 +153,23 @@ cells without buffers                    63,187            66,970
 
 The operand path has time to spare, but this synthesis came out 3,783 cells larger,
 and the die, which the floorplan sizes from the cell area, already sits at the
-specification's limit. Neither the precision of the shifted ``k`` nor a layout of
-the probe was judged.
+specification's limit. No layout of the probe was made.
+
+A model probe (a scratch subclass of the core, not committed) gave its precision:
+``k >> e`` in place of the shifted product, on the tracking scene at ``m = 6`` and on
+a 12,000-step scene that trains at every sample.
+
+============================================  ===============================  ===============================
+figure                                        as built                         ``k`` shifted
+============================================  ===============================  ===============================
+rejection, revision A, -50, -70, -90 dBFS     22.0, 23.0, 23.2 dB              22.0, 23.3, 23.4 dB
+rejection, revision B, -50, -70, -90 dBFS     22.5, 24.3, 23.9 dB              22.8, 23.9, 24.0 dB
+rejection, float64                            22.6, 24.1, 24.2 dB              the same
+revision B positive definite until step       3,525 (m = 8), 9,750 (m = 10)    3,350 (m = 8), 8,725 (m = 10)
+============================================  ===============================  ===============================
+
+So the shifted ``k`` tracks as well and shortens revision B's healthy life by 5 to
+11% in that scene.
 
 Checks on the intermediate databases
 ------------------------------------
