@@ -129,7 +129,21 @@ and the power grid gave the first start's databases again, so make took placemen
 repair, spares, scan, the tree and the global route from it by their content
 stamps and went on with the repair on the global route at 01:12. That repair
 reproduced the first start's figures (setup -1.124 ns, TNS -432.4 ns), and its hold
-pass ended at -0.029 ns with 33 hold buffers. The cost of the shift by ``e`` in the
+pass ended at -0.029 ns with 33 hold buffers. The stage then drew the detailed
+router's guides, where the global router reported congestion (GRT-0115), and
+repaired on them:
+
+=====================================  =========  ==========  =========
+repair stage, r30c                     setup      TNS         hold
+=====================================  =========  ==========  =========
+after repair on the global route       -1.147 ns  -223.1 ns   -0.007 ns
+on the guides, before repair           -2.130 ns  -631.6 ns   -0.410 ns
+on the guides, after repair            -1.069 ns  -291.7 ns   -0.403 ns
+=====================================  =========  ==========  =========
+
+Every worst endpoint was in ``u_engine.u_lane0.scaled_re_q`` or ``scaled_im_q``.
+Detailed routing started at 02:46 and had 33,876 violations at 60% of its first
+iteration at 03:13, when this record was written. The cost of the shift by ``e`` in the
 ``t`` stage stays open. Two ways out remain to be judged: a pipeline stage for the
 shift, which moves every cycle figure of the sweep by one, or shifting an operand
 of the product instead, which costs precision that the study would have to show

@@ -39,10 +39,11 @@ of 701b9af; revision B: r27's metal-only ECO on it, flow/eco_revb.tcl of 4c9c7f9
 passes `signoff` in both revisions, from a clean checkout too (runs r28 and r29), and
 misses only the own clock budget check. Every layout figure below is of that RTL.
 Run r30 runs the flow on the mended RTL (0c80117, whose RTL equals 6674e8e's). Its
-first start reached the repair on the global route and ended it at -1.124 ns setup in
-the lane, on the new shift of the product by the matrix scale, and a retimed lane
-that it then tried grew the netlist past the die limit and was reverted (run record
-*r30: the mended RTL*).
+repair stage ended at -1.069 ns setup (TNS -291.7 ns) and -0.403 ns hold on the
+detailed router's guides, every worst path in the lane, through the new shift of the
+product by the matrix scale, and detailed routing was running when this was written.
+A retimed lane tried on the way grew the netlist past the die limit and was reverted
+(run record *r30: the mended RTL*).
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
@@ -203,10 +204,13 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Timing of the lane's new shift by the matrix scale: r30's first start ended its
-  repair on the global route at -1.124 ns (TNS -432 ns) on the path from the product
-  window through that shift, the 44-bit `t` adder and the shift by m, where r16c's
-  ended at -0.62 ns on RTL 3c7a8d7.
+- Timing of the lane's new shift by the matrix scale: r30's repair stage ended at
+  -1.069 ns setup (TNS -291.7 ns) on the detailed router's guides, on the path from the
+  product window through that shift, the 44-bit `t` adder and the shift by m, where
+  r16c's ended at -0.62 ns on RTL 3c7a8d7. Shifting `k` at multiplier A's operand
+  instead gains 0.57 ns there with ideal wires, costs 3,783 cells in one synthesis and
+  5 to 11% of revision B's healthy life in the model (probes in the run record); a
+  pipeline stage is the other way. Neither is in the RTL.
 - Layout and sign-off of the mended RTL in both revisions. Run r30 started the flow on
   it (runs/r30_mended_rtl.rst says how far it got), and revision B's ECO has not been
   applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
