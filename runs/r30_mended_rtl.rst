@@ -142,6 +142,10 @@ on the guides, after repair            -1.069 ns  -291.7 ns   -0.403 ns
 =====================================  =========  ==========  =========
 
 Every worst endpoint was in ``u_engine.u_lane0.scaled_re_q`` or ``scaled_im_q``.
+runs/r30_repair.png shows the placement after this stage, drawn by
+runs/layout_image.py from a DEF written from the stage's database.
+
+.. image:: r30_repair.png
 Detailed routing started at 02:46 and had 33,876 violations at 60% of its first
 iteration at 03:13, when this record was written. The cost of the shift by ``e`` in the
 ``t`` stage stays open. Two ways out remain to be judged: a pipeline stage for the
