@@ -212,7 +212,7 @@ What is open (signoff/pending lists each miss with its figure and cause):
   5 to 11% of revision B's healthy life in the model (probes in the run record); a
   pipeline stage is the other way. Neither is in the RTL.
 - Layout and sign-off of the mended RTL in both revisions. Run r30 started the flow on
-  it (runs/r30_mended_rtl.rst says how far it got), and revision B's ECO has not been
+  it (run record *r30: the mended RTL* says how far it got), and revision B's ECO has not been
   applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
   flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
   flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
