@@ -146,8 +146,11 @@ runs/r30_repair.png shows the placement after this stage, drawn by
 runs/layout_image.py from a DEF written from the stage's database.
 
 .. image:: r30_repair.png
-Detailed routing started at 02:46 and had 33,876 violations at 60% of its first
-iteration at 03:13, when this record was written. The cost of the shift by ``e`` in the
+Detailed routing started at 02:46 (8 threads). Its first three iterations left
+49,209, 17,637 and 15,819 markers, with 7.75 m of wire, and the fourth was running
+at 03:46, when this record was written. The markers fall more slowly than in earlier
+runs on RTL 3c7a8d7, in line with the congestion that the global router reported
+on the guides. The cost of the shift by ``e`` in the
 ``t`` stage stays open. Two ways out remain to be judged: a pipeline stage for the
 shift, which moves every cycle figure of the sweep by one, or shifting an operand
 of the product instead, which costs precision that the study would have to show

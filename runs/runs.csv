@@ -70,4 +70,4 @@ r30-fn,2026-12-27,6674e8e (cases of fab69ba),function checks,,,,,,,,"mended RTL:
 r30-probe,2026-12-28,6674e8e (worktree run30),function probe,,,,,,,,"signoff run on a scratch copy of signoff/emip.toml naming r30's placed database (--only crossings,structure,rtl,equiv -j 3): equiv 6 of 6, crossings 5 of 5, rtl 6 of 6 pass, structure fails only on the scan ports before stitching; on the scan-stitched database structure 7 of 7 pass; make token-sweep SWEEP PASS over 21,433,737 cycles and token-sweep-case SWEEP FAIL on 0591eff"
 r30,2026-12-28,6674e8e (worktree run30),global route repair,-1.124,-432.4,-0.363,,,,,"first start of the flow on the mended RTL (make THREADS=8 final, 23:24 to 00:45): synthesis 63,187 cells without buffers; tree stage setup -0.355 ns (multiplier product path); repair on the global route ended at -1.124 ns at u_engine.u_lane0.scaled_im_q[18] (product window through the new shift by the matrix scale, the t adder and the shift by m), 1,461 endpoints; stopped for the retimed lane"
 r30b,2026-12-28,a7ebf48 (worktree run30),power grid,,,,,,,,"the shift by m moved behind the t register: synthesis 70,058 cells without buffers (+6,871), die 2,857.92 x 1,905.12 um (5,444,602 um2, over the 5,402,000 um2 limit), power grid stage stopped on PSM-0069 (VDD rail pieces beside the notch unconnected); reverted in 0c80117"
-r30c,2026-12-28,0c80117 (worktree run30),detailed route (running),-1.069,-291.7,-0.403,,,2636148,,"third start, RTL identical to 6674e8e's, from 01:09: stages up to the global route taken from the first start by their content stamps; repair on the global route -1.124 ns, hold -0.029 ns; on the detailed router's guides (congestion reported) -2.130 ns before repair and -1.069 ns after, TNS -291.7 ns, hold -0.403 ns, every worst endpoint in the lane's scaled_re_q and scaled_im_q; detailed routing from 02:46, running when recorded"
+r30c,2026-12-28,0c80117 (worktree run30),detailed route (running),-1.069,-291.7,-0.403,,,2636148,,"third start, RTL identical to 6674e8e's, from 01:09: stages up to the global route taken from the first start by their content stamps; repair on the global route -1.124 ns, hold -0.029 ns; on the detailed router's guides (congestion reported) -2.130 ns before repair and -1.069 ns after, TNS -291.7 ns, hold -0.403 ns, every worst endpoint in the lane's scaled_re_q and scaled_im_q; detailed routing from 02:46: 49,209, 17,637 and 15,819 markers after its first three iterations, 7.75 m of wire, running when recorded"

@@ -41,7 +41,8 @@ misses only the own clock budget check. Every layout figure below is of that RTL
 Run r30 runs the flow on the mended RTL (0c80117, whose RTL equals 6674e8e's). Its
 repair stage ended at -1.069 ns setup (TNS -291.7 ns) and -0.403 ns hold on the
 detailed router's guides, every worst path in the lane, through the new shift of the
-product by the matrix scale, and detailed routing was running when this was written.
+product by the matrix scale. Detailed routing was running when this was written, with
+15,819 markers after its third iteration.
 A retimed lane tried on the way grew the netlist past the die limit and was reverted
 (run record *r30: the mended RTL*).
 
