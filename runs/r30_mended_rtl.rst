@@ -146,6 +146,7 @@ runs/r30_repair.png shows the placement after this stage, drawn by
 runs/layout_image.py from a DEF written from the stage's database.
 
 .. image:: r30_repair.png
+
 Detailed routing started at 02:46 (8 threads). Its first three iterations left
 49,209, 17,637 and 15,819 markers, with 7.75 m of wire, and the fourth was running
 at 03:46, when this record was written. The markers fall more slowly than in earlier
