@@ -105,9 +105,10 @@ repair on the global route     setup -1.124 ns at u_engine.u_lane0.scaled_im_q[1
                                TNS -432 ns, 1,461 endpoints; hold -0.363 ns
 =============================  ==============================================
 
-r16c's repair stage had ended at -0.62 ns on RTL 3c7a8d7. Every worst path now ran
-from the product window register through the new shift by ``e``, the alignment, the
-44-bit ``t`` adder and the shift by ``m`` into ``scaled_re_q``. Before repair the
+r16c's repair stage had ended at -0.62 ns on RTL 3c7a8d7. The worst endpoints now lay
+in the lane's ``t`` stage, whose result passes the new shift by ``e``, the alignment,
+the 44-bit ``t`` adder and the shift by ``m`` into ``scaled_re_q`` (the section *What
+the lane's worst path is made of* below reads the worst of them). Before repair the
 window register drove 0.428 pF with a 2.67 ns slew, because each of its bits now
 feeds up to sixteen shifter inputs as well. The run was stopped there.
 
@@ -148,11 +149,10 @@ runs/layout_image.py from a DEF written from the stage's database.
 .. image:: r30_repair.png
 
 Detailed routing started at 02:46 (8 threads). Its first three iterations left
-49,209, 17,637 and 15,819 markers, with 7.75 m of wire, and the fourth was running
-at 03:46, when this record was written. The markers fall more slowly than in earlier
-runs on RTL 3c7a8d7, in line with the congestion that the global router reported
-on the guides. The cost of the shift by ``e`` in the
-``t`` stage stays open. Two ways out remain to be judged: a pipeline stage for the
+49,209, 17,637 and 15,819 markers, with 7.75 m of wire, and the session stop ended
+it in the fourth (the section *Detailed routing, second start* has the rest). The
+cost of the shift by ``e`` in the ``t`` stage stays open. Two ways out remain to be
+judged: a pipeline stage for the
 shift, which moves every cycle figure of the sweep by one, or shifting an operand
 of the product instead, which costs precision that the study would have to show
 is harmless.
@@ -210,9 +210,83 @@ scan-stitched one (``--only structure``)::
 On the placed database structure failed on the scan ports, which scan stitching
 connects only in the next stage. These probes are not sign-off runs.
 
+Detailed routing, second start
+------------------------------
+
+The session stop ended the first detailed route in its fourth iteration. The folder
+kept its databases, and ``make THREADS=8 final`` in the worktree took every stage up
+to the antenna stage by its content stamp and started detailed routing again at
+04:09 on 28 December. At the same thread count its first three iterations gave the
+same markers (49,209, 17,637 and 15,819). It did not converge: from the twelfth
+iteration on it held between 134 and 453 markers, and after the thirtieth, the
+flow's limit, at about 08:00, 158 remained (``5_route.drc.rpt``)::
+
+    Short          Metal4  103      Metal Spacing  Metal5  18
+    Short          Metal5   16      Cut Spacing    Via4    11
+    Metal Spacing  Metal4   10
+
+Every marker lies at the pin edge of the history bank ``u_history.u_hist0``
+(x 105 to 890 um, y 1,065 to 1,184 um, pins on its bottom edge) and the bank above
+it, between x 200 and 750 um and y 1,000 and 1,200 um. 102 of them name VSS and
+46 VDD, which run upright on Metal4 in the bank's supply pins. The signal nets in
+them run along the bank's bottom edge from placement buffers 1,200 to 1,450 um away,
+for example::
+
+    net20084  place20084 (sg13g2_buf_2) at x 1,546 um -> two a21oi_1 at x 321 and 331 um, y 1,043 to 1,047 um
+    net20090  place20090 (sg13g2_buf_4) at x 1,581 um -> two a21oi_1 at x 108 and 136 um, y 1,043 to 1,047 um
+    net21210  place21210 (sg13g2_buf_8) at y 1,028 um -> a nand3b_1 at y 1,342 um, across both banks
+
+The global route of the repair stage had its overflows in the same gcells (vertical
+overflow over the banks at x 200 to 500 um, horizontal at x 800 um, 534 in the
+congestion report). The stage then began its antenna round (10 antenna violations)
+with a new detailed route, which was at 298 markers in its tenth iteration at 08:35.
+Whatever it ends with, this database cannot pass sign-off's DRC and routing checks
+until the bank's pin edge is cleared, so the ECO, touch-up, hold and final stages
+and sign-off were not run on it.
+
+What the lane's worst path is made of
+-------------------------------------
+
+The worst endpoint on the guides, ``u_engine.u_lane0.scaled_im_q[18]`` at
+-1.069 ns, starts at ``u_engine.matrix_s_word[45]`` beside the S banks at the
+bottom of the die, and its first net (``net38182``, a ``buf_16`` at y 166 um) runs
+to the lane's gate at y 1,701 um. The global route gives that net 0.942 pF and the
+gate after it 1.652 ns. The path then goes through the conjugation, the ``t`` adder
+and the shift by ``m``, and not through the shift by ``e``; other endpoints of the
+same group start at ``matrix_scale[0]`` and at the sequencer's ``group_im_q``. The
+lane's ``t`` stage is spread along the top edge (its cells from x 1,352 to 2,226 um
+on this path), between the S word at the bottom right and the W word at the top
+left. A probe (OpenROAD, 2 threads) timed r30's repair-stage database on placement
+estimates with the same wire parasitics instead of the global route::
+
+    net38182: wire 0.335 pF, 0.112 ns to the gate (global route: 0.942 pF, 1.652 ns)
+    scaled_im_q[18]: slack +0.747 ns (guides: -1.069 ns)
+    whole design: worst setup -0.245 ns, TNS -0.885 ns (guides: -1.069 ns, -291.7 ns)
+
+So most of the stage's miss is the detour of long nets on the global route, round
+the banks, and the same congestion that leaves the markers above. The shift by
+``e`` adds its four multiplexer levels to the paths from the product window and
+from ``matrix_scale``, but it is not the worst path.
+
+Global-route adjustments (r31)
+------------------------------
+
+The sign-off tool's notes for this kit report detailed routing in under half the
+time with global-route adjustments of 0.65 on Metal2, 0.5 on Metal3 and 0.15
+above. A probe (branch run-r31, f68d175) ran the global-route stage with 0.65, 0.5,
+0.15 and 0.15 on r30's tree-stage database (6 threads), against the flow's 0.4, 0.25,
+0.1 and 0.05::
+
+    Metal2 overflow 1,753, Metal3 2,725, Metal4 1,810, Metal5 747: total 7,035 (r30: 515 on the guides)
+    worst setup -9.132 ns, TNS -6,496 ns
+
+It was stopped at the end of that stage. The banks leave too little capacity for
+those adjustments here, as runs r15a and r15b had found for Metal3 and Metal5.
+
 What went unchecked
 -------------------
 
-The mended RTL has no layout, sign-off, views, ECO or revision B respin yet. Gate-level
+The mended RTL has no routed database without markers, and no sign-off, views, ECO
+or revision B respin. Gate-level
 simulation was not run on it. The probes above ran on 6674e8e's databases, before
 the lane's retiming.

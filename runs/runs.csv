@@ -46,7 +46,7 @@ r17,2026-12-26,4681a01,sign-off,-0.385,-24.4,-0.227,,0,,,"r16c's stages through 
 r19,2026-12-26,0289cdc (branch run-r19),partial sign-off,-0.334,-18.6,-0.032,,0,,,"second pass of the ECO's local repair on r17's ECO database (copied as 5_route.odb; 3 threads, 66 minutes) with shift-mode hold endpoints, buf_1 only at macro pins, electrical repair after the hold cells and buffers at slow clock pins: 10 clock buffers for 14 pins, 21 cells sized up for the electrical limits, 36 for setup, 108 hold cells; 1440 wires rerouted, markers 4163 438 365 5 3 3 0; signoff run --only slack,clocks,electrical,antenna,routing -j 4: setup -0.334 ns at 126 endpoints, hold -0.032 ns in func and shift, 4 slew and 1 capacitance pins, 3 tree buffers over the fanout limit, clock-pin slew passes, port-register skew 0.542 ns; antenna and routing pass"
 r18,2026-12-26,1f34f60 (branch run-r17),ECO,-0.003,-0.005,0.01,,,,,"second pass of r17's ECO script on r17's ECO database (3 threads); session estimate after the repair -0.003/+0.010 ns with 1110 wires to reroute; stopped by hand in its detailed route for r19, which adds the fixes that r17's sign-off called for; no routed figures"
 r20,2026-12-26,42b9b62 (branch run-r20),partial sign-off,-0.135,-0.589,-0.131,,0,,,"r16c's routed database through an ECO with useful skew (8 threads, 47 minutes): 3 clock drivers cloned, 12 slow clock pins buffered, 19 gated branches delayed by 0.1 to 0.69 ns and 109 registers in 81 groups behind clock delay buffers, 1407 hold cells; session -0.039 ns, extracted -0.135/-0.131 ns; signoff run -j 5 stopped by hand in its DRC after 20 checks: setup -0.135 ns at 18 endpoints, hold -0.131 ns at core_rdata_q[29], 23 slew pins behind hold cells placed at the banks' centres, fanout passing"
-r21,2026-12-26,ce3a031 (branch run-r21),ECO,,,,,,,,"r20 with each clock delay held to what the hold repair at the delayed registers' inputs can absorb; session estimate +0.001/+0.003 ns before the reroute; stopped by hand in its detailed route for r22"
+r21,2026-12-26,ce3a031 (branch run-r21),ECO,,,,,,,,r20 with each clock delay held to what the hold repair at the delayed registers' inputs can absorb; session estimate +0.001/+0.003 ns before the reroute; stopped by hand in its detailed route for r22
 r22,2026-12-26,3c769e9,sign-off,-0.297,-1.13,-0.027,,0,1552927,104025,"r21 with hold cells and electrical buffers of bank pins beside the pin (6 threads, 68 minutes): 17 gated branches and 164 registers delayed, 1320 hold cells, 7262 nets touched, markers 12728 2500 2185 36 0, antenna rounds 11 1 0; extracted -0.297/-0.027 ns; revision A signoff run -j 5 --record: SIGNOFF OPEN with 26 passed (slack, clocks, electrical open); setup -0.297 ns at 25 endpoints, hold -0.027 ns at fast, 5 slew and 1 capacitance pins, clock-pin slew 171.7 ps at 2 pins, port-register skew 0.477 ns passing, fanout passing, DRC LVS routing antenna IR pass"
 r23,2026-12-26,3e4437d (branch run-r23),partial sign-off,-0.059,-0.182,-0.109,,0,,,"r22 with late port registers moved up a tree level (29 of 467) and slow stages within 0.1 ns of a miss buffered (69); session -0.231 ns, extracted -0.059/-0.109 ns; antenna rounds 19 2 1 1; signoff run --only slack,clocks,electrical,antenna,routing -j 3: setup -0.059 ns at 8 endpoints, hold -0.109 ns at 36 endpoints at fast, 1 slew and 1 capacitance pin, antenna FAIL on one net"
 r22-revb,2026-12-26,3c769e9,sign-off,-0.297,-1.55,-0.028,,0,,,"revision B on r22's final database (make revb-synth revb THREADS=4): 12 of 30 spares, routed clean, XOR empty on 10 base layers, 3.54% of cell area left in spares within 155.2 um of an untouched cluster; signoff run signoff/emip_revb.toml -j 4 --record: SIGNOFF FAIL with 25 passed, the failure the stale pending row of its DRC (deck clean, row removed); antenna open on net22692 and _075910_ (513.5, 517.4, 247.9), setup -0.297 ns at 41 endpoints, hold -0.028 ns, revision A's electrical and clock-pin slew misses"
@@ -58,7 +58,7 @@ r26,2026-12-26,701b9af (branch run-r26),sign-off,0.026,0,0.0077,,0,1555021,10424
 r26-revb,2026-12-26,60d63f4 (branch run-r26),sign-off,-0.033,-0.209,-0.023,,0,,,"revision B on r26's final database (make revb-synth revb THREADS=6, antenna stage met the rule at once): 12 of 30 spares, XOR empty on 10 base layers, 3.54% left in spares within 155.2 um of an untouched cluster; signoff run signoff/emip_revb.toml -j 5 --record (95 min): SIGNOFF OPEN with 29 passed, open slack: setup -0.033 ns at 9 endpoints (rb_dot_sign to alpha_q[6]), shift hold -0.023 ns at the spare status flop"
 r27a,2026-12-27,c34c789 (branch run-r27),partial sign-off,0.028,0,0.0089,,,,,"revision B on r26's final database with the sticky bit's sign from buffer copy net2466 and the clear through a spare or4_1 (make revb-synth revb THREADS=6, 13 of 30 spares); signoff run signoff/emip_revb.toml -j 5 --record stopped by hand after 19 checks: slack 36 of 36 pass (setup +0.028 ns, hold +0.0089 ns), electrical 13 of 19 (fanout2466/X 9 loads against 8 at every corner and mode)"
 r27,2026-12-27,4c9c7f9 (branch run-r27),sign-off,0.029,0,0.0089,,0,1555021,,"revision B on r26's final database with sign copies at the fanout limit passed over (net2467 taken; make revb THREADS=6, 13 of 30 spares, antenna stage clean after 2 rounds); signoff run signoff/emip_revb.toml --release -j 4 (65 min): SIGNOFF PASS 31 passed; whole run -j 5 --record (118 min, with the kit's extra DRC rules): SIGNOFF PASS 30 passed; XOR empty on 10 layers, 3.53% left in spares within 155.2 um; views of both revisions written without the output load: compare-views within 0.011 ns at every corner"
-r27-a,2026-12-27,4c9c7f9 (branch run-r27),release bars,0.026,0,0.0077,,0,1555021,104244,"revision A's release bars on r26's final database: signoff run signoff/emip.toml --release -j 3 (68 min): SIGNOFF PASS 30 passed"
+r27-a,2026-12-27,4c9c7f9 (branch run-r27),release bars,0.026,0,0.0077,,0,1555021,104244,revision A's release bars on r26's final database: signoff run signoff/emip.toml --release -j 3 (68 min): SIGNOFF PASS 30 passed
 r26-arrivals,2026-12-27,d414a34+,reading,,,,,,,,"clock arrivals at every clk_core register of r26's tree-stage, routed and final databases at slow in functional mode (scripts/clock_arrivals.tcl and .py, 3 to 4 threads): spread 0.843 ns on placement estimates, 1.865 ns on the ECO stage's extraction of the route, 1.964 ns on sign-off's SPEF; no stage rerun"
 r26-probe,2026-12-27,518eb7e,global route probe,-5.450,,-0.432,,,,,"scripts/clock_balance_probe.tcl on r26's tree-stage database in scratch folders (4 threads): 21 clock gates delayed by 54 buf_8 to a branch mean of 3.10 ns; spread 0.843 -> 0.484 ns at the tree stage (setup -0.295 -> -0.353 ns, hold +0.018 -> -0.006 ns on placement estimates) and 1.500 -> 1.143 ns on the flow's global route (setup -5.605 -> -5.450 ns, hold -0.312 -> -0.432 ns); a leaf-level balance there would need 4,053 to 8,724 buffers for targets of 3.5 to 3.8 ns; not carried past global route"
 r28,2026-12-27,5ff224e and d527b35 (fresh clone),sign-off,0.026,0,0.0077,,0,1555021,104228,"clean checkout: fresh clone of 5ff224e with an empty build folder, make THREADS=8 final (resumed once at the touch-up after a session stop), brought to d527b35 and make -j2 signoff THREADS=5 (07:16 to 10:44, exit 2 for the clock check and the views' bad case); final database, DEF and netlist byte-identical to r26's; revision A SIGNOFF PASS 30 passed; own checks pass but the clock budgets (skew 1.964 ns); views of both revisions built and checked by hand after it, compare-views within 0.011/0.007/0.004 ns"
@@ -70,4 +70,6 @@ r30-fn,2026-12-27,6674e8e (cases of fab69ba),function checks,,,,,,,,"mended RTL:
 r30-probe,2026-12-28,6674e8e (worktree run30),function probe,,,,,,,,"signoff run on a scratch copy of signoff/emip.toml naming r30's placed database (--only crossings,structure,rtl,equiv -j 3): equiv 6 of 6, crossings 5 of 5, rtl 6 of 6 pass, structure fails only on the scan ports before stitching; on the scan-stitched database structure 7 of 7 pass; make token-sweep SWEEP PASS over 21,433,737 cycles and token-sweep-case SWEEP FAIL on 0591eff"
 r30,2026-12-28,6674e8e (worktree run30),global route repair,-1.124,-432.4,-0.363,,,,,"first start of the flow on the mended RTL (make THREADS=8 final, 23:24 to 00:45): synthesis 63,187 cells without buffers; tree stage setup -0.355 ns (multiplier product path); repair on the global route ended at -1.124 ns at u_engine.u_lane0.scaled_im_q[18] (product window through the new shift by the matrix scale, the t adder and the shift by m), 1,461 endpoints; stopped for the retimed lane"
 r30b,2026-12-28,a7ebf48 (worktree run30),power grid,,,,,,,,"the shift by m moved behind the t register: synthesis 70,058 cells without buffers (+6,871), die 2,857.92 x 1,905.12 um (5,444,602 um2, over the 5,402,000 um2 limit), power grid stage stopped on PSM-0069 (VDD rail pieces beside the notch unconnected); reverted in 0c80117"
-r30c,2026-12-28,0c80117 (worktree run30),detailed route (running),-1.069,-291.7,-0.403,,,2636148,,"third start, RTL identical to 6674e8e's, from 01:09: stages up to the global route taken from the first start by their content stamps; repair on the global route -1.124 ns, hold -0.029 ns; on the detailed router's guides (congestion reported) -2.130 ns before repair and -1.069 ns after, TNS -291.7 ns, hold -0.403 ns, every worst endpoint in the lane's scaled_re_q and scaled_im_q; detailed routing from 02:46: 49,209, 17,637 and 15,819 markers after its first three iterations, 7.75 m of wire, running when recorded"
+r30c,2026-12-28,0c80117 (worktree run30),detailed route,-1.069,-291.7,-0.403,,158,2636148,,"third start, RTL identical to 6674e8e's, from 01:09: stages up to the global route taken from the first start by their content stamps; repair on the global route -1.124 ns, hold -0.029 ns; on the detailed router's guides (congestion reported, 534 overflows) -2.130 ns before repair and -1.069 ns after, TNS -291.7 ns, hold -0.403 ns, every worst endpoint in the lane's scaled_re_q and scaled_im_q, the worst from u_engine.matrix_s_word[45] over net38182 (0.942 pF on the global route); detailed routing from 02:46 ended by the session stop in its fourth iteration, started again from the antenna stage's database at 04:09 on 28 December (same 49,209, 17,637 and 15,819 markers): 158 markers after 30 iterations (103 Metal4 shorts, 16 Metal5 shorts, 28 spacing, 11 Via4 cut spacing), all at the pin edge of u_history.u_hist0 against VSS and VDD; antenna round's detailed route at 298 markers in its tenth iteration at 08:35; ECO and later stages not run"
+r30-est,2026-12-28,0c80117 (worktree run30),timing probe,-0.245,-0.885,,,,,,"r30c's repair-stage database timed on placement estimates with the flow's fitted wire parasitics (OpenROAD, 2 threads): worst setup -0.245 ns, TNS -0.885 ns; u_engine.u_lane0.scaled_im_q[18] +0.747 ns (guides -1.069 ns), net38182 0.335 pF and 0.112 ns against 0.942 pF and 1.652 ns on the global route"
+r31,2026-12-28,f68d175 (branch run-r31),global route probe,-9.132,-6496.4,-1.262,7035,,,,"global-route adjustments 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (flow: 0.4, 0.25, 0.1, 0.05) on r30c's tree-stage database, 6 threads: overflow 1,753 / 2,725 / 1,810 / 747 on Metal2 to Metal5; stopped at the end of the stage, rejected"

@@ -38,11 +38,14 @@ The last laid-out RTL is 3c7a8d7. Its layout (revision A: r26's final database, 
 of 701b9af; revision B: r27's metal-only ECO on it, flow/eco_revb.tcl of 4c9c7f9)
 passes `signoff` in both revisions, from a clean checkout too (runs r28 and r29), and
 misses only the own clock budget check. Every layout figure below is of that RTL.
-Run r30 runs the flow on the mended RTL (0c80117, whose RTL equals 6674e8e's). Its
+Run r30 ran the flow on the mended RTL (0c80117, whose RTL equals 6674e8e's). Its
 repair stage ended at -1.069 ns setup (TNS -291.7 ns) and -0.403 ns hold on the
-detailed router's guides, every worst path in the lane, through the new shift of the
-product by the matrix scale. Detailed routing was running when this was written, with
-15,819 markers after its third iteration.
+detailed router's guides, every worst endpoint in the lane's `t` stage. The worst path
+starts at the S banks' word register and crosses the die on a net that the global
+route detours to 0.942 pF; on placement estimates the same database reads -0.245 ns.
+Detailed routing did not converge: 158 markers stayed after its 30 iterations, every
+one at the pin edge of the history bank `u_history.u_hist0` (shorts against VSS and
+VDD on Metal4 and Metal5), so r30 has no database that could pass sign-off.
 A retimed lane tried on the way grew the netlist past the die limit and was reverted
 (run record *r30: the mended RTL*).
 
@@ -205,15 +208,22 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Timing of the lane's new shift by the matrix scale: r30's repair stage ended at
-  -1.069 ns setup (TNS -291.7 ns) on the detailed router's guides, on the path from the
-  product window through that shift, the 44-bit `t` adder and the shift by m, where
-  r16c's ended at -0.62 ns on RTL 3c7a8d7. Shifting `k` at multiplier A's operand
-  instead gains 0.57 ns there with ideal wires, costs 3,783 cells in one synthesis and
-  5 to 11% of revision B's healthy life in the model (probes in the run record); a
-  pipeline stage is the other way. Neither is in the RTL.
-- Layout and sign-off of the mended RTL in both revisions. Run r30 started the flow on
-  it (run record *r30: the mended RTL* says how far it got), and revision B's ECO has not been
+- Timing and routing of the mended RTL's layout (run record *r30: the mended RTL*).
+  r30's repair stage ended at -1.069 ns setup (TNS -291.7 ns) on the detailed
+  router's guides, where r16c's ended at -0.62 ns on RTL 3c7a8d7, and -0.245 ns on
+  placement estimates. The worst path runs from the S banks' word register over a net
+  that the global route detours round the banks, then through the `t` adder and the
+  shift by m; paths from the product window and from `matrix_scale` also pass the new
+  shift by the matrix scale. Detailed routing left 158 markers at the history bank
+  `u_hist0`'s pin edge, where the global route had its overflows. The global-route
+  adjustments that the sign-off tool's notes give for this kit overflowed 7,035 times
+  here (probe r31). Shifting `k` at multiplier A's operand instead of the product
+  gains 0.57 ns at the lane's registers with ideal wires, costs 3,783 cells in one
+  synthesis and 5 to 11% of revision B's healthy life in the model; a pipeline stage
+  is the other way. Neither is in the RTL, and the bank's pin edge needs a floorplan
+  or placement change that has not been tried.
+- Layout and sign-off of the mended RTL in both revisions. Run r30 reached detailed
+  routing (run record *r30: the mended RTL*), and revision B's ECO has not been
   applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
   flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
   flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
