@@ -236,10 +236,17 @@ for example::
     net20090  place20090 (sg13g2_buf_4) at x 1,581 um -> two a21oi_1 at x 108 and 136 um, y 1,043 to 1,047 um
     net21210  place21210 (sg13g2_buf_8) at y 1,028 um -> a nand3b_1 at y 1,342 um, across both banks
 
-The global route of the repair stage had its overflows in the same gcells (vertical
-overflow over the banks at x 200 to 500 um, horizontal at x 800 um, 534 in the
-congestion report). The stage then began its antenna round (10 antenna violations)
-with a new detailed route, which was at 298 markers in its tenth iteration at 08:35.
+Most markers lie inside the bank's outline: Metal4 wires run upright over the bank
+(``clknet_leaf_0_clk_core`` from y 1,067 to 1,184 um at x 742 um, ``net20090`` from
+1,140 to 1,184 um at x 234 um) across its supply pins. The bank above it is mirrored,
+so the pair's pins face outward and a net from below the pair to above it, such as
+``net21210``, has to go round the pair's ends, since only Metal5 crosses the banks.
+The global route stage ended with 44 overflows (42 gcells, at x 800 um and y 900 to
+1,100 um and at the die's left edge); the repair stage's guides had 534 (523 gcells),
+vertical over the banks at x 200 to 500 um and horizontal at x 800 um, so the repair's
+buffers and incremental reroutes added them. The stage then began its antenna round
+(10 antenna violations) with a new detailed route, which was at 298 markers in its
+tenth iteration at 08:30.
 Whatever it ends with, this database cannot pass sign-off's DRC and routing checks
 until the bank's pin edge is cleared, so the ECO, touch-up, hold and final stages
 and sign-off were not run on it.
