@@ -43,7 +43,7 @@ repair stage ended at -1.069 ns setup (TNS -291.7 ns) and -0.403 ns hold on the
 detailed router's guides, every worst endpoint in the lane's `t` stage. The worst path
 starts at the S banks' word register and crosses the die on a net that the global
 route detours to 0.942 pF; on placement estimates the same database reads -0.245 ns.
-Detailed routing did not converge: 158 markers stayed after its 30 iterations, every
+Detailed routing did not converge and was stopped: 158 markers stayed after its 30 iterations, every
 one at the pin edge of the history bank `u_history.u_hist0` (shorts against VSS and
 VDD on Metal4 and Metal5), so r30 has no database that could pass sign-off.
 A retimed lane tried on the way grew the netlist past the die limit and was reverted
