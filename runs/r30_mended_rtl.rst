@@ -246,7 +246,7 @@ The global route stage ended with 44 overflows (42 gcells, at x 800 um and y 900
 vertical over the banks at x 200 to 500 um and horizontal at x 800 um, so the repair's
 buffers and incremental reroutes added them. The stage then began its antenna round
 (10 antenna violations) with a new detailed route, which was at 298 markers in its
-tenth iteration at 08:30 and was stopped at 08:35 in the next, since it was not converging.
+tenth iteration at 08:30 and was stopped at 08:32 in the next, since it was not converging.
 Whatever it ends with, this database cannot pass sign-off's DRC and routing checks
 until the bank's pin edge is cleared, so the ECO, touch-up, hold and final stages
 and sign-off were not run on it.
