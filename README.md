@@ -70,8 +70,8 @@ signoff/pending.
 
 On the mended RTL, `make -j2 proofs` passes 9 of 9 (9 min 15 s, wrappers of f4a76cd on
 fab69ba) and `make proof-cases` fails all nine bad cases, as it must. CI (`bash .ci/run`
-with an empty HOME) passed 9 of 9 on a fresh clone of cf3c09b in 15 min; the later
-commits change only documents and run records. The run records are in runs/, one for
+with an empty HOME) passed 9 of 9 on a fresh clone of 240d309 in about 16 min (run
+ci-240d309); the later commits change only documents and run records. The run records are in runs/, one for
 each run that decided something, and runs/runs.csv lists every run with its commit.
 
 Runs r16 to r27 changed the flow in seven places (all on RTL 3c7a8d7):
@@ -237,7 +237,7 @@ What is open (signoff/pending lists each miss with its figure and cause):
   m = 8 to 12, and at m = 10 over 10,000 steps it falls up to 3.7 dB short of float64
   (at -70 dBFS). A fix of both needs wider `pi`, `k` and `alpha` formats or more
   fraction bits in the matrix.
-- The bench's twelve runs take 52 to 58 s together (fn3, fn4, fn4b), over the 40 s that the sign-off
+- The bench's twelve runs take 52 to 68 s together (fn3, fn4, fn4b, ci-240d309), over the 40 s that the sign-off
   tool asks for, because the two tracking cases are 1.9 million cycles long. Gate-level
   simulation and mutants take longer for it.
 - The specification's clock tree budgets (own clock check, see the table): skew
