@@ -242,9 +242,12 @@ Most markers lie inside the bank's outline: Metal4 wires run upright over the ba
 so the pair's pins face outward and a net from below the pair to above it, such as
 ``net21210``, has to go round the pair's ends, since only Metal5 crosses the banks.
 The global route stage ended with 44 overflows (42 gcells, at x 800 um and y 900 to
-1,100 um and at the die's left edge); the repair stage's guides had 534 (523 gcells),
-vertical over the banks at x 200 to 500 um and horizontal at x 800 um, so the repair's
-buffers and incremental reroutes added them. The stage then began its antenna round
+1,100 um and at the die's left edge). The fresh global route that the repair stage
+draws for the detailed router, on the repaired netlist and with 0.3 on Metal3 and 0.1
+on Metal5 in place of 0.25 and 0.05, ended with 515 (534 in the 523 gcells of its
+report), vertical over the banks at x 200 to 500 um and horizontal at x 800 um. Which
+of the two differences added them was not measured. On RTL 3c7a8d7 the same route had
+81 overflows in r16a, which the detailed router cleared. The stage then began its antenna round
 (10 antenna violations) with a new detailed route, which was at 298 markers in its
 tenth iteration at 08:30 and was stopped at 08:32 in the next, since it was not converging.
 Whatever it ends with, this database cannot pass sign-off's DRC and routing checks
