@@ -245,9 +245,34 @@ The global route stage ended with 44 overflows (42 gcells, at x 800 um and y 900
 1,100 um and at the die's left edge). The fresh global route that the repair stage
 draws for the detailed router, on the repaired netlist and with 0.3 on Metal3 and 0.1
 on Metal5 in place of 0.25 and 0.05, ended with 515 (534 in the 523 gcells of its
-report), vertical over the banks at x 200 to 500 um and horizontal at x 800 um. Which
-of the two differences added them was not measured. On RTL 3c7a8d7 the same route had
-81 overflows in r16a, which the detailed router cleared. The stage then began its antenna round
+report), vertical over the banks at x 200 to 500 um and horizontal at x 800 um. On RTL 3c7a8d7 the same route had 81 overflows in r16a, which the detailed router
+cleared. A probe (r30-guides, OpenROAD, 8 threads, 12 minutes) routed the repair
+stage's database afresh with the global route stage's adjustments (0.4, 0.25, 0.1 and
+0.05), the bank edges and the same options::
+
+    overflow: Metal2 2, Metal3 8, Metal4 2, Metal5 27, total 39 (38 gcells)
+    where: horizontal at x 800 um, y 900 to 1,100 um (35); vertical at the die's left edge (4)
+    wire: 9.36 m (the guides: 9.50 m)
+
+The probe's script, run from the repository's root as ``R30_BUILD=<r30's build folder> openroad -no_init -exit -threads 8 probe.tcl``::
+
+    set build_dir $::env(R30_BUILD)
+    source flow/settings.tcl
+    source $flow_dir/routing.tcl
+    set_thread_count 8
+    read_views
+    read_db $build_dir/5_1_repair.odb
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $global_route_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
+    puts "adjustments $global_route_adjustment"
+    source $flow_dir/bank_edges.tcl
+    global_route -congestion_iterations $global_route_iterations -allow_congestion -critical_nets_percentage 10 -congestion_report_file grt_adj.rpt -verbose
+
+So the repaired netlist itself routes with few overflows and none over the bank pair;
+the guides' 0.3 on Metal3 and 0.1 on Metal5 put them there. The flow takes those for
+the guides because r15c's detailed route on guides of 0.25 and 0.05 still had 8,059
+markers after five iterations (flow/grt_repair.tcl), so the next run has to be judged
+on its detailed route, not on the overflow alone. The stage then began its antenna round
 (10 antenna violations) with a new detailed route, which was at 298 markers in its
 tenth iteration at 08:30 and was stopped at 08:32 in the next, since it was not converging.
 Whatever it ends with, this database cannot pass sign-off's DRC and routing checks

@@ -215,13 +215,15 @@ What is open (signoff/pending lists each miss with its figure and cause):
   that the global route detours round the banks, then through the `t` adder and the
   shift by m; paths from the product window and from `matrix_scale` also pass the new
   shift by the matrix scale. Detailed routing left 158 markers at the history bank
-  `u_hist0`'s pin edge, where the global route had its overflows. The global-route
+  `u_hist0`'s pin edge, where the guides' global route had 515 overflows; the same
+  database routed with the global route stage's adjustments had 39, none there
+  (probe r30-guides). The global-route
   adjustments that the sign-off tool's notes give for this kit overflowed 7,035 times
   here (probe r31). Shifting `k` at multiplier A's operand instead of the product
   gains 0.57 ns at the lane's registers with ideal wires, costs 3,783 cells in one
   synthesis and 5 to 11% of revision B's healthy life in the model; a pipeline stage
-  is the other way. Neither is in the RTL, and the bank's pin edge needs a floorplan
-  or placement change that has not been tried.
+  is the other way. Neither is in the RTL, and no detailed route on other guides
+  has been tried.
 - Layout and sign-off of the mended RTL in both revisions. Run r30 reached detailed
   routing (run record *r30: the mended RTL*), and revision B's ECO has not been
   applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
