@@ -272,7 +272,13 @@ So the repaired netlist itself routes with few overflows and none over the bank 
 the guides' 0.3 on Metal3 and 0.1 on Metal5 put them there. The flow takes those for
 the guides because r15c's detailed route on guides of 0.25 and 0.05 still had 8,059
 markers after five iterations (flow/grt_repair.tcl), so the next run has to be judged
-on its detailed route, not on the overflow alone. The stage then began its antenna round
+on its detailed route, not on the overflow alone. A second probe (r30-drt3, the same
+script with ``5_2_antenna.odb`` read in place of ``5_1_repair.odb`` and
+``detailed_route -droute_end_iter 3 -output_drc drt3.drc.rpt -verbose 1`` after the
+global route, 8 threads) gave 41 overflows and, after the detailed router's first
+three iterations, 42,211, 13,434 and 12,480 markers, against r30's 49,209, 17,637 and
+15,819 at the same thread count. It was stopped in its fourth iteration, so whether
+those guides converge, and what they do to the lane's timing, is not known. The stage then began its antenna round
 (10 antenna violations) with a new detailed route, which was at 298 markers in its
 tenth iteration at 08:30 and was stopped at 08:32 in the next, since it was not converging.
 Whatever it ends with, this database cannot pass sign-off's DRC and routing checks

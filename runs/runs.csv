@@ -73,5 +73,6 @@ r30b,2026-12-28,a7ebf48 (worktree run30),power grid,,,,,,,,"the shift by m moved
 r30c,2026-12-28,0c80117 (worktree run30),detailed route,-1.069,-291.7,-0.403,,158,2636148,,"third start, RTL identical to 6674e8e's, from 01:09: stages up to the global route taken from the first start by their content stamps; repair on the global route -1.124 ns, hold -0.029 ns; on the detailed router's guides (congestion reported, 515 overflows) -2.130 ns before repair and -1.069 ns after, TNS -291.7 ns, hold -0.403 ns, every worst endpoint in the lane's scaled_re_q and scaled_im_q, the worst from u_engine.matrix_s_word[45] over net38182 (0.942 pF on the global route); detailed routing from 02:46 ended by the session stop in its fourth iteration, started again from the antenna stage's database at 04:09 on 28 December (same 49,209, 17,637 and 15,819 markers): 158 markers after 30 iterations (103 Metal4 shorts, 16 Metal5 shorts, 28 spacing, 11 Via4 cut spacing), all at the pin edge of u_history.u_hist0 against VSS and VDD; antenna round's detailed route stopped at 08:32 in its eleventh iteration at 298 markers; ECO and later stages not run"
 r30-est,2026-12-28,0c80117 (worktree run30),timing probe,-0.245,-0.885,,,,,,"r30c's repair-stage database timed on placement estimates with the flow's fitted wire parasitics (OpenROAD, 2 threads): worst setup -0.245 ns, TNS -0.885 ns; u_engine.u_lane0.scaled_im_q[18] +0.747 ns (guides -1.069 ns), net38182 0.335 pF and 0.112 ns against 0.942 pF and 1.652 ns on the global route"
 r30-guides,2026-12-28,460efea (script in run record r30),global route probe,,,,39,,,,"r30c's repair-stage database routed afresh with the global route stage's adjustments (0.4, 0.25, 0.1, 0.05 on Metal2 to Metal5), bank edges, -critical_nets_percentage 10 (OpenROAD, 8 threads, 12 min): 39 overflows (35 horizontal at x 800 um, y 900 to 1,100 um; 4 at the left edge), none over the history bank pair, 9.36 m of wire; the guides' 0.3 and 0.1 on Metal3 and Metal5 gave 515"
+r30-drt3,2026-12-28,67cf46f (script in run record r30),detailed route probe,,,,41,12480,,,"r30c's antenna-stage database routed afresh with the global route stage's adjustments (41 overflows), then detailed_route for three iterations (8 threads, 09:07 to 10:13): 42,211, 13,434 and 12,480 markers against r30c's 49,209, 17,637 and 15,819; stopped in its fourth iteration"
 r31,2026-12-28,f68d175 (branch run-r31),global route probe,-9.132,-6496.4,-1.262,7035,,,,"global-route adjustments 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (flow: 0.4, 0.25, 0.1, 0.05) on r30c's tree-stage database, 6 threads: overflow 1,753 / 2,725 / 1,810 / 747 on Metal2 to Metal5; stopped at the end of the stage, rejected"
 ci-240d309,2026-12-28,240d309 (fresh clone),CI,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone: 9 passed, 0 failed (model tests, four-state reset, flow through global placement 715 s, early sign-off on the placed database, floorplan and scan targets, floorplan bad case, sign-off lock/design/bench/mutants/coverage with bench runs 65 s, revision B patches and cases, revision B lock/design/bench with bench runs 68 s)"

@@ -217,7 +217,9 @@ What is open (signoff/pending lists each miss with its figure and cause):
   shift by the matrix scale. Detailed routing left 158 markers at the history bank
   `u_hist0`'s pin edge, where the guides' global route had 515 overflows; the same
   database routed with the global route stage's adjustments had 39, none there
-  (probe r30-guides). The global-route
+  (probe r30-guides), and the detailed router's first three iterations on such guides
+  left 42,211, 13,434 and 12,480 markers against r30's 49,209, 17,637 and 15,819
+  (probe r30-drt3, stopped there). The global-route
   adjustments that the sign-off tool's notes give for this kit overflowed 7,035 times
   here (probe r31). Shifting `k` at multiplier A's operand instead of the product
   gains 0.57 ns at the lane's registers with ideal wires, costs 3,783 cells in one
