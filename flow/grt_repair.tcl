@@ -79,19 +79,15 @@ check_placement
 report_summary "after repair on global routing"
 
 # Guides for the detailed router
-# The repair needs a global route without overflow, which the adjustments of routing.tcl
-# give, but on those guides run r15c's detailed route still had 8,059 markers after five
-# iterations. The guides for the detailed router come from a fresh global route with 0.3
-# on Metal3 and 0.1 on Metal5, on which run r14d's detailed route ended clean.
-#
-# That fresh route drew the nets that the repair had sized on other routes anew: in run
-# r15e slack went from -0.52 ns to -4.26 ns, and the worst path at sign-off (r15h, -3.80
-# ns) runs through a nand2_1 whose net the fresh route detoured round a bank pair to
-# 582 fF. The fresh route therefore routes the most critical tenth of the nets first
-# (-critical_nets_percentage), and the repair runs once more on it.
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.3 Metal4 0.1 Metal5 0.1} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# The guides come from a fresh global route that takes the most critical tenth of the
+# nets first, with the adjustments of routing.tcl. In run r15e a fresh route without that
+# order detoured a nand2_1's net round a bank pair to 582 fF and took slack from -0.52 to
+# -4.26 ns. Guides drawn with 0.3 on Metal3 and 0.1 on Metal5 instead had 515 overflows
+# over the history bank pair in run r30, and its detailed route ended with 158 markers
+# there, while the same database routed with these adjustments had 39 and none over the
+# pair (probe r30-guides). On RTL 3c7a8d7 the detailed route on such guides (run r15c) still
+had 8,059 markers after five iterations, so run r32 checks them on this RTL. The repair
+then runs once more on the guides.
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -critical_nets_percentage 10 \
     -congestion_report_file $build_dir/5_1_repair.congestion.rpt -verbose

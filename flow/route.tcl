@@ -10,36 +10,9 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set antenna_route_rounds 3
 
+# The database carries the global-route stage's guides, which the router follows.
 # Wires run on Metal2 to Metal5, and the cells' Metal1 pins are reached from Metal2.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Guides
-# The database carries the guides that the repair stage drew with 0.3 on Metal3 and 0.1
-# on Metal5. On the mended RTL (run r30) those guides had 515 overflows, vertical over the
-# history bank pair, and the detailed router's 30 iterations ended with 158 markers, every
-# one of them at the pin edge of u_history.u_hist0 (Metal4 over the bank's supply pins).
-# The same database routed afresh with the global route stage's adjustments (routing.tcl)
-# had 39 overflows and none over the pair (probe r30-guides), and the detailed router's
-# first three iterations on such guides left 42,211, 13,434 and 12,480 markers against
-# r30's 49,209, 17,637 and 15,819 (probe r30-drt3). The guides are drawn here again with
-# those adjustments, critical nets first as in the repair stage. Run r15c's detailed route
-# on guides of the same adjustments, on RTL 3c7a8d7, still had 8,059 markers after five
-# iterations, so this choice stands on this RTL's runs alone.
-source $flow_dir/routing.tcl
-source $flow_dir/parasitics.tcl
-foreach {layer adjustment} $global_route_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $global_route_iterations -allow_congestion \
-    -critical_nets_percentage 10 \
-    -congestion_report_file $build_dir/5_route.guides.rpt -verbose
-set_flow_rc {slow fast}
-estimate_parasitics -global_routing
-puts "guides for the detailed router, fitted parasitics"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $build_dir/5_route.guides.paths.rpt
 
 # Detailed route
 detailed_route -droute_end_iter $detail_route_iterations -output_drc $build_dir/5_route.drc.rpt -verbose 1
@@ -62,7 +35,7 @@ while {[check_antennas -report_file $build_dir/5_route.antenna.$antenna_rounds.r
 puts "antenna rounds after detailed routing: $antenna_rounds"
 check_antennas -report_file $build_dir/5_route.antenna.rpt
 
-# Reports (placement estimates with the fitted wire parasitics)
+# Reports
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
