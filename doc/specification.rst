@@ -53,7 +53,8 @@ The forgetting factor is programmed as an exponent ``m`` (CONTROL.FORGET,
 default 10), with ``1/lambda = 1 + 2^-m``, so the lanes apply it by a shift and
 an add.
 
-One training step, started by noise sample ``n`` with regressor ``u(n)``, does:
+One training step, started by noise sample ``n``, uses the regressor ``u(n)``
+with one element dithered (section *Regularizing dither* below) and does:
 
 1. Weight pass. If an update is pending, apply ``w_c += k_prev xi_prev_c*`` to
    every weight, and on the same read form the a priori error
@@ -67,12 +68,13 @@ One training step, started by noise sample ``n`` with regressor ``u(n)``, does:
 A step completes when the last element of ``k_new`` is written. In that cycle
 the matrix copy select and the vector bank select flip together, the staged
 errors become ``xi_prev``, the staged halving and hold flags are adopted and
-the pending flag is set. Until then nothing that a later step reads has changed, except
+the pending flag is set, and the dither index and its sign register step on. Until then nothing that a later step reads has changed, except
 the weights, so a step can be abandoned at any point after its weight pass.
 
-This is ordinary exponentially weighted RLS in which the weight update of step
-``n`` is deferred to the weight pass of the next step, so that one read of
-each weight serves both the update and the a priori error. The first sweep
+This is exponentially weighted RLS on the dithered regressor, in which the
+weight update of step ``n`` is deferred to the weight pass of the next step,
+so that one read of each weight serves both the update and the a priori
+error. The first sweep
 after initialization starts from ``P = cI`` and ``k = pi = 0``, so it yields
 ``P = (c/lambda) I``.
 
@@ -132,18 +134,69 @@ level stages the hold flag instead of the halving flag when the scale is at
 its top or the last completed step recorded such a ``pi``. That step's gain
 uses ``lambda = 1``, and once the step completes the next sweep uses
 ``1/lambda = 1`` as well. Each sweep stages the flags afresh, so forgetting
-resumes once every diagonal element is below the level again. With every
-antenna active and white noise on the references, the hold engages only
-below a noise power of about ``2^-(2m+8)`` of full scale (-60 dBFS at
-``m = 6``, -72 dBFS at ``m = 8``, -84 dBFS at ``m = 10``), or ``2^-(m+19)``
-for ``m`` above 11. STATUS.HOLD shows the adopted hold flag, and a
-restart clears the scale, the flags and the record of ``pi``.
+resumes once every diagonal element is below the level again. Without the
+dither below, the hold would engage whenever the noise power on the
+references fell below about ``2^-(2m+8)`` of full scale (-60 dBFS at
+``m = 6``, -84 dBFS at ``m = 10``). With it, the hold and the scale's top
+are a guard that ordinary operation at ``m`` of 4 and above does not reach.
+STATUS.HOLD shows the adopted hold flag, and a restart clears the scale, the
+flags and the record of ``pi``.
+
+Regularizing dither
+^^^^^^^^^^^^^^^^^^^
+
+The noise-only directions of ``P`` and the excited ones can be far apart. With
+a reference antenna that carries only its own noise of about 1 LSB, or with
+every channel at -65 dBFS and interferers at -20 dBFS, they differ by a
+factor of 10^6 to 10^7. No single scale of a 24-bit word holds the large ones
+and keeps the small ones clear of the write-back's rounding, and a matrix that
+rounds through zero in an excited direction stops being positive definite.
+We therefore put a floor under the noise that the matrix sees.
+
+Each training step adds a dither to one element of its regressor. Element
+``j`` (the dither index) gets ``2^s`` or ``-2^s`` in each part, saturated to
+16 bits, with the signs taken from bits 0 (real) and 1 (imaginary) of a 16-bit
+LFSR. The index steps through the 32 elements and the LFSR
+(``x^16 + x^14 + x^13 + x^11 + 1``) steps once, each time a step completes, so
+an abandoned step leaves both as they were. Initialization sets the index to 0
+and the LFSR to 0xACE1. Averaged over 32 steps, every element then carries a
+white dither of ``2^(2s-34)`` of full scale.
+
+=====  =====  ======================
+``m``  ``s``  dither power (dBFS)
+=====  =====  ======================
+0-2    14     -18.1
+3      13     -24.1
+4      12     -30.1
+5      11     -36.1
+6-15   10     -42.1
+=====  =====  ======================
+
+The whole step uses the dithered regressor: the weight pass's a priori error,
+the sweep, the silent-antenna flags and the gain. Predictions use the plain
+regressor, so the cleaned echoes carry no dither. The block then runs
+exponentially weighted RLS of the weights on a regressor with a known white
+floor added, which is ridge-regularized RLS. ``lambda`` still sets the memory
+in every direction that the references excite, while the noise-only directions
+settle near ``(1 - lambda) 2^(34-2s)`` instead of growing as the floor falls
+(about 250 at ``m = 6``). The dither grows as ``m`` falls because the scale's top
+limits the true matrix to ``2^(m+8)``, and for ``m`` of 2 and above
+``2^(2s-34)`` stays at least 64 times above the ``2^-(2m+8)`` at which that
+limit is reached. The price is the ridge bias,
+which shrinks the weights in directions whose power is near the dither's. With
+interferers at -20 dBFS it is small at ``m = 6`` and above, and at ``m = 4`` it
+limits the rejection to about 28 dB (Cowberry-EMIP reference model, section
+*Precision study*). At ``m`` of 3 and below the forgetting memory is shorter
+than the 32 unknowns, and the dither does not keep the matrix within the
+format there.
 
 A silent reference antenna, whose eight taps in ``u`` are all zero, brings no
 information, and ``1/lambda`` would make its rows of ``P`` grow without bound.
 In such a step the sweep leaves the rows and columns of that antenna out of the
 ``1/lambda`` scaling, so their elements keep their values while the rest
-forgets. The factors (``1/lambda`` where neither index belongs to a silent
+forgets. The flags are taken from the dithered regressor, so in the eight
+steps of 32 in which the dither falls on a silent antenna its rows forget and
+take the dither's information. The factors (``1/lambda`` where neither index belongs to a silent
 antenna, 1 elsewhere) form a positive semidefinite matrix, so the scaled
 matrix stays positive semidefinite by the Schur product theorem.
 
@@ -183,6 +236,19 @@ Arithmetic
 The following is the exact arithmetic, written on integers. The RTL and the
 reference model compute exactly this, so their results agree bit for bit.
 
+Dither, once at the start of each training step, with ``m`` the step's
+forgetting exponent, ``index`` and ``lfsr`` the dither state::
+
+    s = max(10, min(14, 16 - m))
+    u[index].re = sat(16, u[index].re + (-2^s if lfsr & 1 else 2^s))
+    u[index].im = sat(16, u[index].im + (-2^s if lfsr & 2 else 2^s))
+
+    # once the step completes
+    index = (index + 1) mod 32
+    lfsr = (lfsr >> 1) | (((lfsr ^ (lfsr >> 2) ^ (lfsr >> 3) ^ (lfsr >> 5)) & 1) << 15)
+
+Everything below that reads ``u`` in a step reads this dithered ``u``.
+
 Weight pass, element ``(c, j)``::
 
     # update, only if pending
@@ -207,7 +273,8 @@ weights (no update) and::
 
 Sweep, element ``(i, j)``, with ``Pold`` the copy being read, ``e`` the matrix
 scale, ``halve`` and ``hold`` the flags adopted by the last step, and
-``silent[a]`` set when every tap ``u[4 t + a]`` is zero in both parts::
+``silent[a]`` set when every tap ``u[4 t + a]`` of the dithered regressor is
+zero in both parts::
 
     if j >= i:  p = Pold[i][j]
     else:       p = conj(Pold[j][i])
@@ -452,7 +519,8 @@ Initialization runs when ``rst_core_n`` is released and when the host writes
 COMMAND.RESTART. It writes ``P = cI`` into copy A (``c`` from INIT_SCALE at the
 start of initialization, off-diagonal elements zero), zeros into every weight
 and every word of both vector banks, and clears the selects, the matrix scale,
-the pending, halving and hold flags, the staged errors and the clean run. STATUS.READY is low while it
+the pending, halving and hold flags, the staged errors and the clean run, and
+sets the dither index to 0 and its LFSR to 0xACE1. STATUS.READY is low while it
 runs, and the sample port accepts nothing.
 
 A restart written during a step's weight pass takes effect when the pass

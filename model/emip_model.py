@@ -104,6 +104,17 @@ PI_WIDE = 1 << 29
 def scale_top(m):
     return min(m + 4, 15)
 
+# Regularizing dither of the training regressor: one element per step, in turn, carries
+# +-2^DITHER_SHIFT[m] in each part, the signs taken from a 16-bit LFSR.
+DITHER_SHIFT = tuple(max(10, min(14, 16 - m)) for m in range(16))
+DITHER_SEED = 0xACE1
+
+
+def dither_next(lfsr):
+    bit = (lfsr ^ (lfsr >> 2) ^ (lfsr >> 3) ^ (lfsr >> 5)) & 1
+    return (lfsr >> 1) | (bit << 15)
+
+
 LAMBDA = tuple(round_half_up(2**30 * 2**m, 2**m + 1) for m in range(16))
 SEED = tuple(round_half_up(2**31 * 128, 129 + 2 * s) for s in range(64))
 
@@ -176,6 +187,18 @@ class Core:
         self.scale = 0
         self.halve = False
         self.pi_wide = False
+        self.dither_index = 0
+        self.dither_lfsr = DITHER_SEED
+
+    def dither(self, u, m):
+        """The step's regressor: element dither_index of u plus +-2^DITHER_SHIFT[m] in each
+        part, with the signs of LFSR bits 0 (real) and 1 (imaginary), saturated to 16 bits."""
+        amplitude = 1 << DITHER_SHIFT[m]
+        ud = u.copy()
+        j = self.dither_index
+        ud[0, j] = sat(16, u[0, j] + (-amplitude if self.dither_lfsr & 1 else amplitude))
+        ud[1, j] = sat(16, u[1, j] + (-amplitude if self.dither_lfsr & 2 else amplitude))
+        return ud
 
     # Weight pass
     def apply_update(self):
@@ -267,6 +290,7 @@ class Core:
         check_range(16, u, d)
         if self.pending:
             self._peak("xi", self.xi)
+        u = self.dither(u, m)
         xi = self.weight_pass(u, d)
         p, pi, hold, scale_up = self.sweep(u, m)
         k, x, r = self.gain(u, pi, m, hold)
@@ -282,6 +306,8 @@ class Core:
         self.scale += staged.scale_up
         self.pi_wide = staged.pi_wide
         self.pending = True
+        self.dither_index = (self.dither_index + 1) % TAPS_TOTAL
+        self.dither_lfsr = dither_next(self.dither_lfsr)
 
 
 # Port words

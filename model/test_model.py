@@ -5,6 +5,7 @@ import os
 os.environ.setdefault("OMP_NUM_THREADS", "1")
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
+import copy
 from fractions import Fraction
 
 import numpy as np
@@ -70,8 +71,12 @@ def test_first_step_by_hand():
     d = np.array([[8192, 0, 0, 0], [0, 0, 0, 0]], np.int64)
     staged = core.train(u, d, 10)
 
+    # The dither sits on element 0 at 2^10, and the seed 0xACE1 has bit 0 set and bit 1
+    # clear, so the step trains on u_d[0] = (16384 - 1024, 1024).
+
     # weights are zero, so xi = d in 24 fraction bits
     assert list(staged.xi[0]) == [4194304, 0, 0, 0]
+    assert not staged.xi[1].any()
 
     # P = (c / lambda) I for antenna 0 (2^26 + 2^16 in the lane, 2^18 + 2^8 stored),
     # while antennas 1 to 3 are silent and keep c
@@ -79,18 +84,108 @@ def test_first_step_by_hand():
     assert (staged.p[0] == np.diag(diagonal)).all()
     assert not staged.p[1].any()
 
-    # pi = P u, x = u^H pi, alpha = x + lambda
-    assert staged.pi[0, 0] == (262400 * 16384) >> 9 == 8396800
-    assert staged.x == 16384 * 8396800
-    assert staged.r == emip.reciprocal((staged.x >> 9) + emip.LAMBDA[10]) == 859496415
-    assert staged.k[0, 0] == (859496415 * 8396800) >> 30 == 6721373
-    assert not staged.k[:, 1:].any() and not staged.k[1].any()
+    # pi = P u_d, x = u_d^H pi, alpha = x + lambda
+    assert staged.pi[0, 0] == (262400 * 15360) >> 9 == 7872000
+    assert staged.pi[1, 0] == (262400 * 1024) >> 9 == 524800
+    assert not staged.pi[:, 1:].any()
+    assert staged.x == 15360 * 7872000 + 1024 * 524800
+    assert staged.r == emip.reciprocal((staged.x >> 9) + emip.LAMBDA[10]) == 880157338
+    assert staged.k[0, 0] == (880157338 * 7872000) >> 30 == 6452760
+    assert staged.k[1, 0] == (880157338 * 524800) >> 30 == 430184
+    assert not staged.k[:, 1:].any()
 
     # the next weight pass applies k xi*
     core.commit(staged)
     core.apply_update()
-    assert core.w[0, 0, 0] == (6721373 * 4194304 + 2**23) >> 24 == 1680343
+    assert core.w[0, 0, 0] == (6452760 * 4194304 + 2**23) >> 24 == 1613190
+    assert core.w[1, 0, 0] == (430184 * 4194304 + 2**23) >> 24 == 107546
     assert not core.pending
+
+
+# Regularizing dither
+def test_dither_shift_table():
+    assert emip.DITHER_SHIFT == (14, 14, 14, 13, 12, 11) + (10,) * 10
+
+
+def test_dither_lfsr_by_hand():
+    # feedback of bits 0, 2, 3 and 5 into bit 15
+    words = [emip.DITHER_SEED]
+    for _ in range(4):
+        words.append(emip.dither_next(words[-1]))
+    assert words == [0xACE1, 0x5670, 0xAB38, 0x559C, 0x2ACE]
+
+    lfsr, period = emip.dither_next(emip.DITHER_SEED), 1
+    while lfsr != emip.DITHER_SEED:
+        lfsr, period = emip.dither_next(lfsr), period + 1
+    assert period == 2**16 - 1
+
+
+def test_dither_saturates_symmetrically():
+    core = emip.Core()
+    u = regressor({0: (-30000, 30000), 1: (500, -500)})
+    # seed bits 0 and 1 give -2^14 to the real part and +2^14 to the imaginary part
+    ud = core.dither(u, 0)
+    assert list(ud[:, 0]) == [-32767, 32767]
+    assert (ud[:, 1:] == u[:, 1:]).all()
+
+
+def test_dither_walks_the_elements_on_completed_steps():
+    rng = np.random.default_rng(8)
+    core = emip.Core()
+    lfsr = emip.DITHER_SEED
+    for step in range(70):
+        u = rng.integers(-6000, 6000, (2, 32))
+        d = rng.integers(-6000, 6000, (2, 4))
+        m = 6 + step % 4
+        amplitude = 1 << emip.DITHER_SHIFT[m]
+        j = step % 32
+        moved = core.dither(u, m) - u
+        assert list(np.flatnonzero(moved.any(axis=0))) == [j]
+        assert moved[0, j] == (-amplitude if lfsr & 1 else amplitude)
+        assert moved[1, j] == (-amplitude if lfsr & 2 else amplitude)
+
+        # a step that is never committed, as an abandoned one, moves neither
+        core.train(u, d, m)
+        assert (core.dither_index, core.dither_lfsr) == (j, lfsr)
+        core.commit(core.train(u, d, m))
+        lfsr = emip.dither_next(lfsr)
+        assert (core.dither_index, core.dither_lfsr) == ((step + 1) % 32, lfsr)
+
+
+def test_step_trains_on_the_dithered_regressor():
+    core, rng = trained_core()
+    u = rng.integers(-4000, 4000, (2, 32))
+    d = rng.integers(-4000, 4000, (2, 4))
+    ud = core.dither(u, 6)
+    undithered = copy.deepcopy(core)
+    undithered.dither = lambda u, m: u
+    staged = core.train(u, d, 6)
+    again = undithered.train(ud, d, 6)
+    for name in ("xi", "p", "pi", "k"):
+        assert (getattr(staged, name) == getattr(again, name)).all(), name
+    assert (staged.x, staged.r, staged.hold) == (again.x, again.r, again.hold)
+
+
+def test_prediction_uses_the_plain_regressor():
+    core, rng = trained_core()
+    core.apply_update()
+    u = rng.integers(-4000, 4000, (2, 32))
+    d = rng.integers(-4000, 4000, (2, 4))
+
+    # d - w^H u in 24 fraction bits, rounded half up
+    wanted = np.zeros((2, 4), np.int64)
+    u_re, u_im = u.tolist()
+    for coil in range(4):
+        w_re, w_im = core.w[0, coil].tolist(), core.w[1, coil].tolist()
+        re = (int(d[0, coil]) << 24) - sum(a * x + b * y for a, b, x, y in zip(w_re, w_im, u_re, u_im))
+        im = (int(d[1, coil]) << 24) - sum(a * y - b * x for a, b, x, y in zip(w_re, w_im, u_re, u_im))
+        wanted[:, coil] = (re + 2**23) >> 24, (im + 2**23) >> 24
+    assert np.abs(wanted).max() < 32767
+
+    for j in range(32):
+        core.dither_index = j
+        assert (core.predict(u, d) == wanted).all()
+        assert not (core.predict(core.dither(u, 6), d) == wanted).all()
 
 
 # Write-back of revision A and B
@@ -135,11 +230,30 @@ def test_silent_antenna_keeps_its_elements():
     for step in range(1, 80):
         u = rng.integers(-6000, 6000, (2, 32))
         u[:, quiet] = 0
+        # keep the dither on antenna 0, since on antenna 2 it would wake the antenna
+        core.dither_index = 4 * (step % 8)
         core.commit(core.train(u, rng.integers(-6000, 6000, (2, 4)), 4))
         # the true diagonal of the silent antenna stays at c = 1.0 through every halving
         assert (core.p[0].diagonal()[quiet] << core.scale == 1 << 18).all()
         assert not core.hold
     assert core.p.max() < 2**23
+
+
+def test_dither_wakes_a_silent_antenna():
+    rng = np.random.default_rng(3)
+    core = emip.Core()
+    quiet = [j for j in range(32) if j % 4 == 2]
+    diagonals = []
+    for step in range(3):
+        u = rng.integers(-6000, 6000, (2, 32))
+        u[:, quiet] = 0
+        staged = core.train(u, rng.integers(-6000, 6000, (2, 4)), 4)
+        core.commit(staged)
+        diagonals.append(set(staged.p[0].diagonal()[quiet].tolist()))
+
+    # the third step dithers element 2 (tap 0 of antenna 2), so all eight of its taps forget
+    assert diagonals == [{1 << 18}, {1 << 18}, {(1 << 18) + (1 << 14)}]
+    assert staged.pi[:, 2].all() and not staged.pi[:, quiet[1:]].any()
 
 
 def test_scale_rises_to_its_top_then_holds():
@@ -157,9 +271,10 @@ def test_scale_rises_to_its_top_then_holds():
         scales.append(core.scale)
         holds += staged.hold
         assert core.p.max() < 2**23
-    # from c = 1 the diagonal reaches 16 in four doublings, then the scale counts
-    # up by one a step at m = 0 and stops at m + 4
-    assert scales[:9] == [0, 0, 0, 0, 1, 2, 3, 4, 4]
+    # From c = 1 the diagonal reaches 16 in four doublings, then the scale counts up.
+    # The dither of 2^14 soon takes pi past PI_WIDE, so the forgetting holds for pi at
+    # scale 3 for a while before the scale stops at its top of m + 4.
+    assert scales[:8] == [0, 0, 0, 1, 2, 2, 3, 3]
     assert max(scales) == emip.scale_top(0) == 4
     assert holds > 20
 
@@ -286,6 +401,55 @@ def test_echo_during_the_sweep_abandons_the_step():
     result = events.run(t + 1200)
     assert result.reads[abandoned] == 1 and result.reads[steps] == 0
     assert len(result.outputs) == 1
+
+
+# Dither state on the engine
+class DitherLog(emip.Emip):
+    def _start_step(self, cycle, u, d):
+        self.dither_states.append((self.core.dither_index, self.core.dither_lfsr))
+        super()._start_step(cycle, u, d)
+
+
+def dither_states(events, end):
+    engine = DitherLog()
+    engine.dither_states = []
+    engine.run(events.rows + [(end - events.last, emip.END, 0, 2000)])
+    return engine
+
+
+def lfsr_after(steps):
+    lfsr = emip.DITHER_SEED
+    for _ in range(steps):
+        lfsr = emip.dither_next(lfsr)
+    return lfsr
+
+
+def test_abandoned_step_keeps_the_dither():
+    events = Events()
+    t = events.window(100, ["noise"] * 8)
+    events.sample(t - SPACING + 600, "echo")
+    t = events.window(t - SPACING + 600 + SPACING, ["noise"] * 5)
+    engine = dither_states(events, t)
+    assert activity(engine.result, "abandon by echo")
+    assert engine.dither_states == [(0, lfsr_after(0)), (0, lfsr_after(0)), (1, lfsr_after(1)), (2, lfsr_after(2))]
+    assert (engine.core.dither_index, engine.core.dither_lfsr) == (3, lfsr_after(3))
+
+
+def test_restart_and_core_reset_seed_the_dither():
+    events = Events()
+    t = events.window(100, ["noise"] * 18)
+    events.write(t + 100, emip.COMMAND, 1)
+    t = events.window(t + 1000, ["noise"] * 12)
+    events.rows.append((t + 100 - events.last, emip.CORE_RESET, 0, 9))
+    events.last = t + 100
+    t = events.window(t + 1000, ["noise"] * 8)
+    engine = dither_states(events, t)
+    assert activity(engine.result, "init")
+    seeded = (0, emip.DITHER_SEED)
+    states = engine.dither_states
+    assert len(states) == 6 + 3 + 1
+    assert states[0] == states[6] == states[9] == seeded
+    assert states[5] == (5, lfsr_after(5)) and states[8] == (2, lfsr_after(2))
 
 
 # Step edges

@@ -57,6 +57,10 @@ module emip_engine #(
     wire        reg_load_history;
     wire [2:0]  reg_tap;
     wire        reg_tap_valid;
+    wire        reg_dither;
+    wire [4:0]  reg_dither_index;
+    wire [1:0]  reg_dither_negative;
+    wire [4:0]  reg_dither_amount;
     wire [31:0] reg_select;
     wire        vec_select;
     wire        vec_clear;
@@ -208,6 +212,10 @@ module emip_engine #(
         .reg_load_history    (reg_load_history),
         .reg_tap             (reg_tap),
         .reg_tap_valid       (reg_tap_valid),
+        .reg_dither          (reg_dither),
+        .reg_dither_index    (reg_dither_index),
+        .reg_dither_negative (reg_dither_negative),
+        .reg_dither_amount   (reg_dither_amount),
         .reg_select          (reg_select),
         .reg_quiet           (reg_quiet),
         .vec_select          (vec_select),
@@ -311,6 +319,10 @@ module emip_engine #(
         .tap_valid   (reg_tap_valid),
         .history_h2  (hist_rd_h2),
         .history_h3  (hist_rd_h3),
+        .dither      (reg_dither),
+        .dither_index(reg_dither_index),
+        .dither_negative(reg_dither_negative),
+        .dither_amount(reg_dither_amount),
         .select      (reg_select),
         .word        (u_word),
         .quiet       (reg_quiet)

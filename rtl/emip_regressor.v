@@ -1,6 +1,8 @@
 // Regressor register file, 32 complex words u[j] with j = 4 t + a. Tap 0 comes from
 // the accepted sample, taps 1 to 7 from the reference history banks, and a tap older
-// than the valid depth loads as zero. The word is read through a one-hot select.
+// than the valid depth loads as zero. The loads of a training step add the dither to
+// element dither_index on the way in, so the lanes, the gain unit and the silent flags
+// all see the dithered regressor. The word is read through a one-hot select.
 module emip_regressor (
     input          clk,
     input          scan_en,
@@ -11,6 +13,10 @@ module emip_regressor (
     input          tap_valid,
     input  [63:0]  history_h2,
     input  [63:0]  history_h3,
+    input          dither,
+    input  [4:0]   dither_index,
+    input  [1:0]   dither_negative,
+    input  [4:0]   dither_amount,
     input  [31:0]  select,
     output [31:0]  word,
     output [3:0]   quiet
@@ -19,11 +25,43 @@ module emip_regressor (
     wire [31:0]  u_words [0:31];
     wire [127:0] history_taps = tap_valid ? {history_h3, history_h2} : 128'd0;
     wire [127:0] load_word = load_newest ? newest : history_taps;
+    wire [127:0] dithered_word;
 
-    // One clock gate per tap
     genvar t;
     genvar a;
 
+    // Dither, +-2^10 to 2^14 in each part
+    // The tap input is stale while the newest sample loads, so tap 0 is taken then.
+    wire [2:0]  load_tap = load_newest ? 3'd0 : tap;
+    wire        dither_tap = dither && load_tap == dither_index[4:2];
+    wire [16:0] amount = {2'b00, dither_amount, 10'd0};
+    wire [16:0] step_re = dither_negative[0] ? -amount : amount;
+    wire [16:0] step_im = dither_negative[1] ? -amount : amount;
+
+    generate
+        for (a = 0; a < 4; a = a + 1) begin : dither_slot
+            wire [31:0] plain = load_word[32*a +: 32];
+            wire [16:0] sum_re = {plain[15], plain[15:0]} + step_re;
+            wire [16:0] sum_im = {plain[31], plain[31:16]} + step_im;
+            wire [15:0] dithered_re;
+            wire [15:0] dithered_im;
+
+            emip_saturate #(.IN(17), .OUT(16)) u_saturate_re (
+                .value (sum_re),
+                .result(dithered_re)
+            );
+
+            emip_saturate #(.IN(17), .OUT(16)) u_saturate_im (
+                .value (sum_im),
+                .result(dithered_im)
+            );
+
+            assign dithered_word[32*a +: 32] = (dither_tap && dither_index[1:0] == a)
+                                             ? {dithered_im, dithered_re} : plain;
+        end
+    endgenerate
+
+    // One clock gate per tap
     generate
         for (t = 0; t < 8; t = t + 1) begin : tap_slot
             wire tap_clk;
@@ -40,7 +78,7 @@ module emip_regressor (
                 reg [31:0] u_q;
 
                 always @(posedge tap_clk) begin
-                    u_q <= load_word[32*a +: 32];
+                    u_q <= dithered_word[32*a +: 32];
                 end
 
                 assign u_words[4*t+a] = u_q;

@@ -40,6 +40,10 @@ module emip_sequencer #(
     output        reg_load_history,
     output [2:0]  reg_tap,
     output        reg_tap_valid,
+    output        reg_dither,
+    output [4:0]  reg_dither_index,
+    output [1:0]  reg_dither_negative,
+    output [4:0]  reg_dither_amount,
     output [31:0] reg_select,
     input  [3:0]  reg_quiet,
 
@@ -180,6 +184,7 @@ module emip_sequencer #(
     localparam PREDICT_END = PREDICT_LAST + 11'd8;
     localparam INIT_END = 11'd256;
     localparam HISTORY_TAPS = 3'd7;
+    localparam [15:0] DITHER_SEED = 16'hACE1;
 
     // Token kinds
     localparam OP_WEIGHT = 3'd0;
@@ -240,6 +245,8 @@ module emip_sequencer #(
     reg  [2:0]  load_en_q;
     reg  [2:0]  load_tap_q [0:2];
     reg         load_newest_q;
+    reg  [4:0]  dither_index_q;
+    reg  [15:0] dither_lfsr_q;
     reg         done_q;
     reg         abandon_q;
     reg         cln_valid_q;
@@ -445,6 +452,34 @@ module emip_sequencer #(
     assign reg_load_history = load_en_q[2];
     assign reg_tap = load_tap_q[2];
     assign reg_tap_valid = load_tap_q[2] <= depth_q;
+
+    // Regressor dither
+    // Each step adds +-2^s to both parts of one regressor element, taking the elements in
+    // turn, so that with quiet references every direction of P still sees some excitation
+    // and the forgetting keeps the stored matrix in range. Index and LFSR move on only at
+    // step completion, so an abandoned step leaves the same element and signs to the next.
+    wire dither_feedback = dither_lfsr_q[0] ^ dither_lfsr_q[2] ^ dither_lfsr_q[3] ^ dither_lfsr_q[5];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dither_index_q <= 5'd0;
+            dither_lfsr_q <= DITHER_SEED;
+        end else if (start_init) begin
+            dither_index_q <= 5'd0;
+            dither_lfsr_q <= DITHER_SEED;
+        end else if (step_done_q) begin
+            dither_index_q <= dither_index_q + 5'd1;
+            dither_lfsr_q <= {dither_feedback, dither_lfsr_q[15:1]};
+        end
+    end
+
+    // Amplitude 2^s with s = 16 - m held to 10 to 14, one-hot from 2^10. forget_q and
+    // training_q are set from cycle 1 of a step, before its first load.
+    assign reg_dither = training_q;
+    assign reg_dither_index = dither_index_q;
+    assign reg_dither_negative = dither_lfsr_q[1:0];
+    assign reg_dither_amount = {forget_q <= 4'd2, forget_q == 4'd3, forget_q == 4'd4,
+                                forget_q == 4'd5, forget_q >= 4'd6};
 
     // Token issue
     wire        pass_running = (state_q == STEP || state_q == UPDATE) && count_q <= WEIGHT_LAST;

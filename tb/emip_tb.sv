@@ -1783,6 +1783,8 @@ module emip_tb;
       if (test_name == "quiet") begin
         run_case("tracking_m6", 1'b0, 1'b1);
         run_case("tracking_m8", 1'b0, 1'b1);
+        run_case("quiet_noise", 1'b0, 1'b1);
+        run_case("floor_65", 1'b0, 1'b1);
       end
       finish_run();
     end
