@@ -1,8 +1,9 @@
 // Regressor register file, 32 complex words u[j] with j = 4 t + a. Tap 0 comes from
 // the accepted sample, taps 1 to 7 from the reference history banks, and a tap older
-// than the valid depth loads as zero. The loads of a training step add the dither to
-// element dither_index on the way in, so the lanes, the gain unit and the silent flags
-// all see the dithered regressor. The word is read through a one-hot select.
+// than the valid depth loads as zero. Each loaded word is registered once before it
+// reaches its slot, and the loads of a training step add the dither to element
+// dither_index there, so the lanes, the gain unit and the silent flags all see the
+// dithered regressor. The word is read through a one-hot select.
 module emip_regressor (
     input          clk,
     input          scan_en,
@@ -24,23 +25,37 @@ module emip_regressor (
 
     wire [31:0]  u_words [0:31];
     wire [127:0] history_taps = tap_valid ? {history_h3, history_h2} : 128'd0;
-    wire [127:0] load_word = load_newest ? newest : history_taps;
     wire [127:0] dithered_word;
 
     genvar t;
     genvar a;
 
-    // Dither, +-2^10 to 2^14 in each part
+    // Load stage
+    // The history banks' data arrives late in the cycle, and the dither's adders after
+    // it missed setup by 0.7 ns at placement, so every load is registered first. Each
+    // tap then reaches its slot one cycle later, still well before its first read.
     // The tap input is stale while the newest sample loads, so tap 0 is taken then.
-    wire [2:0]  load_tap = load_newest ? 3'd0 : tap;
-    wire        dither_tap = dither && load_tap == dither_index[4:2];
+    reg [127:0] load_word_q;
+    reg         load_newest_q;
+    reg         load_history_q;
+    reg [2:0]   load_tap_q;
+
+    always @(posedge clk) begin
+        load_word_q <= load_newest ? newest : history_taps;
+        load_newest_q <= load_newest;
+        load_history_q <= load_history;
+        load_tap_q <= load_newest ? 3'd0 : tap;
+    end
+
+    // Dither, +-2^10 to 2^14 in each part
+    wire        dither_tap = dither && load_tap_q == dither_index[4:2];
     wire [16:0] amount = {2'b00, dither_amount, 10'd0};
     wire [16:0] step_re = dither_negative[0] ? -amount : amount;
     wire [16:0] step_im = dither_negative[1] ? -amount : amount;
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : dither_slot
-            wire [31:0] plain = load_word[32*a +: 32];
+            wire [31:0] plain = load_word_q[32*a +: 32];
             wire [16:0] sum_re = {plain[15], plain[15:0]} + step_re;
             wire [16:0] sum_im = {plain[31], plain[31:16]} + step_im;
             wire [15:0] dithered_re;
@@ -65,7 +80,7 @@ module emip_regressor (
     generate
         for (t = 0; t < 8; t = t + 1) begin : tap_slot
             wire tap_clk;
-            wire load = (t == 0) ? load_newest : (load_history && tap == t);
+            wire load = (t == 0) ? load_newest_q : (load_history_q && load_tap_q == t);
 
             emip_clock_gate u_clock_gate (
                 .clk        (clk),
