@@ -210,25 +210,95 @@ lower triangle of ``Pnew``                  computed from the mirrored element a
 Precision study
 ---------------
 
-``python3 model/precision.py`` builds a synthetic scene and runs the
-fixed-point core against a float64 RLS of the same structure (deferred update,
-upper-triangle sweep and the silent-antenna rule, without the matrix scale and
-the hold, which float64 does not need). Three narrowband interferers
-with a slow phase drift and two broadband ones (15 % to 35 % of the sample rate
-wide) reach the four references with delays of 0 to 0.5 samples and the four
-coils with delays of 0.5 to 2 samples, each with its own random complex gain.
-The interference totals -12 dBFS per channel, which puts the single interferers
+``python3 model/precision.py`` runs the fixed-point core against two float64
+RLS of the same structure (deferred update, upper-triangle sweep and the
+silent-antenna rule, without the matrix scale and the hold, which float64 does
+not need). The plain one trains on ``u`` and is the target. The other trains on
+the core's dithered regressor, so the core differs from it by rounding alone,
+and it differs from the plain one by the cost of the dither. Each table of
+results below names the report that made it.
+
+Regularizing dither
+^^^^^^^^^^^^^^^^^^^
+
+Every training step adds ``2^s`` or ``-2^s`` to both parts of one element of
+its regressor, stepping through the 32 elements with the signs taken from a
+16-bit LFSR. The whole step uses the dithered regressor, and predictions use
+the plain one. The exact rule is in the Cowberry-EMIP specification, section
+*Regularizing dither*, and the model's ``Core.dither`` follows it. The float64
+RLS with the dither replays the same elements and signs.
+
+The dither gives every direction of ``P`` some excitation. A dithered element
+carries ``2^(2s-29)`` of full-scale power, and each element comes round once in
+32 steps, so on average it gets ``2^(2s-34)``. The directions that no
+interferer excites then settle near ``(1 - lambda)`` over that power rather
+than over the noise power, which would let them grow far beyond the excited
+ones with a quiet reference antenna or a low floor (Cowberry-EMIP
+specification, section *Matrix scale and forgetting hold*).
+
+The shift is ``s = max(10, min(14, 16 - m))``. Between two visits of the dither
+a noise-only direction grows by ``lambda^-32``, so its peak is roughly the
+settled value times that growth, and the peak must stay below the top of the
+matrix scale (a true diagonal of ``16 2^(m+4)``, or ``16 2^15`` for ``m`` above
+11).
+
+=======  ======  ==================  =============  ===============  ============
+``m``    ``s``   mean dither power   settled        growth over 32   top of the
+                 per element         noise-only P   steps            scale
+=======  ======  ==================  =============  ===============  ============
+0        14      -18 dBFS            32             4.3e9            256
+1        14      -18 dBFS            21             431,000          512
+2        14      -18 dBFS            13             1,260            1,024
+3        13      -24 dBFS            28             43               2,048
+4        12      -30 dBFS            60             7.0              4,096
+5        11      -36 dBFS            124            2.7              8,192
+6        10      -42 dBFS            252            1.6              16,384
+8        10      -42 dBFS            64             1.13             65,536
+10       10      -42 dBFS            16             1.03             262,144
+12       10      -42 dBFS            4              1.01             524,288
+15       10      -42 dBFS            0.5            1.00             524,288
+=======  ======  ==================  =============  ===============  ============
+
+A small ``m`` forgets fast and has a low top, so it needs a strong dither. With
+``s = 16 - m`` the settled value is about ``2^(m+2)``, 64 times below the top,
+and from ``m = 4`` on the growth between visits fits in that margin. At
+``m = 3`` the peak comes to about 1,200 against a top of 2,048, and at
+``m = 2`` and below the growth alone is larger than the margin, because the
+forgetting memory of about ``2^m`` steps is shorter than the 32 steps that the
+dither needs to visit every element. From ``m = 4`` on the peaks stay at 419 or
+less, a tenth of the top at most. From ``m = 6`` on the shift stays at 10,
+which keeps the mean dither power at -42 dBFS.
+
+The cost is a ridge. The regressor carries power that the coil samples do not
+contain, so the block fits the coils as if every weight were penalized by the
+mean dither power. Where the noise floor lies well below that power, the plain
+float64 RLS cancels deeper than the block. At ``m = 4`` the ridge is at
+-30 dBFS and the block stops at 27 to 30 dB, while float64 reaches 32 to 70 dB
+as the floor falls from -50 to -90 dBFS. From ``m = 6`` on it sits at -42 dBFS,
+and the dithered float64 RLS stays within 0.5 dB of the plain one or ahead of
+it (see *Tracking and the noise floor* below).
+
+Formats of the stored matrix
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The format study builds a synthetic scene. Three narrowband interferers with a
+slow phase drift and two broadband ones (15 % to 35 % of the sample rate wide)
+reach the four references with delays of 0 to 0.5 samples and the four coils
+with delays of 0.5 to 2 samples, each with its own random complex gain. The
+interference totals -12 dBFS per channel, which puts the single interferers
 between about -20 and -13 dBFS. Every channel has -50 dBFS of thermal noise,
 and the coils carry an echo train with -30 dBFS peaks. The samples are rounded
 to 16 bits. We train at every other sample, as at 685-cycle spacing, starting
 from the reset INIT_SCALE of 1.0 and ``m = 10``, then cancel 600 echo samples
 with the weights frozen.
 
-The rejection is the coil interference power over the power of what remains
-of it in the output, and the echo error is the power of the output minus the
-true echo (so coil noise included) over the echo power. The RMS and maximum
-columns compare the cleaned output with the float64 one, in output LSB. The
-figures are means over three scenes.
+The rejection is the coil interference power over the power of what remains of
+it in the output, and the echo error is the power of the output minus the true
+echo (so coil noise included) over the echo power. The RMS and maximum columns
+compare the cleaned output of each format with that of the dithered float64
+RLS, and that of the dithered float64 RLS with the plain one, in output LSB.
+The figures are means over three scenes
+(``python3 model/precision.py formats``).
 
 ========================  ==========  ========  ========  ==========  ========  ========
 format of ``P``           60 steps                        1,000 steps
@@ -236,50 +306,57 @@ format of ``P``           60 steps                        1,000 steps
                           rejection   RMS LSB   max LSB   rejection   RMS LSB   max LSB
 ========================  ==========  ========  ========  ==========  ========  ========
 float64                   9.9 dB                          30.4 dB
-16 bits, truncated        9.9 dB      7.0       20        -0.9 dB     30,800    22,700
-18 bits, truncated (A)    9.9 dB      1.8       5.2       -0.8 dB     30,900    23,000
-20 bits, truncated        9.9 dB      0.61      1.7       30.4 dB     9.4       30
-16 bits, jammed           9.9 dB      1.2       3.0       30.4 dB     2.0       5.6
-18 bits, jammed (B)       9.9 dB      0.47      1.0       30.4 dB     0.62      1.6
-20 bits, jammed           9.9 dB      0.41      0.6       30.4 dB     0.42      0.8
+float64 with the dither   9.9 dB      61        172       30.0 dB     27        98
+16 bits, truncated        9.9 dB      7.1       21        -1.1 dB     30,900    22,700
+18 bits, truncated (A)    9.9 dB      1.8       5.1       -1.0 dB     30,800    22,900
+20 bits, truncated        9.9 dB      0.59      1.6       30.0 dB     11        35
+16 bits, jammed           9.9 dB      1.1       3.1       30.0 dB     2.7       7.3
+18 bits, jammed (B)       9.9 dB      0.48      1.0       30.0 dB     0.66      1.8
+20 bits, jammed           9.9 dB      0.41      0.6       30.0 dB     0.43      0.8
 ========================  ==========  ========  ========  ==========  ========  ========
 
-The echo error is 18.8 dB after 60 steps and -0.9 dB after 1,000 steps for
-float64 and for every fixed-point row that still cancels, since sixty steps
-are not enough to converge from ``c = 1.0``. The rows marked A and B are the
-design width with the write-back of revision A and of revision B.
+The echo error of float64 is 18.8 dB after 60 steps, since sixty steps are
+not enough to converge from ``c = 1.0``, and -0.9 dB after 1,000 steps. With
+the dither, and for every fixed-point row that still cancels, it is 18.9 and
+-0.5 to -0.6 dB. The rows marked A and B are the design width with
+the write-back of revision A and of revision B. The ridge costs 0.4 dB here
+and moves the output by 27 LSB RMS, against a residual of about 250 LSB RMS.
 
 The model uses the formats of the specification, because the RTL implements
 them. The study supports 18 fraction bits for the stored matrix only together
 with the jammed write-back of revision B. With it the output stays within about
-half an LSB RMS of float64, 16 bits is about three times worse and 20 bits
-gains little. With the truncated write-back of revision A every element loses
-half an LSB per step on average, and the factor ``1/lambda`` accumulates that
-bias to about ``2^(m-1)`` LSB per element. Summed over the 32 rows it
-outweighs the smallest eigenvalues of ``P``, which sit near ``(1 - lambda)``
-over the strongest interference power. The matrix then stops being positive
-definite and the canceller diverges.
+half an LSB RMS of the dithered float64 RLS, 16 bits is two to four times worse
+and 20 bits gains little. With the truncated write-back of revision A every
+element loses half an LSB per step on average, and the factor ``1/lambda``
+accumulates that bias to about ``2^(m-1)`` LSB per element. Summed over the 32
+rows it outweighs the smallest eigenvalues of ``P``, which sit near
+``(1 - lambda)`` over the strongest interference power. The matrix then stops
+being positive definite and the canceller diverges. The dither does not help
+there.
 
-To see how long each format lasts, we trained at every sample and checked the
-smallest eigenvalue of the matrix that the sweep reads every 25 steps. The
-table gives the first step at which it was zero or below, within 30,000 steps.
+To see how long each format lasts, we trained at every sample of a scene of the
+same kind without echoes (seed 4) and checked the smallest eigenvalue of the
+matrix that the sweep reads every 25 steps. The table gives the first step at
+which it was zero or below, within 100,000 steps
+(``python3 model/precision.py breakdown``).
 
 ==========================  ===========  ===========  ===========
 format of ``P``             ``m = 8``    ``m = 10``   ``m = 12``
 ==========================  ===========  ===========  ===========
 16 bits, truncated          250          225          225
 18 bits, truncated (A)      650          450          425
-20 bits, truncated          1,275        1,050        900
-16 bits, jammed             1,650        4,250        1,525
-18 bits, jammed (B)         5,750        6,700        9,175
+20 bits, truncated          1,525        1,050        900
+16 bits, jammed             none         27,100       2,025
+18 bits, jammed (B)         none         none         26,925
 20 bits, jammed             none         none         none
 ==========================  ===========  ===========  ===========
 
 Revision A is therefore safe only if the host restarts training within a few
-hundred steps, and revision B keeps 18 fraction bits healthy for 5,750 to
-9,175 steps in this scene, depending on ``m``. Steps accumulate over every
-noise window between restarts. A design that trains without restarts needs the
-jammed write-back and 20 fraction bits (26-bit matrix words).
+hundred steps. Revision B keeps 18 fraction bits healthy through 100,000 steps
+at ``m = 8`` and 10, but at ``m = 12`` only for 26,925 steps in this scene.
+Steps accumulate over every noise window between restarts. A design that trains
+at ``m = 12`` and above without restarts needs the jammed write-back and 20
+fraction bits (26-bit matrix words).
 
 Hermitian matrix and bounds
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -290,87 +367,177 @@ diagonal stay exactly zero in both revisions. The matrix that each sweep reads
 is therefore exactly Hermitian and bounded. In revision B the lower triangle
 that the sweep writes differs from the mirror of the upper one by at most 2 LSB
 while the matrix is healthy, and that difference never accumulates because no
-sweep reads it. Bounded is not the same as healthy, though.
+sweep reads it. Bounded is not the same as healthy, though
+(``python3 model/precision.py long``).
 
-=======================  ===================  ===================  =====================
-run (``m = 10``)         matrix scale         first indefinite     afterwards
-=======================  ===================  ===================  =====================
-revision A               0                    by step 500          saturated words
-revision B               3, no hold           step 6,700           saturated words
-revision B, full read    3, no hold           step 5,900           not run further
-=======================  ===================  ===================  =====================
+===========================  ============  ======================  ===============
+run                          matrix scale  first indefinite        afterwards
+===========================  ============  ======================  ===============
+revision A, ``m = 10``       0             by step 500             saturated words
+revision B, ``m = 10``       0, no hold    none in 100,000 steps
+revision B, full read        0, no hold    step 6,100              saturated words
+revision B, ``m = 15``       0, no hold    step 12,300             saturated words
+===========================  ============  ======================  ===============
 
-In revision B the noise-only directions of ``P`` settle near 98, so the
-matrix scale rises to 3 and the hold never engages. The smallest eigenvalue of
-the float64 RLS that runs alongside stays near 1.4e-3, while revision B's
-matrix turns indefinite at step 6,700, after which its words run into
-saturation and the canceller is lost.
+In revision B at ``m = 10`` the largest word stays near 11.0 (2,901,865 at
+most), so the scale stays at 0 and the hold never engages. The smallest
+eigenvalue in each stretch of 10,000 steps lies between 1.16e-3 and 1.29e-3,
+close to the 1.41e-3 of the float64 RLS that runs alongside.
 
-The third row reads the full stored matrix instead of the upper triangle.
-There the two triangles drift apart, from 16 LSB after 1,000 steps to 328 LSB
-after 5,000, and the matrix turns indefinite at step 5,900, so the
-upper-triangle rule gains 800 steps here.
+The third row reads the full stored matrix instead of the upper triangle. There
+the two triangles drift apart, from 14 LSB after 1,000 steps to 1,184 LSB after
+5,000, and the matrix turns indefinite at step 6,100, so the upper-triangle
+rule is what keeps revision B healthy at ``m = 10``.
+
+At ``m = 15`` revision B turns indefinite at step 12,300. Every write-back
+rounds every word, and ``1/lambda`` carries those errors for about ``2^m``
+steps, so they build up roughly as the square root of ``2^m``, while the
+smallest eigenvalues of ``P`` shrink as ``2^-m``. Here the smallest eigenvalue
+reaches 6.3e-4 in the first 4,000 steps, where float64 reaches 3.9e-4, and
+1.0e-4 in steps 8,001 to 12,000, where float64 reaches 1.4e-4. Then it goes
+negative. At ``m = 12`` the same happens after 20,000 to 27,000 steps (the
+table above and *Tracking and the noise floor* below).
 
 Quiet reference antenna
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 With reference antenna 2 silent (zeros, clip flags clear) at ``m = 4``, its
-rows and columns stay out of the ``1/lambda`` scaling, so its diagonal
-elements keep the 1.0 of initialization through every halving. We ran 1,500
-steps with the antenna silent and 1,500 with it back.
+rows and columns stay out of the ``1/lambda`` scaling in the three steps out of
+four in which the dither lands on another antenna. We ran 1,500 steps with the
+antenna silent and 1,500 with it back (``python3 model/precision.py quiet``).
 
-=======================  =================  ===============  ==================  =====================
+=======================  =================  ===============  ==================  ==================
 revision, period         steps in hold      matrix scale     largest word        matrix at the end
-=======================  =================  ===============  ==================  =====================
-A, antenna silent        15 of 1,500        8                saturated           indefinite (step 170)
-B, antenna silent        461 of 1,500       8                4,450,775 (17.0)    positive definite
-B, antenna back          705 of 1,500       8                4,446,271 (17.0)    positive definite
-=======================  =================  ===============  ==================  =====================
+=======================  =================  ===============  ==================  ==================
+A, antenna silent        0 of 1,500         4                4,411,394 (16.8)    positive definite
+A, antenna back          0 of 1,500         4                3,348,704 (12.8)    positive definite
+B, antenna silent        0 of 1,500         4                4,411,533 (16.8)    positive definite
+B, antenna back          0 of 1,500         4                3,365,273 (12.8)    positive definite
+=======================  =================  ===============  ==================  ==================
 
-At ``m = 4`` the noise-only directions of the other antennas settle near
-``(1 - lambda)`` over the noise power, about 5,900, which is above the top
-of the scale (``16 2^8 = 4,096``), so the forgetting holds whenever they reach
-it, in about a third of the steps while the antenna is silent and half once it
-is back. In revision B the matrix stays inside 24 bits and positive definite.
-Revision A's truncation bias makes its matrix indefinite within 170 steps, for
-the reason given above.
+At ``m = 4`` the dither bounds the noise-only directions (see the table of
+*Regularizing dither*), so the scale stops at 4, half-way to its top of 8, and
+the hold never engages. The matrix stays positive definite through all 3,000
+steps in both revisions. Revision A survives here because at ``m = 4`` its
+truncation bias builds up to only about 8 LSB per element.
 
 Tracking and the noise floor
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``python3 model/precision.py floors`` runs the scene of the tracking cases:
-three narrowband interferers at -20 dBFS on every reference, a three-tap
-coupling of the references (noise included) into each coil, and the same
-noise floor on every channel. The coupling changes after 300 steps at
-``m = 6`` (3,000 at ``m = 10``), training goes on for 200 (2,000) more, and
-60 echoes are cancelled after an update-only pass. The rejection is that of
-the coil interference, with the coil's own noise taken off.
+``python3 model/precision.py floors --jobs 3`` runs the scene of the tracking
+cases: three narrowband interferers at -20 dBFS on every reference, a three-tap
+coupling of the references (noise included) into each coil, and the same noise
+floor on every channel. In the quiet variant reference antenna 2 receives no
+interferer and only its own complex noise of 1 LSB RMS. We train at every other
+sample from ``c = 1.0``, change the coupling after 1,100 steps or four
+forgetting memories (``4 2^m`` steps), whichever is more, go on for 200 steps
+or two memories, and cancel 60 echoes after an update-only pass. The rejection
+is that of the coil interference, with the coil's own noise taken off. The
+tables give revision B's rejection in dB with plain float64 in parentheses.
 
-===========  ===  =======  ==========  ==========  ============  =============
-noise floor  m    float64  revision A  revision B  scale (A, B)  steps in hold
-===========  ===  =======  ==========  ==========  ============  =============
--40 dBFS     6    20.8     20.6        20.8        4, 4          0
--50 dBFS     6    22.6     22.0        22.5        6, 6          0
--60 dBFS     6    23.9     22.8        23.9        7, 7          0
--70 dBFS     6    24.1     23.0        24.3        8, 8          0
--80 dBFS     6    24.2     23.1        24.6        8, 8          0
--90 dBFS     6    24.2     23.2        23.9        8, 8          0
--40 dBFS     10   15.8     -18.5       15.0        0, 0          0
--50 dBFS     10   15.8     -18.6       14.5        0, 2          0
--60 dBFS     10   15.8     -18.6       14.3        0, 3          0
--70 dBFS     10   15.8     -18.6       12.1        0, 3          0
--80 dBFS     10   15.8     -18.6       14.6        0, 3          0
--90 dBFS     10   15.8     -18.6       15.8        0, 3          0
-===========  ===  =======  ==========  ==========  ============  =============
+=======  =================  ===========  ===========  ===========  ===========  ===========  ===========
+``m``    steps before and   -50 dBFS     -60 dBFS     -65 dBFS     -70 dBFS     -80 dBFS     -90 dBFS
+         after the change
+=======  =================  ===========  ===========  ===========  ===========  ===========  ===========
+4        1,100 and 200      28.6 (32.8)  29.8 (42.7)  29.8 (47.8)  29.8 (52.7)  29.8 (61.5)  29.7 (69.4)
+6        1,100 and 200      19.4 (18.9)  19.6 (18.1)  19.0 (17.7)  19.3 (17.8)  19.1 (17.5)  19.4 (17.3)
+8        1,100 and 512      15.8 (16.1)  15.7 (16.1)  15.8 (16.1)  15.5 (16.1)  15.4 (16.0)  16.0 (16.0)
+10       4,096 and 2,048    15.3 (15.2)  15.4 (15.3)  15.7 (15.3)  15.1 (15.3)  15.3 (15.3)  15.3 (15.3)
+12       16,384 and 8,192   10.2 (14.4)  13.4 (14.4)  11.7 (14.4)  14.5 (14.4)  12.7 (14.4)  15.6 (14.4)
+15       131,072 and        38.7 (14.7)  44.4 (14.7)  45.7 (14.7)  46.3 (14.7)  46.5 (14.7)  46.6 (14.7)
+         65,536
+=======  =================  ===========  ===========  ===========  ===========  ===========  ===========
 
-The rejection is in dB. At ``m = 6`` 500 steps are too few for the matrix to
-settle below -60 dBFS, so the scale stops at 8, below its top of 10, and
-both revisions follow float64 within 1.4 dB at every floor. At ``m = 10``
-the 5,000 steps lie beyond revision A's healthy life, and its canceller is lost.
-Revision B stays within 1.3 dB of float64 but at -70 dBFS, where it is 3.7 dB
-short. The tracking cases are the ``m = 6`` run at -50 dBFS and an ``m = 8``
-run with ``c = 4`` and 500 steps after the change (``tests/cases/tracking_m6``
-and ``tracking_m8``).
+With reference antenna 2 quiet:
+
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+``m``    -50 dBFS     -60 dBFS     -65 dBFS     -70 dBFS     -80 dBFS     -90 dBFS
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+4        27.4 (32.0)  27.9 (42.5)  27.9 (47.5)  27.9 (52.1)  27.8 (61.5)  27.8 (69.7)
+6        19.2 (18.8)  18.8 (18.2)  19.0 (17.9)  19.0 (18.0)  19.0 (18.4)  19.3 (18.6)
+8        15.3 (15.6)  15.2 (15.6)  15.3 (15.6)  15.3 (15.6)  15.4 (15.6)  15.2 (15.6)
+10       14.4 (14.4)  14.2 (14.4)  14.4 (14.4)  14.3 (14.4)  14.4 (14.4)  14.3 (14.4)
+12       12.0 (14.5)  7.8 (14.4)   9.1 (14.4)   5.1 (14.4)   -7.4 (14.4)  6.8 (14.4)
+15       37.6 (15.1)  43.6 (15.1)  45.1 (15.1)  45.8 (15.1)  46.1 (15.1)  46.2 (15.1)
+=======  ===========  ===========  ===========  ===========  ===========  ===========
+
+The figures other than the rejection hardly depend on the floor. The next table
+gives their range over the six floors, every channel at the floor first and the
+quiet antenna second.
+
+=====  =============  =====  =====================  ===============  ====================
+``m``  float64 with   scale  revision B first       revision A       revision A first
+       the dither            indefinite             rejection        indefinite
+=====  =============  =====  =====================  ===============  ====================
+4      28.6 to 29.8,  4      none                   the same as      none
+       27.4 to 27.9                                 revision B
+6      19.3,          5      none                   16.7 to 17.1,    none
+       19.0 to 19.3                                 17.9 to 18.5
+8      15.7 to 15.8,  2      none                   -16.1 to -16.0,  step 1,150 to 1,170,
+       15.3 to 15.4                                 9.0 to 9.5       none
+10     15.2,          0      none                   -20.5,           step 1,870 to 1,890,
+       14.3                                         -21.1 to -20.9   step 2,030 to 2,040
+12     14.3 to 14.4,  0      none,                  -17.5 to -17.4,  step 2,430 to 2,480,
+       14.4                  step 20,650 to 23,950  -17.8            step 2,210 to 2,260
+                             at -65 dBFS and below
+15     14.7,          0      none                   -15.6 to -15.4,  step 1,240 to 1,280,
+       15.1                                         -18.7            step 2,400 to 2,540
+=====  =============  =====  =====================  ===============  ====================
+
+No run of revision B held the forgetting or gave a negative ``u^H pi``, and the
+matrix scale ends at 4, 5, 2 and 0 for ``m = 4``, 6, 8 and 10 and above, in
+both revisions and at every floor. The matrix is checked every 10 steps. From
+``m = 4`` to 10 revision B follows the dithered float64 RLS within 0.5 dB. At
+``m = 4`` that is the ridge cost described above. At ``m = 6`` the ridge helps
+tracking, and the block is 0.4 to 2.1 dB ahead of plain float64. At ``m = 12``
+the rounding of the long memory takes over (see *Hermitian matrix and bounds*).
+Revision B's rejection scatters between -7.4 and 15.6 dB against 14.4 dB, and
+with the quiet antenna the matrix turns indefinite. At ``m = 15`` the block is
+far ahead of float64 (37.6 to 46.6 dB against 14.7 and 15.1 dB). This too comes
+from rounding and not from accuracy. The block no longer runs exponentially
+weighted RLS with this ``lambda``, and in this scene it forgets faster, which
+suits a change of the coupling. Revision A loses positive definiteness within
+1,150 to 2,540 steps at ``m = 8`` and above, and its canceller is lost. The
+exception is the quiet antenna at ``m = 8``, where its matrix stays positive
+definite through the run and it reaches 9.0 to 9.5 dB.
+
+Forgetting exponents
+^^^^^^^^^^^^^^^^^^^^
+
+``python3 model/precision.py sweep --jobs 3`` runs the same scene at -65 dBFS
+for every ``m``, with 1,100 steps before the change and 200 after, every
+channel at the floor and with the quiet antenna. The rejection is in dB, and
+the steps count the 1,300 steps of the run.
+
+=======  =======  ========  ==========  ========  ==========  ==========  ===========  ========  ===========
+``m``    float64  float64   revision B  steps in  steps with  first       revision B,  steps in  first
+                  with the              hold      negative    indefinite  quiet        hold,     indefinite,
+                  dither                          ``u^H pi``                           quiet     quiet
+=======  =======  ========  ==========  ========  ==========  ==========  ===========  ========  ===========
+0        35.5     -1.6      -19.9       90        975         100         -20.1        32        20
+1        37.9     1.1       -19.9       58        993         80          -20.0        44        50
+2        40.3     5.0       -19.9       284       485         720         -20.0        39        90
+3        44.1     16.3      16.9        82        0           none        14.7         2         none
+4        47.8     29.8      29.8        0         0           none        27.9         0         none
+5        39.3     37.5      37.5        0         0           none        36.4         0         none
+6        17.7     19.3      19.0        0         0           none        19.0         0         none
+7        7.5      7.4       7.7         0         0           none        7.3          0         none
+8        1.6      1.4       1.5         0         0           none        1.4          0         none
+9 to 15  -1.5 to  -1.5 to   -1.5 to     0         0           none        -1.5 to      0         none
+         -3.7     -3.7      -3.8                                          -3.5
+=======  =======  ========  ==========  ========  ==========  ==========  ===========  ========  ===========
+
+The rule still fails at ``m = 3`` and below. At ``m = 2`` and below the hold
+engages in 32 to 284 steps, ``u^H pi`` is negative in 485 to 1,074 steps (STATUS.NEGATIVE in
+revision B), the stored matrix turns indefinite within 20 to 720 steps, and
+the cleaned output carries about 20 dB more interference than the coils. At
+``m = 3`` the hold still engages for ``pi`` at 32 (82 steps, and 2 with the
+quiet antenna). The matrix stays positive definite there, but the ridge at
+-24 dBFS limits the rejection to 17 dB (15 dB with the quiet antenna) where float64
+reaches 44 dB. From ``m = 4`` on no run holds. At ``m = 9`` and above 200 steps
+after the change are too few for any of them to follow it, and the noise floor
+runs above are longer. Revision A gives the same figures within 0.1 dB at
+``m = 5`` and below, and 0.2 to 2.2 dB less at ``m = 6`` to 8.
 
 Running the model
 -----------------
@@ -381,11 +548,13 @@ command                                                         time on one core
 ``python3 model/gen_cases.py``                                  about 30 s
 ``python3 model/gen_cases.py --revision B``                     about 30 s
 ``python3 -m pytest -p no:cacheprovider model/test_model.py``   about 1 s
-``python3 model/precision.py formats``                          about 10 s
-``python3 model/precision.py breakdown``                        about 1 min
-``python3 model/precision.py long``                             about 2 min
-``python3 model/precision.py quiet``                            about 3 s
-``python3 model/precision.py floors``                           about 1 min
+``python3 model/precision.py formats``                          about 15 s
+``python3 model/precision.py breakdown``                        about 6 min
+``python3 model/precision.py long``                             about 4 min
+``python3 model/precision.py quiet``                            about 5 s
+``python3 model/precision.py floors``                           about 75 min, 25 min with
+                                                                ``--jobs 3``
+``python3 model/precision.py sweep``                            about 90 s
 ==============================================================  ================
 
 Every script pins numpy to one thread. The tests cover the constant tables,

@@ -6,6 +6,7 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import argparse
+import multiprocessing
 import time
 
 import numpy as np
@@ -71,9 +72,10 @@ def emi_scene(length, seed, interference_dbfs=-12.0, noise_dbfs=-50.0, echo_dbfs
     return {"interference": channels, "noise": noise, "echo": echo}
 
 
-def tracking_scene(length, seed, change, noise_dbfs=-50.0, interferer_dbfs=-20.0, taps=3):
+def tracking_scene(length, seed, change, noise_dbfs=-50.0, interferer_dbfs=-20.0, taps=3, quiet_reference=None):
     """Three narrowband interferers on every reference and a three-tap coupling of the
-    references into each coil that changes at sample change."""
+    references into each coil that changes at sample change. A quiet reference antenna
+    receives no interferer and only its own complex noise of 1 LSB RMS."""
     rng = np.random.default_rng(seed)
     n = np.arange(length)
     waves = []
@@ -84,6 +86,9 @@ def tracking_scene(length, seed, change, noise_dbfs=-50.0, interferer_dbfs=-20.0
     mixing = (rng.normal(size=(emip.REFERENCES, 3)) + 1j * rng.normal(size=(emip.REFERENCES, 3))) / np.sqrt(2)
     sigma = np.sqrt(10 ** (noise_dbfs / 10) / 2)
     noise = sigma * (rng.normal(size=(8, length)) + 1j * rng.normal(size=(8, length)))
+    if quiet_reference is not None:
+        mixing[quiet_reference] = 0
+        noise[emip.COILS + quiet_reference] *= 1 / (FULL_SCALE * sigma * np.sqrt(2))
     references = 10 ** (interferer_dbfs / 20) * (mixing @ np.array(waves))
 
     # The coils take the references as received, their noise included.
@@ -127,10 +132,14 @@ def as_complex(pair, scale=FULL_SCALE):
 
 
 # Float64 RLS of the same structure, with the silent-antenna rule and without the
-# matrix scale, which float64 does not need
+# matrix scale, which float64 does not need. With dither set it trains on the core's
+# dithered regressor, so its difference from the core is rounding alone.
 class FloatRls:
-    def __init__(self, scale, m):
+    def __init__(self, scale, m, dither=False):
         self.m = m
+        self.dither = dither
+        self.dither_index = 0
+        self.dither_lfsr = emip.DITHER_SEED
         self.p = scale * np.eye(emip.TAPS_TOTAL, dtype=complex)
         self.pi = np.zeros(emip.TAPS_TOTAL, complex)
         self.k = np.zeros(emip.TAPS_TOTAL, complex)
@@ -143,8 +152,21 @@ class FloatRls:
             self.w += self.k[None, :] * np.conj(self.xi)[:, None]
             self.pending = False
 
+    def dithered(self, u):
+        amplitude = 2 ** emip.DITHER_SHIFT[self.m]
+        j = self.dither_index
+        re = u[j].real * FULL_SCALE + (-amplitude if self.dither_lfsr & 1 else amplitude)
+        im = u[j].imag * FULL_SCALE + (-amplitude if self.dither_lfsr & 2 else amplitude)
+        u = u.copy()
+        u[j] = complex(np.clip(re, -32767, 32767), np.clip(im, -32767, 32767)) / FULL_SCALE
+        self.dither_index = (j + 1) % emip.TAPS_TOTAL
+        self.dither_lfsr = emip.dither_next(self.dither_lfsr)
+        return u
+
     def train(self, u, d):
         self.apply_update()
+        if self.dither:
+            u = self.dithered(u)
         xi = d - np.conj(self.w) @ u
         quiet = np.array([not u[antenna::emip.REFERENCES].any() for antenna in range(emip.REFERENCES)])
         quiet = quiet[np.arange(emip.TAPS_TOTAL) % emip.REFERENCES]
@@ -171,10 +193,10 @@ def fixed_cancel(u, d, train, window, p_fraction=18, jam=False, m=10):
     return np.stack([as_complex(core.predict(u[n], d[n])) for n in window], axis=1)
 
 
-def float_cancel(u, d, train, window, m=10):
+def float_cancel(u, d, train, window, m=10, dither=False):
     u_complex = as_complex(u)
     d_complex = as_complex(d)
-    rls = FloatRls(1.0, m)
+    rls = FloatRls(1.0, m, dither)
     for n in train:
         rls.train(u_complex[n], d_complex[n])
     rls.apply_update()
@@ -209,8 +231,7 @@ def positive_definite(core):
 
 
 # Studies
-FORMATS = (("float64", None, False),
-           ("P 16 fraction bits, truncated", 16, False),
+FORMATS = (("P 16 fraction bits, truncated", 16, False),
            ("P 18 fraction bits, truncated (revision A)", 18, False),
            ("P 20 fraction bits, truncated", 20, False),
            ("P 16 fraction bits, jammed", 16, True),
@@ -219,7 +240,8 @@ FORMATS = (("float64", None, False),
 
 
 def format_study(seeds=(1, 2, 3), windows=(60, 1000), train_samples=2400, echo_samples=600):
-    """Figures averaged over the seeds, trained at every other sample as at 685-cycle spacing."""
+    """Figures averaged over the seeds, trained at every other sample as at 685-cycle spacing.
+    Float64 with the dither is compared with plain float64, and the formats with it."""
     length = train_samples + echo_samples
     collected = {}
     for seed in seeds:
@@ -231,12 +253,13 @@ def format_study(seeds=(1, 2, 3), windows=(60, 1000), train_samples=2400, echo_s
         window = np.arange(train_samples, length)
         for steps in windows:
             train = np.arange(train_samples - 2 * steps + 1, train_samples, 2)
-            reference = float_cancel(u, d, train, window)
+            plain = float_cancel(u, d, train, window)
+            dithered = float_cancel(u, d, train, window, dither=True)
+            rows = {"float64": figures(scene, window, plain),
+                    "float64 with the dither": figures(scene, window, dithered, plain)}
             for name, p_fraction, jam in FORMATS:
-                if p_fraction is None:
-                    row = figures(scene, window, reference)
-                else:
-                    row = figures(scene, window, fixed_cancel(u, d, train, window, p_fraction, jam), reference)
+                rows[name] = figures(scene, window, fixed_cancel(u, d, train, window, p_fraction, jam), dithered)
+            for name, row in rows.items():
                 for key, value in row.items():
                     collected.setdefault((name, steps), {}).setdefault(key, []).append(value)
     return {key: {figure: float(np.mean(values)) for figure, values in row.items()}
@@ -250,7 +273,7 @@ def long_scene(steps=100_000, seed=4):
     return model_arrays(re, im)
 
 
-def breakdown_study(forgets=(8, 10, 12), limit_steps=30_000, every=25):
+def breakdown_study(forgets=(8, 10, 12), limit_steps=100_000, every=25):
     """Steps until the matrix read by the sweep first has an eigenvalue at or below zero."""
     u, d = long_scene()
     table = {}
@@ -339,51 +362,107 @@ def quiet_run(jam, steps=3000, seed=5, m=4, quiet_reference=2):
     return rows
 
 
-def floor_run(noise_dbfs, m, jam, seed=23, before=600, after=400):
-    """Rejection of the tracking scene after the change, for the core and for float64 RLS."""
-    length = 7 + before + after + 61
-    scene = tracking_scene(length + 8, seed, 7 + before, noise_dbfs=noise_dbfs)
-    signal = scene["interference"] + scene["noise"]
-    re, im, clip = quantize(signal)
+def floor_trial(noise_dbfs, m, jams=(False, True), seed=23, before=300, after=200, quiet_reference=None,
+                every=10):
+    """Tracking scene trained at every other sample, the coupling changed after the first before
+    steps. Rejection after the change for float64 RLS, plain and dithered, and for the core of each
+    write-back, with its matrix scale, steps in hold, steps with u^H pi < 0 and the first step,
+    checked every few, with the stored matrix not positive definite."""
+    length = 7 + 2 * (before + after) + 61
+    scene = tracking_scene(length + 8, seed, 7 + 2 * before, noise_dbfs=noise_dbfs,
+                           quiet_reference=quiet_reference)
+    re, im, clip = quantize(scene["interference"] + scene["noise"])
     assert not clip.any()
     u, d = model_arrays(re, im)
-    window = np.arange(7 + before + after + 1, length)
-    train = np.arange(7, 7 + before + after, 2)
-    core = emip.Core(18, jam)
-    rls = FloatRls(1.0, m)
-    u_complex, d_complex = as_complex(u), as_complex(d)
-    hold_steps = 0
-    for n in train:
-        staged = core.train(u[n], d[n], m)
-        core.commit(staged)
-        hold_steps += staged.hold
-        rls.train(u_complex[n], d_complex[n])
-    core.apply_update()
-    rls.apply_update()
+    window = np.arange(length - 60, length)
+    train = np.arange(7, length - 61, 2)
     interference = scene["interference"][:emip.COILS, window]
     noise = scene["noise"][:emip.COILS, window]
     rejection = lambda cleaned: db(np.mean(np.abs(interference) ** 2) / np.mean(np.abs(cleaned - noise) ** 2))
-    fixed = np.stack([as_complex(core.predict(u[n], d[n])) for n in window], axis=1)
-    floating = np.stack([rls.predict(u_complex[n], d_complex[n]) for n in window], axis=1)
-    return rejection(fixed), rejection(floating), core.scale, hold_steps
+
+    trial = {}
+    u_complex, d_complex = as_complex(u), as_complex(d)
+    for name, dither in (("float64", False), ("dithered", True)):
+        rls = FloatRls(1.0, m, dither)
+        for n in train:
+            rls.train(u_complex[n], d_complex[n])
+        rls.apply_update()
+        trial[name] = rejection(np.stack([rls.predict(u_complex[n], d_complex[n]) for n in window], axis=1))
+
+    for jam in jams:
+        core = emip.Core(18, jam)
+        row = {"hold_steps": 0, "negative_steps": 0, "first_indefinite": None}
+        for step, n in enumerate(train, 1):
+            staged = core.train(u[n], d[n], m)
+            core.commit(staged)
+            row["hold_steps"] += staged.hold
+            row["negative_steps"] += staged.negative
+            if row["first_indefinite"] is None and step % every == 0 and not positive_definite(core):
+                row["first_indefinite"] = step
+        core.apply_update()
+        row["rejection"] = rejection(np.stack([as_complex(core.predict(u[n], d[n])) for n in window], axis=1))
+        row["scale"] = core.scale
+        trial[jam] = row
+    return trial
+
+
+def floor_run(noise_dbfs, m, jam, seed=23, before=600, after=400, quiet_reference=None):
+    """Rejection of the core and of float64 RLS, scale and steps in hold; before and after in samples."""
+    trial = floor_trial(noise_dbfs, m, (jam,), seed, before // 2, after // 2, quiet_reference)
+    return trial[jam]["rejection"], trial["float64"], trial[jam]["scale"], trial[jam]["hold_steps"]
+
+
+# At least 1,100 steps before the change and 200 after, and four and two forgetting memories
+def floor_schedule(m):
+    return max(1100, 4 << m), max(200, 2 << m)
+
+
+def floor_row(arguments):
+    noise_dbfs, m, quiet_reference, before, after = arguments
+    return floor_trial(noise_dbfs, m, before=before, after=after, quiet_reference=quiet_reference)
+
+
+def print_floor_rows(trials, jobs):
+    longest_first = sorted(trials, key=lambda trial: -trial[3])
+    with multiprocessing.Pool(jobs) as pool:
+        rows = dict(zip(longest_first, pool.map(floor_row, longest_first, chunksize=1)))
+    print("scene   noise floor   m  steps (before, after)  float64  dithered   rev A   rev B  scale A, B"
+          "  hold A, B  negative x A, B  indefinite A, B")
+    for trial in trials:
+        noise_dbfs, m, quiet_reference, before, after = trial
+        a, b = rows[trial][False], rows[trial][True]
+        print("%-6s  %6.0f dBFS  %2d  %7d %6d  %14.1f  %8.1f  %6.1f  %6.1f  %5d %4d  %5d %4d  %7d %7d  %7s %7s"
+              % ("all" if quiet_reference is None else "quiet", noise_dbfs, m, before, after,
+                 rows[trial]["float64"], rows[trial]["dithered"], a["rejection"], b["rejection"],
+                 a["scale"], b["scale"], a["hold_steps"], b["hold_steps"],
+                 a["negative_steps"], b["negative_steps"], a["first_indefinite"], b["first_indefinite"]))
 
 
 # Reports
-def report_floors():
-    print("Tracking scene with the coupling changed after 300 steps (m = 6) or 3,000 steps (m = 10)")
-    print("rejection after the change in dB, matrix scale at the end, steps in hold")
-    print("noise floor  m   float64  revision A  revision B  scale (A, B)  steps in hold (A, B)")
-    for m, before, after in ((6, 600, 400), (10, 6000, 4000)):
-        for noise_dbfs in (-40.0, -50.0, -60.0, -70.0, -80.0, -90.0):
-            a = floor_run(noise_dbfs, m, False, before=before, after=after)
-            b = floor_run(noise_dbfs, m, True, before=before, after=after)
-            print("%6.0f dBFS  %2d  %7.1f  %10.1f  %10.1f  %5d %5d   %5d %5d"
-                  % (noise_dbfs, m, b[1], a[0], b[0], a[2], b[2], a[3], b[3]), flush=True)
+FLOORS = (-50.0, -60.0, -65.0, -70.0, -80.0, -90.0)
+FLOOR_FORGETS = (4, 6, 8, 10, 12, 15)
+
+
+def report_floors(jobs=1):
+    print("Tracking scene, coupling changed after the first steps; rejection after the change in dB,")
+    print("float64 plain and with the dither, final matrix scale, steps in hold, steps with u^H pi < 0,")
+    print("first step (checked every 10) with the stored P not positive definite")
+    print("(scene all: every channel at the floor; quiet: reference antenna 2 carries only 1 LSB RMS of noise)")
+    trials = [(noise_dbfs, m, quiet_reference) + floor_schedule(m)
+              for quiet_reference in (None, 2) for m in FLOOR_FORGETS for noise_dbfs in FLOORS]
+    print_floor_rows(trials, jobs)
+
+
+def report_sweep(jobs=1):
+    print("Every forgetting exponent at -65 dBFS, 1,100 steps and 200 after the change, columns as for floors")
+    trials = [(-65.0, m, quiet_reference, 1100, 200) for quiet_reference in (None, 2) for m in range(16)]
+    print_floor_rows(trials, jobs)
 
 
 def report_formats():
     table = format_study()
-    print("Formats, mean of three scenes; rejection and echo error in dB, difference from float64 in output LSB")
+    print("Formats, mean of three scenes; rejection and echo error in dB, difference in output LSB")
+    print("from float64 (for float64 with the dither) or from float64 with the dither (for the formats)")
     for (name, steps), row in table.items():
         extra = "  rms %6.2f  max %7.1f" % (row["rms_lsb"], row["max_lsb"]) if "rms_lsb" in row else ""
         print("%-44s %5d steps  rejection %6.1f  echo error %6.1f%s"
@@ -391,18 +470,19 @@ def report_formats():
 
 
 def report_breakdown():
-    print("Steps to the first eigenvalue at or below zero (None: none within 30,000 steps)")
+    print("Steps to the first eigenvalue at or below zero (None: none within 100,000 steps)")
     for (jam, p_fraction, m), failed in breakdown_study().items():
         print("%-9s  P %d fraction bits  m %2d  %s" % ("jammed" if jam else "truncated", p_fraction, m, failed))
 
 
 def report_long():
-    for jam, upper_read, steps in ((False, True, 100_000), (True, True, 100_000), (True, False, 10_000)):
+    for jam, upper_read, steps, m in ((False, True, 100_000, 10), (True, True, 100_000, 10),
+                                      (True, False, 10_000, 10), (True, True, 40_000, 15)):
         started = time.time()
-        summary, table = long_run(steps, jam=jam, upper_read=upper_read, reference=jam and upper_read)
-        print("%s, %s read, %d steps (%.0f s): %s" % ("jammed" if jam else "truncated",
-                                                       "upper-triangle" if upper_read else "full", steps,
-                                                       time.time() - started, summary))
+        summary, table = long_run(steps, m, jam, upper_read, reference=jam and upper_read)
+        print("%s, %s read, m %d, %d steps (%.0f s): %s" % ("jammed" if jam else "truncated",
+                                                             "upper-triangle" if upper_read else "full", m,
+                                                             steps, time.time() - started, summary))
         print("    up to step  largest |word|  triangle LSB  smallest eigenvalue  float64     hold steps")
         for step, largest, triangle, smallest, smallest_float, hold_steps in table:
             reference = "%10.3e" % smallest_float if np.isfinite(smallest_float) else "%10s" % "--"
@@ -416,15 +496,20 @@ def report_quiet():
 
 
 if __name__ == "__main__":
-    studies = ["formats", "breakdown", "long", "quiet", "floors"]
+    studies = ["formats", "breakdown", "long", "quiet", "floors", "sweep"]
     parser = argparse.ArgumentParser()
     parser.add_argument("study", nargs="*", help="any of %s, all by default" % ", ".join(studies))
-    selected = parser.parse_args().study or studies
+    parser.add_argument("--jobs", type=int, default=1, help="processes for floors and sweep")
+    arguments = parser.parse_args()
+    selected = arguments.study or studies
     for study in selected:
         if study not in studies:
             parser.error("unknown study " + study)
     for study in selected:
         started = time.time()
-        globals()["report_" + study]()
+        if study in ("floors", "sweep"):
+            globals()["report_" + study](arguments.jobs)
+        else:
+            globals()["report_" + study]()
         print("(%s: %.0f s)" % (study, time.time() - started))
         print()
