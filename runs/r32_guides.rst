@@ -22,9 +22,9 @@ content stamps)::
 The 42 overflows lie at x 842 um, y 994 um and at the die's left edge, away from the
 banks. The detailed router then converged:
 
-===========  ==========================  ===========================
+===========  ===========================  ===========================
 iteration    r30 (repair stage's guides)  r32 (stage's adjustments)
-===========  ==========================  ===========================
+===========  ===========================  ===========================
 0            49,209                       41,617
 1            17,637                       13,758
 2            15,819                       11,846
@@ -32,7 +32,7 @@ iteration    r30 (repair stage's guides)  r32 (stage's adjustments)
 4            472                          0
 last         158 after 30                 0 after 5
 time         about 4 h                    57 min
-===========  ==========================  ===========================
+===========  ===========================  ===========================
 
 The drawn wires then broke the antenna rule on 268 nets. The stage's antenna round
 placed diodes (three iterations to 0 violations), but its detailed route stopped at
