@@ -104,7 +104,7 @@ echo_phases    echoes in the early, middle and late sweep, in the gain and just 
 clip           coil and reference clip flags on samples that would train, the clean run and
                STATUS.CLEAN, a clipped gap during a step, clipped echoes, both gates high
 quiet          reference antenna 2 silent at ``m = 4`` and back, then faint (a constant 1 LSB) at
-               ``m = 0`` until the matrix scale reaches its top of 6 and STATUS.HOLD reads 1,
+               ``m = 0`` until the matrix scale reaches its top of 4 and STATUS.HOLD reads 1,
                then a restart at ``m = 0`` in which ``pi`` reaches 32 below the top and holds
                the forgetting
 restart        RESTART during an update-only pass, in the sweep and in the weight pass of a
@@ -127,18 +127,34 @@ tracking_m6    TRAIN at ``m = 6`` with ``c = 1``, seven gap samples, 600 noise s
                steps) of the tracking scene below after a restart, a change of the coupling,
                400 more, one gap sample and 60 echoes
 tracking_m8    the same at ``m = 8`` with ``c = 4`` and 1,000 noise samples after the change
+quiet_noise    the tracking schedule at ``m = 6`` with 2,200 noise samples (1,100 steps) before
+               the change, reference 3 without interferer and at its own complex noise of
+               1 LSB RMS, and STATUS read at the end with HOLD (and NEGATIVE in revision B)
+               clear
+floor_65       the same with every channel at a -65 dBFS noise floor and interferers on all
+               four references
 =============  ==============================================================================
 
-The tracking cases also carry the ideal cleaned output of each echo (the echo
+The tracking cases, quiet_noise and floor_65 also carry the ideal cleaned output of each echo (the echo
 and the coil's own noise, quantized) and the rejection that float64 RLS reaches
 on the same samples. The generator asserts, and the testbench measures on the
 design's outputs, that the cleaned echoes remove at least that rejection less
 1 dB of the coil interference in revision B, and less 4 dB in revision A,
-because tracking_m8 trains 800 steps and the truncated write-back of revision
-A stays healthy for about 650 at ``m = 8`` (see *Precision study*). The model
-gives 22.0 and 13.7 dB in revision A and 22.5 and 17.1 dB in revision B,
-against 22.6 and 17.1 dB for float64. The nine other cases are about 830,000
-``clk_core`` cycles long and the two tracking cases 1,880,000.
+because those cases train 800 to 1,300 steps and the truncated write-back of
+revision A is not healthy that long (see *Precision study*).
+
+=============  ==========  ==========  =======  =======
+case           revision A  revision B  float64  steps
+=============  ==========  ==========  =======  =======
+tracking_m6    21.4 dB     21.7 dB     22.6 dB  500
+tracking_m8    15.0 dB     16.8 dB     17.1 dB  800
+quiet_noise    21.0 dB     20.8 dB     19.6 dB  1,300
+floor_65       17.3 dB     18.9 dB     15.4 dB  1,300
+=============  ==========  ==========  =======  =======
+
+Revision B's tracking_m6 clears its bound by only 0.1 dB. The nine other cases
+are about 830,000 ``clk_core`` cycles long, the two tracking cases 1,880,000 and
+quiet_noise and floor_65 1,830,000 each.
 
 ``python3 model/gen_cases.py --revision B`` writes the same cases for revision
 B, with the model at revision B, into folders named ``revb_`` and the case
