@@ -12,10 +12,10 @@ give figures within 1 ps of these in every comparison below.
 
 These layouts and views are of RTL 3c7a8d7. The RTL was mended since, in the
 register port's reset and in the forgetting rule (interface specification,
-section *Resets*; specification, section *Matrix scale and forgetting hold*),
-and the mended RTL has not been laid out yet, so its views, timing and spare
-figures may differ from those below. The pins, the outline and the function at
-the ports stay as described.
+section *Resets*; specification, sections *Matrix scale and forgetting hold*
+and *Regularizing dither*), and the mended RTL has not been laid out and signed
+off yet, so its views, timing and spare figures may differ from those below.
+The pins, the outline and the register map stay as described.
 
 Outline and pins
 ----------------
