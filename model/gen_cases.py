@@ -534,8 +534,92 @@ def regs(revision="A"):
     return case
 
 
+# Dither saturation
+def dither_plan(index, lfsr, extras):
+    """Steps from a dither state until each antenna's real and imaginary saturators have
+    clamped both ways, when each of the first extras steps takes one more sample. Gives
+    the number of steps and the signs wanted at (sample, antenna), from the first step on."""
+    wanted = {}
+    clamped = set()
+    position = 0
+    steps = 0
+    while len(clamped) < 4 * emip.REFERENCES:
+        tap, antenna = divmod(index, emip.REFERENCES)
+        negative = (lfsr & 1, lfsr >> 1 & 1)
+        if tap <= position:
+            assert (position - tap, antenna) not in wanted
+            wanted[position - tap, antenna] = negative
+            clamped.update((antenna, part, negative[part]) for part in range(2))
+        steps += 1
+        position += 2 if steps <= extras else 1
+        index = (index + 1) % emip.TAPS_TOTAL
+        lfsr = emip.dither_next(lfsr)
+    return steps, wanted
+
+
+def dither_saturation(case, t):
+    """Steps on full-scale references in which the dither pushes its element outward,
+    until all eight saturators have clamped in both directions."""
+    engine = emip.Emip(revision=case.revision)
+    engine.run(case.events() + [(t - case.last, emip.END, 0, 0)])
+    index, lfsr = engine.core.dither_index, engine.core.dither_lfsr
+
+    # A sample taken during a step moves the older taps within reach, at 140 cycles each.
+    def cycles(extras):
+        steps, _ = dither_plan(index, lfsr, extras)
+        return steps * STEP_SPACING + extras * (2 * SPACING - STEP_SPACING)
+    extras = min(range(emip.TAPS), key=cycles)
+    steps, wanted = dither_plan(index, lfsr, extras)
+
+    # Signs alternate unless a step wants them
+    full = emip.limit(16)
+    offered = []
+    def offer(cycle, text):
+        position = len(offered)
+        values = np.zeros(emip.REFERENCES, complex)
+        for antenna in range(emip.REFERENCES):
+            parity = (position + antenna) % 2
+            negative = wanted.get((position, antenna), (parity, 1 - parity))
+            values[antenna] = complex(-full if negative[0] else full, -full if negative[1] else full)
+        references(case, cycle, "noise", values)
+        case.expect(cycle, text)
+        offered.append(cycle)
+
+    for step in range(steps):
+        last = t
+        offer(t, "step")
+        if step < extras:
+            offer(t + SPACING, "accepted noise during a step")
+            t += 2 * SPACING
+        else:
+            t += STEP_SPACING
+
+    # A gap sample in the last step brings its update into the weights
+    references(case, last + SPACING, "gap", np.zeros(emip.REFERENCES))
+    case.expect(last + SPACING, "accepted gap during a step")
+    t = last + 2 * SPACING
+
+    # Every saturator clamps both ways in the model
+    engine = emip.Emip(revision=case.revision)
+    clamped = set()
+    dither = engine.core.dither
+    def watched(u, m):
+        ud = dither(u, m)
+        j = engine.core.dither_index
+        for part in range(2):
+            if abs(int(ud[part, j] - u[part, j])) < 1 << emip.DITHER_SHIFT[m]:
+                clamped.add((j % emip.REFERENCES, part, int(ud[part, j] < 0)))
+        return ud
+    engine.core.dither = watched
+    engine.run(case.events() + [(t - case.last, emip.END, 0, 0)])
+    assert len(clamped) == 4 * emip.REFERENCES, "%s: %d of 16 saturator directions clamp" % (
+        case.folder, len(clamped))
+    return t
+
+
 def overrun(revision="A"):
-    """Samples dropped during locked stretches, and the 680-cycle boundary after an update-only pass."""
+    """Samples dropped during locked stretches, the 680-cycle boundary after an update-only pass,
+    and the dither's saturators clamping at full-scale references."""
     case = Case("overrun", 17, revision)
     t = case.samples(200, ["noise"] * 8)
     step = t - SPACING
@@ -563,6 +647,7 @@ def overrun(revision="A"):
     case.expect(step + 680, "accepted gap during a step")
     case.expect(step + 1360, "predict")
     t = case.samples(step + 1360 + SPACING, ["echo", "gap"])
+    t = dither_saturation(case, t)
     case.end(t)
     return case
 
