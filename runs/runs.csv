@@ -76,3 +76,7 @@ r30-guides,2026-12-28,460efea (script in run record r30),global route probe,,,,3
 r30-drt3,2026-12-28,67cf46f (script in run record r30),detailed route probe,,,,41,12480,,,"r30c's antenna-stage database routed afresh with the global route stage's adjustments (41 overflows), then detailed_route for three iterations (8 threads, 09:07 to 10:13): 42,211, 13,434 and 12,480 markers against r30c's 49,209, 17,637 and 15,819; stopped in its fourth iteration"
 r31,2026-12-28,f68d175 (branch run-r31),global route probe,-9.132,-6496.4,-1.262,7035,,,,"global-route adjustments 0.65, 0.5, 0.15 and 0.15 on Metal2 to Metal5 (flow: 0.4, 0.25, 0.1, 0.05) on r30c's tree-stage database, 6 threads: overflow 1,753 / 2,725 / 1,810 / 747 on Metal2 to Metal5; stopped at the end of the stage, rejected"
 ci-240d309,2026-12-28,240d309 (fresh clone),CI,,,,,,,,"bash .ci/run with an empty HOME on a fresh clone: 9 passed, 0 failed (model tests, four-state reset, flow through global placement 715 s, early sign-off on the placed database, floorplan and scan targets, floorplan bad case, sign-off lock/design/bench/mutants/coverage with bench runs 65 s, revision B patches and cases, revision B lock/design/bench with bench runs 68 s)"
+r32,2026-12-28,acda91e (worktree r32),detailed route,-1.379,-298.7,-0.186,42,0,,,"r30's antenna-stage database (RTL of 6674e8e) with the route stage drawing the guides again at the global route stage's adjustments, critical nets first (8 threads): 42 overflows, none over the banks, -1.379 ns on the fresh guides; detailed route 41,617 13,758 11,846 251 0 in 57 minutes (r30: 158 after 30 iterations); the antenna round's detailed route stopped on DRT-0352 (guides marked congested by the session's own global route), so no routed database; the flow then moved the guides into the repair stage (b1737c7)"
+fn6,2026-12-28,3fa1391,function checks,,,,,,,,"regularizing dither: signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: 5 passed; bench 16 of 16 (runs 122 s in all); mutants 26 of 30 and 18 of 20, survivors 11, 19 (a dither saturator), 30 (a propagate of multiplier A's final adder), 31, 92 and 110"
+fn7,2026-12-28,32e69e8,function checks,,,,,,,,"loads registered before the regressor's slots: signoff run --only design,bench -j 4: bench 16 of 16, runs 99 s in all, cycle figures unchanged"
+fn8,2026-12-28,eb97126 (exported tree),function checks,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage -j 3 on an export of the commit's files: design, bench 16 of 16, coverage and mutants pass (lock not applicable outside the checkout); survivors 11, 19, 30, 31 (26 of 30) and 92, 109 (18 of 20)"
