@@ -18,41 +18,58 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The RTL was mended after its layout in two
-places, and the mended RTL has not yet been laid out and signed off (run record *r30:
-the mended RTL* has the bugs, the runs and the figures before and after):
+Cowberry-EMIP is **not signed off**. The RTL was mended after its layout in three
+places, and the mended RTL has not yet been laid out and signed off:
 
 - The register port's holding registers load only while the synchronized register
   reset is released (805e2fd). The bench's reset_reg run cuts a write by `rst_reg_n`
   at 632 phases with the host's payload changed during the reset, and every access
-  completes once with its own payload or not at all.
+  completes once with its own payload or not at all (run record *r30: the mended RTL*).
 - The banks hold `P 2^-e` with a matrix scale that halves it at the hold level, a
   silent antenna's rows and columns stay out of the `1/lambda` scaling, and the hold
   is left for the top of the scale or `pi` at 32 (b66289b to 6674e8e; specification,
-  section *Matrix scale and forgetting hold*). The tracking cases (m = 6 and m = 8 at
-  a -50 dBFS floor, the coupling changed after 300 steps) give 22.0 and 13.7 dB in
-  revision A and 22.5 and 17.1 dB in revision B, against 22.6 and 17.1 dB for float64
-  RLS.
+  section *Matrix scale and forgetting hold*).
+- Each training step dithers one element of its regressor in turn by `+-2^s` in each
+  part (s = 16 - m, held to 10 to 14, signs from a 16-bit LFSR), which puts a floor
+  under the noise that the matrix sees (3fa1391, 32e69e8; specification, section
+  *Regularizing dither*). Without it, a reference antenna at its own noise of 1 LSB
+  or a -65 dBFS floor drove the matrix past its format: the hold stopped the
+  forgetting, revision B's matrix lost positive definiteness, and the cleaned echoes
+  carried about 20 dB more interference than the coils.
+
+The bench measures the cleaned echoes of four cases against float64 RLS on the same
+samples, with HOLD and NEGATIVE read clear at the end of the last two (run fn8 and
+the generator's figures, commit 3fa1391):
+
+| case | revision A | revision B | float64 RLS | bench bound (A, B) |
+|---|---|---|---|---|
+| tracking_m6: m = 6, -50 dBFS, coupling changed after 300 steps, 200 more | 21.4 dB | 21.7 dB | 22.6 dB | 18.6, 21.6 dB |
+| tracking_m8: m = 8, c = 4, 300 steps, 500 more | 15.0 dB | 16.8 dB | 17.1 dB | 13.1, 16.1 dB |
+| quiet_noise: m = 6, reference 3 at its own 1 LSB, 1,100 steps, 200 more | 21.0 dB | 20.8 dB | 19.6 dB | 15.6, 18.6 dB |
+| floor_65: m = 6, every channel at -65 dBFS, 1,100 steps, 200 more | 17.3 dB | 18.9 dB | 15.4 dB | 11.4, 14.4 dB |
+
+On the RTL before the dither the bench measured -20.1 dB (quiet_noise) and -19.8 dB
+(floor_65) on the same cases, and revision B read NEGATIVE.
 
 The last laid-out RTL is 3c7a8d7. Its layout (revision A: r26's final database, flow
 of 701b9af; revision B: r27's metal-only ECO on it, flow/eco_revb.tcl of 4c9c7f9)
 passes `signoff` in both revisions, from a clean checkout too (runs r28 and r29), and
 misses only the own clock budget check. Every layout figure below is of that RTL.
-Run r30 ran the flow on the mended RTL (0c80117, whose RTL equals 6674e8e's). Its
-repair stage ended at -1.069 ns setup (TNS -291.7 ns) and -0.403 ns hold on the
-detailed router's guides, every worst endpoint in the lane's `t` stage. The worst path
-starts at the S banks' word register and crosses the die on a net that the global
-route detours to 0.942 pF; on placement estimates the same database reads -0.245 ns.
-Detailed routing did not converge and was stopped: 158 markers stayed after its 30 iterations, every
-one at the pin edge of the history bank `u_history.u_hist0` (shorts against VSS and
-VDD on Metal4 and Metal5), so r30 has no database that could pass sign-off.
-A retimed lane tried on the way grew the netlist past the die limit and was reverted
-(run record *r30: the mended RTL*).
+
+Run r30 ran the flow on the RTL of 6674e8e. Detailed routing did not converge (158
+markers after 30 iterations, every one at the pin edge of the history bank
+`u_history.u_hist0`) on guides whose global route had 515 overflows over the bank
+pair (run record *r30: the mended RTL*). Run r32 drew the guides of the same database
+again with the global route stage's adjustments (42 overflows, none over the banks),
+and the detailed router converged to 0 markers in five iterations and 57 minutes
+(run record *r32: guides for the detailed router*), so the repair stage now draws the
+guides that way (b1737c7). Run r33, the flow on the dithered RTL (32e69e8 with the
+flow of b1737c7), is in progress: its tree stage ended at -1.042 ns (TNS -90.7 ns) on placement estimates, and its global route was running when this was written.
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
-| function checks of the mended RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 4` | 6674e8e, cases of fab69ba | fn4 | lock, design, bench (16 of 16), coverage and mutants pass, see the targets |
-| revision B's function checks: `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | the same | fn4b | lock, design and bench (16 of 16) pass |
+| function checks of the dithered RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 32e69e8 (export of eb97126) | fn8 | design, bench (16 of 16), coverage and mutants pass (lock not applicable outside the checkout; it passes in fn6 on 3fa1391) |
+| revision B's function checks: `signoff run signoff/emip_revb.toml --only design,bench -j 2` | 5e186fc's cases in an export | overrun change | design and bench (16 of 16) pass |
 | revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
 | revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
 | revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | 3c7a8d7 | r28 | **SIGNOFF PASS**, 30 passed |
@@ -68,10 +85,9 @@ r28 and r29 but the own clock check, which misses the specification's skew budge
 (1.964 ns against 0.50 ns at slow). Six attempts have missed it, and it stays in
 signoff/pending.
 
-On the mended RTL, `make -j2 proofs` passes 9 of 9 (9 min 15 s, wrappers of f4a76cd on
-fab69ba) and `make proof-cases` fails all nine bad cases, as it must. CI (`bash .ci/run`
-with an empty HOME) passed 9 of 9 on a fresh clone of 240d309 in about 16 min (run
-ci-240d309); the later commits change only documents and run records. The run records are in runs/, one for
+On the dithered RTL, the nine proofs pass (`make -j3 proofs` in a copy of the tree
+with 3fa1391's sequencer, the longest token_writes at 390 s and token_lane at 368 s)
+and `make proof-cases` fails all nine bad cases, as it must. CI last passed 9 of 9 on a fresh clone of 240d309 (run ci-240d309, before the dither); it has not run on the dithered RTL yet. The run records are in runs/, one for
 each run that decided something, and runs/runs.csv lists every run with its commit.
 
 Runs r16 to r27 changed the flow in seven places (all on RTL 3c7a8d7):
@@ -124,19 +140,19 @@ Sign-off of revision A in r26 and of revision B in r27, against r22:
 | clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) | pass (13 of 13 items) |
 | antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass, IR 0.19% (2.26 mV) | pass, IR 0.19% (2.26 mV); frozen 11 of 11 |
 
-The RTL was frozen at commit 3c7a8d7 and changed since only for the two bugs above,
+The RTL was frozen at commit 3c7a8d7 and changed since only for the mends above (the dither with its load register),
 each with a test that failed before the change. Figures name their run; runs/runs.csv
 lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn4 (mended RTL) |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 and fn4 |
-| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn4 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 and fn4 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn8 (dithered RTL) |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 and fn8 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn8 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 and fn8 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.6% and 98.9% on the mended RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn4 (r12 to r26) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors proved equivalent | sign-off mutants, r12 to r26, fn3 and fn4 (mended RTL); `make proofs` (fab69ba) |
+| line and branch coverage | 90% | 99.6% and 98.9% on the dithered RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn8 (r12 to r26) |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the dithered RTL; survivors 11, 31, 92 and 109 proved to change no used output, 19 and 30 open (see What is open) | sign-off mutants, fn8; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -170,15 +186,17 @@ What is closed:
   eco/ that `make revb-rtl` applies to a copy. The patches apply unchanged to the
   mended RTL.
 - The mends of the register port's reset and of the forgetting rule, each with a test
-  that failed before it: the payload trials of the bench's reset_reg run and the
-  tracking cases of its quiet run, whose rejection the bench measures against the
-  float64 figure (at most 1 dB below it in revision B, 4 dB in revision A). The
-  specification, the interface, the reference model and its precision study describe
-  the rule as built.
+  that failed before it: the payload trials of the bench's reset_reg run, and the
+  tracking, quiet_noise and floor_65 cases of its quiet run, whose rejection the bench
+  measures against the float64 figure (at most 1 dB below it in revision B, 4 dB in
+  revision A), with HOLD and NEGATIVE read clear at the end of the last two. The
+  overrun case drives every dither saturator of the regressor into saturation in both
+  directions. The specification, the interface, the reference model and its precision
+  study describe the rule as built.
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
-- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31, 110 and 92 in the
-  function checks of the mended RTL, fn3 and fn4) change no output that
+- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31, 109 and 92 in the
+  function checks of the dithered RTL, fn8) change no output that
   is used. Five of them follow the kept token of 92 through the sequencer, the banks,
   the lane and the gain unit (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
@@ -208,42 +226,40 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Timing and routing of the mended RTL's layout (run record *r30: the mended RTL*).
-  r30's repair stage ended at -1.069 ns setup (TNS -291.7 ns) on the detailed
-  router's guides, where r16c's ended at -0.62 ns on RTL 3c7a8d7, and -0.245 ns on
-  placement estimates. The worst path runs from the S banks' word register over a net
-  that the global route detours round the banks, then through the `t` adder and the
-  shift by m; paths from the product window and from `matrix_scale` also pass the new
-  shift by the matrix scale. Detailed routing left 158 markers at the history bank
-  `u_hist0`'s pin edge, where the guides' global route had 515 overflows; the same
-  database routed with the global route stage's adjustments had 39, none there
-  (probe r30-guides), and the detailed router's first three iterations on such guides
-  left 42,211, 13,434 and 12,480 markers against r30's 49,209, 17,637 and 15,819
-  (probe r30-drt3, stopped there). The global-route
-  adjustments that the sign-off tool's notes give for this kit overflowed 7,035 times
-  here (probe r31). Shifting `k` at multiplier A's operand instead of the product
-  gains 0.57 ns at the lane's registers with ideal wires, costs 3,783 cells in one
-  synthesis and 5 to 11% of revision B's healthy life in the model; a pipeline stage
-  is the other way. Neither is in the RTL, and no detailed route on other guides
-  has been tried.
-- Layout and sign-off of the mended RTL in both revisions. Run r30 reached detailed
-  routing (run record *r30: the mended RTL*), and revision B's ECO has not been
-  applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
-  flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
-  flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
-  layout needs each of them is not known yet.
-- Limits of the forgetting rule, from the precision study. With every antenna active
-  the hold still engages below a noise power of about `2^-(2m+8)` of full scale
-  (-60 dBFS at m = 6, -84 dBFS at m = 10), where a larger matrix would carry `pi`
-  past its format, so the rule does not meet "any noise floor" for small m. At m = 4
-  in the precision study's scene the forgetting holds in a third to a half of the
-  steps. Revision B's matrix stays positive definite for 5,750 to 9,175 steps at
-  m = 8 to 12, and at m = 10 over 10,000 steps it falls up to 3.7 dB short of float64
-  (at -70 dBFS). A fix of both needs wider `pi`, `k` and `alpha` formats or more
-  fraction bits in the matrix.
-- The bench's twelve runs take 52 to 68 s together (fn3, fn4, fn4b, ci-240d309), over the 40 s that the sign-off
-  tool asks for, because the two tracking cases are 1.9 million cycles long. Gate-level
-  simulation and mutants take longer for it.
+- Layout and sign-off of the dithered RTL in both revisions, the open part of the
+  mends. Run r33 runs the flow (through its tree stage when this was written). Revision B's ECO has not been applied to a
+  new layout. The ECO stages of revision A (flow/eco_local.tcl, flow/eco_touchup.tcl,
+  flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl, flow/eco_revb_antenna.tcl)
+  last ran at 5955f78, on RTL 3c7a8d7; whether the new layout needs each of them is
+  not known yet.
+- Timing of the mended RTL. r30's repair stage ended at -1.069 ns (TNS -291.7 ns) on
+  its guides, every worst endpoint in the lane's `t` stage, on a net from the S banks'
+  word register that the global route detoured to 0.942 pF (-0.245 ns on placement
+  estimates; run record *r30: the mended RTL*). In r33 the tree stage ended at
+  -1.042 ns (TNS -90.7 ns, r30: -0.394 ns) with the worst endpoints at the cleaned
+  output's registers (engine_cln_data, a long wire from the error unit and 0.59 ns of
+  clock skew against). Shifting `k` at multiplier A's operand instead of the product
+  gains 0.57 ns at the lane's registers with ideal wires and costs 3,783 cells; a
+  pipeline stage is the other way. Neither is in the RTL.
+- Limits of the forgetting rule with the dither, from the precision study (reference
+  model document, section *Precision study*). At m of 3 and below the hold still
+  engages, and at m of 2 and below the matrix turns indefinite within 20 to 720
+  steps (the forgetting memory is shorter than the 32 unknowns). At m = 4 the
+  dither's ridge bias holds rejection near 28 to 30 dB where float64 RLS reaches 32 to
+  70 dB. Revision B stays positive definite through 100,000 steps at m = 8 and 10,
+  but only 12,300 to 26,925 steps at m = 12 and 15, and at m = 12 it scatters from
+  -7.4 to 15.6 dB at -65 dBFS against float64's 14.4 dB. Revision A's truncated
+  write-back loses positive definiteness after 425 to 650 steps (long scene) and
+  1,150 to 2,540 (tracking scene).
+- Revision B's tracking_m6 clears its bound by 0.1 dB (21.7 against 21.6 dB).
+- The bench's twelve runs take 99 to 147 s together (fn7, fn8, and the runs of the
+  overrun change), over the 40 s that the sign-off tool asks for, because the tracking,
+  quiet_noise and floor_65 cases are 1.8 to 1.9 million cycles each. Gate-level
+  simulation and mutants take longer for it, and CI with them.
+- Mutant survivors 19 and 30 of fn8. 19 (a dither saturator that wraps instead of
+  clamping) is caught by the overrun case's new steps in a hand-built copy of the
+  mutant, in both revisions; the sign-off mutant check has not been run again on it.
+  30 is a group propagate of multiplier A's final adder in the lane (p[2][12] of u_q_re_adder held at 0): carries from below bit 9 across bits 9 to 12 are lost, and the roundings after the adder hide almost every such loss, so no bench run sees it yet.
 - The specification's clock tree budgets (own clock check, see the table): skew
   1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
   and insertion at typical and fast over their scaled budgets. The spread is 0.843 ns
@@ -290,16 +306,13 @@ What is open (signoff/pending lists each miss with its figure and cause):
   thread of its opt_clean pool failed an assertion, seen in a core dump once in 32
   runs here. The Makefile and CI run Yosys with `YOSYS_MAX_THREADS=1`, which gives
   the same netlist byte for byte in the same time; the crash itself is the tool's.
-- Revision A's truncated write-back loses positive definiteness after about 450 to
-  650 training steps (precision study), so its tracking bar is 4 dB below float64;
-  revision B's jammed LSB lasts 5,750 to 9,175.
 
 Flat timing across a hierarchy is not needed, because the block is one flat level.
 
 ## Release 1.0
 
 Release 1.0 is of RTL 3c7a8d7, whose layout and sign-off are described here (the
-section as of c0de3f8). That RTL carries the two bugs mended since (see Status), so a
+section as of c0de3f8). That RTL carries the bugs mended since (see Status), so a
 release of the mended RTL needs its own layout and `make signoff`. At release 1.0 the
 block was **not signed off**: one miss remained, the own clock check's skew budget, which six attempts have left
 (run record *r26: where the clock spread comes from*) and which stays in
