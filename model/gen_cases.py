@@ -6,6 +6,7 @@ os.environ.setdefault("OMP_NUM_THREADS", "1")
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 
 import argparse
+import copy
 import dataclasses
 import pathlib
 import sys
@@ -702,8 +703,103 @@ def rounding_echo(case, engine, cycle, coil, part, tie):
     engine.recent = (engine.recent + [(re[emip.COILS:], im[emip.COILS:])])[-(emip.TAPS - 1):]
 
 
+# Carry chains of multiplier A
+WORD_MASK = (1 << 64) - 1
+
+
+def booth_rows(x, y):
+    """Radix-4 Booth rows of x * y as multiplier A lays them out, with the negation bit of
+    the last digit returned apart."""
+    rows = []
+    window = (y & 0xFFFFFFFF) << 1
+    negative = 0
+    for digit in range(16):
+        bits = window >> (2 * digit) & 7
+        chosen = (0, 1, 1, 2, 2, 1, 1, 0)[bits] * x
+        product = (chosen ^ (-1 if bits >> 2 else 0)) & ((1 << 33) - 1)
+        top = product >> 32
+        if digit == 0:
+            row = product | top << 33 | (1 - top) << 34
+        else:
+            row = (negative | (product & 0xFFFFFFFF) << 2 | (1 - top) << 34 | 1 << 35) << (2 * digit - 2)
+        rows.append(row & WORD_MASK)
+        negative = bits >> 2
+    return rows, negative
+
+
+def update_pair(k, xi):
+    """Carry-save pair of the real part of one weight update product k xi*, with its
+    rounding constant, as the product adder of multiplier A receives it."""
+    first, first_negative = booth_rows(int(k[0]), int(xi[0]))
+    second, second_negative = booth_rows(int(k[1]), int(xi[1]))
+    rows = [row for both in zip(first, second) for row in both]
+    rows += [1 << 23 | (first_negative & second_negative) << 31 | (first_negative ^ second_negative) << 30, 0]
+
+    # Six carry-save levels, a register, then two more
+    for left in (4, 2):
+        while len(rows) > left:
+            groups = len(rows) // 3
+            reduced = []
+            for a, b, c in zip(rows[0::3][:groups], rows[1::3][:groups], rows[2::3][:groups]):
+                reduced += [a ^ b ^ c, ((a & b | (a ^ b) & c) << 1) & WORD_MASK]
+            rows = reduced + rows[3 * groups:]
+    return rows
+
+
+def long_carry(pair):
+    """A carry out of bits 0 to 8 that ripples through bits 9 to 24 into bit 25."""
+    low = sum(row & 511 for row in pair)
+    return low >= 512 and (pair[0] ^ pair[1]) >> 9 & 0xFFFF == 0xFFFF
+
+
+def long_carry_step(case, t):
+    """A training sample at t, moved until one update product of its step carries from
+    below bit 9 through bits 9 to 24 of its carry-save pair. The weight keeps the product
+    from bit 24 up, so its bit 1 then depends on the product adder's propagate groups over
+    bits 9 to 24."""
+    engine = emip.Emip(revision=case.revision)
+    engine.run(case.events() + [(t - case.last, emip.END, 0, 0)])
+    forget = engine.control & 0xF
+    re, im, flags = case.draw("noise")
+    d = np.stack((re[:emip.COILS], im[:emip.COILS]))
+
+    # Few pairs carry out of their low 9 bits, because the carry row seldom has a bit
+    # there. We move reference 0 by a few LSB, which gives a new k and new low bits of
+    # xi, and then one coil sample, each LSB of which moves its xi by 2^9.
+    steps = np.arange(-ROUNDING_SEARCH, ROUNDING_SEARCH + 1)
+    step_re, step_im = (grid.ravel() for grid in np.meshgrid(steps, steps, indexing="ij"))
+    size = np.abs(step_re) + np.abs(step_im)
+    best = None
+    for reference in np.argsort(size, kind="stable"):
+        moved_re, moved_im = re.copy(), im.copy()
+        moved_re[emip.COILS] += step_re[reference]
+        moved_im[emip.COILS] += step_im[reference]
+        u = engine._regressor(emip.Sample(moved_re, moved_im, flags, True, False))
+        staged = copy.deepcopy(engine.core).train(u, d, forget)
+        k = staged.k % (1 << 25)
+        for coil in range(emip.COILS):
+            xi_re = (staged.xi[0, coil] + 512 * step_re) % (1 << 25)
+            xi_im = (staged.xi[1, coil] + 512 * step_im) % (1 << 25)
+            product = (k[0][:, None] * xi_re + k[1][:, None] * xi_im + (1 << 23)) % (1 << 25)
+            for tap, choice in zip(*np.nonzero(product < 512)):
+                xi = staged.xi[:, coil] + 512 * np.array([step_re[choice], step_im[choice]])
+                if (best is None or size[choice] < best[0]) and long_carry(update_pair(staged.k[:, tap], xi)):
+                    best = (size[choice], coil, step_re[choice], step_im[choice], moved_re, moved_im)
+        if best:
+            break
+    assert best, "%s: no long carry within %d LSB" % (case.folder, ROUNDING_SEARCH)
+    _, coil, move_re, move_im, re, im = best
+    re[coil] += move_re
+    im[coil] += move_im
+    assert np.abs(np.concatenate((re, im))).max() <= 32767
+    case.offer(t, "noise", re, im, flags)
+    case.expect(t, "step")
+    return t + STEP_SPACING
+
+
 def scale(revision="A"):
-    """Weak references, strongly coupled coils, INIT_SCALE near its top and FORGET at 6."""
+    """Weak references, strongly coupled coils, INIT_SCALE near its top and FORGET at 6,
+    then a weight update with a long carry."""
     case = Case("scale", 19, revision, coupled=True)
     case.peak_bits = {"pi": 28, "xi": 27, "w": 27, "r": 29}
     case.notes = ["matrix halved"]
@@ -735,8 +831,17 @@ def scale(revision="A"):
 
     # Strong references with the weights of the weak ones, so large errors and pi
     case.levels = (-6.0, -6.0)
-    t = case.samples(t, ["noise"] * 40, spacing=STEP_SPACING)
+    t = case.samples(t, ["noise"] * 39, spacing=STEP_SPACING)
+    t = long_carry_step(case, t)
     t = case.samples(t, ["gap", "echo", "echo"])
+
+    # The gap sample's update-only pass applies a product with the long carry
+    engine = emip.Emip(revision=revision)
+    engine.run(case.events() + [(t - case.last, emip.END, 0, 0)])
+    core = engine.core
+    carries = sum(long_carry(update_pair(core.k[:, tap], core.xi[:, coil]))
+                  for coil in range(emip.COILS) for tap in range(emip.TAPS_TOTAL))
+    assert carries and not core.pending, "%s: the last update has no long carry" % case.folder
     case.read(t - SPACING + 300, emip.STEP_COUNT)
     case.read(t - SPACING + 360, emip.STATUS, STATUS_MASK)
     case.end(t)
