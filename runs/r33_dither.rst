@@ -49,15 +49,15 @@ history banks' late read data. Every load is now registered once before its slot
 (32e69e8), each tap landing a cycle later and well before its first read, with the
 bench's cycle figures unchanged. The second start (flow of b1737c7, 8 threads) gives:
 
-=====================================  ====================  =====================
-figure                                 r30 (RTL 6674e8e)   r33 (RTL 32e69e8)
-=====================================  ====================  =====================
-cells without buffers, synthesis       63,187              64,118
-die                                    2,823.36 x 1,882.44  2,834.88 x 1,890.00
-placement repair, setup / TNS          -0.319 / -0.57 ns   -0.704 / -24.8 ns
-tree stage, setup / TNS                -0.394 / -7.8 ns    -1.042 / -90.7 ns
-global route overflow                  44                  1
-=====================================  ====================  =====================
+================================  ======================  ======================
+figure                            r30 (RTL 6674e8e)       r33 (RTL 32e69e8)
+================================  ======================  ======================
+cells without buffers, synthesis  63,187                  64,118
+die                               2,823.36 x 1,882.44 um  2,834.88 x 1,890.00 um
+placement repair, setup / TNS     -0.319 / -0.57 ns       -0.704 / -24.8 ns
+tree stage, setup / TNS           -0.394 / -7.8 ns        -1.042 / -90.7 ns
+global route overflow             44                      1
+================================  ======================  ======================
 
 The worst endpoints after the tree stage are the cleaned output's registers
 (``engine_cln_data``), reached from the error unit over a long wire
