@@ -116,7 +116,8 @@ regs           reads of ID, CONTROL, INIT_SCALE and unused words, writes to read
                pending, STATUS W1C, HISTORY words, WEIGHT reads I then Q and the Q holding
                register, a register port reset
 overrun        samples dropped in a weight pass, a prediction and an update-only pass, and the
-               680-cycle boundary above
+               680-cycle boundary above, then 18 training steps at references of +-32767
+               that drive every dither saturator into both limits
 reset_core     core resets of exactly the 21.9 ns minimum, started off the clock edges, in
                the sweep of a step and among echoes, each after a step and a prediction, with
                samples offered during each reset and the initialization after it, and
@@ -186,7 +187,11 @@ error of a single unit anywhere in a coil sum (a rounding constant, a
 lost carry, a wrong bit in a partial product) moves one of these outputs. Six
 echoes with references at -6 dBFS then saturate the cleaned output, and 40
 noise samples with references and coils at -6 dBFS meet the weights of the
-weak references, which gives large errors and large ``pi``.
+weak references, which gives large errors and large ``pi``. The last of them is
+moved by a few LSB so that one product of the weight update that follows carries
+from below bit 9 through bits 9 to 24 of multiplier A's final adder, which the
+generator asserts on its own copy of the Booth and carry-save arithmetic. A carry
+lost on that way moves the weight by 2 LSB.
 
 The generator asserts how far the operands of the 32 by 32 multiplier reach
 and prints it. The highest magnitude bits are 29 for ``pi`` and ``r``, 28 for
