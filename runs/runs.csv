@@ -80,3 +80,5 @@ r32,2026-12-28,acda91e (worktree r32),detailed route,-1.379,-298.7,-0.186,42,0,,
 fn6,2026-12-28,3fa1391,function checks,,,,,,,,"regularizing dither: signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: 5 passed; bench 16 of 16 (runs 122 s in all); mutants 26 of 30 and 18 of 20, survivors 11, 19 (a dither saturator), 30 (a propagate of multiplier A's final adder), 31, 92 and 110"
 fn7,2026-12-28,32e69e8,function checks,,,,,,,,"loads registered before the regressor's slots: signoff run --only design,bench -j 4: bench 16 of 16, runs 99 s in all, cycle figures unchanged"
 fn8,2026-12-28,eb97126 (exported tree),function checks,,,,,,,,"signoff run --only lock,design,bench,mutants,coverage -j 3 on an export of the commit's files: design, bench 16 of 16, coverage and mutants pass (lock not applicable outside the checkout); survivors 11, 19, 30, 31 (26 of 30) and 92, 109 (18 of 20)"
+fn9,2026-12-28,3544a07,function checks,,,,,,,,"signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: 5 passed; bench 16 of 16 (runs 99 s in all); lines 99.6%, branches 98.9%; mutants 28 of 30 and 19 of 20, fn8's survivors 19 caught by the overrun run and 30 by the scale run, 109 caught by reset_core; survivors 11, 31 and 92"
+fn9b,2026-12-28,3544a07,function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only lock,design,bench -j 2: 3 passed, bench 16 of 16"

@@ -38,7 +38,7 @@ places, and the mended RTL has not yet been laid out and signed off:
   carried about 20 dB more interference than the coils.
 
 The bench measures the cleaned echoes of four cases against float64 RLS on the same
-samples, with HOLD and NEGATIVE read clear at the end of the last two (run fn8 and
+samples, with HOLD and NEGATIVE read clear at the end of the last two (runs fn8 and fn9, and
 the generator's figures, commit 3fa1391):
 
 | case | revision A | revision B | float64 RLS | bench bound (A, B) |
@@ -68,8 +68,8 @@ flow of b1737c7), is in progress: its tree stage ended at -1.042 ns (TNS -90.7 n
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
-| function checks of the dithered RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 32e69e8 (export of eb97126) | fn8 | design, bench (16 of 16), coverage and mutants pass (lock not applicable outside the checkout; it passes in fn6 on 3fa1391) |
-| revision B's function checks: `signoff run signoff/emip_revb.toml --only design,bench -j 2` | 5e186fc's cases in an export | overrun change | design and bench (16 of 16) pass |
+| function checks of the dithered RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 3544a07 | fn9 | lock, design, bench (16 of 16), coverage and mutants pass, see the targets |
+| revision B's function checks: `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 3544a07 | fn9b | lock, design and bench (16 of 16) pass |
 | revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
 | revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
 | revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | 3c7a8d7 | r28 | **SIGNOFF PASS**, 30 passed |
@@ -146,13 +146,13 @@ lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn8 (dithered RTL) |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 and fn8 |
-| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn8 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 and fn8 |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn9 (dithered RTL) |
+| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 and fn9 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn9 |
+| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 and fn9 |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.6% and 98.9% on the dithered RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn8 (r12 to r26) |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 on the dithered RTL; survivors 11, 31, 92 and 109 proved to change no used output, 19 and 30 open (see What is open) | sign-off mutants, fn8; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
+| line and branch coverage | 90% | 99.6% and 98.9% on the dithered RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn9 (r12 to r26) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on the dithered RTL; survivors 11, 31 and 92 proved to change no used output | sign-off mutants, fn9; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -191,12 +191,14 @@ What is closed:
   measures against the float64 figure (at most 1 dB below it in revision B, 4 dB in
   revision A), with HOLD and NEGATIVE read clear at the end of the last two. The
   overrun case drives every dither saturator of the regressor into saturation in both
-  directions. The specification, the interface, the reference model and its precision
+  directions, and the scale case makes one weight-update product carry from below
+  bit 9 through bits 9 to 24 of multiplier A's final adder, which caught fn8's
+  survivors 19 and 30 in fn9. The specification, the interface, the reference model and its precision
   study describe the rule as built.
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
-- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31, 109 and 92 in the
-  function checks of the dithered RTL, fn8) change no output that
+- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31 and 92 in the
+  function checks of the dithered RTL, fn9) change no output that
   is used. Five of them follow the kept token of 92 through the sequencer, the banks,
   the lane and the gain unit (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
@@ -256,10 +258,6 @@ What is open (signoff/pending lists each miss with its figure and cause):
   overrun change), over the 40 s that the sign-off tool asks for, because the tracking,
   quiet_noise and floor_65 cases are 1.8 to 1.9 million cycles each. Gate-level
   simulation and mutants take longer for it, and CI with them.
-- Mutant survivors 19 and 30 of fn8. 19 (a dither saturator that wraps instead of
-  clamping) is caught by the overrun case's new steps in a hand-built copy of the
-  mutant, in both revisions; the sign-off mutant check has not been run again on it.
-  30 is a group propagate of multiplier A's final adder in the lane (p[2][12] of u_q_re_adder held at 0): carries from below bit 9 across bits 9 to 12 are lost, and the roundings after the adder hide almost every such loss, so no bench run sees it yet.
 - The specification's clock tree budgets (own clock check, see the table): skew
   1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
   and insertion at typical and fast over their scaled budgets. The spread is 0.843 ns
