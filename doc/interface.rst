@@ -59,7 +59,7 @@ Cleaned output
 --------------
 
 For every accepted echo sample, ``cln_valid`` is high for exactly one cycle,
-at most 96 cycles (75 in the RTL) after the sample was offered. ``cln_data``
+at most 96 cycles (76 in the RTL) after the sample was offered. ``cln_data``
 then carries ``d_c - w_c^H u`` for each coil, rounded to 16 bits, with the
 weights as they stood when the sample was accepted. Until the first training
 step completes after initialization the weights are zero, so the cleaned

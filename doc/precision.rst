@@ -53,7 +53,7 @@ update_start                              0       first idle cycle to the decisi
                                                   update-only pass
 predict_locked                            73      acceptance to the first idle cycle after a
                                                   prediction
-output                                    73      acceptance to the engine's ``cln_valid``
+output                                    74      acceptance to the engine's ``cln_valid``
 restart_start                             3       RESTART seen by the core to the first
                                                   initialization cycle
 register_to_core                          11      ``reg_req`` raised to the access
@@ -71,7 +71,7 @@ those cycles waits for cycle 136 and then abandons the step. The completion
 cycle (1,216) is still part of the step. An echo sample or a restart in it does
 not abandon the step, and the engine is idle from cycle 1,217 on, so the
 update-only pass that may follow is decided there. The port's ``cln_valid``
-follows the engine's a cycle later, 75 cycles after the port cycle of the echo
+follows the engine's a cycle later, 76 cycles after the port cycle of the echo
 sample. The register figures are about 4 and 10 ``clk_reg`` cycles. Register
 transfers are queued in order, as the testbench runs them.
 

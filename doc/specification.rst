@@ -405,8 +405,8 @@ quantity                                    RTL        requirement
 ==========================================  =========  ======================
 training step, acceptance to completion     1,216      at most 1,220
 gain turnaround                             22         at most 48
-prediction, first weight read to result     72         at most 80
-offered echo sample to ``cln_valid``        75         at most 96
+prediction, first weight read to result     73         at most 80
+offered echo sample to ``cln_valid``        76         at most 96
 locked part of a step                       1 to 135
 update-only pass, locked                    136
 prediction, locked                          73
@@ -441,9 +441,9 @@ needs three cycles to reach the lane. The sweep's first matrix read follows
 the weight pass's last weight read directly. Every element moves through one
 pipeline of twelve stages, counted from the cycle ``T`` of its vector read:
 
-=======  ================================================================
+=======  ===========================================================================
 cycle    work
-=======  ================================================================
+=======  ===========================================================================
 T+2      matrix or weight read
 T+3      multiplier A operands loaded
 T+4      multiplier A carry-save tree
@@ -452,9 +452,9 @@ T+6      ``t``, with the product shifted by the matrix scale ``e``, and ``t >> m
 T+7      ``s`` and saturation (the revision B nets), write-back register
 T+8      weight write; matrix write bus; multiplier B; hold check
 T+9      matrix write; ``pi`` and coil accumulation
-T+10     ``xi`` or ``pi`` saturation
-T+11     ``pi_new`` written to V(1-s) and handed to the gain unit
-=======  ================================================================
+T+10     ``pi`` saturation; the finishing coil's sums registered
+T+11     ``xi`` saturation; ``pi_new`` written to V(1-s) and handed to the gain unit
+=======  ===========================================================================
 
 The gain turnaround, with ``L`` the cycle in which ``pi[31]`` leaves the lane
 (cycle 1,163): the last dot term enters multiplier A in ``L``, ``x`` is complete
@@ -736,10 +736,10 @@ chain in front of their clock pins, shared by neighbours on one leaf net within
 40 um. Branches and registers with a macro or a port register are left alone,
 so the SRAM advance and the port-register skew keep their own budgets. Each
 delay is held to what the registers' launches can give up and to what the hold
-repair at their inputs can still absorb. The error unit's result gates, for
-example, capture words that the finish strobe selects late in the cycle and
-feed the output stage with 4 to 6 ns to spare, so their branches wait up to
-0.69 ns. The delayed registers count in the skew budget above like any other.
+repair at their inputs can still absorb. In run r22, for example, the error
+unit's result gates, which then captured words that the finish strobe selected
+late in the cycle and fed the output stage with 4 to 6 ns to spare, waited up
+to 0.69 ns. The delayed registers count in the skew budget above like any other.
 
 Floorplan
 ---------

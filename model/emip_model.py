@@ -21,13 +21,13 @@ class Timing:
     update: int = 136             # deciding idle cycle to the first idle cycle after the pass
     update_start: int = 0         # first idle cycle to the decision of an update-only pass
     predict_locked: int = 73      # acceptance to the first idle cycle
-    output: int = 73              # acceptance to the engine's cln_valid, the port follows a cycle later
+    output: int = 74              # acceptance to the engine's cln_valid, the port follows a cycle later
     restart_start: int = 3        # RESTART seen by the core to the first initialization cycle
     register_to_core: int = 11    # reg_req raised to the access, about 4 clk_reg cycles
     register_transfer: int = 28   # one four-phase transfer, about 10 clk_reg cycles
     ready_poll: int = 40          # READY set to the testbench resuming
     turnaround: int = 22
-    predict: int = 72
+    predict: int = 73
     dot_sign: int = 1166          # acceptance to the cycle in which the gain unit loads the sign of x
 
 

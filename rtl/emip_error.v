@@ -1,9 +1,9 @@
 // Coil sums of the weight pass and the prediction. Each coil accumulator starts at
 // d * 2^24 (plus 2^23 for a rounded prediction) and takes the negated products w* u,
 // so it ends holding the error E itself. We keep every accumulator in carry-save form,
-// which leaves only two full-adder levels in the accumulation loop, and a shared stage
-// resolves one coil per cycle and saturates it into its a priori error or its cleaned
-// sample.
+// which leaves only two full-adder levels in the accumulation loop. A shared stage takes
+// one finishing coil per cycle into a register, and resolves and saturates it in the
+// next cycle into its a priori error or its cleaned sample.
 module emip_error (
     input          clk,
     input          rst_n,
@@ -100,7 +100,7 @@ module emip_error (
         end
     endgenerate
 
-    // Resolution and saturation of the finishing coil
+    // Selection of the finishing coil
     // The four words of a coil are taken in eight slices of 27 bits, and each slice has
     // its own copy of the select.
     wire [215:0] words [0:3];
@@ -123,32 +123,62 @@ module emip_error (
         end
     endgenerate
 
+    // Finishing coil register
+    // The select and the resolving add get a cycle each, which lets the placer put this
+    // register between the coil sums and the output register at the east edge.
+    wire         final_clk;
+    reg  [215:0] final_q;
+    reg  [3:0]   final_coil_q;
+    reg          final_clean_q;
+
+    emip_clock_gate u_final_gate (
+        .clk        (clk),
+        .enable     (|finish[3:0]),
+        .test_enable(scan_en),
+        .gclk       (final_clk)
+    );
+
+    always @(posedge final_clk) begin
+        final_q <= final_words;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            final_coil_q <= 4'd0;
+            final_clean_q <= 1'b0;
+        end else begin
+            final_coil_q <= finish[3:0];
+            final_clean_q <= finish_clean;
+        end
+    end
+
+    // Resolution and saturation
     wire [31:0] xi_re;
     wire [31:0] xi_im;
     wire [15:0] clean_re;
     wire [15:0] clean_im;
 
     emip_saturate_sum #(.IN(54), .OUT(32), .SHIFT(15)) u_saturate_xi_re (
-        .a     (final_words[53:0]),
-        .b     (final_words[107:54]),
+        .a     (final_q[53:0]),
+        .b     (final_q[107:54]),
         .result(xi_re)
     );
 
     emip_saturate_sum #(.IN(54), .OUT(32), .SHIFT(15)) u_saturate_xi_im (
-        .a     (final_words[161:108]),
-        .b     (final_words[215:162]),
+        .a     (final_q[161:108]),
+        .b     (final_q[215:162]),
         .result(xi_im)
     );
 
     emip_saturate_sum #(.IN(54), .OUT(16), .SHIFT(24)) u_saturate_clean_re (
-        .a     (final_words[53:0]),
-        .b     (final_words[107:54]),
+        .a     (final_q[53:0]),
+        .b     (final_q[107:54]),
         .result(clean_re)
     );
 
     emip_saturate_sum #(.IN(54), .OUT(16), .SHIFT(24)) u_saturate_clean_im (
-        .a     (final_words[161:108]),
-        .b     (final_words[215:162]),
+        .a     (final_q[161:108]),
+        .b     (final_q[215:162]),
         .result(clean_im)
     );
 
@@ -157,7 +187,7 @@ module emip_error (
     // shared register, which keeps the four coil registers off the resolution path.
     // Nothing reads an error before the next step.
     wire        xi_result_clk;
-    wire [3:0]  xi_finish = finish[3:0] & {4{!finish_clean}};
+    wire [3:0]  xi_finish = final_coil_q & {4{!final_clean_q}};
     reg  [63:0] xi_result_q;
     reg  [3:0]  xi_write_q;
 
@@ -196,7 +226,7 @@ module emip_error (
 
             emip_clock_gate u_clean_gate (
                 .clk        (clk),
-                .enable     (finish[c] && finish_clean),
+                .enable     (final_coil_q[c] && final_clean_q),
                 .test_enable(scan_en),
                 .gclk       (clean_clk)
             );

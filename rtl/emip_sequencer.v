@@ -249,6 +249,7 @@ module emip_sequencer #(
     reg  [15:0] dither_lfsr_q;
     reg         done_q;
     reg         abandon_q;
+    reg         clean_ready_q;
     reg         cln_valid_q;
     reg  [10:0] turn_start_q;
     reg  [10:0] turn_value_q;
@@ -908,6 +909,7 @@ module emip_sequencer #(
         if (!rst_n) begin
             done_q <= 1'b0;
             abandon_q <= 1'b0;
+            clean_ready_q <= 1'b0;
             cln_valid_q <= 1'b0;
             turn_start_q <= 11'd0;
             turn_value_q <= 11'd0;
@@ -917,7 +919,8 @@ module emip_sequencer #(
         end else begin
             done_q <= step_done_q;
             abandon_q <= abandon;
-            cln_valid_q <= predict_last8;
+            clean_ready_q <= predict_last8;
+            cln_valid_q <= clean_ready_q;
             if (row_done && gain_row_last)
                 turn_start_q <= count_q;
             if (first_k_write)
@@ -926,7 +929,8 @@ module emip_sequencer #(
                 step_cycles_q <= {5'd0, count_q};
                 turnaround_q <= {5'd0, turn_value_q};
             end
-            if (predict_last8)
+            // The prediction is over by then, and the idle count holds its last value.
+            if (clean_ready_q)
                 predict_cycles_q <= {5'd0, count_q};
         end
     end

@@ -147,9 +147,9 @@ lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 | target | requirement | measured | run |
 |---|---|---|---|
 | training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn9 (dithered RTL) |
-| prediction of four coils | at most 80 cycles | 72 | sign-off bench, r12 to r26 and fn9 |
+| prediction of four coils | at most 80 cycles | 73 (72 before the error unit's pipeline register) | sign-off bench, fn10 (r12 to r26 and fn9: 72) |
 | gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn9 |
-| echo sample to cleaned output | at most 96 cycles | 75 | sign-off bench, r12 to r26 and fn9 |
+| echo sample to cleaned output | at most 96 cycles | 76 (75 before the error unit's pipeline register) | sign-off bench, fn10 (r12 to r26 and fn9: 75) |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
 | line and branch coverage | 90% | 99.6% and 98.9% on the dithered RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn9 (r12 to r26) |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on the dithered RTL; survivors 11, 31 and 92 proved to change no used output | sign-off mutants, fn9; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
