@@ -85,9 +85,9 @@ report_summary "after repair on global routing"
 # -4.26 ns. Guides drawn with 0.3 on Metal3 and 0.1 on Metal5 instead had 515 overflows
 # over the history bank pair in run r30, and its detailed route ended with 158 markers
 # there, while the same database routed with these adjustments had 39 and none over the
-# pair (probe r30-guides). On RTL 3c7a8d7 the detailed route on such guides (run r15c) still
-had 8,059 markers after five iterations, so run r32 checks them on this RTL. The repair
-then runs once more on the guides.
+# pair (probe r30-guides), and r32's detailed route on such guides ended clean after five
+# iterations (r15c's on RTL 3c7a8d7 had stalled at 8,059 markers). The repair then runs
+# once more on the guides.
 global_route -congestion_iterations $global_route_iterations -allow_congestion \
     -critical_nets_percentage 10 \
     -congestion_report_file $build_dir/5_1_repair.congestion.rpt -verbose
