@@ -62,7 +62,30 @@ global route overflow             44                      1
 The worst endpoints after the tree stage are the cleaned output's registers
 (``engine_cln_data``), reached from the error unit over a long wire
 (an ``xnor2_1`` driving 0.106 pF, 1.11 ns) with 0.59 ns of clock skew against them.
-The repair stage now draws the detailed router's guides with the global route
-stage's adjustments (run record *r32: guides for the detailed router*).
+The global route ended with 1 overflow (r30: 44) and -5.383 ns before repair. The
+repair on it stalled at -2.041 ns on the same endpoints (TNS -803 ns over 2,212
+endpoints) and ended at -2.092 ns::
 
-Not run yet: the rest of the flow, revision B's ECO and both sign-offs.
+    final |  9 |  206 |  218 |  0 |  131 | +0.1% |  -2.136 |  -817.4 |  -941.4 |  2212 | engine_cln_data[7]/D
+    after repair on global routing
+    worst slack max -2.092
+
+The cleaned-sample registers (``clean_q`` in the error unit, named
+``engine_cln_data`` by synthesis) sit beside the east-edge output register at x
+about 2,760 um in both r30 and r33, while the error unit's coil sums spread over x
+25 to 1,600 um, so the finish select, the 54-bit resolving add and the saturation
+shared one cycle with a wire of more than a millimetre. In r30 the same paths
+passed by a small margin. The stage then stopped on two lines of its own comment
+that had lost their comment mark::
+
+    Error: grt_repair.tcl, 89 invalid command name "had"
+
+so r33 has no repaired database (fixed in 64daf77).
+
+The error unit now registers the finishing coil's selected sums before the add
+(57694e2), which moves the cleaned output one cycle later (76 cycles from the echo,
+limit 96). Run r34 on that RTL reads -0.066 ns (TNS -0.07 ns) at the placement
+repair, against -0.704 ns in r33 and -0.319 ns in r30, with the worst endpoints back
+in the lane.
+
+Not run: the rest of r33's flow, revision B's ECO and both sign-offs.
