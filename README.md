@@ -63,13 +63,19 @@ pair (run record *r30: the mended RTL*). Run r32 drew the guides of the same dat
 again with the global route stage's adjustments (42 overflows, none over the banks),
 and the detailed router converged to 0 markers in five iterations and 57 minutes
 (run record *r32: guides for the detailed router*), so the repair stage now draws the
-guides that way (b1737c7). Run r33, the flow on the dithered RTL (32e69e8 with the
-flow of b1737c7), is in progress: its tree stage ended at -1.042 ns (TNS -90.7 ns) on placement estimates, and its global route was running when this was written.
+guides that way (b1737c7). Run r33, the flow on the dithered RTL (32e69e8), stalled
+at -2.09 ns in the repair on the global route, at the cleaned-sample registers beside
+the east-edge output register, and then stopped on a broken comment line of the
+repair script (fixed in 64daf77; run record *r33: the regularizing dither*). The error
+unit now registers the finishing coil's sums before its resolving add (57694e2, one
+cycle more from echo to cleaned output), and run r34 on that RTL reads -0.066 ns at
+the placement repair (r33: -0.704 ns, r30: -0.319 ns). Its tree stage ended at -0.693 ns (TNS -7.3 ns) in the lane, and its global route and repair were running when this was written (runs/runs.csv, r34).
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
-| function checks of the dithered RTL: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 3544a07 | fn9 | lock, design, bench (16 of 16), coverage and mutants pass, see the targets |
-| revision B's function checks: `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 3544a07 | fn9b | lock, design and bench (16 of 16) pass |
+| function checks of the mended RTL with the error unit's register: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 2` | 57694e2 | fn10 | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 18 of 20), see the targets |
+| the same on the dithered RTL before the register | 3544a07 | fn9 | the same five pass (mutants 28 of 30, 19 of 20) |
+| revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 57694e2 | fn10b | lock, design and bench (16 of 16) pass, echo latency 76 cycles |
 | revision A, `make signoff` (`signoff run signoff/emip.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 30 passed |
 | revision B, the same `make signoff` (`signoff run signoff/emip_revb.toml -j 4`) | 3c7a8d7 | r29, in r28's clone | **SIGNOFF PASS**, 31 passed |
 | revision A, `make signoff` from a clean checkout (`signoff run signoff/emip.toml -j 5`) | 3c7a8d7 | r28 | **SIGNOFF PASS**, 30 passed |
@@ -87,7 +93,11 @@ signoff/pending.
 
 On the dithered RTL, the nine proofs pass (`make -j3 proofs` in a copy of the tree
 with 3fa1391's sequencer, the longest token_writes at 390 s and token_lane at 368 s)
-and `make proof-cases` fails all nine bad cases, as it must. CI last passed 9 of 9 on a fresh clone of 240d309 (run ci-240d309, before the dither); it has not run on the dithered RTL yet. The run records are in runs/, one for
+and `make proof-cases` fails all nine bad cases, as it must. The steps of CI were run one by one on 57694e2 and 64daf77 (model tests, the
+four-state reset simulation, the function checks fn10 and fn10b, revision B's patches
+and cases, the flow through placement in r34 with its early sign-off and floorplan
+check), and each passed; the whole `bash .ci/run` on a fresh clone last passed on
+240d309 (run ci-240d309), before the dither. The run records are in runs/, one for
 each run that decided something, and runs/runs.csv lists every run with its commit.
 
 Runs r16 to r27 changed the flow in seven places (all on RTL 3c7a8d7):
@@ -140,19 +150,20 @@ Sign-off of revision A in r26 and of revision B in r27, against r22:
 | clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) | pass (13 of 13 items) |
 | antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass, IR 0.19% (2.26 mV) | pass, IR 0.19% (2.26 mV); frozen 11 of 11 |
 
-The RTL was frozen at commit 3c7a8d7 and changed since only for the mends above (the dither with its load register),
+The RTL was frozen at commit 3c7a8d7 and changed since only for the mends above (the dither with its load register) and the
+error unit's pipeline register,
 each with a test that failed before the change. Figures name their run; runs/runs.csv
 lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26 and fn9 (dithered RTL) |
+| training step | at most 1,220 cycles | 1,216 | sign-off bench, r12 to r26, fn9 and fn10 (mended RTL) |
 | prediction of four coils | at most 80 cycles | 73 (72 before the error unit's pipeline register) | sign-off bench, fn10 (r12 to r26 and fn9: 72) |
-| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26 and fn9 |
+| gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26, fn9 and fn10 |
 | echo sample to cleaned output | at most 96 cycles | 76 (75 before the error unit's pipeline register) | sign-off bench, fn10 (r12 to r26 and fn9: 75) |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.6% and 98.9% on the dithered RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn9 (r12 to r26) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 on the dithered RTL; survivors 11, 31 and 92 proved to change no used output | sign-off mutants, fn9; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
+| line and branch coverage | 90% | 99.6% and 98.9% on the mended RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn10 (r12 to r26) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (fn10), with survivors 11, 31, 92 and 110, each proved to change no used output (fn9 on the RTL before the error unit's register: 28 of 30, 19 of 20) | sign-off mutants, fn10 and fn9; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -197,8 +208,8 @@ What is closed:
   study describe the rule as built.
 - The self-checking testbench, with coverage and mutants in CI, and twelve revision B
   runs that pass on the patched RTL.
-- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31 and 92 in the
-  function checks of the dithered RTL, fn9) change no output that
+- Proofs that r12's four mutant survivors (11, 30, 108 and 92; 11, 31, 110 and 92 in
+  the function checks of the mended RTL, fn10) change no output that
   is used. Five of them follow the kept token of 92 through the sequencer, the banks,
   the lane and the gain unit (`make proofs`, see Mutant survivors).
 - The flow from RTL to GDS in make stages with content stamps, with repair on the
@@ -229,7 +240,7 @@ What is closed:
 What is open (signoff/pending lists each miss with its figure and cause):
 
 - Layout and sign-off of the dithered RTL in both revisions, the open part of the
-  mends. Run r33 runs the flow (through its tree stage when this was written). Revision B's ECO has not been applied to a
+  mends. Run r34 runs the flow on 57694e2 (through its tree stage when this was written). Revision B's ECO has not been applied to a
   new layout. The ECO stages of revision A (flow/eco_local.tcl, flow/eco_touchup.tcl,
   flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl, flow/eco_revb_antenna.tcl)
   last ran at 5955f78, on RTL 3c7a8d7; whether the new layout needs each of them is
@@ -237,12 +248,13 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - Timing of the mended RTL. r30's repair stage ended at -1.069 ns (TNS -291.7 ns) on
   its guides, every worst endpoint in the lane's `t` stage, on a net from the S banks'
   word register that the global route detoured to 0.942 pF (-0.245 ns on placement
-  estimates; run record *r30: the mended RTL*). In r33 the tree stage ended at
-  -1.042 ns (TNS -90.7 ns, r30: -0.394 ns) with the worst endpoints at the cleaned
-  output's registers (engine_cln_data, a long wire from the error unit and 0.59 ns of
-  clock skew against). Shifting `k` at multiplier A's operand instead of the product
-  gains 0.57 ns at the lane's registers with ideal wires and costs 3,783 cells; a
-  pipeline stage is the other way. Neither is in the RTL.
+  estimates; run record *r30: the mended RTL*). r33 stalled at -2.09 ns at the
+  cleaned-sample registers, which the error unit's new register (57694e2) answers at
+  placement (r34: -0.066 ns, the worst endpoints back in the lane). Whether the lane's
+  paths close on r34's routed database is not known yet. Shifting `k` at multiplier
+  A's operand instead of the product gains 0.57 ns at the lane's registers with ideal
+  wires and costs 3,783 cells; a pipeline stage is the other way. Neither is in the
+  RTL.
 - Limits of the forgetting rule with the dither, from the precision study (reference
   model document, section *Precision study*). At m of 3 and below the hold still
   engages, and at m of 2 and below the matrix turns indefinite within 20 to 720
@@ -254,8 +266,7 @@ What is open (signoff/pending lists each miss with its figure and cause):
   write-back loses positive definiteness after 425 to 650 steps (long scene) and
   1,150 to 2,540 (tracking scene).
 - Revision B's tracking_m6 clears its bound by 0.1 dB (21.7 against 21.6 dB).
-- The bench's twelve runs take 99 to 147 s together (fn7, fn8, and the runs of the
-  overrun change), over the 40 s that the sign-off tool asks for, because the tracking,
+- The bench's twelve runs take 99 to 147 s together (fn7 to fn10 and fn10b), over the 40 s that the sign-off tool asks for, because the tracking,
   quiet_noise and floor_65 cases are 1.8 to 1.9 million cycles each. Gate-level
   simulation and mutants take longer for it, and CI with them.
 - The specification's clock tree budgets (own clock check, see the table): skew
