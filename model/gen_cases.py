@@ -855,12 +855,12 @@ def scale(revision="A"):
 TRACKING_TOLERANCE = {"A": 4.0, "B": 1.0}
 
 
-def tracking(name, forget, init_scale, before, after, revision, seed=23, scene=tracking_scene,
-             closing_status=False, **scene_options):
+def tracking(name, forget, init_scale, before, after, revision, seed=23, closing_status=False,
+             **scene_options):
     """Samples 685 cycles apart, so every second noise sample trains."""
     length = 7 + before + after + 61
     case = Case(name, seed, revision, length=length + 8)
-    case.scene = scene(length + 8, seed, 7 + before, **scene_options)
+    case.scene = tracking_scene(length + 8, seed, 7 + before, **scene_options)
     case.write(100, emip.INIT_SCALE, init_scale)
     case.write(200, emip.CONTROL, 0x10 | forget)
     case.write(300, emip.COMMAND, 1)
@@ -930,42 +930,10 @@ def tracking_m8(revision="A"):
     return tracking("tracking_m8", 8, 0x100000, 600, 1000, revision)
 
 
-def quiet_reference_scene(length, seed, change, noise_dbfs=-50.0, interferer_dbfs=-20.0, taps=3,
-                          quiet_reference=3, quiet_lsb=1.0):
-    """The tracking scene with one reference that carries no interferer, only its own
-    complex noise of quiet_lsb RMS."""
-    rng = np.random.default_rng(seed)
-    n = np.arange(length)
-    waves = []
-    for _ in range(3):
-        offset = rng.uniform(-0.42, 0.42)
-        drift = np.cumsum(rng.normal(0.0, 0.004, length))
-        waves.append(np.exp(1j * (2 * np.pi * offset * n + drift)))
-    mixing = (rng.normal(size=(emip.REFERENCES, 3)) + 1j * rng.normal(size=(emip.REFERENCES, 3))) / np.sqrt(2)
-    mixing[quiet_reference] = 0
-    sigma = np.full((8, 1), np.sqrt(10 ** (noise_dbfs / 10) / 2))
-    sigma[emip.COILS + quiet_reference] = quiet_lsb / FULL_SCALE / np.sqrt(2)
-    noise = sigma * (rng.normal(size=(8, length)) + 1j * rng.normal(size=(8, length)))
-    references = 10 ** (interferer_dbfs / 20) * (mixing @ np.array(waves))
-
-    # The coils take the references as received, their noise included.
-    received = references + noise[emip.COILS:]
-    channels = np.zeros((8, length), complex)
-    channels[emip.COILS:] = references
-    for first, last in ((0, change), (change, length)):
-        coupling = (rng.normal(size=(emip.COILS, emip.REFERENCES, taps))
-                    + 1j * rng.normal(size=(emip.COILS, emip.REFERENCES, taps))) / np.sqrt(2 * taps * emip.REFERENCES)
-        for tap in range(taps):
-            delayed_references = np.zeros_like(received)
-            delayed_references[:, tap:] = received[:, :length - tap]
-            channels[:emip.COILS, first:last] += (coupling[:, :, tap] @ delayed_references)[:, first:last]
-    return {"interference": channels, "noise": noise, "echo": emi_scene(length, seed)["echo"]}
-
-
 def quiet_noise(revision="A"):
     """Reference 3 carries only its own noise of 1 LSB RMS, at m = 6 and c = 1: 1,100 steps,
     then 200 after a change of the coupling."""
-    return tracking("quiet_noise", 6, 0x040000, 2200, 400, revision, seed=24, scene=quiet_reference_scene,
+    return tracking("quiet_noise", 6, 0x040000, 2200, 400, revision, seed=24, quiet_reference=3,
                     closing_status=True)
 
 
