@@ -306,6 +306,9 @@ What is open (signoff/pending lists each miss with its figure and cause):
   inputs (each change to them reruns an hour's stage): the touch-up's buffering of
   drivers near a limit repeats that of eco_local.tcl, and revision B's antenna stage
   repeats the held wiring of eco_revb.tcl (`duplicates --change`, rows D1 and D4).
+  Since 4a2af97 the mends add two pairs of the same shape only (`duplicates --change
+  --base 4a2af97`): the error unit's gated register against the sample input's, and
+  the regressor's saturator instances against the lane's, the usual form of each.
 - The free-value models of formal/models repeat the ports of the modules that they
   stand for and parts of formal/models/sram_free.v, and the wrappers of the bank and
   lane proofs repeat the sequencer's input ports (`duplicates --change --base 5955f78`,
