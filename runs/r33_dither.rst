@@ -88,4 +88,13 @@ limit 96). Run r34 on that RTL reads -0.066 ns (TNS -0.07 ns) at the placement
 repair, against -0.704 ns in r33 and -0.319 ns in r30, with the worst endpoints back
 in the lane.
 
+r34's tree stage ended at -0.693 ns (TNS -7.3 ns) at the lane's ``fits_im_q``, and
+its global route with 115 overflows (r30: 31 at the same point) and -7.800 ns before
+the repair stage.
+
+.. image:: r34_cts.png
+
+r34's tree-stage database (runs/layout_image.py on a DEF written from it): standard
+cell density in 20 um bins, macros grey, placement blockages yellow.
+
 Not run: the rest of r33's flow, revision B's ECO and both sign-offs.
