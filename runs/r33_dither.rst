@@ -90,7 +90,10 @@ in the lane.
 
 r34's tree stage ended at -0.693 ns (TNS -7.3 ns) at the lane's ``fits_im_q``, and
 its global route with 115 overflows (r30: 31 at the same point) and -7.800 ns before
-the repair stage.
+the repair stage. The repair's electrical step took that to -3.616 ns and its first
+setup pass to -2.674 ns (TNS -808.9 ns), the worst endpoints in the lane's ``t``
+stage (``scaled_im_q``), where r30 read -1.124 ns at the same point. The lane is now
+the one block of paths between the layout and sign-off.
 
 .. image:: r34_cts.png
 

@@ -84,5 +84,5 @@ fn9,2026-12-28,3544a07,function checks,,,,,,,,"signoff run signoff/emip.toml --o
 fn9b,2026-12-28,3544a07,function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only lock,design,bench -j 2: 3 passed, bench 16 of 16"
 r33,2026-12-28,32e69e8 with the flow of b1737c7 (worktree r33),global route repair,-2.092,-866.3,-0.133,1,,,64118,"dithered RTL, 8 threads from 17:12: synthesis 64,118 cells without buffers, die 2,834.88 x 1,890.00 um; placement repair -0.704 ns (TNS -24.8); tree stage -1.042 ns (TNS -90.7); global route 1 overflow, -5.383 ns; repair on it stalled at -2.041 ns on the cleaned-sample registers (engine_cln_data, beside the east-edge output register, far from the coil sums) and ended at -2.092 ns; the stage then stopped on a comment line without its mark (grt_repair.tcl line 89), fixed in 64daf77"
 fn10,2026-12-28,57694e2,function checks,,,,,,,,"error unit's pipeline register: signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 2: 5 passed; bench 16 of 16 (runs 139 s in all), train 1,216, predict 73, turnaround 22, echo latency 76 cycles; mutants 28 of 30 and 18 of 20 (1 proved equivalent), survivors 11, 31, 92 and 110"
-r34,2026-12-28,57694e2 and 64daf77 (worktree r34),global route,,,,,,,,"flow on the RTL with the error unit's pipeline register (6 threads to the tree stage, then 12): placement repair -0.066 ns (TNS -0.07), worst endpoints in the lane; tree stage -0.693 ns (TNS -7.3) at the lane's fits_im_q; early sign-off on the placed database 4 passed (sdc 21 of 21); floorplan check 15 of 15; global route and later stages running at the time of this row"
+r34,2026-12-28,57694e2 and 64daf77 (worktree r34),global route repair,-2.674,-808.9,,115,,,,"flow on the RTL with the error unit's pipeline register (6 threads to the tree stage, then 12): placement repair -0.066 ns (TNS -0.07), worst endpoints in the lane; tree stage -0.693 ns (TNS -7.3) at the lane's fits_im_q; early sign-off on the placed database 4 passed (sdc 21 of 21); floorplan check 15 of 15; global route 115 overflows, -7.800 ns; repair on it: electrical -3.616 ns, first setup pass -2.674 ns (TNS -808.9) at the lane's scaled_im_q (r30 at that point -1.124 ns); still running at the time of this row"
 fn10b,2026-12-28,57694e2,function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only lock,design,bench -j 2: 3 passed, bench 16 of 16 (runs 119 s), echo latency 76 cycles"

@@ -69,7 +69,11 @@ the east-edge output register, and then stopped on a broken comment line of the
 repair script (fixed in 64daf77; run record *r33: the regularizing dither*). The error
 unit now registers the finishing coil's sums before its resolving add (57694e2, one
 cycle more from echo to cleaned output), and run r34 on that RTL reads -0.066 ns at
-the placement repair (r33: -0.704 ns, r30: -0.319 ns). Its tree stage ended at -0.693 ns (TNS -7.3 ns) in the lane, and its global route and repair were running when this was written (runs/runs.csv, r34).
+the placement repair (r33: -0.704 ns, r30: -0.319 ns). Its tree stage ended at -0.693 ns (TNS -7.3 ns) in the lane, its global
+route with 115 overflows, and the first setup pass of its repair on the global route
+at -2.674 ns (TNS -808.9 ns), the worst endpoints in the lane's `t` stage
+(`scaled_im_q`), where r30 read -1.124 ns at the same point. The stage was still
+running when this was written (runs/runs.csv, r34).
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
@@ -240,7 +244,7 @@ What is closed:
 What is open (signoff/pending lists each miss with its figure and cause):
 
 - Layout and sign-off of the dithered RTL in both revisions, the open part of the
-  mends. Run r34 runs the flow on 57694e2 (through its tree stage when this was written). Revision B's ECO has not been applied to a
+  mends. Run r34 runs the flow on 57694e2 (into its repair on the global route when this was written). Revision B's ECO has not been applied to a
   new layout. The ECO stages of revision A (flow/eco_local.tcl, flow/eco_touchup.tcl,
   flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl, flow/eco_revb_antenna.tcl)
   last ran at 5955f78, on RTL 3c7a8d7; whether the new layout needs each of them is
@@ -250,8 +254,9 @@ What is open (signoff/pending lists each miss with its figure and cause):
   word register that the global route detoured to 0.942 pF (-0.245 ns on placement
   estimates; run record *r30: the mended RTL*). r33 stalled at -2.09 ns at the
   cleaned-sample registers, which the error unit's new register (57694e2) answers at
-  placement (r34: -0.066 ns, the worst endpoints back in the lane). Whether the lane's
-  paths close on r34's routed database is not known yet. Shifting `k` at multiplier
+  placement (r34: -0.066 ns, the worst endpoints back in the lane). The lane's `t`
+  stage does not close on the global route: r34's first setup pass on it ended at
+  -2.674 ns, so the lane needs the change below or another before a layout can pass. Shifting `k` at multiplier
   A's operand instead of the product gains 0.57 ns at the lane's registers with ideal
   wires and costs 3,783 cells; a pipeline stage is the other way. Neither is in the
   RTL.
