@@ -16,8 +16,23 @@ set block [ord::get_db_block]
 # The tree builder can leave a root buffer driving more than the kit's fanout limit of
 # eight (a gated branch of 64 sinks got a root with 16 loads). Such a buffer keeps the
 # loads nearest to it, and a copy of it, placed at the centre of the rest, takes those.
+# A buffer that a clock gate drives keeps its copy beside it instead: the copy's input
+# hangs on the gate's output, and a sg13g2_slgcp_1 cannot drive a route to the far
+# loads. In run r34 the copy of the matrix gate's output buffer went 1.5 mm away, the
+# gate drove 0.345 pF in 1.65 ns, the matrix read-bus registers were clocked at 5.09 ns
+# against 2.53 ns at the lane, and the lane's t stage missed setup by 3.6 ns.
 set db [ord::get_db]
 set dbu [$block getDefUnits]
+proc clock_gate_driven {inst} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} { return 0 }
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 proc split_clock_buffer {inst} {
     global block
     set net [[$inst findITerm X] getNet]
@@ -49,9 +64,15 @@ proc split_clock_buffer {inst} {
         incr sx $x
         incr sy $y
     }
-    $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+    if {[clock_gate_driven $inst]} {
+        $copy setLocation $bx $by
+        set where "beside it, driven by a clock gate"
+    } else {
+        $copy setLocation [expr {$sx / [llength $moved]}] [expr {$sy / [llength $moved]}]
+        set where "among them"
+    }
     $copy setPlacementStatus PLACED
-    puts "clock buffer $name: [llength $loads] loads, [llength $moved] moved to [$copy getName]"
+    puts "clock buffer $name: [llength $loads] loads, [llength $moved] moved to [$copy getName] $where"
     return 1
 }
 set split 0
