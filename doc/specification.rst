@@ -541,8 +541,11 @@ Clocks, resets and test
 
 ``clk_core`` drives everything except the register port front end, which runs
 on ``clk_reg``. Each unit has its own clock gate (``emip_clock_gate`` on the
-kit's ``sg13g2_slgcp_1``), which ``scan_en`` forces open. The status register
-and the register map are on an ungated ``clk_core`` leaf.
+kit's ``sg13g2_slgcp_1``), which ``scan_en`` forces open. The matrix unit has
+a second gate with the same enable for its two read registers, so that their
+tree spans only the read buses and not the eight banks' flops, and they are
+clocked about as early as the lane that they feed. The status register and the
+register map are on an ungated ``clk_core`` leaf.
 
 Register requests cross to ``clk_core`` by a four-phase handshake. The front
 end captures ``reg_we``, ``reg_addr`` and ``reg_wdata`` into holding registers

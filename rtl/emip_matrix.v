@@ -33,6 +33,7 @@ module emip_matrix (
 );
 
     wire        gclk;
+    wire        bus_gclk;
     reg  [2:0]  busy_q;
     reg  [1:0]  read_low_q [0:2];
     reg  [47:0] group_w_q;
@@ -50,6 +51,16 @@ module emip_matrix (
         .enable     (request || (|busy_q)),
         .test_enable(scan_en),
         .gclk       (gclk)
+    );
+
+    // The read registers have a gate of their own with the same enable. Their clock tree
+    // then spans only the two read buses, not the eight banks' launch and capture flops,
+    // and leaves them about as early as the lane that they feed.
+    emip_clock_gate u_bus_clock_gate (
+        .clk        (clk),
+        .enable     (request || (|busy_q)),
+        .test_enable(scan_en),
+        .gclk       (bus_gclk)
     );
 
     always @(posedge gclk or negedge rst_n) begin
@@ -185,6 +196,9 @@ module emip_matrix (
         read_low_q[0] <= {read_s_bank_low, read_w_bank_low};
         read_low_q[1] <= read_low_q[0];
         read_low_q[2] <= read_low_q[1];
+    end
+
+    always @(posedge bus_gclk) begin
         group_w_q <= rdata[{copy, 1'b0, read_low_q[2][0]}];
         group_s_q <= rdata[{copy, 1'b1, read_low_q[2][1]}];
     end
