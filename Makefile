@@ -371,7 +371,7 @@ revb-cases:
 # "case" of each proof reads the bad copy under build/formal/case instead, made by a
 # patch in tests/cases, and must fail.
 FORMAL := build/formal
-PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill token_writes token_steps token_reads token_lane
+PROOFS := sequencer_reads turn_value weight_read matrix_busy token_kill token_writes token_steps token_reads token_lane final_clean
 
 # $(call mutant_copy,source,patch,module to rename or nothing)
 define mutant_copy
@@ -407,6 +407,12 @@ $(FORMAL)/case/emip_sram_64x64_108.v: rtl/emip_sram_64x64.v tests/cases/proof_lo
 
 $(FORMAL)/case/emip_matrix_11.v: rtl/emip_matrix.v tests/cases/proof_swapped_write_groups.patch
 	$(call mutant_copy,$<,tests/cases/proof_swapped_write_groups.patch,emip_matrix)
+
+$(FORMAL)/rtl/emip_error_97.v: rtl/emip_error.v formal/mutants/97_final_clean.patch
+	$(call mutant_copy,$<,formal/mutants/97_final_clean.patch,emip_error)
+
+$(FORMAL)/case/emip_error_97.v: rtl/emip_error.v tests/cases/proof_stale_finish_coil.patch
+	$(call mutant_copy,$<,tests/cases/proof_stale_finish_coil.patch,emip_error)
 
 # The bank proof of mutant 92 puts the original matrix under the mutant's name, and its
 # bad case one that initializes copy B.
@@ -466,6 +472,10 @@ $(FORMAL)/token_lane_pairs.svh: formal/pairs.py rtl/emip_sequencer.v Makefile
 	$(PYTHON) formal/pairs.py rtl/emip_sequencer.v --outputs --skip $(TOKEN_KILL_SKIP) \
 		--gold u_gold.u_sequencer --gate u_gate.u_sequencer > $@
 
+$(FORMAL)/final_clean_pairs.svh: formal/pairs.py rtl/emip_error.v Makefile
+	@mkdir -p $(@D)
+	$(PYTHON) formal/pairs.py rtl/emip_error.v --skip final_clean_q --outputs > $@
+
 $(FORMAL)/weight_read_pairs.svh: formal/pairs.py rtl/emip_weights.v rtl/emip_sram_64x64.v Makefile
 	@mkdir -p $(@D)
 	{ $(PYTHON) formal/pairs.py rtl/emip_weights.v --skip pass_word_q,host_data_q; \
@@ -510,6 +520,10 @@ PROOF_FILES_token_lane := formal/token_lane.sby formal/token_lane.sv formal/toke
 	formal/models/cmul_free.v formal/models/arith_free.v formal/models/free_values.v \
 	formal/models/clock_toggle.v
 CASE_FILES_token_lane := $(FORMAL)/case/emip_gain_92.v
+
+PROOF_FILES_final_clean := formal/final_clean.sby formal/final_clean.sv $(FORMAL)/final_clean_pairs.svh \
+	$(FORMAL)/rtl/emip_error_97.v formal/models/arith_free.v formal/models/free_values.v formal/models/clock_toggle.v
+CASE_FILES_final_clean := $(FORMAL)/case/emip_error_97.v
 
 # A proof passes only on PASS: FAIL, UNKNOWN, ERROR and TIMEOUT all stop make.
 $(FORMAL)/%/proof.status: $$(PROOF_FILES_$$*)

@@ -103,8 +103,11 @@ module matrix_busy_check (
     end
 
     // Both copies agree in their buses and launch flops, the launch flops of an idle
-    // bank aside, and a watched read moves through its bank and read bus.
+    // bank aside, and a watched read moves through its bank and read bus. The read
+    // registers' gate has the banks' enable, so in the original its latch follows theirs.
     always @(*) begin
+        if (started)
+            assert (u_gold.u_bus_clock_gate.u_cell.open == u_gold.u_clock_gate.u_cell.open);
         assert (u_gold.bus_write_q == u_gate.bus_write_q);
         for (int group = 0; group < 2; group++) begin
             assert (u_gold.bus_bank_q[group] == u_gate.bus_bank_q[group]);
@@ -115,7 +118,7 @@ module matrix_busy_check (
             assert (u_gate.busy_q[0]);
         for (int stage = 0; stage < 3; stage++) begin
             if (read_w_age[stage] || read_s_age[stage])
-                assert (u_gold.busy_q[stage]);
+                assert (u_gold.busy_q[stage] && u_gate.busy_q[stage]);
             if (read_w_age[stage])
                 assert (u_gold.read_low_q[stage][0] == low_w_age[stage]
                         && u_gate.read_low_q[stage][0] == low_w_age[stage]
