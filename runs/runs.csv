@@ -86,3 +86,9 @@ r33,2026-12-28,32e69e8 with the flow of b1737c7 (worktree r33),global route repa
 fn10,2026-12-28,57694e2,function checks,,,,,,,,"error unit's pipeline register: signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 2: 5 passed; bench 16 of 16 (runs 139 s in all), train 1,216, predict 73, turnaround 22, echo latency 76 cycles; mutants 28 of 30 and 18 of 20 (1 proved equivalent), survivors 11, 31, 92 and 110"
 r34,2026-12-28,57694e2 and 64daf77 (worktree r34),global route repair,-2.674,-808.9,,115,,,,"flow on the RTL with the error unit's pipeline register (6 threads to the tree stage, then 12): placement repair -0.066 ns (TNS -0.07), worst endpoints in the lane; tree stage -0.693 ns (TNS -7.3) at the lane's fits_im_q; early sign-off on the placed database 4 passed (sdc 21 of 21); floorplan check 15 of 15; global route 115 overflows, -7.800 ns; repair on it: electrical -3.616 ns, first setup pass -2.674 ns (TNS -808.9) at the lane's scaled_im_q (r30 at that point -1.124 ns); still running at the time of this row"
 fn10b,2026-12-28,57694e2,function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only lock,design,bench -j 2: 3 passed, bench 16 of 16 (runs 119 s), echo latency 76 cycles"
+r35,2026-12-28,be7805a (r34's stages to the tree stage by their content stamps),global route repair,-1.618,-143.6,-0.543,126,,,,"gate-driven clock buffers keep their split copy beside them (12 threads from 22:01): global route 126 overflows; repair on it: electrical -2.885 ns (r34 -3.616), first setup pass -1.638 ns (r34 -2.674), end -1.618 ns (TNS -143.6) at the lane's fits_im_q; read registers clocked 3.16 to 3.45 ns against 2.78 to 2.83 ns at the lane (r34: 4.89 to 5.14); guides for the detailed router 550 overflows, -3.480 ns, -2.169 ns after electrical repair; stopped at 00:27 in the setup repair on the guides, no routed database"
+fn11,2026-12-28,5eb3abc (branch probe-r36),function checks,,,,,,,,"read register holding p 2^e and the lane adding at the true scale: signoff run --only design,bench -j 3: bench 16 of 16 (fn11b the same without the bound registers)"
+r36,2026-12-28,5eb3abc (branch probe-r36),floorplan,,,,,,1002879,,"probe of the lane's t stage without the scale's shift in front of its adder: synthesis 1,002,879 um2 of cells without buffers (main 971,791), die 2,857.92 x 1,905.12 um over the 5,402,000 um2 goal, power grid stage stopped on PSM-0069; not carried"
+fn12,2026-12-29,05e4dcb,function checks,,,,,,,,"read registers on a clock gate of their own: signoff run --only design,bench -j 3: bench 16 of 16 (runs 116 s in all), cycle figures unchanged"
+fn12m,2026-12-29,05e4dcb,function checks,,,,,,,,"signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: 5 passed; bench 16 of 16 (runs 117 s in all); coverage 3 of 3; mutants 2 of 2 (1,556 s), survivors 11, 31, 92, 97 and 110; 97 (final_clean_q never reset in the error unit) is new to this draw"
+r37,2026-12-29,05e4dcb,global route repair,-2.240,-1132.2,,12,,968768,,"read registers on their own clock gate, flow from synthesis (12 threads from 00:29): placement repair -0.094 ns (TNS -0.29); tree stage -0.827 ns (TNS -12.9), 69 delay buffers balancing the gated trees; global route 12 overflows; read registers clocked 3.41 to 3.71 ns against 2.94 to 2.98 ns at the lane's t registers (no gain over r35); repair on it: electrical -4.592 ns, first setup pass -2.24 ns after 1,160 iterations at multiplier A's product register; still running at the time of this row"

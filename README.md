@@ -65,18 +65,28 @@ and the detailed router converged to 0 markers in five iterations and 57 minutes
 (run record *r32: guides for the detailed router*), so the repair stage now draws the
 guides that way (b1737c7). Run r33, the flow on the dithered RTL (32e69e8), stalled
 at -2.09 ns in the repair on the global route, at the cleaned-sample registers beside
-the east-edge output register, and then stopped on a broken comment line of the
-repair script (fixed in 64daf77; run record *r33: the regularizing dither*). The error
+the east-edge output register (run record *r33: the regularizing dither*). The error
 unit now registers the finishing coil's sums before its resolving add (57694e2, one
-cycle more from echo to cleaned output), and run r34 on that RTL reads -0.066 ns at
-the placement repair (r33: -0.704 ns, r30: -0.319 ns). Its tree stage ended at -0.693 ns (TNS -7.3 ns) in the lane, its global
-route with 115 overflows, and the first setup pass of its repair on the global route
-at -2.674 ns (TNS -808.9 ns), the worst endpoints in the lane's `t` stage
-(`scaled_im_q`), where r30 read -1.124 ns at the same point. The stage was still
-running when this was written (runs/runs.csv, r34).
+cycle more from echo to cleaned output). Run r34 on that RTL read -0.066 ns at the
+placement repair and -2.674 ns after the first setup pass of its repair on the global
+route, in the lane's `t` stage.
+
+r34's global route showed why (run record *r35 to r37: the clock of the matrix read
+bus*). The global route stage had split the buffer on the matrix clock gate's output
+and put the copy 1.5 mm away on the gate's own output, so the gate drove 0.345 pF in
+1.65 ns and the matrix read registers were clocked 2.5 ns after the lane. A buffer
+that a clock gate drives now keeps its copy beside it (be7805a). Run r35, that fix on
+r34's tree-stage database, ended its repair on the global route at -1.618 ns (TNS
+-143.6 ns; r34 -2.674 ns, TNS -808.9 ns at its first setup pass), still in the lane's
+`t` stage, and its guides for the detailed router had 550 overflows, so it was stopped
+before detailed routing. The read registers now have a clock gate of their own with
+the same enable (05e4dcb), which takes them off the tree of the eight banks' flops.
+Run r37 runs the flow on that RTL from synthesis; its figures so far are in
+runs/runs.csv. No layout of the mended RTL has been routed yet.
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
+| function checks with the matrix read registers on their own gate: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 05e4dcb | fn12m | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 17 of 20); survivors 11, 31, 92, 97 and 110, each proved (`make -j2 proofs`: 10 of 10 PASS; `make proof-cases`: 10 of 10 FAIL, as they must) |
 | function checks of the mended RTL with the error unit's register: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 2` | 57694e2 | fn10 | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 18 of 20), see the targets |
 | the same on the dithered RTL before the register | 3544a07 | fn9 | the same five pass (mutants 28 of 30, 19 of 20) |
 | revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 57694e2 | fn10b | lock, design and bench (16 of 16) pass, echo latency 76 cycles |
@@ -95,13 +105,13 @@ r28 and r29 but the own clock check, which misses the specification's skew budge
 (1.964 ns against 0.50 ns at slow). Six attempts have missed it, and it stays in
 signoff/pending.
 
-On the dithered RTL, the nine proofs pass (`make -j3 proofs` in a copy of the tree
-with 3fa1391's sequencer, the longest token_writes at 390 s and token_lane at 368 s)
-and `make proof-cases` fails all nine bad cases, as it must. The steps of CI were run one by one on 57694e2 and 64daf77 (model tests, the
-four-state reset simulation, the function checks fn10 and fn10b, revision B's patches
-and cases, the flow through placement in r34 with its early sign-off and floorplan
-check), and each passed; the whole `bash .ci/run` on a fresh clone last passed on
-240d309 (run ci-240d309), before the dither. The run records are in runs/, one for
+On 05e4dcb with the proof of mutant 97, the ten proofs pass (`make -j2 proofs`, the
+longest token_writes at 320 s and token_lane at 260 s) and `make proof-cases` fails
+all ten bad cases, as it must, in 48 s. The steps of CI were run one by one on 57694e2
+and 64daf77 (model tests, the four-state reset simulation, the function checks fn10
+and fn10b, revision B's patches and cases, the flow through placement in r34 with its
+early sign-off and floorplan check), and each passed, and the whole CI run passed on
+86ccbac (1,515 s). The run records are in runs/, one for
 each run that decided something, and runs/runs.csv lists every run with its commit.
 
 Runs r16 to r27 changed the flow in seven places (all on RTL 3c7a8d7):
@@ -154,9 +164,10 @@ Sign-off of revision A in r26 and of revision B in r27, against r22:
 | clock-pin slew, typical, and port-register skew | 171.7 ps at 2 pins; skew 0.477 ns, pass | pass (13 of 13 items) | pass (13 of 13 items) |
 | antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass, IR 0.19% (2.26 mV) | pass, IR 0.19% (2.26 mV); frozen 11 of 11 |
 
-The RTL was frozen at commit 3c7a8d7 and changed since only for the mends above (the dither with its load register) and the
-error unit's pipeline register,
-each with a test that failed before the change. Figures name their run; runs/runs.csv
+The RTL was frozen at commit 3c7a8d7 and changed since only for the mends above (the
+dither with its load register), each with a test that failed before the change, and
+for timing: the error unit's pipeline register and the matrix read registers' own clock
+gate. Figures name their run; runs/runs.csv
 lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 
 | target | requirement | measured | run |
@@ -166,8 +177,8 @@ lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 | gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26, fn9 and fn10 |
 | echo sample to cleaned output | at most 96 cycles | 76 (75 before the error unit's pipeline register) | sign-off bench, fn10 (r12 to r26 and fn9: 75) |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.6% and 98.9% on the mended RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn10 (r12 to r26) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (fn10), with survivors 11, 31, 92 and 110, each proved to change no used output (fn9 on the RTL before the error unit's register: 28 of 30, 19 of 20) | sign-off mutants, fn10 and fn9; `make proofs` (fab69ba, and on 3fa1391's sequencer in a copy of the tree) |
+| line and branch coverage | 90% | 99.6% and 98.9% on the mended RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn12m and fn10 (r12 to r26) |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (fn12m), with survivors 11, 31, 92, 97 and 110, each proved to change no used output (fn10 on 57694e2: 28 of 30, 18 of 20) | sign-off mutants, fn12m and fn10; `make proofs` on 05e4dcb with the proof of 97 |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -243,23 +254,30 @@ What is closed:
 
 What is open (signoff/pending lists each miss with its figure and cause):
 
-- Layout and sign-off of the dithered RTL in both revisions, the open part of the
-  mends. Run r34 runs the flow on 57694e2 (into its repair on the global route when this was written). Revision B's ECO has not been applied to a
-  new layout. The ECO stages of revision A (flow/eco_local.tcl, flow/eco_touchup.tcl,
-  flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl, flow/eco_revb_antenna.tcl)
-  last ran at 5955f78, on RTL 3c7a8d7; whether the new layout needs each of them is
-  not known yet.
-- Timing of the mended RTL. r30's repair stage ended at -1.069 ns (TNS -291.7 ns) on
-  its guides, every worst endpoint in the lane's `t` stage, on a net from the S banks'
-  word register that the global route detoured to 0.942 pF (-0.245 ns on placement
-  estimates; run record *r30: the mended RTL*). r33 stalled at -2.09 ns at the
-  cleaned-sample registers, which the error unit's new register (57694e2) answers at
-  placement (r34: -0.066 ns, the worst endpoints back in the lane). The lane's `t`
-  stage does not close on the global route: r34's first setup pass on it ended at
-  -2.674 ns, so the lane needs the change below or another before a layout can pass. Shifting `k` at multiplier
-  A's operand instead of the product gains 0.57 ns at the lane's registers with ideal
-  wires and costs 3,783 cells; a pipeline stage is the other way. Neither is in the
-  RTL.
+- Layout and sign-off of the mended RTL in both revisions, the open part of the
+  mends. No layout of it has been routed. Run r37 runs the flow on 05e4dcb; it was in
+  its repair on the global route when this was written. Revision B's ECO has not been
+  applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
+  flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
+  flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
+  layout needs each of them is not known yet.
+- Timing of the mended RTL on the global route. r35 ended its repair on the global
+  route at -1.618 ns (TNS -143.6 ns) in the lane's `t` stage, and its guides for the
+  detailed router had 550 overflows (run record *r35 to r37: the clock of the matrix
+  read bus*). r37's first setup pass on its global route (12 overflows) stood at
+  -2.24 ns after 1,160 iterations, its worst endpoint in multiplier A's product
+  register, where r35's had been in the `t` stage: the lane's stages all sit within a
+  few tenths of a ns of zero at placement, and the global route decides which one
+  misses. Three causes found in r35 are not fixed: the tree stage's setup repair put a
+  chain of 21 `sg13g2_buf_1` (2.6 ns at slow) on the path from the sweep's shift to
+  the lane's range check; the slow-load split of the global route stage puts a copy
+  among its far loads and delays them by up to 0.8 ns (`q_im_q[27]` at 3.70 ns against
+  2.53 ns at the `t` registers); and the read bus runs about 1 mm from the banks to
+  the lane. Taking the shift by the matrix scale out of the `t` stage (branch
+  probe-r36) grows the cells by 31,088 um2 and the die over its goal, and is not in the
+  RTL. Shifting `k` at multiplier A's operand instead of the product gains 0.57 ns at
+  the lane's registers with ideal wires and costs 3,783 cells; a pipeline stage is the
+  other way. Neither is in the RTL.
 - Limits of the forgetting rule with the dither, from the precision study (reference
   model document, section *Precision study*). At m of 3 and below the hold still
   engages, and at m of 2 and below the matrix turns indefinite within 20 to 720
@@ -385,7 +403,17 @@ to answer survivors only, so 24 and 101 are left as they are.
 
 `make proofs` runs an SBY proof for each survivor, five for 92 (the sequencer, its
 states, the bank writes, the bank read paths and the lane), and one for the sequencer
-timing that the proofs of 108 and 11 need.
+timing that the proofs of 108 and 11 need. The function checks of 05e4dcb (fn12m)
+drew survivors 11, 31, 92 and 110 as before and one new one, 97, whose error-unit
+register final_clean_q loses its reset. final_clean_q is read only together with a
+bit of final_coil_q, which is reset, so its value from a reset cycle is never seen,
+and formal/final_clean.sby proves it. That proof reduces the carry-save trees and the
+resolving adders to free words tied between the copies (formal/models/arith_free.v), as
+the lane proof does, and its bad case (tests/cases/proof_stale_finish_coil.patch)
+drops the reset of final_coil_q too and fails in 3 s. Since 05e4dcb the matrix read
+registers have a gate of their own, and the matrix proof asserts that in the original
+its latch follows the banks' gate and that both copies are busy at every stage of a
+watched read.
 Each proof reads rtl/ and a copy of the mutated module under build/formal/rtl, which
 the patch in formal/mutants makes from the original. All of them use smtbmc with z3
 and k-induction, and `make proofs` fails on anything but PASS, a time-out after 900 s
@@ -409,6 +437,7 @@ took 15 min 31 s, of which the bank proof took 12 min 26 s. The three later proo
 | 92 | the same | formal/token_writes.sby on both sequencers with the matrix and vector banks | each watched bank word in the cycle it is read | 6 cycles (12 steps) | 10 min 38 s | banks dead |
 | 92 | the same | formal/token_reads.sby on both sequencers with the read paths of the banks | the vector words in every cycle, the matrix group words when a sweep token adds them | 1.5 cycles (3 steps) | 17 s | read paths |
 | 92 | the same | formal/token_lane.sby on both sequencers with a lane and a gain unit each | every bank write word of the original, the hold decision and every product a coil sum takes | 1 cycle (2 steps) | 9 min 6 s | equivalent, with the four above |
+| 97 | the error unit's final_clean_q never reset | formal/final_clean.sby on the error unit | both outputs, every register and every gate latch, and final_clean_q whenever final_coil_q is not zero | 3 cycles (6 steps) | 41 s | equivalent |
 
 The weight and matrix proofs compare a word only in the cycle in which its user takes
 it, and formal/sequencer_reads.sby (16 cycles, 2 s) shows from any inputs when that
