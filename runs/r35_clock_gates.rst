@@ -115,6 +115,11 @@ What is open
 
 - The chain of 21 ``sg13g2_buf_1`` that the tree stage's setup repair put on the
   path from the sweep's shift to the range check, and the slow-load split's delay of up
-  to 0.8 ns at the far half of a branch, were not changed in r37.
+  to 0.8 ns at the far half of a branch, were not changed in r37. r37's tree stage put
+  a chain of 22 on the same path (-0.827 ns at ``fits_re_q``). Its global-route
+  database holds 132 chains of four or more ``sg13g2_buf_1`` with one load each (719
+  buffers), most of them hold buffers. A scratch trial of removing them before the
+  repair called ``remove_buffers`` in a way that removed all 16,895 buffers of the
+  design instead, so no cleanup is in the flow.
 - The guides for the detailed router had 550 overflows in r35. r37's global route has
   12, but its guides had not been drawn when this was written.

@@ -87,6 +87,7 @@ runs/runs.csv. No layout of the mended RTL has been routed yet.
 | configuration | RTL | run | verdict |
 |---|---|---|---|
 | function checks with the matrix read registers on their own gate: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 05e4dcb | fn12m | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 17 of 20); survivors 11, 31, 92, 97 and 110, each proved (`make -j2 proofs`: 10 of 10 PASS; `make proof-cases`: 10 of 10 FAIL, as they must) |
+| revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 05e4dcb | fn12b | lock, design and bench (16 of 16) pass, echo latency 76 cycles |
 | function checks of the mended RTL with the error unit's register: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 2` | 57694e2 | fn10 | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 18 of 20), see the targets |
 | the same on the dithered RTL before the register | 3544a07 | fn9 | the same five pass (mutants 28 of 30, 19 of 20) |
 | revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 57694e2 | fn10b | lock, design and bench (16 of 16) pass, echo latency 76 cycles |
