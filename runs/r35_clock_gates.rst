@@ -105,10 +105,10 @@ The gate of their own did not make the read registers earlier against the lane. 
 tree stage balances the latency of every gated tree of clk_core (69 delay buffers on
 the trunk in r37, 61 in r34), and the skew between the read registers and the lane
 came out at 0.5 to 0.7 ns again. The first setup pass of the repair on the global
-route stood at -2.24 ns after 1,160 iterations with its worst endpoint in multiplier
-A's product register (``u_multiplier_a.im_partial_q``), where r35's had been in the
-``t`` stage. The rest of the stage was still running when this was written
-(runs/runs.csv, r37).
+route ended at -2.240 ns (TNS -751.7 ns) with its worst endpoint in multiplier A's
+product register (``u_multiplier_a.im_partial_q``), where r35's had been in the ``t``
+stage, and the hold pass at -0.101 ns. The rest of the stage was still running when
+this was written (runs/runs.csv, r37).
 
 What is open
 ------------

@@ -91,6 +91,6 @@ fn11,2026-12-28,5eb3abc (branch probe-r36),function checks,,,,,,,,"read register
 r36,2026-12-28,5eb3abc (branch probe-r36),floorplan,,,,,,1002879,,"probe of the lane's t stage without the scale's shift in front of its adder: synthesis 1,002,879 um2 of cells without buffers (main 971,791), die 2,857.92 x 1,905.12 um over the 5,402,000 um2 goal, power grid stage stopped on PSM-0069; not carried"
 fn12,2026-12-29,05e4dcb,function checks,,,,,,,,"read registers on a clock gate of their own: signoff run --only design,bench -j 3: bench 16 of 16 (runs 116 s in all), cycle figures unchanged"
 fn12m,2026-12-29,05e4dcb,function checks,,,,,,,,"signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: 5 passed; bench 16 of 16 (runs 117 s in all); coverage 3 of 3; mutants 2 of 2 (1,556 s), survivors 11, 31, 92, 97 and 110; 97 (final_clean_q never reset in the error unit) is new to this draw"
-r37,2026-12-29,05e4dcb,global route repair,-2.240,-1132.2,,12,,968768,,"read registers on their own clock gate, flow from synthesis (12 threads from 00:29): placement repair -0.094 ns (TNS -0.29); tree stage -0.827 ns (TNS -12.9), 69 delay buffers balancing the gated trees; global route 12 overflows; read registers clocked 3.41 to 3.71 ns against 2.94 to 2.98 ns at the lane's t registers (no gain over r35); repair on it: electrical -4.592 ns, first setup pass -2.24 ns after 1,160 iterations at multiplier A's product register; still running at the time of this row"
+r37,2026-12-29,05e4dcb,global route repair,-2.240,-752.2,-0.101,12,,968768,,"read registers on their own clock gate, flow from synthesis (12 threads from 00:29): placement repair -0.094 ns (TNS -0.29); tree stage -0.827 ns (TNS -12.9), 69 delay buffers balancing the gated trees; global route 12 overflows; read registers clocked 3.41 to 3.71 ns against 2.94 to 2.98 ns at the lane's t registers (no gain over r35); repair on it: electrical -4.592 ns, first setup pass -2.240 ns (TNS -751.7) at multiplier A's product register, hold pass -0.101 ns; second setup pass still running at 03:01 when this row was written"
 fn12b,2026-12-29,5ffa66d (RTL of 05e4dcb),function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only lock,design,bench -j 2: 3 passed, bench 16 of 16 (runs 96 s), echo latency 76 cycles"
 r37-chains,2026-12-29,5ffa66d (scratch script),global route probe,-0.83,,-0.01,,,,,"r37's global-route database on placement estimates (OpenROAD, 2 threads): 132 chains of four or more sg13g2_buf_1 with one load each (719 buffers), most of them hold buffers and the rest the tree stage's setup rebuffering, among them the 22 on the path to the lane's fits_re_q; the trial's remove_buffers call removed all 16,895 buffers of the design instead of the chains (setup -118 ns), so no cleanup was carried"

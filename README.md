@@ -265,9 +265,9 @@ What is open (signoff/pending lists each miss with its figure and cause):
 - Timing of the mended RTL on the global route. r35 ended its repair on the global
   route at -1.618 ns (TNS -143.6 ns) in the lane's `t` stage, and its guides for the
   detailed router had 550 overflows (run record *r35 to r37: the clock of the matrix
-  read bus*). r37's first setup pass on its global route (12 overflows) stood at
-  -2.24 ns after 1,160 iterations, its worst endpoint in multiplier A's product
-  register, where r35's had been in the `t` stage: the lane's stages all sit within a
+  read bus*). r37's first setup pass on its global route (12 overflows) ended at
+  -2.240 ns (TNS -751.7 ns) and its hold pass at -0.101 ns, its worst endpoint in
+  multiplier A's product register, where r35's had been in the `t` stage: the lane's stages all sit within a
   few tenths of a ns of zero at placement, and the global route decides which one
   misses. Three causes found in r35 are not fixed: the tree stage's setup repair put a
   chain of 21 `sg13g2_buf_1` (2.6 ns at slow) on the path from the sweep's shift to
