@@ -62,6 +62,9 @@ class Case:
         self.expectations = []
         self.notes = []
         self.figure = None
+        self.measures = ("rejection",)
+        self.required_status = 0
+        self.listed = False
         self.segment = 0
         self.peak_bits = {}
 
@@ -854,20 +857,26 @@ def scale(revision="A"):
 # steps and its truncated write-back stays healthy for about 650 at m = 8.
 TRACKING_TOLERANCE = {"A": 4.0, "B": 1.0}
 
+# Bound on the RMS difference, over every part of every coil, between the cleaned echoes
+# and those of float64 RLS rounded to output codes, in output LSB
+DEPARTURE_LSB = {"A": 3.0, "B": 1.5}
+
 
 def tracking(name, forget, init_scale, before, after, revision, seed=23, closing_status=False,
-             **scene_options):
-    """Samples 685 cycles apart, so every second noise sample trains."""
-    length = 7 + before + after + 61
+             echoes=60, changed=True, **scene_options):
+    """Samples 685 cycles apart, so every second noise sample trains. Without changed the
+    coupling holds to the end."""
+    length = 7 + before + after + 1 + echoes
     case = Case(name, seed, revision, length=length + 8)
-    case.scene = tracking_scene(length + 8, seed, 7 + before, **scene_options)
+    change = 7 + before if changed else length + 8
+    case.scene = tracking_scene(length + 8, seed, change, **scene_options)
     case.write(100, emip.INIT_SCALE, init_scale)
     case.write(200, emip.CONTROL, 0x10 | forget)
     case.write(300, emip.COMMAND, 1)
     case.wait_ready(400)
     case.accepts = []
     t = 300
-    for kind, count in (("gap", 7), ("noise", before + after), ("gap", 1), ("echo", 60)):
+    for kind, count in (("gap", 7), ("noise", before + after), ("gap", 1), ("echo", echoes)):
         for _ in range(count):
             case.accepts.append(t + emip.TIMING.accept)
             t = case.samples(t, [kind])
@@ -878,21 +887,31 @@ def tracking(name, forget, init_scale, before, after, revision, seed=23, closing
         mask = emip.HOLD | (emip.NEGATIVE if revision == "B" else 0)
         case.read(t - SPACING + 360, emip.STATUS, mask, wanted=0)
     case.end(t)
+    case.echoes = echoes
     case.figure = lambda result: tracking_figure(case, result, forget, init_scale)
     return case
 
 
+def float_codes(cleaned):
+    """Output codes of float cleaned samples, rounded half up and saturated as the design's."""
+    top = emip.limit(16)
+    codes = lambda part: np.clip(np.floor(part * FULL_SCALE + 0.5), -top, top).astype(np.int64)
+    return codes(cleaned.real), codes(cleaned.imag)
+
+
 def tracking_figure(case, result, forget, init_scale):
-    """Ideal cleaned words, and the rejection of the model and of float64 RLS in dB."""
+    """Rejection of the model and of float64 RLS in dB, with the ideal cleaned words and the
+    float64 cleaned codes of the echoes."""
     scene = case.scene
     count = case.index
+    echoes = case.echoes
     signal = scene["interference"][:, :count] + scene["noise"][:, :count]
-    signal[:emip.COILS, -60:] += scene["echo"][:, count - 60:count]
+    signal[:emip.COILS, -echoes:] += scene["echo"][:, count - echoes:count]
     re, im, clipped = quantize(signal)
     assert not clipped.any()
-    ideal = scene["noise"][:emip.COILS, count - 60:count] + scene["echo"][:, count - 60:count]
+    ideal = scene["noise"][:emip.COILS, count - echoes:count] + scene["echo"][:, count - echoes:count]
     ideal_re, ideal_im, _ = quantize(ideal)
-    coils = (re[:emip.COILS, -60:] - ideal_re) + 1j * (im[:emip.COILS, -60:] - ideal_im)
+    coils = (re[:emip.COILS, -echoes:] - ideal_re) + 1j * (im[:emip.COILS, -echoes:] - ideal_im)
     interference = np.mean(np.abs(coils) ** 2)
 
     # float64 RLS on the samples that started steps, after the restart
@@ -908,16 +927,25 @@ def tracking_figure(case, result, forget, init_scale):
         if cycle in steps:
             rls.train(regressor(index), (re[:emip.COILS, index] + 1j * im[:emip.COILS, index]) / FULL_SCALE)
     rls.apply_update()
-    float_residual = []
-    for index in range(count - 60, count):
+    float_cleaned = []
+    for index in range(count - echoes, count):
         d = (re[:emip.COILS, index] + 1j * im[:emip.COILS, index]) / FULL_SCALE
-        float_residual.append(rls.predict(regressor(index), d) * FULL_SCALE)
-    float_residual = np.array(float_residual).T - (ideal_re + 1j * ideal_im)
+        float_cleaned.append(rls.predict(regressor(index), d))
+    float_cleaned = np.array(float_cleaned).T
+    float_residual = float_cleaned * FULL_SCALE - (ideal_re + 1j * ideal_im)
     cleaned = np.array([[complex(r, i) for r, i in zip(*c)] for _, c in result.outputs]).T
     model_residual = cleaned - (ideal_re + 1j * ideal_im)
     db = lambda residual: 10 * np.log10(interference / np.mean(np.abs(residual) ** 2))
-    words = [emip.pack_channels(ideal_re[:, k], ideal_im[:, k]) for k in range(60)]
-    return words, db(model_residual), db(float_residual), len(steps)
+    float_re, float_im = float_codes(float_cleaned)
+    difference = np.concatenate((cleaned.real - float_re, cleaned.imag - float_im))
+    return {
+        "ideal": [emip.pack_channels(ideal_re[:, k], ideal_im[:, k]) for k in range(echoes)],
+        "float": [emip.pack_channels(float_re[:, k], float_im[:, k]) for k in range(echoes)],
+        "model_db": db(model_residual),
+        "float_db": db(float_residual),
+        "departure": float(np.sqrt(np.mean(difference ** 2))),
+        "steps": len(steps),
+    }
 
 
 def tracking_m6(revision="A"):
@@ -942,6 +970,48 @@ def floor_65(revision="A"):
     after a change of the coupling."""
     return tracking("floor_65", 6, 0x040000, 2200, 400, revision, seed=25, noise_dbfs=-65.0,
                     closing_status=True)
+
+
+# The cases below hold the design to float64 RLS with no allowance for the dither or the
+# fixed-point matrix. Their folders are written whether the model meets each bound or not,
+# and the generator prints PASS or MISS for it.
+def weak_m6(revision="A"):
+    """Interferers of -50 dBFS over a -80 dBFS floor, at m = 6 and c = 16: 400 steps, the
+    coupling fixed."""
+    case = tracking("weak_m6", 6, 0x400000, 800, 0, revision, seed=31, changed=False,
+                    noise_dbfs=-80.0, interferer_dbfs=-50.0)
+    case.listed = True
+    return case
+
+
+def strong_m10(revision="A"):
+    """Interferers of -20 dBFS over a -50 dBFS floor, at m = 10 and c = 1: 150 steps, the
+    coupling fixed, and 80 echoes held to float64 RLS's cleaned codes."""
+    case = tracking("strong_m10", 10, 0x040000, 300, 0, revision, seed=32, echoes=80, changed=False)
+    case.measures = ("departure",)
+    case.listed = True
+    return case
+
+
+def fast(name, forget, revision, seed):
+    """300 steps at c = 1, a change of the coupling, 200 more, and STATUS required with HOLD
+    (and NEGATIVE) clear at the end. Revision A trains 200 steps before the change, since its
+    truncated write-back stays healthy for only a few hundred."""
+    before = 600 if revision == "B" else 400
+    case = tracking(name, forget, 0x040000, before, 400, revision, seed=seed)
+    case.listed = True
+    case.required_status = emip.HOLD | (emip.NEGATIVE if revision == "B" else 0)
+    return case
+
+
+def fast_m2(revision="A"):
+    """The change of the coupling at m = 2."""
+    return fast("fast_m2", 2, revision, 33)
+
+
+def fast_m0(revision="A"):
+    """The change of the coupling at m = 0, where lambda is 1/2."""
+    return fast("fast_m0", 0, revision, 34)
 
 
 def reset_core(revision="A"):
@@ -989,7 +1059,7 @@ def reset_core(revision="A"):
 
 
 CASES = (workload, echo_phases, clip, quiet, restart, regs, overrun, reset_core, scale, tracking_m6, tracking_m8,
-         quiet_noise, floor_65)
+         quiet_noise, floor_65, weak_m6, strong_m10, fast_m2, fast_m0)
 
 
 # Output
@@ -1008,6 +1078,13 @@ FILES = ("events.hex", "expect_cln.hex", "expect_weights.hex", "expect_meta.hex"
 
 
 FIGURE_FILES = ("expect_ideal.hex", "expect_figure.hex")
+DEPARTURE_FILES = ("expect_float.hex", "expect_departure.hex")
+STATUS_FILES = ("expect_status.hex",)
+
+
+def measured_files(values):
+    return ((FIGURE_FILES if "ideal" in values else ()) + (DEPARTURE_FILES if "float" in values else ())
+            + (STATUS_FILES if "status" in values else ()))
 
 
 def write_case(case, values, folder):
@@ -1022,6 +1099,15 @@ def write_case(case, values, folder):
     if "ideal" in values:
         write_hex(folder / "expect_ideal.hex", values["ideal"], 32)
         write_hex(folder / "expect_figure.hex", values["figure"], 8)
+
+    # the float64 cleaned words and the departure bound in hundredths of an LSB
+    if "float" in values:
+        write_hex(folder / "expect_float.hex", values["float"], 32)
+        write_hex(folder / "expect_departure.hex", values["departure"], 8)
+
+    # the mask of STATUS bits required at the end, and their wanted values
+    if "status" in values:
+        write_hex(folder / "expect_status.hex", values["status"], 8)
 
 
 def check_files(folder, values, revision):
@@ -1070,6 +1156,45 @@ def check_margins(case, values):
         assert not result.uncertain_reads and not result.lost_outputs
 
 
+def judge(case, result, values):
+    """Figures of a case against float64 RLS. A listed case prints PASS or MISS for each bound,
+    the others must meet theirs."""
+    figures = case.figure(result)
+    verdicts = []
+    if "rejection" in case.measures:
+        tolerance = TRACKING_TOLERANCE[case.revision]
+        least = figures["float_db"] - tolerance
+        met = figures["model_db"] >= least
+        verdicts.append(met)
+        text = "rejection %.1f dB, float64 RLS %.1f dB" % (figures["model_db"], figures["float_db"])
+        if case.listed:
+            text += ", at least %.1f dB: %s" % (least, "PASS" if met else "MISS")
+        print("%-16s %s, %d steps" % (case.folder, text, figures["steps"]))
+        values["ideal"] = figures["ideal"]
+        values["figure"] = [round(100 * figures["float_db"]), round(100 * tolerance)]
+    if "departure" in case.measures:
+        bound = DEPARTURE_LSB[case.revision]
+        met = figures["departure"] <= bound
+        verdicts.append(met)
+        print("%-16s departure %.2f LSB RMS from float64 RLS, at most %.2f LSB: %s (rejection %.1f dB, "
+              "float64 RLS %.1f dB, %d steps)" % (case.folder, figures["departure"], bound, "PASS" if met else "MISS",
+                                                  figures["model_db"], figures["float_db"], figures["steps"]))
+        values["float"] = figures["float"]
+        values["departure"] = [round(100 * bound)]
+    if case.required_status:
+        mask = case.required_status
+        status = result.registers[emip.STATUS] & mask
+        met = status == 0
+        verdicts.append(met)
+        bits = [(name, bit) for name, bit in (("HOLD", emip.HOLD), ("NEGATIVE", emip.NEGATIVE)) if mask & bit]
+        print("%-16s STATUS at the end %s, required clear: %s" % (
+            case.folder, ", ".join("%s %d" % (name, bool(status & bit)) for name, bit in bits),
+            "PASS" if met else "MISS"))
+        values["status"] = [mask, 0]
+    if not case.listed:
+        assert all(verdicts), "%s: rejection below float64 RLS" % case.folder
+
+
 def summary(case, result):
     log = [text for _, text in result.log]
     count = lambda word: sum(word in text for text in log)
@@ -1105,17 +1230,12 @@ def main():
         assert not result.lost_outputs, "%s: output lost to a reset" % case.name
         values = expected(result, case.revision)
         if case.figure is not None:
-            ideal, model_db, float_db, steps = case.figure(result)
-            print("%-16s rejection %.1f dB, float64 RLS %.1f dB, %d steps" % (case.folder, model_db, float_db, steps))
-            tolerance = TRACKING_TOLERANCE[case.revision]
-            assert model_db >= float_db - tolerance, "%s: rejection below float64 RLS" % case.folder
-            values["ideal"] = ideal
-            values["figure"] = [round(100 * float_db), round(100 * tolerance)]
+            judge(case, result, values)
         folder = arguments.out / case.folder
         if arguments.check:
             with tempfile.TemporaryDirectory() as scratch:
                 write_case(case, values, pathlib.Path(scratch))
-                names = FILES + (FIGURE_FILES if "ideal" in values else ())
+                names = FILES + measured_files(values)
                 stale = [name for name in names
                          if (folder / name).read_text() != (pathlib.Path(scratch) / name).read_text()]
             assert not stale, "%s: %s differ from the generator" % (case.folder, ", ".join(stale))

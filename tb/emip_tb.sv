@@ -44,6 +44,14 @@ module emip_tb;
   localparam logic [31:0] META_FILL = 32'hDEAD_0000;
   localparam logic [127:0] IDEAL_FILL = {4{32'h1DEA_F111}};
   localparam logic [31:0] FIGURE_FILL = 32'hF16E_0000;
+  localparam logic [127:0] FLOAT_FILL = {4{32'hF10A_F111}};
+  localparam logic [31:0] DEPARTURE_FILL = 32'hDE9A_0000;
+  localparam logic [31:0] STATUS_FILL = 32'h57A7_0000;
+
+  // figures that a case folder must carry
+  localparam int NEED_REJECTION = 1;
+  localparam int NEED_DEPARTURE = 2;
+  localparam int NEED_STATUS = 4;
 
   // reset trial kinds
   localparam int KIND_BOTH = 0;
@@ -189,12 +197,23 @@ module emip_tb;
   logic [31:0] expect_meta [0:7];
   logic [127:0] expect_ideal [0:MAX_OUTPUTS-1];
   logic [31:0] expect_figure [0:7];
+  logic [127:0] expect_float [0:MAX_OUTPUTS-1];
+  logic [31:0] expect_departure [0:7];
+  logic [31:0] expect_status [0:7];
 
   // rejection sums, in squared output LSB
   bit measure_rejection = 1'b0;
   longint interference_power = 0;
   longint residual_power = 0;
   int residual_count = 0;
+
+  // departure from float64 RLS, in squared output LSB
+  bit measure_departure = 1'b0;
+  longint departure_power = 0;
+  int departure_count = 0;
+
+  bit require_status = 1'b0;
+  logic [31:0] final_status = '0;
 
   function automatic longint squared_distance(input logic [127:0] word, input logic [127:0] ideal);
     longint sum;
@@ -242,6 +261,10 @@ module emip_tb;
         if (measure_rejection) begin
           residual_power += squared_distance(cln_data, expect_ideal[cln_count]);
           residual_count++;
+        end
+        if (measure_departure) begin
+          departure_power += squared_distance(cln_data, expect_float[cln_count]);
+          departure_count++;
         end
       end
     end
@@ -710,6 +733,8 @@ module emip_tb;
     $display("case %s: %0d events over %0d clk_core cycles, %0d cleaned outputs expected",
              name, event_count, case_cycles, expected_outputs);
     if (ok) load_rejection(base, ok);
+    if (ok) load_departure(base, ok);
+    if (ok) load_status(base, ok);
   endtask
 
   // A folder with either figure file must hold both, and in full.
@@ -776,6 +801,62 @@ module emip_tb;
     measure_rejection = ok;
   endtask
 
+  // Likewise for the float64 cleaned words and the bound on the departure from them.
+  task automatic load_departure(input string base, inout bit ok);
+    bit have_float;
+    bit have_bound;
+    measure_departure = 1'b0;
+    have_float = file_exists({base, "expect_float.hex"});
+    have_bound = file_exists({base, "expect_departure.hex"});
+    if (!have_float && !have_bound) return;
+    if (!have_float || !have_bound) begin
+      fail({"vector file ", base, have_float ? string'("expect_departure.hex") : string'("expect_float.hex"),
+            " is missing"});
+      ok = 1'b0;
+      return;
+    end
+
+    for (int i = 0; i < MAX_OUTPUTS; i++) expect_float[i] = FLOAT_FILL;
+    for (int i = 0; i < 8; i++) expect_departure[i] = DEPARTURE_FILL + i;
+    $readmemh({base, "expect_float.hex"}, expect_float);
+    $readmemh({base, "expect_departure.hex"}, expect_departure);
+
+    // file sizes
+    if (expect_departure[0] == DEPARTURE_FILL) begin
+      fail({base, "expect_departure.hex holds no word"});
+      ok = 1'b0;
+    end else if (expect_departure[1] != DEPARTURE_FILL + 1) begin
+      fail({base, "expect_departure.hex holds more than one word"});
+      ok = 1'b0;
+    end
+    if (expected_outputs == 0 || expect_float[expected_outputs-1] == FLOAT_FILL) begin
+      fail($sformatf("%sexpect_float.hex holds fewer than the %0d words of meta word 0", base,
+                     expected_outputs));
+      ok = 1'b0;
+    end else if (expected_outputs < MAX_OUTPUTS && expect_float[expected_outputs] != FLOAT_FILL) begin
+      fail($sformatf("%sexpect_float.hex holds more than the %0d words of meta word 0", base,
+                     expected_outputs));
+      ok = 1'b0;
+    end
+    measure_departure = ok;
+  endtask
+
+  // STATUS bits required at the end of a case: a mask, then the wanted values
+  task automatic load_status(input string base, inout bit ok);
+    require_status = 1'b0;
+    if (!file_exists({base, "expect_status.hex"})) return;
+    for (int i = 0; i < 8; i++) expect_status[i] = STATUS_FILL + i;
+    $readmemh({base, "expect_status.hex"}, expect_status);
+    if (expect_status[0] == STATUS_FILL || expect_status[1] == STATUS_FILL + 1) begin
+      fail({base, "expect_status.hex holds fewer than two words"});
+      ok = 1'b0;
+    end else if (expect_status[2] != STATUS_FILL + 2) begin
+      fail({base, "expect_status.hex holds more than two words"});
+      ok = 1'b0;
+    end
+    require_status = ok;
+  endtask
+
   task automatic check_rejection(input string name);
     real measured;
     real reference;
@@ -797,11 +878,57 @@ module emip_tb;
     end
   endtask
 
+  task automatic check_departure(input string name);
+    real measured;
+    real bound;
+    if (departure_count != expected_outputs) begin
+      fail($sformatf("%s: departure measured on %0d of %0d cleaned outputs", name, departure_count,
+                     expected_outputs));
+      return;
+    end
+    measured = $sqrt(real'(departure_power) / real'(8 * departure_count));
+    bound = real'(expect_departure[0]) / 100.0;
+    $display("%s: departure from float64 RLS %0.2f LSB RMS, at most %0.2f LSB", name, measured, bound);
+    if (measured > bound) begin
+      fail($sformatf("%s: the cleaned echoes depart from float64 RLS by %0.2f LSB RMS, above the bound of %0.2f LSB",
+                     name, measured, bound));
+    end
+  endtask
+
+  function automatic string status_name(input int bit_index);
+    case (bit_index)
+      0: return "READY";
+      1: return "TRAINING";
+      2: return "PENDING";
+      3: return "HOLD";
+      4: return "OVERRUN";
+      5: return "NEGATIVE";
+      6: return "CLEAN";
+      default: return $sformatf("bit %0d", bit_index);
+    endcase
+  endfunction
+
+  task automatic check_status(input string name);
+    logic [31:0] mask;
+    logic [31:0] wanted;
+    mask = expect_status[0];
+    wanted = expect_status[1];
+    $display("%s: STATUS %h at the end, required %h under mask %h", name, final_status, wanted & mask, mask);
+    for (int i = 0; i < 32; i++) begin
+      if (mask[i] && final_status[i] !== wanted[i]) begin
+        fail($sformatf("%s: STATUS.%s reads %0d at the end, the case requires %0d", name, status_name(i),
+                       final_status[i], wanted[i]));
+      end
+    end
+  endtask
+
   task automatic start_case();
     echo_window.delete();
     cln_count = 0;
     residual_power = 0;
     residual_count = 0;
+    departure_power = 0;
+    departure_count = 0;
     echo_latency_max = 0;
     compare_outputs = 1'b1;
   endtask
@@ -882,6 +1009,7 @@ module emip_tb;
     check_count(ADDR_SAMPLE_COUNT, expect_meta[5], "SAMPLE_COUNT");
     check_count(ADDR_ECHO_COUNT, expect_meta[6], "ECHO_COUNT");
     reg_read(ADDR_STATUS, value);
+    final_status = value;
     if ((value & expect_meta[4]) !== (expect_meta[3] & expect_meta[4])) begin
       fail($sformatf("STATUS is %h, the model gives %h under mask %h", value, expect_meta[3],
                      expect_meta[4]));
@@ -934,14 +1062,22 @@ module emip_tb;
     end
   endtask
 
-  task automatic run_case(input string name, input bit figures, input bit rejection);
+  task automatic run_case(input string name, input bit figures, input int needs);
     bit ok;
     bit finished;
     int misses;
     misses = fail_count;
     load_case(name, ok);
-    if (ok && rejection && !measure_rejection) begin
+    if (ok && (needs & NEED_REJECTION) != 0 && !measure_rejection) begin
       fail($sformatf("%s: expect_ideal.hex and expect_figure.hex are missing", name));
+      ok = 1'b0;
+    end
+    if (ok && (needs & NEED_DEPARTURE) != 0 && !measure_departure) begin
+      fail($sformatf("%s: expect_float.hex and expect_departure.hex are missing", name));
+      ok = 1'b0;
+    end
+    if (ok && (needs & NEED_STATUS) != 0 && !require_status) begin
+      fail($sformatf("%s: expect_status.hex is missing", name));
       ok = 1'b0;
     end
     if (!ok) return;
@@ -953,6 +1089,8 @@ module emip_tb;
     if (finished) begin
       final_checks(figures);
       if (measure_rejection) check_rejection(name);
+      if (measure_departure) check_departure(name);
+      if (require_status) check_status(name);
     end
     $display("case %s: %0d misses", name, fail_count - misses);
   endtask
@@ -1777,15 +1915,22 @@ module emip_tb;
   initial begin : case_run
     wait (test_started);
     if (test_name != "reset_reg" && test_name != "reset_both" && test_name != "protocol") begin
-      run_case(test_name, test_name == "workload", 1'b0);
-      // The tracking cases ride on the quiet run, because the sign-off tool allows a
-      // bench twelve runs and all twelve are taken.
-      if (test_name == "quiet") begin
-        run_case("tracking_m6", 1'b0, 1'b1);
-        run_case("tracking_m8", 1'b0, 1'b1);
-        run_case("quiet_noise", 1'b0, 1'b1);
-        run_case("floor_65", 1'b0, 1'b1);
-      end
+      run_case(test_name, test_name == "workload", 0);
+      // The cases measured against float64 RLS ride on other runs, because the sign-off
+      // tool allows a bench twelve runs and all twelve are taken.
+      case (test_name)
+        "quiet": begin
+          run_case("tracking_m6", 1'b0, NEED_REJECTION);
+          run_case("tracking_m8", 1'b0, NEED_REJECTION);
+          run_case("quiet_noise", 1'b0, NEED_REJECTION);
+          run_case("floor_65", 1'b0, NEED_REJECTION);
+        end
+        "echo_phases": run_case("weak_m6", 1'b0, NEED_REJECTION);
+        "clip": run_case("strong_m10", 1'b0, NEED_DEPARTURE);
+        "restart": run_case("fast_m2", 1'b0, NEED_REJECTION | NEED_STATUS);
+        "reset_core": run_case("fast_m0", 1'b0, NEED_REJECTION | NEED_STATUS);
+        default: ;
+      endcase
       finish_run();
     end
   end

@@ -1,6 +1,6 @@
 --- a/tb/emip_tb.sv
 +++ b/tb/emip_tb.sv
-@@ -58,6 +58,7 @@
+@@ -68,6 +68,7 @@
    bit reg_clock_on = 1'b1;
    string test_name = "";
    string case_dir = "tests/cases";
@@ -8,7 +8,7 @@
    int seed = 1;
    realtime watchdog_limit = 10.0e6;
    bit test_started = 1'b0;
-@@ -604,7 +605,7 @@
+@@ -654,7 +655,7 @@
      logic [287:0] word;
      longint previous_sample;
      longint now_cycle;
@@ -17,7 +17,7 @@
      files = '{"events.hex", "expect_cln.hex", "expect_weights.hex", "expect_meta.hex"};
      ok = 1'b1;
      foreach (files[i]) begin
-@@ -1485,6 +1486,7 @@
+@@ -1867,6 +1868,7 @@
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("case_dir=%s", case_dir));
