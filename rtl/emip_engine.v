@@ -60,7 +60,8 @@ module emip_engine #(
     wire        reg_dither;
     wire [4:0]  reg_dither_index;
     wire [1:0]  reg_dither_negative;
-    wire [4:0]  reg_dither_amount;
+    wire        reg_dither_restart;
+    wire        reg_dither_advance;
     wire [31:0] reg_select;
     wire        vec_select;
     wire        vec_clear;
@@ -215,7 +216,8 @@ module emip_engine #(
         .reg_dither          (reg_dither),
         .reg_dither_index    (reg_dither_index),
         .reg_dither_negative (reg_dither_negative),
-        .reg_dither_amount   (reg_dither_amount),
+        .reg_dither_restart  (reg_dither_restart),
+        .reg_dither_advance  (reg_dither_advance),
         .reg_select          (reg_select),
         .reg_quiet           (reg_quiet),
         .vec_select          (vec_select),
@@ -311,6 +313,7 @@ module emip_engine #(
     // Regressor
     emip_regressor u_regressor (
         .clk         (clk),
+        .rst_n       (rst_n),
         .scan_en     (scan_en),
         .load_newest (reg_load_newest),
         .newest      (smp_word[255:128]),
@@ -322,7 +325,9 @@ module emip_engine #(
         .dither      (reg_dither),
         .dither_index(reg_dither_index),
         .dither_negative(reg_dither_negative),
-        .dither_amount(reg_dither_amount),
+        .dither_restart(reg_dither_restart),
+        .dither_advance(reg_dither_advance),
+        .forget      (forget),
         .select      (reg_select),
         .word        (u_word),
         .quiet       (reg_quiet)

@@ -3,9 +3,12 @@
 // than the valid depth loads as zero. Each loaded word is registered once before it
 // reaches its slot, and the loads of a training step add the dither to element
 // dither_index there, so the lanes, the gain unit and the silent flags all see the
-// dithered regressor. The word is read through a one-hot select.
+// dithered regressor. The same plain loads give the regressor level, whose value at the
+// last completed step sets the dither's amplitude. The word is read through a one-hot
+// select.
 module emip_regressor (
     input          clk,
+    input          rst_n,
     input          scan_en,
     input          load_newest,
     input  [127:0] newest,
@@ -17,7 +20,9 @@ module emip_regressor (
     input          dither,
     input  [4:0]   dither_index,
     input  [1:0]   dither_negative,
-    input  [4:0]   dither_amount,
+    input          dither_restart,
+    input          dither_advance,
+    input  [3:0]   forget,
     input  [31:0]  select,
     output [31:0]  word,
     output [3:0]   quiet
@@ -47,9 +52,84 @@ module emip_regressor (
         load_tap_q <= load_newest ? 3'd0 : tap;
     end
 
-    // Dither, +-2^10 to 2^14 in each part
+    // Regressor level
+    // Each part's magnitude (v, or -v-1 below zero) is ORed over the plain loads of a
+    // training step. The newest sample is the first load of every step and starts the OR
+    // afresh, so an abandoned step leaves nothing to the next one.
+    wire [14:0] part_magnitude [0:7];
+    reg  [14:0] level_or_q;
+    reg  [3:0]  level_length;
+    reg  [3:0]  level_q;
+
+    genvar p;
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : magnitude
+            wire [15:0] part = load_word_q[16*p +: 16];
+
+            assign part_magnitude[p] = part[14:0] ^ {15{part[15]}};
+        end
+    endgenerate
+
+    wire [14:0] load_magnitude = part_magnitude[0] | part_magnitude[1] | part_magnitude[2]
+                               | part_magnitude[3] | part_magnitude[4] | part_magnitude[5]
+                               | part_magnitude[6] | part_magnitude[7];
+
+    always @(posedge clk) begin
+        if (dither && load_newest_q)
+            level_or_q <= load_magnitude;
+        else if (dither && load_history_q)
+            level_or_q <= level_or_q | load_magnitude;
+    end
+
+    // Bit length of the OR
+    always @(*) begin
+        casez (level_or_q)
+            15'b1??????????????: level_length = 4'd15;
+            15'b01?????????????: level_length = 4'd14;
+            15'b001????????????: level_length = 4'd13;
+            15'b0001???????????: level_length = 4'd12;
+            15'b00001??????????: level_length = 4'd11;
+            15'b000001?????????: level_length = 4'd10;
+            15'b0000001????????: level_length = 4'd9;
+            15'b00000001???????: level_length = 4'd8;
+            15'b000000001??????: level_length = 4'd7;
+            15'b0000000001?????: level_length = 4'd6;
+            15'b00000000001????: level_length = 4'd5;
+            15'b000000000001???: level_length = 4'd4;
+            15'b0000000000001??: level_length = 4'd3;
+            15'b00000000000001?: level_length = 4'd2;
+            15'b000000000000001: level_length = 4'd1;
+            default:             level_length = 4'd0;
+        endcase
+    end
+
+    // The level moves on with the dither index, when a step completes.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            level_q <= 4'd0;
+        else if (dither_restart)
+            level_q <= 4'd0;
+        else if (dither_advance)
+            level_q <= level_length;
+    end
+
+    // Dither amplitude, 2^s with s = L - 4 - max(0, m - 6) held at 0
+    // The level is at most 15, so s stays at or below 11. The amplitude is registered so
+    // that the level arithmetic adds nothing to the load path. The level and m are steady
+    // through a step's loads (m from cycle 1, the first load in cycle 2).
+    wire [3:0]  forget_excess = (forget > 4'd6) ? forget - 4'd6 : 4'd0;
+    wire [4:0]  shift_margin = {1'b0, level_q} - 5'd4 - {1'b0, forget_excess};
+    wire [3:0]  shift = shift_margin[4] ? 4'd0 : shift_margin[3:0];
+    reg  [11:0] amount_q;
+
+    always @(posedge clk) begin
+        amount_q <= 12'd1 << shift;
+    end
+
+    // Dither, +-2^0 to 2^11 in each part
     wire        dither_tap = dither && load_tap_q == dither_index[4:2];
-    wire [16:0] amount = {2'b00, dither_amount, 10'd0};
+    wire [16:0] amount = {5'd0, amount_q};
     wire [16:0] step_re = dither_negative[0] ? -amount : amount;
     wire [16:0] step_im = dither_negative[1] ? -amount : amount;
 

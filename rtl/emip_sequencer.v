@@ -43,7 +43,8 @@ module emip_sequencer #(
     output        reg_dither,
     output [4:0]  reg_dither_index,
     output [1:0]  reg_dither_negative,
-    output [4:0]  reg_dither_amount,
+    output        reg_dither_restart,
+    output        reg_dither_advance,
     output [31:0] reg_select,
     input  [3:0]  reg_quiet,
 
@@ -474,13 +475,14 @@ module emip_sequencer #(
         end
     end
 
-    // Amplitude 2^s with s = 16 - m held to 10 to 14, one-hot from 2^10. forget_q and
-    // training_q are set from cycle 1 of a step, before its first load.
+    // The regressor derives the amplitude from its level and forget_q, and clears and
+    // advances the level with the index. forget_q and training_q are set from cycle 1 of
+    // a step, before its first load.
     assign reg_dither = training_q;
     assign reg_dither_index = dither_index_q;
     assign reg_dither_negative = dither_lfsr_q[1:0];
-    assign reg_dither_amount = {forget_q <= 4'd2, forget_q == 4'd3, forget_q == 4'd4,
-                                forget_q == 4'd5, forget_q >= 4'd6};
+    assign reg_dither_restart = start_init;
+    assign reg_dither_advance = step_done_q;
 
     // Token issue
     wire        pass_running = (state_q == STEP || state_q == UPDATE) && count_q <= WEIGHT_LAST;

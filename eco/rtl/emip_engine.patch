@@ -8,7 +8,7 @@
      output [15:0]  step_cycles,
      output [15:0]  turnaround_cycles,
      output [15:0]  predict_cycles,
-@@ -556,7 +557,8 @@
+@@ -592,7 +593,8 @@
          .q_window    (q_window),
          .x_operand   (gain_x),
          .y_operand   (gain_y),
