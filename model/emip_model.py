@@ -105,9 +105,26 @@ def scale_top(m):
     return min(m + 4, 15)
 
 # Regularizing dither of the training regressor: one element per step, in turn, carries
-# +-2^DITHER_SHIFT[m] in each part, the signs taken from a 16-bit LFSR.
-DITHER_SHIFT = tuple(max(10, min(14, 16 - m)) for m in range(16))
+# +-2^s in each part, the signs taken from a 16-bit LFSR. The shift s follows the level of
+# the last completed step's plain regressor, so that the dither stays below the
+# interference at any level, and falls further below it for a long forgetting memory.
 DITHER_SEED = 0xACE1
+
+
+def dither_offset(m):
+    if m == 3:
+        return 4
+    return 3 if m <= 6 else m - 2
+
+
+def dither_shift(level, m):
+    return max(0, min(14, level - dither_offset(m)))
+
+
+def regressor_level(u):
+    """Bit length of the OR of the magnitudes (v, or -v-1 below zero) of every part of u."""
+    magnitude = np.where(u < 0, -u - 1, u)
+    return int(np.bitwise_or.reduce(magnitude.ravel())).bit_length()
 
 
 def dither_next(lfsr):
@@ -145,6 +162,7 @@ class Staged:
     x: int
     r: int
     negative: bool
+    level: int
 
 
 class Core:
@@ -189,11 +207,13 @@ class Core:
         self.pi_wide = False
         self.dither_index = 0
         self.dither_lfsr = DITHER_SEED
+        self.level = 0
 
     def dither(self, u, m):
-        """The step's regressor: element dither_index of u plus +-2^DITHER_SHIFT[m] in each
-        part, with the signs of LFSR bits 0 (real) and 1 (imaginary), saturated to 16 bits."""
-        amplitude = 1 << DITHER_SHIFT[m]
+        """The step's regressor: element dither_index of u plus +-2^s in each part, with s
+        from the regressor level and the signs of LFSR bits 0 (real) and 1 (imaginary),
+        saturated to 16 bits."""
+        amplitude = 1 << dither_shift(self.level, m)
         ud = u.copy()
         j = self.dither_index
         ud[0, j] = sat(16, u[0, j] + (-amplitude if self.dither_lfsr & 1 else amplitude))
@@ -290,6 +310,7 @@ class Core:
         check_range(16, u, d)
         if self.pending:
             self._peak("xi", self.xi)
+        level = regressor_level(u)
         u = self.dither(u, m)
         xi = self.weight_pass(u, d)
         p, pi, hold, scale_up = self.sweep(u, m)
@@ -297,7 +318,7 @@ class Core:
         for name, value in (("k", self.k), ("pi", self.pi), ("pi", pi), ("r", r)):
             self._peak(name, value)
         pi_wide = bool(((pi >= PI_WIDE) | (pi < -PI_WIDE)).any())
-        return Staged(xi, p, pi, k, hold, scale_up, pi_wide, x, r, self.dot(u, pi) < 0)
+        return Staged(xi, p, pi, k, hold, scale_up, pi_wide, x, r, self.dot(u, pi) < 0, level)
 
     def commit(self, staged):
         self.p, self.pi, self.k, self.xi = staged.p, staged.pi, staged.k, staged.xi
@@ -308,6 +329,7 @@ class Core:
         self.pending = True
         self.dither_index = (self.dither_index + 1) % TAPS_TOTAL
         self.dither_lfsr = dither_next(self.dither_lfsr)
+        self.level = staged.level
 
 
 # Port words

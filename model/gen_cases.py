@@ -611,7 +611,7 @@ def dither_saturation(case, t):
         ud = dither(u, m)
         j = engine.core.dither_index
         for part in range(2):
-            if abs(int(ud[part, j] - u[part, j])) < 1 << emip.DITHER_SHIFT[m]:
+            if abs(int(ud[part, j] - u[part, j])) < 1 << emip.dither_shift(engine.core.level, m):
                 clamped.add((j % emip.REFERENCES, part, int(ud[part, j] < 0)))
         return ud
     engine.core.dither = watched

@@ -140,6 +140,7 @@ class FloatRls:
         self.dither = dither
         self.dither_index = 0
         self.dither_lfsr = emip.DITHER_SEED
+        self.level = 0
         self.p = scale * np.eye(emip.TAPS_TOTAL, dtype=complex)
         self.pi = np.zeros(emip.TAPS_TOTAL, complex)
         self.k = np.zeros(emip.TAPS_TOTAL, complex)
@@ -153,7 +154,9 @@ class FloatRls:
             self.pending = False
 
     def dithered(self, u):
-        amplitude = 2 ** emip.DITHER_SHIFT[self.m]
+        codes = np.round(np.concatenate((u.real, u.imag)) * FULL_SCALE).astype(np.int64)
+        amplitude = 2 ** emip.dither_shift(self.level, self.m)
+        self.level = emip.regressor_level(codes)
         j = self.dither_index
         re = u[j].real * FULL_SCALE + (-amplitude if self.dither_lfsr & 1 else amplitude)
         im = u[j].imag * FULL_SCALE + (-amplitude if self.dither_lfsr & 2 else amplitude)

@@ -71,8 +71,8 @@ def test_first_step_by_hand():
     d = np.array([[8192, 0, 0, 0], [0, 0, 0, 0]], np.int64)
     staged = core.train(u, d, 10)
 
-    # The dither sits on element 0 at 2^10, and the seed 0xACE1 has bit 0 set and bit 1
-    # clear, so the step trains on u_d[0] = (16384 - 1024, 1024).
+    # The level is 0 after initialization, so the dither is 2^0 on element 0, and the seed
+    # 0xACE1 has bit 0 set and bit 1 clear: the step trains on u_d[0] = (16383, 1).
 
     # weights are zero, so xi = d in 24 fraction bits
     assert list(staged.xi[0]) == [4194304, 0, 0, 0]
@@ -85,26 +85,59 @@ def test_first_step_by_hand():
     assert not staged.p[1].any()
 
     # pi = P u_d, x = u_d^H pi, alpha = x + lambda
-    assert staged.pi[0, 0] == (262400 * 15360) >> 9 == 7872000
-    assert staged.pi[1, 0] == (262400 * 1024) >> 9 == 524800
+    assert staged.pi[0, 0] == (262400 * 16383) >> 9 == 8396287
+    assert staged.pi[1, 0] == (262400 * 1) >> 9 == 512
     assert not staged.pi[:, 1:].any()
-    assert staged.x == 15360 * 7872000 + 1024 * 524800
-    assert staged.r == emip.reciprocal((staged.x >> 9) + emip.LAMBDA[10]) == 880157338
-    assert staged.k[0, 0] == (880157338 * 7872000) >> 30 == 6452760
-    assert staged.k[1, 0] == (880157338 * 524800) >> 30 == 430184
+    assert staged.x == 16383 * 8396287 + 1 * 512
+    assert staged.r == emip.reciprocal((staged.x >> 9) + emip.LAMBDA[10]) == 859517441
+    assert staged.k[0, 0] == (859517441 * 8396287) >> 30 == 6721126
+    assert staged.k[1, 0] == (859517441 * 512) >> 30 == 409
     assert not staged.k[:, 1:].any()
 
     # the next weight pass applies k xi*
     core.commit(staged)
     core.apply_update()
-    assert core.w[0, 0, 0] == (6452760 * 4194304 + 2**23) >> 24 == 1613190
-    assert core.w[1, 0, 0] == (430184 * 4194304 + 2**23) >> 24 == 107546
+    assert core.w[0, 0, 0] == (6721126 * 4194304 + 2**23) >> 24 == 1680282
+    assert core.w[1, 0, 0] == (409 * 4194304 + 2**23) >> 24 == 102
+    assert staged.level == 15
     assert not core.pending
 
 
 # Regularizing dither
-def test_dither_shift_table():
-    assert emip.DITHER_SHIFT == (14, 14, 14, 13, 12, 11) + (10,) * 10
+def test_dither_shift_follows_the_level():
+    # 3 below the level up to m = 6 (4 at m = 3), m - 2 below it above
+    assert [emip.dither_shift(15, m) for m in range(16)] == [12, 12, 12, 11, 12, 12, 12] + [10, 9, 8, 7, 6, 5, 4, 3, 2]
+    assert [emip.dither_shift(level, 6) for level in range(16)] == [0] * 4 + list(range(1, 13))
+    assert [emip.dither_shift(level, 10) for level in range(16)] == [0] * 9 + list(range(1, 8))
+    assert emip.dither_shift(0, 0) == 0
+
+
+def test_regressor_level_by_hand():
+    u = np.zeros((2, 32), np.int64)
+    assert emip.regressor_level(u) == 0
+    u[0, 3] = 1
+    assert emip.regressor_level(u) == 1
+    u[1, 30] = -1              # magnitude 0
+    assert emip.regressor_level(u) == 1
+    u[1, 30] = -2              # magnitude 1
+    u[0, 9] = 256
+    assert emip.regressor_level(u) == 9
+    u[1, 0] = -32768           # magnitude 32767
+    assert emip.regressor_level(u) == 15
+
+
+def test_level_follows_completed_steps():
+    rng = np.random.default_rng(3)
+    core = emip.Core()
+    assert core.level == 0
+    u = rng.integers(-3000, 3000, (2, 32))
+    d = rng.integers(-3000, 3000, (2, 4))
+    core.train(u, d, 6)
+    assert core.level == 0
+    core.commit(core.train(u, d, 6))
+    assert core.level == emip.regressor_level(u) == 12
+    core.initialize(1 << 18)
+    assert core.level == 0
 
 
 def test_dither_lfsr_by_hand():
@@ -123,7 +156,8 @@ def test_dither_lfsr_by_hand():
 def test_dither_saturates_symmetrically():
     core = emip.Core()
     u = regressor({0: (-30000, 30000), 1: (500, -500)})
-    # seed bits 0 and 1 give -2^14 to the real part and +2^14 to the imaginary part
+    # seed bits 0 and 1 give -2^12 to the real part and +2^12 to the imaginary part
+    core.level = 15
     ud = core.dither(u, 0)
     assert list(ud[:, 0]) == [-32767, 32767]
     assert (ud[:, 1:] == u[:, 1:]).all()
@@ -137,7 +171,7 @@ def test_dither_walks_the_elements_on_completed_steps():
         u = rng.integers(-6000, 6000, (2, 32))
         d = rng.integers(-6000, 6000, (2, 4))
         m = 6 + step % 4
-        amplitude = 1 << emip.DITHER_SHIFT[m]
+        amplitude = 1 << emip.dither_shift(core.level, m)
         j = step % 32
         moved = core.dither(u, m) - u
         assert list(np.flatnonzero(moved.any(axis=0))) == [j]
@@ -271,10 +305,9 @@ def test_scale_rises_to_its_top_then_holds():
         scales.append(core.scale)
         holds += staged.hold
         assert core.p.max() < 2**23
-    # From c = 1 the diagonal reaches 16 in four doublings, then the scale counts up.
-    # The dither of 2^14 soon takes pi past PI_WIDE, so the forgetting holds for pi at
-    # scale 3 for a while before the scale stops at its top of m + 4.
-    assert scales[:8] == [0, 0, 0, 1, 2, 2, 3, 3]
+    # From c = 1 the diagonal reaches 16 in five doublings, then the scale counts up
+    # once a step to its top of m + 4, and the forgetting holds from there on.
+    assert scales[:8] == [0, 0, 0, 0, 1, 2, 3, 4]
     assert max(scales) == emip.scale_top(0) == 4
     assert holds > 20
 
@@ -300,7 +333,7 @@ def test_tracking_follows_float64_rls():
     import precision
     model_db, float_db, scale, hold_steps = precision.floor_run(-50.0, 6, True)
     assert model_db > float_db - 1.0
-    assert hold_steps == 0 and scale >= 5
+    assert hold_steps == 0 and scale < emip.scale_top(6)
 
 
 # Deferred update rule on the engine

@@ -114,22 +114,23 @@ module emip_regressor (
             level_q <= level_length;
     end
 
-    // Dither amplitude, 2^s with s = L - 4 - max(0, m - 6) held at 0
-    // The level is at most 15, so s stays at or below 11. The amplitude is registered so
-    // that the level arithmetic adds nothing to the load path. The level and m are steady
-    // through a step's loads (m from cycle 1, the first load in cycle 2).
-    wire [3:0]  forget_excess = (forget > 4'd6) ? forget - 4'd6 : 4'd0;
-    wire [4:0]  shift_margin = {1'b0, level_q} - 5'd4 - {1'b0, forget_excess};
+    // Dither amplitude, 2^s with s = L - o held at 0
+    // The offset o is 3 up to m = 6 (4 at m = 3) and m - 2 above, so s stays at or below
+    // 12. The amplitude is registered so that the level arithmetic adds nothing to the
+    // load path. The level and m are steady through a step's loads (m from cycle 1, the
+    // first load in cycle 2).
+    wire [3:0]  shift_offset = (forget == 4'd3) ? 4'd4 : (forget <= 4'd6) ? 4'd3 : forget - 4'd2;
+    wire [4:0]  shift_margin = {1'b0, level_q} - {1'b0, shift_offset};
     wire [3:0]  shift = shift_margin[4] ? 4'd0 : shift_margin[3:0];
-    reg  [11:0] amount_q;
+    reg  [12:0] amount_q;
 
     always @(posedge clk) begin
-        amount_q <= 12'd1 << shift;
+        amount_q <= 13'd1 << shift;
     end
 
-    // Dither, +-2^0 to 2^11 in each part
+    // Dither, +-2^0 to 2^12 in each part
     wire        dither_tap = dither && load_tap_q == dither_index[4:2];
-    wire [16:0] amount = {5'd0, amount_q};
+    wire [16:0] amount = {4'd0, amount_q};
     wire [16:0] step_re = dither_negative[0] ? -amount : amount;
     wire [16:0] step_im = dither_negative[1] ? -amount : amount;
 
