@@ -107,14 +107,15 @@ def scale_top(m):
 # Regularizing dither of the training regressor: one element per step, in turn, carries
 # +-2^s in each part, the signs taken from a 16-bit LFSR. The shift s follows the level of
 # the last completed step's plain regressor, so that the dither stays below the
-# interference at any level, and falls further below it for a long forgetting memory.
+# interference at any level, and falls further below it for a long forgetting memory,
+# where it only has to keep the accumulated rounding from the excited directions.
 DITHER_SEED = 0xACE1
 
 
 def dither_offset(m):
     if m == 3:
         return 4
-    return 3 if m <= 6 else m - 2
+    return 3 if m <= 6 else 5
 
 
 def dither_shift(level, m):

@@ -105,10 +105,10 @@ def test_first_step_by_hand():
 
 # Regularizing dither
 def test_dither_shift_follows_the_level():
-    # 3 below the level up to m = 6 (4 at m = 3), m - 2 below it above
-    assert [emip.dither_shift(15, m) for m in range(16)] == [12, 12, 12, 11, 12, 12, 12] + [10, 9, 8, 7, 6, 5, 4, 3, 2]
+    # 3 below the level up to m = 6 (4 at m = 3), 5 below it above
+    assert [emip.dither_shift(15, m) for m in range(16)] == [12, 12, 12, 11, 12, 12, 12] + [10] * 9
     assert [emip.dither_shift(level, 6) for level in range(16)] == [0] * 4 + list(range(1, 13))
-    assert [emip.dither_shift(level, 10) for level in range(16)] == [0] * 9 + list(range(1, 8))
+    assert [emip.dither_shift(level, 10) for level in range(16)] == [0] * 6 + list(range(1, 11))
     assert emip.dither_shift(0, 0) == 0
 
 

@@ -115,11 +115,11 @@ module emip_regressor (
     end
 
     // Dither amplitude, 2^s with s = L - o held at 0
-    // The offset o is 3 up to m = 6 (4 at m = 3) and m - 2 above, so s stays at or below
-    // 12. The amplitude is registered so that the level arithmetic adds nothing to the
-    // load path. The level and m are steady through a step's loads (m from cycle 1, the
-    // first load in cycle 2).
-    wire [3:0]  shift_offset = (forget == 4'd3) ? 4'd4 : (forget <= 4'd6) ? 4'd3 : forget - 4'd2;
+    // The offset o is 3 up to m = 6 (4 at m = 3) and 5 above, so s stays at or below 12.
+    // The amplitude is registered so that the level arithmetic adds nothing to the load
+    // path. The level and m are steady through a step's loads (m from cycle 1, the first
+    // load in cycle 2).
+    wire [3:0]  shift_offset = (forget == 4'd3) ? 4'd4 : (forget <= 4'd6) ? 4'd3 : 4'd5;
     wire [4:0]  shift_margin = {1'b0, level_q} - {1'b0, shift_offset};
     wire [3:0]  shift = shift_margin[4] ? 4'd0 : shift_margin[3:0];
     reg  [12:0] amount_q;
