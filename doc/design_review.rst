@@ -120,21 +120,26 @@ parasitics. A row marked open has no test or run that covers it yet.
      - A quiet reference antenna leaves its diagonal elements of P growing by
        ``1/lambda`` a step, past full scale in about 2,800 steps at m = 10.
      - high
-     - Each training step dithers one regressor element in turn, which puts
-       a floor under the noise that the matrix sees, so an antenna at its
-       own noise of 1 LSB keeps its directions of P within the format
-       (specification, section *Regularizing dither*). The sweep leaves the
+     - Each training step dithers one regressor element in turn, 3 to 5
+       bits below the level of the references, which puts a floor under the
+       noise that the matrix sees, so an antenna at its own noise of 1 LSB
+       keeps its directions of P within the format (specification, section
+       *Regularizing dither*). The sweep leaves the
        rows and columns of an antenna whose eight taps are zero out of the
        ``1/lambda`` scaling. A diagonal element at half of full scale halves
        the stored matrix (matrix scale) up to its top, and only there, or
        with ``pi`` at 32, holds the forgetting (section *Matrix scale and
-       forgetting hold*). At m of 3 and below the hold still engages.
+       forgetting hold*). Open: at m of 3 and below the hold engages in
+       most steps, so the block does not run exponentially weighted RLS
+       with the programmed lambda there, and at m = 10 the dither's ridge
+       moves the output 3.3 to 3.4 LSB RMS from float64 RLS (bench case
+       strong_m10, a listed miss).
      - Bench run quiet (silent antenna at m = 4, a faint one driving the
        scale to its top and the hold at m = 0, ``pi`` at 32 after a
        restart); quiet_noise (an antenna at its own 1 LSB, m = 6) and
        floor_65 (-65 dBFS) in the same run, measured against float64 RLS
-       with HOLD and NEGATIVE read clear; model runs in the precision
-       study.
+       with HOLD and NEGATIVE read clear; weak_m6, strong_m10, fast_m2 and
+       fast_m0 against float64 RLS; model runs in the precision study.
    * - DR-11
      - A reset of clk_reg alone while the core uses the payload can write a
        mixture of old and cleared address and data bits.

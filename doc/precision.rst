@@ -134,26 +134,53 @@ quiet_noise    the tracking schedule at ``m = 6`` with 2,200 noise samples (1,10
                clear
 floor_65       the same with every channel at a -65 dBFS noise floor and interferers on all
                four references
+weak_m6        ``m = 6`` and ``c = 16``, three interferers of about -50 dBFS on the references
+               over a -80 dBFS floor, 800 noise samples (400 steps) without a change, one gap
+               sample and 60 echoes
+strong_m10     ``m = 10`` and ``c = 1``, interferers of about -20 dBFS over a -50 dBFS floor,
+               300 noise samples (150 steps), one gap sample and 80 echoes
+fast_m2        ``m = 2`` and ``c = 1``, interferers of about -20 dBFS over -50 dBFS, 300 steps
+               (200 in revision A), a change of the coupling, 200 more, one gap sample and
+               60 echoes, and STATUS read at the end with HOLD (and NEGATIVE in revision B)
+               clear
+fast_m0        the same at ``m = 0``
 =============  ==============================================================================
 
-The tracking cases, quiet_noise and floor_65 also carry the ideal cleaned output of each echo (the echo
-and the coil's own noise, quantized) and the rejection that float64 RLS reaches
-on the same samples. The generator asserts, and the testbench measures on the
-design's outputs, that the cleaned echoes remove at least that rejection less
-1 dB of the coil interference in revision B, and less 4 dB in revision A,
-because those cases train 800 to 1,300 steps and the truncated write-back of
-revision A is not healthy that long (see *Precision study*).
+The last eight cases also carry the ideal cleaned output of each echo (the
+echo and the coil's own noise, quantized) and the rejection that float64 RLS,
+exponentially weighted with the programmed ``lambda``, reaches on the same
+plain samples. The testbench measures on the design's outputs that the cleaned
+echoes remove at least that rejection less 1 dB of the coil interference in
+revision B, and less 4 dB in revision A, because the truncated write-back of
+revision A is not healthy for long (see *Precision study*). strong_m10
+carries float64 RLS's cleaned echoes instead, and the testbench requires the
+RMS difference over every part of every coil to stay within 1.5 LSB in
+revision B and 3.0 LSB in revision A. For the first four cases the generator
+asserts the bound on the model. For the last four it prints the verdict, so
+that a miss reaches the testbench and fails there. The table gives the
+generator's figures (``python3 model/gen_cases.py``, both revisions, commit
+4c61bfa), which the bench reproduces because the design matches the model
+word for word.
 
-=============  ==========  ==========  =======  =======
-case           revision A  revision B  float64  steps
-=============  ==========  ==========  =======  =======
-tracking_m6    21.4 dB     21.7 dB     22.6 dB  500
-tracking_m8    15.0 dB     16.8 dB     17.1 dB  800
-quiet_noise    21.0 dB     20.8 dB     19.6 dB  1,300
-floor_65       17.3 dB     18.9 dB     15.4 dB  1,300
-=============  ==========  ==========  =======  =======
+=============  ==========  ==========  ===============  =======  =============================
+case           revision A  revision B  float64          steps    verdict
+=============  ==========  ==========  ===============  =======  =============================
+tracking_m6    21.5 dB     21.7 dB     22.6 dB          500      pass
+tracking_m8    14.2 dB     17.1 dB     17.1 dB          800      pass
+quiet_noise    20.8 dB     20.6 dB     19.6 dB          1,300    pass
+floor_65       18.7 dB     18.9 dB     15.4 dB          1,300    pass
+weak_m6        33.0 dB     33.0 dB     33.3 dB          400      pass
+strong_m10     3.33 LSB    3.41 LSB    (from float64)   150      miss in both revisions
+fast_m2        30.7 dB     31.2 dB     21.6, 27.6 dB    400,     HOLD reads 1 in revision B
+                                                        500
+fast_m0        31.2 dB     31.6 dB     22.0, 18.2 dB    400,     HOLD reads 1 in both
+                                                        500
+=============  ==========  ==========  ===============  =======  =============================
 
-Revision B's tracking_m6 clears its bound by only 0.1 dB. The nine other cases
+fast_m2 and fast_m0 cancel deeper than float64 RLS, because the hold pauses
+the forgetting in most of their steps (Cowberry-EMIP specification, section
+*Matrix scale and forgetting hold*), and that same hold is why HOLD reads 1
+at their end. Revision B's tracking_m6 clears its bound by 0.1 dB. The nine other cases
 are about 830,000 ``clk_core`` cycles long, the two tracking cases 1,880,000 and
 quiet_noise and floor_65 1,830,000 each.
 
@@ -244,60 +271,30 @@ Regularizing dither
 
 Every training step adds ``2^s`` or ``-2^s`` to both parts of one element of
 its regressor, stepping through the 32 elements with the signs taken from a
-16-bit LFSR. The whole step uses the dithered regressor, and predictions use
-the plain one. The exact rule is in the Cowberry-EMIP specification, section
-*Regularizing dither*, and the model's ``Core.dither`` follows it. The float64
-RLS with the dither replays the same elements and signs.
+16-bit LFSR. The shift follows the level of the last completed step's plain
+regressor, ``s = min(14, max(0, L - o))``, with ``o = 3`` up to ``m = 6``
+(4 at ``m = 3``) and ``m - 2`` above. The whole step uses the dithered
+regressor, and predictions use the plain one. The exact rule is in the
+Cowberry-EMIP specification, section *Regularizing dither*, and the model's
+``Core.dither`` follows it. The float64 RLS with the dither replays the same
+elements, signs and levels.
 
-The dither gives every direction of ``P`` some excitation. A dithered element
-carries ``2^(2s-29)`` of full-scale power, and each element comes round once in
-32 steps, so on average it gets ``2^(2s-34)``. The directions that no
-interferer excites then settle near ``(1 - lambda)`` over that power rather
-than over the noise power, which would let them grow far beyond the excited
-ones with a quiet reference antenna or a low floor (Cowberry-EMIP
-specification, section *Matrix scale and forgetting hold*).
+The dither gives every direction of ``P`` some excitation, so the noise-only
+directions settle near ``(1 - lambda)`` over the larger of the noise power and
+the mean dither power ``2^(2s-34)``. Because ``s`` follows the references,
+the dither's amplitude stays 18 to 24 dB below the largest part of the
+regressor at ``m`` up to 6, and lower still for a longer memory, whatever the
+level of the interference. An interferer's direction has an eigenvalue of
+about 32 times its power, so the ridge that the dither adds moves the weights
+there by far less than an output LSB.
 
-The shift is ``s = max(10, min(14, 16 - m))``. Between two visits of the dither
-a noise-only direction grows by ``lambda^-32``, so its peak is roughly the
-settled value times that growth, and the peak must stay below the top of the
-matrix scale (a true diagonal of ``16 2^(m+4)``, or ``16 2^15`` for ``m`` above
-11).
-
-=======  ======  ==================  =============  ===============  ============
-``m``    ``s``   mean dither power   settled        growth over 32   top of the
-                 per element         noise-only P   steps            scale
-=======  ======  ==================  =============  ===============  ============
-0        14      -18 dBFS            32             4.3e9            256
-1        14      -18 dBFS            21             431,000          512
-2        14      -18 dBFS            13             1,260            1,024
-3        13      -24 dBFS            28             43               2,048
-4        12      -30 dBFS            60             7.0              4,096
-5        11      -36 dBFS            124            2.7              8,192
-6        10      -42 dBFS            252            1.6              16,384
-8        10      -42 dBFS            64             1.13             65,536
-10       10      -42 dBFS            16             1.03             262,144
-12       10      -42 dBFS            4              1.01             524,288
-15       10      -42 dBFS            0.5            1.00             524,288
-=======  ======  ==================  =============  ===============  ============
-
-A small ``m`` forgets fast and has a low top, so it needs a strong dither. With
-``s = 16 - m`` the settled value is about ``2^(m+2)``, 64 times below the top,
-and from ``m = 4`` on the growth between visits fits in that margin. At
-``m = 3`` the peak comes to about 1,200 against a top of 2,048, and at
-``m = 2`` and below the growth alone is larger than the margin, because the
-forgetting memory of about ``2^m`` steps is shorter than the 32 steps that the
-dither needs to visit every element. From ``m = 4`` on the peaks stay at 419 or
-less, a tenth of the top at most. From ``m = 6`` on the shift stays at 10,
-which keeps the mean dither power at -42 dBFS.
-
-The cost is a ridge. The regressor carries power that the coil samples do not
-contain, so the block fits the coils as if every weight were penalized by the
-mean dither power. Where the noise floor lies well below that power, the plain
-float64 RLS cancels deeper than the block. At ``m = 4`` the ridge is at
--30 dBFS and the block stops at 27 to 30 dB, while float64 reaches 32 to 70 dB
-as the floor falls from -50 to -90 dBFS. From ``m = 6`` on it sits at -42 dBFS,
-and the dithered float64 RLS stays within 0.5 dB of the plain one or ahead of
-it (see *Tracking and the noise floor* below).
+The ridge remains in directions whose power is below the dither: an
+interferer 30 dB or more below the strongest, and the references' own noise
+when the dither lies above it. With every channel at -65 dBFS and interferers
+at -20 dBFS, for example, ``L = 13`` and the dither sits at -42 dBFS, 23 dB
+above the floor, which is what keeps that scene's matrix positive definite in
+24 bits. A scene that needs both (a weak interferer beside a strong one, over
+a low floor) has not been studied.
 
 Formats of the stored matrix
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -327,21 +324,21 @@ format of ``P``           60 steps                        1,000 steps
                           rejection   RMS LSB   max LSB   rejection   RMS LSB   max LSB
 ========================  ==========  ========  ========  ==========  ========  ========
 float64                   9.9 dB                          30.4 dB
-float64 with the dither   9.9 dB      61        172       30.0 dB     27        98
-16 bits, truncated        9.9 dB      7.1       21        -1.1 dB     30,900    22,700
-18 bits, truncated (A)    9.9 dB      1.8       5.1       -1.0 dB     30,800    22,900
-20 bits, truncated        9.9 dB      0.59      1.6       30.0 dB     11        35
-16 bits, jammed           9.9 dB      1.1       3.1       30.0 dB     2.7       7.3
-18 bits, jammed (B)       9.9 dB      0.48      1.0       30.0 dB     0.66      1.8
-20 bits, jammed           9.9 dB      0.41      0.6       30.0 dB     0.43      0.8
+float64 with the dither   9.9 dB      40        114       30.2 dB     16        60
+16 bits, truncated        9.9 dB      7.0       20        -1.0 dB     30,900    23,000
+18 bits, truncated (A)    9.9 dB      1.8       5.3       -0.9 dB     30,800    22,800
+20 bits, truncated        9.9 dB      0.60      1.6       30.2 dB     11        33
+16 bits, jammed           9.9 dB      1.0       2.8       30.2 dB     2.0       6.5
+18 bits, jammed (B)       9.9 dB      0.49      1.1       30.2 dB     0.60      1.5
+20 bits, jammed           9.9 dB      0.42      0.7       30.2 dB     0.43      0.7
 ========================  ==========  ========  ========  ==========  ========  ========
 
 The echo error of float64 is 18.8 dB after 60 steps, since sixty steps are
 not enough to converge from ``c = 1.0``, and -0.9 dB after 1,000 steps. With
 the dither, and for every fixed-point row that still cancels, it is 18.9 and
--0.5 to -0.6 dB. The rows marked A and B are the design width with
-the write-back of revision A and of revision B. The ridge costs 0.4 dB here
-and moves the output by 27 LSB RMS, against a residual of about 250 LSB RMS.
+-0.8 dB. The rows marked A and B are the design width with the write-back of
+revision A and of revision B. The ridge costs 0.2 dB here and moves the output
+by 16 LSB RMS after 1,000 steps, against a residual of about 250 LSB RMS.
 
 The model uses the formats of the specification, because the RTL implements
 them. The study supports 18 fraction bits for the stored matrix only together
@@ -366,15 +363,16 @@ format of ``P``             ``m = 8``    ``m = 10``   ``m = 12``
 ==========================  ===========  ===========  ===========
 16 bits, truncated          250          225          225
 18 bits, truncated (A)      650          450          425
-20 bits, truncated          1,525        1,050        900
-16 bits, jammed             none         27,100       2,025
-18 bits, jammed (B)         none         none         26,925
+20 bits, truncated          1,375        1,050        900
+16 bits, jammed             4,150        5,100        1,875
+18 bits, jammed (B)         none         none         11,575
 20 bits, jammed             none         none         none
 ==========================  ===========  ===========  ===========
 
 Revision A is therefore safe only if the host restarts training within a few
 hundred steps. Revision B keeps 18 fraction bits healthy through 100,000 steps
-at ``m = 8`` and 10, but at ``m = 12`` only for 26,925 steps in this scene.
+at ``m = 8`` and 10, but at ``m = 12`` only for 11,575 steps in this scene
+(26,925 with the fixed dither that the block had before).
 Steps accumulate over every noise window between restarts. A design that trains
 at ``m = 12`` and above without restarts needs the jammed write-back and 20
 fraction bits (26-bit matrix words).
@@ -395,29 +393,29 @@ sweep reads it. Bounded is not the same as healthy, though
 run                          matrix scale  first indefinite        afterwards
 ===========================  ============  ======================  ===============
 revision A, ``m = 10``       0             by step 500             saturated words
-revision B, ``m = 10``       0, no hold    none in 100,000 steps
-revision B, full read        0, no hold    step 6,100              saturated words
-revision B, ``m = 15``       0, no hold    step 12,300             saturated words
+revision B, ``m = 10``       1, no hold    none in 100,000 steps
+revision B, full read        1, no hold    step 6,200              saturated words
+revision B, ``m = 15``       0, no hold    step 10,600             saturated words
 ===========================  ============  ======================  ===============
 
-In revision B at ``m = 10`` the largest word stays near 11.0 (2,901,865 at
-most), so the scale stays at 0 and the hold never engages. The smallest
-eigenvalue in each stretch of 10,000 steps lies between 1.16e-3 and 1.29e-3,
-close to the 1.41e-3 of the float64 RLS that runs alongside.
+In revision B at ``m = 10`` the largest word reaches the hold level once in the
+first 10,000 steps (4,194,589), so the scale rises to 1, and then stays near
+13.5 (3,592,319 at most), and the hold never engages. The smallest eigenvalue
+in each stretch of 10,000 steps lies between 7.7e-4 and 1.13e-3, where the
+float64 RLS that runs alongside on the plain regressor reaches 1.41e-3.
 
 The third row reads the full stored matrix instead of the upper triangle. There
-the two triangles drift apart, from 14 LSB after 1,000 steps to 1,184 LSB after
-5,000, and the matrix turns indefinite at step 6,100, so the upper-triangle
+the two triangles drift apart, from 20 LSB after 1,000 steps to 1,206 LSB after
+6,000, and the matrix turns indefinite at step 6,200, so the upper-triangle
 rule is what keeps revision B healthy at ``m = 10``.
 
-At ``m = 15`` revision B turns indefinite at step 12,300. Every write-back
+At ``m = 15`` revision B turns indefinite at step 10,600. Every write-back
 rounds every word, and ``1/lambda`` carries those errors for about ``2^m``
 steps, so they build up roughly as the square root of ``2^m``, while the
 smallest eigenvalues of ``P`` shrink as ``2^-m``. Here the smallest eigenvalue
-reaches 6.3e-4 in the first 4,000 steps, where float64 reaches 3.9e-4, and
-1.0e-4 in steps 8,001 to 12,000, where float64 reaches 1.4e-4. Then it goes
-negative. At ``m = 12`` the same happens after 20,000 to 27,000 steps (the
-table above and *Tracking and the noise floor* below).
+reaches 6.7e-4 in the first 4,000 steps, where float64 reaches 3.9e-4, and
+4.3e-4 in steps 4,001 to 8,000, where float64 reaches 2.0e-4. Then it goes
+negative. At ``m = 12`` the same happens after 11,575 steps (the table above).
 
 Quiet reference antenna
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -430,17 +428,17 @@ antenna silent and 1,500 with it back (``python3 model/precision.py quiet``).
 =======================  =================  ===============  ==================  ==================
 revision, period         steps in hold      matrix scale     largest word        matrix at the end
 =======================  =================  ===============  ==================  ==================
-A, antenna silent        0 of 1,500         4                4,411,394 (16.8)    positive definite
-A, antenna back          0 of 1,500         4                3,348,704 (12.8)    positive definite
-B, antenna silent        0 of 1,500         4                4,411,533 (16.8)    positive definite
-B, antenna back          0 of 1,500         4                3,365,273 (12.8)    positive definite
+A, antenna silent        1 of 1,500         6                4,435,326 (16.9)    positive definite
+A, antenna back          0 of 1,500         6                2,854,619 (10.9)    positive definite
+B, antenna silent        1 of 1,500         6                4,435,311 (16.9)    positive definite
+B, antenna back          0 of 1,500         6                2,880,545 (11.0)    positive definite
 =======================  =================  ===============  ==================  ==================
 
-At ``m = 4`` the dither bounds the noise-only directions (see the table of
-*Regularizing dither*), so the scale stops at 4, half-way to its top of 8, and
-the hold never engages. The matrix stays positive definite through all 3,000
-steps in both revisions. Revision A survives here because at ``m = 4`` its
-truncation bias builds up to only about 8 LSB per element.
+At ``m = 4`` the dither bounds the noise-only directions, so the scale stops at
+6, below its top of 8, and the hold engages once, in step 599 of the silent
+period. The matrix stays positive definite through all 3,000 steps in both
+revisions. Revision A survives here because at ``m = 4`` its truncation bias
+builds up to only about 8 LSB per element.
 
 Tracking and the noise floor
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -525,7 +523,7 @@ definite through the run and it reaches 9.0 to 9.5 dB.
 Forgetting exponents
 ^^^^^^^^^^^^^^^^^^^^
 
-``python3 model/precision.py sweep --jobs 3`` runs the same scene at -65 dBFS
+``python3 model/precision.py sweep`` runs the same scene at -65 dBFS
 for every ``m``, with 1,100 steps before the change and 200 after, every
 channel at the floor and with the quiet antenna. The rejection is in dB, and
 the steps count the 1,300 steps of the run.
@@ -535,30 +533,34 @@ the steps count the 1,300 steps of the run.
                   with the              hold      negative    indefinite  quiet        hold,     indefinite,
                   dither                          ``u^H pi``                           quiet     quiet
 =======  =======  ========  ==========  ========  ==========  ==========  ===========  ========  ===========
-0        35.5     -1.6      -19.9       90        975         100         -20.1        32        20
-1        37.9     1.1       -19.9       58        993         80          -20.0        44        50
-2        40.3     5.0       -19.9       284       485         720         -20.0        39        90
-3        44.1     16.3      16.9        82        0           none        14.7         2         none
-4        47.8     29.8      29.8        0         0           none        27.9         0         none
-5        39.3     37.5      37.5        0         0           none        36.4         0         none
-6        17.7     19.3      19.0        0         0           none        19.0         0         none
-7        7.5      7.4       7.7         0         0           none        7.3          0         none
-8        1.6      1.4       1.5         0         0           none        1.4          0         none
-9 to 15  -1.5 to  -1.5 to   -1.5 to     0         0           none        -1.5 to      0         none
-         -3.7     -3.7      -3.8                                          -3.5
+0        35.5     12.4      38.7        1,219     0           none        36.7         1,224     none
+1        37.9     17.5      37.2        1,125     0           none        35.6         1,141     none
+2        40.3     22.3      35.1        893       0           none        33.1         926       none
+3        44.1     34.0      40.7        744       0           none        39.7         793       none
+4        47.8     35.5      35.6        4         0           none        33.8         6         none
+5        39.3     37.6      37.6        0         0           none        36.8         0         none
+6        17.7     19.3      19.2        0         0           none        19.2         0         none
+7        7.5      7.3       6.2         0         0           none        9.0          0         none
+8        1.6      1.5       1.3         0         0           none        1.5          0         none
+9 to 15  -1.5 to  -1.5 to   -1.4 to     0         0           none        -1.5 to      0         none
+         -3.7     -3.7      -3.9                                          -3.3
 =======  =======  ========  ==========  ========  ==========  ==========  ===========  ========  ===========
 
-The rule still fails at ``m = 3`` and below. At ``m = 2`` and below the hold
-engages in 32 to 284 steps, ``u^H pi`` is negative in 485 to 1,074 steps (STATUS.NEGATIVE in
-revision B), the stored matrix turns indefinite within 20 to 720 steps, and
-the cleaned output carries about 20 dB more interference than the coils. At
-``m = 3`` the hold still engages for ``pi`` at 32 (82 steps, and 2 with the
-quiet antenna). The matrix stays positive definite there, but the ridge at
--24 dBFS limits the rejection to 17 dB (15 dB with the quiet antenna) where float64
-reaches 44 dB. From ``m = 4`` on no run holds. At ``m = 9`` and above 200 steps
-after the change are too few for any of them to follow it, and the noise floor
-runs above are longer. Revision A gives the same figures within 0.1 dB at
-``m = 5`` and below, and 0.2 to 2.2 dB less at ``m = 6`` to 8.
+No run of revision B turns indefinite or gives a negative ``u^H pi``. At
+``m`` of 3 and below the hold engages in 744 to 1,224 of the 1,300 steps,
+because the forgetting memory is shorter than the 32 steps in which the dither
+visits every element. Those runs cancel within 0.7 to 7.7 dB of plain float64
+RLS, and at ``m = 0`` more than it, but they do not run exponentially weighted
+RLS with the programmed ``lambda`` (Cowberry-EMIP specification, section
+*Matrix scale and forgetting hold*). At ``m = 4`` the hold engages in 4 and 6
+steps, and the ridge holds the rejection 12 to 14 dB below plain float64,
+which reaches 47.8 dB. At ``m = 7`` the block is 1.3 dB below float64 RLS with
+every channel at the floor and 1.2 dB above it with the quiet antenna. At
+``m = 9`` and above 200 steps after the change are too few for any of them to
+follow it, and the noise floor runs above are longer. Revision A gives the same
+figures within 0.5 dB at ``m = 6`` and below, but its matrix turns indefinite
+at step 1,130 at ``m = 7`` and at step 1,020 at ``m = 15`` with every channel
+at the floor, since its truncated write-back is not healthy that long.
 
 Running the model
 -----------------

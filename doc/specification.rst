@@ -68,7 +68,8 @@ with one element dithered (section *Regularizing dither* below) and does:
 A step completes when the last element of ``k_new`` is written. In that cycle
 the matrix copy select and the vector bank select flip together, the staged
 errors become ``xi_prev``, the staged halving and hold flags are adopted and
-the pending flag is set, and the dither index and its sign register step on. Until then nothing that a later step reads has changed, except
+the pending flag is set, and the dither index, its sign register and the
+regressor level step on. Until then nothing that a later step reads has changed, except
 the weights, so a step can be abandoned at any point after its weight pass.
 
 This is exponentially weighted RLS on the dithered regressor, in which the
@@ -137,10 +138,14 @@ uses ``lambda = 1``, and once the step completes the next sweep uses
 resumes once every diagonal element is below the level again. Without the
 dither below, the hold would engage whenever the noise power on the
 references fell below about ``2^-(2m+8)`` of full scale (-60 dBFS at
-``m = 6``, -84 dBFS at ``m = 10``). With it, the hold and the scale's top
-are a guard that ordinary operation at ``m`` of 4 and above does not reach.
-STATUS.HOLD shows the adopted hold flag, and a restart clears the scale, the
-flags and the record of ``pi``.
+``m = 6``, -84 dBFS at ``m = 10``). With it, no run of the precision study
+at ``m`` of 5 and above reaches the hold, and at ``m = 4`` it engages in a few
+steps. At ``m`` of 3 and below the forgetting memory is shorter than the 32
+steps in which the dither visits every element, so the noise-only directions
+grow past the top between visits, and the hold engages in 57 to 94 % of the
+steps. The block then runs RLS whose forgetting pauses while ``P`` is at its
+top, which is not exponentially weighted RLS with the programmed ``lambda``. STATUS.HOLD shows the adopted hold flag, and a
+restart clears the scale, the flags and the record of ``pi``.
 
 Regularizing dither
 ^^^^^^^^^^^^^^^^^^^
@@ -151,7 +156,9 @@ every channel at -65 dBFS and interferers at -20 dBFS, they differ by a
 factor of 10^6 to 10^7. No single scale of a 24-bit word holds the large ones
 and keeps the small ones clear of the write-back's rounding, and a matrix that
 rounds through zero in an excited direction stops being positive definite.
-We therefore put a floor under the noise that the matrix sees.
+We therefore put a floor under the noise that the matrix sees, and we tie that
+floor to the level of the references, so that it stays well below any
+interference that they carry.
 
 Each training step adds a dither to one element of its regressor. Element
 ``j`` (the dither index) gets ``2^s`` or ``-2^s`` in each part, saturated to
@@ -159,36 +166,46 @@ Each training step adds a dither to one element of its regressor. Element
 LFSR. The index steps through the 32 elements and the LFSR
 (``x^16 + x^14 + x^13 + x^11 + 1``) steps once, each time a step completes, so
 an abandoned step leaves both as they were. Initialization sets the index to 0
-and the LFSR to 0xACE1. Averaged over 32 steps, every element then carries a
-white dither of ``2^(2s-34)`` of full scale.
+and the LFSR to 0xACE1.
 
-=====  =====  ======================
-``m``  ``s``  dither power (dBFS)
-=====  =====  ======================
-0-2    14     -18.1
-3      13     -24.1
-4      12     -30.1
-5      11     -36.1
-6-15   10     -42.1
-=====  =====  ======================
+The shift ``s`` follows the regressor level ``L``, the bit length of the OR of
+the magnitudes of all 64 parts of the plain regressor of the last completed
+step. The magnitude of a part ``v`` is ``v``, or ``-v - 1`` when ``v`` is
+negative (``v`` XOR its sign bit, 15 bits). Each completed step sets ``L``
+afresh, an abandoned step leaves it, and initialization sets it to 0. Then
+
+``s = min(14, max(0, L - o))``, with ``o = 3`` for ``m`` up to 6, except
+``o = 4`` at ``m = 3``, and ``o = 5`` above 6.
+
+So the dither's amplitude sits 3 bits below the largest part of the regressor,
+and 5 bits below it for a longer memory, which gathers more of it. At
+``m = 3`` a dither 3 bits below the level let the hold engage in a few dozen
+steps of the precision study's -65 dBFS scene, and the stored matrix lost
+positive definiteness there. One bit less keeps that scene in the hold, where
+it stays positive definite.
+Averaged over 32 steps every element carries ``2^(2s-34)`` of full scale. Two
+examples at ``m = 6``: interferers of -20 dBFS on the references give
+``L = 13`` and ``s = 10`` (-42 dBFS per element), and interferers of -50 dBFS
+give ``L = 8`` and ``s = 5`` (-72 dBFS). At ``m = 10`` the first scene gets
+``s = 8`` (-54 dBFS).
 
 The whole step uses the dithered regressor: the weight pass's a priori error,
 the sweep, the silent-antenna flags and the gain. Predictions use the plain
-regressor, so the cleaned echoes carry no dither. The block then runs
-exponentially weighted RLS of the weights on a regressor with a known white
-floor added, which is ridge-regularized RLS. ``lambda`` still sets the memory
-in every direction that the references excite, while the noise-only directions
-settle near ``(1 - lambda) 2^(34-2s)`` instead of growing as the floor falls
-(about 250 at ``m = 6``). The dither grows as ``m`` falls because the scale's top
-limits the true matrix to ``2^(m+8)``, and for ``m`` of 2 and above
-``2^(2s-34)`` stays at least 64 times above the ``2^-(2m+8)`` at which that
-limit is reached. The price is the ridge bias,
-which shrinks the weights in directions whose power is near the dither's. With
-interferers at -20 dBFS it is small at ``m = 6`` and above, and at ``m = 4`` it
-limits the rejection to about 28 dB (Cowberry-EMIP reference model, section
-*Precision study*). At ``m`` of 3 and below the forgetting memory is shorter
-than the 32 unknowns, and the dither does not keep the matrix within the
-format there.
+regressor, so the cleaned echoes carry no dither. The block runs exponentially
+weighted RLS of the weights on a regressor with a white floor added, which
+is ridge-regularized RLS with the programmed ``lambda``. In a direction that
+an interferer excites, the eigenvalue of the correlation matrix is about 32
+times the interferer's power, while the ridge lies about 24 dB below the
+strongest reference part, so the weights shrink there by far less than the
+rounding of the output. The noise-only directions settle near
+``(1 - lambda)`` over the sum of the noise and the dither power, which bounds
+them with a quiet antenna or a low floor. Where the dither is comparable to
+the references' own noise or above it, the weights' fit of that noise carries
+the ridge's bias, and so does an interferer weaker than the dither (30 dB or
+more below the strongest one). The cleaned output then departs from
+exponentially weighted RLS on the plain regressor by a few LSB. The
+reference model's test cases and precision study give the measured figures
+(Cowberry-EMIP reference model, sections *Test cases* and *Precision study*).
 
 A silent reference antenna, whose eight taps in ``u`` are all zero, brings no
 information, and ``1/lambda`` would make its rows of ``P`` grow without bound.
@@ -237,13 +254,15 @@ The following is the exact arithmetic, written on integers. The RTL and the
 reference model compute exactly this, so their results agree bit for bit.
 
 Dither, once at the start of each training step, with ``m`` the step's
-forgetting exponent, ``index`` and ``lfsr`` the dither state::
+forgetting exponent, ``index``, ``lfsr`` and ``level`` the dither state::
 
-    s = max(10, min(14, 16 - m))
+    o = 4 if m == 3 else (3 if m <= 6 else 5)
+    s = min(14, max(0, level - o))
     u[index].re = sat(16, u[index].re + (-2^s if lfsr & 1 else 2^s))
     u[index].im = sat(16, u[index].im + (-2^s if lfsr & 2 else 2^s))
 
-    # once the step completes
+    # once the step completes, with u the plain regressor
+    level = bit length of (OR over the 64 parts v of u of (v if v >= 0 else -v - 1))
     index = (index + 1) mod 32
     lfsr = (lfsr >> 1) | (((lfsr ^ (lfsr >> 2) ^ (lfsr >> 3) ^ (lfsr >> 5)) & 1) << 15)
 
@@ -520,7 +539,8 @@ COMMAND.RESTART. It writes ``P = cI`` into copy A (``c`` from INIT_SCALE at the
 start of initialization, off-diagonal elements zero), zeros into every weight
 and every word of both vector banks, and clears the selects, the matrix scale,
 the pending, halving and hold flags, the staged errors and the clean run, and
-sets the dither index to 0 and its LFSR to 0xACE1. STATUS.READY is low while it
+sets the dither index to 0, its LFSR to 0xACE1 and the regressor level to 0.
+STATUS.READY is low while it
 runs, and the sample port accepts nothing.
 
 A restart written during a step's weight pass takes effect when the pass
