@@ -94,3 +94,8 @@ fn12m,2026-12-29,05e4dcb,function checks,,,,,,,,"signoff run signoff/emip.toml -
 r37,2026-12-29,05e4dcb,global route repair,-2.240,-752.2,-0.101,12,,968768,,"read registers on their own clock gate, flow from synthesis (12 threads from 00:29): placement repair -0.094 ns (TNS -0.29); tree stage -0.827 ns (TNS -12.9), 69 delay buffers balancing the gated trees; global route 12 overflows; read registers clocked 3.41 to 3.71 ns against 2.94 to 2.98 ns at the lane's t registers (no gain over r35); repair on it: electrical -4.592 ns, first setup pass -2.240 ns (TNS -751.7) at multiplier A's product register, hold pass -0.101 ns; second setup pass still running at 03:01 when this row was written"
 fn12b,2026-12-29,5ffa66d (RTL of 05e4dcb),function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only lock,design,bench -j 2: 3 passed, bench 16 of 16 (runs 96 s), echo latency 76 cycles"
 r37-chains,2026-12-29,5ffa66d (scratch script),global route probe,-0.83,,-0.01,,,,,"r37's global-route database on placement estimates (OpenROAD, 2 threads): 132 chains of four or more sg13g2_buf_1 with one load each (719 buffers), most of them hold buffers and the rest the tree stage's setup rebuffering, among them the 22 on the path to the lane's fits_re_q; the trial's remove_buffers call removed all 16,895 buffers of the design instead of the chains (setup -118 ns), so no cleanup was carried"
+fn13,2026-12-29,4c61bfa,function checks,,,,,,,,"level-relative dither: signoff run signoff/emip.toml --only design,bench -j 3: design passes; bench 14 of 16 (runs 134 s): strong_m10 departs 3.33 LSB RMS from float64 RLS against 3.0 (clip run) and STATUS.HOLD reads 1 at the end of fast_m0 (reset_core run), listed misses; every output word matches the model; weak_m6 33.0 dB (float64 33.3), fast_m2 and fast_m0 above float64; four-state reset simulation passes"
+fn13b,2026-12-29,4c61bfa,function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only design,bench -j 3: design passes; bench 13 of 16 (runs 158 s): strong_m10 at 3.41 LSB against 1.5 (clip run), HOLD at the end of fast_m2 (restart run) and fast_m0 (reset_core run), listed misses"
+fn13m,2026-12-29,4c61bfa,function checks,,,,,,,,"signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: lock and design pass, bench 14 of 16 as fn13; coverage and mutants end in ERROR because the clip and reset_core runs fail without a mutant, so neither is judged on this RTL; run again with the pending rows emip:bench, emip:coverage and emip:mutants (fn13m2, -j 3): SIGNOFF PARTIAL, open: bench, coverage, mutants"
+r38,2026-12-29,e5ef099,global route,,,,,,968768,,"r37's flow again on a new machine from synthesis (8 threads, 15:03 to 16:03): tree stage -0.827 ns (TNS -12.9), as r37; global route saved; not repaired, since the RTL was to change"
+r39,2026-12-29,d9a4e69 (branch probe-r39),placement probe,0.023,0,,,,,,"placement repair with a setup margin of 1.0 ns (6 threads): +0.023 ns at placement against r38's -0.094 ns, the margin not reached, design area +5,448 um2; stopped in the tree stage, not carried"
