@@ -112,10 +112,11 @@ def scale_top(m):
 DITHER_SEED = 0xACE1
 
 
+DITHER_OFFSET = (3, 3, 3, 4, 2, 3, 3, 5, 5, 5, 5, 4, 4, 4, 4, 4)
+
+
 def dither_offset(m):
-    if m == 3:
-        return 4
-    return 3 if m <= 6 else 5
+    return DITHER_OFFSET[m]
 
 
 def dither_shift(level, m):

@@ -105,10 +105,11 @@ def test_first_step_by_hand():
 
 # Regularizing dither
 def test_dither_shift_follows_the_level():
-    # 3 below the level up to m = 6 (4 at m = 3), 5 below it above
-    assert [emip.dither_shift(15, m) for m in range(16)] == [12, 12, 12, 11, 12, 12, 12] + [10] * 9
+    # the specification's table of offsets below the level
+    assert [emip.dither_shift(15, m) for m in range(16)] == [12, 12, 12, 11, 13, 12, 12] + [10] * 4 + [11] * 5
     assert [emip.dither_shift(level, 6) for level in range(16)] == [0] * 4 + list(range(1, 13))
     assert [emip.dither_shift(level, 10) for level in range(16)] == [0] * 6 + list(range(1, 11))
+    assert [emip.dither_shift(level, 4) for level in range(16)] == [0] * 3 + list(range(1, 14))
     assert emip.dither_shift(0, 0) == 0
 
 

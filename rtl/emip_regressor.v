@@ -115,22 +115,40 @@ module emip_regressor (
     end
 
     // Dither amplitude, 2^s with s = L - o held at 0
-    // The offset o is 3 up to m = 6 (4 at m = 3) and 5 above, so s stays at or below 12.
-    // The amplitude is registered so that the level arithmetic adds nothing to the load
-    // path. The level and m are steady through a step's loads (m from cycle 1, the first
-    // load in cycle 2).
-    wire [3:0]  shift_offset = (forget == 4'd3) ? 4'd4 : (forget <= 4'd6) ? 4'd3 : 4'd5;
-    wire [4:0]  shift_margin = {1'b0, level_q} - {1'b0, shift_offset};
-    wire [3:0]  shift = shift_margin[4] ? 4'd0 : shift_margin[3:0];
-    reg  [12:0] amount_q;
+    // The offset o below the level depends on m (specification, Regularizing dither), so
+    // s stays at or below 13. The amplitude is registered so that the level arithmetic
+    // adds nothing to the load path. The level and m are steady through a step's loads
+    // (m from cycle 1, the first load in cycle 2).
+    reg  [3:0]  shift_offset;
 
-    always @(posedge clk) begin
-        amount_q <= 13'd1 << shift;
+    always @(*) begin
+        case (forget)
+            4'd3:    shift_offset = 4'd4;
+            4'd4:    shift_offset = 4'd2;
+            4'd7,
+            4'd8,
+            4'd9,
+            4'd10:   shift_offset = 4'd5;
+            4'd11,
+            4'd12,
+            4'd13,
+            4'd14,
+            4'd15:   shift_offset = 4'd4;
+            default: shift_offset = 4'd3;
+        endcase
     end
 
-    // Dither, +-2^0 to 2^12 in each part
+    wire [4:0]  shift_margin = {1'b0, level_q} - {1'b0, shift_offset};
+    wire [3:0]  shift = shift_margin[4] ? 4'd0 : shift_margin[3:0];
+    reg  [13:0] amount_q;
+
+    always @(posedge clk) begin
+        amount_q <= 14'd1 << shift;
+    end
+
+    // Dither, +-2^0 to 2^13 in each part
     wire        dither_tap = dither && load_tap_q == dither_index[4:2];
-    wire [16:0] amount = {4'd0, amount_q};
+    wire [16:0] amount = {3'd0, amount_q};
     wire [16:0] step_re = dither_negative[0] ? -amount : amount;
     wire [16:0] step_im = dither_negative[1] ? -amount : amount;
 
