@@ -120,7 +120,7 @@ parasitics. A row marked open has no test or run that covers it yet.
      - A quiet reference antenna leaves its diagonal elements of P growing by
        ``1/lambda`` a step, past full scale in about 2,800 steps at m = 10.
      - high
-     - Each training step dithers one regressor element in turn, 3 to 5
+     - Each training step dithers one regressor element in turn, 2 to 5
        bits below the level of the references, which puts a floor under the
        noise that the matrix sees, so an antenna at its own noise of 1 LSB
        keeps its directions of P within the format (specification, section

@@ -272,8 +272,8 @@ Regularizing dither
 Every training step adds ``2^s`` or ``-2^s`` to both parts of one element of
 its regressor, stepping through the 32 elements with the signs taken from a
 16-bit LFSR. The shift follows the level of the last completed step's plain
-regressor, ``s = min(14, max(0, L - o))``, with ``o = 3`` up to ``m = 6``
-(4 at ``m = 3``) and ``m - 2`` above. The whole step uses the dithered
+regressor, ``s = min(14, max(0, L - o))``, with an offset ``o`` of 2 to 5 that
+depends on ``m``. The whole step uses the dithered
 regressor, and predictions use the plain one. The exact rule is in the
 Cowberry-EMIP specification, section *Regularizing dither*, and the model's
 ``Core.dither`` follows it. The float64 RLS with the dither replays the same
@@ -282,9 +282,8 @@ elements, signs and levels.
 The dither gives every direction of ``P`` some excitation, so the noise-only
 directions settle near ``(1 - lambda)`` over the larger of the noise power and
 the mean dither power ``2^(2s-34)``. Because ``s`` follows the references,
-the dither's amplitude stays 18 to 24 dB below the largest part of the
-regressor at ``m`` up to 6, and lower still for a longer memory, whatever the
-level of the interference. An interferer's direction has an eigenvalue of
+the dither's amplitude stays 12 to 30 dB below the largest part of the
+regressor, whatever the level of the interference. An interferer's direction has an eigenvalue of
 about 32 times its power, so the ridge that the dither adds moves the weights
 there by far less than an output LSB.
 
@@ -364,14 +363,14 @@ format of ``P``             ``m = 8``    ``m = 10``   ``m = 12``
 16 bits, truncated          250          225          225
 18 bits, truncated (A)      650          450          425
 20 bits, truncated          1,375        1,050        900
-16 bits, jammed             4,150        5,100        1,875
-18 bits, jammed (B)         none         none         11,575
+16 bits, jammed             4,150        5,100        2,050
+18 bits, jammed (B)         none         none         9,650
 20 bits, jammed             none         none         none
 ==========================  ===========  ===========  ===========
 
 Revision A is therefore safe only if the host restarts training within a few
 hundred steps. Revision B keeps 18 fraction bits healthy through 100,000 steps
-at ``m = 8`` and 10, but at ``m = 12`` only for 11,575 steps in this scene
+at ``m = 8`` and 10, but at ``m = 12`` only for 9,650 steps in this scene
 (26,925 with the fixed dither that the block had before).
 Steps accumulate over every noise window between restarts. A design that trains
 at ``m = 12`` and above without restarts needs the jammed write-back and 20
@@ -395,7 +394,7 @@ run                          matrix scale  first indefinite        afterwards
 revision A, ``m = 10``       0             by step 500             saturated words
 revision B, ``m = 10``       1, no hold    none in 100,000 steps
 revision B, full read        1, no hold    step 6,200              saturated words
-revision B, ``m = 15``       0, no hold    step 10,600             saturated words
+revision B, ``m = 15``       0, no hold    step 9,600              saturated words
 ===========================  ============  ======================  ===============
 
 In revision B at ``m = 10`` the largest word reaches the hold level once in the
@@ -409,13 +408,13 @@ the two triangles drift apart, from 20 LSB after 1,000 steps to 1,206 LSB after
 6,000, and the matrix turns indefinite at step 6,200, so the upper-triangle
 rule is what keeps revision B healthy at ``m = 10``.
 
-At ``m = 15`` revision B turns indefinite at step 10,600. Every write-back
+At ``m = 15`` revision B turns indefinite at step 9,600. Every write-back
 rounds every word, and ``1/lambda`` carries those errors for about ``2^m``
 steps, so they build up roughly as the square root of ``2^m``, while the
 smallest eigenvalues of ``P`` shrink as ``2^-m``. Here the smallest eigenvalue
-reaches 6.7e-4 in the first 4,000 steps, where float64 reaches 3.9e-4, and
-4.3e-4 in steps 4,001 to 8,000, where float64 reaches 2.0e-4. Then it goes
-negative. At ``m = 12`` the same happens after 11,575 steps (the table above).
+reaches 6.4e-4 in the first 4,000 steps, where float64 reaches 3.9e-4, and
+5.2e-4 in steps 4,001 to 8,000, where float64 reaches 2.0e-4. Then it goes
+negative. At ``m = 12`` the same happens after 9,650 steps (the table above).
 
 Quiet reference antenna
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -428,15 +427,14 @@ antenna silent and 1,500 with it back (``python3 model/precision.py quiet``).
 =======================  =================  ===============  ==================  ==================
 revision, period         steps in hold      matrix scale     largest word        matrix at the end
 =======================  =================  ===============  ==================  ==================
-A, antenna silent        1 of 1,500         6                4,435,326 (16.9)    positive definite
-A, antenna back          0 of 1,500         6                2,854,619 (10.9)    positive definite
-B, antenna silent        1 of 1,500         6                4,435,311 (16.9)    positive definite
-B, antenna back          0 of 1,500         6                2,880,545 (11.0)    positive definite
+A, antenna silent        0 of 1,500         4                4,414,291 (16.8)    positive definite
+A, antenna back          0 of 1,500         4                2,959,128 (11.3)    positive definite
+B, antenna silent        0 of 1,500         4                4,414,473 (16.8)    positive definite
+B, antenna back          0 of 1,500         4                2,985,367 (11.4)    positive definite
 =======================  =================  ===============  ==================  ==================
 
 At ``m = 4`` the dither bounds the noise-only directions, so the scale stops at
-6, below its top of 8, and the hold engages once, in step 599 of the silent
-period. The matrix stays positive definite through all 3,000 steps in both
+4, half-way to its top of 8, and the hold never engages. The matrix stays positive definite through all 3,000 steps in both
 revisions. Revision A survives here because at ``m = 4`` its truncation bias
 builds up to only about 8 LSB per element.
 
@@ -458,12 +456,12 @@ tables give revision B's rejection in dB with plain float64 in parentheses.
 ``m``    steps before and   -50 dBFS     -60 dBFS     -65 dBFS     -70 dBFS     -80 dBFS     -90 dBFS
          after the change
 =======  =================  ===========  ===========  ===========  ===========  ===========  ===========
-4        1,100 and 200      28.6 (32.8)  29.8 (42.7)  29.8 (47.8)  29.8 (52.7)  29.8 (61.5)  29.7 (69.4)
-6        1,100 and 200      19.4 (18.9)  19.6 (18.1)  19.0 (17.7)  19.3 (17.8)  19.1 (17.5)  19.4 (17.3)
-8        1,100 and 512      15.8 (16.1)  15.7 (16.1)  15.8 (16.1)  15.5 (16.1)  15.4 (16.0)  16.0 (16.0)
-10       4,096 and 2,048    15.3 (15.2)  15.4 (15.3)  15.7 (15.3)  15.1 (15.3)  15.3 (15.3)  15.3 (15.3)
-12       16,384 and 8,192   10.2 (14.4)  13.4 (14.4)  11.7 (14.4)  14.5 (14.4)  12.7 (14.4)  15.6 (14.4)
-15       131,072 and        38.7 (14.7)  44.4 (14.7)  45.7 (14.7)  46.3 (14.7)  46.5 (14.7)  46.6 (14.7)
+4        1,100 and 200      28.6 (32.8)  29.8 (42.7)  29.8 (47.8)  29.8 (52.7)  29.7 (61.5)  29.7 (69.4)
+6        1,100 and 200      19.3 (18.9)  19.2 (18.1)  19.2 (17.7)  19.4 (17.8)  19.3 (17.5)  19.3 (17.3)
+8        1,100 and 512      16.0 (16.1)  15.7 (16.1)  16.0 (16.1)  15.9 (16.1)  15.4 (16.0)  15.5 (16.0)
+10       4,096 and 2,048    14.3 (15.2)  14.9 (15.3)  14.1 (15.3)  14.7 (15.3)  14.1 (15.3)  15.0 (15.3)
+12       16,384 and 8,192   15.1 (14.4)  14.5 (14.4)  12.3 (14.4)  8.3 (14.4)   15.7 (14.4)  13.0 (14.4)
+15       131,072 and        39.1 (14.7)  44.6 (14.7)  45.9 (14.7)  46.5 (14.7)  46.8 (14.7)  46.8 (14.7)
          65,536
 =======  =================  ===========  ===========  ===========  ===========  ===========  ===========
 
@@ -472,12 +470,12 @@ With reference antenna 2 quiet:
 =======  ===========  ===========  ===========  ===========  ===========  ===========
 ``m``    -50 dBFS     -60 dBFS     -65 dBFS     -70 dBFS     -80 dBFS     -90 dBFS
 =======  ===========  ===========  ===========  ===========  ===========  ===========
-4        27.4 (32.0)  27.9 (42.5)  27.9 (47.5)  27.9 (52.1)  27.8 (61.5)  27.8 (69.7)
-6        19.2 (18.8)  18.8 (18.2)  19.0 (17.9)  19.0 (18.0)  19.0 (18.4)  19.3 (18.6)
-8        15.3 (15.6)  15.2 (15.6)  15.3 (15.6)  15.3 (15.6)  15.4 (15.6)  15.2 (15.6)
-10       14.4 (14.4)  14.2 (14.4)  14.4 (14.4)  14.3 (14.4)  14.4 (14.4)  14.3 (14.4)
-12       12.0 (14.5)  7.8 (14.4)   9.1 (14.4)   5.1 (14.4)   -7.4 (14.4)  6.8 (14.4)
-15       37.6 (15.1)  43.6 (15.1)  45.1 (15.1)  45.8 (15.1)  46.1 (15.1)  46.2 (15.1)
+4        27.8 (32.0)  28.5 (42.5)  28.5 (47.5)  28.5 (52.1)  28.4 (61.5)  28.4 (69.7)
+6        19.3 (18.8)  19.1 (18.2)  19.2 (17.9)  19.2 (18.0)  19.1 (18.4)  19.0 (18.6)
+8        15.5 (15.6)  15.3 (15.6)  14.9 (15.6)  15.4 (15.6)  15.3 (15.6)  15.4 (15.6)
+10       13.9 (14.4)  14.6 (14.4)  14.5 (14.4)  12.9 (14.4)  12.4 (14.4)  13.0 (14.4)
+12       14.0 (14.5)  9.6 (14.4)   -11.0 (14.4) 9.3 (14.4)   1.9 (14.4)   -10.9 (14.4)
+15       38.2 (15.1)  43.8 (15.1)  45.3 (15.1)  46.0 (15.1)  46.3 (15.1)  46.4 (15.1)
 =======  ===========  ===========  ===========  ===========  ===========  ===========
 
 The figures other than the rejection hardly depend on the floor. The next table
@@ -488,37 +486,38 @@ quiet antenna second.
 ``m``  float64 with   scale  revision B first       revision A       revision A first
        the dither            indefinite             rejection        indefinite
 =====  =============  =====  =====================  ===============  ====================
-4      28.6 to 29.8,  4      none                   the same as      none
-       27.4 to 27.9                                 revision B
-6      19.3,          5      none                   16.7 to 17.1,    none
-       19.0 to 19.3                                 17.9 to 18.5
-8      15.7 to 15.8,  2      none                   -16.1 to -16.0,  step 1,150 to 1,170,
-       15.3 to 15.4                                 9.0 to 9.5       none
-10     15.2,          0      none                   -20.5,           step 1,870 to 1,890,
-       14.3                                         -21.1 to -20.9   step 2,030 to 2,040
-12     14.3 to 14.4,  0      none,                  -17.5 to -17.4,  step 2,430 to 2,480,
-       14.4                  step 20,650 to 23,950  -17.8            step 2,210 to 2,260
-                             at -65 dBFS and below
-15     14.7,          0      none                   -15.6 to -15.4,  step 1,240 to 1,280,
-       15.1                                         -18.7            step 2,400 to 2,540
+4      28.6 to 29.8,  5, 6   none                   the same as      none
+       27.8 to 28.5                                 revision B
+6      19.2 to 19.3,  3, 4   none                   18.8 to 18.9,    none
+       19.2                                         18.7 to 18.9
+8      15.8 to 15.9,  3 to   none                   -16.1 to -16.0,  step 1,030 to 1,060,
+       15.4           4, 4                          -19.0            step 1,290 to 1,310
+10     15.2 to 15.3,  2 to   none                   -20.5 to -20.3,  step 1,870 to 1,890,
+       14.4           4, 4                          -21.1 to -21.0   step 2,040
+12     14.3 to 14.4,  0      none,                  -17.5 to -17.4,  step 2,420 to 2,460,
+       14.4                  step 18,190 to 20,120  -17.8 to -17.7   step 2,240 to 2,270
+                             at -65, -80 and
+                             -90 dBFS
+15     14.7,          0      none                   -15.6 to -15.5,  step 1,180 to 1,290,
+       15.1                                         -18.7            step 2,430 to 2,490
 =====  =============  =====  =====================  ===============  ====================
 
-No run of revision B held the forgetting or gave a negative ``u^H pi``, and the
-matrix scale ends at 4, 5, 2 and 0 for ``m = 4``, 6, 8 and 10 and above, in
-both revisions and at every floor. The matrix is checked every 10 steps. From
-``m = 4`` to 10 revision B follows the dithered float64 RLS within 0.5 dB. At
-``m = 4`` that is the ridge cost described above. At ``m = 6`` the ridge helps
-tracking, and the block is 0.4 to 2.1 dB ahead of plain float64. At ``m = 12``
-the rounding of the long memory takes over (see *Hermitian matrix and bounds*).
-Revision B's rejection scatters between -7.4 and 15.6 dB against 14.4 dB, and
-with the quiet antenna the matrix turns indefinite. At ``m = 15`` the block is
-far ahead of float64 (37.6 to 46.6 dB against 14.7 and 15.1 dB). This too comes
-from rounding and not from accuracy. The block no longer runs exponentially
-weighted RLS with this ``lambda``, and in this scene it forgets faster, which
-suits a change of the coupling. Revision A loses positive definiteness within
-1,150 to 2,540 steps at ``m = 8`` and above, and its canceller is lost. The
-exception is the quiet antenna at ``m = 8``, where its matrix stays positive
-definite through the run and it reaches 9.0 to 9.5 dB.
+No run of revision B held the forgetting, and ``u^H pi`` was negative only in two
+steps of the quiet antenna's run at ``m = 12`` and -90 dBFS. The matrix is
+checked every 10 steps. At ``m = 4`` the ridge holds revision B 4 to 41 dB below
+plain float64 as the floor falls, at 27.8 to 29.8 dB. At ``m = 6`` the ridge
+helps tracking, and the block is 0.4 to 2.0 dB ahead of plain float64. At
+``m = 8`` revision B follows the dithered float64 RLS within 0.5 dB, and at
+``m = 10`` it falls 0.1 to 2.0 dB below it. At ``m = 12`` the rounding of the
+long memory takes over (see *Hermitian matrix and bounds*). Revision B's
+rejection scatters between -11.0 and 15.7 dB against 14.4 dB, and with the
+quiet antenna the matrix turns indefinite at three floors. At ``m = 15`` the
+block is far ahead of float64 (38.2 to 46.8 dB against 14.7 and 15.1 dB). This
+too comes from rounding and not from accuracy. The block no longer runs
+exponentially weighted RLS with this ``lambda``, and in this scene it forgets
+faster, which suits a change of the coupling. Revision A loses positive
+definiteness within 1,030 to 2,490 steps at ``m = 8`` and above, and its
+canceller is lost.
 
 Forgetting exponents
 ^^^^^^^^^^^^^^^^^^^^
@@ -537,13 +536,13 @@ the steps count the 1,300 steps of the run.
 1        37.9     17.5      37.2        1,125     0           none        35.6         1,141     none
 2        40.3     22.3      35.1        893       0           none        33.1         926       none
 3        44.1     34.0      40.7        744       0           none        39.7         793       none
-4        47.8     35.5      35.6        4         0           none        33.8         6         none
+4        47.8     29.8      29.8        0         0           none        28.5         0         none
 5        39.3     37.6      37.6        0         0           none        36.8         0         none
 6        17.7     19.3      19.2        0         0           none        19.2         0         none
 7        7.5      7.3       6.2         0         0           none        9.0          0         none
 8        1.6      1.5       1.3         0         0           none        1.5          0         none
-9 to 15  -1.5 to  -1.5 to   -1.4 to     0         0           none        -1.5 to      0         none
-         -3.7     -3.7      -3.9                                          -3.3
+9 to 15  -1.5 to  -1.5 to   -1.5 to     0         0           none        -1.5 to      0         none
+         -3.7     -3.7      -3.8                                          -3.5
 =======  =======  ========  ==========  ========  ==========  ==========  ===========  ========  ===========
 
 No run of revision B turns indefinite or gives a negative ``u^H pi``. At
@@ -552,15 +551,15 @@ because the forgetting memory is shorter than the 32 steps in which the dither
 visits every element. Those runs cancel within 0.7 to 7.7 dB of plain float64
 RLS, and at ``m = 0`` more than it, but they do not run exponentially weighted
 RLS with the programmed ``lambda`` (Cowberry-EMIP specification, section
-*Matrix scale and forgetting hold*). At ``m = 4`` the hold engages in 4 and 6
-steps, and the ridge holds the rejection 12 to 14 dB below plain float64,
-which reaches 47.8 dB. At ``m = 7`` the block is 1.3 dB below float64 RLS with
+*Matrix scale and forgetting hold*). At ``m = 4`` the hold does not engage,
+and the ridge holds the rejection 18 to 19 dB below plain float64, which
+reaches 47.5 to 47.8 dB. At ``m = 7`` the block is 1.3 dB below float64 RLS with
 every channel at the floor and 1.2 dB above it with the quiet antenna. At
 ``m = 9`` and above 200 steps after the change are too few for any of them to
 follow it, and the noise floor runs above are longer. Revision A gives the same
 figures within 0.5 dB at ``m = 6`` and below, but its matrix turns indefinite
-at step 1,130 at ``m = 7`` and at step 1,020 at ``m = 15`` with every channel
-at the floor, since its truncated write-back is not healthy that long.
+at step 1,130 at ``m = 7`` with every channel at the floor, since its
+truncated write-back is not healthy that long.
 
 Running the model
 -----------------

@@ -139,8 +139,7 @@ resumes once every diagonal element is below the level again. Without the
 dither below, the hold would engage whenever the noise power on the
 references fell below about ``2^-(2m+8)`` of full scale (-60 dBFS at
 ``m = 6``, -84 dBFS at ``m = 10``). With it, no run of the precision study
-at ``m`` of 5 and above reaches the hold, and at ``m = 4`` it engages in a few
-steps. At ``m`` of 3 and below the forgetting memory is shorter than the 32
+at ``m`` of 4 and above reaches the hold. At ``m`` of 3 and below the forgetting memory is shorter than the 32
 steps in which the dither visits every element, so the noise-only directions
 grow past the top between visits, and the hold engages in 57 to 94 % of the
 steps. The block then runs RLS whose forgetting pauses while ``P`` is at its
@@ -174,15 +173,28 @@ step. The magnitude of a part ``v`` is ``v``, or ``-v - 1`` when ``v`` is
 negative (``v`` XOR its sign bit, 15 bits). Each completed step sets ``L``
 afresh, an abandoned step leaves it, and initialization sets it to 0. Then
 
-``s = min(14, max(0, L - o))``, with ``o = 3`` for ``m`` up to 6, except
-``o = 4`` at ``m = 3``, and ``o = 5`` above 6.
+``s = min(14, max(0, L - o))``, with the offset ``o`` from the table below.
 
-So the dither's amplitude sits 3 bits below the largest part of the regressor,
-and 5 bits below it for a longer memory, which gathers more of it. At
-``m = 3`` a dither 3 bits below the level let the hold engage in a few dozen
-steps of the precision study's -65 dBFS scene, and the stored matrix lost
-positive definiteness there. One bit less keeps that scene in the hold, where
-it stays positive definite.
+=========  ===  =====  ===  ========  ========  ==========
+``m``      0-2  3      4    5-6       7-10      11-15
+=========  ===  =====  ===  ========  ========  ==========
+``o``      3    4      2    3         5         4
+=========  ===  =====  ===  ========  ========  ==========
+
+So the dither's amplitude sits 2 to 5 bits below the largest part of the
+regressor. The offsets were chosen on the precision study's scenes and the
+testbench's cases (Cowberry-EMIP reference model, sections *Test cases* and
+*Precision study*). Between a dither that bounds
+the noise-only directions on its own and one weak enough to leave them to the
+hold lies a band in which the hold engages in a few steps and the matrix
+turns indefinite. That band is why the table is not monotonic: at ``m = 4``
+an offset of 3 fell into it with a -50 dBFS floor, and at ``m = 3`` an offset
+of 3 did with a -65 dBFS floor. Above ``m = 6`` a long memory gathers more of
+the dither, and an offset of 5 keeps the long scene positive definite at
+``m = 10`` where 6 did not. At ``m = 15`` the quiet-antenna scene needed 4,
+where 3 and 5 both lost positive definiteness, and ``m`` of 11 to 14 take the
+same offset without a scene of their own.
+
 Averaged over 32 steps every element carries ``2^(2s-34)`` of full scale. Two
 examples at ``m = 6``: interferers of -20 dBFS on the references give
 ``L = 13`` and ``s = 10`` (-42 dBFS per element), and interferers of -50 dBFS
@@ -256,7 +268,7 @@ reference model compute exactly this, so their results agree bit for bit.
 Dither, once at the start of each training step, with ``m`` the step's
 forgetting exponent, ``index``, ``lfsr`` and ``level`` the dither state::
 
-    o = 4 if m == 3 else (3 if m <= 6 else 5)
+    o = (3, 3, 3, 4, 2, 3, 3, 5, 5, 5, 5, 4, 4, 4, 4, 4)[m]
     s = min(14, max(0, level - o))
     u[index].re = sat(16, u[index].re + (-2^s if lfsr & 1 else 2^s))
     u[index].im = sat(16, u[index].im + (-2^s if lfsr & 2 else 2^s))

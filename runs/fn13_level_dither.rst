@@ -18,10 +18,10 @@ The dither only has to keep the noise-only directions of ``P`` within reach of t
 excited ones, so its level belongs with the level of the references, not with ``m``.
 The regressor now ORs the magnitudes of every part of a training step's plain regressor
 and keeps the bit length ``L`` of the OR when the step completes. The next step's shift
-is ``s = L - o``, held to 0 to 14, with ``o = 3`` up to ``m = 6`` (4 at ``m = 3``) and
-5 above (Cowberry-EMIP specification, section *Regularizing dither*). The RTL takes the
-OR from the registered load word and registers the amplitude beside the adders
-(5c8483f, 121f9fb, 4c61bfa).
+is ``s = L - o``, held to 0 to 14, with an offset ``o`` of 2 to 5 from a table of ``m``
+(Cowberry-EMIP specification, section *Regularizing dither*). The RTL takes the OR from
+the registered load word and registers the amplitude beside the adders (5c8483f,
+121f9fb, 4c61bfa, a9db6a2).
 
 The offsets came from the model's study scenes before the cases of the bench were made
 again, and each choice below is one that a figure forced:
@@ -40,13 +40,22 @@ again, and each choice below is one that a figure forced:
   with ``o = 6``. At ``o = 5``, the level of the fixed dither at the top level, no
   indefinite matrix came in 100,000 steps. So ``o = 5`` holds above ``m = 6``, and
   strong_m10 departs 3.3 to 3.4 LSB.
+- The floors study on 4c61bfa found two more. At ``m = 4`` and ``o = 3`` the tracking
+  scene at -50 dBFS held the forgetting in three steps and lost positive definiteness at
+  step 720 in both revisions. ``o = 2`` gives 28.6 to 29.8 dB at every floor with no
+  hold (``o = 1``: 21.6 to 23.0 dB). At ``m = 15`` and ``o = 5`` revision B lost positive
+  definiteness after 81,350 to 86,110 steps of the quiet-antenna scene at -60 dBFS and
+  below. ``o = 4`` kept it positive definite through all 196,608 steps at -60 and
+  -90 dBFS, and with every channel at -65 dBFS, where ``o = 3`` failed too. So ``m`` of
+  11 to 15 take ``o = 4`` (a9db6a2); 11 to 14 were not run on their own.
 
 Before and after
 ----------------
 
 The generator's figures (``python3 model/gen_cases.py``, both revisions) before the
-change are those of the bench cases at 42adaf5, and after it those of 4c61bfa. The
-bench on the RTL of 4c61bfa gives the same words (run fn13, below).
+change are those of the bench cases at 42adaf5, and after it those of 4c61bfa, which
+a9db6a2 leaves unchanged. The bench on the RTL of 4c61bfa and a9db6a2 gives the same
+words (runs fn13 and fn14).
 
 ==========  =====================  ===================  ===================  ============
 case        bound (A, B)           fixed dither (A, B)  level dither (A, B)  float64
@@ -73,6 +82,11 @@ What stays open
 - strong_m10 departs 3.3 to 3.4 LSB RMS from float64 RLS, over its bounds. The ridge
   that keeps the long scene positive definite at ``m = 10`` is the one that moves the
   fit of the references' noise.
+- Long memories stay short-lived in revision B, as before but shorter: the breakdown
+  scene turns indefinite at ``m = 12`` after 9,650 steps (11,575 with ``o = 5``, 26,925
+  with the fixed dither), and the long scene at ``m = 15`` after 9,600 steps (10,600 and
+  12,300). The rounding of a memory of ``2^m`` steps outgrows the smallest eigenvalues
+  whatever the dither, and a fix needs more fraction bits than the 24-bit words hold.
 - Not studied: a weak interferer beside a strong one, over a low floor, where the ridge
   would shrink the weak one's weights.
 - The precision study's tables were made again on the new rule (Cowberry-EMIP reference

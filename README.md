@@ -18,7 +18,7 @@ integration notes (Cowberry-EMIP integration notes).
 
 ## Status
 
-Cowberry-EMIP is **not signed off**. The RTL was mended after its layout in three
+Cowberry-EMIP is **not signed off**. The RTL was mended after its layout in four
 places, and the mended RTL has not yet been laid out and signed off:
 
 - The register port's holding registers load only while the synchronized register
@@ -30,26 +30,30 @@ places, and the mended RTL has not yet been laid out and signed off:
   is left for the top of the scale or `pi` at 32 (b66289b to 6674e8e; specification,
   section *Matrix scale and forgetting hold*).
 - Each training step dithers one element of its regressor in turn by `+-2^s` in each
-  part (s = 16 - m, held to 10 to 14, signs from a 16-bit LFSR), which puts a floor
-  under the noise that the matrix sees (3fa1391, 32e69e8; specification, section
-  *Regularizing dither*). Without it, a reference antenna at its own noise of 1 LSB
-  or a -65 dBFS floor drove the matrix past its format: the hold stopped the
-  forgetting, revision B's matrix lost positive definiteness, and the cleaned echoes
-  carried about 20 dB more interference than the coils.
+  part, with signs from a 16-bit LFSR, which puts a floor under the noise that the
+  matrix sees (3fa1391, 32e69e8; specification, section *Regularizing dither*).
+- The dither's shift follows the level `L` of the last completed step's plain
+  regressor, `s = L - o` with an offset of 2 to 5 bits that depends on m
+  (5c8483f, 121f9fb, 4c61bfa, a9db6a2; run record *fn13: the dither follows the regressor's
+  level*). The fixed shift before it (16 - m, held to 10 to 14) put the ridge above
+  weak interferers and above the references' noise.
 
-The bench measures the cleaned echoes of four cases against float64 RLS on the same
-samples, with HOLD and NEGATIVE read clear at the end of the last two (runs fn8 and fn9, and
-the generator's figures, commit 3fa1391):
+The bench measures the cleaned echoes of eight cases against float64 RLS on the same
+samples: the rejection, at most 1 dB below float64's in revision B and 4 dB in
+revision A, and for strong_m10 the RMS difference of the output words. The figures
+are the generator's at 4c61bfa, which the bench reproduces word for word (run fn13;
+the reference model document, section *Test cases*, gives the scenes):
 
-| case | revision A | revision B | float64 RLS | bench bound (A, B) |
+| case | revision A | revision B | float64 RLS | verdict |
 |---|---|---|---|---|
-| tracking_m6: m = 6, -50 dBFS, coupling changed after 300 steps, 200 more | 21.4 dB | 21.7 dB | 22.6 dB | 18.6, 21.6 dB |
-| tracking_m8: m = 8, c = 4, 300 steps, 500 more | 15.0 dB | 16.8 dB | 17.1 dB | 13.1, 16.1 dB |
-| quiet_noise: m = 6, reference 3 at its own 1 LSB, 1,100 steps, 200 more | 21.0 dB | 20.8 dB | 19.6 dB | 15.6, 18.6 dB |
-| floor_65: m = 6, every channel at -65 dBFS, 1,100 steps, 200 more | 17.3 dB | 18.9 dB | 15.4 dB | 11.4, 14.4 dB |
-
-On the RTL before the dither the bench measured -20.1 dB (quiet_noise) and -19.8 dB
-(floor_65) on the same cases, and revision B read NEGATIVE.
+| tracking_m6 | 21.5 dB | 21.7 dB | 22.6 dB | pass (B by 0.1 dB) |
+| tracking_m8 | 14.2 dB | 17.1 dB | 17.1 dB | pass |
+| quiet_noise | 20.8 dB | 20.6 dB | 19.6 dB | pass, HOLD and NEGATIVE clear |
+| floor_65 | 18.7 dB | 18.9 dB | 15.4 dB | pass, HOLD and NEGATIVE clear |
+| weak_m6: m = 6, interferers about -50 dBFS over -80 dBFS | 33.0 dB | 33.0 dB | 33.3 dB | pass (13.3 dB with the fixed dither) |
+| strong_m10: m = 10, -20 dBFS over -50 dBFS, 150 steps | 3.33 LSB | 3.41 LSB | bounds 3.0 and 1.5 LSB | **miss** in both (6.60 and 6.66 LSB with the fixed dither) |
+| fast_m2: m = 2, coupling changed | 30.7 dB | 31.2 dB | 21.6, 27.6 dB | rejection passes; **HOLD reads 1** at the end in revision B |
+| fast_m0: m = 0, coupling changed | 31.2 dB | 31.6 dB | 22.0, 18.2 dB | rejection passes; **HOLD reads 1** at the end in both |
 
 The last laid-out RTL is 3c7a8d7. Its layout (revision A: r26's final database, flow
 of 701b9af; revision B: r27's metal-only ECO on it, flow/eco_revb.tcl of 4c9c7f9)
@@ -81,11 +85,15 @@ r34's tree-stage database, ended its repair on the global route at -1.618 ns (TN
 `t` stage, and its guides for the detailed router had 550 overflows, so it was stopped
 before detailed routing. The read registers now have a clock gate of their own with
 the same enable (05e4dcb), which takes them off the tree of the eight banks' flops.
-Run r37 runs the flow on that RTL from synthesis; its figures so far are in
-runs/runs.csv. No layout of the mended RTL has been routed yet.
+Run r37 ran the flow on that RTL from synthesis into its repair on the global route,
+where a session stop ended it. Run r40 runs the flow on the RTL of 4c61bfa from
+synthesis (see the open items). No layout of the mended RTL has been routed yet.
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
+| function checks with the level-relative dither: `signoff run signoff/emip.toml --only design,bench -j 3` | 4c61bfa | fn13 | design passes; **bench fails**, 14 of 16 runs: strong_m10 at 3.33 LSB against 3.0 (clip run) and HOLD at the end of fast_m0 (reset_core run); every output word matches the model |
+| function checks with coverage and mutants: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 4c61bfa | fn13m, fn13m2 | lock and design pass; bench as fn13; coverage and mutants are **not judged**, because their runs need every bench run to pass; with the pending rows the verdict is SIGNOFF PARTIAL with bench, coverage and mutants open |
+| revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only design,bench -j 3` | 4c61bfa | fn13b | design passes; **bench fails**, 13 of 16 runs: strong_m10 at 3.41 LSB against 1.5 (clip run), HOLD at the end of fast_m2 (restart run) and fast_m0 (reset_core run); every output word matches the model |
 | function checks with the matrix read registers on their own gate: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 05e4dcb | fn12m | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 17 of 20); survivors 11, 31, 92, 97 and 110, each proved (`make -j2 proofs`: 10 of 10 PASS; `make proof-cases`: 10 of 10 FAIL, as they must) |
 | revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only lock,design,bench -j 2` | 05e4dcb | fn12b | lock, design and bench (16 of 16) pass, echo latency 76 cycles |
 | function checks of the mended RTL with the error unit's register: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 2` | 57694e2 | fn10 | lock, design, bench (16 of 16), coverage and mutants pass (28 of 30, 18 of 20), see the targets |
@@ -166,7 +174,7 @@ Sign-off of revision A in r26 and of revision B in r27, against r22:
 | antennas, DRC, LVS, routing, crossings, sdc, equiv, gatesim, IR, power | pass | pass, IR 0.19% (2.26 mV) | pass, IR 0.19% (2.26 mV); frozen 11 of 11 |
 
 The RTL was frozen at commit 3c7a8d7 and changed since only for the mends above (the
-dither with its load register), each with a test that failed before the change, and
+dither with its load register and its level), each with a test that failed before the change, and
 for timing: the error unit's pipeline register and the matrix read registers' own clock
 gate. Figures name their run; runs/runs.csv
 lists every run with its commit. Layout figures are of RTL 3c7a8d7.
@@ -178,8 +186,8 @@ lists every run with its commit. Layout figures are of RTL 3c7a8d7.
 | gain turnaround | at most 48 cycles | 22 | sign-off bench, r12 to r26, fn9 and fn10 |
 | echo sample to cleaned output | at most 96 cycles | 76 (75 before the error unit's pipeline register) | sign-off bench, fn10 (r12 to r26 and fn9: 75) |
 | throughput | one lane trains on every second noise sample | 59 steps from 124 samples at 685 cycles | bench, workload |
-| line and branch coverage | 90% | 99.6% and 98.9% on the mended RTL (99.2% and 97.9% on 3c7a8d7) | sign-off coverage, fn12m and fn10 (r12 to r26) |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (fn12m), with survivors 11, 31, 92, 97 and 110, each proved to change no used output (fn10 on 57694e2: 28 of 30, 18 of 20) | sign-off mutants, fn12m and fn10; `make proofs` on 05e4dcb with the proof of 97 |
+| line and branch coverage | 90% | 99.6% and 98.9% on 05e4dcb (99.2% and 97.9% on 3c7a8d7); not judged on 4c61bfa while the bench fails (fn13m) | sign-off coverage, fn12m and fn10 (r12 to r26) |
+| mutants caught | 26 of 30, 14 of 20 in control | not judged on 4c61bfa while the bench fails (fn13m); on 05e4dcb 28 of 30, 17 of 20 (fn12m), with survivors 11, 31, 92, 97 and 110, each proved to change no used output (fn10 on 57694e2: 28 of 30, 18 of 20) | sign-off mutants, fn12m and fn10; `make proofs` on 05e4dcb with the proof of 97 |
 | standard cells | about 32,000 (the requirements' estimate); planned about 68,000 without buffers at LANES = 1 | 68,039, buffers and ties aside | sign-off size, r12 to r26 |
 | utilization over the L at floorplan | 53% | 52.9% | r12 |
 | die area, bounding box of the L | at most 5,402,000 um2 | 5,401,214.8 um2 (2,846.4 x 1,897.56 um) | sign-off placement figure, r12 to r26 |
@@ -212,11 +220,12 @@ What is closed:
 - The full-size RTL at one lane, and revision B's RTL and testbench as patches in
   eco/ that `make revb-rtl` applies to a copy. The patches apply unchanged to the
   mended RTL.
-- The mends of the register port's reset and of the forgetting rule, each with a test
-  that failed before it: the payload trials of the bench's reset_reg run, and the
-  tracking, quiet_noise and floor_65 cases of its quiet run, whose rejection the bench
-  measures against the float64 figure (at most 1 dB below it in revision B, 4 dB in
-  revision A), with HOLD and NEGATIVE read clear at the end of the last two. The
+- The mend of the register port's reset and the parts of the forgetting rule's mend
+  that pass, each with a test that failed before it: the payload trials of the
+  bench's reset_reg run; the tracking, quiet_noise and floor_65 cases of its quiet
+  run, whose rejection the bench measures against the float64 figure (at most 1 dB
+  below it in revision B, 4 dB in revision A), with HOLD and NEGATIVE read clear at
+  the end of the last two; weak_m6 and the rejection of fast_m2 and fast_m0. The
   overrun case drives every dither saturator of the regressor into saturation in both
   directions, and the scale case makes one weight-update product carry from below
   bit 9 through bits 9 to 24 of multiplier A's final adder, which caught fn8's
@@ -256,9 +265,8 @@ What is closed:
 What is open (signoff/pending lists each miss with its figure and cause):
 
 - Layout and sign-off of the mended RTL in both revisions, the open part of the
-  mends. No layout of it has been routed. Run r37 runs the flow on 05e4dcb; it was in
-  its repair on the global route when this was written. Revision B's ECO has not been
-  applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
+  mends. No layout of it has been routed. Run r40 runs the flow on 4c61bfa (R40STATUS).
+  Revision B's ECO has not been applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
   flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
   flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
   layout needs each of them is not known yet.
@@ -279,19 +287,37 @@ What is open (signoff/pending lists each miss with its figure and cause):
   RTL. Shifting `k` at multiplier A's operand instead of the product gains 0.57 ns at
   the lane's registers with ideal wires and costs 3,783 cells; a pipeline stage is the
   other way. Neither is in the RTL.
-- Limits of the forgetting rule with the dither, from the precision study (reference
-  model document, section *Precision study*). At m of 3 and below the hold still
-  engages, and at m of 2 and below the matrix turns indefinite within 20 to 720
-  steps (the forgetting memory is shorter than the 32 unknowns). At m = 4 the
-  dither's ridge bias holds rejection near 28 to 30 dB where float64 RLS reaches 32 to
-  70 dB. Revision B stays positive definite through 100,000 steps at m = 8 and 10,
-  but only 12,300 to 26,925 steps at m = 12 and 15, and at m = 12 it scatters from
-  -7.4 to 15.6 dB at -65 dBFS against float64's 14.4 dB. Revision A's truncated
-  write-back loses positive definiteness after 425 to 650 steps (long scene) and
-  1,150 to 2,540 (tracking scene).
+- The forgetting rule, in both revisions (run record *fn13: the dither follows the
+  regressor's level*; reference model document, section *Precision study*):
+  - At m of 3 and below the hold engages in 57 to 94% of the steps of the precision
+    study's -65 dBFS scene, because the forgetting memory is shorter than the 32 steps
+    in which the dither visits every element. The block then pauses its forgetting and
+    does not run exponentially weighted RLS with the programmed lambda. It cancels more
+    than float64 RLS in fast_m2 and fast_m0, but HOLD reads 1 at their end, so the
+    bench fails them (fast_m0 in both revisions, fast_m2 in revision B).
+  - strong_m10 departs 3.33 and 3.41 LSB RMS from float64 RLS, over its bounds of 3.0
+    and 1.5 LSB. A weaker dither above m = 6 keeps it within 0.6 LSB, but then the
+    long scene lost positive definiteness in revision B at m = 10 after 7,200 steps.
+  - At m = 4 the dither's ridge holds the -65 dBFS scene to 29.8 dB where float64 RLS
+    reaches 47.8 dB, and a weak interferer beside a strong one over a low floor has not
+    been studied.
+  - Revision B stays positive definite at m = 12 in the long scene only for 9,650
+    steps (26,925 with the fixed dither), and at m = 15 for 9,600 steps (12,300). In
+    the quiet-antenna tracking scene at m = 12 it turns indefinite after 18,190 to
+    20,120 steps at three of six floors.
+  - Revision A's truncated write-back loses positive definiteness after 425 to 650
+    steps in the long scene, and after 1,030 to 2,490 steps of the tracking scene at
+    m of 7 and above.
+- Coverage and mutants of the RTL with the level-relative dither are not judged,
+  because the sign-off tool runs them only on a bench whose every run passes, and the
+  clip and reset_core runs fail on the listed misses above (fn13m). The regressor's
+  level logic is covered by no proof, and whether a mutant of it survives is not
+  known. The last figures are of 05e4dcb (fn12m).
 - Revision B's tracking_m6 clears its bound by 0.1 dB (21.7 against 21.6 dB).
-- The bench's twelve runs take 99 to 147 s together (fn7 to fn10 and fn10b), over the 40 s that the sign-off tool asks for, because the tracking,
-  quiet_noise and floor_65 cases are 1.8 to 1.9 million cycles each. Gate-level
+- The bench's twelve runs take 134 s and 158 s together (fn13 and fn13b), over the
+  40 s that the sign-off tool asks for, because the tracking, quiet_noise and floor_65
+  cases are 1.8 to 1.9 million cycles each and the four newer cases 0.3 to 0.7
+  million. Gate-level
   simulation and mutants take longer for it, and CI with them.
 - The specification's clock tree budgets (own clock check, see the table): skew
   1.964 ns at slow against 0.50 ns, clock-tree slew up to 0.778 ns against 0.214 ns,
