@@ -265,7 +265,8 @@ What is closed:
 What is open (signoff/pending lists each miss with its figure and cause):
 
 - Layout and sign-off of the mended RTL in both revisions, the open part of the
-  mends. No layout of it has been routed. Run r40 runs the flow on 4c61bfa (R40STATUS).
+  mends. No layout of it has been routed. Run r40 runs the flow on 4c61bfa, whose RTL differs from a9db6a2 only in
+  the dither offsets of m = 4 and 11 to 15; its figures so far are in runs/runs.csv.
   Revision B's ECO has not been applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
   flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
   flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
