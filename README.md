@@ -41,7 +41,7 @@ places, and the mended RTL has not yet been laid out and signed off:
 The bench measures the cleaned echoes of eight cases against float64 RLS on the same
 samples: the rejection, at most 1 dB below float64's in revision B and 4 dB in
 revision A, and for strong_m10 the RMS difference of the output words. The figures
-are the generator's at 4c61bfa, which the bench reproduces word for word (run fn13;
+are the generator's at 4c61bfa and a9db6a2, which the bench reproduces word for word (runs fn13 and fn14;
 the reference model document, section *Test cases*, gives the scenes):
 
 | case | revision A | revision B | float64 RLS | verdict |
@@ -91,6 +91,7 @@ synthesis (see the open items). No layout of the mended RTL has been routed yet.
 
 | configuration | RTL | run | verdict |
 |---|---|---|---|
+| the same two bench runs on the offset table, revision A and revision B | a9db6a2 | fn14, fn14b | design passes in both; bench as fn13 and fn13b, every output word matches the model; with the pending rows SIGNOFF PARTIAL with bench open |
 | function checks with the level-relative dither: `signoff run signoff/emip.toml --only design,bench -j 3` | 4c61bfa | fn13 | design passes; **bench fails**, 14 of 16 runs: strong_m10 at 3.33 LSB against 3.0 (clip run) and HOLD at the end of fast_m0 (reset_core run); every output word matches the model |
 | function checks with coverage and mutants: `signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3` | 4c61bfa | fn13m, fn13m2 | lock and design pass; bench as fn13; coverage and mutants are **not judged**, because their runs need every bench run to pass; with the pending rows the verdict is SIGNOFF PARTIAL with bench, coverage and mutants open |
 | revision B's function checks: `make revb-rtl revb-cases`, `signoff run signoff/emip_revb.toml --only design,bench -j 3` | 4c61bfa | fn13b | design passes; **bench fails**, 13 of 16 runs: strong_m10 at 3.41 LSB against 1.5 (clip run), HOLD at the end of fast_m2 (restart run) and fast_m0 (reset_core run); every output word matches the model |
