@@ -99,6 +99,6 @@ fn13b,2026-12-29,4c61bfa,function checks,,,,,,,,"revision B: make revb-rtl revb-
 fn13m,2026-12-29,4c61bfa,function checks,,,,,,,,"signoff run signoff/emip.toml --only lock,design,bench,mutants,coverage -j 3: lock and design pass, bench 14 of 16 as fn13; coverage and mutants end in ERROR because the clip and reset_core runs fail without a mutant, so neither is judged on this RTL; run again with the pending rows emip:bench, emip:coverage and emip:mutants (fn13m2, -j 3): SIGNOFF PARTIAL, open: bench, coverage, mutants"
 r38,2026-12-29,e5ef099,global route,,,,,,968768,,"r37's flow again on a new machine from synthesis (8 threads, 15:03 to 16:03): tree stage -0.827 ns (TNS -12.9), as r37; global route saved; not repaired, since the RTL was to change"
 r39,2026-12-29,d9a4e69 (branch probe-r39),placement probe,0.023,0,,,,,,"placement repair with a setup margin of 1.0 ns (6 threads): +0.023 ns at placement against r38's -0.094 ns, the margin not reached, design area +5,448 um2; stopped in the tree stage, not carried"
-r40,2026-12-29,4c61bfa (worktree r40),global route repair,,,,0,,982329,,"level-relative dither, flow from synthesis (8 threads from 17:10, repair on 12): cells 982,329 um2 without buffers (+13,561 um2), die 2,846.40 x 1,897.56 um (5,401,214.8 um2, limit 5,402,000); placement repair -0.210 ns (TNS -6.1); tree stage -0.468 ns (TNS -3.8; r37 -0.827); global route 0 overflows; repair on it: -4.163 ns after the electrical repair (r37 -4.592), first setup pass in progress at -1.08 ns at the lane's scaled_im_q; floorplan check 15 of 15, its bad case fails; early sign-off on the placed database 4 passed"
+r40,2026-12-29,4c61bfa (worktree r40),global route repair,-1.303,-225.7,-0.092,2,,982329,,"level-relative dither, flow from synthesis (8 threads from 17:10, repair stage on 12 from 17:53): cells 982,329 um2 without buffers (+13,561 um2), die 2,846.40 x 1,897.56 um (5,401,214.8 um2, limit 5,402,000); placement repair -0.210 ns (TNS -6.1); tree stage -0.468 ns (TNS -3.8; r37 -0.827); global route 0 overflows; repair on it: -4.163 ns after the electrical repair (r37 -4.592), -1.167 ns after the first setup pass (r37 -2.240), -1.179 ns (TNS -199.5, hold -0.092) at its end, worst at the lane's scaled_im_q; the detailed router's guides 2 overflows, -4.165 ns on them, -1.617 ns after the electrical repair, setup repair on them at -1.303 ns (TNS -225.7) at landing, not finished; no detailed route"
 fn14,2026-12-29,a9db6a2,function checks,,,,,,,,"dither offsets as a table of m: signoff run signoff/emip.toml --only design,bench -j 3: design passes; bench 14 of 16 with the misses of fn13 (strong_m10 3.33 LSB, HOLD at the end of fast_m0), SIGNOFF PARTIAL with bench open; check-floorplan 15 of 15 and its bad case, early sign-off on r40's placed database 4 passed, revb-rtl-case stops at the stale patch as it must"
 fn14b,2026-12-29,a9db6a2,function checks,,,,,,,,"revision B: make revb-rtl revb-cases, signoff run signoff/emip_revb.toml --only design,bench -j 3: design passes; bench 13 of 16 with the misses of fn13b, SIGNOFF PARTIAL with bench open"

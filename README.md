@@ -267,7 +267,12 @@ What is open (signoff/pending lists each miss with its figure and cause):
 
 - Layout and sign-off of the mended RTL in both revisions, the open part of the
   mends. No layout of it has been routed. Run r40 runs the flow on 4c61bfa, whose RTL differs from a9db6a2 only in
-  the dither offsets of m = 4 and 11 to 15; its figures so far are in runs/runs.csv.
+  the dither offsets of m = 4 and 11 to 15. Its tree stage read -0.468 ns (r37
+  -0.827 ns), its global route had no overflow, and its repair on the global route
+  ended at -1.179 ns (TNS -199.5 ns; r37 -2.240 ns after its first setup pass), worst
+  at the lane's `scaled_im_q`. On the detailed router's guides (2 overflows) its
+  setup repair stood at -1.303 ns when this was written, and it has not been routed.
+  The layout of a9db6a2 needs a run of its own.
   Revision B's ECO has not been applied to a new layout. The ECO stages of revision A (flow/eco_local.tcl,
   flow/eco_touchup.tcl, flow/eco_hold.tcl) and revision B's (flow/eco_revb.tcl,
   flow/eco_revb_antenna.tcl) last ran at 5955f78, on RTL 3c7a8d7; whether the new
